@@ -49,7 +49,7 @@ help:
 	@echo "make floorplan | place | cts | route | final   layout stages"
 	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
-	@echo "make release-views   views checked and copied into release/views, with the GDS compressed"
+	@echo "make release-views   text views and the digests of the built netlist, GDS, SPEF and DEF into release/views"
 	@echo "make views-repeat    text views written twice from one layout and compared byte for byte"
 	@echo "make views-bad       chain list, GDS copy and view comparison on damaged inputs, which must be refused"
 	@echo "make release-reports timing, closing paths, clock tree and sign-off excerpts into release/reports"

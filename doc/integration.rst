@@ -11,14 +11,18 @@ specification (Lateen-DFE specification).
 Figures below will move when the layout is rebuilt. Each one names its
 source: a run in ``runs/``, or *views* for the hand-off views that
 ``make views`` wrote from the layout of run 005 (final DEF
-``9be0d655ef22``), as kept in ``release/views/``. They are renewed from the
+``9be0d655ef22``), as kept in ``release/views/`` or built there. They are renewed from the
 same places.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final layout into
-``build/views``. The views of a release are kept in ``release/views/``.
+``build/views``. The text views of a release (LEF, Liberty, SDC and the
+scan chain description) are kept in ``release/views/``. The netlist, GDS
+and SPEF are built, not kept: check out the release commit, run ``make
+signoff`` (or ``make final views``), and compare them with
+``sha256sum -c release/views/lateen_dfe.sha256`` from the project's root.
 
 .. list-table::
    :header-rows: 1

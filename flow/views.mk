@@ -29,8 +29,8 @@ endef
 
 .PHONY: views views-check views-repeat views-compare views-bad release-views
 
-views: $(VIEWS_DIR)/views.checked $(VIEWS_DIR)/lateen_dfe.gds.gz
-	@ls -l $(VIEWS_FILES) $(VIEWS_DIR)/lateen_dfe.gds.gz
+views: $(VIEWS_DIR)/views.checked $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.sha256
+	@ls -l $(VIEWS_FILES) $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.sha256
 
 views-check: $(VIEWS_DIR)/views.checked
 
@@ -52,9 +52,17 @@ $(VIEWS_DIR)/lateen_dfe.gds: $(VIEWS_DIR)/layout.sha256 scripts/report_gds_view.
 $(VIEWS_DIR)/lateen_dfe.gds.gz: $(VIEWS_DIR)/lateen_dfe.gds
 	gzip -n -c $< > $@.new && mv $@.new $@
 
-$(VIEWS_DIR)/lateen_dfe.gds.sha256: $(VIEWS_DIR)/lateen_dfe.gds.gz
-	{ echo "# make release-views rebuilds lateen_dfe.gds.gz in the views folder from the final layout"; \
-	  cd $(@D) && sha256sum lateen_dfe.gds.gz; } > $@
+# DIGESTS
+# The netlist, GDS, SPEF and final DEF stay out of the repository. Their SHA-256 is committed instead, and
+# sign-off compares it with this file as rebuilt. Every one of them repeated byte for byte across clean
+# rebuilds of one commit.
+VIEWS_DIGESTED := $(VIEWS_DIR)/lateen_dfe.gds $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.v \
+  $(VIEWS_DIR)/lateen_dfe_typical.spef $(FINAL_DEF)
+
+$(VIEWS_DIR)/lateen_dfe.sha256: $(VIEWS_DIGESTED)
+	{ echo "# Written by make release-views (also make views) from the final layout."; \
+	  echo "# Check from the project's root with sha256sum -c."; \
+	  sha256sum $(VIEWS_DIGESTED); } > $@.new && mv $@.new $@
 
 $(VIEWS_DIR)/lateen_dfe.v: $(VIEWS_DIR)/layout.sha256
 	cp $(FINAL_NETLIST) $@
@@ -148,18 +156,14 @@ views-bad: $(VIEWS_TEXT)
 	$(MAKE) --no-print-directory views-compare VIEWS_REPEAT_DIR=$(VIEWS_BAD_DIR); test $$? -ne 0 && echo "refused as it must be"
 
 # RELEASE
-# The compressed GDS is committed when it is at most 25 MB, and otherwise only its SHA-256.
+# Only the text views and the digests are copied. The netlist and the GDS are built, never committed.
 RELEASE_VIEWS_DIR ?= release/views
-RELEASE_GDS_LIMIT := 25000000
+RELEASE_TEXT      := $(filter-out $(VIEWS_DIR)/lateen_dfe.v,$(VIEWS_TEXT)) $(VIEWS_DIR)/lateen_dfe.sha256
 
-release-views: $(VIEWS_DIR)/views.checked $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.gds.sha256
+release-views: $(VIEWS_DIR)/views.checked $(RELEASE_TEXT)
 	@mkdir -p $(RELEASE_VIEWS_DIR)
-	cp $(VIEWS_TEXT) $(RELEASE_VIEWS_DIR)/
-	@if [ $$(stat -c %s $(VIEWS_DIR)/lateen_dfe.gds.gz) -gt $(RELEASE_GDS_LIMIT) ]; then \
-	  rm -f $(RELEASE_VIEWS_DIR)/lateen_dfe.gds.gz; cp $(VIEWS_DIR)/lateen_dfe.gds.sha256 $(RELEASE_VIEWS_DIR)/; \
-	else \
-	  rm -f $(RELEASE_VIEWS_DIR)/lateen_dfe.gds.sha256; cp $(VIEWS_DIR)/lateen_dfe.gds.gz $(RELEASE_VIEWS_DIR)/; \
-	fi
+	rm -f $(addprefix $(RELEASE_VIEWS_DIR)/,lateen_dfe.v lateen_dfe.gds.gz lateen_dfe.gds.sha256)
+	cp $(RELEASE_TEXT) $(RELEASE_VIEWS_DIR)/
 	@ls -l $(RELEASE_VIEWS_DIR)
 
 .PHONY: sdc-exceptions sdc-exceptions-bad

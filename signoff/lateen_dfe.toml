@@ -40,18 +40,13 @@ committed = "release/views/lateen_dfe_*.sdc"
 built = "build/views/lateen_dfe_*.sdc"
 
 [[rebuilt]]
-committed = "release/views/lateen_dfe.v"
-built = "build/views/lateen_dfe.v"
-
-[[rebuilt]]
 committed = "release/views/lateen_dfe_scan_chains.txt"
 built = "build/views/lateen_dfe_scan_chains.txt"
 
-# While the compressed GDS stays under 25 MB. Past that, release-views commits the SHA-256 file instead:
-# committed = "release/views/lateen_dfe.gds.sha256", built = "build/views/lateen_dfe.gds.sha256".
+# The netlist, GDS, SPEF and final DEF are judged by their SHA-256, since they are built and never committed.
 [[rebuilt]]
-committed = "release/views/lateen_dfe.gds.gz"
-built = "build/views/lateen_dfe.gds.gz"
+committed = "release/views/lateen_dfe.sha256"
+built = "build/views/lateen_dfe.sha256"
 
 [[inserted]]
 hold = { test_se = 0 }
