@@ -424,6 +424,144 @@ Scan uses mux-D flops (SDFH, which has only QN) inserted after synthesis, in
 domain or ends on a synchronizer's first stage. ``test_se`` has its own
 buffer tree, and functional clock gates take it on their test enable.
 
+Clock gating
+------------
+
+Most registers of the block load once per 122.88 MSPS sample (every 8 or 9
+``dsp_clk`` cycles) or once per frame (33 to 36 cycles), and in release 1.0
+each of them was clocked every cycle and held its value through a
+multiplexer in front of D. Those banks are now clocked through integrated
+clock gates, so they see a clock edge only when they load. The function,
+ports, schedules and latency are those of release 1.0, and every output is
+bit-exact with it.
+
+Rules
+~~~~~
+
+- A gate is the kit's integrated clock gate behind the ``lateen_clock_gate``
+  wrapper. Its latch holds the enable through the high phase of the clock,
+  so a gated pulse is never cut short.
+- One gate serves a bank of registers that share one load condition. Banks
+  of fewer than about 8 flops, registers that load every cycle, and
+  synchronizers, Gray pointers and the controllers' own flops stay on the
+  free-running clock.
+- A gate's enable is the bank's load enable OR the unit's synchronous
+  reset. The registers keep their reset term in D and lose only the hold
+  multiplexer, so every state clears while the reset is held, at the same
+  edge as before. A bank without a reset is enabled by its load alone.
+- Where a bank loads different values under different conditions, the
+  enable is the OR of those conditions and the reset, and D keeps the
+  selection with its old priority.
+- Enables come from registers or a few gates after them. A bank whose load
+  condition is deep logic stays ungated rather than take a new pipeline
+  stage.
+- The registers on the converter and management port paths stay ungated,
+  because their clock must arrive within 30 ps of the mean, and the write
+  side of the rx FIFO (which takes ``conv_in`` directly) is one of them.
+- The MAC accumulator and the NCO phase accumulator with its loop
+  correction stay one-cycle loops.
+
+Gated banks
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Banks
+     - Enable (OR the unit's reset)
+   * - CIC decimator
+     - integrator stage ``k``, comb delay ``k``, comb carry, output
+     - the stage's one-hot pipeline bit (``integrate[k-1]``, ``comb[k]``),
+       any comb bit, ``comb[5]``
+   * - CIC interpolator
+     - comb and integrator stages, output
+     - the stage's pipeline bit, as in the decimator
+   * - Mixer, NCO, tracking loop
+     - held operands, phase and correction, loop state
+     - the arrival, the mixer start, the frame strobe
+   * - Filter output store
+     - the two entries of each carrier
+     - the engine's output valid for that entry
+   * - Engine
+     - coefficient port words and blend, filter input registers
+     - the port's read or load strobe, the frame start
+   * - Band scanner
+     - bin accumulators and the sweep state
+     - the scanner's sample strobe and bin end
+   * - dsp registers
+     - each register of the bank
+     - the write of its address
+   * - tx FIFO
+     - each memory word, write side
+     - the word's write enable
+   * - rx front, tx back
+     - half-band delay lines and their pipeline stages
+     - the half-band's sample strobe
+   * - Management unit
+     - master copy, packet buffers, request fields
+     - the word's write or the field's load
+
+The exact bank list, with each gate's enable and the register count behind
+it, is given by the RTL and counted in the run records.
+
+Test
+~~~~
+
+Every functional gate takes ``test_se`` on its test enable. In ``shift``
+(``test_se`` = 1) every gate is held open, so each chain shifts through the
+gated banks on ``scan_clk`` like any other flop, and a chain may run
+through gated and free registers of one domain. In ``capture``
+(``test_se`` = 0) the gates follow their functional enables. Between the
+last shift edge and the first capture pulse the clock is low, so each
+gate's latch is transparent and takes the enable that the shifted-in state
+gives, and the first capture pulse is gated exactly as a functional edge
+would be.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+Each gate is placed with its registers, and its clock pin is a sink of its
+domain's tree. The gated net gets a small tree of its own, and the main
+tree is balanced with the delay behind each gate counted in, so the gated
+registers arrive with the others. The insertion and skew limits of
+``dsp_clk`` and ``conv_clk`` hold over every register, gated or not, and
+over the gates' clock pins.
+
+A gate sees its clock earlier than its registers by its own delay and that
+of its small tree, about 30 to 60 ps at SS. Its enable is launched by a
+register at the register's later arrival, so the clock-gating setup check
+is tighter than a register's by that amount:
+
+.. list-table:: Clock-gating budget of a ``dsp_clk`` gate
+   :header-rows: 1
+
+   * - Item
+     - SS, setup
+     - FF, hold
+   * - Period, or the hold reference
+     - 904.2 ps
+     - 0 ps
+   * - Uncertainty
+     - 27.1 ps
+     - 8 ps
+   * - Gate's setup or hold on its enable (ICGx2, 10 to 40 ps slew)
+     - 58 to 67 ps
+     - below 0 ps
+   * - Gate's clock ahead of the launching register
+     - up to 60 ps
+     - at least 0 ps (helps hold)
+   * - Register clock to output
+     - about 60 ps
+     - about 20 ps
+   * - Left for the enable logic and wire
+     - about 690 ps, less 5% OCV
+     - hold is met with no logic
+
+Gate hold at FF is met by construction, because the launching register is
+clocked after the gate. ``conv_clk`` and ``mgmt_clk`` gates have 2.03 ns and
+4 ns periods and the same structure, so their budgets are wider.
+
 Memories
 --------
 
