@@ -22,17 +22,19 @@ if {$mode eq "capture"} {
 sta::find_timing_cmd 1
 
 # SINK ARRIVALS
-# Sinks are the clock pins of registers and memories. The controllers' own registers run on the raw pin,
-# ahead of the gate, and are left out.
+# Sinks are the clock pins of registers, memories and functional clock gates. The controllers' own registers
+# and gates run on the raw pin, ahead of the tree, and are left out.
 # The kit's ICG adds conditional arcs for the falling edge alone. With the enable tied by case analysis,
 # OpenSTA keeps only those, and a sink behind the gate sees no rising edge. Such a sink is timed on the falling
 # edge, less half the period. The clock comes from the path's tag, which the Tcl interface gives only as text.
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
-set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] [get_pins -of_objects $memories -filter "name == clk"]]
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] \
+    [get_pins -of_objects $memories -filter "name == clk"] [get_pins -of_objects $gates -filter "name == CLK"]]
 set sinks [dict create]
+set gate_sinks [dict create]
 set unclocked {}
 set falling 0
-set worst_slew 0.0
 foreach pin [lsort -unique $pins] {
     set name [get_full_name $pin]
     if {[string match u_ctrl_* $name]} {
@@ -53,7 +55,45 @@ foreach pin [lsort -unique $pins] {
         set latency [expr {$latency - [get_property [get_clocks $clock] period] / 2.0}]
     }
     dict lappend sinks $clock [list $latency $name]
-    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict lappend gate_sinks $clock $latency
+    }
+}
+
+# TREE PIN SLEW
+# Every pin of the tree is visited from the clock ports: the pins of each buffer, inverter, gate and combiner,
+# and the clock pins of the sinks at its ends.
+set tree_pins {}
+set pending [get_ports {dsp_clk conv_clk mgmt_clk scan_clk}]
+set visited [dict create]
+while {[llength $pending] > 0} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+        set load_name [get_full_name $load]
+        if {[dict exists $visited $load_name]} {
+            continue
+        }
+        dict set visited $load_name 1
+        lappend tree_pins $load
+        set cell [get_cells -of_objects $load]
+        set ref [get_property $cell ref_name]
+        if {[regexp {^(BUF|INV|ICG|OR2|CKINV|HB)} $ref] && ![string match {*SE} [get_full_name $load]]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend tree_pins $output
+                lappend pending $output
+            }
+        }
+    }
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin $tree_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+    }
 }
 
 # REPORT
@@ -77,6 +117,11 @@ foreach clock [lsort [dict keys $sinks]] {
         $earliest $latest $skew $verdict]
     puts "  earliest $first_pin"
     puts "  latest   $last_pin"
+    if {[dict exists $gate_sinks $clock]} {
+        set gate_arrivals [lsort -real [dict get $gate_sinks $clock]]
+        puts [format "  gates %d, clock pins from %.1f to %.1f ps" [llength $gate_arrivals] \
+            [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
+    }
 }
 foreach clock $limited_clocks {
     if {![dict exists $sinks $clock]} {
@@ -89,7 +134,8 @@ if {[llength $unclocked] > 0} {
     incr failures
 }
 puts "$falling sinks timed on the falling edge"
-puts [format "largest slew at a sink %.1f ps (no SDC limit on clock-path slew)" $worst_slew]
+puts [format "largest slew on the tree %.1f ps over %d pins, at %s (no SDC limit on clock-path slew)" \
+    $worst_slew [llength $tree_pins] $worst_slew_pin]
 puts [format "limits: insertion %.0f ps, skew %.0f ps on %s" $insertion_limit_ps $skew_limit_ps $limited_clocks]
 
 if {$failures > 0} {
