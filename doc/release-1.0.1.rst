@@ -26,3 +26,13 @@ Check out the release commit and run ``make signoff`` (or ``make final
 views``). The views land in ``build/views``, and
 ``sha256sum -c release/views/lateen_dfe.sha256`` from the project's root
 shows that they are the released ones.
+
+Release run
+-----------
+
+Run 008 rebuilt commit ``77d019d`` from a clean checkout with
+``make signoff`` and the release bars. The synthesized netlist and every
+digested view came out identical to release 1.0's, and the sign-off command
+gave SIGNOFF PASS (30 checks passed; ``frozen``, ``antenna``, ``levels`` and
+``faults`` had nothing to judge). Every figure of release 1.0 stands, and
+the listed misses and known limitations of release 1.0 are unchanged.

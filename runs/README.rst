@@ -82,6 +82,15 @@ decided something stands beside this table.
      -
      - 0
      -
+   * - 008
+     - ``77d019d``
+     - release 1.0.1, clean rebuild, GDS, whole sign-off
+     - +24.8
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 12,055
 
 Records:
 
@@ -97,3 +106,5 @@ Records:
 - ``006-release.rst``: release 1.0, rebuilt from a clean checkout and
   signed off with the release bars.
 - ``007-drc-draws.rst``: the DRC check on two more draws of windows.
+- ``008-release-1.0.1.rst``: release 1.0.1, rebuilt from a clean checkout,
+  its digests confirmed and signed off with the release bars.

@@ -27,18 +27,28 @@ the final layout by `make pictures`.
 
 ## Status
 
-Release 1.0 is commit `b4f40af`. The whole sign-off command gave
-**SIGNOFF PASS** on its layout in run 005 (29 checks passed, 5 not
-applicable), and again with the release bars in run 006, which rebuilt the
-block from a clean checkout of `b4f40af` to the identical netlist and
-layout (30 passed, 4 not applicable). In both runs the final netlist was
-proved equal to the RTL and the project's own checks passed. The RTL is
-frozen at commit `5af6e21` with `NUM_CARRIERS` = 3. Later commits change
-records and documents, and let the check and report scripts share one
-list of corner libraries and one set of layout file names. On the
-released layout the own checks, the clock split, the release reports and
-the timed controllers gave the same results after that change. The figures below come from run 005, and
-run 006 gave the same, and `runs/` holds the records.
+The signed-off design is release 1.0.1, commit `77d019d`. It carries
+release 1.0's layout (final DEF `9be0d655ef22`) unchanged, and differs from
+release 1.0 only in how the hand-off views are kept: the final netlist and
+the GDS are built by make and only their SHA-256 is committed. Run 008
+rebuilt it from a clean checkout of `77d019d` to the same netlist and
+layout, confirmed every digest, and gave **SIGNOFF PASS** with the release
+bars (30 checks passed, 4 not applicable), with the final netlist proved
+equal to the RTL and the project's own checks passing.
+
+To build release 1.0.1, check out `77d019d` and run `make signoff`. The
+netlist, GDS and SPEF then stand in `build/views`, and
+`sha256sum -c release/views/lateen_dfe.sha256`, run from the project's
+root, shows that they are the released ones.
+
+Since release 1.0.1, main is adding clock gates to the enable-loaded
+register banks (release 1.1, in progress). Nothing below comes from that
+work yet.
+
+Release 1.0 was commit `b4f40af`, signed off in runs 005 and 006. The RTL
+was frozen at commit `5af6e21` with `NUM_CARRIERS` = 3. The figures below
+come from run 005, and runs 006 and 008 gave the same; `runs/` holds the
+records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -136,8 +146,10 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 - `doc/integration.rst`: views, clocks, resets, pins, power and test for
   the top level, and the known limitations.
 - `doc/release-1.0.rst`: what release 1.0 contains and its figures.
-- `release/`: the hand-off views of the released layout and short
-  reports on its timing, clocks, power, IR drop, DRC and LVS.
+- `doc/release-1.0.1.rst`: what release 1.0.1 changed.
+- `release/`: the text hand-off views of the released layout, the SHA-256
+  of its netlist, GDS, SPEF and final DEF, and short reports on its
+  timing, clocks, power, IR drop, DRC and LVS.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence
