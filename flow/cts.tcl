@@ -173,21 +173,30 @@ foreach {port loads} {dsp_clk flops conv_clk flops mgmt_clk flops scan_clk all} 
   puts "cts: [llength $load_pins] loads of $port on their own buffer"
 }
 
-# Branches behind functional clock gates get their own trees.
+# BLOCK CLOCK GATES
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {^u_ctrl_} [$inst getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets $gated
+      lappend gated_nets $gated
     }
   }
 }
 
 # CLOCK TREE
+# The small trees behind the block clock gates are built first. The main trees, built next, then count the delay
+# behind each gate and balance the gated registers against the free ones. Built in one pass, every gate was
+# taken for a plain sink and its registers came up to 160 ps late.
 set cts_options {}
 run_hook cts_options
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size {*}$cts_options
+}
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size {*}$cts_options
+puts "cts: [llength $gated_nets] gated nets, then [llength $tree_nets] main nets"
 
 # SRAMS ON THE TREE
 # Each SRAM gets a buffer of its own at its clock pin, fed from the tree net nearby whose arrival puts the

@@ -22,7 +22,9 @@ if {$mode eq "capture"} {
 sta::find_timing_cmd 1
 
 # SINK ARRIVALS
-# Sinks are the clock pins of registers, memories and functional clock gates. The controllers' own registers
+# Sinks are the clock pins of registers and memories, and skew is taken over them. The block clock gates'
+# clock pins stand ahead of their registers by the gate and its small tree, so they are held to the insertion
+# limit alone, and their setup and hold are timed by the clock-gating checks. The controllers' own registers
 # and gates run on the raw pin, ahead of the tree, and are left out.
 # The kit's ICG adds conditional arcs for the falling edge alone. With the enable tied by case analysis,
 # OpenSTA keeps only those, and a sink behind the gate sees no rising edge. Such a sink is timed on the falling
@@ -54,9 +56,10 @@ foreach pin [lsort -unique $pins] {
     if {$edge eq "v"} {
         set latency [expr {$latency - [get_property [get_clocks $clock] period] / 2.0}]
     }
-    dict lappend sinks $clock [list $latency $name]
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        dict lappend gate_sinks $clock $latency
+        dict lappend gate_sinks $clock [list $latency $name]
+    } else {
+        dict lappend sinks $clock [list $latency $name]
     }
 }
 
@@ -118,9 +121,17 @@ foreach clock [lsort [dict keys $sinks]] {
     puts "  earliest $first_pin"
     puts "  latest   $last_pin"
     if {[dict exists $gate_sinks $clock]} {
-        set gate_arrivals [lsort -real [dict get $gate_sinks $clock]]
-        puts [format "  gates %d, clock pins from %.1f to %.1f ps" [llength $gate_arrivals] \
-            [lindex $gate_arrivals 0] [lindex $gate_arrivals end]]
+        set gate_arrivals [lsort -real -index 0 [dict get $gate_sinks $clock]]
+        lassign [lindex $gate_arrivals end] gate_latest gate_pin
+        set gate_verdict ""
+        if {$clock in $limited_clocks} {
+            set gate_verdict [expr {$gate_latest > $insertion_limit_ps ? "FAIL" : "ok"}]
+            if {$gate_verdict eq "FAIL"} {
+                incr failures
+            }
+        }
+        puts [format "  gates %d, clock pins from %.1f to %.1f ps %s" [llength $gate_arrivals] \
+            [lindex $gate_arrivals 0 0] $gate_latest $gate_verdict]
     }
 }
 foreach clock $limited_clocks {
