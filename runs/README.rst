@@ -91,6 +91,15 @@ decided something stands beside this table.
      - 0
      - 0
      - 12,055
+   * - 009
+     - ``52d6da8``
+     - breakdown of release 1.0, no layout
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -108,3 +117,6 @@ Records:
 - ``007-drc-draws.rst``: the DRC check on two more draws of windows.
 - ``008-release-1.0.1.rst``: release 1.0.1, rebuilt from a clean checkout,
   its digests confirmed and signed off with the release bars.
+- ``009-gating-breakdown.rst``: registers, enable banks and their load
+  rates on the workload per unit, their share of the clock power, and the
+  saving expected from one clock gate per bank.
