@@ -144,7 +144,8 @@ module lateen_dfe #(
     .in_i      (conv_in_i),
     .in_q      (conv_in_q),
     .out_valid (rx_valid),
-    .out_word  (rx_word)
+    .out_word  (rx_word),
+    .test_se   (test_se)
   );
 
   lateen_async_fifo #(

@@ -5,7 +5,8 @@ module lateen_rx_front (
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   output logic               out_valid,
-  output logic        [35:0] out_word
+  output logic        [35:0] out_word,
+  input  logic               test_se
 );
 
   // PORT REGISTERS
@@ -40,21 +41,56 @@ module lateen_rx_front (
     end
   end
 
+  // CLOCK GATES
+  // Each delay-line bank loads on its own phases. Every gate is also open
+  // while live is low, so the banks still clear.
+  logic       odd_clock;     // phases 1 and 3
+  logic       even_clock;    // phases 0 and 2
+  logic [3:0] phase_clock;   // one phase each
+
+  lateen_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (!live || phase[0]),
+    .test_enable (test_se),
+    .gated_clk   (odd_clock)
+  );
+
+  lateen_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (!live || !phase[0]),
+    .test_enable (test_se),
+    .gated_clk   (even_clock)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_phase
+    lateen_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!live || phase == 2'(p)),
+      .test_enable (test_se),
+      .gated_clk   (phase_clock[p])
+    );
+  end
+
   // HB1 DELAY LINES
   logic [5:0][15:0] odd_i;
   logic [5:0][15:0] odd_q;
   logic [2:0][15:0] even_i;
   logic [3:0][15:0] even_q;   // one deeper because Q is filtered a cycle after I
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge odd_clock) begin
     if (!live) begin
-      odd_i  <= '0;
-      odd_q  <= '0;
-      even_i <= '0;
-      even_q <= '0;
-    end else if (phase[0]) begin
+      odd_i <= '0;
+      odd_q <= '0;
+    end else begin
       odd_i <= {odd_i[4:0], sample_i};
       odd_q <= {odd_q[4:0], sample_q};
+    end
+  end
+
+  always_ff @(posedge even_clock) begin
+    if (!live) begin
+      even_i <= '0;
+      even_q <= '0;
     end else begin
       even_i <= {even_i[1:0], sample_i};
       even_q <= {even_q[2:0], sample_q};
@@ -107,19 +143,35 @@ module lateen_rx_front (
   logic [5:0][17:0]  hb2_even_i;
   logic [5:0][17:0]  hb2_even_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase_clock[1]) begin
     if (!live) begin
-      hb2_odd_i  <= '0;
-      hb2_odd_q  <= '0;
+      hb2_odd_i <= '0;
+    end else begin
+      hb2_odd_i <= {hb2_odd_i[10:0], hb1_result};
+    end
+  end
+
+  always_ff @(posedge phase_clock[2]) begin
+    if (!live) begin
+      hb2_odd_q <= '0;
+    end else begin
+      hb2_odd_q <= {hb2_odd_q[10:0], hb1_result};
+    end
+  end
+
+  always_ff @(posedge phase_clock[3]) begin
+    if (!live) begin
       hb2_even_i <= '0;
+    end else begin
+      hb2_even_i <= {hb2_even_i[4:0], hb1_result};
+    end
+  end
+
+  always_ff @(posedge phase_clock[0]) begin
+    if (!live) begin
       hb2_even_q <= '0;
     end else begin
-      case (phase)
-        2'd1:    hb2_odd_i  <= {hb2_odd_i[10:0], hb1_result};
-        2'd2:    hb2_odd_q  <= {hb2_odd_q[10:0], hb1_result};
-        2'd3:    hb2_even_i <= {hb2_even_i[4:0], hb1_result};
-        default: hb2_even_q <= {hb2_even_q[4:0], hb1_result};
-      endcase
+      hb2_even_q <= {hb2_even_q[4:0], hb1_result};
     end
   end
 
@@ -216,18 +268,26 @@ module lateen_rx_front (
   logic signed [17:0] y2_i;
   logic signed [17:0] y2_q;
 
+  always_ff @(posedge phase_clock[0]) begin
+    if (!live) begin
+      y2_i <= '0;
+    end else begin
+      y2_i <= hb2_result;
+    end
+  end
+
+  always_ff @(posedge phase_clock[1]) begin
+    if (!live) begin
+      y2_q <= '0;
+    end else begin
+      y2_q <= hb2_result;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!live) begin
-      y2_i      <= '0;
-      y2_q      <= '0;
       out_valid <= 1'b0;
     end else begin
-      if (phase == 2'd0) begin
-        y2_i <= hb2_result;
-      end
-      if (phase == 2'd1) begin
-        y2_q <= hb2_result;
-      end
       out_valid <= primed && phase == 2'd1;
     end
   end
