@@ -353,7 +353,8 @@ module lateen_dfe #(
     .fifo_pop         (tx_fifo_pop),
     .underflow_toggle (tx_underflow_toggle),
     .out_i            (conv_out_i),
-    .out_q            (conv_out_q)
+    .out_q            (conv_out_q),
+    .test_se          (test_se)
   );
 
   // BAND SCANNER

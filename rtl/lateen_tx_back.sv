@@ -8,7 +8,8 @@ module lateen_tx_back (
   output logic               fifo_pop,
   output logic               underflow_toggle,
   output logic signed [15:0] out_i,
-  output logic signed [15:0] out_q
+  output logic signed [15:0] out_q,
+  input  logic               test_se
 );
 
   // READ CADENCE
@@ -39,7 +40,9 @@ module lateen_tx_back (
   );
 
   // HB3 DELAY LINES
-  // An empty FIFO at a read slot shifts in a zero word.
+  // An empty FIFO at a read slot shifts in a zero word. The lines stay on the
+  // free-running clock because before the first read their load enable comes
+  // from the FIFO level, through a Gray decode and a subtraction.
   logic signed [17:0] word_i;
   logic signed [17:0] word_q;
   logic [11:0][17:0]  line_i;
@@ -166,18 +169,40 @@ module lateen_tx_back (
   // Q runs one cycle behind I so that HB4 can share one datapath.
   logic [5:0][17:0] z1_i;
   logic [5:0][17:0] z1_q;
+  logic             z1_i_clock;   // slots 1 and 3
+  logic             z1_q_clock;   // slots 0 and 2
 
-  always_ff @(posedge clk) begin
+  lateen_clock_gate u_z1_i_gate (
+    .clk         (clk),
+    .enable      (rst || hb4_slot[0]),
+    .test_enable (test_se),
+    .gated_clk   (z1_i_clock)
+  );
+
+  lateen_clock_gate u_z1_q_gate (
+    .clk         (clk),
+    .enable      (rst || !hb4_slot[0]),
+    .test_enable (test_se),
+    .gated_clk   (z1_q_clock)
+  );
+
+  always_ff @(posedge z1_i_clock) begin
     if (rst) begin
       z1_i <= '0;
-      z1_q <= '0;
+    end else if (hb4_slot == 2'd1) begin
+      z1_i <= {z1_i[4:0], hb3_result};
     end else begin
-      case (hb4_slot)
-        2'd0:    z1_q <= {z1_q[4:0], center_q};
-        2'd1:    z1_i <= {z1_i[4:0], hb3_result};
-        2'd2:    z1_q <= {z1_q[4:0], hb3_result};
-        default: z1_i <= {z1_i[4:0], center_i};
-      endcase
+      z1_i <= {z1_i[4:0], center_i};
+    end
+  end
+
+  always_ff @(posedge z1_q_clock) begin
+    if (rst) begin
+      z1_q <= '0;
+    end else if (hb4_slot == 2'd0) begin
+      z1_q <= {z1_q[4:0], center_q};
+    end else begin
+      z1_q <= {z1_q[4:0], hb3_result};
     end
   end
 
@@ -244,19 +269,33 @@ module lateen_tx_back (
 
   // OUTPUT REGISTERS
   logic signed [15:0] held_i;
+  logic               held_clock;
+
+  lateen_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (rst || !out_slot),
+    .test_enable (test_se),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    if (rst) begin
+      held_i <= '0;
+    end else begin
+      held_i <= hb4_result;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_i <= '0;
-      out_i  <= '0;
-      out_q  <= '0;
+      out_i <= '0;
+      out_q <= '0;
     end else if (out_slot) begin
       out_i <= held_i;
       out_q <= hb4_result;
     end else begin
-      held_i <= hb4_result;
-      out_i  <= odd_i;
-      out_q  <= odd_q;
+      out_i <= odd_i;
+      out_q <= odd_q;
     end
   end
 
