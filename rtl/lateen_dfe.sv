@@ -494,7 +494,8 @@ module lateen_dfe #(
     .event_carrier       (event_carrier),
     .event_presets       (event_presets),
     .event_active_half   (event_active_half),
-    .event_ack_toggle    (event_ack_toggle)
+    .event_ack_toggle    (event_ack_toggle),
+    .test_se             (test_se)
   );
 
   // The synchronizer's output falls with the pin, so no beat is taken once the reset is asserted.

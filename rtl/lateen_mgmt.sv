@@ -38,7 +38,10 @@ module lateen_mgmt #(
   input  logic [2:0]  event_carrier,
   input  logic [7:0]  event_presets,
   input  logic [7:0]  event_active_half,
-  output logic        event_ack_toggle
+  output logic        event_ack_toggle,
+
+  // TEST
+  input  logic        test_se
 );
 
   localparam logic [7:0] OPCODE_NOP       = 8'h00;
@@ -127,6 +130,9 @@ module lateen_mgmt #(
   assign dsp_down = dsp_level || dsp_reset_level;
 
   // MASTER COPY
+  // Each carrier's slice of these is written on that carrier's own gated
+  // clock, which the simulator reports as several clocks on one signal.
+  /* verilator lint_off MULTIDRIVEN */
   logic [NUM_CARRIERS-1:0]       master_enable;
   logic [NUM_CARRIERS-1:0]       master_track;
   logic [NUM_CARRIERS-1:0][2:0]  master_preset;
@@ -134,6 +140,7 @@ module lateen_mgmt #(
   logic [NUM_CARRIERS-1:0][31:0] master_fcw;
   logic [NUM_CARRIERS-1:0][31:0] master_limit;
   logic [NUM_CARRIERS-1:0][7:0]  master_half;
+  /* verilator lint_on MULTIDRIVEN */
   logic                          master_scan_enable;
   logic [2:0]                    master_dwell;
   logic [31:0]                   master_threshold;
@@ -397,6 +404,24 @@ module lateen_mgmt #(
     endcase
   end
 
+  // ANSWER REGISTERS
+  logic answer_arrived;
+  logic answer_clock;
+
+  assign answer_arrived = waiting && ack_level == req_toggle;
+
+  lateen_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_arrived),
+    .test_enable (test_se),
+    .gated_clk   (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    result_status <= ack_status;
+    result_data <= ack_data;
+  end
+
   // REQUEST SEQUENCER
   always_ff @(posedge clk) begin
     commit_valid <= 1'b0;
@@ -408,11 +433,9 @@ module lateen_mgmt #(
       out_tvalid <= 1'b0;
     end
 
-    if (waiting && ack_level == req_toggle) begin
+    if (answer_arrived) begin
       waiting <= 1'b0;
       result_valid <= 1'b1;
-      result_status <= ack_status;
-      result_data <= ack_data;
     end
 
     if (issue) begin
@@ -776,77 +799,168 @@ module lateen_mgmt #(
   logic [2:0] status_clear;
   logic       underflow_seen;
   logic       overflow_seen;
+  logic       fade_end;
 
   assign status_set = {refused_pulse,
                        (overflow_level != overflow_seen) && !conv_level,
                        (underflow_level != underflow_seen) && !conv_level};
   assign status_clear = (commit_valid && commit_kind == REG_STATUS) ? commit_data[2:0] : 3'd0;
+  assign fade_end = !dsp_down && event_level != event_ack_toggle;
 
   always_ff @(posedge clk) begin
     underflow_seen <= underflow_level;
     overflow_seen <= overflow_level;
 
     if (rst) begin
-      master_enable <= '0;
-      master_track <= '0;
-      master_preset <= '0;
-      master_shift <= '0;
-      master_fcw <= '0;
-      master_limit <= '0;
-      master_half <= '0;
       master_scan_enable <= 1'b0;
       master_dwell <= '0;
-      master_threshold <= '0;
       status_bits <= '0;
-      fade_pending <= '0;
       event_ack_toggle <= event_level;
     end else begin
       status_bits <= (status_bits & ~status_clear) | status_set;
 
-      if (commit_valid) begin
-        case (commit_kind)
-          REG_SCAN_CTRL: begin
-            master_scan_enable <= commit_data[0];
-            master_dwell <= commit_data[6:4];
-          end
-          REG_THRESHOLD: master_threshold <= commit_data;
-          default: begin
-            for (int c = 0; c < NUM_CARRIERS; c++) begin
-              if (commit_carrier == 3'(c)) begin
-                case (commit_kind)
-                  REG_CTRL: begin
-                    master_enable[c] <= commit_data[0];
-                    master_track[c] <= commit_data[1];
-                    master_preset[c] <= commit_data[6:4];
-                    master_shift[c] <= commit_data[12:8];
-                  end
-                  REG_FCW: master_fcw[c] <= commit_data;
-                  REG_LIMIT: master_limit[c] <= commit_data;
-                  REG_HALF: master_half[c] <= commit_data[7:0];
-                  default: ;
-                endcase
-              end
-            end
-          end
-        endcase
+      if (commit_valid && commit_kind == REG_SCAN_CTRL) begin
+        master_scan_enable <= commit_data[0];
+        master_dwell <= commit_data[6:4];
       end
 
-      // A fade end copies the engine's bits for the presets it names.
-      if (dsp_down) begin
+      if (dsp_down || fade_end) begin
         event_ack_toggle <= event_level;
+      end
+    end
+  end
+
+  // CARRIER COPIES
+  for (genvar c = 0; c < NUM_CARRIERS; c++) begin : g_copy
+    logic commit_here;
+    logic control_clock;
+    logic fcw_clock;
+    logic limit_clock;
+    logic half_clock;
+
+    assign commit_here = commit_valid && commit_carrier == 3'(c);
+
+    lateen_clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (rst || (commit_here && commit_kind == REG_CTRL)),
+      .test_enable (test_se),
+      .gated_clk   (control_clock)
+    );
+
+    lateen_clock_gate u_fcw_gate (
+      .clk         (clk),
+      .enable      (rst || (commit_here && commit_kind == REG_FCW)),
+      .test_enable (test_se),
+      .gated_clk   (fcw_clock)
+    );
+
+    lateen_clock_gate u_limit_gate (
+      .clk         (clk),
+      .enable      (rst || (commit_here && commit_kind == REG_LIMIT)),
+      .test_enable (test_se),
+      .gated_clk   (limit_clock)
+    );
+
+    lateen_clock_gate u_half_gate (
+      .clk         (clk),
+      .enable      (rst || (commit_here && commit_kind == REG_HALF) || (fade_end && event_carrier == 3'(c))),
+      .test_enable (test_se),
+      .gated_clk   (half_clock)
+    );
+
+    always_ff @(posedge control_clock) begin
+      if (rst) begin
+        master_enable[c] <= 1'b0;
+        master_track[c] <= 1'b0;
+        master_preset[c] <= '0;
+        master_shift[c] <= '0;
+      end else begin
+        master_enable[c] <= commit_data[0];
+        master_track[c] <= commit_data[1];
+        master_preset[c] <= commit_data[6:4];
+        master_shift[c] <= commit_data[12:8];
+      end
+    end
+
+    always_ff @(posedge fcw_clock) begin
+      if (rst) begin
+        master_fcw[c] <= '0;
+      end else begin
+        master_fcw[c] <= commit_data;
+      end
+    end
+
+    always_ff @(posedge limit_clock) begin
+      if (rst) begin
+        master_limit[c] <= '0;
+      end else begin
+        master_limit[c] <= commit_data;
+      end
+    end
+
+    // A fade end copies the engine's bits for the presets it names, after
+    // any committed write of the same cycle.
+    always_ff @(posedge half_clock) begin
+      if (rst) begin
+        master_half[c] <= '0;
+      end else begin
+        if (commit_here && commit_kind == REG_HALF) begin
+          master_half[c] <= commit_data[7:0];
+        end
+
+        if (fade_end && event_carrier == 3'(c)) begin
+          for (int p = 0; p < 8; p++) begin
+            if (event_presets[p]) begin
+              master_half[c][p] <= event_active_half[p];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // THRESHOLD AND FADES IN FLIGHT
+  logic threshold_clock;
+  logic pending_clock;
+
+  lateen_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (rst || (commit_valid && commit_kind == REG_THRESHOLD)),
+    .test_enable (test_se),
+    .gated_clk   (threshold_clock)
+  );
+
+  lateen_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (rst || dsp_down || fade_end || fade_commit_valid),
+    .test_enable (test_se),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge threshold_clock) begin
+    if (rst) begin
+      master_threshold <= '0;
+    end else begin
+      master_threshold <= commit_data;
+    end
+  end
+
+  always_ff @(posedge pending_clock) begin
+    if (rst) begin
+      fade_pending <= '0;
+    end else begin
+      if (dsp_down) begin
         fade_pending <= '0;
       end else if (event_level != event_ack_toggle) begin
         for (int c = 0; c < NUM_CARRIERS; c++) begin
           if (event_carrier == 3'(c)) begin
             for (int p = 0; p < 8; p++) begin
               if (event_presets[p]) begin
-                master_half[c][p] <= event_active_half[p];
                 fade_pending[c][p] <= 1'b0;
               end
             end
           end
         end
-        event_ack_toggle <= event_level;
       end
 
       if (fade_commit_valid) begin
