@@ -144,7 +144,8 @@ module lateen_dfe #(
     .in_i      (conv_in_i),
     .in_q      (conv_in_q),
     .out_valid (rx_valid),
-    .out_word  (rx_word)
+    .out_word  (rx_word),
+    .test_se   (test_se)
   );
 
   lateen_async_fifo #(
@@ -352,7 +353,8 @@ module lateen_dfe #(
     .fifo_pop         (tx_fifo_pop),
     .underflow_toggle (tx_underflow_toggle),
     .out_i            (conv_out_i),
-    .out_q            (conv_out_q)
+    .out_q            (conv_out_q),
+    .test_se          (test_se)
   );
 
   // BAND SCANNER
@@ -492,7 +494,8 @@ module lateen_dfe #(
     .event_carrier       (event_carrier),
     .event_presets       (event_presets),
     .event_active_half   (event_active_half),
-    .event_ack_toggle    (event_ack_toggle)
+    .event_ack_toggle    (event_ack_toggle),
+    .test_se             (test_se)
   );
 
   // The synchronizer's output falls with the pin, so no beat is taken once the reset is asserted.
