@@ -130,3 +130,99 @@ S1 to S3. The state column says what covers each row today.
        packet is not continued.
      - Bench run ``review``: reset in mid-packet, then a ``NOP`` and a
        read. Passed in run 003.
+
+Clock gating
+------------
+
+The clock gating of release 1.1 was reviewed in the same way, by a reader
+who had only the requirements and the changed plan. Rows G1 to G9 hold its
+findings. The last column says what covers each one, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - G1
+     - Enables named only by a bank's main load miss its other loads. An
+       ``NCO_FCW`` write between arrivals would not clear the correction,
+       the active-half bit would not flip at the end of a fade, and the
+       scanner would not restart its sweep when enabled.
+     - high
+     - A gate's enable is the exact complement of the bank's hold condition
+       in release 1.0, OR the reset.
+     - Proof that the gated design with ``test_se`` at 0 is equivalent to
+       release 1.0's RTL (``make equiv-ungated``). Open.
+   * - G2
+     - A clear that comes from the other domain's reset (the tx FIFO
+       restart seen by the tx back) opens no gate, so the HB3 and HB4 lines
+       keep stale words after a dsp reset.
+     - high
+     - Every clear that is not the unit's own reset is a load condition of
+       the enable. The tx back's reset term already holds the FIFO
+       restart.
+     - The equivalence proof of G1, and bench runs ``resets`` on the RTL.
+       Open.
+   * - G3
+     - One strobe for a three-stage coefficient pipeline leaves the blend
+       stages without an edge, so a standby load with ``conv_rst_n`` held
+       writes a stale blend into the kept half.
+     - medium
+     - One gate per pipeline stage on that stage's one-hot bit.
+     - The equivalence proof of G1, and bench run ``conv_held``. Open.
+   * - G4
+     - Gate clock pins stand 30 to 70 ps ahead of their registers, so skew
+       taken over gate pins and registers together cannot stay within
+       80 ps.
+     - medium
+     - The skew limit holds over register and SRAM clock pins, and gate
+       pins are held to the insertion limit and timed by the clock-gating
+       checks.
+     - Clock check (``make clock-check``) at SS, FF and TT in ``func`` and
+       ``capture``, which reports the gate pins apart. Open.
+   * - G5
+     - The clock-gating budget assumed the gate always ahead of the
+       launching register, which the skew limit does not give: at FF a gate
+       can be 50 ps behind, and an enable path shorter than about 38 ps then
+       fails hold.
+     - medium
+     - Budget rows corrected (about 150 ps of advance for setup, 50 ps of
+       lag for hold), clock-gating checks kept in every mode and corner, and
+       hold repair pads short enable paths.
+     - Sign-off slack (``gating`` items) at SS and FF. Open.
+   * - G6
+     - "Every functional gate takes ``test_se``" would also open the
+       controllers' functional gates in shift, so the dsp chains would shift
+       at 1.1 GHz.
+     - medium
+     - The new gates are named block clock gates, and only they take
+       ``test_se``. The controllers' functional gates keep their test
+       enable tied low.
+     - Controller pulses at gate level and the scan shift through every
+       chain. Open.
+   * - G7
+     - An enable whose reset comes from another stage of the reset pipeline
+       than D's reset term lets a bank load at the release edge, or clear
+       one edge late.
+     - low
+     - The enable's reset term is the same net as D's reset term.
+     - The equivalence proof of G1. Open.
+   * - G8
+     - Arrival gaps are 8 to 10 cycles and frames 33 to 37 at the clock
+       offsets, not 8 or 9 and 33 to 36. The rx FIFO write side takes HB2's
+       output, not ``conv_in``, so it is no port register.
+     - low
+     - Text corrected. The rx FIFO words are no longer excluded as port
+       registers.
+     - Specification. Fixed.
+   * - G9
+     - The RTL freeze section still called any later change an ECO and
+       gave the ungated figures.
+     - low
+     - The freeze section says that the gating is a new layout under the
+       same limits, frozen again at the release 1.1 commit.
+     - Specification. Fixed; figures renewed at release 1.1.

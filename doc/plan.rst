@@ -422,13 +422,14 @@ These bounds hold at gate level with the routed delays at SS and FF.
 Scan uses mux-D flops (SDFH, which has only QN) inserted after synthesis, in
 8 chains: 5 in the dsp domain, 2 in conv and 1 in mgmt. No chain crosses a
 domain or ends on a synchronizer's first stage. ``test_se`` has its own
-buffer tree, and functional clock gates take it on their test enable.
+buffer tree, and the block clock gates (see Clock gating) take it on their
+test enable.
 
 Clock gating
 ------------
 
-Most registers of the block load once per 122.88 MSPS sample (every 8 or 9
-``dsp_clk`` cycles) or once per frame (33 to 36 cycles), and in release 1.0
+Most registers of the block load once per 122.88 MSPS sample (every 8 to
+10 ``dsp_clk`` cycles) or once per frame (33 to 37 cycles), and in release 1.0
 each of them was clocked every cycle and held its value through a
 multiplexer in front of D. Those banks are now clocked through integrated
 clock gates, so they see a clock edge only when they load. The function,
@@ -438,28 +439,40 @@ bit-exact with it.
 Rules
 ~~~~~
 
-- A gate is the kit's integrated clock gate behind the ``lateen_clock_gate``
-  wrapper. Its latch holds the enable through the high phase of the clock,
-  so a gated pulse is never cut short.
+- A block clock gate is the kit's integrated clock gate behind the
+  ``lateen_clock_gate`` wrapper. Its latch holds the enable through the
+  high phase of the clock, so a gated pulse is never cut short. The
+  controllers' own gates are not block clock gates (see Clock controllers
+  and test).
 - One gate serves a bank of registers that share one load condition. Banks
   of fewer than about 8 flops, registers that load every cycle, and
   synchronizers, Gray pointers and the controllers' own flops stay on the
   free-running clock.
-- A gate's enable is the bank's load enable OR the unit's synchronous
-  reset. The registers keep their reset term in D and lose only the hold
+- A gate's enable is the exact complement of the bank's hold condition in
+  release 1.0: every condition under which a register of the bank takes a
+  new value, OR the unit's synchronous reset. That includes writes from
+  another unit, events, read-backs and clears that do not come from the
+  unit's own reset, such as a FIFO restart after the other domain's reset.
+- The registers keep their reset term in D and lose only the hold
   multiplexer, so every state clears while the reset is held, at the same
-  edge as before. A bank without a reset is enabled by its load alone.
+  edge as before. The reset term of the enable is the same net as the
+  reset term in D. A bank without a reset is enabled by its loads alone.
 - Where a bank loads different values under different conditions, the
   enable is the OR of those conditions and the reset, and D keeps the
   selection with its old priority.
+- A pipeline of several stages gets one gate per stage, each on that
+  stage's own one-hot bit, as in the CIC filters.
 - Enables come from registers or a few gates after them. A bank whose load
   condition is deep logic stays ungated rather than take a new pipeline
   stage.
 - The registers on the converter and management port paths stay ungated,
-  because their clock must arrive within 30 ps of the mean, and the write
-  side of the rx FIFO (which takes ``conv_in`` directly) is one of them.
+  because their clock must stay close to the mean arrival.
 - The MAC accumulator and the NCO phase accumulator with its loop
   correction stay one-cycle loops.
+
+With test_se held at 0, the gated design must be sequentially equivalent to
+release 1.0's RTL, register by register. That proof covers every missed
+load condition at once.
 
 Gated banks
 ~~~~~~~~~~~
@@ -508,30 +521,37 @@ it, is given by the RTL and counted in the run records.
 Test
 ~~~~
 
-Every functional gate takes ``test_se`` on its test enable. In ``shift``
-(``test_se`` = 1) every gate is held open, so each chain shifts through the
-gated banks on ``scan_clk`` like any other flop, and a chain may run
-through gated and free registers of one domain. In ``capture``
-(``test_se`` = 0) the gates follow their functional enables. Between the
-last shift edge and the first capture pulse the clock is low, so each
-gate's latch is transparent and takes the enable that the shifted-in state
-gives, and the first capture pulse is gated exactly as a functional edge
-would be.
+Every block clock gate takes ``test_se`` on its test enable. The
+controllers' functional gates keep their test enable tied low and stay
+closed in ``shift``, so the controller outputs carry ``scan_clk`` alone. In
+``shift`` (``test_se`` = 1) every block clock gate is held open, so each
+chain shifts through the gated banks on ``scan_clk`` like any other flop,
+and a chain may run through gated and free registers of one domain. In
+``capture`` (``test_se`` = 0) the gates follow their functional enables.
+Between the last shift edge and the first capture pulse the clock is low,
+so each gate's latch is transparent and takes the enable that the
+shifted-in state gives, and the first capture pulse is gated exactly as a
+functional edge would be.
 
 Gates in the tree
 ~~~~~~~~~~~~~~~~~
 
 Each gate is placed with its registers, and its clock pin is a sink of its
-domain's tree. The gated net gets a small tree of its own, and the main
-tree is balanced with the delay behind each gate counted in, so the gated
-registers arrive with the others. The insertion and skew limits of
-``dsp_clk`` and ``conv_clk`` hold over every register, gated or not, and
-over the gates' clock pins.
+domain's tree. The small tree behind each gate is built first, and the
+main tree is then built with the delay behind each gate counted in, so the
+gated registers arrive with the free ones. The insertion limit of
+``dsp_clk`` and ``conv_clk`` holds over every register, SRAM and gate clock
+pin. The skew limit holds over the register and SRAM clock pins. A gate's
+clock pin stands ahead of its own registers by the gate and its small tree
+(30 to 70 ps at SS), so it is not held to the skew limit, and its enable
+is timed by the clock-gating checks instead.
 
-A gate sees its clock earlier than its registers by its own delay and that
-of its small tree, about 30 to 60 ps at SS. Its enable is launched by a
-register at the register's later arrival, so the clock-gating setup check
-is tighter than a register's by that amount:
+The enable of a gate is launched by some register of the domain and
+checked at the gate's clock pin. For setup at SS the gate can be ahead of
+that register by up to the gate's own advance plus the register skew, about
+150 ps. For hold at FF the gate can be up to about 50 ps behind the
+launching register, where the skew limit allows a late gate against an
+early register:
 
 .. list-table:: Clock-gating budget of a ``dsp_clk`` gate
    :header-rows: 1
@@ -548,19 +568,20 @@ is tighter than a register's by that amount:
    * - Gate's setup or hold on its enable (ICGx2, 10 to 40 ps slew)
      - 58 to 67 ps
      - below 0 ps
-   * - Gate's clock ahead of the launching register
-     - up to 60 ps
-     - at least 0 ps (helps hold)
+   * - Gate's clock against the launching register
+     - up to 150 ps ahead
+     - up to 50 ps behind
    * - Register clock to output
      - about 60 ps
      - about 20 ps
    * - Left for the enable logic and wire
-     - about 690 ps, less 5% OCV
-     - hold is met with no logic
+     - about 600 ps, less 5% OCV
+     - at least 38 ps of path
 
-Gate hold at FF is met by construction, because the launching register is
-clocked after the gate. ``conv_clk`` and ``mgmt_clk`` gates have 2.03 ns and
-4 ns periods and the same structure, so their budgets are wider.
+Clock-gating setup and hold are checked in every mode at both corners, and
+hold repair pads an enable path that is too short. ``conv_clk`` and
+``mgmt_clk`` gates have 2.03 ns and 4 ns periods and the same structure, so
+their setup budgets are wider.
 
 Memories
 --------
@@ -723,3 +744,8 @@ starting utilization and a 2:1 outline that gives a core of
 234.36 x 117.18 um (27,462 um2) and a die of 238.68 x 121.50 um
 (29,000 um2). Later changes to the RTL need the same review as the plan,
 and a change after layout is made as an ECO on the routed database.
+
+The clock gating of release 1.1 lifts this freeze. It changes most
+registers' clocking, so the block is synthesized and laid out again rather
+than patched, under the same limits and die ceiling. The RTL is frozen
+again at the release 1.1 commit.
