@@ -100,6 +100,15 @@ decided something stands beside this table.
      -
      -
      -
+   * - 010
+     - ``a923e12``
+     - trial netlist with 814 gates, clock tree
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records:
 
@@ -120,3 +129,5 @@ Records:
 - ``009-gating-breakdown.rst``: registers, enable banks and their load
   rates on the workload per unit, their share of the clock power, and the
   saving expected from one clock gate per bank.
+- ``010-gated-tree-trial.rst``: how the tree builder treats clock gates,
+  and the two-call tree that balances gated registers.
