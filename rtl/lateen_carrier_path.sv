@@ -29,7 +29,8 @@ module lateen_carrier_path #(
   output logic               remix_valid,
   output logic signed [17:0] remix_i,
   output logic signed [17:0] remix_q,
-  output logic [31:0]        track_corr
+  output logic [31:0]        track_corr,
+  input  logic               test_se
 );
 
   logic               strobe;
@@ -115,7 +116,8 @@ module lateen_carrier_path #(
     .sample_q      (mixer_out_q),
     .out_valid     (dec_valid),
     .out_i         (dec_i),
-    .out_q         (dec_q)
+    .out_q         (dec_q),
+    .test_se       (test_se)
   );
 
   // FILTER OUTPUT STORE

@@ -8,7 +8,8 @@ module lateen_cic_decimator (
   input  logic signed [17:0] sample_q,
   output logic               out_valid,      // eleven cycles after the strobe's sample_valid
   output logic signed [17:0] out_i,
-  output logic signed [17:0] out_q
+  output logic signed [17:0] out_q,
+  input  logic               test_se
 );
 
   logic signed [27:0] integrator_i [5];
@@ -23,57 +24,122 @@ module lateen_cic_decimator (
   logic signed [17:0] rounded_i;
   logic signed [17:0] rounded_q;
 
-  // INTEGRATORS
-  // Stage k adds the value stage k-1 wrote one cycle earlier, which gives the same sums as a
-  // same-arrival cascade without five adders in one path.
+  logic [4:0]         integrator_clk;
+  logic [4:0]         delay_clk;
+  logic               carry_clk;
+  logic               out_clk;
+
+  // STAGE CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
       integrate   <= '0;
       strobe_held <= 1'b0;
-      for (int k = 0; k < 5; k++) begin
-        integrator_i[k] <= '0;
-        integrator_q[k] <= '0;
-      end
+      comb        <= '0;
     end else begin
       integrate <= {integrate[2:0], sample_valid};
       if (sample_valid) begin
-        strobe_held     <= sample_strobe;
-        integrator_i[0] <= integrator_i[0] + 28'(sample_i);
-        integrator_q[0] <= integrator_q[0] + 28'(sample_q);
+        strobe_held <= sample_strobe;
       end
-      for (int k = 1; k < 5; k++) begin
-        if (integrate[k-1]) begin
-          integrator_i[k] <= integrator_i[k] + integrator_i[k-1];
-          integrator_q[k] <= integrator_q[k] + integrator_q[k-1];
-        end
+      comb <= {comb[4:0], integrate[3] & strobe_held};
+    end
+  end
+
+  // INTEGRATORS
+  // Stage k adds the value stage k-1 wrote one cycle earlier, which gives the same sums as a
+  // same-arrival cascade without five adders in one path. Each stage has its own gate, open in the
+  // one cycle of each arrival that the stage loads.
+  lateen_clock_gate u_integrator_gate (
+    .clk         (clk),
+    .enable      (sample_valid | rst),
+    .test_enable (test_se),
+    .gated_clk   (integrator_clk[0])
+  );
+
+  always_ff @(posedge integrator_clk[0]) begin
+    if (rst) begin
+      integrator_i[0] <= '0;
+      integrator_q[0] <= '0;
+    end else begin
+      integrator_i[0] <= integrator_i[0] + 28'(sample_i);
+      integrator_q[0] <= integrator_q[0] + 28'(sample_q);
+    end
+  end
+
+  for (genvar k = 1; k < 5; k++) begin : g_integrator
+    lateen_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (integrate[k-1] | rst),
+      .test_enable (test_se),
+      .gated_clk   (integrator_clk[k])
+    );
+
+    always_ff @(posedge integrator_clk[k]) begin
+      if (rst) begin
+        integrator_i[k] <= '0;
+        integrator_q[k] <= '0;
+      end else begin
+        integrator_i[k] <= integrator_i[k] + integrator_i[k-1];
+        integrator_q[k] <= integrator_q[k] + integrator_q[k-1];
       end
     end
   end
 
   // COMBS
-  always_ff @(posedge clk) begin
+  // The delays open once per four arrivals, the carry on each of the five comb steps.
+  lateen_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (comb[0] | rst),
+    .test_enable (test_se),
+    .gated_clk   (delay_clk[0])
+  );
+
+  always_ff @(posedge delay_clk[0]) begin
     if (rst) begin
-      comb <= '0;
-      for (int k = 0; k < 5; k++) begin
+      delay_i[0] <= '0;
+      delay_q[0] <= '0;
+    end else begin
+      delay_i[0] <= integrator_i[4];
+      delay_q[0] <= integrator_q[4];
+    end
+  end
+
+  for (genvar k = 1; k < 5; k++) begin : g_comb
+    lateen_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (comb[k] | rst),
+      .test_enable (test_se),
+      .gated_clk   (delay_clk[k])
+    );
+
+    always_ff @(posedge delay_clk[k]) begin
+      if (rst) begin
         delay_i[k] <= '0;
         delay_q[k] <= '0;
+      end else begin
+        delay_i[k] <= carry_i;
+        delay_q[k] <= carry_q;
       end
+    end
+  end
+
+  lateen_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      ((|comb[4:0]) | rst),
+    .test_enable (test_se),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    if (rst) begin
       carry_i <= '0;
       carry_q <= '0;
     end else begin
-      comb <= {comb[4:0], integrate[3] & strobe_held};
-      if (comb[0]) begin
-        carry_i    <= integrator_i[4] - delay_i[0];
-        carry_q    <= integrator_q[4] - delay_q[0];
-        delay_i[0] <= integrator_i[4];
-        delay_q[0] <= integrator_q[4];
-      end
+      carry_i <= integrator_i[4] - delay_i[0];
+      carry_q <= integrator_q[4] - delay_q[0];
       for (int k = 1; k < 5; k++) begin
         if (comb[k]) begin
-          carry_i    <= carry_i - delay_i[k];
-          carry_q    <= carry_q - delay_q[k];
-          delay_i[k] <= carry_i;
-          delay_q[k] <= carry_q;
+          carry_i <= carry_i - delay_i[k];
+          carry_q <= carry_q - delay_q[k];
         end
       end
     end
@@ -92,14 +158,25 @@ module lateen_cic_decimator (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       out_valid <= comb[5];
-      if (comb[5]) begin
-        out_i <= rounded_i;
-        out_q <= rounded_q;
-      end
+    end
+  end
+
+  lateen_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (comb[5] | rst),
+    .test_enable (test_se),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= rounded_i;
+      out_q <= rounded_q;
     end
   end
 

@@ -245,7 +245,8 @@ module lateen_dfe #(
       .remix_valid   (remix_valid[carrier]),
       .remix_i       (remix_i[carrier]),
       .remix_q       (remix_q[carrier]),
-      .track_corr    (track_corr[carrier])
+      .track_corr    (track_corr[carrier]),
+      .test_se       (test_se)
     );
   end
 
