@@ -36,6 +36,7 @@ endef
 .PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad lint sim early ci ci-bench signoff model clean-synth FORCE
 .PHONY: cell-models controller-sim reset-x scan-sim clock-check clock-split targets-check own-checks own-checks-bad
 .PHONY: controller-sim-bad reset-x-bad scan-sim-bad clock-check-bad targets-check-bad
+.PHONY: gating-test gating-test-bad
 FORCE:
 
 help:
@@ -65,6 +66,8 @@ help:
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
 	@echo "make model           reference model tests"
+	@echo "make gating-test     gated CIC decimator alone, with a reset between strobes, in the simulator"
+	@echo "make gating-test-bad the same with the reset left out of one gate's enable, which must fail"
 	@echo "Variables: THREADS=$(THREADS) NUM_CARRIERS=$(NUM_CARRIERS)"
 
 all: synth equiv
@@ -270,6 +273,29 @@ reset-x-bad: cell-models
 	@mkdir -p $(RESET_X_DIR)
 	$(PYTHON) tests/cases/reset_x_unreset/generate.py --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/unreset.v
 	$(call bench_refuses,reset_x_tb,$(RESET_X_DIR)/unreset.v $(MACRO_MODELS) $(RESET_X_TB),$(RESET_X_DIR)/unreset.log,RESET X FAIL)
+
+# GATED DECIMATOR
+# The decimator alone against the CIC arithmetic, with a reset between two strobes. The bad input leaves
+# the reset out of the first integrator's gate, so that stage keeps its sum through the reset.
+GATING_TB      := tests/gating/cic_decimator_tb.sv
+GATING_RTL     := rtl/lateen_cic_decimator.sv rtl/lateen_clock_gate.sv
+GATING_DIR     := $(CHECK_DIR)/gating
+GATING_BAD_DIR := $(GATING_DIR)/unreset
+
+gating-test:
+	@mkdir -p $(GATING_DIR)
+	$(call sim_run,cic_decimator_tb,$(GATING_RTL) $(GATING_TB),1,) > $(GATING_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(output|reset cycle)' $(GATING_DIR)/sim.log | head -4; grep 'GATING TEST' $(GATING_DIR)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q 'GATING TEST PASS' $(GATING_DIR)/sim.log
+
+$(GATING_BAD_DIR)/lateen_cic_decimator.sv: rtl/lateen_cic_decimator.sv tests/cases/gating_unreset/unreset.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< tests/cases/gating_unreset/unreset.patch > $@ || { rm -f $@; exit 1; }
+
+gating-test-bad: $(GATING_BAD_DIR)/lateen_cic_decimator.sv
+	$(call sim_run,cic_decimator_tb,$< rtl/lateen_clock_gate.sv $(GATING_TB),1,) > $(GATING_BAD_DIR)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(output|reset cycle)' $(GATING_BAD_DIR)/sim.log | head -4; grep 'GATING TEST' $(GATING_BAD_DIR)/sim.log; \
+	  [ $$status -ne 0 ] && grep -q 'GATING TEST FAIL' $(GATING_BAD_DIR)/sim.log && echo "refused as it must be"
 
 # SCAN SHIFT
 # The final netlist is used when it is there, else one written from the placed DEF.
