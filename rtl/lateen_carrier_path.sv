@@ -178,7 +178,8 @@ module lateen_carrier_path #(
     .sample_valid  (arrival_valid),
     .sample_strobe (arrival_phase == 2'd3),
     .out_i         (interp_i),
-    .out_q         (interp_q)
+    .out_q         (interp_q),
+    .test_se       (test_se)
   );
 
   // REMIX OUTPUT

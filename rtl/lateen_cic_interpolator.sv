@@ -8,7 +8,8 @@ module lateen_cic_interpolator (
   input  logic               sample_valid,   // arrival a: integrate for arrival a + 1
   input  logic               sample_strobe,  // arrival a is a strobe, so u[a + 1] = D5
   output logic signed [17:0] out_i,          // o[a + 1], ready eleven cycles after sample_valid
-  output logic signed [17:0] out_q
+  output logic signed [17:0] out_q,
+  input  logic               test_se
 );
 
   logic signed [22:0] delay_i [5];           // D5 of 18-bit inputs fits in 23 bits
@@ -23,59 +24,122 @@ module lateen_cic_interpolator (
   logic signed [17:0] rounded_i;
   logic signed [17:0] rounded_q;
 
-  // COMBS
+  logic [4:0]         delay_clk;
+  logic               carry_clk;
+  logic [4:0]         integrator_clk;
+  logic               out_clk;
+
+  // STAGE CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
-      comb <= '0;
-      for (int k = 0; k < 5; k++) begin
+      comb        <= '0;
+      integrate   <= '0;
+      strobe_held <= 1'b0;
+    end else begin
+      comb      <= {comb[2:0], frame_valid};
+      integrate <= {integrate[8:0], sample_valid};
+      if (sample_valid) begin
+        strobe_held <= sample_strobe;
+      end
+    end
+  end
+
+  // COMBS
+  // Each delay opens once per frame and the carry on each of the five comb steps.
+  lateen_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (frame_valid | rst),
+    .test_enable (test_se),
+    .gated_clk   (delay_clk[0])
+  );
+
+  always_ff @(posedge delay_clk[0]) begin
+    if (rst) begin
+      delay_i[0] <= '0;
+      delay_q[0] <= '0;
+    end else begin
+      delay_i[0] <= 23'(frame_i);
+      delay_q[0] <= 23'(frame_q);
+    end
+  end
+
+  for (genvar k = 1; k < 5; k++) begin : g_comb
+    lateen_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (comb[k-1] | rst),
+      .test_enable (test_se),
+      .gated_clk   (delay_clk[k])
+    );
+
+    always_ff @(posedge delay_clk[k]) begin
+      if (rst) begin
         delay_i[k] <= '0;
         delay_q[k] <= '0;
+      end else begin
+        delay_i[k] <= carry_i;
+        delay_q[k] <= carry_q;
       end
+    end
+  end
+
+  lateen_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (frame_valid | (|comb) | rst),
+    .test_enable (test_se),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    if (rst) begin
       carry_i <= '0;
       carry_q <= '0;
     end else begin
-      comb <= {comb[2:0], frame_valid};
-      if (frame_valid) begin
-        carry_i    <= 23'(frame_i) - delay_i[0];
-        carry_q    <= 23'(frame_q) - delay_q[0];
-        delay_i[0] <= 23'(frame_i);
-        delay_q[0] <= 23'(frame_q);
-      end
+      carry_i <= 23'(frame_i) - delay_i[0];
+      carry_q <= 23'(frame_q) - delay_q[0];
       for (int k = 1; k < 5; k++) begin
         if (comb[k-1]) begin
-          carry_i    <= carry_i - delay_i[k];
-          carry_q    <= carry_q - delay_q[k];
-          delay_i[k] <= carry_i;
-          delay_q[k] <= carry_q;
+          carry_i <= carry_i - delay_i[k];
+          carry_q <= carry_q - delay_q[k];
         end
       end
     end
   end
 
   // INTEGRATORS
-  // The chain starts five cycles after the arrival, once a strobe's D5 is complete.
-  always_ff @(posedge clk) begin
+  // The chain starts five cycles after the arrival, once a strobe's D5 is complete. Each stage
+  // opens once per arrival.
+  lateen_clock_gate u_integrator_gate (
+    .clk         (clk),
+    .enable      (integrate[4] | rst),
+    .test_enable (test_se),
+    .gated_clk   (integrator_clk[0])
+  );
+
+  always_ff @(posedge integrator_clk[0]) begin
     if (rst) begin
-      integrate   <= '0;
-      strobe_held <= 1'b0;
-      for (int k = 0; k < 5; k++) begin
+      integrator_i[0] <= '0;
+      integrator_q[0] <= '0;
+    end else begin
+      integrator_i[0] <= integrator_i[0] + (strobe_held ? 28'(carry_i) : 28'sd0);
+      integrator_q[0] <= integrator_q[0] + (strobe_held ? 28'(carry_q) : 28'sd0);
+    end
+  end
+
+  for (genvar k = 1; k < 5; k++) begin : g_integrator
+    lateen_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (integrate[k+4] | rst),
+      .test_enable (test_se),
+      .gated_clk   (integrator_clk[k])
+    );
+
+    always_ff @(posedge integrator_clk[k]) begin
+      if (rst) begin
         integrator_i[k] <= '0;
         integrator_q[k] <= '0;
-      end
-    end else begin
-      integrate <= {integrate[8:0], sample_valid};
-      if (sample_valid) begin
-        strobe_held <= sample_strobe;
-      end
-      if (integrate[4]) begin
-        integrator_i[0] <= integrator_i[0] + (strobe_held ? 28'(carry_i) : 28'sd0);
-        integrator_q[0] <= integrator_q[0] + (strobe_held ? 28'(carry_q) : 28'sd0);
-      end
-      for (int k = 1; k < 5; k++) begin
-        if (integrate[k+4]) begin
-          integrator_i[k] <= integrator_i[k] + integrator_i[k-1];
-          integrator_q[k] <= integrator_q[k] + integrator_q[k-1];
-        end
+      end else begin
+        integrator_i[k] <= integrator_i[k] + integrator_i[k-1];
+        integrator_q[k] <= integrator_q[k] + integrator_q[k-1];
       end
     end
   end
@@ -90,11 +154,18 @@ module lateen_cic_interpolator (
     rounded_q = (scaled_q[20:17] != {4{scaled_q[20]}}) ? (scaled_q[20] ? -18'sd131072 : 18'sd131071) : scaled_q[17:0];
   end
 
-  always_ff @(posedge clk) begin
+  lateen_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (integrate[9] | rst),
+    .test_enable (test_se),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (rst) begin
       out_i <= '0;
       out_q <= '0;
-    end else if (integrate[9]) begin
+    end else begin
       out_i <= rounded_i;
       out_q <= rounded_q;
     end
