@@ -57,6 +57,8 @@ module lateen_carrier_path #(
   logic [1:0]         frames_started;
   logic signed [17:0] frame_i;
   logic signed [17:0] frame_q;
+  logic               theta_clk;
+  logic [1:0]         store_clk;
 
   assign strobe = arrival_valid & (arrival_phase == 2'd3);
 
@@ -67,7 +69,8 @@ module lateen_carrier_path #(
     .advance (arrival_valid),
     .fcw     (fcw),
     .corr    (track_corr),
-    .theta   (theta)
+    .theta   (theta),
+    .test_se (test_se)
   );
 
   // MIXER SCHEDULE
@@ -76,13 +79,26 @@ module lateen_carrier_path #(
     if (rst) begin
       arrival_delay <= '0;
       strobe_held   <= 1'b0;
-      theta_held    <= '0;
     end else begin
       arrival_delay <= {arrival_delay[2:0], arrival_valid};
       if (arrival_valid) begin
         strobe_held <= arrival_phase == 2'd3;
-        theta_held  <= theta;
       end
+    end
+  end
+
+  lateen_clock_gate u_theta_gate (
+    .clk         (clk),
+    .enable      (arrival_valid | rst),
+    .test_enable (test_se),
+    .gated_clk   (theta_clk)
+  );
+
+  always_ff @(posedge theta_clk) begin
+    if (rst) begin
+      theta_held <= '0;
+    end else begin
+      theta_held <= theta;
     end
   end
 
@@ -122,11 +138,19 @@ module lateen_carrier_path #(
 
   // FILTER OUTPUT STORE
   // e[n] waits here for the strobe of frame n + 2, and e[n + 1] can land on either side of that
-  // strobe, so the two entries alternate by frame. The first two strobes use zero.
-  always_ff @(posedge clk) begin
-    if (filt_valid) begin
-      store_i[write_slot] <= filt_i;
-      store_q[write_slot] <= filt_q;
+  // strobe, so the two entries alternate by frame. The first two strobes use zero. Each entry has
+  // its own gate, open once every two frames.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_store
+    lateen_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (filt_valid & (write_slot == 1'(slot))),
+      .test_enable (test_se),
+      .gated_clk   (store_clk[slot])
+    );
+
+    always_ff @(posedge store_clk[slot]) begin
+      store_i[slot] <= filt_i;
+      store_q[slot] <= filt_q;
     end
   end
 
@@ -165,7 +189,8 @@ module lateen_carrier_path #(
     .fade_limit   (fade_limit),
     .fading       (fading),
     .fcw_write    (fcw_write),
-    .corr         (track_corr)
+    .corr         (track_corr),
+    .test_se      (test_se)
   );
 
   // INTERPOLATOR

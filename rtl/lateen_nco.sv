@@ -5,15 +5,24 @@ module lateen_nco (
   input  logic        advance,    // arrival_valid
   input  logic [31:0] fcw,
   input  logic [31:0] corr,
-  output logic [9:0]  theta       // phase[31:22] of the arrival in progress
+  output logic [9:0]  theta,      // phase[31:22] of the arrival in progress
+  input  logic        test_se
 );
 
   logic [31:0] phase;
+  logic        phase_clk;
 
-  always_ff @(posedge clk) begin
+  lateen_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (advance | rst),
+    .test_enable (test_se),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (rst) begin
       phase <= '0;
-    end else if (advance) begin
+    end else begin
       phase <= phase + fcw + corr;
     end
   end

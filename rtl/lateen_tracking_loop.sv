@@ -11,7 +11,8 @@ module lateen_tracking_loop (
   input  logic [15:0]        fade_limit,
   input  logic               fading,
   input  logic               fcw_write,
-  output logic [31:0]        corr            // updated at the end of the sixth cycle after frame_valid
+  output logic [31:0]        corr,           // updated at the end of the sixth cycle after frame_valid
+  input  logic               test_se
 );
 
   logic signed [17:0] now_i;
@@ -30,9 +31,18 @@ module lateen_tracking_loop (
   logic signed [36:0] error;
   logic signed [36:0] shifted;
   logic signed [31:0] step;
+  logic               frame_clk;
+  logic               corr_clk;
 
   // FRAME CAPTURE
-  always_ff @(posedge clk) begin
+  lateen_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_valid | rst),
+    .test_enable (test_se),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       now_i  <= '0;
       now_q  <= '0;
@@ -40,7 +50,7 @@ module lateen_tracking_loop (
       last_q <= '0;
       shift  <= '0;
       limit  <= '0;
-    end else if (frame_valid) begin
+    end else begin
       now_i  <= frame_i;
       now_q  <= frame_q;
       last_i <= now_i;
@@ -80,9 +90,19 @@ module lateen_tracking_loop (
     end else begin
       stage <= {stage[4:0], frame_valid & track_enable};
     end
+  end
+
+  lateen_clock_gate u_corr_gate (
+    .clk         (clk),
+    .enable      (stage[5] | fcw_write | rst),
+    .test_enable (test_se),
+    .gated_clk   (corr_clk)
+  );
+
+  always_ff @(posedge corr_clk) begin
     if (rst || fcw_write) begin
       corr <= '0;
-    end else if (stage[5]) begin
+    end else begin
       corr <= corr + step;
     end
   end
