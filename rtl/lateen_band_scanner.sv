@@ -14,7 +14,8 @@ module lateen_band_scanner (
   input  logic               pmap_read_request,
   input  logic [7:0]         pmap_read_address,
   output logic               pmap_read_done,
-  output logic [31:0]        pmap_read_data
+  output logic [31:0]        pmap_read_data,
+  input  logic               test_se
 );
 
   logic [2:0]         dwell_limited;
@@ -107,7 +108,8 @@ module lateen_band_scanner (
     .done       (mixer_done),
     .done_remix (mixer_done_remix),
     .out_i      (mixer_out_i),
-    .out_q      (mixer_out_q)
+    .out_q      (mixer_out_q),
+    .test_se    (test_se)
   );
 
   // INTEGRATE AND DUMP

@@ -119,7 +119,8 @@ module lateen_carrier_path #(
     .done       (mixer_done),
     .done_remix (mixer_done_remix),
     .out_i      (mixer_out_i),
-    .out_q      (mixer_out_q)
+    .out_q      (mixer_out_q),
+    .test_se    (test_se)
   );
 
   // DECIMATOR

@@ -10,7 +10,8 @@ module lateen_mixer (
   output logic               done,        // eight cycles after start
   output logic               done_remix,
   output logic signed [17:0] out_i,
-  output logic signed [17:0] out_q
+  output logic signed [17:0] out_q,
+  input  logic               test_se
 );
 
   logic signed [17:0] held_i;
@@ -43,6 +44,12 @@ module lateen_mixer (
   logic signed [34:0] sum;
   logic signed [17:0] rounded;
   logic signed [17:0] partial_i;
+  logic               result_load;
+
+  logic               held_clk;
+  logic               sum_clk;
+  logic               partial_clk;
+  logic               out_clk;
 
   // SLOT SEQUENCER
   always_ff @(posedge clk) begin
@@ -58,13 +65,24 @@ module lateen_mixer (
     end
   end
 
+  // HELD INPUTS
   always_ff @(posedge clk) begin
     if (start) begin
-      held_i     <= in_i;
-      held_q     <= in_q;
-      held_theta <= theta;
       held_remix <= remix;
     end
+  end
+
+  lateen_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_se),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_i     <= in_i;
+    held_q     <= in_q;
+    held_theta <= theta;
   end
 
   // TABLE LOOKUP
@@ -123,14 +141,22 @@ module lateen_mixer (
     end
     sum_slot  <= product_slot;
     sum_remix <= product_remix;
-    if (product_valid) begin
-      case (product_slot)
-        2'd0:    sum <= product + 35'sd16384;
-        2'd1:    sum <= product_remix ? sum - product : sum + product;
-        2'd2:    sum <= product + 35'sd16384;
-        default: sum <= product_remix ? sum + product : sum - product;
-      endcase
-    end
+  end
+
+  lateen_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_se),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    case (product_slot)
+      2'd0:    sum <= product + 35'sd16384;
+      2'd1:    sum <= product_remix ? sum - product : sum + product;
+      2'd2:    sum <= product + 35'sd16384;
+      default: sum <= product_remix ? sum + product : sum - product;
+    endcase
   end
 
   // ROUND AND SATURATE
@@ -142,25 +168,45 @@ module lateen_mixer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid && sum_slot == 2'd1) begin
-      partial_i <= rounded;
-    end
+  lateen_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (sum_valid & (sum_slot == 2'd1)),
+    .test_enable (test_se),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_i <= rounded;
   end
+
+  assign result_load = sum_valid & (sum_slot == 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       done       <= 1'b0;
       done_remix <= 1'b0;
-      out_i      <= '0;
-      out_q      <= '0;
     end else begin
-      done <= sum_valid & (sum_slot == 2'd3);
-      if (sum_valid && sum_slot == 2'd3) begin
+      done <= result_load;
+      if (result_load) begin
         done_remix <= sum_remix;
-        out_i      <= partial_i;
-        out_q      <= rounded;
       end
+    end
+  end
+
+  lateen_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (result_load | rst),
+    .test_enable (test_se),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= partial_i;
+      out_q <= rounded;
     end
   end
 
