@@ -246,7 +246,8 @@ module lateen_dfe #(
       .remix_valid   (remix_valid[carrier]),
       .remix_i       (remix_i[carrier]),
       .remix_q       (remix_q[carrier]),
-      .track_corr    (track_corr[carrier])
+      .track_corr    (track_corr[carrier]),
+      .test_se       (test_se)
     );
   end
 
@@ -384,7 +385,8 @@ module lateen_dfe #(
     .pmap_read_request (pmap_read_request),
     .pmap_read_address (pmap_read_address),
     .pmap_read_done    (pmap_read_done),
-    .pmap_read_data    (pmap_read_data)
+    .pmap_read_data    (pmap_read_data),
+    .test_se           (test_se)
   );
 
   // MANAGEMENT CROSSING
