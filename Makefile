@@ -153,6 +153,7 @@ CI_PLACED_STEPS := equiv-placed early check-floorplan
 ci: tools-check
 	@failed=""; total=0; \
 	total=$$((total + 1)); $(MAKE) --no-print-directory ci-bench || failed="$$failed ci-bench"; \
+	total=$$((total + 1)); $(MAKE) --no-print-directory gating-test || failed="$$failed gating-test"; \
 	total=$$((total + 1)); \
 	if $(MAKE) --no-print-directory $(PLACED_DEF); then \
 	  for step in $(CI_PLACED_STEPS); do \
@@ -390,7 +391,7 @@ targets-check-bad:
 
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
-OWN_CHECKS     := controller-sim controller-timed reset-x scan-sim clock-check targets-check sdc-exceptions
+OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim clock-check targets-check sdc-exceptions
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:
