@@ -33,7 +33,8 @@ module lateen_coef_port (
 
   output logic [31:0] coef_word,
   output logic        coef_select,
-  output logic [8:0]  coef_alpha
+  output logic [8:0]  coef_alpha,
+  input  logic        test_se
 );
 
   localparam logic [1:0] OP_LOAD_STANDBY = 2'd0;
@@ -58,6 +59,7 @@ module lateen_coef_port (
   logic        refuse;
   logic        issue_read;
   logic        issue_write;
+  logic        write_data_load;
 
   logic [3:0]  fade_length;
   logic        fade_final;
@@ -67,6 +69,10 @@ module lateen_coef_port (
   logic [8:0]  frame_alpha;
   logic [2:0]  select_pipe;
   logic [2:0][8:0] alpha_pipe;
+
+  logic        load_clk;
+  logic        write_data_clk;
+  logic        frame_clk;
 
   // COMMAND CHECK
   always_comb begin
@@ -122,12 +128,19 @@ module lateen_coef_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      load_preset <= cmd_preset;
-      load_index  <= cmd_index;
-      load_value  <= cmd_value;
-    end
+  // The command check puts this enable about six gates after a register. The crossfade and
+  // active-half banks, whose enables add more logic to it, stay on the free-running clock.
+  lateen_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_se),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_preset <= cmd_preset;
+    load_index  <= cmd_index;
+    load_value  <= cmd_value;
   end
 
   always_ff @(posedge clk) begin
@@ -161,15 +174,24 @@ module lateen_coef_port (
     end
   end
 
+  assign write_data_load = (load_state == LOAD_MERGE) | (accept & (cmd_op == OP_LOAD_BOTH));
+
+  lateen_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (test_se),
+    .gated_clk   (write_data_clk)
+  );
+
   // The standby half is the one that the preset's active-half bit does not name.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_data_clk) begin
     if (load_state == LOAD_MERGE) begin
       if (active_half[load_preset]) begin
         sram_write_data <= {coef_word[31:16], load_value};
       end else begin
         sram_write_data <= {load_value, coef_word[15:0]};
       end
-    end else if (accept && cmd_op == OP_LOAD_BOTH) begin
+    end else begin
       sram_write_data <= {cmd_value, cmd_value};
     end
   end
@@ -221,12 +243,19 @@ module lateen_coef_port (
   end
 
   // FRAME PARAMETERS
-  always_ff @(posedge clk) begin
+  lateen_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_start | rst),
+    .test_enable (test_se),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       frame_preset <= '0;
       frame_select <= 1'b0;
       frame_alpha  <= '0;
-    end else if (frame_start) begin
+    end else begin
       frame_preset <= preset;
       frame_select <= active_half[preset];
       frame_alpha  <= (fading && fade_preset == preset) ? alpha_next : 9'd0;

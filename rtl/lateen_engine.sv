@@ -34,7 +34,7 @@ module lateen_engine #(
   output logic [2:0]                    fade_end_carrier,
   output logic [2:0]                    fade_end_preset,
 
-  input  logic                          test_se      // no clock gates in the engine
+  input  logic                          test_se
 );
 
   localparam int SAMPLE_BITS = 36 * NUM_CARRIERS;
@@ -58,8 +58,8 @@ module lateen_engine #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0]           line0_read_data;
   logic [255:0]           line1_read_data;
-  logic                   test_se_unused;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic                   sample_clk;
 
   logic [NUM_CARRIERS-1:0] port_cmd_valid;
   logic [NUM_CARRIERS-1:0] port_done;
@@ -71,8 +71,6 @@ module lateen_engine #(
   logic [NUM_CARRIERS-1:0]      end_pending;
   logic [NUM_CARRIERS-1:0][2:0] end_preset;
   logic [NUM_CARRIERS-1:0]      end_waiting;
-
-  assign test_se_unused = test_se;
 
   // SEQUENCER
   lateen_engine_sequencer u_sequencer (
@@ -98,10 +96,17 @@ module lateen_engine #(
 
   // DELAY LINES
   // The sample register drives the write data pins directly and reads as zero during the clear.
-  always_ff @(posedge clk) begin
+  lateen_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load | rst),
+    .test_enable (test_se),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (rst) begin
       sample_word <= '0;
-    end else if (sample_load) begin
+    end else begin
       for (int c = 0; c < NUM_CARRIERS; c++) begin
         sample_word[36*c +: 36] <= {dec_i[c], dec_q[c]};
       end
@@ -185,7 +190,8 @@ module lateen_engine #(
       .sram_read_data    (sram_read_data),
       .coef_word         (coef_word),
       .coef_select       (coef_select),
-      .coef_alpha        (coef_alpha)
+      .coef_alpha        (coef_alpha),
+      .test_se           (test_se)
     );
 
     lateen_sram_word u_coef (
@@ -217,7 +223,8 @@ module lateen_engine #(
       .round_load       (round_load),
       .result_load      (result_load),
       .filt_i           (filt_i[c]),
-      .filt_q           (filt_q[c])
+      .filt_q           (filt_q[c]),
+      .test_se          (test_se)
     );
   end
 

@@ -11,11 +11,29 @@ module lateen_engine_lane (
   input  logic        round_load,
   input  logic        result_load,
   output logic [17:0] filt_i,
-  output logic [17:0] filt_q
+  output logic [17:0] filt_q,
+  input  logic        test_se
 );
 
   logic [35:0] line0_q;
   logic [35:0] line1_q;
+  logic        round_clk;
+  logic        result_clk;
+
+  // CLOCK GATES
+  lateen_clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (round_load),
+    .test_enable (test_se),
+    .gated_clk   (round_clk)
+  );
+
+  lateen_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load | rst),
+    .test_enable (test_se),
+    .gated_clk   (result_clk)
+  );
 
   // DELAY-LINE READ REGISTERS
   always_ff @(posedge clk) begin
@@ -67,23 +85,19 @@ module lateen_engine_lane (
 
     // ROUND AND SATURATE
     // Adding 2^14 before the shift by 15 only carries into the kept bits when bit 14 is set.
-    always_ff @(posedge clk) begin
-      if (round_load) begin
-        rounded <= 25'(accumulator >>> 15) + 25'(accumulator[14]);
-      end
+    always_ff @(posedge round_clk) begin
+      rounded <= 25'(accumulator >>> 15) + 25'(accumulator[14]);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clk) begin
       if (rst) begin
         result <= '0;
-      end else if (result_load) begin
-        if (rounded[24:17] == {8{rounded[24]}}) begin
-          result <= rounded[17:0];
-        end else if (rounded[24]) begin
-          result <= 18'h20000;
-        end else begin
-          result <= 18'h1ffff;
-        end
+      end else if (rounded[24:17] == {8{rounded[24]}}) begin
+        result <= rounded[17:0];
+      end else if (rounded[24]) begin
+        result <= 18'h20000;
+      end else begin
+        result <= 18'h1ffff;
       end
     end
   end
