@@ -9,13 +9,15 @@ module lateen_carrier_sum #(
   input  logic [NUM_CARRIERS-1:0][17:0] remix_i,
   input  logic [NUM_CARRIERS-1:0][17:0] remix_q,
   output logic                          sum_valid,
-  output logic [35:0]                   sum_word
+  output logic [35:0]                   sum_word,
+  input  logic                          test_se
 );
 
   logic signed [20:0] total_i;
   logic signed [20:0] total_q;
   logic signed [17:0] clipped_i;
   logic signed [17:0] clipped_q;
+  logic               word_clk;
 
   always_comb begin
     total_i = '0;
@@ -33,12 +35,23 @@ module lateen_carrier_sum #(
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
-      sum_word  <= '0;
     end else begin
       sum_valid <= remix_valid;
-      if (remix_valid) begin
-        sum_word <= {clipped_i, clipped_q};
-      end
+    end
+  end
+
+  lateen_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (remix_valid | rst),
+    .test_enable (test_se),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (rst) begin
+      sum_word <= '0;
+    end else begin
+      sum_word <= {clipped_i, clipped_q};
     end
   end
 

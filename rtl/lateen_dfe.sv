@@ -191,7 +191,8 @@ module lateen_dfe #(
     .arrival_valid (arrival_valid),
     .arrival_phase (arrival_phase),
     .arrival_i     (arrival_i),
-    .arrival_q     (arrival_q)
+    .arrival_q     (arrival_q),
+    .test_se       (test_se)
   );
 
   // CARRIER PATHS
@@ -318,7 +319,8 @@ module lateen_dfe #(
     .remix_i     (remix_i),
     .remix_q     (remix_q),
     .sum_valid   (sum_valid),
-    .sum_word    (sum_word)
+    .sum_word    (sum_word),
+    .test_se     (test_se)
   );
 
   lateen_async_fifo #(
