@@ -3,7 +3,8 @@ module lateen_async_fifo #(
   parameter int WIDTH        = 36,
   parameter int DEPTH        = 8,    // power of two, at least 4
   parameter int WRITE_STAGES = 2,
-  parameter int READ_STAGES  = 3
+  parameter int READ_STAGES  = 3,
+  parameter bit WORD_GATES   = 1'b0  // one clock gate per memory word on the write side
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst,
@@ -16,7 +17,8 @@ module lateen_async_fifo #(
   output logic [WIDTH-1:0]       rd_data,
   output logic                   rd_empty,
   output logic [$clog2(DEPTH):0] rd_level,
-  output logic                   rd_restart   // read side held for a reset of either side
+  output logic                   rd_restart,  // read side held for a reset of either side
+  input  logic                   test_se
 );
 
   localparam int ADDR = $clog2(DEPTH);
@@ -34,7 +36,9 @@ module lateen_async_fifo #(
   logic           rd_busy;
   logic           rd_hold;
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [WIDTH-1:0] memory [DEPTH];   // with WORD_GATES each word has its own write block
+  /* verilator lint_on MULTIDRIVEN */
 
   function automatic logic [ADDR:0] to_binary(input logic [ADDR:0] gray);
     logic [ADDR:0] binary;
@@ -84,9 +88,33 @@ module lateen_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      memory[wr_bin[ADDR-1:0]] <= wr_data;
+  // MEMORY WRITE
+  if (WORD_GATES) begin : g_gated
+    for (genvar word = 0; word < DEPTH; word++) begin : g_word
+      logic word_clk;
+
+      lateen_clock_gate u_word_gate (
+        .clk         (wr_clk),
+        .enable      (wr_accept && wr_bin[ADDR-1:0] == ADDR'(word)),
+        .test_enable (test_se),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        memory[word] <= wr_data;
+      end
+    end
+  end else begin : g_plain
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic test_se_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign test_se_unused = test_se;
+
+    always_ff @(posedge wr_clk) begin
+      if (wr_accept) begin
+        memory[wr_bin[ADDR-1:0]] <= wr_data;
+      end
     end
   end
 
@@ -111,11 +139,23 @@ module lateen_async_fifo #(
   logic          rd_blocked;
   logic          rd_accept;
   logic [ADDR:0] rd_bin_next;
+  logic [WIDTH-1:0] rd_word;
+
+  // The read mux loops over the whole array. That keeps readers from inferring a memory with a
+  // single write clock, which the gated words are not.
+  always_comb begin
+    rd_word = '0;
+    foreach (memory[word]) begin
+      if (rd_bin[ADDR-1:0] == ADDR'(word)) begin
+        rd_word = memory[word];
+      end
+    end
+  end
 
   assign rd_blocked  = rd_rst || rd_hold;
   assign rd_empty    = rd_blocked || rd_gray == wr_gray_at_rd;
   assign rd_level    = rd_blocked ? '0 : to_binary(wr_gray_at_rd) - rd_bin;
-  assign rd_data     = rd_empty ? '0 : memory[rd_bin[ADDR-1:0]];
+  assign rd_data     = rd_empty ? '0 : rd_word;
   assign rd_accept   = rd_en && !rd_empty;
   assign rd_bin_next = rd_bin + (ADDR + 1)'(1);
   assign rd_restart  = rd_hold;

@@ -164,7 +164,8 @@ module lateen_dfe #(
     .rd_data (rx_fifo_data),
     .rd_empty(rx_fifo_empty),
     .rd_level(rx_fifo_level),
-    .rd_restart()
+    .rd_restart(),
+    .test_se (test_se)
   );
 
   lateen_toggle_event u_rx_overflow (
@@ -327,7 +328,8 @@ module lateen_dfe #(
     .WIDTH        (36),
     .DEPTH        (16),
     .WRITE_STAGES (3),
-    .READ_STAGES  (2)
+    .READ_STAGES  (2),
+    .WORD_GATES   (1'b1)
   ) u_tx_fifo (
     .wr_clk   (dsp_clock),
     .wr_rst   (dsp_rst_fifo),
@@ -340,7 +342,8 @@ module lateen_dfe #(
     .rd_data  (tx_fifo_data),
     .rd_empty (tx_fifo_empty),
     .rd_level (tx_fifo_level),
-    .rd_restart (tx_fifo_restart)
+    .rd_restart (tx_fifo_restart),
+    .test_se    (test_se)
   );
 
   // TX BACK
