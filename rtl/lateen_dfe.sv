@@ -461,7 +461,8 @@ module lateen_dfe #(
     .pmap_read_request (pmap_read_request),
     .pmap_read_address (pmap_read_address),
     .pmap_read_done    (pmap_read_done),
-    .pmap_read_data    (pmap_read_data)
+    .pmap_read_data    (pmap_read_data),
+    .test_se           (test_se)
   );
 
   // MANAGEMENT UNIT

@@ -61,7 +61,9 @@ module lateen_dsp_regs #(
   output logic                          pmap_read_request,
   output logic [7:0]                    pmap_read_address,
   input  logic                          pmap_read_done,
-  input  logic [31:0]                   pmap_read_data
+  input  logic [31:0]                   pmap_read_data,
+
+  input  logic                          test_se
 );
 
   localparam logic [2:0] OP_WRITE     = 3'd0;
@@ -130,6 +132,8 @@ module lateen_dsp_regs #(
   logic                          event_idle;
   logic [NUM_CARRIERS-1:0]       fading_seen;
   logic [4:0]                    fade_quiet;         // cycles since a fade last ended, stops at 16
+  logic                          event_load;
+  logic                          event_clk;
 
   always_comb begin
     event_any_pending = 1'b0;
@@ -178,9 +182,6 @@ module lateen_dsp_regs #(
       event_pending <= '0;
       if (reset_settled) begin
         event_toggle <= 1'b0;
-        event_carrier <= '0;
-        event_presets <= '0;
-        event_active_half <= '0;
       end
     end else if (mgmt_down) begin
       event_pending <= '0;
@@ -188,12 +189,9 @@ module lateen_dsp_regs #(
       if (event_channel_idle && event_any_pending) begin
         for (int c = 0; c < NUM_CARRIERS; c++) begin
           if (event_next_carrier == 3'(c)) begin
-            event_presets <= event_pending[c];
-            event_active_half <= active_half[c];
             event_pending[c] <= 8'd0;
           end
         end
-        event_carrier <= event_next_carrier;
         event_toggle <= !event_toggle;
       end
 
@@ -204,6 +202,33 @@ module lateen_dsp_regs #(
           end
         end
       end
+    end
+  end
+
+  // EVENT FIELDS
+  assign event_load = (rst && reset_settled)
+                   || (!rst && !mgmt_down && event_channel_idle && event_any_pending);
+
+  lateen_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (test_se),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    if (rst) begin
+      event_carrier <= '0;
+      event_presets <= '0;
+      event_active_half <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (event_next_carrier == 3'(c)) begin
+          event_presets <= event_pending[c];
+          event_active_half <= active_half[c];
+        end
+      end
+      event_carrier <= event_next_carrier;
     end
   end
 
@@ -282,6 +307,32 @@ module lateen_dsp_regs #(
     end
   end
 
+  // LOAD ENABLES
+  logic execute;
+  logic carrier_write;
+  logic request_load;
+  logic result_load;
+  logic answer_load;
+  logic control_load;
+  logic fcw_load;
+  logic limit_load;
+  logic threshold_load;
+  logic value_load;
+  logic pmap_address_load;
+
+  assign execute = (state == EXECUTE);
+  assign carrier_write = execute && op == OP_WRITE && carrier_block;
+  assign request_load = !rst && state == IDLE && !mgmt_down && request_level != ack_toggle;
+  assign result_load = !rst && (execute || (state == WAIT_PMAP && pmap_read_done));
+  assign answer_load = (rst && (request_level != ack_toggle || reset_settled))
+                    || (!rst && state == FINISH && !abandon && !mgmt_down && event_idle);
+  assign control_load = carrier_write && offset == 4'd0 && !control_refused;
+  assign fcw_load = carrier_write && offset == 4'd1;
+  assign limit_load = carrier_write && offset == 4'd2;
+  assign threshold_load = execute && op == OP_WRITE && scan_block && offset == 4'd1;
+  assign value_load = execute && (op == OP_LOAD || op == OP_LOAD_BOTH);
+  assign pmap_address_load = execute && op == OP_PMAP_READ;
+
   // REQUEST EXECUTION
   always_ff @(posedge clk) begin
     cmd_valid <= 1'b0;
@@ -291,30 +342,13 @@ module lateen_dsp_regs #(
     if (rst) begin
       state <= IDLE;
       abandon <= 1'b0;
-      carrier_enable <= '0;
-      track_enable <= '0;
-      track_shift <= '0;
-      preset <= '0;
-      fcw <= '0;
-      step_limit <= '0;
-      fade_limit <= '0;
       scan_enable <= 1'b0;
       dwell <= '0;
-      threshold <= '0;
       cmd_op <= '0;
       cmd_carrier <= '0;
       cmd_preset <= '0;
-      cmd_index <= '0;
-      cmd_value <= '0;
       cmd_length <= '0;
       cmd_active <= '0;
-      pmap_read_address <= '0;
-
-      // A request still open when the reset came is answered IN_RESET.
-      if (request_level != ack_toggle || reset_settled) begin
-        ack_status <= STATUS_IN_RESET;
-        ack_data <= '0;
-      end
       ack_toggle <= request_level;
     end else begin
       // The management side withdraws its open request during its own
@@ -330,42 +364,19 @@ module lateen_dsp_regs #(
         IDLE: begin
           abandon <= 1'b0;
           if (!mgmt_down && request_level != ack_toggle) begin
-            served_level <= request_level;
-            op <= req_op;
-            address <= req_address;
-            data <= req_data;
             state <= EXECUTE;
           end
         end
 
         EXECUTE: begin
           result_status <= STATUS_OK;
-          result_data <= '0;
           state <= FINISH;
           case (op)
             OP_WRITE: begin
               if (carrier_block) begin
                 for (int c = 0; c < NUM_CARRIERS; c++) begin
-                  if (carrier == 3'(c)) begin
-                    case (offset)
-                      4'd0: begin
-                        if (!control_refused) begin
-                          carrier_enable[c] <= data[0];
-                          track_enable[c] <= data[1];
-                          preset[c] <= data[6:4];
-                          track_shift[c] <= data[12:8];
-                        end
-                      end
-                      4'd1: begin
-                        fcw[c] <= data;
-                        fcw_write[c] <= 1'b1;
-                      end
-                      4'd2: begin
-                        step_limit[c] <= data[15:0];
-                        fade_limit[c] <= data[31:16];
-                      end
-                      default: ;
-                    endcase
+                  if (carrier == 3'(c) && offset == 4'd1) begin
+                    fcw_write[c] <= 1'b1;
                   end
                 end
                 if (offset == 4'd0 && control_refused) begin
@@ -391,14 +402,7 @@ module lateen_dsp_regs #(
                   scan_enable <= data[0];
                   dwell <= data[6:4];
                 end
-                if (offset == 4'd1) begin
-                  threshold <= data;
-                end
               end
-            end
-
-            OP_READ: begin
-              result_data <= read_word;
             end
 
             OP_LOAD, OP_LOAD_BOTH: begin
@@ -406,8 +410,6 @@ module lateen_dsp_regs #(
               cmd_op <= (op == OP_LOAD_BOTH) ? ENGINE_LOAD_BOTH : ENGINE_LOAD;
               cmd_carrier <= data[26:24];
               cmd_preset <= data[23:21];
-              cmd_index <= data[20:16];
-              cmd_value <= data[15:0];
               state <= WAIT_ENGINE;
             end
 
@@ -422,7 +424,6 @@ module lateen_dsp_regs #(
 
             OP_PMAP_READ: begin
               pmap_read_request <= 1'b1;
-              pmap_read_address <= data[7:0];
               state <= WAIT_PMAP;
             end
 
@@ -439,7 +440,6 @@ module lateen_dsp_regs #(
 
         WAIT_PMAP: begin
           if (pmap_read_done) begin
-            result_data <= pmap_read_data;
             state <= FINISH;
           end
         end
@@ -451,8 +451,6 @@ module lateen_dsp_regs #(
           if (abandon || mgmt_down) begin
             state <= IDLE;
           end else if (event_idle) begin
-            ack_status <= result_status;
-            ack_data <= result_data;
             ack_toggle <= served_level;
             state <= IDLE;
           end
@@ -460,6 +458,184 @@ module lateen_dsp_regs #(
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // REQUEST CAPTURE
+  logic request_clk;
+
+  lateen_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (test_se),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    served_level <= request_level;
+    op <= req_op;
+    address <= req_address;
+    data <= req_data;
+  end
+
+  // RESULT AND ANSWER
+  logic result_clk;
+  logic answer_clk;
+
+  lateen_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_se),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (state == EXECUTE) begin
+      result_data <= (op == OP_READ) ? read_word : '0;
+    end else begin
+      result_data <= pmap_read_data;
+    end
+  end
+
+  // A request still open when the reset came is answered IN_RESET.
+  lateen_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (test_se),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (rst) begin
+      ack_status <= STATUS_IN_RESET;
+      ack_data <= '0;
+    end else begin
+      ack_status <= result_status;
+      ack_data <= result_data;
+    end
+  end
+
+  // CARRIER REGISTERS
+  // One gate serves every carrier of a register, and D keeps the carrier select. A gate per carrier
+  // would need a block per carrier, each driving a slice of one output port.
+  logic control_clk;
+  logic fcw_clk;
+  logic limit_clk;
+
+  lateen_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load || rst),
+    .test_enable (test_se),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      carrier_enable <= '0;
+      track_enable <= '0;
+      preset <= '0;
+      track_shift <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (carrier == 3'(c)) begin
+          carrier_enable[c] <= data[0];
+          track_enable[c] <= data[1];
+          preset[c] <= data[6:4];
+          track_shift[c] <= data[12:8];
+        end
+      end
+    end
+  end
+
+  lateen_clock_gate u_fcw_gate (
+    .clk         (clk),
+    .enable      (fcw_load || rst),
+    .test_enable (test_se),
+    .gated_clk   (fcw_clk)
+  );
+
+  always_ff @(posedge fcw_clk) begin
+    if (rst) begin
+      fcw <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (carrier == 3'(c)) begin
+          fcw[c] <= data;
+        end
+      end
+    end
+  end
+
+  lateen_clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (limit_load || rst),
+    .test_enable (test_se),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
+    if (rst) begin
+      step_limit <= '0;
+      fade_limit <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (carrier == 3'(c)) begin
+          step_limit[c] <= data[15:0];
+          fade_limit[c] <= data[31:16];
+        end
+      end
+    end
+  end
+
+  // SCANNER AND ENGINE FIELDS
+  logic threshold_clk;
+  logic value_clk;
+  logic pmap_address_clk;
+
+  lateen_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_load || rst),
+    .test_enable (test_se),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    if (rst) begin
+      threshold <= '0;
+    end else begin
+      threshold <= data;
+    end
+  end
+
+  lateen_clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (value_load || rst),
+    .test_enable (test_se),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
+    if (rst) begin
+      cmd_index <= '0;
+      cmd_value <= '0;
+    end else begin
+      cmd_index <= data[20:16];
+      cmd_value <= data[15:0];
+    end
+  end
+
+  lateen_clock_gate u_pmap_address_gate (
+    .clk         (clk),
+    .enable      (pmap_address_load || rst),
+    .test_enable (test_se),
+    .gated_clk   (pmap_address_clk)
+  );
+
+  always_ff @(posedge pmap_address_clk) begin
+    if (rst) begin
+      pmap_read_address <= '0;
+    end else begin
+      pmap_read_address <= data[7:0];
     end
   end
 
