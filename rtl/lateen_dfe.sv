@@ -165,7 +165,8 @@ module lateen_dfe #(
     .rd_data (rx_fifo_data),
     .rd_empty(rx_fifo_empty),
     .rd_level(rx_fifo_level),
-    .rd_restart()
+    .rd_restart(),
+    .test_se (test_se)
   );
 
   lateen_toggle_event u_rx_overflow (
@@ -192,7 +193,8 @@ module lateen_dfe #(
     .arrival_valid (arrival_valid),
     .arrival_phase (arrival_phase),
     .arrival_i     (arrival_i),
-    .arrival_q     (arrival_q)
+    .arrival_q     (arrival_q),
+    .test_se       (test_se)
   );
 
   // CARRIER PATHS
@@ -320,14 +322,16 @@ module lateen_dfe #(
     .remix_i     (remix_i),
     .remix_q     (remix_q),
     .sum_valid   (sum_valid),
-    .sum_word    (sum_word)
+    .sum_word    (sum_word),
+    .test_se     (test_se)
   );
 
   lateen_async_fifo #(
     .WIDTH        (36),
     .DEPTH        (16),
     .WRITE_STAGES (3),
-    .READ_STAGES  (2)
+    .READ_STAGES  (2),
+    .WORD_GATES   (1'b1)
   ) u_tx_fifo (
     .wr_clk   (dsp_clock),
     .wr_rst   (dsp_rst_fifo),
@@ -340,7 +344,8 @@ module lateen_dfe #(
     .rd_data  (tx_fifo_data),
     .rd_empty (tx_fifo_empty),
     .rd_level (tx_fifo_level),
-    .rd_restart (tx_fifo_restart)
+    .rd_restart (tx_fifo_restart),
+    .test_se    (test_se)
   );
 
   // TX BACK
@@ -459,7 +464,8 @@ module lateen_dfe #(
     .pmap_read_request (pmap_read_request),
     .pmap_read_address (pmap_read_address),
     .pmap_read_done    (pmap_read_done),
-    .pmap_read_data    (pmap_read_data)
+    .pmap_read_data    (pmap_read_data),
+    .test_se           (test_se)
   );
 
   // MANAGEMENT UNIT
