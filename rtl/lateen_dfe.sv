@@ -152,7 +152,8 @@ module lateen_dfe #(
     .WIDTH         (36),
     .DEPTH         (8),
     .WRITE_STAGES  (2),
-    .READ_STAGES   (3)
+    .READ_STAGES   (3),
+    .WORD_GATES    (1'b1)
   ) u_rx_fifo (
     .wr_clk  (conv_clock),
     .wr_rst  (conv_rst_fifo),
