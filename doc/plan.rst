@@ -477,46 +477,82 @@ load condition at once.
 Gated banks
 ~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Block clock gates at three carriers
    :header-rows: 1
 
    * - Unit
-     - Banks
-     - Enable (OR the unit's reset)
-   * - CIC decimator
-     - integrator stage ``k``, comb delay ``k``, comb carry, output
-     - the stage's one-hot pipeline bit (``integrate[k-1]``, ``comb[k]``),
-       any comb bit, ``comb[5]``
-   * - CIC interpolator
-     - comb and integrator stages, output
-     - the stage's pipeline bit, as in the decimator
-   * - Mixer, NCO, tracking loop
-     - held operands, phase and correction, loop state
-     - the arrival, the mixer start, the frame strobe
-   * - Filter output store
-     - the two entries of each carrier
-     - the engine's output valid for that entry
+     - Gates
+     - Flops
+     - Banks and enables (each also OR the unit's reset)
+   * - CIC decimator, per carrier
+     - 12
+     - 652
+     - each integrator stage and comb delay on its one-hot pipeline bit,
+       the carry on any comb bit, the output on ``comb[5]``
+   * - CIC interpolator, per carrier
+     - 12
+     - 592
+     - each comb delay and integrator stage on its pipeline bit, the carry
+       on the frame strobe or any comb bit, the output on the last stage
+   * - Mixer, per carrier and in the scanner
+     - 4
+     - 135
+     - held operands on start, sum while products arrive, first rounded
+       product, output once per four slots
+   * - NCO and tracking loop, per carrier
+     - 3
+     - 158
+     - phase on the arrival, frame capture on the strobe, correction on its
+       update or an ``NCO_FCW`` write
+   * - Carrier path store and ``theta_held``, per carrier
+     - 3
+     - 82
+     - each store entry on the engine output for that entry, the held phase
+       on the arrival
    * - Engine
-     - coefficient port words and blend, filter input registers
-     - the port's read or load strobe, the frame start
+     - 16
+     - 573
+     - sample word on its load, each lane's rounded and result words, each
+       coefficient port's load fields, write word and frame fields
    * - Band scanner
-     - bin accumulators and the sweep state
-     - the scanner's sample strobe and bin end
+     - 11
+     - 551
+     - block counters, sums, square operands, power sum, active map, counts
+       and map access, each on its own strobe
+   * - Arrival and carrier sum
+     - 2
+     - 74
+     - the FIFO pop and the remix valid
+   * - tx and rx FIFO words
+     - 24
+     - 864
+     - each word on its own write, write side only
    * - dsp registers
-     - each register of the bank
-     - the write of its address
-   * - tx FIFO
-     - each memory word, write side
-     - the word's write enable
-   * - rx front, tx back
-     - half-band delay lines and their pipeline stages
-     - the half-band's sample strobe
+     - 10
+     - 414
+     - each register family on the write of its address, request and
+       answer fields on their handshake steps
+   * - rx front
+     - 6
+     - 988
+     - HB1 odd and even lines on their phase, HB2 lines and output on each
+       of the four phases
+   * - tx back
+     - 3
+     - 232
+     - the HB4 lines on their slot, the held word
    * - Management unit
-     - master copy, packet buffers, request fields
-     - the word's write or the field's load
+     - 15
+     - 336
+     - master copy per carrier and field on its commit, threshold, pending
+       fades, answer registers
 
-The exact bank list, with each gate's enable and the register count behind
-it, is given by the RTL and counted in the run records.
+In all, 193 block clock gates hold 9,024 of the 14,419 registers. A bank
+with no reset that held its value through a reset in release 1.0 keeps
+doing so: its enable carries ``~rst`` in place of ``| rst``. The HB3 lines
+in the tx back (432 flops) and the management packet buffer (512 flops)
+stay ungated, because their load conditions are deep and the buffer lies
+on the management port path.
 
 Test
 ~~~~
