@@ -33,6 +33,16 @@ define equiv_refused
 	  grep Verdict $(1).log; echo "exit $$status"; [ $$status -eq 1 ]
 endef
 
+# UNIT EQUIVALENCE
+# $(call equiv_unit_command,WORK_DIR,UNIT,RELEASE_FILES,NEW_FILES) is a single shell command for use inside a
+# loop. It synthesizes the unit from both sets of files, proves each netlist against its own RTL, then the new
+# netlist with test_se held low against the release netlist. It prints the module, the verdict and the
+# seconds taken, and exits 0 when equivalent, 1 on a proven difference and 2 when no answer came within
+# EQUIV_UNIT_BUDGET seconds. Any other status is a failed run.
+EQUIV_UNIT_BUDGET  ?= 900
+EQUIV_UNIT_THREADS ?= 4
+equiv_unit_command = tools/equiv_unit.sh $(1) $(2) $(EQUIV_UNIT_THREADS) $(EQUIV_UNIT_BUDGET) $(3) -- $(4)
+
 # LINT
 # The linter knows no Liberty, so the kit cells that the RTL instantiates are declared from the kit's
 # Verilog by their ports alone.
