@@ -33,7 +33,7 @@ define content_stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-.PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad lint sim early ci ci-bench signoff model clean-synth FORCE
+.PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad equiv-release lint sim early ci ci-bench signoff model clean-synth FORCE
 .PHONY: cell-models controller-sim reset-x scan-sim clock-check clock-split targets-check own-checks own-checks-bad
 .PHONY: controller-sim-bad reset-x-bad scan-sim-bad clock-check-bad targets-check-bad
 .PHONY: gating-test gating-test-bad
@@ -45,6 +45,7 @@ help:
 	@echo "make equiv           synthesized netlist against the RTL"
 	@echo "make equiv-placed    placed netlist, with its scan chains, against the RTL"
 	@echo "make equiv-final     final routed netlist, scan held off, against the RTL (part of make signoff)"
+	@echo "make equiv-release   each gated unit, test_se held low, against the RTL of release $(RELEASE_COMMIT)"
 	@echo "make lint            RTL lint"
 	@echo "make sim             testbench on the RTL in the simulator"
 	@echo "make floorplan | place | cts | route | final   layout stages"
@@ -132,6 +133,38 @@ equiv-final-bad:
 	$(PYTHON) tests/cases/equiv_swapped/generate.py --netlist $(FLOW_DIR)/5_final.v --out $(EQUIV_BAD_DIR)/5_final.v
 	$(call equiv_refused,$(EQUIV_BAD_DIR)/work,$(EQUIV_BAD_DIR)/5_final.v,$(SYNTH_DIR)/stages)
 	@echo "refused as it must be"
+
+# RELEASE EQUIVALENCE
+# Each unit that gained clock gates after the release is checked alone against the release RTL, with
+# test_se held low. Every unit runs even when one before it fails.
+RELEASE_COMMIT  := 77d019d
+RELEASE_RTL_DIR := build/release_$(RELEASE_COMMIT)
+EQUIV_UNIT_DIR  := build/equiv_release
+
+# One unit a line, with the parameters that the top gives its instance after a colon.
+EQUIV_UNITS := lateen_carrier_path
+EQUIV_UNITS += lateen_rx_front
+EQUIV_UNITS += lateen_tx_back
+EQUIV_UNITS += lateen_mgmt:NUM_CARRIERS=3
+EQUIV_UNITS += lateen_band_scanner
+
+$(RELEASE_RTL_DIR)/rtl.done:
+	rm -rf $(@D)
+	@mkdir -p $(@D)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(@D)
+	@touch $@
+
+equiv-release: $(RELEASE_RTL_DIR)/rtl.done
+	@failed=""; \
+	for unit in $(EQUIV_UNITS); do \
+	  module=$${unit%%:*}; \
+	  $(call equiv_unit_command,$(EQUIV_UNIT_DIR)/$$module,$$unit,$(RELEASE_RTL_DIR)/rtl/*.sv,$(RTL_FILES)) \
+	    || failed="$$failed $$module"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "$$(($(words $(EQUIV_UNITS)) - count)) passed, $$count failed"; \
+	[ -z "$$failed" ]
 
 # CHECKS
 lint:
