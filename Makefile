@@ -33,7 +33,7 @@ define content_stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-.PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad equiv-release lint sim early ci ci-bench signoff model clean-synth FORCE
+.PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad equiv-release equiv-release-bad lint sim early ci ci-bench signoff model clean-synth FORCE
 .PHONY: cell-models controller-sim reset-x scan-sim clock-check clock-split targets-check own-checks own-checks-bad
 .PHONY: controller-sim-bad reset-x-bad scan-sim-bad clock-check-bad targets-check-bad
 .PHONY: gating-test gating-test-bad
@@ -46,6 +46,7 @@ help:
 	@echo "make equiv-placed    placed netlist, with its scan chains, against the RTL"
 	@echo "make equiv-final     final routed netlist, scan held off, against the RTL (part of make signoff)"
 	@echo "make equiv-release   each gated unit, test_se held low, against the RTL of release $(RELEASE_COMMIT)"
+	@echo "make equiv-release-bad  the carrier path with one load condition left out of a gate, which must fail"
 	@echo "make lint            RTL lint"
 	@echo "make sim             testbench on the RTL in the simulator"
 	@echo "make floorplan | place | cts | route | final   layout stages"
@@ -165,6 +166,20 @@ equiv-release: $(RELEASE_RTL_DIR)/rtl.done
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	echo "$$(($(words $(EQUIV_UNITS)) - count)) passed, $$count failed"; \
 	[ -z "$$failed" ]
+
+# The bad input leaves the frequency word write out of the correction gate of the tracking loop, inside the
+# carrier path. It must end in a proven difference, not in an undecided or crashed run.
+EQUIV_RELEASE_BAD_DIR := $(EQUIV_UNIT_DIR)/dropped
+EQUIV_RELEASE_BAD_RTL := $(EQUIV_RELEASE_BAD_DIR)/lateen_tracking_loop.sv
+
+$(EQUIV_RELEASE_BAD_RTL): rtl/lateen_tracking_loop.sv tests/cases/equiv_release_dropped/dropped.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< tests/cases/equiv_release_dropped/dropped.patch > $@ || { rm -f $@; exit 1; }
+
+equiv-release-bad: $(RELEASE_RTL_DIR)/rtl.done $(EQUIV_RELEASE_BAD_RTL)
+	@$(call equiv_unit_command,$(EQUIV_RELEASE_BAD_DIR)/lateen_carrier_path,lateen_carrier_path,$(RELEASE_RTL_DIR)/rtl/*.sv,\
+	  $(filter-out rtl/lateen_tracking_loop.sv,$(RTL_FILES)) $(EQUIV_RELEASE_BAD_RTL)); status=$$?; \
+	  echo "exit $$status"; [ $$status -eq 1 ] && echo "refused as it must be"
 
 # CHECKS
 lint:
