@@ -178,6 +178,15 @@ floorplan targets, and the flattened mode SDCs against their sources.
 `make release-views` and `make release-reports` renew `release/`, and
 `make pictures` the pictures in `doc/`.
 
+`make equiv-release` checks every unit that has gained clock gates since
+release 1.0.1 (`77d019d`) against the RTL of that release, with `test_se`
+held low, one unit at a time. It prints one line for each unit and passes
+only when every unit is proved equivalent. The units are listed in
+`EQUIV_UNITS` in the Makefile, one a line, with the parameters of their
+instance. `make equiv-release-bad` leaves the frequency word write out of
+the tracking loop's correction gate and must be refused. The steps behind
+it are described in `tools/README.rst`.
+
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS signs the block off), OpenROAD and OpenSTA, KLayout, Verilator,
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the team's
