@@ -9,10 +9,21 @@ shift 4
 
 # UNIT
 # A unit is a module name, with the parameters of its instance after a colon (NUM_CARRIERS=3 or
-# WIDTH=36,DEPTH=16).
+# WIDTH=36,DEPTH=16), and after a second colon those that only the gated RTL has (WORD_GATES=1).
 module=${unit%%:*}
 parameters=-
-[[ $unit == *:* ]] && parameters=${unit#*:}
+new_parameters=-
+if [[ $unit == *:* ]]; then
+    rest=${unit#*:}
+    parameters=${rest%%:*}
+    new_parameters=$parameters
+    if [[ $rest == *:* ]]; then
+        new_parameters=$parameters,${rest#*:}
+    fi
+fi
+[ -n "$parameters" ] || parameters=-
+new_parameters=${new_parameters#,}
+[ -n "$new_parameters" ] || new_parameters=-
 
 # SOURCES
 # The release files come first, then the new ones, parted by "--".
@@ -42,7 +53,7 @@ verdict() {
 synth_script=$(dirname "$0")/synth_unit.tcl
 gatesyn "$synth_script" "$work/release" "$module" "$parameters" "$threads" "${release_files[@]}" \
     > "$work/synth_release.log" 2>&1 || verdict "release synthesis failed" 5
-gatesyn "$synth_script" "$work/new" "$module" "$parameters" "$threads" "${new_files[@]}" \
+gatesyn "$synth_script" "$work/new" "$module" "$new_parameters" "$threads" "${new_files[@]}" \
     > "$work/synth_new.log" 2>&1 || verdict "synthesis failed" 5
 for side in release new; do
     cp "$work/$side/$module.v" "$work/in/$side.v"
@@ -83,17 +94,19 @@ lib_flags=()
 for lib in "${libs[@]}"; do
     lib_flags+=(--lib "$lib")
 done
-parameter_flags=()
-if [ "$parameters" != - ]; then
-    IFS=, read -ra pairs <<< "$parameters"
+flags_of() {
+    [ "$1" = - ] && return
+    IFS=, read -ra pairs <<< "$1"
     for pair in "${pairs[@]}"; do
-        parameter_flags+=(-G "$pair")
+        printf -- '-G\n%s\n' "$pair"
     done
-fi
+}
+mapfile -t parameter_flags < <(flags_of "$parameters")
+mapfile -t new_parameter_flags < <(flags_of "$new_parameters")
 gatesyn ref --top "$module" "${parameter_flags[@]}" "${lib_flags[@]}" --threads "$threads" \
     --findings "$work/in/release_rtl.findings" -o "$work/in/release_rtl.v" "${release_files[@]}" \
     > "$work/ref_release.log" 2>&1 || verdict "release reference failed" 4
-gatesyn ref --top "$module" "${parameter_flags[@]}" "${lib_flags[@]}" --threads "$threads" \
+gatesyn ref --top "$module" "${new_parameter_flags[@]}" "${lib_flags[@]}" --threads "$threads" \
     --findings "$work/in/new_rtl.findings" -o "$work/in/new_rtl.v" "${new_files[@]}" \
     > "$work/ref_new.log" 2>&1 || verdict "reference failed" 4
 
