@@ -148,6 +148,12 @@ EQUIV_UNITS += lateen_rx_front
 EQUIV_UNITS += lateen_tx_back
 EQUIV_UNITS += lateen_mgmt:NUM_CARRIERS=3
 EQUIV_UNITS += lateen_band_scanner
+EQUIV_UNITS += lateen_engine:NUM_CARRIERS=3
+EQUIV_UNITS += lateen_dsp_regs:NUM_CARRIERS=3
+EQUIV_UNITS += lateen_arrival
+EQUIV_UNITS += lateen_carrier_sum:NUM_CARRIERS=3
+EQUIV_UNITS += lateen_async_fifo:WIDTH=36,DEPTH=8,WRITE_STAGES=2,READ_STAGES=3:WORD_GATES=1
+EQUIV_UNITS += lateen_async_fifo:WIDTH=36,DEPTH=16,WRITE_STAGES=3,READ_STAGES=2:WORD_GATES=1
 
 $(RELEASE_RTL_DIR)/rtl.done:
 	rm -rf $(@D)
@@ -158,9 +164,9 @@ $(RELEASE_RTL_DIR)/rtl.done:
 equiv-release: $(RELEASE_RTL_DIR)/rtl.done
 	@failed=""; \
 	for unit in $(EQUIV_UNITS); do \
-	  module=$${unit%%:*}; \
-	  $(call equiv_unit_command,$(EQUIV_UNIT_DIR)/$$module,$$unit,$(RELEASE_RTL_DIR)/rtl/*.sv,$(RTL_FILES)) \
-	    || failed="$$failed $$module"; \
+	  name=$$(echo $$unit | tr ':,=' '_-_'); \
+	  $(call equiv_unit_command,$(EQUIV_UNIT_DIR)/$$name,$$unit,$(RELEASE_RTL_DIR)/rtl/*.sv,$(RTL_FILES)) \
+	    || failed="$$failed $$name"; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
