@@ -169,7 +169,7 @@ named here, and CI runs the equivalence of the placed netlist.
      - rx FIFO write pointer and words, tx FIFO read pointer and the conv
        reset state into the dsp domain, bounded by the faster period
      - crossings ``synchroniser`` (``u_rx_fifo.wr_gray``,
-       ``u_rst_dsp.stage``) and ``qualified`` (``u_rx_fifo.memory``)
+       ``u_rst_dsp.stage``) and ``qualified`` (``u_rx_fifo.g_gated``, the FIFO words)
    * - all modes, flow
      - ``dsp_clk`` to ``conv_clk``
      - maximum delay 904.22 ps, clock latency ignored, and false path for
@@ -177,7 +177,7 @@ named here, and CI runs the equivalence of the placed netlist.
      - tx FIFO write pointer and words, rx FIFO read pointer and the dsp
        reset state into the converter domain
      - crossings ``synchroniser`` (``u_rx_fifo.wr_gray``,
-       ``u_rst_dsp.stage``) and ``qualified`` (``u_rx_fifo.memory``)
+       ``u_rst_dsp.stage``) and ``qualified`` (``u_rx_fifo.g_gated``, the FIFO words)
    * - all modes, flow
      - ``mgmt_clk`` to ``dsp_clk``
      - maximum delay 904.22 ps, clock latency ignored, and false path for

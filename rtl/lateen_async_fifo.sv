@@ -36,9 +36,7 @@ module lateen_async_fifo #(
   logic           rd_busy;
   logic           rd_hold;
 
-  /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] memory [DEPTH];   // with WORD_GATES each word has its own write block
-  /* verilator lint_on MULTIDRIVEN */
+  logic [WIDTH-1:0] memory [DEPTH];   // with WORD_GATES, wires from the gated words
 
   function automatic logic [ADDR:0] to_binary(input logic [ADDR:0] gray);
     logic [ADDR:0] binary;
@@ -100,9 +98,15 @@ module lateen_async_fifo #(
         .gated_clk   (word_clk)
       );
 
+      // Each word is a register of its own, because an array written on several clocks is left unmapped
+      // by some RTL readers.
+      logic [WIDTH-1:0] stored;
+
       always_ff @(posedge word_clk) begin
-        memory[word] <= wr_data;
+        stored <= wr_data;
       end
+
+      assign memory[word] = stored;
     end
   end else begin : g_plain
     /* verilator lint_off UNUSEDSIGNAL */
@@ -141,8 +145,7 @@ module lateen_async_fifo #(
   logic [ADDR:0] rd_bin_next;
   logic [WIDTH-1:0] rd_word;
 
-  // The read mux loops over the whole array. That keeps readers from inferring a memory with a
-  // single write clock, which the gated words are not.
+  // READ MUX
   always_comb begin
     rd_word = '0;
     foreach (memory[word]) begin

@@ -140,7 +140,7 @@ module lateen_carrier_path #(
   // FILTER OUTPUT STORE
   // e[n] waits here for the strobe of frame n + 2, and e[n + 1] can land on either side of that
   // strobe, so the two entries alternate by frame. The first two strobes use zero. Each entry has
-  // its own gate, open once every two frames.
+  // its own gate, open once every two frames, and is a register of its own.
   for (genvar slot = 0; slot < 2; slot++) begin : g_store
     lateen_clock_gate u_gate (
       .clk         (clk),
@@ -149,10 +149,16 @@ module lateen_carrier_path #(
       .gated_clk   (store_clk[slot])
     );
 
+    logic signed [17:0] entry_i;
+    logic signed [17:0] entry_q;
+
     always_ff @(posedge store_clk[slot]) begin
-      store_i[slot] <= filt_i;
-      store_q[slot] <= filt_q;
+      entry_i <= filt_i;
+      entry_q <= filt_q;
     end
+
+    assign store_i[slot] = entry_i;
+    assign store_q[slot] = entry_q;
   end
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module lateen_cic_decimator (
   input  logic               test_se
 );
 
-  logic signed [27:0] integrator_i [5];
+  logic signed [27:0] integrator_i [5];   // wires from the stage registers
   logic signed [27:0] integrator_q [5];
   logic signed [27:0] delay_i [5];
   logic signed [27:0] delay_q [5];
@@ -47,7 +47,8 @@ module lateen_cic_decimator (
   // INTEGRATORS
   // Stage k adds the value stage k-1 wrote one cycle earlier, which gives the same sums as a
   // same-arrival cascade without five adders in one path. Each stage has its own gate, open in the
-  // one cycle of each arrival that the stage loads.
+  // one cycle of each arrival that the stage loads. Each stage is a register of its own, because an
+  // array written on several clocks is left unmapped by some RTL readers.
   lateen_clock_gate u_integrator_gate (
     .clk         (clk),
     .enable      (sample_valid | rst),
@@ -55,15 +56,21 @@ module lateen_cic_decimator (
     .gated_clk   (integrator_clk[0])
   );
 
+  logic signed [27:0] first_i;
+  logic signed [27:0] first_q;
+
   always_ff @(posedge integrator_clk[0]) begin
     if (rst) begin
-      integrator_i[0] <= '0;
-      integrator_q[0] <= '0;
+      first_i <= '0;
+      first_q <= '0;
     end else begin
-      integrator_i[0] <= integrator_i[0] + 28'(sample_i);
-      integrator_q[0] <= integrator_q[0] + 28'(sample_q);
+      first_i <= first_i + 28'(sample_i);
+      first_q <= first_q + 28'(sample_q);
     end
   end
+
+  assign integrator_i[0] = first_i;
+  assign integrator_q[0] = first_q;
 
   for (genvar k = 1; k < 5; k++) begin : g_integrator
     lateen_clock_gate u_gate (
@@ -73,15 +80,21 @@ module lateen_cic_decimator (
       .gated_clk   (integrator_clk[k])
     );
 
+    logic signed [27:0] stage_i;
+    logic signed [27:0] stage_q;
+
     always_ff @(posedge integrator_clk[k]) begin
       if (rst) begin
-        integrator_i[k] <= '0;
-        integrator_q[k] <= '0;
+        stage_i <= '0;
+        stage_q <= '0;
       end else begin
-        integrator_i[k] <= integrator_i[k] + integrator_i[k-1];
-        integrator_q[k] <= integrator_q[k] + integrator_q[k-1];
+        stage_i <= stage_i + integrator_i[k-1];
+        stage_q <= stage_q + integrator_q[k-1];
       end
     end
+
+    assign integrator_i[k] = stage_i;
+    assign integrator_q[k] = stage_q;
   end
 
   // COMBS
@@ -93,15 +106,21 @@ module lateen_cic_decimator (
     .gated_clk   (delay_clk[0])
   );
 
+  logic signed [27:0] first_delay_i;
+  logic signed [27:0] first_delay_q;
+
   always_ff @(posedge delay_clk[0]) begin
     if (rst) begin
-      delay_i[0] <= '0;
-      delay_q[0] <= '0;
+      first_delay_i <= '0;
+      first_delay_q <= '0;
     end else begin
-      delay_i[0] <= integrator_i[4];
-      delay_q[0] <= integrator_q[4];
+      first_delay_i <= integrator_i[4];
+      first_delay_q <= integrator_q[4];
     end
   end
+
+  assign delay_i[0] = first_delay_i;
+  assign delay_q[0] = first_delay_q;
 
   for (genvar k = 1; k < 5; k++) begin : g_comb
     lateen_clock_gate u_gate (
@@ -111,15 +130,21 @@ module lateen_cic_decimator (
       .gated_clk   (delay_clk[k])
     );
 
+    logic signed [27:0] stage_i;
+    logic signed [27:0] stage_q;
+
     always_ff @(posedge delay_clk[k]) begin
       if (rst) begin
-        delay_i[k] <= '0;
-        delay_q[k] <= '0;
+        stage_i <= '0;
+        stage_q <= '0;
       end else begin
-        delay_i[k] <= carry_i;
-        delay_q[k] <= carry_q;
+        stage_i <= carry_i;
+        stage_q <= carry_q;
       end
     end
+
+    assign delay_i[k] = stage_i;
+    assign delay_q[k] = stage_q;
   end
 
   lateen_clock_gate u_carry_gate (

@@ -12,12 +12,12 @@ module lateen_cic_interpolator (
   input  logic               test_se
 );
 
-  logic signed [22:0] delay_i [5];           // D5 of 18-bit inputs fits in 23 bits
+  logic signed [22:0] delay_i [5];           // D5 of 18-bit inputs fits in 23 bits; wires from the stages
   logic signed [22:0] delay_q [5];
   logic signed [22:0] carry_i;
   logic signed [22:0] carry_q;
   logic [3:0]         comb;
-  logic signed [27:0] integrator_i [5];
+  logic signed [27:0] integrator_i [5];      // wires from the stage registers
   logic signed [27:0] integrator_q [5];
   logic [9:0]         integrate;
   logic               strobe_held;
@@ -45,7 +45,9 @@ module lateen_cic_interpolator (
   end
 
   // COMBS
-  // Each delay opens once per frame and the carry on each of the five comb steps.
+  // Each delay opens once per frame and the carry on each of the five comb steps. Each stage is a
+  // register of its own, because an array written on several clocks is left unmapped by some RTL
+  // readers.
   lateen_clock_gate u_delay_gate (
     .clk         (clk),
     .enable      (frame_valid | rst),
@@ -53,15 +55,21 @@ module lateen_cic_interpolator (
     .gated_clk   (delay_clk[0])
   );
 
+  logic signed [22:0] first_delay_i;
+  logic signed [22:0] first_delay_q;
+
   always_ff @(posedge delay_clk[0]) begin
     if (rst) begin
-      delay_i[0] <= '0;
-      delay_q[0] <= '0;
+      first_delay_i <= '0;
+      first_delay_q <= '0;
     end else begin
-      delay_i[0] <= 23'(frame_i);
-      delay_q[0] <= 23'(frame_q);
+      first_delay_i <= 23'(frame_i);
+      first_delay_q <= 23'(frame_q);
     end
   end
+
+  assign delay_i[0] = first_delay_i;
+  assign delay_q[0] = first_delay_q;
 
   for (genvar k = 1; k < 5; k++) begin : g_comb
     lateen_clock_gate u_gate (
@@ -71,15 +79,21 @@ module lateen_cic_interpolator (
       .gated_clk   (delay_clk[k])
     );
 
+    logic signed [22:0] stage_i;
+    logic signed [22:0] stage_q;
+
     always_ff @(posedge delay_clk[k]) begin
       if (rst) begin
-        delay_i[k] <= '0;
-        delay_q[k] <= '0;
+        stage_i <= '0;
+        stage_q <= '0;
       end else begin
-        delay_i[k] <= carry_i;
-        delay_q[k] <= carry_q;
+        stage_i <= carry_i;
+        stage_q <= carry_q;
       end
     end
+
+    assign delay_i[k] = stage_i;
+    assign delay_q[k] = stage_q;
   end
 
   lateen_clock_gate u_carry_gate (
@@ -115,15 +129,21 @@ module lateen_cic_interpolator (
     .gated_clk   (integrator_clk[0])
   );
 
+  logic signed [27:0] first_i;
+  logic signed [27:0] first_q;
+
   always_ff @(posedge integrator_clk[0]) begin
     if (rst) begin
-      integrator_i[0] <= '0;
-      integrator_q[0] <= '0;
+      first_i <= '0;
+      first_q <= '0;
     end else begin
-      integrator_i[0] <= integrator_i[0] + (strobe_held ? 28'(carry_i) : 28'sd0);
-      integrator_q[0] <= integrator_q[0] + (strobe_held ? 28'(carry_q) : 28'sd0);
+      first_i <= first_i + (strobe_held ? 28'(carry_i) : 28'sd0);
+      first_q <= first_q + (strobe_held ? 28'(carry_q) : 28'sd0);
     end
   end
+
+  assign integrator_i[0] = first_i;
+  assign integrator_q[0] = first_q;
 
   for (genvar k = 1; k < 5; k++) begin : g_integrator
     lateen_clock_gate u_gate (
@@ -133,15 +153,21 @@ module lateen_cic_interpolator (
       .gated_clk   (integrator_clk[k])
     );
 
+    logic signed [27:0] stage_i;
+    logic signed [27:0] stage_q;
+
     always_ff @(posedge integrator_clk[k]) begin
       if (rst) begin
-        integrator_i[k] <= '0;
-        integrator_q[k] <= '0;
+        stage_i <= '0;
+        stage_q <= '0;
       end else begin
-        integrator_i[k] <= integrator_i[k] + integrator_i[k-1];
-        integrator_q[k] <= integrator_q[k] + integrator_q[k-1];
+        stage_i <= stage_i + integrator_i[k-1];
+        stage_q <= stage_q + integrator_q[k-1];
       end
     end
+
+    assign integrator_i[k] = stage_i;
+    assign integrator_q[k] = stage_q;
   end
 
   // ROUND AND SATURATE
