@@ -61,18 +61,23 @@ for side in release new; do
 done
 
 # TEST ENABLE
-# The release has no test_se port, so a copy of the new netlist turns it into a wire held at 0. That is
-# the functional state in which the gated unit must act as the release did.
-python3 - "$work/in/new.v" "$work/in/new_tied.v" <<'PY' || verdict "no test_se input" 5
+# A copy of the new netlist turns test_se into a wire held at 0, the functional state in which the gated
+# unit must act as the release did. A release unit that already had the port (unused there) is tied alike.
+tie_test_enable() {
+    python3 - "$1" "$2" "$3" <<'PY'
 import re, sys
-text = open(sys.argv[1]).read()
+source, target, required = sys.argv[1], sys.argv[2], sys.argv[3] == "required"
+text = open(source).read()
 head, body = text.split(";", 1)
 head, count = re.subn(r"\s*,\s*test_se\b", "", head, count=1)
 body, declared = re.subn(r"\n(\s*)input test_se;", r"\n\1wire test_se;\n\1assign test_se = 1'b0;", body, count=1)
-if count != 1 or declared != 1:
-    sys.exit("no test_se input in " + sys.argv[1])
-open(sys.argv[2], "w").write(head + ";" + body)
+if count != declared or (required and count != 1):
+    sys.exit("no test_se input in " + source)
+open(target, "w").write(head + ";" + body)
 PY
+}
+tie_test_enable "$work/in/new.v" "$work/in/new_tied.v" required || verdict "no test_se input" 5
+tie_test_enable "$work/in/release.v" "$work/in/release_tied.v" optional || verdict "release test_se unreadable" 5
 
 # CLOCKS
 # Clock inputs are named clk or end in _clk.
@@ -161,7 +166,7 @@ done
 # Registers are free and the clock gates read as enables, so each gated bank is compared with its release
 # register through the gate's enable.
 seconds=$((budget - ($(date +%s) - start)))
-write_job equiv_gated "'in/release.v'" "'in/new_tied.v'" $seconds "clock_gates: as_enables"
+write_job equiv_gated "'in/release_tied.v'" "'in/new_tied.v'" $seconds "clock_gates: as_enables"
 run_job equiv_gated $seconds
 status=$?
 case $status in
