@@ -109,6 +109,15 @@ decided something stands beside this table.
      -
      -
      -
+   * - 011
+     - ``ddeb699``
+     - gated layout, GDS, whole sign-off (rtl failed)
+     - +31.0
+     - 0
+     - +6.9
+     - 1
+     - 0
+     - 11,897
 
 Records:
 
@@ -131,3 +140,6 @@ Records:
   saving expected from one clock gate per bank.
 - ``010-gated-tree-trial.rst``: how the tree builder treats clock gates,
   and the two-call tree that balances gated registers.
+- ``011-first-gated-signoff.rst``: the first gated layout, its power and
+  clock figures, and the RTL reader's failure on arrays written on several
+  clocks.
