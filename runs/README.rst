@@ -115,7 +115,7 @@ decided something stands beside this table.
      - +31.0
      - 0
      - +6.9
-     - 1
+     - 0
      - 0
      - 11,897
 
