@@ -84,7 +84,7 @@ reason = "reset state of one domain, seen as a level by the other"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.g_gated", "u_tx_fifo.g_gated"]
+from = ["u_rx_fifo.g_gated.g_word[*].stored", "u_tx_fifo.g_gated.g_word[*].stored"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
