@@ -63,6 +63,7 @@ help:
 	@echo "make signoff         full sign-off on the final layout, then equiv-final and own-checks"
 	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree and layout targets"
 	@echo "make clock-split     clock insertion by stage (controller, trunk, fan-out) and SRAM clock advance"
+	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
 	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
@@ -428,6 +429,25 @@ clock-check-bad:
 	$(PYTHON) tests/cases/clock_detached/generate.py --netlist $(FINAL_NETLIST) --out $(CHECK_DIR)/clock_detached/5_final.v
 	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_detached/5_final.v \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_detached CLOCK_RUNS=func_SS; test $$? -ne 0 && echo "refused as it must be"
+
+# CLOCK-GATING SLACK
+# Worst setup and hold at the block clock gates' enable pins, for each mode and corner. A report, not a
+# check: sign-off times these pins with every other endpoint.
+GATING_DIR_SLACK := $(CHECK_DIR)/gating_slack
+GATING_RUNS      := $(foreach mode,func shift capture,$(foreach corner,SS FF,$(mode)_$(corner)))
+
+.PHONY: gating-slack
+gating-slack:
+	$(call need_files,$(FINAL_NETLIST) $(FINAL_SPEF))
+	@mkdir -p $(GATING_DIR_SLACK)
+	@for run in $(GATING_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  GATING_MODE=$$mode GATING_CORNER=$$corner GATING_NETLIST=$(FINAL_NETLIST) GATING_SPEF=$(FINAL_SPEF) \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR) -no_init -exit -threads 1 scripts/gating_slack.tcl \
+	    > $(GATING_DIR_SLACK)/$$run.log 2>&1; \
+	  grep -q 'GATING SLACK DONE' $(GATING_DIR_SLACK)/$$run.log || { tail -5 $(GATING_DIR_SLACK)/$$run.log; exit 1; }; \
+	  grep '^gating ' $(GATING_DIR_SLACK)/$$run.log; \
+	done
 
 # LAYOUT TARGETS
 VT_SHARE_LIMIT := 28

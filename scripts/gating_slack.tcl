@@ -1,0 +1,40 @@
+set mode $::env(GATING_MODE)
+set corner $::env(GATING_CORNER)
+
+# LIBRARIES
+source [file join [file dirname [info script]] corner_libraries.tcl]
+
+# DESIGN
+read_verilog $::env(GATING_NETLIST)
+link_design lateen_dfe
+read_spef $::env(GATING_SPEF)
+set clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# GATE ENABLES
+# The block clock gates' enable pins; the controllers' own gates are timed with the rest.
+set enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {![string match u_ctrl_* [get_full_name $gate]]} {
+        lappend enables [get_pins -of_objects $gate -filter "name == ENA"]
+    }
+}
+if {[llength $enables] == 0} {
+    puts "GATING SLACK FAIL no block clock gate"
+    exit 1
+}
+
+# WORST SLACK
+# Setup is read at every corner and hold too, so one session gives both.
+foreach side {max min} check {setup hold} {
+    set path_end [lindex [find_timing_paths -to $enables -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end eq ""} {
+        puts "GATING SLACK FAIL no $check path to a gate enable"
+        exit 1
+    }
+    puts [format "gating %-7s %-3s %-5s %8.1f ps  %s -> %s" $mode $corner $check [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+puts "gates [llength $enables]"
+puts "GATING SLACK DONE $mode $corner"
