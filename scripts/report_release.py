@@ -155,8 +155,9 @@ def timing_reports(args):
 # CLOCK TREE
 CLOCK_HEADER = re.compile(r"mode\s+corner\s+clock\s+sinks\s+min ps\s+max ps\s+skew$")
 CLOCK_ROW = re.compile(r"(func|capture)\s+(SS|FF|TT)\s+(\w+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(ok|FAIL)?$")
-CLOCK_OTHER = re.compile(r"  (earliest|latest)\s+\S+$|\d+ sinks timed on the falling edge$|largest slew at a sink "
-                         r"[\d.]+ ps .*$|FAIL .*$")
+CLOCK_OTHER = re.compile(r"  (earliest|latest)\s+\S+$|\d+ sinks timed on the falling edge$|FAIL .*$")
+CLOCK_GATES = re.compile(r"  gates (\d+), clock pins from (-?[\d.]+) to (-?[\d.]+) ps ?(ok|FAIL)?$")
+CLOCK_SLEW = re.compile(r"largest slew on the tree ([\d.]+) ps over (\d+) pins, at (\S+) \(no SDC limit on clock-path slew\)$")
 CLOCK_LIMITS = re.compile(r"limits: (.*)$")
 CLOCK_VERDICT = re.compile(r"CLOCK CHECK (PASS|FAIL) (\w+) (\w+)$")
 
@@ -170,11 +171,17 @@ def read_clock_log(path):
     starts = [number for number, line in enumerate(lines) if CLOCK_HEADER.match(line)]
     if len(starts) != 1:
         raise ReportError(f"{path}: {len(starts)} table headers of the clock check")
-    rows, limits, verdict, status = [], None, None, None
+    rows, gates, slew, limits, verdict, status = [], [], None, None, None, None
     for number, line in enumerate(lines[starts[0] + 1:], starts[0] + 2):
         row = CLOCK_ROW.match(line)
         if row:
             rows.append(row.groups())
+        elif CLOCK_GATES.match(line):
+            if not rows:
+                raise ReportError(f"{path} line {number}: gates before any clock row")
+            gates.append(rows[-1][:3] + CLOCK_GATES.match(line).groups())
+        elif CLOCK_SLEW.match(line):
+            slew = CLOCK_SLEW.match(line).groups()
         elif CLOCK_LIMITS.match(line):
             limits = CLOCK_LIMITS.match(line).group(1)
         elif CLOCK_VERDICT.match(line):
@@ -183,35 +190,53 @@ def read_clock_log(path):
             status = int(line.split()[1])
         elif not CLOCK_OTHER.match(line):
             raise ReportError(f"{path} line {number}: not read: {line[:100]}")
-    if not rows or limits is None or verdict is None or status is None:
+    if not rows or slew is None or limits is None or verdict is None or status is None:
         raise ReportError(f"{path}: the clock check did not finish")
     if (verdict[0] == "PASS") != (status == 0):
         raise ReportError(f"{path}: {verdict[0]} with exit status {status}")
-    return rows, limits, verdict
+    return rows, gates, slew, limits, verdict
 
 
 def clock_report(args):
     lines = header("Clock insertion and skew", args.layout)
     rows = [("mode", "corner", "clock", "sinks", "earliest", "latest", "skew", "limits")]
+    gate_rows = [("mode", "corner", "clock", "gates", "earliest", "latest", "limits")]
+    slew_rows = [("mode", "corner", "pins", "largest slew", "at")]
     limits, verdicts = set(), []
     for path in args.logs:
-        log_rows, log_limits, verdict = read_clock_log(path)
+        log_rows, log_gates, slew, log_limits, verdict = read_clock_log(path)
         limits.add(log_limits)
         verdicts.append(f"{verdict[1]} {verdict[2]} {verdict[0].lower()}")
         for mode, corner, clock, sinks, earliest, latest, skew, judged in log_rows:
             rows.append((mode, corner, clock, sinks, earliest, latest, skew, judged or "-"))
+        for mode, corner, clock, count, earliest, latest, judged in log_gates:
+            gate_rows.append((mode, corner, clock, count, earliest, latest, judged or "-"))
+        slew_rows.append((verdict[1], verdict[2], slew[1], slew[0], slew[2]))
     if len(limits) != 1:
         raise ReportError(f"the logs name different limits: {sorted(limits)}")
     lines += [
         "The project's clock tree check (make clock-check) times each mode and corner in a session of the",
         "router's timer, on the final netlist with its SPEF. Insertion is the clock arrival at the clock pins",
-        "of the registers and SRAMs, from the clock port, in ps. The controllers' own flops are left out.",
+        "of the registers and SRAMs, from the clock port, in ps, and skew is taken over them. The controllers'",
+        "own flops are left out.",
         "Shift mode is not checked, since every register then runs on scan_clk. The check's limits are:",
         "",
         f"  {limits.pop()}",
         "",
     ]
     lines += table(rows, right=(3, 4, 5, 6))
+    lines += [
+        "",
+        "Clock pins of the block clock gates, held to the insertion limit alone, in ps:",
+        "",
+    ]
+    lines += table(gate_rows, right=(3, 4, 5))
+    lines += [
+        "",
+        "Largest slew over every pin of the clock trees, in ps (the SDC sets no clock-path limit):",
+        "",
+    ]
+    lines += table(slew_rows, right=(2, 3))
     lines += ["", "Verdicts: " + ", ".join(verdicts) + "."]
     write(os.path.join(args.out, "clock.txt"), lines)
 
