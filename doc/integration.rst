@@ -2,17 +2,18 @@ Integration notes
 =================
 
 Lateen-DFE is handed over as one hard block, ``lateen_dfe``, with three
-carrier paths, 238.68 x 121.50 um on ASAP7. It has three asynchronous
+carrier paths, 232.74 x 118.53 um on ASAP7. It has three asynchronous
 functional clocks, one reset per clock domain, a scan clock with eight
-chains, and one pair of supply nets. The ports and registers are given in
-the interface notes (Lateen-DFE interface) and the function in the
-specification (Lateen-DFE specification).
+chains, and one pair of supply nets. In release 1.1 most of its registers
+are clocked through block clock gates (see Clock gating). The ports and
+registers are given in the interface notes (Lateen-DFE interface) and the
+function in the specification (Lateen-DFE specification).
 
 Figures below will move when the layout is rebuilt. Each one names its
-source: a run in ``runs/``, or *views* for the hand-off views that
-``make views`` wrote from the layout of run 005 (final DEF
-``9be0d655ef22``), as kept in ``release/views/`` or built there. They are renewed from the
-same places.
+source: a run in ``runs/``, together with the project's own checks on that
+run's layout, or *views* for the hand-off views that ``make views`` wrote
+from the layout of run 013 (final DEF ``5cb8f0b4d9e4``), as kept in
+``release/views/`` or built there. They are renewed from the same places.
 
 Views
 -----
@@ -65,31 +66,32 @@ Clocks
      - TT
    * - ``dsp_clk``
      - 904.22 ps
-     - 30.8 / 293.7
-     - 19.8 / 178.1
-     - 24.2 / 219.7
+     - 30.2 / 344.4
+     - 19.4 / 207.2
+     - 23.7 / 256.5
    * - ``conv_clk``
      - 2,034.50 ps
-     - 29.7 / 310.8
-     - 19.2 / 190.7
-     - 23.4 / 234.1
+     - 30.4 / 334.5
+     - 19.6 / 202.4
+     - 23.9 / 248.0
    * - ``mgmt_clk``
      - 4,000 ps
-     - 30.1 / 255.3
-     - 19.4 / 153.2
-     - 23.7 / 190.5
+     - 29.9 / 275.5
+     - 19.4 / 166.2
+     - 23.6 / 206.0
 
 - The functional clocks are asynchronous to each other. Each crossing is
   synchronized inside the block and bounded by the block's own
   constraints, so a top times no path between them through the block.
 - The bench runs ``dsp_clk`` 500 ppm slow and fast against ``conv_clk``
   (``r1_slow``, ``r1_fast``), and the block kept one output sample per
-  ``conv_clk`` cycle in both (run 005).
+  ``conv_clk`` cycle in both (run 013).
 - Each clock passes through its own controller at the south-west corner.
-  The latest figure is the balanced tree to the registers and SRAMs. The
-  earliest is the controllers' own flops (trigger synchronizer and pulse
-  register), which run on the pin through one buffer and are not part of
-  the tree.
+  The latest figure is the balanced tree to the registers and SRAMs. It
+  includes the registers behind the block clock gates, which the tree
+  brings in with the free-running ones. The earliest is the controllers'
+  own flops (trigger synchronizer and pulse register), which run on the pin
+  through one buffer and are not part of the tree.
 - The views carry these figures as ``max_clock_tree_path`` and
   ``min_clock_tree_path``. A top that balances its own registers against
   the block's ports uses the latest one. Timing through the views needs no
@@ -97,10 +99,49 @@ Clocks
   the block's tree.
 - The views' figures have no driver in front of the pin. The clock check,
   which times the tree with the block's own pin driver (BUFx4) and
-  derates, gives 317.1 ps for ``dsp_clk`` and 334.1 ps for ``conv_clk``
-  at SS against a budget of 420 ps (run 005).
+  derates, gives 369.3 ps for ``dsp_clk`` and 359.5 ps for ``conv_clk``
+  at SS against a budget of 420 ps (run 013, clock check).
 - ``scan_clk`` (100 MHz) is not in the timing views, which are made from
   func mode.
+
+Clock gating
+------------
+
+In release 1.1, 193 block clock gates clock 9,024 of the 14,419 registers.
+Each gate serves a bank of registers that load on the same condition, so
+the bank sees a clock edge only when it loads. The function, ports,
+schedules and latency are those of release 1.0, and every output is
+bit-exact with it. The rules and the banks are given in the specification
+(Lateen-DFE specification, Clock gating).
+
+.. list-table:: Block clock gates (views, with the gate clock pins at SS from the clock check of run 013)
+   :header-rows: 1
+
+   * - Clock
+     - Gates
+     - Gated registers
+     - Gate clock pins, SS (ps)
+   * - ``dsp_clk``
+     - 161
+     - 7,180
+     - 207.8 to 290.5
+   * - ``conv_clk``
+     - 17
+     - 1,508
+     - 223.5 to 297.1
+   * - ``mgmt_clk``
+     - 15
+     - 336
+     - 197.6 to 234.0
+
+- In func mode the gates need nothing from the top. Each one is placed
+  with its registers, and its clock pin is a sink of its domain's tree.
+- A gate's clock pin stands ahead of its registers by the gate and its
+  small tree, so the gate pins are held to the insertion limit but not to
+  the skew limit.
+- The enables are timed at the gates in every mode. The worst setup slack
+  is +142.2 ps at SS and the worst hold slack +82.6 ps at FF (run 013,
+  clock-gating report).
 
 Derates in the views
 --------------------
@@ -211,31 +252,35 @@ Positions are along the edge from the south-west corner of the block
      - M5
      - 2.2 to 2.9
    * - ``dsp_clk``, ``conv_clk``, ``mgmt_clk``, ``scan_clk``, the three
-       resets, ``test_mode``, ``test_se``, ``test_trigger``
+       resets, ``test_mode``, ``test_trigger``
      - south
      - M5
-     - 23.2 to 25.6
+     - 23.6 to 25.7
    * - ``test_so[7:0]``
      - south
      - M5
-     - 31.1 to 32.1
+     - 30.7 to 32.0
+   * - ``test_se``
+     - south
+     - M5
+     - 32.1
    * - ``conv_in_i[15:0]``, ``conv_in_q[15:0]``
      - east
      - M4
-     - 12.0 to 46.2
+     - 14.9 to 48.6
    * - ``conv_out_i[15:0]``, ``conv_out_q[15:0]``
      - east
      - M4
-     - 82.9 to 99.0
+     - 84.3 to 98.1
    * - ``mgmt_in_*``, ``mgmt_out_*``
      - north
      - M5
-     - 170.3 to 184.0
+     - 145.8 to 156.9
 
 Each switching port is buffered inside the block. The port budgets are
 814 ps on the converter buses, 2.0 ns on the management streams and 5 ns on
 the chain pins, each counted from the mean clock arrival at the domain's
-registers. They are met in every mode and corner (run 005).
+registers. They are met in every mode and corner (run 013).
 
 Power
 -----
@@ -246,20 +291,66 @@ Power
    * - Pin
      - Shape (views, LEF)
    * - ``VDD``
-     - 14 straps on M9, north to south over the core height, 1.6 um wide
+     - 13 straps on M9, north to south over the core height, 1.6 um wide
        at a 17.28 um pitch, the first at x = 8.28 um
    * - ``VSS``
-     - 14 straps on M9, likewise, each 2.6 um west of a ``VDD`` strap
+     - 13 straps on M9, likewise, each 2.6 um west of a ``VDD`` strap
 
 The top feeds the block at these straps. Inside the block M8 and M9 carry
 only power, and signals stay on M2 to M7. The abstract obstructs every
 layer over the whole block, so the top routes its signals around it.
 
-At TT the workload draws 89.8 mW (run 005), about
-128 mA from 0.70 V. The SRAM models give 56.7 mW of
-that figure (sign-off power report of the run 005 layout). The worst static
-drop inside the block is 0.89% of the supply (6.25 mV)
-against a budget of 3% on each rail (run 005).
+The block clock gates cut the power of the cells by about a third against
+release 1.0, mostly in the registers and the clock network. The SRAM figure
+comes from their models and did not change.
+
+.. list-table:: Power and current at TT on the workload (run 013)
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Current at 0.70 V (mA)
+     - Release 1.0 (mW)
+   * - clock network
+     - 4.4
+     - 6.2
+     - 7.0
+   * - registers
+     - 9.0
+     - 12.9
+     - 17.7
+   * - logic
+     - 8.1
+     - 11.6
+     - 8.4
+   * - cells
+     - 21.5
+     - 30.7
+     - 33.1
+   * - SRAMs
+     - 56.7
+     - 81.0
+     - 56.7
+   * - block
+     - 78.2
+     - 111.7
+     - 89.8
+
+The worst static drop inside the block stays within the budget of 3% of the
+supply on each rail:
+
+.. list-table:: Static IR drop at TT on the workload (run 013)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - ``VDD``
+     - 0.93% (6.49 mV)
+     - ``u_engine.g_coef[0].u_coef.u_macro``
+   * - ``VSS``
+     - 0.87% (6.09 mV)
+     - ``u_engine.g_coef[1].u_coef.u_macro``
 
 Test
 ----
@@ -287,22 +378,30 @@ controllers' own flops are not scanned.
      - ``scan_clk`` at up to 100 MHz, the converter and management inputs
        at 0, the resets high, ``test_trigger`` low. ``test_si`` and
        ``test_so`` each get half of the scan period (5 ns budgets).
-     - runs the chains on ``scan_clk``. ``conv_out`` and the management
-       outputs follow the chains.
+     - runs the chains on ``scan_clk``, with every block clock gate held
+       open. ``conv_out`` and the management outputs follow the chains.
    * - capture
      - 1
      - 0
      - the functional clocks running at their rates, ``test_si`` low, the
        resets high
      - gives two full pulses of each functional clock per rising edge of
-       ``test_trigger``.
+       ``test_trigger``. The block clock gates follow their functional
+       enables.
 
+- Every block clock gate takes ``test_se`` on its test enable, so
+  ``test_se`` must be held high for the whole of shift, as before.
+- Between the last shift edge and the first capture pulse the clock is
+  low, so each gate takes the enable that the shifted-in state gives. A
+  capture pulse then reaches a gated bank only where a functional edge
+  would. The scan shift check and the capture bench pass on the final
+  netlist (run 013).
 - In shift the converter and the controller fabric must ignore the block's
   outputs, because ``mgmt_out_tvalid`` and ``conv_out`` toggle with the
   chain contents. The block does not time them in that mode.
 - ``test_trigger`` is synchronized in each controller. The capture bench
   holds it high for 24 to 40 ``conv_clk`` cycles and low for at least 8
-  between triggers (run 005). Shorter pulses are not verified.
+  between triggers (run 013). Shorter pulses are not verified.
 - When ``test_se`` rises again the scan gates open at the next low phase of
   ``scan_clk``, so the return to shift has no glitch.
 - The chain outputs carry arcs from the functional clocks in the views.
@@ -333,7 +432,7 @@ Known limitations
 -----------------
 
 - The SRAMs have a typical view only, so the paths through them, their
-  power and the IR drop are estimates (run 005).
+  power and the IR drop are estimates (run 013).
 - The timing views leave the block's derates out of the output and
   insertion arcs (views, Derates in the views).
 - The views have no arc from ``mgmt_rst_n`` to ``mgmt_in_tready``. Inside
@@ -347,11 +446,11 @@ Known limitations
   the rx FIFO fills. At most 7 of its 8 words fill before the first read
   with ``dsp_clk`` 500 ppm slow, so the margin is one word. Bench run
   ``r1_slow`` releases the reset at 32 phases across one write period and
-  sees no sample lost (run 005).
+  sees no sample lost (run 013).
 - A coefficient load takes up to 70 ``dsp_clk`` cycles when frames start 33
   to 35 cycles apart. With the conv domain held in reset the bench saw
-  loads answered in 914 ns (run 005).
-- Two mutants survive (run 005). One sits in a saturation branch that
+  loads answered in 914 ns (run 013).
+- Two mutants survive (run 013). One sits in a saturation branch that
   cannot be reached. The other changes the overflow event only when the rx
   FIFO is exactly full, which the specification's clock limits never let
   happen, so ``RX_OVERFLOW`` in that case is not checked by the bench.

@@ -661,7 +661,9 @@ The first synthesis at each carrier count gave 74,550 cells at
 carriers, the count nearest the planned 50,000 cells.
 
 The planned size is corrected to about 72,000 cells at three carriers
-(71,849 in the netlist frozen at RTL freeze). Each carrier takes about
+(71,849 in the netlist frozen at RTL freeze). The clock gating of release
+1.1 takes out the hold multiplexers of the gated banks, and its netlist has
+64,668 cells. Each carrier takes about
 16,000 cells against the 8,500 planned, mostly in registers, because the
 fifth-order CIC decimator and interpolator of each carrier hold ten 28-bit
 states per rail and their pipeline. No function was left out to reach the
@@ -672,11 +674,14 @@ carriers. At three carriers the block holds six: two delay lines, three
 coefficient SRAMs and the power map.
 
 The core is sized from the synthesized netlist. At three carriers the cells
-take 10,312 um2 and the six SRAMs 4,517 um2. At 54% starting utilization
-that is 27,457 um2, and with the outline twice as wide as tall the core is
-234.36 x 117.18 um (rounded up to the row and site grid). A ring of
-2.16 um, one M4 and row step, gives a die of 238.68 x 121.50 um
-(28,999.6 um2, against the 29,000 um2 that the specification's goal allows).
+of release 1.0 took 10,312 um2 and the six SRAMs 4,517 um2. At 54% starting
+utilization that is 27,461 um2, and with the outline twice as wide as tall
+the core is 234.36 x 117.18 um (rounded up to the row and site grid). A
+ring of 2.16 um, one M4 and row step, gives a die of 238.68 x 121.50 um
+(28,999.6 um2, against the 29,000 um2 that the specification's goal
+allows). The gated netlist of release 1.1 has 9,565 um2 of cells, so the
+same rule gives a core of 228.42 x 114.21 um and a die of
+232.74 x 118.53 um (27,586.7 um2).
 A derivative with four or five carriers needs an outline of its own at the
 same utilization (about 33,000 to 38,000 um2 of core by the counts of
 run 001).
@@ -724,8 +729,8 @@ repeaters, about 59 um apart, and its tree fans out over the east strip.
 
 The insertion budget of 420 ps at SS was planned as about 75 ps in the
 controller, 140 ps of trunk and spine wire, 125 ps of fan-out stages and
-80 ps of margin. The layout of run 005 splits it as follows, for the latest
-sink at SS in ``func`` and ``capture`` (``make clock-split``):
+80 ps of margin. The gated layout of run 013 splits it as follows, for the
+latest sink at SS in ``func`` and ``capture`` (``make clock-split``):
 
 .. list-table::
    :header-rows: 1
@@ -738,21 +743,23 @@ sink at SS in ``func`` and ``capture`` (``make clock-split``):
      - Margin
    * - ``dsp_clk``
      - 67.0 ps
-     - 63.3 ps (2 buffers)
-     - 186.8 ps (4 stages)
-     - 317.1 ps
-     - 102.9 ps
+     - 62.8 ps (2 buffers)
+     - 239.3 ps (6 stages)
+     - 369.3 ps
+     - 50.7 ps
    * - ``conv_clk``
-     - 67.5 ps
-     - 117.6 ps (4 buffers)
-     - 149.0 ps (4 stages)
-     - 334.1 ps
-     - 85.9 ps
+     - 67.3 ps
+     - 120.8 ps (4 buffers)
+     - 171.4 ps (5 stages)
+     - 359.5 ps
+     - 60.5 ps
 
 Each figure counts the cells of its stage and the wires that those cells
-drive. The fan-out of ``dsp_clk`` takes 62 ps more than planned, because
-its tree reaches 10,316 sinks, and the shorter trunk pays for it. The skew limit is 80 ps over every sink, SRAM
-clock pins included. Each SRAM clock pin has its own buffer, sized so that
+drive. The fan-out takes more than planned, because the tree reaches 10,316
+sinks on ``dsp_clk`` and the gated branches add a clock gate and its small
+tree below the main tree (release 1.0 had 186.8 and 149.0 ps of fan-out in
+four stages). The shorter ``dsp_clk`` trunk pays for part of it. The skew
+limit is 80 ps over every register and SRAM clock pin. Each SRAM clock pin has its own buffer, sized so that
 the SRAM is clocked 30 to 50 ps ahead of the registers around it, which
 gives its inputs the 50 ps of hold that the macro needs.
 

@@ -8,13 +8,13 @@ END UNITS
 MACRO lateen_dfe
   FOREIGN lateen_dfe 0 0 ;
   CLASS BLOCK ;
-  SIZE 238.68 BY 121.5 ;
+  SIZE 232.74 BY 118.53 ;
   PIN conv_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.576 0 24.6 0.084 ;
+        RECT  23.616 0 23.64 0.084 ;
     END
   END conv_clk
   PIN conv_in_i[0]
@@ -22,7 +22,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 45.504 238.68 45.528 ;
+        RECT  232.656 48.576 232.74 48.6 ;
     END
   END conv_in_i[0]
   PIN conv_in_i[10]
@@ -30,7 +30,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 25.44 238.68 25.464 ;
+        RECT  232.656 28.32 232.74 28.344 ;
     END
   END conv_in_i[10]
   PIN conv_in_i[11]
@@ -38,7 +38,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 19.008 238.68 19.032 ;
+        RECT  232.656 23.904 232.74 23.928 ;
     END
   END conv_in_i[11]
   PIN conv_in_i[12]
@@ -46,7 +46,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 21.504 238.68 21.528 ;
+        RECT  232.656 20.928 232.74 20.952 ;
     END
   END conv_in_i[12]
   PIN conv_in_i[13]
@@ -54,7 +54,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 15.744 238.68 15.768 ;
+        RECT  232.656 18.048 232.74 18.072 ;
     END
   END conv_in_i[13]
   PIN conv_in_i[14]
@@ -62,7 +62,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 12.864 238.68 12.888 ;
+        RECT  232.656 14.88 232.74 14.904 ;
     END
   END conv_in_i[14]
   PIN conv_in_i[15]
@@ -70,7 +70,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 12.576 238.68 12.6 ;
+        RECT  232.656 14.976 232.74 15 ;
     END
   END conv_in_i[15]
   PIN conv_in_i[1]
@@ -78,7 +78,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 43.392 238.68 43.416 ;
+        RECT  232.656 48.192 232.74 48.216 ;
     END
   END conv_in_i[1]
   PIN conv_in_i[2]
@@ -86,7 +86,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 42.048 238.68 42.072 ;
+        RECT  232.656 45.408 232.74 45.432 ;
     END
   END conv_in_i[2]
   PIN conv_in_i[3]
@@ -94,7 +94,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 40.32 238.68 40.344 ;
+        RECT  232.656 44.16 232.74 44.184 ;
     END
   END conv_in_i[3]
   PIN conv_in_i[4]
@@ -102,7 +102,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 39.072 238.68 39.096 ;
+        RECT  232.656 41.76 232.74 41.784 ;
     END
   END conv_in_i[4]
   PIN conv_in_i[5]
@@ -110,7 +110,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 36.768 238.68 36.792 ;
+        RECT  232.656 38.976 232.74 39 ;
     END
   END conv_in_i[5]
   PIN conv_in_i[6]
@@ -118,7 +118,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 34.848 238.68 34.872 ;
+        RECT  232.656 38.112 232.74 38.136 ;
     END
   END conv_in_i[6]
   PIN conv_in_i[7]
@@ -126,7 +126,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 32.544 238.68 32.568 ;
+        RECT  232.656 34.848 232.74 34.872 ;
     END
   END conv_in_i[7]
   PIN conv_in_i[8]
@@ -134,7 +134,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 29.76 238.68 29.784 ;
+        RECT  232.656 32.64 232.74 32.664 ;
     END
   END conv_in_i[8]
   PIN conv_in_i[9]
@@ -142,7 +142,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 27.648 238.68 27.672 ;
+        RECT  232.656 31.584 232.74 31.608 ;
     END
   END conv_in_i[9]
   PIN conv_in_q[0]
@@ -150,7 +150,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 46.176 238.68 46.2 ;
+        RECT  232.656 47.52 232.74 47.544 ;
     END
   END conv_in_q[0]
   PIN conv_in_q[10]
@@ -158,7 +158,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 24.768 238.68 24.792 ;
+        RECT  232.656 29.568 232.74 29.592 ;
     END
   END conv_in_q[10]
   PIN conv_in_q[11]
@@ -166,7 +166,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 17.952 238.68 17.976 ;
+        RECT  232.656 24.576 232.74 24.6 ;
     END
   END conv_in_q[11]
   PIN conv_in_q[12]
@@ -174,7 +174,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 22.368 238.68 22.392 ;
+        RECT  232.656 21.6 232.74 21.624 ;
     END
   END conv_in_q[12]
   PIN conv_in_q[13]
@@ -182,7 +182,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 14.592 238.68 14.616 ;
+        RECT  232.656 16.896 232.74 16.92 ;
     END
   END conv_in_q[13]
   PIN conv_in_q[14]
@@ -190,7 +190,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 12.96 238.68 12.984 ;
+        RECT  232.656 15.744 232.74 15.768 ;
     END
   END conv_in_q[14]
   PIN conv_in_q[15]
@@ -198,7 +198,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 12 238.68 12.024 ;
+        RECT  232.656 18.528 232.74 18.552 ;
     END
   END conv_in_q[15]
   PIN conv_in_q[1]
@@ -206,7 +206,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 44.256 238.68 44.28 ;
+        RECT  232.656 48.384 232.74 48.408 ;
     END
   END conv_in_q[1]
   PIN conv_in_q[2]
@@ -214,7 +214,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 42.816 238.68 42.84 ;
+        RECT  232.656 46.08 232.74 46.104 ;
     END
   END conv_in_q[2]
   PIN conv_in_q[3]
@@ -222,7 +222,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 40.992 238.68 41.016 ;
+        RECT  232.656 44.928 232.74 44.952 ;
     END
   END conv_in_q[3]
   PIN conv_in_q[4]
@@ -230,7 +230,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 38.688 238.68 38.712 ;
+        RECT  232.656 42.816 232.74 42.84 ;
     END
   END conv_in_q[4]
   PIN conv_in_q[5]
@@ -238,7 +238,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 37.44 238.68 37.464 ;
+        RECT  232.656 39.648 232.74 39.672 ;
     END
   END conv_in_q[5]
   PIN conv_in_q[6]
@@ -246,7 +246,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 35.808 238.68 35.832 ;
+        RECT  232.656 37.824 232.74 37.848 ;
     END
   END conv_in_q[6]
   PIN conv_in_q[7]
@@ -254,7 +254,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 33.504 238.68 33.528 ;
+        RECT  232.656 35.808 232.74 35.832 ;
     END
   END conv_in_q[7]
   PIN conv_in_q[8]
@@ -262,7 +262,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 30.528 238.68 30.552 ;
+        RECT  232.656 33.312 232.74 33.336 ;
     END
   END conv_in_q[8]
   PIN conv_in_q[9]
@@ -270,7 +270,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 28.032 238.68 28.056 ;
+        RECT  232.656 30.624 232.74 30.648 ;
     END
   END conv_in_q[9]
   PIN conv_out_i[0]
@@ -278,7 +278,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 95.424 238.68 95.448 ;
+        RECT  232.656 98.112 232.74 98.136 ;
     END
   END conv_out_i[0]
   PIN conv_out_i[10]
@@ -286,7 +286,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 89.376 238.68 89.4 ;
+        RECT  232.656 89.664 232.74 89.688 ;
     END
   END conv_out_i[10]
   PIN conv_out_i[11]
@@ -294,7 +294,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 86.784 238.68 86.808 ;
+        RECT  232.656 88.032 232.74 88.056 ;
     END
   END conv_out_i[11]
   PIN conv_out_i[12]
@@ -302,7 +302,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 83.52 238.68 83.544 ;
+        RECT  232.656 85.44 232.74 85.464 ;
     END
   END conv_out_i[12]
   PIN conv_out_i[13]
@@ -310,7 +310,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 82.944 238.68 82.968 ;
+        RECT  232.656 85.92 232.74 85.944 ;
     END
   END conv_out_i[13]
   PIN conv_out_i[14]
@@ -318,7 +318,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 83.04 238.68 83.064 ;
+        RECT  232.656 84.96 232.74 84.984 ;
     END
   END conv_out_i[14]
   PIN conv_out_i[15]
@@ -326,7 +326,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 84.288 238.68 84.312 ;
+        RECT  232.656 84.288 232.74 84.312 ;
     END
   END conv_out_i[15]
   PIN conv_out_i[1]
@@ -334,7 +334,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 95.232 238.68 95.256 ;
+        RECT  232.656 97.728 232.74 97.752 ;
     END
   END conv_out_i[1]
   PIN conv_out_i[2]
@@ -342,7 +342,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 98.976 238.68 99 ;
+        RECT  232.656 97.92 232.74 97.944 ;
     END
   END conv_out_i[2]
   PIN conv_out_i[3]
@@ -350,7 +350,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 98.88 238.68 98.904 ;
+        RECT  232.656 96.672 232.74 96.696 ;
     END
   END conv_out_i[3]
   PIN conv_out_i[4]
@@ -358,7 +358,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 98.016 238.68 98.04 ;
+        RECT  232.656 97.056 232.74 97.08 ;
     END
   END conv_out_i[4]
   PIN conv_out_i[5]
@@ -366,7 +366,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 96.48 238.68 96.504 ;
+        RECT  232.656 94.56 232.74 94.584 ;
     END
   END conv_out_i[5]
   PIN conv_out_i[6]
@@ -374,7 +374,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 95.52 238.68 95.544 ;
+        RECT  232.656 93.6 232.74 93.624 ;
     END
   END conv_out_i[6]
   PIN conv_out_i[7]
@@ -382,7 +382,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 92.64 238.68 92.664 ;
+        RECT  232.656 92.64 232.74 92.664 ;
     END
   END conv_out_i[7]
   PIN conv_out_i[8]
@@ -390,7 +390,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 91.584 238.68 91.608 ;
+        RECT  232.656 91.392 232.74 91.416 ;
     END
   END conv_out_i[8]
   PIN conv_out_i[9]
@@ -398,7 +398,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 90.528 238.68 90.552 ;
+        RECT  232.656 90.624 232.74 90.648 ;
     END
   END conv_out_i[9]
   PIN conv_out_q[0]
@@ -406,7 +406,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 93.408 238.68 93.432 ;
+        RECT  232.656 95.136 232.74 95.16 ;
     END
   END conv_out_q[0]
   PIN conv_out_q[10]
@@ -414,7 +414,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 88.704 238.68 88.728 ;
+        RECT  232.656 89.184 232.74 89.208 ;
     END
   END conv_out_q[10]
   PIN conv_out_q[11]
@@ -422,7 +422,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 88.128 238.68 88.152 ;
+        RECT  232.656 88.704 232.74 88.728 ;
     END
   END conv_out_q[11]
   PIN conv_out_q[12]
@@ -430,7 +430,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 86.88 238.68 86.904 ;
+        RECT  232.656 87.744 232.74 87.768 ;
     END
   END conv_out_q[12]
   PIN conv_out_q[13]
@@ -438,7 +438,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 86.688 238.68 86.712 ;
+        RECT  232.656 87.168 232.74 87.192 ;
     END
   END conv_out_q[13]
   PIN conv_out_q[14]
@@ -446,7 +446,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 86.304 238.68 86.328 ;
+        RECT  232.656 87.072 232.74 87.096 ;
     END
   END conv_out_q[14]
   PIN conv_out_q[15]
@@ -454,7 +454,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 85.344 238.68 85.368 ;
+        RECT  232.656 84.48 232.74 84.504 ;
     END
   END conv_out_q[15]
   PIN conv_out_q[1]
@@ -462,7 +462,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 93.504 238.68 93.528 ;
+        RECT  232.656 95.904 232.74 95.928 ;
     END
   END conv_out_q[1]
   PIN conv_out_q[2]
@@ -470,7 +470,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 97.344 238.68 97.368 ;
+        RECT  232.656 94.464 232.74 94.488 ;
     END
   END conv_out_q[2]
   PIN conv_out_q[3]
@@ -478,7 +478,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 98.112 238.68 98.136 ;
+        RECT  232.656 94.848 232.74 94.872 ;
     END
   END conv_out_q[3]
   PIN conv_out_q[4]
@@ -486,7 +486,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 96.96 238.68 96.984 ;
+        RECT  232.656 95.424 232.74 95.448 ;
     END
   END conv_out_q[4]
   PIN conv_out_q[5]
@@ -494,7 +494,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 95.904 238.68 95.928 ;
+        RECT  232.656 93.696 232.74 93.72 ;
     END
   END conv_out_q[5]
   PIN conv_out_q[6]
@@ -502,7 +502,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 94.368 238.68 94.392 ;
+        RECT  232.656 92.928 232.74 92.952 ;
     END
   END conv_out_q[6]
   PIN conv_out_q[7]
@@ -510,7 +510,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 92.544 238.68 92.568 ;
+        RECT  232.656 92.16 232.74 92.184 ;
     END
   END conv_out_q[7]
   PIN conv_out_q[8]
@@ -518,7 +518,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 91.488 238.68 91.512 ;
+        RECT  232.656 91.584 232.74 91.608 ;
     END
   END conv_out_q[8]
   PIN conv_out_q[9]
@@ -526,7 +526,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  238.596 89.856 238.68 89.88 ;
+        RECT  232.656 90.432 232.74 90.456 ;
     END
   END conv_out_q[9]
   PIN conv_rst_n
@@ -534,7 +534,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.44 0 25.464 0.084 ;
+        RECT  25.536 0 25.56 0.084 ;
     END
   END conv_rst_n
   PIN dsp_clk
@@ -542,7 +542,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.232 0 23.256 0.084 ;
+        RECT  24.96 0 24.984 0.084 ;
     END
   END dsp_clk
   PIN dsp_rst_n
@@ -550,7 +550,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.056 0 25.08 0.084 ;
+        RECT  25.248 0 25.272 0.084 ;
     END
   END dsp_rst_n
   PIN mgmt_clk
@@ -558,7 +558,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.48 0 24.504 0.084 ;
+        RECT  24.192 0 24.216 0.084 ;
     END
   END mgmt_clk
   PIN mgmt_in_tdata[0]
@@ -566,7 +566,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  175.872 121.416 175.896 121.5 ;
+        RECT  150.048 118.446 150.072 118.53 ;
     END
   END mgmt_in_tdata[0]
   PIN mgmt_in_tdata[10]
@@ -574,7 +574,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.88 121.416 170.904 121.5 ;
+        RECT  149.952 118.446 149.976 118.53 ;
     END
   END mgmt_in_tdata[10]
   PIN mgmt_in_tdata[11]
@@ -582,7 +582,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.072 121.416 171.096 121.5 ;
+        RECT  149.664 118.446 149.688 118.53 ;
     END
   END mgmt_in_tdata[11]
   PIN mgmt_in_tdata[12]
@@ -590,7 +590,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  175.584 121.416 175.608 121.5 ;
+        RECT  153.216 118.446 153.24 118.53 ;
     END
   END mgmt_in_tdata[12]
   PIN mgmt_in_tdata[13]
@@ -598,7 +598,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.16 121.416 176.184 121.5 ;
+        RECT  152.64 118.446 152.664 118.53 ;
     END
   END mgmt_in_tdata[13]
   PIN mgmt_in_tdata[14]
@@ -606,7 +606,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.736 121.416 176.76 121.5 ;
+        RECT  153.696 118.446 153.72 118.53 ;
     END
   END mgmt_in_tdata[14]
   PIN mgmt_in_tdata[15]
@@ -614,7 +614,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.64 121.416 176.664 121.5 ;
+        RECT  153.984 118.446 154.008 118.53 ;
     END
   END mgmt_in_tdata[15]
   PIN mgmt_in_tdata[16]
@@ -622,7 +622,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.768 121.416 180.792 121.5 ;
+        RECT  154.08 118.446 154.104 118.53 ;
     END
   END mgmt_in_tdata[16]
   PIN mgmt_in_tdata[17]
@@ -630,7 +630,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.52 121.416 179.544 121.5 ;
+        RECT  153.408 118.446 153.432 118.53 ;
     END
   END mgmt_in_tdata[17]
   PIN mgmt_in_tdata[18]
@@ -638,7 +638,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.232 121.416 179.256 121.5 ;
+        RECT  151.584 118.446 151.608 118.53 ;
     END
   END mgmt_in_tdata[18]
   PIN mgmt_in_tdata[19]
@@ -646,7 +646,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.944 121.416 178.968 121.5 ;
+        RECT  151.872 118.446 151.896 118.53 ;
     END
   END mgmt_in_tdata[19]
   PIN mgmt_in_tdata[1]
@@ -654,7 +654,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  175.776 121.416 175.8 121.5 ;
+        RECT  150.144 118.446 150.168 118.53 ;
     END
   END mgmt_in_tdata[1]
   PIN mgmt_in_tdata[20]
@@ -662,7 +662,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.056 121.416 181.08 121.5 ;
+        RECT  152.448 118.446 152.472 118.53 ;
     END
   END mgmt_in_tdata[20]
   PIN mgmt_in_tdata[21]
@@ -670,7 +670,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.728 121.416 181.752 121.5 ;
+        RECT  156.768 118.446 156.792 118.53 ;
     END
   END mgmt_in_tdata[21]
   PIN mgmt_in_tdata[22]
@@ -678,7 +678,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.248 121.416 181.272 121.5 ;
+        RECT  155.424 118.446 155.448 118.53 ;
     END
   END mgmt_in_tdata[22]
   PIN mgmt_in_tdata[23]
@@ -686,7 +686,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.96 121.416 180.984 121.5 ;
+        RECT  155.616 118.446 155.64 118.53 ;
     END
   END mgmt_in_tdata[23]
   PIN mgmt_in_tdata[24]
@@ -694,7 +694,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.752 121.416 178.776 121.5 ;
+        RECT  153.792 118.446 153.816 118.53 ;
     END
   END mgmt_in_tdata[24]
   PIN mgmt_in_tdata[25]
@@ -702,7 +702,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.464 121.416 178.488 121.5 ;
+        RECT  153.888 118.446 153.912 118.53 ;
     END
   END mgmt_in_tdata[25]
   PIN mgmt_in_tdata[26]
@@ -710,7 +710,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.176 121.416 178.2 121.5 ;
+        RECT  153.504 118.446 153.528 118.53 ;
     END
   END mgmt_in_tdata[26]
   PIN mgmt_in_tdata[27]
@@ -718,7 +718,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.576 121.416 180.6 121.5 ;
+        RECT  153.312 118.446 153.336 118.53 ;
     END
   END mgmt_in_tdata[27]
   PIN mgmt_in_tdata[28]
@@ -726,7 +726,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.672 121.416 180.696 121.5 ;
+        RECT  155.328 118.446 155.352 118.53 ;
     END
   END mgmt_in_tdata[28]
   PIN mgmt_in_tdata[29]
@@ -734,7 +734,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.536 121.416 181.56 121.5 ;
+        RECT  154.752 118.446 154.776 118.53 ;
     END
   END mgmt_in_tdata[29]
   PIN mgmt_in_tdata[2]
@@ -742,7 +742,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.064 121.416 176.088 121.5 ;
+        RECT  149.28 118.446 149.304 118.53 ;
     END
   END mgmt_in_tdata[2]
   PIN mgmt_in_tdata[30]
@@ -750,7 +750,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.44 121.416 181.464 121.5 ;
+        RECT  154.848 118.446 154.872 118.53 ;
     END
   END mgmt_in_tdata[30]
   PIN mgmt_in_tdata[31]
@@ -758,7 +758,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.152 121.416 181.176 121.5 ;
+        RECT  155.136 118.446 155.16 118.53 ;
     END
   END mgmt_in_tdata[31]
   PIN mgmt_in_tdata[3]
@@ -766,7 +766,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.352 121.416 176.376 121.5 ;
+        RECT  148.992 118.446 149.016 118.53 ;
     END
   END mgmt_in_tdata[3]
   PIN mgmt_in_tdata[4]
@@ -774,7 +774,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.504 121.416 177.528 121.5 ;
+        RECT  149.568 118.446 149.592 118.53 ;
     END
   END mgmt_in_tdata[4]
   PIN mgmt_in_tdata[5]
@@ -782,7 +782,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.408 121.416 177.432 121.5 ;
+        RECT  150.624 118.446 150.648 118.53 ;
     END
   END mgmt_in_tdata[5]
   PIN mgmt_in_tdata[6]
@@ -790,7 +790,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  175.968 121.416 175.992 121.5 ;
+        RECT  150.432 118.446 150.456 118.53 ;
     END
   END mgmt_in_tdata[6]
   PIN mgmt_in_tdata[7]
@@ -798,7 +798,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.544 121.416 176.568 121.5 ;
+        RECT  151.296 118.446 151.32 118.53 ;
     END
   END mgmt_in_tdata[7]
   PIN mgmt_in_tdata[8]
@@ -806,7 +806,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  175.68 121.416 175.704 121.5 ;
+        RECT  151.776 118.446 151.8 118.53 ;
     END
   END mgmt_in_tdata[8]
   PIN mgmt_in_tdata[9]
@@ -814,7 +814,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.304 121.416 170.328 121.5 ;
+        RECT  150.24 118.446 150.264 118.53 ;
     END
   END mgmt_in_tdata[9]
   PIN mgmt_in_tlast
@@ -822,7 +822,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  174.72 121.416 174.744 121.5 ;
+        RECT  147.744 118.446 147.768 118.53 ;
     END
   END mgmt_in_tlast
   PIN mgmt_in_tready
@@ -830,7 +830,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  174.048 121.416 174.072 121.5 ;
+        RECT  145.824 118.446 145.848 118.53 ;
     END
   END mgmt_in_tready
   PIN mgmt_in_tvalid
@@ -838,7 +838,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.952 121.416 173.976 121.5 ;
+        RECT  146.016 118.446 146.04 118.53 ;
     END
   END mgmt_in_tvalid
   PIN mgmt_out_tdata[0]
@@ -846,7 +846,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.48 121.416 180.504 121.5 ;
+        RECT  152.832 118.446 152.856 118.53 ;
     END
   END mgmt_out_tdata[0]
   PIN mgmt_out_tdata[10]
@@ -854,7 +854,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.12 121.416 177.144 121.5 ;
+        RECT  156.864 118.446 156.888 118.53 ;
     END
   END mgmt_out_tdata[10]
   PIN mgmt_out_tdata[11]
@@ -862,7 +862,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.272 121.416 178.296 121.5 ;
+        RECT  152.928 118.446 152.952 118.53 ;
     END
   END mgmt_out_tdata[11]
   PIN mgmt_out_tdata[12]
@@ -870,7 +870,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.656 121.416 178.68 121.5 ;
+        RECT  155.232 118.446 155.256 118.53 ;
     END
   END mgmt_out_tdata[12]
   PIN mgmt_out_tdata[13]
@@ -878,7 +878,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.744 121.416 183.768 121.5 ;
+        RECT  156.096 118.446 156.12 118.53 ;
     END
   END mgmt_out_tdata[13]
   PIN mgmt_out_tdata[14]
@@ -886,7 +886,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.936 121.416 183.96 121.5 ;
+        RECT  156.192 118.446 156.216 118.53 ;
     END
   END mgmt_out_tdata[14]
   PIN mgmt_out_tdata[15]
@@ -894,7 +894,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.84 121.416 183.864 121.5 ;
+        RECT  156.288 118.446 156.312 118.53 ;
     END
   END mgmt_out_tdata[15]
   PIN mgmt_out_tdata[16]
@@ -902,7 +902,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.112 121.416 182.136 121.5 ;
+        RECT  155.04 118.446 155.064 118.53 ;
     END
   END mgmt_out_tdata[16]
   PIN mgmt_out_tdata[17]
@@ -910,7 +910,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.384 121.416 180.408 121.5 ;
+        RECT  154.56 118.446 154.584 118.53 ;
     END
   END mgmt_out_tdata[17]
   PIN mgmt_out_tdata[18]
@@ -918,7 +918,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.424 121.416 179.448 121.5 ;
+        RECT  151.68 118.446 151.704 118.53 ;
     END
   END mgmt_out_tdata[18]
   PIN mgmt_out_tdata[19]
@@ -926,7 +926,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.096 121.416 180.12 121.5 ;
+        RECT  153.024 118.446 153.048 118.53 ;
     END
   END mgmt_out_tdata[19]
   PIN mgmt_out_tdata[1]
@@ -934,7 +934,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.024 121.416 177.048 121.5 ;
+        RECT  154.176 118.446 154.2 118.53 ;
     END
   END mgmt_out_tdata[1]
   PIN mgmt_out_tdata[20]
@@ -942,7 +942,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.552 121.416 183.576 121.5 ;
+        RECT  154.368 118.446 154.392 118.53 ;
     END
   END mgmt_out_tdata[20]
   PIN mgmt_out_tdata[21]
@@ -950,7 +950,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.648 121.416 183.672 121.5 ;
+        RECT  156.672 118.446 156.696 118.53 ;
     END
   END mgmt_out_tdata[21]
   PIN mgmt_out_tdata[22]
@@ -958,7 +958,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.632 121.416 181.656 121.5 ;
+        RECT  154.944 118.446 154.968 118.53 ;
     END
   END mgmt_out_tdata[22]
   PIN mgmt_out_tdata[23]
@@ -966,7 +966,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.688 121.416 182.712 121.5 ;
+        RECT  156.48 118.446 156.504 118.53 ;
     END
   END mgmt_out_tdata[23]
   PIN mgmt_out_tdata[24]
@@ -974,7 +974,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.328 121.416 179.352 121.5 ;
+        RECT  155.904 118.446 155.928 118.53 ;
     END
   END mgmt_out_tdata[24]
   PIN mgmt_out_tdata[25]
@@ -982,7 +982,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.04 121.416 179.064 121.5 ;
+        RECT  155.712 118.446 155.736 118.53 ;
     END
   END mgmt_out_tdata[25]
   PIN mgmt_out_tdata[26]
@@ -990,7 +990,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  179.136 121.416 179.16 121.5 ;
+        RECT  153.6 118.446 153.624 118.53 ;
     END
   END mgmt_out_tdata[26]
   PIN mgmt_out_tdata[27]
@@ -998,7 +998,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  181.344 121.416 181.368 121.5 ;
+        RECT  153.12 118.446 153.144 118.53 ;
     END
   END mgmt_out_tdata[27]
   PIN mgmt_out_tdata[28]
@@ -1006,7 +1006,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.864 121.416 180.888 121.5 ;
+        RECT  156 118.446 156.024 118.53 ;
     END
   END mgmt_out_tdata[28]
   PIN mgmt_out_tdata[29]
@@ -1014,7 +1014,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.784 121.416 182.808 121.5 ;
+        RECT  155.52 118.446 155.544 118.53 ;
     END
   END mgmt_out_tdata[29]
   PIN mgmt_out_tdata[2]
@@ -1022,7 +1022,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.312 121.416 177.336 121.5 ;
+        RECT  150.336 118.446 150.36 118.53 ;
     END
   END mgmt_out_tdata[2]
   PIN mgmt_out_tdata[30]
@@ -1030,7 +1030,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  182.496 121.416 182.52 121.5 ;
+        RECT  156.576 118.446 156.6 118.53 ;
     END
   END mgmt_out_tdata[30]
   PIN mgmt_out_tdata[31]
@@ -1038,7 +1038,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.288 121.416 180.312 121.5 ;
+        RECT  155.808 118.446 155.832 118.53 ;
     END
   END mgmt_out_tdata[31]
   PIN mgmt_out_tdata[3]
@@ -1046,7 +1046,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.256 121.416 176.28 121.5 ;
+        RECT  149.856 118.446 149.88 118.53 ;
     END
   END mgmt_out_tdata[3]
   PIN mgmt_out_tdata[4]
@@ -1054,7 +1054,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.456 121.416 183.48 121.5 ;
+        RECT  151.2 118.446 151.224 118.53 ;
     END
   END mgmt_out_tdata[4]
   PIN mgmt_out_tdata[5]
@@ -1062,7 +1062,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  183.36 121.416 183.384 121.5 ;
+        RECT  156.384 118.446 156.408 118.53 ;
     END
   END mgmt_out_tdata[5]
   PIN mgmt_out_tdata[6]
@@ -1070,7 +1070,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  176.448 121.416 176.472 121.5 ;
+        RECT  152.544 118.446 152.568 118.53 ;
     END
   END mgmt_out_tdata[6]
   PIN mgmt_out_tdata[7]
@@ -1078,7 +1078,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  180.192 121.416 180.216 121.5 ;
+        RECT  151.968 118.446 151.992 118.53 ;
     END
   END mgmt_out_tdata[7]
   PIN mgmt_out_tdata[8]
@@ -1086,7 +1086,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  178.848 121.416 178.872 121.5 ;
+        RECT  154.464 118.446 154.488 118.53 ;
     END
   END mgmt_out_tdata[8]
   PIN mgmt_out_tdata[9]
@@ -1094,7 +1094,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  177.888 121.416 177.912 121.5 ;
+        RECT  154.272 118.446 154.296 118.53 ;
     END
   END mgmt_out_tdata[9]
   PIN mgmt_out_tlast
@@ -1102,7 +1102,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  174.624 121.416 174.648 121.5 ;
+        RECT  149.76 118.446 149.784 118.53 ;
     END
   END mgmt_out_tlast
   PIN mgmt_out_tready
@@ -1110,7 +1110,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.664 121.416 173.688 121.5 ;
+        RECT  148.608 118.446 148.632 118.53 ;
     END
   END mgmt_out_tready
   PIN mgmt_out_tvalid
@@ -1118,7 +1118,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.568 121.416 173.592 121.5 ;
+        RECT  148.512 118.446 148.536 118.53 ;
     END
   END mgmt_out_tvalid
   PIN mgmt_rst_n
@@ -1126,7 +1126,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.536 0 25.56 0.084 ;
+        RECT  25.632 0 25.656 0.084 ;
     END
   END mgmt_rst_n
   PIN scan_clk
@@ -1134,7 +1134,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.344 0 25.368 0.084 ;
+        RECT  25.44 0 25.464 0.084 ;
     END
   END scan_clk
   PIN test_mode
@@ -1142,7 +1142,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.248 0 25.272 0.084 ;
+        RECT  25.344 0 25.368 0.084 ;
     END
   END test_mode
   PIN test_se
@@ -1150,7 +1150,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.152 0 25.176 0.084 ;
+        RECT  32.064 0 32.088 0.084 ;
     END
   END test_se
   PIN test_si[0]
@@ -1222,7 +1222,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.104 0 31.128 0.084 ;
+        RECT  30.72 0 30.744 0.084 ;
     END
   END test_so[0]
   PIN test_so[1]
@@ -1230,7 +1230,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.296 0 31.32 0.084 ;
+        RECT  30.816 0 30.84 0.084 ;
     END
   END test_so[1]
   PIN test_so[2]
@@ -1238,7 +1238,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.392 0 31.416 0.084 ;
+        RECT  31.008 0 31.032 0.084 ;
     END
   END test_so[2]
   PIN test_so[3]
@@ -1246,7 +1246,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.488 0 31.512 0.084 ;
+        RECT  31.2 0 31.224 0.084 ;
     END
   END test_so[3]
   PIN test_so[4]
@@ -1254,7 +1254,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.68 0 31.704 0.084 ;
+        RECT  31.392 0 31.416 0.084 ;
     END
   END test_so[4]
   PIN test_so[5]
@@ -1262,7 +1262,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.872 0 31.896 0.084 ;
+        RECT  31.584 0 31.608 0.084 ;
     END
   END test_so[5]
   PIN test_so[6]
@@ -1270,7 +1270,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.968 0 31.992 0.084 ;
+        RECT  31.776 0 31.8 0.084 ;
     END
   END test_so[6]
   PIN test_so[7]
@@ -1278,7 +1278,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.064 0 32.088 0.084 ;
+        RECT  31.968 0 31.992 0.084 ;
     END
   END test_so[7]
   PIN test_trigger
@@ -1286,7 +1286,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.328 0 23.352 0.084 ;
+        RECT  23.808 0 23.832 0.084 ;
     END
   END test_trigger
   PIN VDD
@@ -1294,20 +1294,19 @@ MACRO lateen_dfe
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  232.92 2.151 234.52 119.349 ;
-        RECT  215.64 2.151 217.24 119.349 ;
-        RECT  198.36 2.151 199.96 119.349 ;
-        RECT  181.08 2.151 182.68 119.349 ;
-        RECT  163.8 2.151 165.4 119.349 ;
-        RECT  146.52 2.151 148.12 119.349 ;
-        RECT  129.24 2.151 130.84 119.349 ;
-        RECT  111.96 2.151 113.56 119.349 ;
-        RECT  94.68 2.151 96.28 119.349 ;
-        RECT  77.4 2.151 79 119.349 ;
-        RECT  60.12 2.151 61.72 119.349 ;
-        RECT  42.84 2.151 44.44 119.349 ;
-        RECT  25.56 2.151 27.16 119.349 ;
-        RECT  8.28 2.151 9.88 119.349 ;
+        RECT  215.64 2.151 217.24 116.379 ;
+        RECT  198.36 2.151 199.96 116.379 ;
+        RECT  181.08 2.151 182.68 116.379 ;
+        RECT  163.8 2.151 165.4 116.379 ;
+        RECT  146.52 2.151 148.12 116.379 ;
+        RECT  129.24 2.151 130.84 116.379 ;
+        RECT  111.96 2.151 113.56 116.379 ;
+        RECT  94.68 2.151 96.28 116.379 ;
+        RECT  77.4 2.151 79 116.379 ;
+        RECT  60.12 2.151 61.72 116.379 ;
+        RECT  42.84 2.151 44.44 116.379 ;
+        RECT  25.56 2.151 27.16 116.379 ;
+        RECT  8.28 2.151 9.88 116.379 ;
     END
   END VDD
   PIN VSS
@@ -1315,53 +1314,52 @@ MACRO lateen_dfe
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  230.32 2.151 231.92 119.349 ;
-        RECT  213.04 2.151 214.64 119.349 ;
-        RECT  195.76 2.151 197.36 119.349 ;
-        RECT  178.48 2.151 180.08 119.349 ;
-        RECT  161.2 2.151 162.8 119.349 ;
-        RECT  143.92 2.151 145.52 119.349 ;
-        RECT  126.64 2.151 128.24 119.349 ;
-        RECT  109.36 2.151 110.96 119.349 ;
-        RECT  92.08 2.151 93.68 119.349 ;
-        RECT  74.8 2.151 76.4 119.349 ;
-        RECT  57.52 2.151 59.12 119.349 ;
-        RECT  40.24 2.151 41.84 119.349 ;
-        RECT  22.96 2.151 24.56 119.349 ;
-        RECT  5.68 2.151 7.28 119.349 ;
+        RECT  213.04 2.151 214.64 116.379 ;
+        RECT  195.76 2.151 197.36 116.379 ;
+        RECT  178.48 2.151 180.08 116.379 ;
+        RECT  161.2 2.151 162.8 116.379 ;
+        RECT  143.92 2.151 145.52 116.379 ;
+        RECT  126.64 2.151 128.24 116.379 ;
+        RECT  109.36 2.151 110.96 116.379 ;
+        RECT  92.08 2.151 93.68 116.379 ;
+        RECT  74.8 2.151 76.4 116.379 ;
+        RECT  57.52 2.151 59.12 116.379 ;
+        RECT  40.24 2.151 41.84 116.379 ;
+        RECT  22.96 2.151 24.56 116.379 ;
+        RECT  5.68 2.151 7.28 116.379 ;
     END
   END VSS
   OBS
     LAYER LVTN ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER LVTP ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER RVTN ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER RVTP ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER SLVTN ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER SLVTP ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M1 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M2 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M3 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M4 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M5 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M6 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M7 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M8 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
     LAYER M9 ;
-     RECT  0 0 238.68 121.5 ;
+     RECT  0 0 232.74 118.53 ;
   END
 END lateen_dfe
 END LIBRARY
