@@ -155,8 +155,10 @@ findings. The last column says what covers each one, and its state.
      - high
      - A gate's enable is the exact complement of the bank's hold condition
        in release 1.0, OR the reset.
-     - Proof that the gated design with ``test_se`` at 0 is equivalent to
-       release 1.0's RTL (``make equiv-ungated``). Open.
+     - Proof that each gated unit with ``test_se`` at 0 is equivalent to
+       release 1.0.1's RTL (``make equiv-release``): 11 of 11 units
+       equivalent, and a copy without the frequency-word write in the
+       correction gate refused. Closed.
    * - G2
      - A clear that comes from the other domain's reset (the tx FIFO
        restart seen by the tx back) opens no gate, so the HB3 and HB4 lines
@@ -165,15 +167,16 @@ findings. The last column says what covers each one, and its state.
      - Every clear that is not the unit's own reset is a load condition of
        the enable. The tx back's reset term already holds the FIFO
        restart.
-     - The equivalence proof of G1, and bench runs ``resets`` on the RTL.
-       Open.
+     - The equivalence proof of G1 (tx back equivalent), and bench runs
+       ``resets`` on the RTL, passed in run 013. Closed.
    * - G3
      - One strobe for a three-stage coefficient pipeline leaves the blend
        stages without an edge, so a standby load with ``conv_rst_n`` held
        writes a stale blend into the kept half.
      - medium
      - One gate per pipeline stage on that stage's one-hot bit.
-     - The equivalence proof of G1, and bench run ``conv_held``. Open.
+     - The equivalence proof of G1 (engine equivalent), and bench run
+       ``conv_held``, passed in run 013. Closed.
    * - G4
      - Gate clock pins stand 30 to 70 ps ahead of their registers, so skew
        taken over gate pins and registers together cannot stay within
@@ -183,7 +186,8 @@ findings. The last column says what covers each one, and its state.
        pins are held to the insertion limit and timed by the clock-gating
        checks.
      - Clock check (``make clock-check``) at SS, FF and TT in ``func`` and
-       ``capture``, which reports the gate pins apart. Open.
+       ``capture``, which reports the gate pins apart. Run 013: skew 65.6
+       and 17.1 ps at SS, gate pins at most 297.1 ps. Closed.
    * - G5
      - The clock-gating budget assumed the gate always ahead of the
        launching register, which the skew limit does not give: at FF a gate
@@ -193,7 +197,9 @@ findings. The last column says what covers each one, and its state.
      - Budget rows corrected (about 150 ps of advance for setup, 50 ps of
        lag for hold), clock-gating checks kept in every mode and corner, and
        hold repair pads short enable paths.
-     - Sign-off slack (``gating`` items) at SS and FF. Open.
+     - Sign-off slack at SS and FF, which times the gate enables with every
+       other end, passed in run 013. ``make gating-slack``: worst setup
+       +142.2 ps at SS, worst hold +82.6 ps at FF. Closed.
    * - G6
      - "Every functional gate takes ``test_se``" would also open the
        controllers' functional gates in shift, so the dsp chains would shift
@@ -202,15 +208,17 @@ findings. The last column says what covers each one, and its state.
      - The new gates are named block clock gates, and only they take
        ``test_se``. The controllers' functional gates keep their test
        enable tied low.
-     - Controller pulses at gate level and the scan shift through every
-       chain. Open.
+     - Controller pulses at gate level, with the routed delays at SS and
+       FF, and the scan shift through all 8 chains, passed in run 013.
+       Closed.
    * - G7
      - An enable whose reset comes from another stage of the reset pipeline
        than D's reset term lets a bank load at the release edge, or clear
        one edge late.
      - low
      - The enable's reset term is the same net as D's reset term.
-     - The equivalence proof of G1. Open.
+     - The equivalence proof of G1, and the gated decimator unit test
+       (``make gating-test``, refused without the reset term). Closed.
    * - G8
      - Arrival gaps are 8 to 10 cycles and frames 33 to 37 at the clock
        offsets, not 8 or 9 and 33 to 36. The rx FIFO write side takes HB2's
@@ -225,4 +233,4 @@ findings. The last column says what covers each one, and its state.
      - low
      - The freeze section says that the gating is a new layout under the
        same limits, frozen again at the release 1.1 commit.
-     - Specification. Fixed; figures renewed at release 1.1.
+     - Specification. Fixed, with the figures of run 013.

@@ -118,6 +118,24 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,897
+   * - 012
+     - ``00c9ab3``
+     - gated layout, whole sign-off stopped after crossings failed
+     -
+     -
+     -
+     - 0
+     -
+     - 11,920
+   * - 013
+     - ``7c59cb8``
+     - gated layout, GDS, whole sign-off (SIGNOFF PASS)
+     - +33.7
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 11,920
 
 Records:
 
@@ -143,3 +161,5 @@ Records:
 - ``011-first-gated-signoff.rst``: the first gated layout, its power and
   clock figures, and the RTL reader's failure on arrays written on several
   clocks.
+- ``013-gated-signoff.rst``: runs 012 and 013, the gated layout signed off,
+  with release 1.0 against release 1.1.

@@ -27,51 +27,51 @@ the final layout by `make pictures`.
 
 ## Status
 
-The signed-off design is release 1.0.1, commit `77d019d`. It carries
-release 1.0's layout (final DEF `9be0d655ef22`) unchanged, and differs from
-release 1.0 only in how the hand-off views are kept: the final netlist and
-the GDS are built by make and only their SHA-256 is committed. Run 008
-rebuilt it from a clean checkout of `77d019d` to the same netlist and
-layout, confirmed every digest, and gave **SIGNOFF PASS** with the release
-bars (30 checks passed, 4 not applicable), with the final netlist proved
-equal to the RTL and the project's own checks passing.
+Main holds release 1.1: the same function as release 1.0, with 193 block
+clock gates on the enable-loaded register banks, which cut the cell power
+on the workload from 33.1 to 21.5 mW. Run 013 gave **SIGNOFF PASS** on its
+layout (final DEF `5cb8f0b4d9e4`, 29 checks passed, 5 not applicable), the
+final netlist was proved equal to the RTL, and the project's own checks
+passed. Each gated unit was proved equal to release 1.0.1's RTL with
+`test_se` held low (`make equiv-release`). The release run from a clean
+checkout, run 014, is recorded in `runs/` once it has passed, and until then
+the signed-off release is 1.0.1.
 
-To build release 1.0.1, check out `77d019d` and run `make signoff`. The
-netlist, GDS and SPEF then stand in `build/views`, and
-`sha256sum -c release/views/lateen_dfe.sha256`, run from the project's
-root, shows that they are the released ones.
+Release 1.0.1 is commit `77d019d`, release 1.0's layout with the built
+netlist and GDS kept out of the tree (run 008). To build it, check out
+`77d019d` and run `make signoff`; `sha256sum -c
+release/views/lateen_dfe.sha256` then confirms the netlist, GDS, SPEF and
+final DEF. The RTL is frozen again at the release 1.1 commit.
 
-Since release 1.0.1, main is adding clock gates to the enable-loaded
-register banks (release 1.1, in progress). Nothing below comes from that
-work yet.
-
-Release 1.0 was commit `b4f40af`, signed off in runs 005 and 006. The RTL
-was frozen at commit `5af6e21` with `NUM_CARRIERS` = 3. The figures below
-come from run 005, and runs 006 and 008 gave the same; `runs/` holds the
-records.
+The figures below come from run 013, at commit `7c59cb8`. Release 1.0's
+figures stand in `doc/release-1.0.rst`, and the two releases are set side
+by side in `doc/release-1.1.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 005 (`0ecf72f`), bench |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +24.8 ps (func, capture), +756.4 ps (shift) | 005 (`0ecf72f`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +16.4 ps (FF, every mode) | 005 (`0ecf72f`) |
-| Insertion `dsp_clk` / `conv_clk`, SS | ≤ 420 ps | 317.1 / 334.1 ps | 005 (`0ecf72f`), own check |
-| Skew `dsp_clk` / `conv_clk`, SS, SRAM pins included | ≤ 80 ps | 54.1 / 10.5 ps | 005 (`0ecf72f`), own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 32.9 to 40.2 ps | 005 (`0ecf72f`), `make clock-split` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 005 (`0ecf72f`) |
-| SLVT share | ≤ 28% of cells | 1.5% (1,160 of 79,421) | 005 (`0ecf72f`), own check |
-| Starting utilization | 54% | 54.0% (53.5% of the row area after placement) | 005 (`0ecf72f`) |
-| Outline | 2:1, die ≤ 29,000 um2 | core 234.36 x 117.18 um, die 238.68 x 121.50 um (28,999.6 um2) | 005 (`0ecf72f`) |
-| Static IR drop per rail | ≤ 3% | 0.89% (6.25 mV) VDD, 0.84% VSS, at the workload's 89.8 mW | 005 (`0ecf72f`) |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 005 (`0ecf72f`) |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 005 (`0ecf72f`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent | 005 (`0ecf72f`), `make equiv-final` |
-| Coverage, lines / branches | ≥ 90% | 97.4% / 95.0% | 005 (`0ecf72f`) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 005 (`0ecf72f`) |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 005 (`0ecf72f`), own check |
-| Scan shift | all 8 chains | pass | 005 (`0ecf72f`), own check |
-| Four-state reset | no unknown control output | pass (RTL and netlist) | 005 (`0ecf72f`), own check |
-| Size | about 50,000 cells, corrected to about 72,000 | 71,849 cells synthesized at 3 carriers | 001 (`ab94471`), 005 (`0ecf72f`) |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 013, bench |
+| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW (release 1.0: 33.1) | 21.49 mW (clock 4.37, sequential 9.03, combinational 8.10) | 013 |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.7 ps (func, capture), +757.4 ps (shift) | 013 |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +13.5 ps (FF, shift), +16.1 ps (FF, func and capture) | 013 |
+| Clock-gating slack at the gate enables | ≥ 0 | +142.2 ps setup at SS, +82.6 ps hold at FF | 013, `make gating-slack` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 369.3 / 359.5 ps | 013, own check |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 65.6 / 17.1 ps | 013, own check |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 40.8 to 48.1 ps | 013, `make clock-split` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 013 |
+| SLVT share | ≤ 28% of cells | 0.9% (664 of 77,357) | 013, own check |
+| Starting utilization | 54% | 54.0% | 013 |
+| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 013 |
+| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.2 mW | 013 |
+| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 013 |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 013 |
+| Final netlist against the RTL, scan held off | equivalent | equivalent | 013, `make equiv-final` |
+| Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 013 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 013 |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 013, own check |
+| Scan shift | all 8 chains | pass | 013, own check |
+| Four-state reset | no unknown control output | pass (RTL and netlist) | 013, own check |
+| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 013 |
 
 The sign-off command reports five checks as not applicable:
 
@@ -81,10 +81,10 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (run 005). Run 006 compared them, 18 of 18 within 2%.
+  them (run 013).
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in run 005.
+as in CI. It passed in run 013.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist (`make controller-timed`), and
@@ -99,40 +99,47 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 
 ## Open
 
-- The block is 44% over the planned 50,000 cells at three carriers, the
-  fewest the plan allows. Each carrier costs about 16,000 cells against
-  the plan's 8,500, mostly registers of the 28-bit CIC states. The
+- The hold buffers grew from 2,088 in release 1.0 to 6,664, most likely on
+  paths between differently gated banks, which see up to 39 ps of clock
+  skew at FF against the flow's 20 ps hold margin. Where they lie was not
+  traced, and no lower margin or useful skew was tried.
+- The gated tree is later: the insertion margin at SS is 50.7 ps on
+  `dsp_clk` and 60.5 ps on `conv_clk` (102.9 and 85.9 ps in release 1.0).
+- The HB3 lines of the tx back (432 flops) and the management packet
+  buffer (512 flops) stay ungated, because their load conditions are deep.
+- The block is 44% over the planned 50,000 cells at three carriers in
+  release 1.0 (29% in release 1.1). Each carrier costs far more than the
+  plan's 8,500 cells, mostly registers of the 28-bit CIC states. The
   specification's size is corrected to about 72,000 cells, and its
   sign-off size limit (at most 1.5 times 100,000) holds.
 - The SRAMs have a typical timing view only, so paths through them, their
   power and the IR drop are estimates.
-- Two mutants survive. One is in a saturation branch that cannot be
-  reached. The other is in the overflow event, which it changes only when
-  the rx FIFO is exactly full. The overflow event cannot be caught within
-  the specification's clock limits, because the dsp side stops reading
-  only during the 64-cycle clear after a dsp reset (57.9 ns with `dsp_clk`
-  500 ppm slow) and the conv side writes only once its two-stage
-  synchronizer has seen that reset end, so at most 7 words of 8.14 ns each
-  reach the 8-word rx FIFO before the first read, and outside the clear the
-  33-cycle frames read 4 words in 29.9 ns against 32.6 ns of writes.
+- Two mutants survive, as in release 1.0. One is in a saturation branch
+  that cannot be reached. The other is in the overflow event, which it
+  changes only when the rx FIFO is exactly full. The overflow event cannot
+  be caught within the specification's clock limits, because the dsp side
+  stops reading only during the 64-cycle clear after a dsp reset (57.9 ns
+  with `dsp_clk` 500 ppm slow) and the conv side writes only once its
+  two-stage synchronizer has seen that reset end, so at most 7 words of
+  8.14 ns each reach the 8-word rx FIFO before the first read, and outside
+  the clear the 33-cycle frames read 4 words in 29.9 ns against 32.6 ns of
+  writes.
 - After a dsp reset the rx FIFO fills to at most 7 of its 8 words before
   the engine reads again, so the margin is one word. Bench run `r1_slow`
   releases the reset at 32 phases across one write period of the FIFO with
   `dsp_clk` 500 ppm slow, and every restart came back bit-exact and within
-  the latency bound (run 005).
+  the latency bound (run 013).
 - A coefficient load takes up to 70 `dsp_clk` cycles when frames start 33
   to 35 cycles apart (40 cycles when they are 36 apart).
 - The half-band tap sum and its rounding stand in `lateen_halfband_sum`
   and again, split into pipeline stages, in the rx front (HB2) and tx back
-  (HB3). Folding them into one module waits for the next RTL change,
-  because the RTL is frozen.
+  (HB3). Folding them was left out of the clock gating change.
 - The Liberty views carry the block's derates only in part, have no arc
   from `mgmt_rst_n` to `mgmt_in_tready`, and time the functional mode only.
   The integration notes say how a top should use them.
 - The DRC deck of the sign-off command runs on a sample of the die's
-  windows, 63 of 312 a draw. Three draws passed (runs 005 and 007), and
-  how far they overlap was not worked out. The deck does not judge 12 to
-  16 rules that stock blocks break too.
+  windows. On release 1.0 three draws passed (runs 005 and 007); release
+  1.1 had one draw, in run 013.
 
 ## Documents
 
@@ -147,6 +154,8 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
   the top level, and the known limitations.
 - `doc/release-1.0.rst`: what release 1.0 contains and its figures.
 - `doc/release-1.0.1.rst`: what release 1.0.1 changed.
+- `doc/release-1.1.rst`: the clock gating of release 1.1, with release 1.0
+  and 1.1 side by side.
 - `release/`: the text hand-off views of the released layout, the SHA-256
   of its netlist, GDS, SPEF and final DEF, and short reports on its
   timing, clocks, power, IR drop, DRC and LVS.
@@ -162,16 +171,18 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the layout flow through placement, equivalence of the placed netlist with the RTL,
-the sign-off command's early checks on the placed design, and the
-floorplan check. `.ci/run` passed in a fresh clone with an empty HOME at
+checks, the gated decimator unit test (`make gating-test`), the layout flow
+through placement, equivalence of the placed netlist with the RTL, the
+sign-off command's early checks on the placed design, and the floorplan
+check. `.ci/run` passed in a fresh clone with an empty HOME at
 the release commit `b4f40af` (5 of 5 steps in 12 minutes) and again at
 commit `a015a27` (5 of 5 in 11 minutes).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
 views, and runs the sign-off command, the equivalence of the final netlist
 with the RTL (`make equiv-final`) and the project's own checks (`make
-own-checks`): gate-level simulation of the clock controllers, without and
+own-checks`): the gated decimator unit test, gate-level simulation of the
+clock controllers, without and
 with the routed delays, a four-state reset check, a scan shift through
 every chain, clock insertion and skew at every corner, the Vt share and
 floorplan targets, and the flattened mode SDCs against their sources.
