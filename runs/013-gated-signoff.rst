@@ -89,6 +89,53 @@ Release 1.0 (run 008) against release 1.1 (run 013):
      - 97.4% / 95.0%
      - 97.6% / 95.2%
 
+Synthesized cells by class, release 1.0 against release 1.1 (both netlists
+at three carriers, counted by cell name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Flip-flops
+     - 14,419
+     - 14,419
+     - 0
+   * - Clock gates (ICG)
+     - 6
+     - 199
+     - +193
+   * - AO and OA complex gates
+     - 23,482
+     - 16,419
+     - -7,063
+   * - of which AO32 / OAI22
+     - 9,437 / 2,545
+     - 3,630 / 995
+     - -5,807 / -1,550
+   * - NAND, NOR, AND, OR
+     - 9,050
+     - 12,916
+     - +3,866
+   * - XOR, XNOR and adders
+     - 8,265
+     - 8,009
+     - -256
+   * - Inverters and buffers
+     - 16,625
+     - 12,704
+     - -3,921
+   * - Total
+     - 71,849
+     - 64,668
+     - -7,181
+
+The hold multiplexers (AO32 and OAI22 in front of D) left with the gates.
+Part of the logic was then mapped to plain gates, and the enable nets lost
+most of their buffers.
+
 Cell power fell by 35%, against the 20% that the job asked (at most
 26.5 mW). The sequential group halved, as run 009 foresaw, and the clock
 group lost 2.6 mW in the leaf nets behind the gates. Combinational power
