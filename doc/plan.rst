@@ -791,4 +791,6 @@ and a change after layout is made as an ECO on the routed database.
 The clock gating of release 1.1 lifts this freeze. It changes most
 registers' clocking, so the block is synthesized and laid out again rather
 than patched, under the same limits and die ceiling. The RTL is frozen
-again at the release 1.1 commit.
+again at commit ``af8f297`` (release 1.1). Its synthesis has 64,668 cells,
+14,419 registers and 193 block clock gates, on a core of
+228.42 x 114.21 um and a die of 232.74 x 118.53 um.

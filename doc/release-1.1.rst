@@ -95,8 +95,12 @@ passed. Release 1.0 against release 1.1:
      - 29 of 30 / 19 of 20
      - 29 of 30 / 19 of 20
 
-The release run (run 014) rebuilds the release commit from a clean
-checkout and signs it off with the release bars.
+Release 1.1 is commit ``af8f297``. The release run, run 014, rebuilt it
+from a clean checkout to the same netlist and layout, confirmed every
+digest, and gave SIGNOFF PASS with the release bars (30 checks passed;
+``frozen``, ``antenna``, ``levels`` and ``faults`` had nothing to judge),
+with the final netlist proved equal to the RTL and the own checks passing.
+To build it, check out ``af8f297`` and run ``make signoff``.
 
 Listed misses
 -------------

@@ -136,6 +136,15 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,920
+   * - 014
+     - ``af8f297``
+     - release 1.1, clean rebuild, GDS, whole sign-off
+     - +33.7
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 11,920
 
 Records:
 
@@ -163,3 +172,5 @@ Records:
   clocks.
 - ``013-gated-signoff.rst``: runs 012 and 013, the gated layout signed off,
   with release 1.0 against release 1.1.
+- ``014-release-1.1.rst``: release 1.1, rebuilt from a clean checkout and
+  signed off with the release bars.

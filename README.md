@@ -27,23 +27,28 @@ the final layout by `make pictures`.
 
 ## Status
 
-Main holds release 1.1: the same function as release 1.0, with 193 block
-clock gates on the enable-loaded register banks, which cut the cell power
-on the workload from 33.1 to 21.5 mW. Run 013 gave **SIGNOFF PASS** on its
-layout (final DEF `5cb8f0b4d9e4`, 29 checks passed, 5 not applicable), the
-final netlist was proved equal to the RTL, and the project's own checks
-passed. Each gated unit was proved equal to release 1.0.1's RTL with
-`test_se` held low (`make equiv-release`). The release run from a clean
-checkout, run 014, is recorded in `runs/` once it has passed, and until then
-the signed-off release is 1.0.1.
+The current release is 1.1, commit `af8f297`. It has the function of
+release 1.0, with 193 block clock gates on the enable-loaded register
+banks, which cut the cell power on the workload from 33.1 to 21.5 mW. Run
+013 gave **SIGNOFF PASS** on its layout (final DEF `5cb8f0b4d9e4`, 29
+checks passed, 5 not applicable), with the final netlist proved equal to
+the RTL and the project's own checks passing. Run 014 rebuilt `af8f297`
+from a clean checkout to the same netlist and layout, confirmed every
+digest and gave **SIGNOFF PASS** with the release bars (30 passed, 4 not
+applicable). Each gated unit was proved equal to release 1.0.1's RTL with
+`test_se` held low (`make equiv-release`). The RTL is frozen at `af8f297`.
 
-Release 1.0.1 is commit `77d019d`, release 1.0's layout with the built
-netlist and GDS kept out of the tree (run 008). To build it, check out
-`77d019d` and run `make signoff`; `sha256sum -c
-release/views/lateen_dfe.sha256` then confirms the netlist, GDS, SPEF and
-final DEF. The RTL is frozen again at the release 1.1 commit.
+To build release 1.1, check out `af8f297` and run `make signoff`. The
+netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
+release/views/lateen_dfe.sha256`, run from the project's root, shows that
+they are the released ones. Since `af8f297`, main has changed only records
+and documents.
 
-The figures below come from run 013, at commit `7c59cb8`. Release 1.0's
+The previous release, 1.0.1, is commit `77d019d`: release 1.0's layout with
+the built netlist and GDS kept out of the tree (run 008).
+
+The figures below come from run 013, at commit `7c59cb8`, and run 014 gave
+the same. Release 1.0's
 figures stand in `doc/release-1.0.rst`, and the two releases are set side
 by side in `doc/release-1.1.rst`.
 
@@ -81,7 +86,7 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (run 013).
+  them (run 013). Run 014 compared them, 18 of 18 within 2%.
 
 `lock` is not applicable in a clone that has no locked limits beside it,
 as in CI. It passed in run 013.
@@ -174,9 +179,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the gated decimator unit test (`make gating-test`), the layout flow
 through placement, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed design, and the floorplan
-check. `.ci/run` passed in a fresh clone with an empty HOME at
-the release commit `b4f40af` (5 of 5 steps in 12 minutes) and again at
-commit `a015a27` (5 of 5 in 11 minutes).
+check. `.ci/run` passed in a fresh clone with an empty HOME at the release
+1.1 commit `af8f297` (6 of 6 steps in 12 minutes 42 seconds).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
 views, and runs the sign-off command, the equivalence of the final netlist
