@@ -48,9 +48,8 @@ The previous release, 1.0.1, is commit `77d019d`: release 1.0's layout with
 the built netlist and GDS kept out of the tree (run 008).
 
 The figures below come from run 013, at commit `7c59cb8`, and run 014 gave
-the same. Release 1.0's
-figures stand in `doc/release-1.0.rst`, and the two releases are set side
-by side in `doc/release-1.1.rst`.
+the same. Release 1.0's figures stand in `doc/release-1.0.rst`, and the two
+releases are set side by side in `doc/release-1.1.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
