@@ -18,15 +18,7 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/netlist.v"
 cp -r "$stages" "$work/in/stages"
 
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-libs=()
-for flavour in LVT RVT SLVT; do
-    for group in INVBUF SIMPLE AO OA; do
-        libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz)")
-    done
-    libs+=("$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
-done
-libs+=("$lib_dir/fakeram7_64x256.lib" "$lib_dir/fakeram7_256x32.lib")
+source "$(dirname "$0")/equiv_libraries.sh"
 
 # SCAN
 # A netlist with stitched chains is compared in functional shift-off state. The chain outputs are
@@ -48,10 +40,6 @@ PY
 fi
 
 # REFERENCE
-lib_flags=()
-for lib in "${libs[@]}"; do
-    lib_flags+=(--lib "$lib")
-done
 parameters=()
 if [ "$carriers" != default ]; then
     parameters=(-G NUM_CARRIERS=$carriers)
