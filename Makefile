@@ -77,7 +77,7 @@ all: synth equiv
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CARRIERS=$(NUM_CARRIERS) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),NUM_CARRIERS=$(NUM_CARRIERS) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR))
@@ -91,7 +91,7 @@ synth-sweep:
 
 # EQUIVALENCE
 $(SYNTH_DIR)/equiv.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
 
 $(SYNTH_DIR)/equiv.passed: $(SYNTH_DIR)/equiv.sha256
 	$(call equiv_run,$(SYNTH_DIR)/equiv,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
@@ -105,7 +105,7 @@ $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(FLOW_DIR)/equiv.sha256: $(PLACED_NETLIST) FORCE
-	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
 
 $(FLOW_DIR)/equiv.passed: $(FLOW_DIR)/equiv.sha256 $(SYNTH_NETLIST)
 	$(call equiv_run,$(FLOW_DIR)/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
@@ -117,7 +117,7 @@ equiv-placed: $(FLOW_DIR)/equiv.passed
 FINAL_EQUIV_DIR := $(FLOW_DIR)/equiv_final
 
 $(FINAL_EQUIV_DIR).sha256: $(FLOW_DIR)/5_final.v FORCE
-	$(call content_stamp,$(FLOW_DIR)/5_final.v $(RTL_FILES) tools/equiv.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(FLOW_DIR)/5_final.v $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
 
 $(FINAL_EQUIV_DIR).passed: $(FINAL_EQUIV_DIR).sha256 $(SYNTH_NETLIST)
 	$(call equiv_run,$(FINAL_EQUIV_DIR),$(FLOW_DIR)/5_final.v,$(SYNTH_DIR)/stages)
@@ -277,7 +277,7 @@ CONTROLLER_SDC := tests/controller/controller.sdc
 CONTROLLER_TB  := tests/controller/controller_tb.sv
 CONTROLLER_DIR := $(CHECK_DIR)/controller
 
-$(CONTROLLER_DIR)/synth_%.v: $(CONTROLLER_RTL) $(CONTROLLER_SDC) tools/synth_controller.tcl
+$(CONTROLLER_DIR)/synth_%.v: $(CONTROLLER_RTL) $(CONTROLLER_SDC) tools/synth_controller.tcl tools/synth_cells.tcl
 	$(call synth_controller_run,$@,$*,$(CONTROLLER_SDC),$(CONTROLLER_RTL))
 
 $(CONTROLLER_DIR)/routed_%.v: $(FINAL_NETLIST) scripts/extract_instances.py
@@ -307,7 +307,7 @@ $(CONTROLLER_BAD_DIR)/lateen_clock_controller.sv: rtl/lateen_clock_controller.sv
 	@mkdir -p $(@D)
 	patch -s -o - $< tests/cases/controller_one_pulse/one_pulse.patch > $@ || { rm -f $@; exit 1; }
 
-$(CONTROLLER_BAD_DIR)/synth_3.v: $(CONTROLLER_BAD_RTL) $(CONTROLLER_SDC) tools/synth_controller.tcl
+$(CONTROLLER_BAD_DIR)/synth_3.v: $(CONTROLLER_BAD_RTL) $(CONTROLLER_SDC) tools/synth_controller.tcl tools/synth_cells.tcl
 	$(call synth_controller_run,$@,3,$(CONTROLLER_SDC),$(CONTROLLER_BAD_RTL))
 
 controller-sim-bad: cell-models $(CONTROLLER_BAD_DIR)/synth_3.v
