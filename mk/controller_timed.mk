@@ -32,15 +32,11 @@ endef
 
 # $(call controller_timed_sim,CORNER,NETLIST,SDF,OUT_DIR) leaves passed=1 in the shell when the bench passed and
 # no controller cell saw a timing violation. The first synchronizer stage is left out, because the trigger is
-# asynchronous and may change in its window. So is the first scan_clk period (10 ns, times in fs), in which
-# every input leaves X at once and the first functional edge can come before the controls have settled.
-CONTROLLER_TIMED_SETTLE_FS := 10000000
-
+# asynchronous and may change in its window.
 define controller_timed_sim
 	@mkdir -p $(4)
 	$(call sim_timed_run,controller_timed_tb,$(MACRO_MODELS) $(2) $(CONTROLLER_TIMED_TB),controller_timed_tb.dut,$(3),$(call controller_timed_pick,$(1)),$(4)/sim.log,$(4)/violations.txt,+corner=$(1) +vcd=$(4)/controllers.vcd); \
-	  awk '$$1 >= $(CONTROLLER_TIMED_SETTLE_FS)' $(4)/violations.txt | grep -E '\.u_ctrl_' | grep -v 'u_trigger_sync\.stage\[0\]' \
-	    > $(4)/controller_violations.txt; \
+	  grep -E '\.u_ctrl_' $(4)/violations.txt | grep -v 'u_trigger_sync\.stage\[0\]' > $(4)/controller_violations.txt; \
 	  grep -E 'FAIL|CONTROLLER TIMED|annotated' $(4)/sim.log | grep -v '^\[' | head -12; \
 	  sed 's/^/timing violation: /' $(4)/controller_violations.txt | head -6; \
 	  passed=0; [ $$status -eq 0 ] && grep -q 'CONTROLLER TIMED PASS' $(4)/sim.log && \

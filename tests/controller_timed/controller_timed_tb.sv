@@ -24,10 +24,18 @@ module controller_timed_tb;
   logic        mgmt_out_tlast;
   logic        armed = 1'b0;
 
-  always #(DSP_PERIOD / 2) dsp_clk = ~dsp_clk;
-  always #(CONV_PERIOD / 2) conv_clk = ~conv_clk;
-  always #(MGMT_PERIOD / 2) mgmt_clk = ~mgmt_clk;
-  always #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+  // CLOCKS
+  // Every input leaves X at time zero. The clocks start one scan period later, as a tester applies the
+  // static controls before its clocks, so no edge meets a control that is still settling.
+  initial begin
+    #(SCAN_PERIOD);
+    fork
+      forever #(DSP_PERIOD / 2) dsp_clk = ~dsp_clk;
+      forever #(CONV_PERIOD / 2) conv_clk = ~conv_clk;
+      forever #(MGMT_PERIOD / 2) mgmt_clk = ~mgmt_clk;
+      forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+    join
+  end
 
   lateen_dfe dut (
     .dsp_clk         (dsp_clk),
