@@ -81,7 +81,7 @@ while {[llength $pending] > 0} {
         lappend tree_pins $load
         set cell [get_cells -of_objects $load]
         set ref [get_property $cell ref_name]
-        if {[regexp {^(BUF|INV|ICG|OR2|CKINV|HB)} $ref] && ![string match {*SE} [get_full_name $load]]} {
+        if {[regexp {^(BUF|INV|ICG|OR2)} $ref]} {
             foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                 lappend tree_pins $output
                 lappend pending $output
