@@ -41,8 +41,12 @@ applicable). Each gated unit was proved equal to release 1.0.1's RTL with
 To build release 1.1, check out `af8f297` and run `make signoff`. The
 netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
 release/views/lateen_dfe.sha256`, run from the project's root, shows that
-they are the released ones. Since `af8f297`, main has changed only records
-and documents.
+they are the released ones. Since `af8f297`, main has changed records,
+documents and check scripts: the synthesis and equivalence scripts share
+one library file, the timed controller bench starts its clocks after the
+static controls, and the clock check's tree walk is shorter. The RTL,
+constraints and layout scripts are unchanged, and the synthesized netlist
+is byte for byte the same.
 
 The previous release, 1.0.1, is commit `77d019d`: release 1.0's layout with
 the built netlist and GDS kept out of the tree (run 008).
@@ -53,29 +57,29 @@ releases are set side by side in `doc/release-1.1.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 013, bench |
-| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW (release 1.0: 33.1) | 21.49 mW (clock 4.37, sequential 9.03, combinational 8.10) | 013 |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.7 ps (func, capture), +757.4 ps (shift) | 013 |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +13.5 ps (FF, shift), +16.1 ps (FF, func and capture) | 013 |
-| Clock-gating slack at the gate enables | ≥ 0 | +142.2 ps setup at SS, +82.6 ps hold at FF | 013, `make gating-slack` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 369.3 / 359.5 ps | 013, own check |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 65.6 / 17.1 ps | 013, own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 40.8 to 48.1 ps | 013, `make clock-split` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 013 |
-| SLVT share | ≤ 28% of cells | 0.9% (664 of 77,357) | 013, own check |
-| Starting utilization | 54% | 54.0% | 013 |
-| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 013 |
-| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.2 mW | 013 |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 013 |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 013 |
-| Final netlist against the RTL, scan held off | equivalent | equivalent | 013, `make equiv-final` |
-| Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 013 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 013 |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 013, own check |
-| Scan shift | all 8 chains | pass | 013, own check |
-| Four-state reset | no unknown control output | pass (RTL and netlist) | 013, own check |
-| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 013 |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 013 (`7c59cb8`), bench |
+| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW (release 1.0: 33.1) | 21.49 mW (clock 4.37, sequential 9.03, combinational 8.10) | 013 (`7c59cb8`) |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.7 ps (func, capture), +757.4 ps (shift) | 013 (`7c59cb8`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +13.5 ps (FF, shift), +16.1 ps (FF, func and capture) | 013 (`7c59cb8`) |
+| Clock-gating slack at the gate enables | ≥ 0 | +142.2 ps setup at SS, +82.6 ps hold at FF | 013 (`7c59cb8`), `make gating-slack` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 369.3 / 359.5 ps | 013 (`7c59cb8`), own check |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 65.6 / 17.1 ps | 013 (`7c59cb8`), own check |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 40.8 to 48.1 ps | 013 (`7c59cb8`), `make clock-split` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 013 (`7c59cb8`) |
+| SLVT share | ≤ 28% of cells | 0.9% (664 of 77,357) | 013 (`7c59cb8`), own check |
+| Starting utilization | 54% | 54.0% | 013 (`7c59cb8`) |
+| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 013 (`7c59cb8`) |
+| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.2 mW | 013 (`7c59cb8`) |
+| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 013 (`7c59cb8`) |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 013 (`7c59cb8`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent | 013 (`7c59cb8`), `make equiv-final` |
+| Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 013 (`7c59cb8`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 013 (`7c59cb8`) |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 013 (`7c59cb8`), own check; timed bench again at `150dc61` on the same layout |
+| Scan shift | all 8 chains | pass | 013 (`7c59cb8`), own check |
+| Four-state reset | no unknown control output | pass (RTL and netlist) | 013 (`7c59cb8`), own check |
+| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 013 (`7c59cb8`) |
 
 The sign-off command reports five checks as not applicable:
 
@@ -179,7 +183,8 @@ checks, the gated decimator unit test (`make gating-test`), the layout flow
 through placement, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed design, and the floorplan
 check. `.ci/run` passed in a fresh clone with an empty HOME at the release
-1.1 commit `af8f297` (6 of 6 steps in 12 minutes 42 seconds).
+1.1 commit `af8f297` (6 of 6 steps in 12 minutes 42 seconds) and again at
+`b2153c6` (6 of 6 in 13 minutes 52 seconds).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
 views, and runs the sign-off command, the equivalence of the final netlist
