@@ -34,7 +34,7 @@ define content_stamp
 endef
 
 .PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad equiv-release equiv-release-bad lint sim early ci ci-bench signoff model clean-synth FORCE
-.PHONY: cell-models controller-sim reset-x scan-sim clock-check clock-split targets-check own-checks own-checks-bad
+.PHONY: cell-models controller-sim reset-x scan-sim scan-sim-placed clock-check clock-split targets-check own-checks own-checks-bad
 .PHONY: controller-sim-bad reset-x-bad scan-sim-bad clock-check-bad targets-check-bad
 .PHONY: gating-test gating-test-bad
 FORCE:
@@ -251,7 +251,7 @@ endef
 # $(call bench_check,TOP,FILES,LOG,PASS_LINE)
 define bench_check
 	@mkdir -p $(dir $(3))
-	$(call sim_gate_run,$(1),$(2),-I $(CHECK_DIR)/scan) > $(3) 2>&1; status=$$?; \
+	$(call sim_gate_run,$(1),$(2),-I $(SCAN_DIR)) > $(3) 2>&1; status=$$?; \
 	  grep -E 'PASS|FAIL|^ok|wrong|unknown' $(3) | tail -12; \
 	  [ $$status -eq 0 ] && grep -q '$(4)' $(3)
 endef
@@ -260,7 +260,7 @@ endef
 # $(call bench_refuses,TOP,FILES,LOG,FAIL_LINE)
 define bench_refuses
 	@mkdir -p $(dir $(3))
-	$(call sim_gate_run,$(1),$(2),-I $(CHECK_DIR)/scan) > $(3) 2>&1; status=$$?; \
+	$(call sim_gate_run,$(1),$(2),-I $(SCAN_DIR)) > $(3) 2>&1; status=$$?; \
 	  grep -E 'PASS|FAIL|^ok|wrong|unknown' $(3) | tail -6; \
 	  [ $$status -ne 0 ] && grep -q '$(4)' $(3) && echo "refused as it must be"
 endef
@@ -354,10 +354,12 @@ gating-test-bad: $(GATING_BAD_DIR)/lateen_cic_decimator.sv
 	  [ $$status -ne 0 ] && grep -q 'GATING TEST FAIL' $(GATING_BAD_DIR)/sim.log && echo "refused as it must be"
 
 # SCAN SHIFT
-# The final netlist is used when it is there, else one written from the placed DEF.
+# The final netlist goes with the chain order of the tree stage, and one written from the placed DEF with the
+# placement's order. The final pair is used when it is there.
 SCAN_TB      := tests/scan/scan_shift_tb.sv
-SCAN_DIR     := $(CHECK_DIR)/scan
+SCAN_DIR     ?= $(CHECK_DIR)/scan
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(SCAN_DIR)/2_place.v)
+SCAN_ORDER   ?= $(if $(wildcard $(FINAL_NETLIST)),$(SCAN_CHAINS),$(PLACED_SCAN_CHAINS))
 
 $(SCAN_DIR)/2_place.v: FORCE
 	$(call need_files,$(PLACED_DEF))
@@ -365,7 +367,7 @@ $(SCAN_DIR)/2_place.v: FORCE
 	DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(SCAN_DIR)/scan_chains.svh: $(SCAN_CHAINS) scripts/scan_chain_header.py
+$(SCAN_DIR)/scan_chains.svh: $(SCAN_ORDER) scripts/scan_chain_header.py FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chain_header.py $< $@
 
@@ -373,8 +375,13 @@ scan-sim: cell-models $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
 	@echo "scan shift on $(SCAN_NETLIST)"
 	$(call bench_check,scan_shift_tb,$(SCAN_NETLIST) $(MACRO_MODELS) $(SCAN_TB),$(SCAN_DIR)/shift.log,SCAN SHIFT PASS)
 
+# The placed netlist with the placement's order, which a failed route leaves to check.
+scan-sim-placed:
+	@$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(CHECK_DIR)/scan_placed \
+	  SCAN_NETLIST=$(CHECK_DIR)/scan_placed/2_place.v SCAN_ORDER=$(PLACED_SCAN_CHAINS)
+
 scan-sim-bad: cell-models $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
-	$(PYTHON) tests/cases/scan_swapped/generate.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	$(PYTHON) tests/cases/scan_swapped/generate.py --netlist $(SCAN_NETLIST) --chains $(SCAN_ORDER) \
 	  --out $(SCAN_DIR)/swapped.v
 	$(call bench_refuses,scan_shift_tb,$(SCAN_DIR)/swapped.v $(MACRO_MODELS) $(SCAN_TB),$(SCAN_DIR)/swapped.log,SCAN SHIFT FAIL)
 
@@ -465,7 +472,7 @@ targets-check-bad:
 
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
-OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim clock-check targets-check sdc-exceptions
+OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:

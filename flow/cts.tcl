@@ -11,6 +11,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set sram_buffer_delay 44            ;# ps, with 25 fF of SRAM clock pin to drive
 set sram_feed_reach 60.0
+set scan_order_tolerance 2.0        ;# ps, a link may go to a leaf this much later
 
 open_stage 2_place.odb
 set_dont_use $dont_use_cells
@@ -198,13 +199,21 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size {*}$cts_options
 puts "cts: [llength $gated_nets] gated nets, then [llength $tree_nets] main nets"
 
+# SCAN ORDER
+# The chains are ordered again on the built tree, ahead of the SRAM hookup and of any hold repair, so that no
+# repair pads a link that is about to go. The placement order stays in its own file, paired with the placed
+# netlist.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(FLOW_ROOT)/flow/scan.tcl
+source $::env(FLOW_ROOT)/flow/scan_order.tcl
+reorder_scan_chains scan_chains.txt scan_chains_final.txt $scan_order_tolerance
+
 # SRAMS ON THE TREE
 # Each SRAM gets a buffer of its own at its clock pin, fed from the tree net nearby whose arrival puts the
 # pin sram_clock_advance ahead of the mean register arrival. Hanging the pins on tree nets directly slowed
 # the register clusters on those nets.
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source $::env(FLOW_ROOT)/flow/scan.tcl
 
 set tree_drivers {}
 set pending [list [lindex $tree_nets 0]]

@@ -21,7 +21,8 @@ FINAL_DEF     ?= $(FLOW_DIR)/5_final.def
 FINAL_GDS     ?= $(FLOW_DIR)/5_final.gds
 FINAL_NETLIST ?= $(FLOW_DIR)/5_final.v
 FINAL_SPEF    ?= $(FLOW_DIR)/5_final.spef
-SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
+PLACED_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains_final.txt
 
 FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl
 # The flow SDC sources its neighbours, so all of them count as inputs.
@@ -53,7 +54,7 @@ endef
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
-CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
+CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl)
 ROUTE_INPUTS     := $(FLOW_DIR)/3_cts.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl)
 FINAL_INPUTS     := $(FLOW_DIR)/4_route.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/final.tcl flow/gds_merge.py $(wildcard $(FLOW_HOOKS)/final_*.tcl)
 
@@ -70,10 +71,10 @@ $(FLOW_DIR)/final.hash: $(FINAL_INPUTS) FORCE
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/floorplan.hash
 	$(call run_stage,1_floorplan,floorplan)
-$(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def &: $(FLOW_DIR)/place.hash
+$(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/place.hash
 	$(call run_stage,2_place,place)
 	$(call stage_log_check,$(FLOW_DIR)/1_floorplan.log $(FLOW_DIR)/2_place.log,$(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def)
-$(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/3_cts.def &: $(FLOW_DIR)/cts.hash
+$(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/3_cts.def $(FLOW_DIR)/scan_chains_final.txt &: $(FLOW_DIR)/cts.hash
 	$(call run_stage,3_cts,cts)
 $(FLOW_DIR)/4_route.odb $(FLOW_DIR)/4_route.def &: $(FLOW_DIR)/route.hash
 	$(call run_stage,4_route,route)
@@ -88,7 +89,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture_setup.tcl
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl
 
-.PHONY: floorplan place cts route final eco check-floorplan check-floorplan-bad check-place-bad FORCE
+.PHONY: floorplan place cts route final eco check-floorplan check-floorplan-final check-floorplan-bad check-place-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.png
 cts: $(FLOW_DIR)/3_cts.odb
@@ -97,6 +98,10 @@ final: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.png
 
 check-floorplan: $(FLOW_DIR)/2_place.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/2_place.def
+
+# The same checks on the final layout, whose chains follow the tree stage's order.
+check-floorplan-final: $(FLOW_DIR)/5_final.odb
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FINAL_DEF)
 
 # The bad case must be refused with a failed check, not an unreadable input, so only exit status 1 passes here.
 FLOORPLAN_BAD := tests/cases/floorplan_bad/placed.def
