@@ -488,4 +488,5 @@ clean-synth:
 
 # TIMED CONTROLLERS, VIEWS AND RELEASE REPORTS
 include mk/controller_timed.mk
+include mk/hold_trace.mk
 include flow/reports.mk
