@@ -489,4 +489,5 @@ clean-synth:
 # TIMED CONTROLLERS, VIEWS AND RELEASE REPORTS
 include mk/controller_timed.mk
 include mk/hold_trace.mk
+include mk/hold_loss.mk
 include flow/reports.mk

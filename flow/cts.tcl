@@ -309,7 +309,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+set hold_options {}
+run_hook hold_options
+repair_timing -setup -hold -hold_margin $hold_margin_tree {*}$hold_options
 detailed_placement
 check_placement -verbose
 

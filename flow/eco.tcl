@@ -37,7 +37,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+set hold_options {}
+run_hook hold_options
+repair_timing -setup -hold -hold_margin $hold_margin_eco {*}$hold_options
 foreach inst $frozen {
   $inst setPlacementStatus PLACED
 }

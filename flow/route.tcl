@@ -37,7 +37,9 @@ global_route -congestion_report_file 4_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+set hold_options {}
+run_hook hold_options
+repair_timing -setup -hold -hold_margin $hold_margin_route {*}$hold_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

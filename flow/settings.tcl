@@ -30,4 +30,10 @@ set clock_layers M4-M7
 # CELLS AND SCAN
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set scan_chains {dsp 5 conv 2 mgmt 1}
-set hold_margin 20                  ;# ps
+
+# HOLD REPAIR
+# Each repair aims past zero by the most hold slack that its wire model was seen to lose at FF against the
+# extracted layout, over test ports, SRAM inputs, crossings and scan links (specification, hold margins).
+set hold_margin_tree 19.2           ;# ps, placement parasitics
+set hold_margin_route 10.7          ;# ps, global-route parasitics
+set hold_margin_eco 0.6             ;# ps, extracted parasitics

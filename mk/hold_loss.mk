@@ -1,0 +1,31 @@
+# HOLD MARGIN LOSS
+# Hold slack at FF of every near endpoint on the final layout under three wire models: the placement estimate
+# (tree-stage repair), global routes drawn again without the detailed wires (route-stage repair) and the
+# extracted SPEF. hold_loss.py gives the loss of each model by class, from which the margins are set.
+HOLD_LOSS_ODB   ?= $(FINAL_ODB)
+HOLD_LOSS_SPEF  ?= $(FINAL_SPEF)
+HOLD_LOSS_DIR   ?= $(CHECK_DIR)/hold_loss
+HOLD_LOSS_LIMIT := 100
+
+.PHONY: hold-loss hold-loss-bad
+
+$(HOLD_LOSS_DIR)/loss.tsv: FORCE
+	$(call need_files,$(HOLD_LOSS_ODB) $(HOLD_LOSS_SPEF))
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(FLOW_ENV) HOLD_LOSS_ODB=$(abspath $(HOLD_LOSS_ODB)) HOLD_LOSS_SPEF=$(abspath $(HOLD_LOSS_SPEF)) \
+	  HOLD_LOSS_LIMIT=$(HOLD_LOSS_LIMIT) HOLD_LOSS_OUT=$(abspath $@).new \
+	  $(PNR) -threads $(THREADS) -no_init -exit scripts/hold_loss.tcl > $(HOLD_LOSS_DIR)/loss.log 2>&1 \
+	  || { tail -20 $(HOLD_LOSS_DIR)/loss.log; exit 1; }
+	@grep '^hold loss:' $(HOLD_LOSS_DIR)/loss.log
+	@mv $@.new $@
+
+hold-loss: $(HOLD_LOSS_DIR)/loss.tsv
+	$(PYTHON) scripts/hold_loss.py $< --limit $(HOLD_LOSS_LIMIT) | tee $(HOLD_LOSS_DIR)/loss.txt
+
+# The same table with one figure that is not a number must be refused.
+hold-loss-bad:
+	$(call need_files,$(HOLD_LOSS_DIR)/loss.tsv)
+	awk -F'\t' -v OFS='\t' 'NR == 3 {$$6 = "12.3x"} {print}' $(HOLD_LOSS_DIR)/loss.tsv > $(HOLD_LOSS_DIR)/bad.tsv
+	$(PYTHON) scripts/hold_loss.py $(HOLD_LOSS_DIR)/bad.tsv --limit $(HOLD_LOSS_LIMIT); status=$$?; \
+	  echo "exit $$status"; [ $$status -eq 1 ] && echo "refused as it must be"
