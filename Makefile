@@ -35,7 +35,7 @@ endef
 
 .PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad equiv-release equiv-release-bad lint sim early ci ci-bench signoff model clean-synth FORCE
 .PHONY: cell-models controller-sim reset-x scan-sim scan-sim-placed clock-check clock-split targets-check own-checks own-checks-bad
-.PHONY: controller-sim-bad reset-x-bad scan-sim-bad clock-check-bad targets-check-bad
+.PHONY: controller-sim-bad reset-x-bad scan-sim-bad scan-sim-placed-bad clock-check-bad targets-check-bad
 .PHONY: gating-test gating-test-bad
 FORCE:
 
@@ -380,6 +380,10 @@ scan-sim-placed:
 	@$(MAKE) --no-print-directory scan-sim SCAN_DIR=$(CHECK_DIR)/scan_placed \
 	  SCAN_NETLIST=$(CHECK_DIR)/scan_placed/2_place.v SCAN_ORDER=$(PLACED_SCAN_CHAINS)
 
+scan-sim-placed-bad:
+	@$(MAKE) --no-print-directory scan-sim-bad SCAN_DIR=$(CHECK_DIR)/scan_placed \
+	  SCAN_NETLIST=$(CHECK_DIR)/scan_placed/2_place.v SCAN_ORDER=$(PLACED_SCAN_CHAINS)
+
 scan-sim-bad: cell-models $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
 	$(PYTHON) tests/cases/scan_swapped/generate.py --netlist $(SCAN_NETLIST) --chains $(SCAN_ORDER) \
 	  --out $(SCAN_DIR)/swapped.v
@@ -458,10 +462,13 @@ gating-slack:
 
 # LAYOUT TARGETS
 VT_SHARE_LIMIT := 28
+# Release 1.0's count of hold buffers.
+HOLD_BUFFER_LIMIT := 2088
 
 targets-check:
 	$(call need_files,$(FINAL_DEF) $(FLOORPLAN_DEF))
 	$(PYTHON) scripts/check_vt_share.py --def $(FINAL_DEF) --limit $(VT_SHARE_LIMIT)
+	$(PYTHON) scripts/check_hold_count.py --def $(FINAL_DEF) --limit $(HOLD_BUFFER_LIMIT)
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 
 targets-check-bad:
@@ -469,6 +476,8 @@ targets-check-bad:
 	@mkdir -p $(CHECK_DIR)/targets
 	$(PYTHON) tests/cases/vt_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/vt_heavy.def
 	$(PYTHON) scripts/check_vt_share.py --def $(CHECK_DIR)/targets/vt_heavy.def --limit $(VT_SHARE_LIMIT); test $$? -eq 1 && echo "refused as it must be"
+	$(PYTHON) tests/cases/hold_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/hold_heavy.def
+	$(PYTHON) scripts/check_hold_count.py --def $(CHECK_DIR)/targets/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); test $$? -eq 1 && echo "refused as it must be"
 
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.

@@ -89,7 +89,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture_setup.tcl
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl
 
-.PHONY: floorplan place cts route final eco check-floorplan check-floorplan-final check-floorplan-bad check-place-bad FORCE
+.PHONY: floorplan place cts route final eco check-floorplan check-floorplan-bad check-place-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.png
 cts: $(FLOW_DIR)/3_cts.odb
@@ -98,10 +98,6 @@ final: $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.png
 
 check-floorplan: $(FLOW_DIR)/2_place.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/2_place.def
-
-# The same checks on the final layout, whose chains follow the tree stage's order.
-check-floorplan-final: $(FLOW_DIR)/5_final.odb
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FINAL_DEF)
 
 # The bad case must be refused with a failed check, not an unreadable input, so only exit status 1 passes here.
 FLOORPLAN_BAD := tests/cases/floorplan_bad/placed.def
