@@ -763,6 +763,85 @@ limit is 80 ps over every register and SRAM clock pin. Each SRAM clock pin has i
 the SRAM is clocked 30 to 50 ps ahead of the registers around it, which
 gives its inputs the 50 ps of hold that the macro needs.
 
+Scan order
+~~~~~~~~~~
+
+The chains are stitched after the first global placement, by position
+alone, before the tree exists. A link is a bare wire from one flop's QN to
+the next flop's SI, and the SDFH cell checks hold at SI whatever ``test_se``
+is, so each link is timed on the functional clock in ``func`` and
+``capture`` and on ``scan_clk`` in ``shift``. Its hold slack is one
+clock-to-output delay less the hold time, the 8 ps uncertainty and the
+clock skew between the two flops. Two flops on different leaves of the tree
+can differ by up to 39 ps at FF, so a link into a later leaf needs padding.
+
+The chains are therefore ordered again right after the two tree builds,
+before the SRAM clock pins join the tree and before any hold repair:
+
+- Each chain keeps its flops, its port buffers, the ``test_se`` tree and its
+  last flop. Only SI pins move. The scan output's source stays, because
+  repair may have joined ``test_so`` to a functional output behind an
+  inverter, so moving it could invert the chain.
+- The flops of one leaf net stay together, walked nearest first.
+- The next leaf group is the nearest one whose latest arrival at FF lies
+  within 2 ps of the latest group left. A link into a later leaf thus gains
+  at most 2 ps plus the spread of one leaf, which the bare link absorbs.
+- A buffer or inverter left with no load by a moved SI pin is removed.
+- A synchronizer's first stage never closes a chain, and domains, chain
+  counts and lengths are those of placement.
+
+SI has the whole scan period in ``shift`` and 904 ps in ``func``, so the
+longer links cost nothing. The placement order (``scan_chains.txt``) and
+the final order (``scan_chains_final.txt``) stand in two files, and the
+scan shift simulation runs each with its own netlist. The released chain
+view follows the final order.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times, each time on a different wire model: at the
+tree stage on placement parasitics, at the route stage on global-route
+parasitics, and in an ECO on the extracted SPEF. Each repair aims past zero
+by a margin, which must cover the hold slack that its model overstates
+against the extracted layout. The loss is measured at FF with the layout's
+merged constraints on a final layout, where the same netlist is timed under
+all three models (``make hold-loss``). Only endpoints whose figure in the
+repair's model is under 30 ps count, since the repair sets those, and the
+others keep their excess.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Wire model
+     - Worst loss, release 1.1
+     - Worst loss, first 1.2 layout
+     - Margin
+   * - Tree stage
+     - placement estimate
+     - 19.2 ps (``test_si[2]``, a port)
+     - 10.4 ps (a data end)
+     - 19.2 ps
+   * - Route stage
+     - global route
+     - 10.1 ps (``test_si[3]``, a port)
+     - 7.3 ps (an SI link)
+     - 10.7 ps
+   * - ECO
+     - extracted SPEF
+     - 0.6 ps (router's timer to sign-off, ``func`` at FF)
+     - not measured
+     - 0.6 ps
+
+The route-stage margin adds the ECO's 0.6 ps, because its repair is the
+last one before sign-off. The classes are test ports, SRAM inputs,
+crossings between controller domains (timed on ``scan_clk`` through two
+trees in ``shift``), SI links and other data ends. The router's own padding
+of ends that already meet the margin is turned off, because the margin
+holds the measured loss. The loss is measured again on every released
+layout, and a class whose loss exceeds its repair's margin raises that
+margin.
+
 Power
 ~~~~~
 
