@@ -234,3 +234,95 @@ findings. The last column says what covers each one, and its state.
      - The freeze section says that the gating is a new layout under the
        same limits, frozen again at the release 1.1 commit.
      - Specification. Fixed, with the figures of run 013.
+
+Scan order and hold repair
+--------------------------
+
+The scan order and hold repair of release 1.2 were reviewed in the same way
+before the flow changed. Rows H1 to H5 hold the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - H1
+     - The tree stage ends only after ``repair_timing -setup -hold``, which
+       put in 6,070 of release 1.1's 6,664 hold buffers. Chains ordered
+       again after that strand the buffers of the old links on outputs with
+       no load, still switching and still counted. Stitching the chains
+       again would also join every SE pin and chain end straight to the test
+       ports, past the port buffers and the ``test_se`` tree.
+     - high
+     - The chains are ordered again right after the two tree builds, before
+       the SRAM clock hookup and any repair. Only SI pins move, the port
+       buffers, the ``test_se`` tree and each chain's last flop stay, and a
+       repeater left with no load is removed.
+     - Tree-stage log of run 016 (32 repeaters of old links removed, hold
+       buffers inserted after the reorder), floorplan check on the final
+       DEF and scan shift simulation on the final netlist in run 017.
+       Closed: run 016 removed 32
+       repeaters of old links, and run 017 passed both.
+   * - H2
+     - In ``shift`` at FF a bare link from the last flop of one leaf group
+       to the first of the next closes at about 17 ps, while two leaves
+       differ by up to 39 ps. With some 480 leaf groups, every boundary into
+       a later leaf still needs a hold chain, and a few hundred of them use
+       up most of a 2,088-buffer budget.
+     - medium
+     - The next group is the nearest one whose latest arrival at FF lies
+       within 2 ps of the latest group left, so a link into a later leaf
+       gains at most 2 ps and one leaf's spread. The longer links cost
+       nothing in ``shift``.
+     - Boundaries into a later leaf on the tree-stage database (4,471
+       before, 586 after, run 016), and SI-driving hold buffers in the
+       final netlist (run 017). Closed: 586 boundaries into a later
+       leaf, and 461 SI-driving hold buffers of 1,164 in run 017.
+   * - H3
+     - One hold margin feeds three repairs on three wire models, and the
+       loss to the extracted slack differs by class. ``test_si[2]`` lost
+       about 10 ps and ended at +9.8 ps at FF in ``shift``, while bare SI
+       links lost about 3 ps, so a margin drawn from SI links alone would
+       leave that port near -5 ps.
+     - medium
+     - Each repair has its own margin, the worst loss at FF from its model
+       to the extracted layout over ports, SRAM inputs, crossings, SI links
+       and other data ends (specification, hold margins), measured again on
+       the new layout.
+     - ``make hold-loss`` on the 1.1 layout and on run 017's layout, and
+       hold at SS, FF and TT in every mode at sign-off in run 017.
+       Closed: worst losses of 11.7 and
+       9.3 ps against margins of 19.2 and 10.7 ps, and hold passed with
+       +13.1 ps at worst in run 017.
+   * - H4
+     - In ``shift`` every flop runs on ``scan_clk`` through three trees, and
+       the hold false paths name only the functional clocks, so each
+       crossing D pin is hold-checked across the offset between two trees.
+       Classes of same gate, two gates and gate against free register file
+       these under gating, and a ``dsp_clk`` branch change made for them can
+       move the offset the wrong way.
+     - medium
+     - The trace records the mode and the launching and capturing domains of
+       each repair, with a class for two domains on ``scan_clk`` in
+       ``shift``, and tells the repairs that a mode's own constraints need
+       from those that only the merged constraints ask for. No tree change
+       is made for D-pin repairs.
+     - ``make hold-trace`` by mode on releases 1.0 and 1.1 (run 015) and on
+       run 017's layout. Closed: run 017 has 96 buffers
+       on 48 two-domain paths in ``shift``, and no tree was changed.
+   * - H5
+     - The hand-off view and the scan shift check both read the placement's
+       chain file. If the tree stage overwrote it, a check of the placed
+       netlist would read the final order and fail with nothing wrong.
+     - low
+     - The placement order and the final order stand in two files, each
+       paired with its netlist, and the released chain view follows the
+       final order.
+     - Scan shift simulation on both netlists (``scan-sim``,
+       ``scan-sim-placed``) and the ``rebuilt`` check of the chain view in
+       run 017. Closed: both simulations and
+       ``rebuilt`` passed in run 017.

@@ -145,6 +145,33 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,920
+   * - 015
+     - ``a0252ba``
+     - hold trace of the release 1.0 and 1.1 layouts
+     -
+     -
+     - +13.5 (1.1)
+     -
+     -
+     - 11,920 (1.1)
+   * - 016
+     - ``bec6b75``
+     - reordered chains and new margins, tree stage to GDS, four trials
+     - +30.7 (router)
+     - 0
+     - +11.9 (router)
+     - 0
+     -
+     -
+   * - 017
+     - ``5af4bba``
+     - reordered layout, GDS, whole sign-off (SIGNOFF PASS), two more DRC draws
+     - +35.6
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 11,458
 
 Records:
 
@@ -174,3 +201,10 @@ Records:
   with release 1.0 against release 1.1.
 - ``014-release-1.1.rst``: release 1.1, rebuilt from a clean checkout and
   signed off with the release bars.
+- ``015-hold-trace.rst``: the hold buffers of releases 1.0 and 1.1 by
+  final load, by the modes that need them, by clock branch and by stage.
+- ``016-scan-order-trials.rst``: the chains ordered again on the built
+  tree and the hold margins set by wire model, judged at the tree stage.
+- ``017-reordered-signoff.rst``: the reordered layout signed off, the
+  margins measured again, the two timers compared, three DRC draws, and
+  release 1.1 against release 1.2.
