@@ -4,15 +4,16 @@ Integration notes
 Lateen-DFE is handed over as one hard block, ``lateen_dfe``, with three
 carrier paths, 232.74 x 118.53 um on ASAP7. It has three asynchronous
 functional clocks, one reset per clock domain, a scan clock with eight
-chains, and one pair of supply nets. In release 1.1 most of its registers
-are clocked through block clock gates (see Clock gating). The ports and
+chains, and one pair of supply nets. Since release 1.1 most of its
+registers are clocked through block clock gates (see Clock gating), and
+since release 1.2 its scan chains follow the clock tree (see Test). The ports and
 registers are given in the interface notes (Lateen-DFE interface) and the
 function in the specification (Lateen-DFE specification).
 
 Figures below will move when the layout is rebuilt. Each one names its
 source: a run in ``runs/``, together with the project's own checks on that
 run's layout, or *views* for the hand-off views that ``make views`` wrote
-from the layout of run 013 (final DEF ``5cb8f0b4d9e4``), as kept in
+from the layout of run 017 (final DEF ``a580b0899af0``), as kept in
 ``release/views/`` or built there. They are renewed from the same places.
 
 Views
@@ -66,26 +67,26 @@ Clocks
      - TT
    * - ``dsp_clk``
      - 904.22 ps
-     - 30.2 / 344.4
-     - 19.4 / 207.2
-     - 23.7 / 256.5
+     - 30.3 / 342.6
+     - 19.5 / 206.3
+     - 23.8 / 255.2
    * - ``conv_clk``
      - 2,034.50 ps
-     - 30.4 / 334.5
-     - 19.6 / 202.4
-     - 23.9 / 248.0
+     - 30.6 / 333.7
+     - 19.7 / 202.5
+     - 24.1 / 248.0
    * - ``mgmt_clk``
      - 4,000 ps
-     - 29.9 / 275.5
-     - 19.4 / 166.2
-     - 23.6 / 206.0
+     - 30.2 / 274.2
+     - 19.4 / 164.5
+     - 23.7 / 204.4
 
 - The functional clocks are asynchronous to each other. Each crossing is
   synchronized inside the block and bounded by the block's own
   constraints, so a top times no path between them through the block.
 - The bench runs ``dsp_clk`` 500 ppm slow and fast against ``conv_clk``
   (``r1_slow``, ``r1_fast``), and the block kept one output sample per
-  ``conv_clk`` cycle in both (run 013).
+  ``conv_clk`` cycle in both (run 017).
 - Each clock passes through its own controller at the south-west corner.
   The latest figure is the balanced tree to the registers and SRAMs. It
   includes the registers behind the block clock gates, which the tree
@@ -99,8 +100,8 @@ Clocks
   the block's tree.
 - The views' figures have no driver in front of the pin. The clock check,
   which times the tree with the block's own pin driver (BUFx4) and
-  derates, gives 369.3 ps for ``dsp_clk`` and 359.5 ps for ``conv_clk``
-  at SS against a budget of 420 ps (run 013, clock check).
+  derates, gives 367.3 ps for ``dsp_clk`` and 358.6 ps for ``conv_clk``
+  at SS against a budget of 420 ps (run 017, clock check).
 - ``scan_clk`` (100 MHz) is not in the timing views, which are made from
   func mode.
 
@@ -114,7 +115,7 @@ schedules and latency are those of release 1.0, and every output is
 bit-exact with it. The rules and the banks are given in the specification
 (Lateen-DFE specification, Clock gating).
 
-.. list-table:: Block clock gates (views, with the gate clock pins at SS from the clock check of run 013)
+.. list-table:: Block clock gates (views, with the gate clock pins at SS from the clock check of run 017)
    :header-rows: 1
 
    * - Clock
@@ -124,15 +125,15 @@ bit-exact with it. The rules and the banks are given in the specification
    * - ``dsp_clk``
      - 161
      - 7,180
-     - 207.8 to 290.5
+     - 206.9 to 290.1
    * - ``conv_clk``
      - 17
      - 1,508
-     - 223.5 to 297.1
+     - 222.3 to 296.9
    * - ``mgmt_clk``
      - 15
      - 336
-     - 197.6 to 234.0
+     - 198.1 to 233.9
 
 - In func mode the gates need nothing from the top. Each one is placed
   with its registers, and its clock pin is a sink of its domain's tree.
@@ -140,7 +141,7 @@ bit-exact with it. The rules and the banks are given in the specification
   small tree, so the gate pins are held to the insertion limit but not to
   the skew limit.
 - The enables are timed at the gates in every mode. The worst setup slack
-  is +142.2 ps at SS and the worst hold slack +82.6 ps at FF (run 013,
+  is +142.1 ps at SS and the worst hold slack +83.0 ps at FF (run 017,
   clock-gating report).
 
 Derates in the views
@@ -280,7 +281,7 @@ Positions are along the edge from the south-west corner of the block
 Each switching port is buffered inside the block. The port budgets are
 814 ps on the converter buses, 2.0 ns on the management streams and 5 ns on
 the chain pins, each counted from the mean clock arrival at the domain's
-registers. They are met in every mode and corner (run 013).
+registers. They are met in every mode and corner (run 017).
 
 Power
 -----
@@ -304,7 +305,7 @@ The block clock gates cut the power of the cells by about a third against
 release 1.0, mostly in the registers and the clock network. The SRAM figure
 comes from their models and did not change.
 
-.. list-table:: Power and current at TT on the workload (run 013)
+.. list-table:: Power and current at TT on the workload (run 017)
    :header-rows: 1
 
    * - Group
@@ -313,33 +314,33 @@ comes from their models and did not change.
      - Release 1.0 (mW)
    * - clock network
      - 4.4
-     - 6.2
+     - 6.3
      - 7.0
    * - registers
-     - 9.0
+     - 9.1
      - 12.9
      - 17.7
    * - logic
-     - 8.1
-     - 11.6
+     - 7.9
+     - 11.2
      - 8.4
    * - cells
-     - 21.5
-     - 30.7
+     - 21.3
+     - 30.4
      - 33.1
    * - SRAMs
      - 56.7
      - 81.0
      - 56.7
    * - block
-     - 78.2
-     - 111.7
+     - 78.0
+     - 111.4
      - 89.8
 
 The worst static drop inside the block stays within the budget of 3% of the
 supply on each rail:
 
-.. list-table:: Static IR drop at TT on the workload (run 013)
+.. list-table:: Static IR drop at TT on the workload (run 017)
    :header-rows: 1
 
    * - Rail
@@ -349,7 +350,7 @@ supply on each rail:
      - 0.93% (6.49 mV)
      - ``u_engine.g_coef[0].u_coef.u_macro``
    * - ``VSS``
-     - 0.87% (6.09 mV)
+     - 0.87% (6.08 mV)
      - ``u_engine.g_coef[1].u_coef.u_macro``
 
 Test
@@ -395,13 +396,13 @@ controllers' own flops are not scanned.
   low, so each gate takes the enable that the shifted-in state gives. A
   capture pulse then reaches a gated bank only where a functional edge
   would. The scan shift check and the capture bench pass on the final
-  netlist (run 013).
+  netlist (run 017).
 - In shift the converter and the controller fabric must ignore the block's
   outputs, because ``mgmt_out_tvalid`` and ``conv_out`` toggle with the
   chain contents. The block does not time them in that mode.
 - ``test_trigger`` is synchronized in each controller. The capture bench
   holds it high for 24 to 40 ``conv_clk`` cycles and low for at least 8
-  between triggers (run 013). Shorter pulses are not verified.
+  between triggers (run 017). Shorter pulses are not verified.
 - When ``test_se`` rises again the scan gates open at the next low phase of
   ``scan_clk``, so the return to shift has no glitch.
 - The chain outputs carry arcs from the functional clocks in the views.
@@ -426,13 +427,16 @@ controllers' own flops are not scanned.
      - 1,100
 
 The register order of each chain, from ``test_si`` to ``test_so``, is given
-in the views' scan chain description.
+in the views' scan chain description. Since release 1.2 that order is the
+one set after the clock tree was built (specification, Scan order), not
+the placement's, so a tester pattern must be generated from the released
+description. Chain lengths, ports, domains and polarity did not change.
 
 Known limitations
 -----------------
 
 - The SRAMs have a typical view only, so the paths through them, their
-  power and the IR drop are estimates (run 013).
+  power and the IR drop are estimates (run 017).
 - The timing views leave the block's derates out of the output and
   insertion arcs (views, Derates in the views).
 - The views have no arc from ``mgmt_rst_n`` to ``mgmt_in_tready``. Inside
@@ -446,11 +450,11 @@ Known limitations
   the rx FIFO fills. At most 7 of its 8 words fill before the first read
   with ``dsp_clk`` 500 ppm slow, so the margin is one word. Bench run
   ``r1_slow`` releases the reset at 32 phases across one write period and
-  sees no sample lost (run 013).
+  sees no sample lost (run 017).
 - A coefficient load takes up to 70 ``dsp_clk`` cycles when frames start 33
   to 35 cycles apart. With the conv domain held in reset the bench saw
-  loads answered in 914 ns (run 013).
-- Two mutants survive (run 013). One sits in a saturation branch that
+  loads answered in 914 ns (run 017).
+- Two mutants survive (run 017). One sits in a saturation branch that
   cannot be reached. The other changes the overflow event only when the rx
   FIFO is exactly full, which the specification's clock limits never let
   happen, so ``RX_OVERFLOW`` in that case is not checked by the bench.

@@ -27,59 +27,58 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.1, commit `af8f297`. It has the function of
-release 1.0, with 193 block clock gates on the enable-loaded register
-banks, which cut the cell power on the workload from 33.1 to 21.5 mW. Run
-013 gave **SIGNOFF PASS** on its layout (final DEF `5cb8f0b4d9e4`, 29
-checks passed, 5 not applicable), with the final netlist proved equal to
-the RTL and the project's own checks passing. Run 014 rebuilt `af8f297`
-from a clean checkout to the same netlist and layout, confirmed every
-digest and gave **SIGNOFF PASS** with the release bars (30 passed, 4 not
-applicable). Each gated unit was proved equal to release 1.0.1's RTL with
-`test_se` held low (`make equiv-release`). The RTL is frozen at `af8f297`.
+The current release is 1.1, commit `af8f297`, signed off in runs 013 and
+014. To build it, check out `af8f297` and run `make signoff`. The netlist,
+GDS and SPEF then stand in `build/views`, and `sha256sum -c
+release/views/lateen_dfe.sha256`, run from the project's root at that
+commit, shows that they are the released ones.
 
-To build release 1.1, check out `af8f297` and run `make signoff`. The
-netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
-release/views/lateen_dfe.sha256`, run from the project's root, shows that
-they are the released ones. Since `af8f297`, main has changed records,
-documents and check scripts: the synthesis and equivalence scripts share
-one library file, the timed controller bench starts its clocks after the
-static controls, and the clock check's tree walk is shorter. The RTL,
-constraints and layout scripts are unchanged, and the synthesized netlist
-is byte for byte the same.
+Main has since reached the layout of release 1.2, which is being rebuilt
+from a clean checkout for release. The RTL, constraints and synthesized
+netlist are those of release 1.1, and the RTL stays frozen at `af8f297`.
+The scan chains are ordered again on the built clock tree, and each hold
+repair has its own margin, derived from the loss of its wire model
+(specification, Scan order and Hold margins). The hold buffers fell from
+6,677 to 1,164. Run 017 gave **SIGNOFF PASS** on this layout (final DEF
+`a580b0899af0`, 29 checks passed, 5 not applicable), with the final
+netlist proved equal to the RTL and the project's own checks passing.
 
-The previous release, 1.0.1, is commit `77d019d`: release 1.0's layout with
-the built netlist and GDS kept out of the tree (run 008).
-
-The figures below come from run 013, at commit `7c59cb8`, and run 014 gave
-the same. Release 1.0's figures stand in `doc/release-1.0.rst`, and the two
-releases are set side by side in `doc/release-1.1.rst`.
+The figures below come from run 017, at commit `5af4bba`. Release 1.1's
+figures stand in `doc/release-1.1.rst`, and the two are set side by side
+in `doc/release-1.2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 013 (`7c59cb8`), bench |
-| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW (release 1.0: 33.1) | 21.49 mW (clock 4.37, sequential 9.03, combinational 8.10) | 013 (`7c59cb8`) |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.7 ps (func, capture), +757.4 ps (shift) | 013 (`7c59cb8`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +13.5 ps (FF, shift), +16.1 ps (FF, func and capture) | 013 (`7c59cb8`) |
-| Clock-gating slack at the gate enables | ≥ 0 | +142.2 ps setup at SS, +82.6 ps hold at FF | 013 (`7c59cb8`), `make gating-slack` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 369.3 / 359.5 ps | 013 (`7c59cb8`), own check |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 65.6 / 17.1 ps | 013 (`7c59cb8`), own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 40.8 to 48.1 ps | 013 (`7c59cb8`), `make clock-split` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 013 (`7c59cb8`) |
-| SLVT share | ≤ 28% of cells | 0.9% (664 of 77,357) | 013 (`7c59cb8`), own check |
-| Starting utilization | 54% | 54.0% | 013 (`7c59cb8`) |
-| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 013 (`7c59cb8`) |
-| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.2 mW | 013 (`7c59cb8`) |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 013 (`7c59cb8`) |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 013 (`7c59cb8`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent | 013 (`7c59cb8`), `make equiv-final` |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 017 (`5af4bba`), bench |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,164 (release 1.1: 6,677) | 017 (`5af4bba`), own check |
+| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, and no more than release 1.1's 21.49 | 21.29 mW (clock 4.38, sequential 9.05, combinational 7.85) | 017 (`5af4bba`) |
+| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,457.8 um2 (71,483 cells) | 017 (`5af4bba`) |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +35.6 ps (func, capture), +758.3 ps (shift) | 017 (`5af4bba`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +13.1 ps (FF, shift), +13.7 ps (FF, func and capture) | 017 (`5af4bba`) |
+| Clock-gating slack at the gate enables | ≥ 0 | +142.1 ps setup at SS, +83.0 ps hold at FF | 017 (`5af4bba`), `make gating-slack` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps, and no later than release 1.1's 369.3 / 359.5 ps | 367.3 / 358.6 ps | 017 (`5af4bba`), own check |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 65.0 / 17.2 ps | 017 (`5af4bba`), own check |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.3 to 48.4 ps | 017 (`5af4bba`), `make clock-split` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 017 (`5af4bba`) |
+| SLVT share | ≤ 28% of cells | 1.2% (875 of 71,483) | 017 (`5af4bba`), own check |
+| Starting utilization | 54% | 54.0% | 017 (`5af4bba`) |
+| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 017 (`5af4bba`) |
+| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 017 (`5af4bba`) |
+| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 017 (`5af4bba`) |
+| DRC, LVS, router violations | clean | 0 in three draws of 58 windows each, pass, 0 | 017 (`5af4bba`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent | 017 (`5af4bba`), `make equiv-final` |
 | Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 013 (`7c59cb8`) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 013 (`7c59cb8`) |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 013 (`7c59cb8`), own check; timed bench again at `150dc61` on the same layout |
-| Scan shift | all 8 chains | pass | 013 (`7c59cb8`), own check |
-| Four-state reset | no unknown control output | pass (RTL and netlist) | 013 (`7c59cb8`), own check |
-| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 013 (`7c59cb8`) |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 017 (`5af4bba`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 017 (`5af4bba`) |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 017 (`5af4bba`), own check |
+| Scan shift | all 8 chains, on the final and the placed netlist | pass | 017 (`5af4bba`), own check |
+| Four-state reset | no unknown control output | pass (RTL and netlist) | 017 (`5af4bba`), own check |
+| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 017 (`5af4bba`) |
+
+Each hold figure is the sign-off command's, on its own extraction. The
+router's timer on the flow's SPEF reads a few ps lower
+(`release/reports/timing.txt`: +11.9 ps in shift and +13.8 ps in func at
+FF), and run 017 says where the difference comes from.
 
 The sign-off command reports five checks as not applicable:
 
@@ -89,10 +88,10 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (run 013). Run 014 compared them, 18 of 18 within 2%.
+  them (run 017).
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in run 013.
+as in CI. It passed in run 017.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist (`make controller-timed`), and
@@ -107,12 +106,18 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 
 ## Open
 
-- The hold buffers grew from 2,088 in release 1.0 to 6,664, most likely on
-  paths between differently gated banks, which see up to 39 ps of clock
-  skew at FF against the flow's 20 ps hold margin. Where they lie was not
-  traced, and no lower margin or useful skew was tried.
-- The gated tree is later: the insertion margin at SS is 50.7 ps on
-  `dsp_clk` and 60.5 ps on `conv_clk` (102.9 and 85.9 ps in release 1.0).
+- Of the 1,164 hold buffers, 728 are needed by no sign-off mode at FF and
+  only reach a repair margin. The tree stage's margin of 19.2 ps is set by
+  one port end of release 1.1 (`test_si[2]`), while the reordered layout
+  lost at most 11.7 ps from that wire model (run 017).
+- In shift, 96 hold buffers sit on crossings between two trees on
+  `scan_clk` (management requests into the dsp registers, FIFO words and
+  pointers). Moving the trees' relative insertion at FF for them was not
+  tried.
+- The wire length grew 2.6% from release 1.1, and its cause was not traced.
+- The gated tree is later than release 1.0's: the insertion margin at SS is
+  52.7 ps on `dsp_clk` and 61.4 ps on `conv_clk` (102.9 and 85.9 ps in
+  release 1.0).
 - The HB3 lines of the tx back (432 flops) and the management packet
   buffer (512 flops) stay ungated, because their load conditions are deep.
 - The block is 44% over the planned 50,000 cells at three carriers in
@@ -146,8 +151,9 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
   from `mgmt_rst_n` to `mgmt_in_tready`, and time the functional mode only.
   The integration notes say how a top should use them.
 - The DRC deck of the sign-off command runs on a sample of the die's
-  windows. On release 1.0 three draws passed (runs 005 and 007); release
-  1.1 had one draw, in run 013.
+  windows. Three draws of 58 of the 288 windows passed on this layout (run
+  017), as three did on release 1.0 (runs 005 and 007). How far the draws
+  overlap was not worked out.
 
 ## Documents
 
@@ -164,6 +170,8 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 - `doc/release-1.0.1.rst`: what release 1.0.1 changed.
 - `doc/release-1.1.rst`: the clock gating of release 1.1, with release 1.0
   and 1.1 side by side.
+- `doc/release-1.2.rst`: the scan order and hold repair of release 1.2,
+  with release 1.1 and 1.2 side by side.
 - `release/`: the text hand-off views of the released layout, the SHA-256
   of its netlist, GDS, SPEF and final DEF, and short reports on its
   timing, clocks, power, IR drop, DRC and LVS.
@@ -192,10 +200,20 @@ with the RTL (`make equiv-final`) and the project's own checks (`make
 own-checks`): the gated decimator unit test, gate-level simulation of the
 clock controllers, without and
 with the routed delays, a four-state reset check, a scan shift through
-every chain, clock insertion and skew at every corner, the Vt share and
-floorplan targets, and the flattened mode SDCs against their sources.
-`make release-views` and `make release-reports` renew `release/`, and
-`make pictures` the pictures in `doc/`.
+every chain on the final netlist with the final chain order and on the
+placed netlist with the placement order, clock insertion and skew at every
+corner, the hold buffer count, the Vt share and floorplan targets, and the
+flattened mode SDCs against their sources. `make release-views` and `make
+release-reports` renew `release/`, and `make pictures` the pictures in
+`doc/`.
+
+`make hold-trace` classes every hold buffer of the final layout by its
+final loads, by the sign-off modes that need it at FF and by the clock
+branches of its worst paths, and counts the buffers of each stage. `make
+hold-loss` times the final netlist at FF under the placement estimate, the
+global routes and the extracted SPEF, and gives the slack that each wire
+model loses by class, from which the hold margins are set. Each has a
+`-bad` twin that must be refused.
 
 `make equiv-release` checks every unit that has gained clock gates since
 release 1.0.1 (`77d019d`) against the RTL of that release, with `test_se`
