@@ -78,7 +78,7 @@ Timers
 The router's timer reads the flow's SPEF, which the router extracted. The
 sign-off command extracts the layout itself (OpenRCX with the platform's
 rules) and times it in OpenSTA. Port delays in both count from the register
-that the SDC's clock-arrival helper picks, which each timer works out on
+that the SDC's clock-arrival procedure picks, which each timer works out on
 its own. On release 1.1, ``test_si[2]`` in ``shift`` at FF read +9.8 ps in
 the router's timer (``release/reports/timing.txt``) and +13.5 ps at
 sign-off. The router's timer with sign-off's FF SPEF read +12.5 ps, so 2.7
