@@ -154,6 +154,13 @@ read +9.8 ps for ``test_si[2]`` in ``shift`` where sign-off read +13.5 ps:
 2.7 ps of that came from the extraction and 1.0 ps from the timer and its
 port-delay reading (run 017, Timers).
 
+Release 1.2 is commit ``4e4f1e3``. The release run, run 018, rebuilt it
+from a clean checkout to the same netlist and layout, confirmed every
+digest, and gave SIGNOFF PASS with the release bars (30 checks passed;
+``frozen``, ``antenna``, ``levels`` and ``faults`` had nothing to judge),
+with the final netlist proved equal to the RTL and the own checks passing.
+To build it, check out ``4e4f1e3`` and run ``make signoff``.
+
 Still open
 ----------
 

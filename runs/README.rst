@@ -172,6 +172,15 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,458
+   * - 018
+     - ``4e4f1e3``
+     - release 1.2, clean rebuild, GDS, whole sign-off
+     - +35.6
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 11,458
 
 Records:
 
@@ -208,3 +217,5 @@ Records:
 - ``017-reordered-signoff.rst``: the reordered layout signed off, the
   margins measured again, the two timers compared, three DRC draws, and
   release 1.1 against release 1.2.
+- ``018-release-1.2.rst``: release 1.2, rebuilt from a clean checkout,
+  its digests confirmed and signed off with the release bars.

@@ -27,23 +27,27 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.1, commit `af8f297`, signed off in runs 013 and
-014. To build it, check out `af8f297` and run `make signoff`. The netlist,
-GDS and SPEF then stand in `build/views`, and `sha256sum -c
-release/views/lateen_dfe.sha256`, run from the project's root at that
-commit, shows that they are the released ones.
+The current release is 1.2, commit `4e4f1e3`. Its RTL, constraints and
+synthesized netlist are those of release 1.1, and the RTL stays frozen at
+`af8f297`. The scan chains are ordered again on the built clock tree, and
+each hold repair has its own margin, derived from the loss of its wire
+model (specification, Scan order and Hold margins). The hold buffers fell
+from 6,677 to 1,164. Run 017 gave **SIGNOFF PASS** on its layout (final
+DEF `a580b0899af0`, 29 checks passed, 5 not applicable), with the final
+netlist proved equal to the RTL and the project's own checks passing. Run
+018 rebuilt `4e4f1e3` from a clean checkout to the same netlist and
+layout, confirmed every digest and gave **SIGNOFF PASS** with the release
+bars (30 passed, 4 not applicable).
 
-Main has since reached the layout of release 1.2, which is being rebuilt
-from a clean checkout for release. The RTL, constraints and synthesized
-netlist are those of release 1.1, and the RTL stays frozen at `af8f297`.
-The scan chains are ordered again on the built clock tree, and each hold
-repair has its own margin, derived from the loss of its wire model
-(specification, Scan order and Hold margins). The hold buffers fell from
-6,677 to 1,164. Run 017 gave **SIGNOFF PASS** on this layout (final DEF
-`a580b0899af0`, 29 checks passed, 5 not applicable), with the final
-netlist proved equal to the RTL and the project's own checks passing.
+To build release 1.2, check out `4e4f1e3` and run `make signoff`. The
+netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
+release/views/lateen_dfe.sha256`, run from the project's root, shows that
+they are the released ones. Since `4e4f1e3`, main has added only the
+records of the release run. The previous releases are 1.1 (`af8f297`,
+clock gating) and 1.0.1 (`77d019d`).
 
-The figures below come from run 017, at commit `5af4bba`. Release 1.1's
+The figures below come from run 017, at commit `5af4bba`, and run 018 at
+`4e4f1e3` gave the same. Release 1.1's
 figures stand in `doc/release-1.1.rst`, and the two are set side by side
 in `doc/release-1.2.rst`.
 
@@ -88,7 +92,7 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (run 017).
+  them (run 017). Run 018 compared them, 18 of 18 within tolerance.
 
 `lock` is not applicable in a clone that has no locked limits beside it,
 as in CI. It passed in run 017.
@@ -191,8 +195,8 @@ checks, the gated decimator unit test (`make gating-test`), the layout flow
 through placement, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed design, and the floorplan
 check. `.ci/run` passed in a fresh clone with an empty HOME at the release
-1.1 commit `af8f297` (6 of 6 steps in 12 minutes 42 seconds) and again at
-`b2153c6` (6 of 6 in 13 minutes 52 seconds).
+1.2 commit `4e4f1e3` (6 of 6 steps in 15 minutes 41 seconds, beside the
+release run).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
 views, and runs the sign-off command, the equivalence of the final netlist
