@@ -1,36 +1,13 @@
 source $::env(FLOW_ROOT)/flow/setup.tcl
 
-# SETTINGS
-# The global route must be the routing stage's own, so its settings are read from flow/route.tcl.
-set route_script [open $::env(FLOW_ROOT)/flow/route.tcl]
-set route_text [read $route_script]
-close $route_script
-foreach name {global_route_adjustment trunk_layers} {
-  if {![regexp -line "^set $name (\\S+)" $route_text line value]} {
-    puts "congestion: no setting $name in flow/route.tcl"
-    exit 1
-  }
-  set $name $value
-}
-
 open_stage $::env(PICTURE_CTS_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# CLOCK TRUNKS
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    lappend trunk_nets [$net getName]
-  }
-}
-run_hook route_trunks
-
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-global_route -verbose
+# The routing stage's own global route, on the tree stage's database.
+route_globally -verbose
 
 # GCELL USAGE
 # One line per gcell and layer that has tracks or wires, in database units and tracks.

@@ -1,9 +1,7 @@
 source $::env(FLOW_ROOT)/flow/setup.tcl
 
 # SETTINGS
-set global_route_adjustment 0.3
 set route_slack_share 0.05
-set trunk_layers M6-M7
 set fill_cells {}
 # Each flavour's cells sit in their own implant, so every flavour needs its own fillers.
 foreach vt $vt_flavours {
@@ -18,22 +16,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# CLOCK TRUNKS
-# OpenROAD has no layer range for single nets, so the trunks go to a hook of the router's own.
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    lappend trunk_nets [$net getName]
-  }
-}
-puts "route: [llength $trunk_nets] trunk nets for $trunk_layers"
-run_hook route_trunks
-
 # GLOBAL ROUTE
 # Any overflow stops the stage here, before the long detailed route.
-set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-global_route -congestion_report_file 4_congestion.rpt -verbose
+route_globally -congestion_report_file 4_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_design

@@ -26,6 +26,8 @@ set mgmt_pin_span {0.545 0.818}     ;# share of the core width, over the managem
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
+set trunk_layers M6-M7
+set global_route_adjustment 0.3
 
 # CELLS AND SCAN
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}

@@ -54,3 +54,20 @@ proc run_hook {name} {
     uplevel #0 [list source $hook]
   }
 }
+
+# Global route with the clock trunks kept on their layers. The route stage and the hold margin measurement
+# share it, so both see the same routes.
+proc route_globally {args} {
+  set ::trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend ::trunk_nets [$net getName]
+    }
+  }
+  puts "route: [llength $::trunk_nets] trunk nets for $::trunk_layers"
+  # OpenROAD has no layer range for single nets, so the trunks go to a hook of the router's own.
+  run_hook route_trunks
+  set_global_routing_layer_adjustment $::signal_layers $::global_route_adjustment
+  global_route {*}$args
+}

@@ -33,17 +33,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set trunk_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-    lappend trunk_nets [$net getName]
-  }
-}
-set trunk_layers M6-M7
-run_hook route_trunks
-set_global_routing_layer_adjustment $signal_layers 0.3
-global_route
+route_globally
 estimate_parasitics -global_routing
 set routed [endpoint_slacks]
 puts "hold loss: [dict size $routed] endpoints under $slack_limit ps on global-route parasitics"
