@@ -42,8 +42,10 @@ bars (30 passed, 4 not applicable).
 To build release 1.2, check out `4e4f1e3` and run `make signoff`. The
 netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
 release/views/lateen_dfe.sha256`, run from the project's root, shows that
-they are the released ones. Since `4e4f1e3`, main has added only the
-records of the release run. The previous releases are 1.1 (`af8f297`,
+they are the released ones. Since `4e4f1e3`, main has added the records
+of the release run, and the route stage, the hold margin measurement and
+the congestion picture now share one global-route setup. The layout is
+byte for byte the same (final DEF `a580b0899af0`). The previous releases are 1.1 (`af8f297`,
 clock gating) and 1.0.1 (`77d019d`).
 
 The figures below come from run 017, at commit `5af4bba`, and run 018 at
