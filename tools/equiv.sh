@@ -4,9 +4,10 @@ set -euo pipefail
 work=$1
 netlist=$2
 stages=$3
-carriers=$4
-threads=$5
-shift 5
+top=$4
+carriers=$5
+threads=$6
+shift 6
 
 # INPUTS
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with
@@ -44,7 +45,7 @@ parameters=()
 if [ "$carriers" != default ]; then
     parameters=(-G NUM_CARRIERS=$carriers)
 fi
-gatesyn ref --top lateen_dfe "${parameters[@]}" "${lib_flags[@]}" "${remove_ports[@]}" \
+gatesyn ref --top $top "${parameters[@]}" "${lib_flags[@]}" "${remove_ports[@]}" \
     --threads $threads --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@"
 
 # LAYOUT CELLS
@@ -57,8 +58,8 @@ cd "$work"
     echo "input_paths:"
     echo "  - ['in/reference.v', 'in/reference.v.boxes']"
     echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
-    echo "verilog_design1_top: 'lateen_dfe'"
-    echo "verilog_design2_top: 'lateen_dfe'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
     echo "mode: replace"
     echo "golden_x: free"

@@ -1,5 +1,5 @@
-lassign $argv out_dir num_carriers threads
-set rtl_files [lrange $argv 3 end]
+lassign $argv out_dir top num_carriers threads
+set rtl_files [lrange $argv 4 end]
 set_thread_count $threads
 
 source [file join [file dirname [info script]] synth_cells.tcl]
@@ -20,13 +20,13 @@ set parameters {}
 if {$num_carriers ne "default"} {
     set parameters [list -parameter NUM_CARRIERS=$num_carriers]
 }
-read_rtl -top lateen_dfe {*}$parameters {*}$rtl_files
-link_design lateen_dfe
+read_rtl -top $top {*}$parameters {*}$rtl_files
+link_design $top
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/lateen_dfe.v
+write_netlist $out_dir/$top.v
 
 # REPORTS
 report_results
@@ -42,7 +42,7 @@ report_wns -min
 # VT SHARE
 # The tool's own leakage price keeps SLVT near 11% of cells here. The run fails if a change pushes it past
 # the specification's 28%.
-set netlist [open $out_dir/lateen_dfe.v]
+set netlist [open $out_dir/$top.v]
 set text [read $netlist]
 close $netlist
 set total [regexp -all {\n\s*\S+_ASAP7_75t_(?:R|L|SL)\s} $text]

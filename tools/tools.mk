@@ -10,10 +10,10 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>&1 | head -1)
 SIM_VERSION   := $(shell $(SIM) --version 2>&1 | head -1)
 
 # SYNTHESIS
-# $(call synth_run,OUT_DIR) writes OUT_DIR/lateen_dfe.v and OUT_DIR/stages, with the log beside them.
+# $(call synth_run,OUT_DIR) writes OUT_DIR/TOP.v and OUT_DIR/stages, with the log beside them.
 define synth_run
 	@mkdir -p $(1)
-	$(SYNTH) tools/synth.tcl $(1) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(1) $(BLOCK_TOP) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/synth.log
 endef
@@ -21,7 +21,7 @@ endef
 # EQUIVALENCE
 # $(call equiv_run,WORK_DIR,NETLIST,STAGES_DIR)
 define equiv_run
-	tools/equiv.sh $(1) $(2) $(3) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1).log 2>&1 \
+	tools/equiv.sh $(1) $(2) $(3) $(BLOCK_TOP) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1).log 2>&1 \
 	  || { tail -20 $(1).log; exit 1; }
 	@grep Verdict $(1).log
 endef
@@ -29,7 +29,7 @@ endef
 # $(call equiv_refused,WORK_DIR,NETLIST,STAGES_DIR) passes only when the checker proves a difference (exit 1).
 # No answer (2) or a refused input (3 to 5) fails as well.
 define equiv_refused
-	tools/equiv.sh $(1) $(2) $(3) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1).log 2>&1; status=$$?; \
+	tools/equiv.sh $(1) $(2) $(3) $(BLOCK_TOP) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1).log 2>&1; status=$$?; \
 	  grep Verdict $(1).log; echo "exit $$status"; [ $$status -eq 1 ]
 endef
 
@@ -53,7 +53,7 @@ define lint_run
 	    keep && ($$0 ~ /^module/ || $$0 ~ /^[ \t]*(input|output)/) {print} \
 	    keep && /^endmodule/ {print; keep = 0}' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*_RVT_*.v; \
 	done > $(1)/kit_cells.v
-	$(SYNTH) lint --top lateen_dfe --rules chip --empty-blackboxes --ours $(1)/kit_cells.v \
+	$(SYNTH) lint --top $(BLOCK_TOP) --rules chip --empty-blackboxes --ours $(1)/kit_cells.v \
 	  $(foreach model,$(MACRO_MODELS),--ours $(model)) $(RTL_FILES)
 endef
 
