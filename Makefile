@@ -5,18 +5,28 @@ PYTHON       ?= python3
 SIGNOFF      ?= signoff
 export FLOW_HOME
 
-SIGNOFF_CONFIG := signoff/lateen_dfe.toml
+# BLOCK
+# lateen_dfe is the three-carrier block, lateen_dfe4 the four-carrier one. Each has its design description,
+# build folder and setup under flow/BLOCK. The top module and the prefix in front of every released
+# instance name are read from the setup, so that the scripts and checks find the same cells in both.
+BLOCK ?= lateen_dfe
+include flow/$(BLOCK)/block.mk
+BLOCK_SETUP    := flow/$(BLOCK)/setup.tcl
+BLOCK_TOP      := $(shell sed -n 's/^set block_top  *\([A-Za-z0-9_]*\).*/\1/p' $(BLOCK_SETUP))
+BLOCK_PREFIX   := $(shell sed -n 's/^set instance_prefix  *"\{0,1\}\([A-Za-z0-9_.]*\).*/\1/p' $(BLOCK_SETUP))
+BLOCK_ENV       = BLOCK_SETUP=$(abspath $(BLOCK_SETUP)) BLOCK_TOP=$(BLOCK_TOP) BLOCK_PREFIX=$(BLOCK_PREFIX)
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 # SOURCES
-# The RTL list is the one in design.json, each pattern expanded in sorted order.
+# The RTL list is the one in the design description, each pattern expanded in sorted order.
 RTL_FILES := $(shell $(PYTHON) -c 'import glob, json; \
-  print(" ".join(name for pattern in json.load(open("design.json"))["files"] for name in sorted(glob.glob(pattern))))')
+  print(" ".join(name for pattern in json.load(open("$(DESIGN_JSON)"))["files"] for name in sorted(glob.glob(pattern))))')
 MACRO_MODELS := models/fakeram7_64x256.sv models/fakeram7_256x32.sv
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
-BENCH_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-SYNTH_DIR     ?= build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/lateen_dfe.v
+SYNTH_DIR     ?= $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK_TOP).v
 FLOW_NETLIST  := $(SYNTH_NETLIST)
 
 include tools/tools.mk
@@ -77,7 +87,7 @@ all: synth equiv
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),NUM_CARRIERS=$(NUM_CARRIERS) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR))
@@ -238,7 +248,7 @@ signoff: $(SYNTH_NETLIST) final views
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
 # OWN CHECKS
-CHECK_DIR      ?= build/checks
+CHECK_DIR      ?= $(BUILD_DIR)/checks
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 
 # The checks read the netlists and layouts as they stand and never start synthesis or a layout stage.

@@ -29,7 +29,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # CONTROLLER OUTPUTS
 proc controller_output {domain} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp "^u_ctrl_${domain}\\\\?\[./\]" [$inst getName]] && [string match OR* [[$inst getMaster] getName]]} {
+    if {[regexp [released_name "u_ctrl_${domain}\\\\?\[./\]"] [$inst getName]] && [string match OR* [[$inst getMaster] getName]]} {
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -177,7 +177,7 @@ foreach {port loads} {dsp_clk flops conv_clk flops mgmt_clk flops scan_clk all} 
 # BLOCK CLOCK GATES
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && ![regexp {^u_ctrl_} [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![regexp [released_name u_ctrl_] [$inst getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       lappend gated_nets $gated

@@ -4,7 +4,7 @@ foreach lef $lef_files {
   read_lef $lef
 }
 read_verilog $::env(FLOW_NETLIST)
-link_design lateen_dfe
+link_design $block_top
 read_sdc $::env(FLOW_SDC)
 set_wire_model
 
@@ -132,7 +132,7 @@ odb::dbBox_create $region \
 set group [odb::dbGroup_create $region control]
 set fenced 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(ctrl|rst)_(dsp|conv|mgmt)\\?[./]} [$inst getName]]} {
+  if {[regexp [released_name {u_(ctrl|rst)_(dsp|conv|mgmt)\\?[./]}] [$inst getName]]} {
     $group addInst $inst
     incr fenced
   }

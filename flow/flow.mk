@@ -1,6 +1,6 @@
 # LAYOUT FLOW
-FLOW_DIR     ?= build/flow
-FLOW_NETLIST ?= build/synth/lateen_dfe.v
+FLOW_DIR     ?= $(BUILD_DIR)/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= constraints/flow.sdc
 FLOW_HOME    ?= /opt/orfs/flow
 THREADS      ?= 8
@@ -24,16 +24,22 @@ FINAL_SPEF    ?= $(FLOW_DIR)/5_final.spef
 PLACED_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains_final.txt
 
-FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl
+FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/names.tcl $(BLOCK_SETUP)
+
+# A block may bring its own floorplan, clock and ECO scripts, which set its values and run the shared steps.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+CTS_SCRIPT       ?= flow/cts.tcl
+ECO_SCRIPT       ?= flow/eco.tcl
 # The flow SDC sources its neighbours, so all of them count as inputs.
 FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
-FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_HOOKS=$(abspath $(FLOW_HOOKS)) KLAYOUT=$(KLAYOUT) THREADS=$(THREADS)
 
 # Each stage is its own session, started in the build folder from the stage before.
+# $(call run_stage,LOG,SCRIPT)
 define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set"; exit 1; }
-	cd $(FLOW_DIR) && $(FLOW_ENV) $(PNR) -threads $(THREADS) -no_init -exit -log $(1).log $(CURDIR)/flow/$(2).tcl
+	cd $(FLOW_DIR) && $(FLOW_ENV) $(PNR) -threads $(THREADS) -no_init -exit -log $(1).log $(CURDIR)/$(2)
 endef
 
 # A constraint that matches nothing, an unconstrained endpoint or a clock-less register in the logs $(1)
@@ -52,9 +58,9 @@ define stage_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) $(sort flow/floorplan.tcl $(FLOORPLAN_SCRIPT)) flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
-CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
+CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) $(sort flow/cts.tcl $(CTS_SCRIPT)) flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 ROUTE_INPUTS     := $(FLOW_DIR)/3_cts.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 FINAL_INPUTS     := $(FLOW_DIR)/4_route.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/final.tcl flow/gds_merge.py $(wildcard $(FLOW_HOOKS)/final_*.tcl)
 
@@ -70,16 +76,16 @@ $(FLOW_DIR)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stage_hash,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/floorplan.hash
-	$(call run_stage,1_floorplan,floorplan)
+	$(call run_stage,1_floorplan,$(FLOORPLAN_SCRIPT))
 $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/place.hash
-	$(call run_stage,2_place,place)
+	$(call run_stage,2_place,flow/place.tcl)
 	$(call stage_log_check,$(FLOW_DIR)/1_floorplan.log $(FLOW_DIR)/2_place.log,$(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def)
 $(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/3_cts.def $(FLOW_DIR)/scan_chains_final.txt &: $(FLOW_DIR)/cts.hash
-	$(call run_stage,3_cts,cts)
+	$(call run_stage,3_cts,$(CTS_SCRIPT))
 $(FLOW_DIR)/4_route.odb $(FLOW_DIR)/4_route.def &: $(FLOW_DIR)/route.hash
-	$(call run_stage,4_route,route)
+	$(call run_stage,4_route,flow/route.tcl)
 $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def &: $(FLOW_DIR)/final.hash
-	$(call run_stage,5_final,final)
+	$(call run_stage,5_final,flow/final.tcl)
 
 # PICTURES
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture_setup.tcl
@@ -115,7 +121,7 @@ check-place-bad:
 FLOW_ECO_INPUT ?= 4_route.odb
 eco: $(FLOW_DIR)/5_final.odb
 	cd $(FLOW_DIR) && $(FLOW_ENV) FLOW_ECO_INPUT=$(FLOW_ECO_INPUT) \
-	  $(PNR) -threads $(THREADS) -no_init -exit -log 4_eco.log $(CURDIR)/flow/eco.tcl
+	  $(PNR) -threads $(THREADS) -no_init -exit -log 4_eco.log $(CURDIR)/$(ECO_SCRIPT)
 
 include flow/views.mk
 include flow/pictures.mk

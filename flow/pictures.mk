@@ -1,7 +1,7 @@
 # PICTURES
 # The pictures in doc/ are generated from the layout as it stands in FLOW_DIR and never start a layout
 # stage. Each is drawn in PICTURE_DIR, with its log, and copied to doc/ only when the drawing succeeded.
-PICTURE_DIR   ?= build/pictures
+PICTURE_DIR   ?= $(BUILD_DIR)/pictures
 PICTURE_WIDTH ?= 2000
 
 CLOCK_PICTURES := doc/clock_dsp.png doc/clock_conv.png

@@ -1,10 +1,10 @@
 # RELEASE REPORTS
-REPORTS_DIR         ?= build/reports
+REPORTS_DIR         ?= $(BUILD_DIR)/reports
 RELEASE_REPORTS_DIR ?= release/reports
 REPORT_TIMER        ?= $(PNR)
 REPORT_RUNS         := $(foreach mode,func shift capture,$(foreach corner,SS FF TT,$(mode)_$(corner)))
 REPORT_TSV          := $(foreach run,$(REPORT_RUNS),$(REPORTS_DIR)/timing/$(run).tsv)
-SIGNOFF_REPORT      ?= build/signoff/lateen_dfe/report.json
+SIGNOFF_REPORT      ?= build/signoff/$(BLOCK)/report.json
 # With yes, the sign-off excerpts may come from another layout than the final DEF, and say so.
 SIGNOFF_ANY_LAYOUT  ?= no
 

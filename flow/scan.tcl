@@ -15,7 +15,7 @@ proc clock_domain {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[regexp {^u_ctrl_(dsp|conv|mgmt)\\?[./]} [$inst getName] -> domain]} {
+    if {[regexp [released_name {u_ctrl_(dsp|conv|mgmt)\\?[./]}] [$inst getName] -> domain]} {
       return $domain
     }
     set iterm ""
@@ -34,7 +34,7 @@ proc clock_domain {iterm} {
 }
 
 proc is_scan_exempt {inst} {
-  return [regexp {^u_(ctrl|rst)_(dsp|conv|mgmt)\\?[./]} [$inst getName]]
+  return [regexp [released_name {u_(ctrl|rst)_(dsp|conv|mgmt)\\?[./]}] [$inst getName]]
 }
 
 # SWAP

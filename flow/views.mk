@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-VIEWS_DIR     ?= build/views
+VIEWS_DIR     ?= $(BUILD_DIR)/views
 VIEWS_CORNERS := slow fast typical
 VIEWS_MODES   := func shift capture
 

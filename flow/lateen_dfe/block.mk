@@ -1,0 +1,2 @@
+DESIGN_JSON := design.json
+BUILD_DIR   := build

@@ -1,0 +1,2 @@
+DESIGN_JSON := designs/lateen_dfe4.json
+BUILD_DIR   := build/lateen_dfe4
