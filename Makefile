@@ -212,25 +212,32 @@ model:
 	$(PYTHON) tests/test_model.py
 
 # CI
-# Every step runs even when an earlier one fails, except those that need the placed design.
+# Both blocks run the bench checks, the flow through placement and the checks on the placed design. Every
+# step runs even when an earlier one fails, except those that need the placed design of its block.
+CI_BLOCKS       := lateen_dfe lateen_dfe4
 CI_PLACED_STEPS := equiv-placed early check-floorplan
 
 ci: tools-check
 	@failed=""; total=0; \
-	total=$$((total + 1)); $(MAKE) --no-print-directory ci-bench || failed="$$failed ci-bench"; \
 	total=$$((total + 1)); $(MAKE) --no-print-directory gating-test || failed="$$failed gating-test"; \
-	total=$$((total + 1)); \
-	if $(MAKE) --no-print-directory $(PLACED_DEF); then \
-	  for step in $(CI_PLACED_STEPS); do \
-	    total=$$((total + 1)); $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  done; \
-	else \
-	  failed="$$failed placement $(CI_PLACED_STEPS)"; total=$$((total + $(words $(CI_PLACED_STEPS)))); \
-	fi; \
+	for block in $(CI_BLOCKS); do \
+	  total=$$((total + 1)); $(MAKE) --no-print-directory ci-bench BLOCK=$$block || failed="$$failed $$block:ci-bench"; \
+	  total=$$((total + 1)); \
+	  if $(MAKE) --no-print-directory placed-def BLOCK=$$block; then \
+	    for step in $(CI_PLACED_STEPS); do \
+	      total=$$((total + 1)); $(MAKE) --no-print-directory $$step BLOCK=$$block || failed="$$failed $$block:$$step"; \
+	    done; \
+	  else \
+	    failed="$$failed $$block:placement $(addprefix $$block:,$(CI_PLACED_STEPS))"; total=$$((total + $(words $(CI_PLACED_STEPS)))); \
+	  fi; \
+	done; \
 	count=$$(echo $$failed | wc -w); \
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	echo "$$((total - count)) passed, $$count failed"; \
 	[ -z "$$failed" ]
+
+.PHONY: placed-def
+placed-def: $(PLACED_DEF)
 
 # Coverage and mutants run from RTL freeze on.
 ci-bench:
