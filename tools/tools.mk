@@ -59,12 +59,13 @@ endef
 
 # SIMULATION
 # $(call sim_run,TOP,FILES,SEED,PLUSARGS). The kit cells that the RTL instantiates come from the kit's
-# own models, read as libraries.
+# own models, read as libraries. Each NAME=VALUE of SIM_DEFINES becomes a macro of every simulator run.
+SIM_DEFINE_OPTIONS = $(foreach define,$(SIM_DEFINES),+define+$(define))
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 define sim_run
-	$(SIM) sim --top $(1) --seed $(3) $(foreach model,$(SIM_CELL_MODELS),-v $(model)) $(2) $(4)
+	$(SIM) sim --top $(1) --seed $(3) $(SIM_DEFINE_OPTIONS) $(foreach model,$(SIM_CELL_MODELS),-v $(model)) $(2) $(4)
 endef
 
 # PRESENCE
@@ -82,7 +83,7 @@ SIM_GATE_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*_RVT_
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v $(sort $(wildcard $(CELL_MODEL_DIR)/*.v))
 
 define sim_gate_run
-	$(SIM) sim --top $(1) --seed 1 --threads $(SIM_THREADS) -nospecify --timescale 1ps/1ps \
+	$(SIM) sim --top $(1) --seed 1 --threads $(SIM_THREADS) -nospecify --timescale 1ps/1ps $(SIM_DEFINE_OPTIONS) \
 	  $(foreach model,$(SIM_GATE_MODELS),-v $(model)) $(2) $(3)
 endef
 
@@ -104,7 +105,7 @@ endef
 # A cell of the SDF that is not found, or a line that does not parse, fails the run.
 define sim_timed_run
 	$(SIM) sim --top $(1) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
-	  --timescale-override 1ps/1fs -sdf $(5):$(3)=$(4) -tchk_report $(7).report \
+	  --timescale-override 1ps/1fs -sdf $(5):$(3)=$(4) -tchk_report $(7).report $(SIM_DEFINE_OPTIONS) \
 	  $(foreach model,$(SIM_GATE_MODELS),-v $(model)) $(2) $(8) > $(6) 2>&1; status=$$?; \
 	  { test -f $(7).report && awk -F'\t' 'NR > 1 {print $$1, $$2, $$4}' $(7).report > $(7); } || status=3; \
 	  grep '^\[sdf\]' $(6) | grep -q '(0 not found.*parse errors 0' || { echo "SDF not fully annotated" >> $(6); status=3; }
