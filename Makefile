@@ -251,6 +251,9 @@ signoff: $(SYNTH_NETLIST) final views
 CHECK_DIR      ?= $(BUILD_DIR)/checks
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 
+# The check scripts read the block's top module and instance prefix through flow/names.tcl.
+NAMES_ENV = FLOW_ROOT=$(CURDIR) $(BLOCK_ENV)
+
 # The checks read the netlists and layouts as they stand and never start synthesis or a layout stage.
 # $(call need_files,FILES)
 define need_files
@@ -404,7 +407,7 @@ scan-sim-bad: cell-models $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
 CLOCK_DIR     ?= $(CHECK_DIR)/clock
 CLOCK_LIMITS  ?= scripts/clock_limits.tcl
 CLOCK_RUNS    := $(foreach mode,func capture,$(foreach corner,SS FF TT,$(mode)_$(corner)))
-CLOCK_ENV      = CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME)
+CLOCK_ENV      = CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV)
 
 $(CLOCK_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
@@ -430,7 +433,7 @@ CLOCK_SPLIT_LOGS := $(foreach run,$(CLOCK_SPLIT_RUNS),$(CLOCK_SPLIT_DIR)/$(run).
 $(CLOCK_SPLIT_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	  $(PNR) -no_init -exit -threads 1 scripts/clock_split.tcl > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
 
 clock-split:
@@ -464,7 +467,7 @@ gating-slack:
 	@for run in $(GATING_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  GATING_MODE=$$mode GATING_CORNER=$$corner GATING_NETLIST=$(FINAL_NETLIST) GATING_SPEF=$(FINAL_SPEF) \
-	    FLOW_HOME=$(FLOW_HOME) $(PNR) -no_init -exit -threads 1 scripts/gating_slack.tcl \
+	    FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) $(PNR) -no_init -exit -threads 1 scripts/gating_slack.tcl \
 	    > $(GATING_DIR_SLACK)/$$run.log 2>&1; \
 	  grep -q 'GATING SLACK DONE' $(GATING_DIR_SLACK)/$$run.log || { tail -5 $(GATING_DIR_SLACK)/$$run.log; exit 1; }; \
 	  grep '^gating ' $(GATING_DIR_SLACK)/$$run.log; \

@@ -29,7 +29,7 @@ $(REPORTS_DIR)/timing/%.tsv: $(REPORTS_DIR)/layout.sha256 scripts/report_timing.
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SETUP_PATHS=10 REPORT_HOLD_PATHS=5 \
-	REPORT_NETLIST=$(FINAL_NETLIST) REPORT_SPEF=$(FINAL_SPEF) REPORT_OUT=$@.new FLOW_HOME=$(FLOW_HOME) \
+	REPORT_NETLIST=$(FINAL_NETLIST) REPORT_SPEF=$(FINAL_SPEF) REPORT_OUT=$@.new FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) \
 	  $(REPORT_TIMER) -no_init -exit -threads 1 scripts/report_timing.tcl > $(@:.tsv=.log) 2>&1 \
 	  || { tail -20 $(@:.tsv=.log); rm -f $@.new; exit 1; }
 	@mv $@.new $@

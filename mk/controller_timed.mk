@@ -25,7 +25,7 @@ endef
 # $(call controller_timed_sdf,CORNER,NETLIST,SPEF,SDF) writes the SDF in a router session of its own corner.
 define controller_timed_sdf
 	@mkdir -p $(dir $(4))
-	SDF_CORNER=$(1) SDF_NETLIST=$(2) SDF_SPEF=$(3) SDF_FILE=$(4) FLOW_HOME=$(FLOW_HOME) \
+	SDF_CORNER=$(1) SDF_NETLIST=$(2) SDF_SPEF=$(3) SDF_FILE=$(4) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) \
 	  $(PNR) -no_init -exit -threads $(CONTROLLER_TIMED_THREADS) scripts/write_sdf.tcl > $(basename $(4)).log 2>&1 \
 	  || { grep -E 'SDF|rror|no parasitics' $(basename $(4)).log | tail -12; exit 1; }
 endef

@@ -20,7 +20,7 @@ $(HOLD_TRACE_DIR)/inputs.sha256: FORCE
 $(HOLD_TRACE_DIR)/%.tsv: $(HOLD_TRACE_DIR)/inputs.sha256
 	@rm -f $@
 	HOLD_TRACE_MODE=$* HOLD_TRACE_NETLIST=$(HOLD_TRACE_NETLIST) HOLD_TRACE_SPEF=$(HOLD_TRACE_SPEF) HOLD_TRACE_OUT=$@.new \
-	  FLOW_HOME=$(FLOW_HOME) $(PNR) -no_init -exit -threads $(HOLD_TRACE_THREADS) scripts/hold_trace.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) $(PNR) -no_init -exit -threads $(HOLD_TRACE_THREADS) scripts/hold_trace.tcl \
 	  > $(HOLD_TRACE_DIR)/$*.log 2>&1; echo "exit $$?" >> $(HOLD_TRACE_DIR)/$*.log
 	@grep -q '^HOLD TRACE DONE' $(HOLD_TRACE_DIR)/$*.log && grep -q '^exit 0' $(HOLD_TRACE_DIR)/$*.log \
 	  || { tail -20 $(HOLD_TRACE_DIR)/$*.log; exit 1; }

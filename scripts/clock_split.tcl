@@ -1,5 +1,6 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # LIBRARIES
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -11,7 +12,7 @@ set clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$mode eq "capture"} {
-    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical u_ctrl_*.u_scan_gate.u_icg]
+    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
 }
 sta::find_timing_cmd 1
 
@@ -39,7 +40,7 @@ proc pin_arrival {pin} {
 # the trunk at the tree builder's root buffer.
 proc stage_of {pin domain} {
     set instance [$pin instance]
-    if {$instance eq "NULL" || [get_full_name $instance] eq "" || [string match u_ctrl_* [get_full_name $instance]]} {
+    if {$instance eq "NULL" || [get_full_name $instance] eq "" || [string match ${::instance_prefix}u_ctrl_* [get_full_name $instance]]} {
         return controller
     }
     if {[string match ${domain}_trunk_buf* [get_full_name $instance]]} {
@@ -54,7 +55,7 @@ set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] [get_
 set sinks [dict create]
 foreach pin [lsort -unique $pins] {
     set name [get_full_name $pin]
-    if {[string match u_ctrl_* $name]} {
+    if {[string match ${instance_prefix}u_ctrl_* $name]} {
         continue
     }
     set vertex [lindex [$pin vertices] 0]

@@ -1,6 +1,7 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 source $::env(CLOCK_LIMITS)
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # LIBRARIES
 # The kit has one RC extraction, so the slow corner (SS) and the fast corner (FF) differ only in their cells.
@@ -8,7 +9,7 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # DESIGN
 read_verilog $::env(CLOCK_NETLIST)
-link_design lateen_dfe
+link_design $block_top
 read_spef $::env(CLOCK_SPEF)
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -17,7 +18,7 @@ set_propagated_clock [all_clocks]
 # In capture the scan gates are held closed by case analysis, which the timer does not carry through the
 # gate cell. Their clock arcs are cut so that every sink is timed from its functional clock.
 if {$mode eq "capture"} {
-    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical u_ctrl_*.u_scan_gate.u_icg]
+    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
 }
 sta::find_timing_cmd 1
 
@@ -39,7 +40,7 @@ set unclocked {}
 set falling 0
 foreach pin [lsort -unique $pins] {
     set name [get_full_name $pin]
-    if {[string match u_ctrl_* $name]} {
+    if {[string match ${instance_prefix}u_ctrl_* $name]} {
         continue
     }
     set vertex [lindex [$pin vertices] 0]

@@ -1,12 +1,13 @@
 set mode $::env(GATING_MODE)
 set corner $::env(GATING_CORNER)
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # LIBRARIES
 source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # DESIGN
 read_verilog $::env(GATING_NETLIST)
-link_design lateen_dfe
+link_design $block_top
 read_spef $::env(GATING_SPEF)
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -16,7 +17,7 @@ set_propagated_clock [all_clocks]
 # The block clock gates' enable pins; the controllers' own gates are timed with the rest.
 set enables {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    if {![string match u_ctrl_* [get_full_name $gate]]} {
+    if {![string match ${instance_prefix}u_ctrl_* [get_full_name $gate]]} {
         lappend enables [get_pins -of_objects $gate -filter "name == ENA"]
     }
 }

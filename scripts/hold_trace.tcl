@@ -1,5 +1,6 @@
 set mode $::env(HOLD_TRACE_MODE)
 set corner FF
+source $::env(FLOW_ROOT)/flow/names.tcl
 set started [clock seconds]
 
 # LIBRARIES
@@ -13,7 +14,7 @@ if {![dict exists $sdc_files $mode]} {
     exit 1
 }
 read_verilog $::env(HOLD_TRACE_NETLIST)
-link_design lateen_dfe
+link_design $block_top
 read_spef $::env(HOLD_TRACE_SPEF)
 set clock_tree_built 1
 read_sdc constraints/[dict get $sdc_files $mode].sdc
@@ -22,7 +23,7 @@ set_propagated_clock [all_clocks]
 # The scan gates are held closed by case analysis in capture, which the timer does not carry through the gate
 # cell. Their clock arcs are cut, as in the clock check, so that every sink is timed from its functional clock.
 if {$mode eq "capture"} {
-    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical u_ctrl_*.u_scan_gate.u_icg]
+    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
 }
 puts "loaded in [expr {[clock seconds] - $started}] s"
 
@@ -137,7 +138,7 @@ proc branch {clock_pin} {
         }
         set cell [get_cells -of_objects $driver]
         set name [get_full_name $cell]
-        if {[regexp {^(u_ctrl_[^.]+)\.} $name -> controller]} {
+        if {[regexp [released_name {(u_ctrl_[^.]+)\.}] $name -> controller]} {
             set domain $controller
             break
         }

@@ -1,22 +1,24 @@
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set path_counts [dict create max $::env(REPORT_SETUP_PATHS) min $::env(REPORT_HOLD_PATHS)]
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # LIBRARIES
 source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # DESIGN
 read_verilog $::env(REPORT_NETLIST)
-link_design lateen_dfe
+link_design $block_top
 read_spef $::env(REPORT_SPEF)
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PATH SPLIT
-# The first level of an instance name is its unit. Cells that synthesis or the layout added at the top
-# have no level.
+# The first level of an instance name behind the block's prefix is its unit. Cells that synthesis or the
+# layout added at the top have no level.
 proc unit_of {name} {
+    regsub [released_name ""] $name "" name
     set dot [string first . $name]
     if {$dot < 0} {
         return top

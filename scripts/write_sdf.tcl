@@ -1,4 +1,5 @@
 set corner $::env(SDF_CORNER)
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # LIBRARIES
 # One corner alone, so every delay in the file is that corner's.
@@ -6,7 +7,7 @@ source [file join [file dirname [info script]] corner_libraries.tcl]
 
 # DESIGN
 read_verilog $::env(SDF_NETLIST)
-link_design lateen_dfe
+link_design $block_top
 read_spef $::env(SDF_SPEF)
 
 # A SPEF from another netlist leaves nets without parasitics, whose delays would be those of a bare pin.
