@@ -50,6 +50,17 @@ proc stage_of {pin domain} {
 }
 
 # SINKS
+# The timer's path objects go stale as later queries are made, so a sink keeps its pin and its worst path is
+# asked for again when it is split.
+proc sink_path {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
+    }
+    return $path
+}
+
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
 set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] [get_pins -of_objects $memories -filter "name == clk"]]
 set sinks [dict create]
@@ -58,15 +69,11 @@ foreach pin [lsort -unique $pins] {
     if {[string match ${instance_prefix}u_ctrl_* $name]} {
         continue
     }
-    set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path eq "NULL"} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
-    }
+    set path [sink_path $pin]
     if {$path eq "NULL" || ![regexp {(\S+) [v^] \(clock prop\)} [$path tag] -> clock]} {
         continue
     }
-    dict lappend sinks $clock [list [pin_arrival $pin] $name $path]
+    dict lappend sinks $clock [list [pin_arrival $pin] $name $pin]
 }
 
 # SPLIT OF THE LATEST AND EARLIEST SINK
@@ -81,7 +88,8 @@ foreach clock {dsp_clk conv_clk} {
     set domain [lindex [split $clock _] 0]
     set ordered [lsort -real -index 0 [dict get $sinks $clock]]
     foreach {label entry} [list latest [lindex $ordered end] earliest [lindex $ordered 0]] {
-        lassign $entry total sink path
+        lassign $entry total sink sink_pin
+        set path [sink_path $sink_pin]
         set sums [dict create controller {0.0 0.0} trunk {0.0 0.0} fanout {0.0 0.0}]
         set counts [dict create controller 0 trunk 0 fanout 0]
         set previous ""
