@@ -492,6 +492,16 @@ targets-check-bad:
 	$(PYTHON) tests/cases/hold_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/hold_heavy.def
 	$(PYTHON) scripts/check_hold_count.py --def $(CHECK_DIR)/targets/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); test $$? -eq 1 && echo "refused as it must be"
 
+# A block with an instance prefix is given its own twin of the floorplan's bad DEF, so that its chains are
+# refused for the domains they cross and not for a controller that the prefix hides.
+ifneq ($(BLOCK_PREFIX),)
+FLOORPLAN_BAD := $(CHECK_DIR)/floorplan_bad/placed.def
+check-floorplan-bad: $(FLOORPLAN_BAD)
+$(FLOORPLAN_BAD): tests/cases/floorplan_bad/make_bad.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $@ --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX)
+endif
+
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
 OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions

@@ -93,7 +93,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture_setup.tcl
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/picture.tcl
 
 # FLOORPLAN CHECK
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl $(BLOCK_SETUP)
 
 .PHONY: floorplan place cts route final eco check-floorplan check-floorplan-bad check-place-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb

@@ -10,7 +10,6 @@ PIN_SIDE_LIMIT = 0.25           # share of an edge that counts as the south-west
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.02
 SYNC_FIRST_STAGE = re.compile(r"sync.*stage[^0-9]*0([^0-9]|$)")
-CONTROLLER = re.compile(r"^u_ctrl_(dsp|conv|mgmt)\\?[./]")
 REPEATERS = ("BUF", "INV", "CKINV", "HB")          # cells that repair may put on a chain link
 
 
@@ -19,18 +18,29 @@ class CheckError(Exception):
 
 
 # SETTINGS
-def read_settings(path):
+# A later file overrides an earlier one, so the block's setup comes after the shared settings.
+def read_settings(paths):
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            line = line.split(";#")[0].strip()
-            match = re.match(r"set\s+(\w+)\s+(.*)$", line)
-            if match:
-                value = match.group(2).strip()
-                if value.startswith("{") and value.endswith("}"):
-                    value = value[1:-1].split()
-                settings[match.group(1)] = value
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                line = line.split(";#")[0].strip()
+                match = re.match(r"set\s+(\w+)\s+(.*)$", line)
+                if match:
+                    value = match.group(2).strip()
+                    if value.startswith("{") and value.endswith("}"):
+                        value = value[1:-1].split()
+                    elif value.startswith('"') and value.endswith('"'):
+                        value = value[1:-1]
+                    settings[match.group(1)] = value
     return settings
+
+
+# A released instance name behind the block's prefix. A DEF may divide levels by a dot, an escaped dot or
+# a slash, as in flow/names.tcl.
+def released_name(prefix, pattern):
+    levels = [re.escape(level) for level in prefix.split(".")]
+    return re.compile("^" + r"\\?[./]".join(levels) + pattern)
 
 
 # LEF
@@ -271,13 +281,15 @@ def check_chains(report, design, masters, settings):
                 return component
         return None
 
+    controller = released_name(settings.get("instance_prefix", ""), r"u_ctrl_(dsp|conv|mgmt)\\?[./]")
+
     def domain(flop):
         net = pin_net.get((flop, "CLK"))
         for _ in range(16):
             source = driver(net) if net else None
             if source is None:
                 return None
-            match = CONTROLLER.match(source)
+            match = controller.match(source)
             if match:
                 return match.group(1)
             net = pin_net.get((source, "CLK")) or pin_net.get((source, "A"))
@@ -356,7 +368,7 @@ def check_layers(report, design, settings):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="settings files, later ones overriding")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan, before placement")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     args = parser.parse_args()

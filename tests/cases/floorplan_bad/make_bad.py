@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-import sys
+import argparse
+import re
 
 # A small placed block that breaks each floorplan rule: a square outline, delay lines that turn their
 # pins away from each other, a coefficient SRAM in the south strip, wide keep-outs, management pins on
@@ -8,7 +9,15 @@ UNITS = 1000
 DIE = (0, 0, 120000, 110000)
 CORE = (2160, 2160, 117840, 107840)
 
-lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN lateen_dfe ;",
+# Another block's twin carries its top module and the prefix in front of every instance name.
+parser = argparse.ArgumentParser(description="Writes a placed DEF that breaks every floorplan rule.")
+parser.add_argument("out")
+parser.add_argument("--top", default="lateen_dfe")
+parser.add_argument("--prefix", default="", help="block's prefix in front of the released names")
+args = parser.parse_args()
+prefix = args.prefix.replace(".", "/")
+
+lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", f"DESIGN {args.top} ;",
          f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( {DIE[0]} {DIE[1]} ) ( {DIE[2]} {DIE[3]} ) ;"]
 
 # ROWS
@@ -37,7 +46,7 @@ components = [
 lines.append(f"COMPONENTS {len(components)} ;")
 for name, master, x, y, orientation in components:
     status = "FIXED" if master.startswith("fakeram") else "PLACED"
-    lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orientation} ;")
+    lines.append(f"    - {prefix}{name} {master} + {status} ( {x} {y} ) {orientation} ;")
 lines.append("END COMPONENTS")
 
 pins = [("dsp_clk", 3000, 0), ("conv_clk", 4000, 0), ("test_se", 5000, 0),
@@ -60,10 +69,11 @@ nets = [
 ]
 lines.append(f"NETS {len(nets)} ;")
 for name, body in nets:
+    body = re.sub(r"\( (?=u_)", f"( {prefix}", body)
     lines.append(f"    - {name} {body} ;")
 lines.append("END NETS")
 lines += ["BLOCKAGES 1 ;", "    - PLACEMENT RECT ( 50000 55000 ) ( 60000 100000 ) ;", "END BLOCKAGES"]
 lines.append("END DESIGN")
 
-with open(sys.argv[1], "w") as handle:
+with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
