@@ -251,8 +251,11 @@ signoff: $(SYNTH_NETLIST) final views
 CHECK_DIR      ?= $(BUILD_DIR)/checks
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 
-# The check scripts read the block's top module and instance prefix through flow/names.tcl.
-NAMES_ENV = FLOW_ROOT=$(CURDIR) $(BLOCK_ENV)
+# The check scripts read the block's top module and instance prefix through flow/names.tcl, and the benches
+# choose their top by the macros of the design description (CARRIERS for the four-carrier block).
+NAMES_ENV    = FLOW_ROOT=$(CURDIR) $(BLOCK_ENV)
+SIM_DEFINES := $(shell $(PYTHON) -c 'import json; \
+  print(" ".join(f"{name}={value}" for name, value in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}).items()))')
 
 # The checks read the netlists and layouts as they stand and never start synthesis or a layout stage.
 # $(call need_files,FILES)
@@ -294,7 +297,7 @@ $(CONTROLLER_DIR)/synth_%.v: $(CONTROLLER_RTL) $(CONTROLLER_SDC) tools/synth_con
 	$(call synth_controller_run,$@,$*,$(CONTROLLER_SDC),$(CONTROLLER_RTL))
 
 $(CONTROLLER_DIR)/routed_%.v: $(FINAL_NETLIST) scripts/extract_instances.py
-	$(PYTHON) scripts/extract_instances.py --netlist $< --top lateen_dfe --prefix u_ctrl_$* \
+	$(PYTHON) scripts/extract_instances.py --netlist $< --top $(BLOCK_TOP) --prefix $(BLOCK_PREFIX)u_ctrl_$* \
 	  --module lateen_clock_controller --input func_clk=$*_clk --input scan_clk=scan_clk --input test_mode=test_mode \
 	  --input test_se=test_se --input test_trigger=test_trigger --output clk_out --out $@
 
@@ -340,7 +343,8 @@ reset-x: cell-models
 reset-x-bad: cell-models
 	$(call need_files,$(SYNTH_NETLIST))
 	@mkdir -p $(RESET_X_DIR)
-	$(PYTHON) tests/cases/reset_x_unreset/generate.py --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/unreset.v
+	$(PYTHON) tests/cases/reset_x_unreset/generate.py --netlist $(SYNTH_NETLIST) --prefix=$(BLOCK_PREFIX) \
+	  --out $(RESET_X_DIR)/unreset.v
 	$(call bench_refuses,reset_x_tb,$(RESET_X_DIR)/unreset.v $(MACRO_MODELS) $(RESET_X_TB),$(RESET_X_DIR)/unreset.log,RESET X FAIL)
 
 # GATED DECIMATOR
@@ -450,7 +454,8 @@ clock-check-bad:
 	$(MAKE) --no-print-directory clock-check CLOCK_LIMITS=tests/cases/clock_tight/limits.tcl \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_tight CLOCK_RUNS=capture_SS; test $$? -ne 0 && echo "refused as it must be"
 	@mkdir -p $(CHECK_DIR)/clock_detached
-	$(PYTHON) tests/cases/clock_detached/generate.py --netlist $(FINAL_NETLIST) --out $(CHECK_DIR)/clock_detached/5_final.v
+	$(PYTHON) tests/cases/clock_detached/generate.py --netlist $(FINAL_NETLIST) --prefix=$(BLOCK_PREFIX) \
+	  --out $(CHECK_DIR)/clock_detached/5_final.v
 	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_detached/5_final.v \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_detached CLOCK_RUNS=func_SS; test $$? -ne 0 && echo "refused as it must be"
 

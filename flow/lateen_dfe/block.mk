@@ -1,2 +1,3 @@
 DESIGN_JSON := design.json
 BUILD_DIR   := build
+DOC_DIR     := doc

@@ -12,7 +12,8 @@ def one_pulse(args):
         text = handle.read()
     count = 0
     for controller in CONTROLLERS:
-        pattern = re.compile(rf"(\\{controller}\.pulse_shift\[1\]\S*\s*\((?:[^;]*?))\.D\([^)]*\)", re.S)
+        controller = args.prefix + controller
+        pattern = re.compile(rf"(\\{re.escape(controller)}\.pulse_shift\[1\]\S*\s*\((?:[^;]*?))\.D\([^)]*\)", re.S)
         text, found = pattern.subn(r"\1.D(1'b0)", text)
         if found != 1:
             print(f"{args.netlist}: {found} registers {controller}.pulse_shift[1], expected 1")
@@ -55,6 +56,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     netlist = commands.add_parser("one-pulse", help="netlist whose controllers give one pulse per trigger")
     netlist.add_argument("--netlist", required=True)
+    netlist.add_argument("--prefix", default="", help="block's prefix in front of the controllers' names")
     netlist.add_argument("--out", required=True)
     sdf = commands.add_parser("slow-rise", help="SDF with the rising delays of one cell stretched")
     sdf.add_argument("--sdf", required=True)

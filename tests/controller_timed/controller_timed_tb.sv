@@ -37,7 +37,12 @@ module controller_timed_tb;
     join
   end
 
+  // CARRIERS selects the four-carrier block, whose flat names carry the prefix u_dfe.
+`ifdef CARRIERS
+  lateen_dfe4 dut (
+`else
   lateen_dfe dut (
+`endif
     .dsp_clk         (dsp_clk),
     .conv_clk        (conv_clk),
     .mgmt_clk        (mgmt_clk),
@@ -66,9 +71,15 @@ module controller_timed_tb;
 
   // CONTROLLER OUTPUTS
   // Taken at the combiner's output pin, ahead of the clock tree.
+`ifdef CARRIERS
+  wire clk_out_a = dut.\u_dfe.u_ctrl_dsp.u_combine.u_or .Y;
+  wire clk_out_b = dut.\u_dfe.u_ctrl_conv.u_combine.u_or .Y;
+  wire clk_out_m = dut.\u_dfe.u_ctrl_mgmt.u_combine.u_or .Y;
+`else
   wire clk_out_a = dut.\u_ctrl_dsp.u_combine.u_or .Y;
   wire clk_out_b = dut.\u_ctrl_conv.u_combine.u_or .Y;
   wire clk_out_m = dut.\u_ctrl_mgmt.u_combine.u_or .Y;
+`endif
 
   controller_meter #(.NAME("A u_ctrl_dsp, dsp_clk"), .PERIOD(DSP_PERIOD), .SCAN_PERIOD(SCAN_PERIOD)) meter_a (
     .clk_out (clk_out_a), .func_clk (dsp_clk), .test_se (test_se), .armed (armed));

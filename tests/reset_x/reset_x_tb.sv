@@ -24,7 +24,12 @@ module reset_x_tb;
   always #1017 conv_clk = ~conv_clk;
   always #2000 mgmt_clk = ~mgmt_clk;
 
+  // CARRIERS selects the four-carrier block.
+`ifdef CARRIERS
+  lateen_dfe4 dut (
+`else
   lateen_dfe dut (
+`endif
     .dsp_clk         (dsp_clk),
     .conv_clk        (conv_clk),
     .mgmt_clk        (mgmt_clk),

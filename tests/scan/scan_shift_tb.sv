@@ -18,8 +18,12 @@ module scan_shift_tb;
   logic        mgmt_out_tvalid;
   logic        mgmt_out_tlast;
 
-  // Functional clocks are held low, as the tester does in shift.
+  // Functional clocks are held low, as the tester does in shift. CARRIERS selects the four-carrier block.
+`ifdef CARRIERS
+  lateen_dfe4 dut (
+`else
   lateen_dfe dut (
+`endif
     .dsp_clk         (1'b0),
     .conv_clk        (1'b0),
     .mgmt_clk        (1'b0),

@@ -8,11 +8,13 @@ def main():
     parser = argparse.ArgumentParser(description="Writes a netlist with one dsp register clocked from the pin, off the tree.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="", help="block's prefix in front of the released names")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
-    match = re.search(r"^\s*SDFH\w+ (\\u_engine\S+)\s+\(\.CLK\((clknet_\w+)\)", text, re.M)
+    engine = re.escape(args.prefix + "u_engine")
+    match = re.search(rf"^\s*SDFH\w+ (\\{engine}\S+)\s+\(\.CLK\((clknet_\w+)\)", text, re.M)
     if not match:
         print(f"no engine scan flop on a tree leaf in {args.netlist}")
         return 1

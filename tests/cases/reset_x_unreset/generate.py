@@ -10,11 +10,13 @@ def main():
     parser = argparse.ArgumentParser(description="Writes a netlist whose mgmt_out_tvalid register holds its value and has no reset.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="", help="block's prefix in front of the released names")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
-    match = re.search(rf"^(\s*)(\w+) \\({FLOP}) +\((.*?)\);", text, re.M | re.S)
+    flop = re.escape(args.prefix) + FLOP
+    match = re.search(rf"^(\s*)(\w+) \\({flop}) +\((.*?)\);", text, re.M | re.S)
     if not match:
         print(f"no out_tvalid register in {args.netlist}")
         return 1
