@@ -1,6 +1,6 @@
 # RELEASE REPORTS
 REPORTS_DIR         ?= $(BUILD_DIR)/reports
-RELEASE_REPORTS_DIR ?= release/reports
+RELEASE_REPORTS_DIR ?= $(RELEASE_DIR)/reports
 REPORT_TIMER        ?= $(PNR)
 REPORT_RUNS         := $(foreach mode,func shift capture,$(foreach corner,SS FF TT,$(mode)_$(corner)))
 REPORT_TSV          := $(foreach run,$(REPORT_RUNS),$(REPORTS_DIR)/timing/$(run).tsv)

@@ -3,13 +3,13 @@ VIEWS_DIR     ?= $(BUILD_DIR)/views
 VIEWS_CORNERS := slow fast typical
 VIEWS_MODES   := func shift capture
 
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/lateen_dfe_$(mode).sdc)
-VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lateen_dfe_$(corner).lib)
-VIEWS_TEXT    := $(VIEWS_DIR)/lateen_dfe.lef $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_DIR)/lateen_dfe.v \
-  $(VIEWS_DIR)/lateen_dfe_scan_chains.txt
-VIEWS_FILES   := $(VIEWS_TEXT) $(VIEWS_DIR)/lateen_dfe.gds $(VIEWS_DIR)/lateen_dfe_typical.spef
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(BLOCK_TOP)_$(mode).sdc)
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(BLOCK_TOP)_$(corner).lib)
+VIEWS_TEXT    := $(VIEWS_DIR)/$(BLOCK_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v \
+  $(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt
+VIEWS_FILES   := $(VIEWS_TEXT) $(VIEWS_DIR)/$(BLOCK_TOP).gds $(VIEWS_DIR)/$(BLOCK_TOP)_typical.spef
 
-VIEWS_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+VIEWS_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) THREADS=$(THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
   VIEWS_ODB=$(abspath $(FINAL_ODB)) VIEWS_SPEF=$(abspath $(FINAL_SPEF))
 VIEWS_SCRIPTS := flow/settings.tcl flow/views_setup.tcl
 
@@ -29,8 +29,8 @@ endef
 
 .PHONY: views views-check views-repeat views-compare views-bad release-views
 
-views: $(VIEWS_DIR)/views.checked $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.sha256
-	@ls -l $(VIEWS_FILES) $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.sha256
+views: $(VIEWS_DIR)/views.checked $(VIEWS_DIR)/$(BLOCK_TOP).gds.gz $(VIEWS_DIR)/$(BLOCK_TOP).sha256
+	@ls -l $(VIEWS_FILES) $(VIEWS_DIR)/$(BLOCK_TOP).gds.gz $(VIEWS_DIR)/$(BLOCK_TOP).sha256
 
 views-check: $(VIEWS_DIR)/views.checked
 
@@ -46,44 +46,44 @@ $(VIEWS_DIR)/layout.sha256: FORCE
 # LAYOUT, NETLIST AND PARASITICS
 # The GDS keeps every record of the final layout but its dates, so that the same layout always gives the
 # same file.
-$(VIEWS_DIR)/lateen_dfe.gds: $(VIEWS_DIR)/layout.sha256 scripts/report_gds_view.py
+$(VIEWS_DIR)/$(BLOCK_TOP).gds: $(VIEWS_DIR)/layout.sha256 scripts/report_gds_view.py
 	$(PYTHON) scripts/report_gds_view.py $(FINAL_GDS) $@
 
-$(VIEWS_DIR)/lateen_dfe.gds.gz: $(VIEWS_DIR)/lateen_dfe.gds
+$(VIEWS_DIR)/$(BLOCK_TOP).gds.gz: $(VIEWS_DIR)/$(BLOCK_TOP).gds
 	gzip -n -c $< > $@.new && mv $@.new $@
 
 # DIGESTS
 # The netlist, GDS, SPEF and final DEF stay out of the repository. Their SHA-256 is committed instead, and
 # sign-off compares it with this file as rebuilt. Every one of them repeated byte for byte across clean
 # rebuilds of one commit.
-VIEWS_DIGESTED := $(VIEWS_DIR)/lateen_dfe.gds $(VIEWS_DIR)/lateen_dfe.gds.gz $(VIEWS_DIR)/lateen_dfe.v \
-  $(VIEWS_DIR)/lateen_dfe_typical.spef $(FINAL_DEF)
+VIEWS_DIGESTED := $(VIEWS_DIR)/$(BLOCK_TOP).gds $(VIEWS_DIR)/$(BLOCK_TOP).gds.gz $(VIEWS_DIR)/$(BLOCK_TOP).v \
+  $(VIEWS_DIR)/$(BLOCK_TOP)_typical.spef $(FINAL_DEF)
 
-$(VIEWS_DIR)/lateen_dfe.sha256: $(VIEWS_DIGESTED)
+$(VIEWS_DIR)/$(BLOCK_TOP).sha256: $(VIEWS_DIGESTED)
 	{ echo "# Written by make release-views (also make views) from the final layout."; \
 	  echo "# Check from the project's root with sha256sum -c."; \
 	  sha256sum $(VIEWS_DIGESTED); } > $@.new && mv $@.new $@
 
-$(VIEWS_DIR)/lateen_dfe.v: $(VIEWS_DIR)/layout.sha256
+$(VIEWS_DIR)/$(BLOCK_TOP).v: $(VIEWS_DIR)/layout.sha256
 	cp $(FINAL_NETLIST) $@
 
 # ASAP7's extraction rules hold one RC set, so this file serves the slow, fast and typical corners.
-$(VIEWS_DIR)/lateen_dfe_typical.spef: $(VIEWS_DIR)/layout.sha256
+$(VIEWS_DIR)/$(BLOCK_TOP)_typical.spef: $(VIEWS_DIR)/layout.sha256
 	cp $(FINAL_SPEF) $@
 
-$(VIEWS_DIR)/lateen_dfe.lef: $(VIEWS_DIR)/layout.sha256 flow/views_lef.tcl flow/settings.tcl
-	$(call views_session,$(PNR),views_lef,lef,VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/lateen_dfe.lef))
-	$(call views_untagged,$(VIEWS_DIR)/work/lateen_dfe.lef,$@)
+$(VIEWS_DIR)/$(BLOCK_TOP).lef: $(VIEWS_DIR)/layout.sha256 flow/views_lef.tcl flow/settings.tcl
+	$(call views_session,$(PNR),views_lef,lef,VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/$(BLOCK_TOP).lef))
+	$(call views_untagged,$(VIEWS_DIR)/work/$(BLOCK_TOP).lef,$@)
 
 # SCAN CHAINS
 # The flow's chain list is checked link by link against the final netlist before it is handed over.
-$(VIEWS_DIR)/lateen_dfe_scan_chains.txt: $(VIEWS_DIR)/layout.sha256 scripts/report_scan_chains.py
-	$(PYTHON) scripts/report_scan_chains.py --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) --out $@
+$(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt: $(VIEWS_DIR)/layout.sha256 scripts/report_scan_chains.py
+	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) --out $@
 
 # MODE CONSTRAINTS
 # Each mode is read on the extracted layout and written back flat, with the port budgets' reference
 # registers resolved. The driving cells lose their library name, which is the slow corner's.
-$(VIEWS_DIR)/lateen_dfe_%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_DIR)/layout.sha256 flow/views_sdc.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/$(BLOCK_TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_DIR)/layout.sha256 flow/views_sdc.tcl $(VIEWS_SCRIPTS)
 	$(call views_session,$(PNR),views_sdc,sdc_$*,VIEWS_MODE_SDC=$(abspath $<) VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/$*.sdc))
 	sed -e '1{/generated-by/d}' -e '/^# libraries:/d' -e 's/^\(set_driving_cell\) -library [^ ]*/\1/' \
 	  $(VIEWS_DIR)/work/$*.sdc > $@.new && mv $@.new $@
@@ -91,13 +91,13 @@ $(VIEWS_DIR)/lateen_dfe_%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_DIR)/layou
 # TIMING VIEWS
 # The timing model would count the clock ports' driving cell into every arc, so it is built from the
 # functional mode without any.
-$(VIEWS_DIR)/work/func_undriven.sdc: $(VIEWS_DIR)/lateen_dfe_func.sdc
+$(VIEWS_DIR)/work/func_undriven.sdc: $(VIEWS_DIR)/$(BLOCK_TOP)_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/lateen_dfe_%.lib: $(VIEWS_DIR)/work/func_undriven.sdc $(VIEWS_DIR)/layout.sha256 flow/views_lib.tcl $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/$(BLOCK_TOP)_%.lib: $(VIEWS_DIR)/work/func_undriven.sdc $(VIEWS_DIR)/layout.sha256 flow/views_lib.tcl $(VIEWS_SCRIPTS)
 	$(call views_session,$(PNR),views_lib,lib_$*,VIEWS_CORNER=$* VIEWS_SDC=$(abspath $<) \
-	  VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/lateen_dfe_$*.lib))
-	$(call views_untagged,$(VIEWS_DIR)/work/lateen_dfe_$*.lib,$@)
+	  VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/$(BLOCK_TOP)_$*.lib))
+	$(call views_untagged,$(VIEWS_DIR)/work/$(BLOCK_TOP)_$*.lib,$@)
 
 # READ-BACK
 # Every view is read in a fresh session of the open timer. Any warning after the netlist is linked fails.
@@ -146,23 +146,23 @@ VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 views-bad: $(VIEWS_TEXT)
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
 	awk 'NR == 2 {held = $$0; next} NR == 3 {print; print held; next} {print}' $(SCAN_CHAINS) > $(VIEWS_BAD_DIR)/scan_chains.txt
-	$(PYTHON) scripts/report_scan_chains.py --chains $(VIEWS_BAD_DIR)/scan_chains.txt --netlist $(FINAL_NETLIST) \
-	  --out $(VIEWS_BAD_DIR)/lateen_dfe_scan_chains.txt; test $$? -eq 1 && echo "refused as it must be"
+	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(VIEWS_BAD_DIR)/scan_chains.txt --netlist $(FINAL_NETLIST) \
+	  --out $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_scan_chains.txt; test $$? -eq 1 && echo "refused as it must be"
 	head -c 100000 $(FINAL_GDS) > $(VIEWS_BAD_DIR)/cut.gds
-	$(PYTHON) scripts/report_gds_view.py $(VIEWS_BAD_DIR)/cut.gds $(VIEWS_BAD_DIR)/lateen_dfe.gds; \
+	$(PYTHON) scripts/report_gds_view.py $(VIEWS_BAD_DIR)/cut.gds $(VIEWS_BAD_DIR)/$(BLOCK_TOP).gds; \
 	  test $$? -eq 1 && echo "refused as it must be"
 	cp $(VIEWS_TEXT) $(VIEWS_BAD_DIR)/
-	sed -i '0,/capacitance : [0-9.]*/s//capacitance : 9.999/' $(VIEWS_BAD_DIR)/lateen_dfe_slow.lib
+	sed -i '0,/capacitance : [0-9.]*/s//capacitance : 9.999/' $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_slow.lib
 	$(MAKE) --no-print-directory views-compare VIEWS_REPEAT_DIR=$(VIEWS_BAD_DIR); test $$? -ne 0 && echo "refused as it must be"
 
 # RELEASE
 # Only the text views and the digests are copied. The netlist and the GDS are built, never committed.
-RELEASE_VIEWS_DIR ?= release/views
-RELEASE_TEXT      := $(filter-out $(VIEWS_DIR)/lateen_dfe.v,$(VIEWS_TEXT)) $(VIEWS_DIR)/lateen_dfe.sha256
+RELEASE_VIEWS_DIR ?= $(RELEASE_DIR)/views
+RELEASE_TEXT      := $(filter-out $(VIEWS_DIR)/$(BLOCK_TOP).v,$(VIEWS_TEXT)) $(VIEWS_DIR)/$(BLOCK_TOP).sha256
 
 release-views: $(VIEWS_DIR)/views.checked $(RELEASE_TEXT)
 	@mkdir -p $(RELEASE_VIEWS_DIR)
-	rm -f $(addprefix $(RELEASE_VIEWS_DIR)/,lateen_dfe.v lateen_dfe.gds.gz lateen_dfe.gds.sha256)
+	rm -f $(addprefix $(RELEASE_VIEWS_DIR)/,$(BLOCK_TOP).v $(BLOCK_TOP).gds.gz $(BLOCK_TOP).gds.sha256)
 	cp $(RELEASE_TEXT) $(RELEASE_VIEWS_DIR)/
 	@ls -l $(RELEASE_VIEWS_DIR)
 
@@ -170,10 +170,10 @@ release-views: $(VIEWS_DIR)/views.checked $(RELEASE_TEXT)
 
 # MODE EXCEPTIONS
 # Every exception and derate of a mode's source SDC must stand in its flattened view, and nothing more.
-SDC_CHECK = $(PYTHON) scripts/sdc_exceptions.py --constraints constraints --netlist $(VIEWS_DIR)/lateen_dfe.v
+SDC_CHECK = $(PYTHON) scripts/sdc_exceptions.py --top $(BLOCK_TOP) --constraints constraints --netlist $(VIEWS_DIR)/$(BLOCK_TOP).v
 
 sdc-exceptions:
-	$(call need_files,$(VIEWS_SDC) $(VIEWS_DIR)/lateen_dfe.v)
+	$(call need_files,$(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v)
 	$(SDC_CHECK) --views $(VIEWS_DIR)
 
 # The bad copy bounds the converter reset 100 ps later in func and drops one chain input's case analysis
@@ -181,9 +181,9 @@ sdc-exceptions:
 SDC_BAD_DIR = $(VIEWS_DIR)/work/sdc_bad
 
 sdc-exceptions-bad:
-	$(call need_files,$(VIEWS_SDC) $(VIEWS_DIR)/lateen_dfe.v)
+	$(call need_files,$(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v)
 	@mkdir -p $(SDC_BAD_DIR)
 	cp $(VIEWS_SDC) $(SDC_BAD_DIR)/
-	sed -i 's/-from \[get_ports {conv_rst_n}\] 2034.5000/-from [get_ports {conv_rst_n}] 2134.5000/' $(SDC_BAD_DIR)/lateen_dfe_func.sdc
-	sed -i '/^set_case_analysis 0 \[get_ports {test_si\[3\]}\]/d' $(SDC_BAD_DIR)/lateen_dfe_capture.sdc
+	sed -i 's/-from \[get_ports {conv_rst_n}\] 2034.5000/-from [get_ports {conv_rst_n}] 2134.5000/' $(SDC_BAD_DIR)/$(BLOCK_TOP)_func.sdc
+	sed -i '/^set_case_analysis 0 \[get_ports {test_si\[3\]}\]/d' $(SDC_BAD_DIR)/$(BLOCK_TOP)_capture.sdc
 	$(SDC_CHECK) --views $(SDC_BAD_DIR); test $$? -eq 1 && echo "refused as it must be"

@@ -1,4 +1,5 @@
 source $::env(FLOW_ROOT)/flow/views_setup.tcl
+source $::env(FLOW_ROOT)/flow/names.tcl
 package require struct::set
 
 set views $::env(VIEWS_DIR)
@@ -7,16 +8,24 @@ set check $::env(VIEWS_CHECK)
 # ABSTRACT AND TIMING VIEWS
 if {$check eq "abstract"} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  read_lef $views/lateen_dfe.lef
+  read_lef $views/$block_top.lef
   define_corners slow fast typical
   foreach corner {slow fast typical} {
-    read_liberty -corner $corner $views/lateen_dfe_$corner.lib
+    read_liberty -corner $corner $views/${block_top}_$corner.lib
   }
-  read_verilog $::env(FLOW_ROOT)/flow/views_top.v
+
+  # The small top instantiates lateen_dfe. Another block's module takes its place in a copy.
+  set handle [open $::env(FLOW_ROOT)/flow/views_top.v]
+  set top_text [string map [list "lateen_dfe u_block" "$block_top u_block"] [read $handle]]
+  close $handle
+  set handle [open $views/work/views_top.v w]
+  puts -nonewline $handle $top_text
+  close $handle
+  read_verilog $views/work/views_top.v
   link_design views_top
 
   set lef_pins {}
-  foreach mterm [[[ord::get_db] findMaster lateen_dfe] getMTerms] {
+  foreach mterm [[[ord::get_db] findMaster $block_top] getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
       lappend lef_pins [$mterm getName]
     }
@@ -57,13 +66,13 @@ if {$check in {spef sdc}} {
     read_lef $platform_dir/lef/$master.lef
   }
   read_corner_liberty slow
-  read_verilog $views/lateen_dfe.v
-  link_design lateen_dfe
+  read_verilog $views/$block_top.v
+  link_design $block_top
 }
 
 if {$check eq "spef"} {
   puts "READ SPEF"
-  read_spef $views/lateen_dfe_typical.spef
+  read_spef $views/${block_top}_typical.spef
   report_parasitic_annotation
 
   # Outputs that drive nothing (unused carries, spare SRAM bits) have no net to annotate.
@@ -90,6 +99,6 @@ if {$check eq "spef"} {
 
 if {$check eq "sdc"} {
   puts "READ SDC"
-  read_sdc $views/lateen_dfe_$::env(VIEWS_MODE).sdc
+  read_sdc $views/${block_top}_$::env(VIEWS_MODE).sdc
   puts "clocks: [lmap clock [all_clocks] {get_name $clock}]"
 }

@@ -1,4 +1,5 @@
 source $::env(FLOW_ROOT)/flow/views_setup.tcl
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # One corner a session. With more loaded, the fast view takes the slow clock-to-output.
 set corner $::env(VIEWS_CORNER)
@@ -9,4 +10,4 @@ read_spef $::env(VIEWS_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -library_name lateen_dfe_$corner -cell_name lateen_dfe $::env(VIEWS_OUT)
+write_timing_model -library_name ${block_top}_$corner -cell_name $block_top $::env(VIEWS_OUT)

@@ -128,6 +128,7 @@ def check_chain(chain, cells, drivers):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the scan chain description, each link checked in the netlist.")
+    parser.add_argument("--top", required=True, help="top module, named in the title")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
@@ -149,7 +150,7 @@ def main():
         return 1
 
     lines = [
-        "Scan chains of lateen_dfe",
+        f"Scan chains of {args.top}",
         "",
         "Every chain shifts on scan_clk with test_mode and test_se at 1. A scan flop passes its",
         "inverting output (QN) down the chain. A sign of - marks a flop that holds the complement",

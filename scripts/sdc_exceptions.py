@@ -379,7 +379,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compares the exceptions and derates of each mode's SDC with the "
                                                  "flattened SDC of the views.")
     parser.add_argument("--constraints", default="constraints")
-    parser.add_argument("--views", required=True, help="folder with lateen_dfe_<mode>.sdc")
+    parser.add_argument("--top", required=True, help="top module, which names the views")
+    parser.add_argument("--views", required=True, help="folder with TOP_<mode>.sdc")
     parser.add_argument("--netlist", required=True, help="netlist whose ports the patterns are matched against")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--flow", default="flow", help="the layout's SDC, reported against the modes")
@@ -400,7 +401,7 @@ def main():
                 derates[path] = count
         for mode in args.modes:
             reader = Reader(ports, args.views)
-            reader.read(os.path.join(args.views, f"lateen_dfe_{mode}.sdc"))
+            reader.read(os.path.join(args.views, f"{args.top}_{mode}.sdc"))
             views[mode] = reader.atoms
     except (SdcError, OSError, ValueError, IndexError) as error:
         print(f"ERROR {error}")
