@@ -1,16 +1,17 @@
 source $::env(FLOW_ROOT)/flow/picture_setup.tcl
 
 set domain $::env(PICTURE_DOMAIN)
+set controller ${instance_prefix}u_ctrl_$domain
 
 # CONTROLLER OUTPUT
 set root NULL
 foreach inst [$block getInsts] {
-  if {[string match "u_ctrl_${domain}.*" [$inst getName]] && [string match OR* [[$inst getMaster] getName]]} {
+  if {[regexp [released_name "u_ctrl_${domain}\\\\?\[./\]"] [$inst getName]] && [string match OR* [[$inst getMaster] getName]]} {
     set root [[$inst findITerm Y] getNet]
   }
 }
 if {$root eq "NULL"} {
-  puts "picture: no clock combiner in u_ctrl_$domain"
+  puts "picture: no clock combiner in $controller"
   exit 1
 }
 
@@ -123,7 +124,7 @@ draw_in_gui {
     }
   }
 
-  add_label -position $controller_xy -anchor "top left" -color white -size 14 "u_ctrl_$domain"
+  add_label -position $controller_xy -anchor "top left" -color white -size 14 $controller
   set index 0
   foreach inst $buffers(trunk) {
     add_label -position [inst_centre $inst] -anchor [expr {$index % 2 ? "top left" : "bottom left"}] -color red -size 12 $inst

@@ -24,7 +24,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 set legend_colours {M4 #6ac872 M5 #e0b050 M6 #b080e0 M7 #50d0d0}
-set caption "lateen_dfe routed layout, signal routes on M4 to M7 (M1 to M3, vias and the power grid hidden). Generated from [file tail $::env(PICTURE_DEF)] by make $::env(PICTURE_TARGET)."
+set caption "$block_top routed layout, signal routes on M4 to M7 (M1 to M3, vias and the power grid hidden). Generated from [file tail $::env(PICTURE_DEF)] by make $::env(PICTURE_TARGET)."
 
 draw_in_gui {
   gui::set_display_controls "*" visible false

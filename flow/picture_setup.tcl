@@ -1,4 +1,5 @@
 source $::env(FLOW_ROOT)/flow/settings.tcl
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {

@@ -1,19 +1,20 @@
 # PICTURES
-# The pictures in doc/ are generated from the layout as it stands in FLOW_DIR and never start a layout
-# stage. Each is drawn in PICTURE_DIR, with its log, and copied to doc/ only when the drawing succeeded.
+# The pictures in the block's DOC_DIR are generated from the layout as it stands in FLOW_DIR and never start
+# a layout stage. Each is drawn in PICTURE_DIR, with its log, and copied to DOC_DIR only when the drawing
+# succeeded.
 PICTURE_DIR   ?= $(BUILD_DIR)/pictures
 PICTURE_WIDTH ?= 2000
 
-CLOCK_PICTURES := doc/clock_dsp.png doc/clock_conv.png
-PICTURES       := doc/layout.png $(CLOCK_PICTURES) doc/congestion.png
+CLOCK_PICTURES := $(DOC_DIR)/clock_dsp.png $(DOC_DIR)/clock_conv.png
+PICTURES       := $(DOC_DIR)/layout.png $(CLOCK_PICTURES) $(DOC_DIR)/congestion.png
 
 # The GUI draws offscreen, with no display.
-PICTURE_ENV = QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) PICTURE_WIDTH=$(PICTURE_WIDTH) \
   PICTURE_TARGET=$@ PICTURE_PNG=$(abspath $(PICTURE_DIR))/$(notdir $@)
 
 # $(call draw_picture,SCRIPT,DEF,MORE_ENV)
 define draw_picture
-	@mkdir -p $(PICTURE_DIR)
+	@mkdir -p $(PICTURE_DIR) $(@D)
 	$(PICTURE_ENV) PICTURE_DEF=$(abspath $(2)) $(3) $(OPENROAD) -threads $(THREADS) -no_init -exit $(1) \
 	  > $(PICTURE_DIR)/$(basename $(notdir $@)).log 2>&1 || { tail -20 $(PICTURE_DIR)/$(basename $(notdir $@)).log; exit 1; }
 	@grep '^picture:' $(PICTURE_DIR)/$(basename $(notdir $@)).log
@@ -23,11 +24,11 @@ endef
 .PHONY: pictures
 pictures: $(PICTURES)
 
-doc/layout.png: FORCE
+$(DOC_DIR)/layout.png: FORCE
 	$(call need_files,$(FINAL_DEF))
 	$(call draw_picture,flow/picture_layout.tcl,$(FINAL_DEF))
 
-$(CLOCK_PICTURES): doc/clock_%.png: FORCE
+$(CLOCK_PICTURES): $(DOC_DIR)/clock_%.png: FORCE
 	$(call need_files,$(FINAL_DEF))
 	$(call draw_picture,flow/picture_clock.tcl,$(FINAL_DEF),PICTURE_DOMAIN=$*)
 
@@ -47,7 +48,7 @@ $(PICTURE_DIR)/congestion.txt: FORCE
 	  [ -n "$$stage" ] && [ "$$picture" = "$$stage" ] || { echo "the global route differs from the routing stage's"; rm -f $@; exit 1; }
 
 # A gcell is a few pixels wide at this width, and a wider picture only grows the file.
-doc/congestion.png: PICTURE_WIDTH = 1600
-doc/congestion.png: $(PICTURE_DIR)/congestion.txt FORCE
+$(DOC_DIR)/congestion.png: PICTURE_WIDTH = 1600
+$(DOC_DIR)/congestion.png: $(PICTURE_DIR)/congestion.txt FORCE
 	$(call need_files,$(CTS_DEF))
 	$(call draw_picture,flow/picture_congestion.tcl,$(CTS_DEF),PICTURE_CONGESTION=$(abspath $<))
