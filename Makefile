@@ -258,6 +258,12 @@ signoff: $(SYNTH_NETLIST) final views
 CHECK_DIR      ?= $(BUILD_DIR)/checks
 CELL_MODEL_DIR := $(CHECK_DIR)/cells
 
+# The check scripts read the block's top module and instance prefix through flow/names.tcl, and the benches
+# choose their top by the macros of the design description (CARRIERS for the four-carrier block).
+NAMES_ENV    = FLOW_ROOT=$(CURDIR) $(BLOCK_ENV)
+SIM_DEFINES := $(shell $(PYTHON) -c 'import json; \
+  print(" ".join(f"{name}={value}" for name, value in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}).items()))')
+
 # The checks read the netlists and layouts as they stand and never start synthesis or a layout stage.
 # $(call need_files,FILES)
 define need_files
@@ -298,7 +304,7 @@ $(CONTROLLER_DIR)/synth_%.v: $(CONTROLLER_RTL) $(CONTROLLER_SDC) tools/synth_con
 	$(call synth_controller_run,$@,$*,$(CONTROLLER_SDC),$(CONTROLLER_RTL))
 
 $(CONTROLLER_DIR)/routed_%.v: $(FINAL_NETLIST) scripts/extract_instances.py
-	$(PYTHON) scripts/extract_instances.py --netlist $< --top lateen_dfe --prefix u_ctrl_$* \
+	$(PYTHON) scripts/extract_instances.py --netlist $< --top $(BLOCK_TOP) --prefix $(BLOCK_PREFIX)u_ctrl_$* \
 	  --module lateen_clock_controller --input func_clk=$*_clk --input scan_clk=scan_clk --input test_mode=test_mode \
 	  --input test_se=test_se --input test_trigger=test_trigger --output clk_out --out $@
 
@@ -344,7 +350,8 @@ reset-x: cell-models
 reset-x-bad: cell-models
 	$(call need_files,$(SYNTH_NETLIST))
 	@mkdir -p $(RESET_X_DIR)
-	$(PYTHON) tests/cases/reset_x_unreset/generate.py --netlist $(SYNTH_NETLIST) --out $(RESET_X_DIR)/unreset.v
+	$(PYTHON) tests/cases/reset_x_unreset/generate.py --netlist $(SYNTH_NETLIST) --prefix=$(BLOCK_PREFIX) \
+	  --out $(RESET_X_DIR)/unreset.v
 	$(call bench_refuses,reset_x_tb,$(RESET_X_DIR)/unreset.v $(MACRO_MODELS) $(RESET_X_TB),$(RESET_X_DIR)/unreset.log,RESET X FAIL)
 
 # GATED DECIMATOR
@@ -411,7 +418,7 @@ scan-sim-bad: cell-models $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
 CLOCK_DIR     ?= $(CHECK_DIR)/clock
 CLOCK_LIMITS  ?= scripts/clock_limits.tcl
 CLOCK_RUNS    := $(foreach mode,func capture,$(foreach corner,SS FF TT,$(mode)_$(corner)))
-CLOCK_ENV      = CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME)
+CLOCK_ENV      = CLOCK_LIMITS=$(CLOCK_LIMITS) CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV)
 
 $(CLOCK_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
@@ -437,7 +444,7 @@ CLOCK_SPLIT_LOGS := $(foreach run,$(CLOCK_SPLIT_RUNS),$(CLOCK_SPLIT_DIR)/$(run).
 $(CLOCK_SPLIT_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	  $(PNR) -no_init -exit -threads 1 scripts/clock_split.tcl > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
 
 clock-split:
@@ -454,7 +461,8 @@ clock-check-bad:
 	$(MAKE) --no-print-directory clock-check CLOCK_LIMITS=tests/cases/clock_tight/limits.tcl \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_tight CLOCK_RUNS=capture_SS; test $$? -ne 0 && echo "refused as it must be"
 	@mkdir -p $(CHECK_DIR)/clock_detached
-	$(PYTHON) tests/cases/clock_detached/generate.py --netlist $(FINAL_NETLIST) --out $(CHECK_DIR)/clock_detached/5_final.v
+	$(PYTHON) tests/cases/clock_detached/generate.py --netlist $(FINAL_NETLIST) --prefix=$(BLOCK_PREFIX) \
+	  --out $(CHECK_DIR)/clock_detached/5_final.v
 	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_detached/5_final.v \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_detached CLOCK_RUNS=func_SS; test $$? -ne 0 && echo "refused as it must be"
 
@@ -471,7 +479,7 @@ gating-slack:
 	@for run in $(GATING_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  GATING_MODE=$$mode GATING_CORNER=$$corner GATING_NETLIST=$(FINAL_NETLIST) GATING_SPEF=$(FINAL_SPEF) \
-	    FLOW_HOME=$(FLOW_HOME) $(PNR) -no_init -exit -threads 1 scripts/gating_slack.tcl \
+	    FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) $(PNR) -no_init -exit -threads 1 scripts/gating_slack.tcl \
 	    > $(GATING_DIR_SLACK)/$$run.log 2>&1; \
 	  grep -q 'GATING SLACK DONE' $(GATING_DIR_SLACK)/$$run.log || { tail -5 $(GATING_DIR_SLACK)/$$run.log; exit 1; }; \
 	  grep '^gating ' $(GATING_DIR_SLACK)/$$run.log; \
@@ -495,6 +503,16 @@ targets-check-bad:
 	$(PYTHON) scripts/check_vt_share.py --def $(CHECK_DIR)/targets/vt_heavy.def --limit $(VT_SHARE_LIMIT); test $$? -eq 1 && echo "refused as it must be"
 	$(PYTHON) tests/cases/hold_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/hold_heavy.def
 	$(PYTHON) scripts/check_hold_count.py --def $(CHECK_DIR)/targets/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); test $$? -eq 1 && echo "refused as it must be"
+
+# A block with an instance prefix is given its own twin of the floorplan's bad DEF, so that its chains are
+# refused for the domains they cross and not for a controller that the prefix hides.
+ifneq ($(BLOCK_PREFIX),)
+FLOORPLAN_BAD := $(CHECK_DIR)/floorplan_bad/placed.def
+check-floorplan-bad: $(FLOORPLAN_BAD)
+$(FLOORPLAN_BAD): tests/cases/floorplan_bad/make_bad.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $@ --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX)
+endif
 
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.

@@ -1,5 +1,6 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+source $::env(FLOW_ROOT)/flow/names.tcl
 
 # LIBRARIES
 source [file join [file dirname [info script]] corner_libraries.tcl]
@@ -11,7 +12,7 @@ set clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$mode eq "capture"} {
-    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical u_ctrl_*.u_scan_gate.u_icg]
+    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
 }
 sta::find_timing_cmd 1
 
@@ -39,7 +40,7 @@ proc pin_arrival {pin} {
 # the trunk at the tree builder's root buffer.
 proc stage_of {pin domain} {
     set instance [$pin instance]
-    if {$instance eq "NULL" || [get_full_name $instance] eq "" || [string match u_ctrl_* [get_full_name $instance]]} {
+    if {$instance eq "NULL" || [get_full_name $instance] eq "" || [string match ${::instance_prefix}u_ctrl_* [get_full_name $instance]]} {
         return controller
     }
     if {[string match ${domain}_trunk_buf* [get_full_name $instance]]} {
@@ -49,23 +50,30 @@ proc stage_of {pin domain} {
 }
 
 # SINKS
-set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
-set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] [get_pins -of_objects $memories -filter "name == clk"]]
-set sinks [dict create]
-foreach pin [lsort -unique $pins] {
-    set name [get_full_name $pin]
-    if {[string match u_ctrl_* $name]} {
-        continue
-    }
+# The timer's path objects go stale as later queries are made, so a sink keeps its pin and its worst path is
+# asked for again when it is split.
+proc sink_path {pin} {
     set vertex [lindex [$pin vertices] 0]
     set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
     if {$path eq "NULL"} {
         set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
     }
+    return $path
+}
+
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] [get_pins -of_objects $memories -filter "name == clk"]]
+set sinks [dict create]
+foreach pin [lsort -unique $pins] {
+    set name [get_full_name $pin]
+    if {[string match ${instance_prefix}u_ctrl_* $name]} {
+        continue
+    }
+    set path [sink_path $pin]
     if {$path eq "NULL" || ![regexp {(\S+) [v^] \(clock prop\)} [$path tag] -> clock]} {
         continue
     }
-    dict lappend sinks $clock [list [pin_arrival $pin] $name $path]
+    dict lappend sinks $clock [list [pin_arrival $pin] $name $pin]
 }
 
 # SPLIT OF THE LATEST AND EARLIEST SINK
@@ -80,7 +88,8 @@ foreach clock {dsp_clk conv_clk} {
     set domain [lindex [split $clock _] 0]
     set ordered [lsort -real -index 0 [dict get $sinks $clock]]
     foreach {label entry} [list latest [lindex $ordered end] earliest [lindex $ordered 0]] {
-        lassign $entry total sink path
+        lassign $entry total sink sink_pin
+        set path [sink_path $sink_pin]
         set sums [dict create controller {0.0 0.0} trunk {0.0 0.0} fanout {0.0 0.0}]
         set counts [dict create controller 0 trunk 0 fanout 0]
         set previous ""
