@@ -391,9 +391,11 @@ $(SCAN_DIR)/2_place.v: FORCE
 	DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(SCAN_DIR)/scan_chains.svh: $(SCAN_ORDER) scripts/scan_chain_header.py FORCE
+# The chain file is read as it stands: listed as a prerequisite, it would start the tree stage again.
+$(SCAN_DIR)/scan_chains.svh: scripts/scan_chain_header.py FORCE
+	$(call need_files,$(SCAN_ORDER))
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_chain_header.py $< $@
+	$(PYTHON) scripts/scan_chain_header.py $(SCAN_ORDER) $@
 
 scan-sim: cell-models $(SCAN_DIR)/scan_chains.svh $(SCAN_NETLIST)
 	@echo "scan shift on $(SCAN_NETLIST)"
