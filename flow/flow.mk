@@ -25,11 +25,6 @@ PLACED_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains_final.txt
 
 FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/names.tcl $(BLOCK_SETUP)
-
-# A block may bring its own floorplan, clock and ECO scripts, which set its values and run the shared steps.
-FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-CTS_SCRIPT       ?= flow/cts.tcl
-ECO_SCRIPT       ?= flow/eco.tcl
 # The flow SDC sources its neighbours, so all of them count as inputs.
 FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
@@ -58,9 +53,9 @@ define stage_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) $(sort flow/floorplan.tcl $(FLOORPLAN_SCRIPT)) flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
-CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) $(sort flow/cts.tcl $(CTS_SCRIPT)) flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
+CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 ROUTE_INPUTS     := $(FLOW_DIR)/3_cts.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 FINAL_INPUTS     := $(FLOW_DIR)/4_route.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/final.tcl flow/gds_merge.py $(wildcard $(FLOW_HOOKS)/final_*.tcl)
 
@@ -76,12 +71,12 @@ $(FLOW_DIR)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stage_hash,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/floorplan.hash
-	$(call run_stage,1_floorplan,$(FLOORPLAN_SCRIPT))
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
 $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/place.hash
 	$(call run_stage,2_place,flow/place.tcl)
 	$(call stage_log_check,$(FLOW_DIR)/1_floorplan.log $(FLOW_DIR)/2_place.log,$(FLOW_DIR)/2_place.odb $(FLOW_DIR)/2_place.def)
 $(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/3_cts.def $(FLOW_DIR)/scan_chains_final.txt &: $(FLOW_DIR)/cts.hash
-	$(call run_stage,3_cts,$(CTS_SCRIPT))
+	$(call run_stage,3_cts,flow/cts.tcl)
 $(FLOW_DIR)/4_route.odb $(FLOW_DIR)/4_route.def &: $(FLOW_DIR)/route.hash
 	$(call run_stage,4_route,flow/route.tcl)
 $(FLOW_DIR)/5_final.odb $(FLOW_DIR)/5_final.def &: $(FLOW_DIR)/final.hash
@@ -121,7 +116,7 @@ check-place-bad:
 FLOW_ECO_INPUT ?= 4_route.odb
 eco: $(FLOW_DIR)/5_final.odb
 	cd $(FLOW_DIR) && $(FLOW_ENV) FLOW_ECO_INPUT=$(FLOW_ECO_INPUT) \
-	  $(PNR) -threads $(THREADS) -no_init -exit -log 4_eco.log $(CURDIR)/$(ECO_SCRIPT)
+	  $(PNR) -threads $(THREADS) -no_init -exit -log 4_eco.log $(CURDIR)/flow/eco.tcl
 
 include flow/views.mk
 include flow/pictures.mk

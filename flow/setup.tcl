@@ -1,9 +1,4 @@
-# A block's own stage script sets its values after this file, which is then sourced again by the shared one.
-if {[info exists ::flow_setup_loaded]} {
-  return
-}
-set ::flow_setup_loaded 1
-
+# The block's setup comes after the shared settings, so its own values take their place.
 source $::env(FLOW_ROOT)/flow/settings.tcl
 source $::env(FLOW_ROOT)/flow/names.tcl
 set_thread_count $::env(THREADS)
