@@ -46,3 +46,18 @@ ifneq ($(HOLD_LOSS_SIGNOFF),)
 	  > $(HOLD_LOSS_DIR)/bad_signoff.txt; status=$$?; tail -1 $(HOLD_LOSS_DIR)/bad_signoff.txt; \
 	  echo "exit $$status"; [ $$status -eq 1 ] && echo "refused as it must be"
 endif
+
+# HOLD AT ONE ENDPOINT
+# The worst hold path at FF into each pin of HOLD_ENDPOINTS, in one mode, in a session of that corner alone.
+HOLD_MODE      ?= shift
+HOLD_ENDPOINTS ?=
+
+.PHONY: hold-endpoint
+hold-endpoint:
+	$(call need_files,$(FINAL_NETLIST) $(FINAL_SPEF))
+	@test -n '$(HOLD_ENDPOINTS)' || { echo "HOLD_ENDPOINTS is empty"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) HOLD_MODE=$(HOLD_MODE) HOLD_NETLIST=$(FINAL_NETLIST) \
+	  HOLD_SPEF=$(FINAL_SPEF) HOLD_ENDPOINTS='$(HOLD_ENDPOINTS)' $(PNR) -no_init -exit -threads $(THREADS) \
+	  scripts/hold_endpoint.tcl > $(CHECK_DIR)/hold_endpoint.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_endpoint.log; exit 1; }
+	@grep '^hold endpoint:' $(CHECK_DIR)/hold_endpoint.log

@@ -1,0 +1,26 @@
+set corner FF
+set mode $::env(HOLD_MODE)
+source $::env(FLOW_ROOT)/flow/names.tcl
+source [file join [file dirname [info script]] corner_libraries.tcl]
+
+# DESIGN AT FF ALONE
+# One corner per session, as sign-off times it. With both corners loaded, an input delay's reference register
+# is read at another arrival.
+read_verilog $::env(HOLD_NETLIST)
+link_design $block_top
+read_spef $::env(HOLD_SPEF)
+set clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# WORST HOLD PATHS TO EACH ENDPOINT
+foreach end $::env(HOLD_ENDPOINTS) {
+  set paths [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "hold endpoint: no path to $end"
+  }
+  foreach path $paths {
+    puts [format "hold endpoint: %s %s FF %.2f ps" $mode $end [get_property $path slack]]
+  }
+  report_checks -path_delay min -to [get_pins $end] -format full_clock_expanded -digits 2
+}
