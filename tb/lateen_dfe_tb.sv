@@ -2,7 +2,14 @@
 
 module lateen_dfe_tb;
 
+  // CARRIERS=4 selects the four-carrier block and its own case data
+`ifdef CARRIERS
+  localparam int NUM_CARRIERS = `CARRIERS;
+  localparam string CASES = "tests/cases/carriers4/";
+`else
   localparam int NUM_CARRIERS = 3;
+  localparam string CASES = "tests/cases/";
+`endif
   localparam int SAMPLES = 8192;
   localparam int CAPTURE = 1 << 17;
   localparam int SCRIPT_WORDS = 1024;
@@ -83,7 +90,11 @@ module lateen_dfe_tb;
   logic        mgmt_out_tlast;
   logic        mgmt_out_tready = 1'b1;
 
+`ifdef CARRIERS
+  lateen_dfe4 dut (
+`else
   lateen_dfe dut (
+`endif
     .dsp_clk         (dsp_clk),
     .conv_clk        (conv_clk),
     .mgmt_clk        (mgmt_clk),
@@ -564,8 +575,8 @@ module lateen_dfe_tb;
     int start;
     int length;
     int expect_index;
-    $readmemh({"tests/cases/", name, ".hex"}, script);
-    $readmemh({"tests/cases/", name, "_resp.hex"}, script_reply);
+    $readmemh({CASES, name, ".hex"}, script);
+    $readmemh({CASES, name, "_resp.hex"}, script_reply);
     index = 0;
     expect_index = 0;
     while (script[index][33] !== 1'b1) begin
@@ -602,13 +613,13 @@ module lateen_dfe_tb;
 
   task automatic load_case(input string name, input string first, input string second,
                            input string third);
-    $readmemh({"tests/cases/", name, "_stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", name, "_", first, ".hex"}, expect_a);
+    $readmemh({CASES, name, "_stim.hex"}, stimulus);
+    $readmemh({CASES, name, "_", first, ".hex"}, expect_a);
     if (second != "") begin
-      $readmemh({"tests/cases/", name, "_", second, ".hex"}, expect_b);
+      $readmemh({CASES, name, "_", second, ".hex"}, expect_b);
     end
     if (third != "") begin
-      $readmemh({"tests/cases/", name, "_", third, ".hex"}, expect_c);
+      $readmemh({CASES, name, "_", third, ".hex"}, expect_c);
     end
   endtask
 
@@ -832,7 +843,7 @@ module lateen_dfe_tb;
     int mark;
     logic [15:0] ctrl0;
     load_case("fade", "before", "after", "preset");
-    $readmemh("tests/cases/fade_during.hex", fade_windows);
+    $readmemh({CASES, "fade_during.hex"}, fade_windows);
     power_on(100.0);
     run_script("fade_setup");
     ctrl0 = carrier_register(0, CARRIER_CTRL);
@@ -979,7 +990,7 @@ module lateen_dfe_tb;
   task automatic test_review();
     int mark;
     load_case("fade", "before", "after", "preset");
-    $readmemh("tests/cases/fade_during.hex", fade_windows);
+    $readmemh({CASES, "fade_during.hex"}, fade_windows);
     power_on(100.0);
     run_script("fade_setup");
     release_conv();
@@ -1240,7 +1251,7 @@ module lateen_dfe_tb;
     int target;
     logic [31:0] flipped;
     load_case("fades", "before", "after", "");
-    $readmemh("tests/cases/fades_during.hex", fade_windows);
+    $readmemh({CASES, "fades_during.hex"}, fade_windows);
     power_on(100.0);
     run_script("fades_setup");
     release_conv();
@@ -1485,7 +1496,7 @@ module lateen_dfe_tb;
     int lowest;
     int highest;
     load_case("restart", "expect", "", "");
-    $readmemh("tests/cases/restart_windows.hex", restart_windows);
+    $readmemh({CASES, "restart_windows.hex"}, restart_windows);
     power_on(100.0);
     run_script("restart_setup");
     release_conv();
@@ -1566,6 +1577,11 @@ module lateen_dfe_tb;
     #0.001;
     coef_load_bound_ns = 32 * 40 * dsp_half * 2.0 + 100 * MGMT_PERIOD_NS;
     $display("test %s, dsp_clk period %0.5f ns, seed %0d", test_name, 2.0 * dsp_half, seed);
+`ifdef CARRIERS
+    if (NUM_CARRIERS != 4) begin
+      abort($sformatf("CARRIERS=%0d, but lateen_dfe4 has four carriers", NUM_CARRIERS));
+    end
+`endif
     if (test_name == "r1_slow" || test_name == "restart") begin
       watchdog_ns = WATCHDOG_NS + (RESTART_STEPS + 5) * RESTART_PERIOD * CONV_PERIOD_NS;
     end
