@@ -21,8 +21,12 @@ module lateen_dfe_tb;
   localparam int FADE_STARTS = 20;
   localparam int FADE_WINDOW = 16 * (FADE_STARTS + 64 + 16);
   localparam int FADES_CODE = 4;
-  localparam int FADES_SPACING = 128;
   localparam int FADES_WINDOW = 16 * (FADE_STARTS + (1 << FADES_CODE) + 16);
+  localparam int FADES_TAIL = 86;
+  // frames between carrier fades, 128 at three carriers and 85 at four (see the case generator)
+  localparam int FADES_SPACING = (SAMPLES / 16 - FADE_FIRST - FADES_WINDOW / 16 - FADES_TAIL) /
+                                 (NUM_CARRIERS - 1);
+  localparam logic [3:0] FADES_HALVES = 4'b0110;  // carriers that fade from active half 1
   localparam int WINDOW_WORDS = NUM_CARRIERS * FADE_STARTS * FADES_WINDOW;
   localparam int SWEEP_ARRIVALS = 4096;
   localparam real RESET_NS = 64.0;
@@ -37,6 +41,9 @@ module lateen_dfe_tb;
   localparam int RESTART_WINDOW = 1600;
   localparam int RESTART_COMPARE = 600;
   localparam int RX_FIFO_WORDS = 8;
+  localparam int LAST = NUM_CARRIERS - 1;
+  // Checks of one carrier address carrier 0 at three carriers and the added carrier 3 at four.
+  localparam int FOCUS = (NUM_CARRIERS > 3) ? LAST : 0;
 
   localparam logic [7:0] OP_NOP = 8'h00;
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -834,7 +841,8 @@ module lateen_dfe_tb;
     run_script("adjacent_setup");
     release_conv();
     find_latency(0);
-    compare(0, WARMUP, 6144, "two carriers 20 MHz apart");
+    compare(0, WARMUP, 6144, (NUM_CARRIERS > 3) ? "three carriers 20 MHz apart, one off beside" :
+                                                 "two carriers 20 MHz apart");
     check_status_clean("after the adjacent carriers");
     run_script("adjacent_errors");
   endtask
@@ -846,29 +854,29 @@ module lateen_dfe_tb;
     $readmemh({CASES, "fade_during.hex"}, fade_windows);
     power_on(100.0);
     run_script("fade_setup");
-    ctrl0 = carrier_register(0, CARRIER_CTRL);
+    ctrl0 = carrier_register(FOCUS, CARRIER_CTRL);
     release_conv();
     find_latency(0);
 
     // crossfade preset 0 over 64 frames
     mark = conv_step;
-    transact(OP_CROSSFADE, {4'd0, 3'd0, 5'd0, 4'd6}, 0);
+    transact(OP_CROSSFADE, {4'(FOCUS), 3'd0, 5'd0, 4'd6}, 0);
     expect_status(ST_OK, "crossfade");
     compare(0, WARMUP, mark - latency, "preset 0 up to the crossfade");
 
     // requests that meet the running fade
-    transact(OP_CROSSFADE, {4'd0, 3'd1, 5'd0, 4'd2}, 0);
+    transact(OP_CROSSFADE, {4'(FOCUS), 3'd1, 5'd0, 4'd2}, 0);
     expect_status(ST_REFUSED, "crossfade during a fade");
     write_register(ctrl0, 32'h0000_0011);
     expect_status(ST_REFUSED, "preset change during a fade");
     for (int k = 1; k <= 32; k++) begin
       packet[k] = 32'h0000_1234;
     end
-    transact(OP_COEF_LOAD, {4'd0, 3'd0, 1'b0, 8'd0}, 32);
+    transact(OP_COEF_LOAD, {4'(FOCUS), 3'd0, 1'b0, 8'd0}, 32);
     expect_status(ST_REFUSED, "coefficient load to the fading preset");
-    write_register(carrier_register(0, ACTIVE_HALF), 32'h0000_0000);
+    write_register(carrier_register(FOCUS, ACTIVE_HALF), 32'h0000_0000);
     expect_status(ST_REFUSED, "ACTIVE_HALF write during a fade");
-    read_registers(carrier_register(0, FADE_STATE), 1);
+    read_registers(carrier_register(FOCUS, FADE_STATE), 1);
     expect_status(ST_OK, "FADE_STATE read");
     if (reply[1][3:0] !== 4'b0001) begin
       fail($sformatf("FADE_STATE %08h, preset 0 should still be fading", reply[1]));
@@ -884,13 +892,13 @@ module lateen_dfe_tb;
     write_register(REG_STATUS, 32'h0000_0004);
 
     // fade end, flipped bit, load to the new standby half
-    poll(carrier_register(0, FADE_STATE), 32'h1, 32'h0, 10000.0, "fade end");
-    poll(carrier_register(0, ACTIVE_HALF), 32'hFF, 32'h01, 2000.0, "flipped bit");
+    poll(carrier_register(FOCUS, FADE_STATE), 32'h1, 32'h0, 10000.0, "fade end");
+    poll(carrier_register(FOCUS, ACTIVE_HALF), 32'hFF, 32'h01, 2000.0, "flipped bit");
     mark = conv_step;
     for (int k = 1; k <= 32; k++) begin
       packet[k] = 32'h0000_0000;
     end
-    transact(OP_COEF_LOAD, {4'd0, 3'd0, 1'b0, 8'd0}, 32);
+    transact(OP_COEF_LOAD, {4'(FOCUS), 3'd0, 1'b0, 8'd0}, 32);
     expect_status(ST_OK, "load to the standby half after the fade");
     compare(1, mark - latency + 600, mark - latency + 1400, "preset 0 after the fade");
     check_fade();
@@ -908,7 +916,7 @@ module lateen_dfe_tb;
     if (reply_status !== ST_OK || reply[1][0] !== 1'b1) begin
       fail($sformatf("RESET_STATE %08h during the dsp reset", reply[1]));
     end
-    read_registers(carrier_register(0, TRACK_CORR), 1);
+    read_registers(carrier_register(FOCUS, TRACK_CORR), 1);
     expect_status(ST_IN_RESET, "dsp read during the dsp reset");
     write_register(carrier_register(1, NCO_FCW), 32'h0123_4567);
     expect_status(ST_IN_RESET, "dsp write during the dsp reset");
@@ -918,7 +926,7 @@ module lateen_dfe_tb;
         dsp_rst_n = 1'b1;
       end
       begin
-        read_registers(carrier_register(0, ACTIVE_HALF), 1);
+        read_registers(carrier_register(FOCUS, ACTIVE_HALF), 1);
       end
     join
     if (reply_status !== ST_OK && reply_status !== ST_IN_RESET) begin
@@ -932,7 +940,7 @@ module lateen_dfe_tb;
     if (reply[2] !== 32'h0000_0000) begin
       fail($sformatf("TRACK_LIMIT %08h changed", reply[2]));
     end
-    read_registers(carrier_register(0, ACTIVE_HALF), 1);
+    read_registers(carrier_register(FOCUS, ACTIVE_HALF), 1);
     if (reply[1] !== 32'h0000_0001) begin
       fail($sformatf("ACTIVE_HALF %08h after the dsp reset", reply[1]));
     end
@@ -966,14 +974,14 @@ module lateen_dfe_tb;
     for (int k = 1; k <= 32; k++) begin
       packet[k] = 32'(k * 37);
     end
-    transact(OP_COEF_LOAD, {4'd2, 3'd3, 1'b0, 8'd0}, 32);
+    transact(OP_COEF_LOAD, {4'(LAST), 3'd3, 1'b0, 8'd0}, 32);
     expect_status(ST_OK, "load with conv held");
     $display("FIGURE coef_load_held_ns %0.1f", reply_ns - last_sent_ns);
     if (reply_ns - last_sent_ns > coef_load_bound_ns) begin
       fail($sformatf("load with conv held answered after %0.1f ns", reply_ns - last_sent_ns));
     end
     start = $realtime;
-    read_registers(carrier_register(2, FADE_STATE), 1);
+    read_registers(carrier_register(LAST, FADE_STATE), 1);
     expect_status(ST_OK, "readback with conv held");
     if ($realtime - start > 40 * dsp_half * 2.0 + 400.0) begin
       fail($sformatf("readback with conv held took %0.1f ns", $realtime - start));
@@ -997,19 +1005,19 @@ module lateen_dfe_tb;
     find_latency(0);
 
     // load to a fading preset
-    transact(OP_CROSSFADE, {4'd0, 3'd0, 5'd0, 4'd6}, 0);
+    transact(OP_CROSSFADE, {4'(FOCUS), 3'd0, 5'd0, 4'd6}, 0);
     expect_status(ST_OK, "crossfade");
     for (int k = 1; k <= 32; k++) begin
       packet[k] = 32'h0000_4321;
     end
-    transact(OP_COEF_LOAD, {4'd0, 3'd0, 1'b0, 8'd0}, 32);
+    transact(OP_COEF_LOAD, {4'(FOCUS), 3'd0, 1'b0, 8'd0}, 32);
     expect_status(ST_REFUSED, "coefficient load to the fading preset");
-    read_registers(carrier_register(0, FADE_STATE), 1);
+    read_registers(carrier_register(FOCUS, FADE_STATE), 1);
     if (reply[1][0] !== 1'b1) begin
       fail($sformatf("FADE_STATE %08h, the refused load came after the fade", reply[1]));
     end
-    poll(carrier_register(0, FADE_STATE), 32'h1, 32'h0, 10000.0, "fade end");
-    poll(carrier_register(0, ACTIVE_HALF), 32'hFF, 32'h01, 2000.0, "flipped bit");
+    poll(carrier_register(FOCUS, FADE_STATE), 32'h1, 32'h0, 10000.0, "fade end");
+    poll(carrier_register(FOCUS, ACTIVE_HALF), 32'hFF, 32'h01, 2000.0, "flipped bit");
     mark = conv_step;
     check_fade();
     save_configuration();
@@ -1136,7 +1144,7 @@ module lateen_dfe_tb;
 
     // configuration while samples flow
     run_script("workload_setup");
-    read_registers(carrier_register(0, NCO_FCW), 1);
+    read_registers(carrier_register(FOCUS, NCO_FCW), 1);
     fcw0 = reply[1];
     repeat (1000) @(negedge conv_clk);
 
@@ -1162,7 +1170,7 @@ module lateen_dfe_tb;
       written = (k % 2 == 0) ? 32'h1357_9BDF : fcw0;
       tag++;
       write_tag = tag;
-      packet[0] = {OP_WRITE, tag, carrier_register(0, NCO_FCW)};
+      packet[0] = {OP_WRITE, tag, carrier_register(FOCUS, NCO_FCW)};
       packet[1] = written;
       send_packet(2);
       offset = 2 * k + random_below(2);
@@ -1172,7 +1180,7 @@ module lateen_dfe_tb;
       #(RESET_NS);
       dsp_rst_n = 1'b1;
       tag++;
-      packet[0] = {OP_READ, tag, carrier_register(0, TRACK_CORR)};
+      packet[0] = {OP_READ, tag, carrier_register(FOCUS, TRACK_CORR)};
       packet[1] = 32'd1;
       send_packet(2);
       await_reply(10000.0);
@@ -1186,7 +1194,7 @@ module lateen_dfe_tb;
         fail($sformatf("response %08h to the first access after a dsp reset", reply[0]));
       end
       poll(REG_RESET_STATE, 32'h1, 32'h0, 5000.0, "dsp reset release");
-      read_registers(carrier_register(0, NCO_FCW), 1);
+      read_registers(carrier_register(FOCUS, NCO_FCW), 1);
       if (reply[1] !== written) begin
         fail($sformatf("NCO_FCW master copy %08h after a dsp reset", reply[1]));
       end
@@ -1194,7 +1202,7 @@ module lateen_dfe_tb;
 
     // mgmt reset alone at its minimum length, mid-packet
     tag++;
-    packet[0] = {OP_WRITE, tag, carrier_register(0, NCO_FCW)};
+    packet[0] = {OP_WRITE, tag, carrier_register(FOCUS, NCO_FCW)};
     packet[1] = 32'h2468_ACE0;
     packet[2] = 32'h0000_0000;
     send_word(packet[0], 1'b0);
@@ -1206,7 +1214,7 @@ module lateen_dfe_tb;
     send_word(packet[1], 1'b0);
     send_word(packet[2], 1'b1);
     end_packet();
-    read_registers(carrier_register(0, NCO_FCW), 1);
+    read_registers(carrier_register(FOCUS, NCO_FCW), 1);
     if (reply[1] !== fcw0) begin
       fail($sformatf("NCO_FCW %08h read back after the mgmt reset", reply[1]));
     end
@@ -1234,9 +1242,20 @@ module lateen_dfe_tb;
     mgmt_rst_n = 1'b1;
     wait_ready(10000.0);
     send_flush_nop();
-    read_registers(carrier_register(0, ACTIVE_HALF), 2);
+    read_registers(carrier_register(FOCUS, ACTIVE_HALF), 2);
     if (reply[1] !== 32'h0 || reply[2] !== 32'h0) begin
       fail($sformatf("master copy %08h %08h after all resets", reply[1], reply[2]));
+    end
+    if (NUM_CARRIERS > 3) begin
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        read_registers(carrier_register(c, CARRIER_CTRL), 6);
+        for (int k = 1; k <= 6; k++) begin
+          if (reply[k] !== 32'h0) begin
+            fail($sformatf("carrier %0d register %0d reads %08h after all resets", c, k - 1,
+                           reply[k]));
+          end
+        end
+      end
     end
     run_script("workload_setup");
     write_register(REG_STATUS, 32'h0000_0007);
@@ -1257,7 +1276,7 @@ module lateen_dfe_tb;
     release_conv();
     find_latency(0);
 
-    // one fade per carrier, carriers 1 and 2 from active half 1
+    // one fade per carrier, those in FADES_HALVES from active half 1
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       target = MAX_LATENCY + 2 * WARMUP + 16 * FADES_SPACING * c;
       if (conv_step > target) begin
@@ -1274,14 +1293,15 @@ module lateen_dfe_tb;
                         FADES_WINDOW, $sformatf("carrier %0d fade", c));
 
       poll(carrier_register(c, FADE_STATE), 32'h1, 32'h0, 10000.0, "fade end");
-      flipped = (c == 0) ? 32'h01 : 32'h00;
+      flipped = FADES_HALVES[c] ? 32'h00 : 32'h01;
       poll(carrier_register(c, ACTIVE_HALF), 32'hFF, flipped, 2000.0, "flipped bit");
     end
     // a one-frame fade of preset 1, which no carrier has selected
-    transact(OP_CROSSFADE, {4'd2, 3'd1, 5'd0, 4'd0}, 0);
+    transact(OP_CROSSFADE, {4'(LAST), 3'd1, 5'd0, 4'd0}, 0);
     expect_status(ST_OK, "crossfade of an unselected preset");
-    poll(carrier_register(2, FADE_STATE), 32'h1, 32'h0, 2000.0, "unselected fade end");
-    poll(carrier_register(2, ACTIVE_HALF), 32'hFF, 32'h02, 2000.0, "flipped bit of preset 1");
+    poll(carrier_register(LAST, FADE_STATE), 32'h1, 32'h0, 2000.0, "unselected fade end");
+    flipped = FADES_HALVES[LAST] ? 32'h02 : 32'h03;
+    poll(carrier_register(LAST, ACTIVE_HALF), 32'hFF, flipped, 2000.0, "flipped bit of preset 1");
     if (conv_step - latency > SAMPLES) begin
       fail($sformatf("unselected fade ran past the case, at conv_clk cycle %0d", conv_step));
     end
@@ -1296,11 +1316,12 @@ module lateen_dfe_tb;
       transact(OP_COEF_LOAD, {4'(c), 3'd0, 1'b0, 8'd0}, 32);
       expect_status(ST_OK, $sformatf("load to carrier %0d after its fade", c));
     end
-    transact(OP_COEF_LOAD, {4'd2, 3'd1, 1'b0, 8'd0}, 32);
+    transact(OP_COEF_LOAD, {4'(LAST), 3'd1, 1'b0, 8'd0}, 32);
     expect_status(ST_OK, "load to preset 1 after its fade");
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       read_registers(carrier_register(c, ACTIVE_HALF), 1);
-      if (reply[1] !== ((c == 0) ? 32'h01 : (c == 2) ? 32'h02 : 32'h00)) begin
+      flipped = {30'd0, c == LAST, !FADES_HALVES[c]};
+      if (reply[1] !== flipped) begin
         fail($sformatf("carrier %0d ACTIVE_HALF %08h after the loads", c, reply[1]));
       end
     end
@@ -1331,9 +1352,9 @@ module lateen_dfe_tb;
 
     // A dsp reset clears the correction, and a limit of zero in both the
     // reset value and the master copy must keep it at zero through the rewrite.
-    write_register(carrier_register(2, CARRIER_CTRL), 32'h0000_0003);
+    write_register(carrier_register(LAST, CARRIER_CTRL), 32'h0000_0003);
     for (int k = 0; k < 6; k++) begin
-      write_register(carrier_register(2, TRACK_LIMIT), 32'h0100_0400);
+      write_register(carrier_register(LAST, TRACK_LIMIT), 32'h0100_0400);
       expect_status(ST_OK, "TRACK_LIMIT before the dsp reset");
       repeat (20 + 7 * k) @(negedge conv_clk);
       random_phase();
@@ -1341,20 +1362,20 @@ module lateen_dfe_tb;
       fork
         #(RESET_NS);
         begin
-          write_register(carrier_register(2, TRACK_LIMIT), 32'h0000_0000);
+          write_register(carrier_register(LAST, TRACK_LIMIT), 32'h0000_0000);
           expect_status(ST_IN_RESET, "TRACK_LIMIT write in the dsp reset");
         end
       join
       dsp_rst_n = 1'b1;
       poll(REG_RESET_STATE, 32'h1, 32'h0, 5000.0, "dsp reset release");
-      read_registers(carrier_register(2, TRACK_CORR), 2);
+      read_registers(carrier_register(LAST, TRACK_CORR), 2);
       expect_status(ST_OK, "TRACK_CORR after the dsp reset");
       if (reply[1] !== 32'h0 || reply[2] !== 32'h0) begin
         fail($sformatf("TRACK_CORR %08h, TRACK_LIMIT %08h after a dsp reset with a zero limit",
                        reply[1], reply[2]));
       end
       repeat (200) @(negedge conv_clk);
-      read_registers(carrier_register(2, TRACK_CORR), 1);
+      read_registers(carrier_register(LAST, TRACK_CORR), 1);
       if (reply[1] !== 32'h0) begin
         fail($sformatf("TRACK_CORR %08h with a zero step limit", reply[1]));
       end
@@ -1371,7 +1392,8 @@ module lateen_dfe_tb;
     run_script("saturate_setup");
     release_conv();
     find_latency(0);
-    compare(0, WARMUP, 4096, "three carriers at the sum's rails");
+    compare(0, WARMUP, 4096, (NUM_CARRIERS > 3) ? "four carriers at the sum's rails" :
+                                                 "three carriers at the sum's rails");
     check_status_clean("with the carrier sum at its rails");
 
     // dsp_clk at half rate for 2 us
@@ -1502,7 +1524,8 @@ module lateen_dfe_tb;
     release_conv();
     find_latency(0);
     start_latency = latency;
-    compare(0, WARMUP, 4096, "two carriers at DC before the dsp resets");
+    compare(0, WARMUP, 4096, (NUM_CARRIERS > 3) ? "three carriers at DC before the dsp resets" :
+                                                 "two carriers at DC before the dsp resets");
     check_status_clean("before the dsp resets");
     lowest = MAX_LATENCY;
     highest = 0;
