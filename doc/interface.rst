@@ -2,7 +2,8 @@ Lateen-DFE interface
 ====================
 
 This note gives what is seen at the ports and registers of ``lateen_dfe``,
-fully enough to verify the block from. The arithmetic behind the samples is
+fully enough to verify the block from. ``lateen_dfe4`` has the same ports
+and registers with ``NUM_CARRIERS`` = 4. The arithmetic behind the samples is
 in the specification (Lateen-DFE specification, Data path).
 
 Parameters
@@ -16,7 +17,7 @@ Parameters
      - Range
      - Meaning
    * - ``NUM_CARRIERS``
-     - 4
+     - 3
      - 3 to 5
      - carrier paths, engine lanes and coefficient SRAMs
 

@@ -873,3 +873,138 @@ than patched, under the same limits and die ceiling. The RTL is frozen
 again at commit ``af8f297`` (release 1.1). Its synthesis has 64,668 cells,
 14,419 registers and 193 block clock gates, on a core of
 228.42 x 114.21 um and a die of 232.74 x 118.53 um.
+
+Four-carrier block
+------------------
+
+``lateen_dfe4`` is the same design at ``NUM_CARRIERS`` = 4, laid out and
+signed off as a block of its own beside ``lateen_dfe``. Its top module has
+the ports of ``lateen_dfe`` by the same names and holds one instance,
+``u_dfe``, of the frozen RTL with the carrier count set to 4. Clocks,
+modes, port budgets, drivers, loads, the throughput figure and every limit
+of the three-carrier block hold for it. Every flat instance name carries
+``u_dfe.`` in front of the released name, and the flow and the checks read
+the top module and that prefix from the block's setup.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The four-carrier netlist has 78,494 cells, 17,312 of them registers, 236
+block clock gates and seven SRAMs (run 019). The fourth carrier path, its
+engine lane, coefficient port and blender and the wider carrier sum cost
+13,826 cells over the 64,668 of the three-carrier netlist. The seventh
+SRAM is the fourth coefficient SRAM. A delay-line word uses bits 0 to 143
+of 256.
+
+The cells take 11,625.2 um2 and the SRAMs 4,867.8 um2. At 54% starting
+utilization that is 30,542.6 um2, and with the outline twice as wide as
+tall, rounded up to the row and site grid, the core is 247.32 x 123.66 um.
+The 2.16 um ring gives a die of 251.64 x 127.98 um (32,204.9 um2).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the three-carrier one on the larger core, built by the
+same script. The delay lines face each other across the pre-add channel at
+the north-west. The four coefficient SRAMs stand under them in two facing
+pairs, ``u_coef0`` with ``u_coef1`` and ``u_coef2`` with ``u_coef3``, each
+pair across the blenders of its two lanes. The column is the same 102.8 um
+against a core height of 123.66 um. The conversion strip, 40 um wide, runs
+along the east edge with the FIFOs at its west side, the power map faces
+the scanner, and the controllers and reset synchronizers are fenced at the
+west end of the south strip. Pins stand by side as in ``lateen_dfe``. The
+management unit moves east with the wider engine (70 to 81% of the width on
+the first layout, run 020, against 63 to 76% at three carriers), so its
+pins span 60% to 83% of the width, up to the conversion strip.
+
+Clock budget
+~~~~~~~~~~~~
+
+The trunks and trees are built as at three carriers. On the larger outline
+the ``dsp_clk`` tree reaches 13,120 register and SRAM clock pins through
+236 block clock gates, against 10,316 sinks and 193 gates, and its latest
+gated registers sit one or two fan-out cells deeper. The split for the
+latest sink at SS in ``func`` and ``capture`` (``make clock-split``, run
+021):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Controller
+     - Trunk
+     - Fan-out
+     - Insertion
+     - Margin
+   * - ``dsp_clk``
+     - 66.2 ps
+     - 66.0 ps (2 buffers)
+     - 274.1 ps (8 cells)
+     - 406.3 ps
+     - 13.7 ps
+   * - ``conv_clk``
+     - 66.5 ps
+     - 128.3 ps (4 buffers)
+     - 187.5 ps (6 cells)
+     - 382.3 ps
+     - 37.7 ps
+
+The trunks grow little, because the root of each tree moves with the centre
+of its sinks. The fan-out takes the 35 ps more on ``dsp_clk``. Skew over
+registers and SRAM clock pins is 74.3 ps on ``dsp_clk`` at SS, from the
+power map's clock pin at 332.0 ps (43.6 ps ahead of the mean register
+arrival) to the latest gated register, and 18.6 ps on ``conv_clk``. All
+seven SRAMs hang off the same tree levels and lie 32.1 to 43.6 ps ahead of
+the registers. The first layout (run 020) read 394.5 ps and 64.7 ps on
+``dsp_clk``, so the insertion and skew margins of this block are thin and
+move with placement.
+
+Hold margins
+~~~~~~~~~~~~
+
+The tree, route and ECO repairs keep their wire models. Measured on the
+first layout (``make hold-loss`` with the sign-off run, run 020), the worst
+loss at FF from each model to sign-off's own timing was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Wire model
+     - Worst loss to sign-off
+     - Margin
+   * - Tree stage
+     - placement estimate
+     - 12.9 ps (a delay-line write input)
+     - 19.2 ps
+   * - Route stage
+     - global route
+     - 11.8 ps (``test_si[1]``, a port)
+     - 11.8 ps
+   * - ECO
+     - extracted SPEF
+     - 8.8 ps (``test_si[0]``, a port)
+     - 8.8 ps
+
+The route and ECO margins rise to the measured loss, and the tree margin
+stays. The losses are taken per endpoint straight to sign-off's timing,
+not summed from two worst cases on different endpoints. Scan input ports
+lose the most: their input delay counts from a register near the mean
+clock arrival, which the flow's sessions with both corners read about 4 ps
+apart from a session of FF alone, and their ends lie on late leaves.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The seven SRAMs draw 43 mW by the specification (two at 9 mW and five at
+5 mW), 5 mW more than at three carriers. The grid is the three-carrier
+grid on the larger core. The fourth coefficient SRAM gets the same M5
+macro straps as the other three, and the drop limit stays 3% per rail.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains keep their domains: five in ``dsp`` of 2,622 flops each
+(2,061 or 2,062 at three carriers), two in ``conv`` of 1,494 and 1,495 and
+one in ``mgmt`` of 1,190, 17,289 scan flops in all. They are ordered on the
+built tree as at three carriers.
