@@ -999,7 +999,13 @@ Power and drop
 The seven SRAMs draw 43 mW by the specification (two at 9 mW and five at
 5 mW), 5 mW more than at three carriers. The grid is the three-carrier
 grid on the larger core. The fourth coefficient SRAM gets the same M5
-macro straps as the other three, and the drop limit stays 3% per rail.
+macro straps as the other three, and the drop limit stays 3% per rail. On
+the four-carrier workload at TT the block draws 91.2 mW: 26.4 mW in its
+cells (5.6 mW clock, 11.1 mW sequential, 9.7 mW combinational) against
+21.3 mW at three carriers, and 64.8 mW in the SRAMs' own views. The
+static drop is 0.96% (6.7 mV) on VDD, at the first coefficient SRAM, and
+0.85% on VSS (run 021). The SRAM figures rest on typical-only views and are
+estimates.
 
 Scan chains
 ~~~~~~~~~~~
