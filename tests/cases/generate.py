@@ -159,7 +159,9 @@ SCAN_THRESHOLD = 3000000
 RELEASED_CARRIERS = 3
 
 WORKLOAD_CENTRES = {3: [-35.0, -10.0, 20.0], 4: [-35.0, -10.0, 20.0, 42.0]}
-WORKLOAD_TRACKING = {3: [False, True, True], 4: [False, True, True, True]}
+WORKLOAD_TRACKING = {3: [False, True, True], 4: [True, True, True, True]}
+# Carrier 0's limit at four carriers is above 4095 and never reached, so every step passes whole.
+WORKLOAD_LIMITS = {3: [400, 400, 400], 4: [4400, 400, 400, 400]}
 WORKLOAD_BANDS = {
     3: [(-35.0, 18, 0), (-10.0 + 0.06, 18, -3), (20.0 - 0.06, 18, -1), (45.0, 10, -6)],
     4: [(-35.0, 18, 0), (-10.0 + 0.06, 18, -3), (20.0 - 0.06, 18, -1), (42.0 + 0.04, 18, -2),
@@ -213,9 +215,10 @@ def workload(carriers):
     for carrier in range(carriers):
         load(script, carrier, 0, WIDE, both=True)
     tracking = WORKLOAD_TRACKING[carriers]
+    limits = WORKLOAD_LIMITS[carriers]
     for carrier, centre in enumerate(centres):
         configure(script, carrier, True, centre, track=tracking[carrier], shift=18,
-                  limit=400, fade_limit=40)
+                  limit=limits[carrier], fade_limit=40)
     script.add(lm.OP_WRITE, lm.REG_SCAN_CTRL, [1, SCAN_THRESHOLD])
     script.add(lm.OP_READ, lm.carrier_register(0, 0), [4])
     for carrier in range(RELEASED_CARRIERS, carriers):
@@ -247,6 +250,17 @@ def workload(carriers):
     count = sum(1 for power in sweep if power > SCAN_THRESHOLD)
     scan = Script(management)
     scan.tag = 0x60
+
+    # The whole active map at four carriers, ahead of SCAN_STATUS, whose reply the
+    # bench prints. The bins that the second sweep has measured again by then
+    # keep their bits.
+    if carriers > RELEASED_CARRIERS:
+        second = lm.scanner(arrivals, 0, SCAN_THRESHOLD, blocks=512)[256:]
+        bits = [power > SCAN_THRESHOLD for power in sweep]
+        if bits != [power > SCAN_THRESHOLD for power in second]:
+            raise ValueError("the first two sweeps disagree on the active bins")
+        words = [sum(bits[32 * word + b] << b for b in range(32)) for word in range(8)]
+        scan.expect(lm.OP_READ, lm.REG_ACTIVE_MAP, [8], words)
     scan.expect(lm.OP_READ, lm.REG_SCAN_STATUS, [1], [(count << 16) | 1])
     scan.write("workload_scan")
     return result, powers, count
