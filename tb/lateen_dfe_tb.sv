@@ -408,6 +408,19 @@ module lateen_dfe_tb;
     end
   endtask
 
+  // After a conv reset alone the tx FIFO restarts empty, and eight new words take
+  // at least 32 conv_clk cycles to come, so conv_out stays zero that long.
+  task automatic check_refill_zero(input string label);
+    wait_conv_step(32);
+    for (int i = 0; i < 32; i++) begin
+      if (observed[i] !== 32'h0) begin
+        fail($sformatf("%s: conv_out %08h %0d conv_clk cycles after the release", label,
+                       observed[i], i + 1));
+        break;
+      end
+    end
+  endtask
+
   // MANAGEMENT STREAMS
 
   logic [32:0] reply_words [REPLY_WORDS];
@@ -788,12 +801,17 @@ module lateen_dfe_tb;
   // CAPTURE
 
   logic [31:0] capture_values [$];
+  logic [33:0] mgmt_outputs;
+  int          mgmt_moves;
 
   // One trigger: conv_out at every conv_clk cycle while test_trigger is high
-  // and after it falls, with repeats dropped.
+  // and after it falls, with repeats dropped. At four carriers the management
+  // outputs must move only in the first 16 conv_clk cycles after the rising
+  // edge, which cover the trigger's synchronizer and both mgmt_clk pulses.
   task automatic capture_trigger(input int high_cycles, input int low_cycles);
     capture_values.delete();
     capture_values.push_back({conv_out_i, conv_out_q});
+    mgmt_outputs = {mgmt_out_tvalid, mgmt_out_tlast, mgmt_out_tdata};
     @(negedge conv_clk);
     test_trigger = 1'b1;
     for (int i = 0; i < high_cycles + low_cycles; i++) begin
@@ -803,6 +821,13 @@ module lateen_dfe_tb;
       end
       if ({conv_out_i, conv_out_q} !== capture_values[$]) begin
         capture_values.push_back({conv_out_i, conv_out_q});
+      end
+      if (NUM_CARRIERS > 3 && {mgmt_out_tvalid, mgmt_out_tlast, mgmt_out_tdata} !== mgmt_outputs) begin
+        mgmt_outputs = {mgmt_out_tvalid, mgmt_out_tlast, mgmt_out_tdata};
+        mgmt_moves++;
+        if (i >= 16) begin
+          fail($sformatf("mgmt_out moved %0d conv_clk cycles after the trigger rose", i + 1));
+        end
       end
     end
   endtask
@@ -1105,6 +1130,24 @@ module lateen_dfe_tb;
     check_status_clean("after the management resets");
   endtask
 
+  // Every RW register reads its reset value of zero.
+  task automatic check_master_zero(input string label);
+    read_registers(REG_SCAN_CTRL, 2);
+    expect_status(ST_OK, label);
+    if (reply[1] !== 32'h0 || reply[2] !== 32'h0) begin
+      fail($sformatf("%s: SCAN_CTRL %08h, THRESHOLD %08h", label, reply[1], reply[2]));
+    end
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      read_registers(carrier_register(c, CARRIER_CTRL), 4);
+      expect_status(ST_OK, label);
+      for (int k = 1; k <= 4; k++) begin
+        if (reply[k] !== 32'h0) begin
+          fail($sformatf("%s: carrier %0d register %0d reads %08h", label, c, k - 1, reply[k]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_resets();
     int offset;
     logic [31:0] fcw0;
@@ -1158,6 +1201,9 @@ module lateen_dfe_tb;
       read_registers(REG_RESET_STATE, 1);
     join
     expect_status(ST_OK, "access as the conv reset ends");
+    if (NUM_CARRIERS > 3) begin
+      check_refill_zero("conv reset alone");
+    end
     repeat (1000) @(negedge conv_clk);
     if ({conv_out_i, conv_out_q} === 32'h0) begin
       fail("conv_out silent 2 us after the conv reset");
@@ -1229,8 +1275,30 @@ module lateen_dfe_tb;
       conv_rst_n = 1'b0;
       #(RESET_NS);
       conv_hold = 1'b0;
+      if (NUM_CARRIERS > 3) begin
+        check_refill_zero($sformatf("conv reset %0d of the read cadence", k));
+      end
     end
     repeat (300) @(negedge conv_clk);
+
+    // dsp and mgmt resets with the management unit released first, whose
+    // read-back then finds the dsp side in reset and keeps the reset values
+    if (NUM_CARRIERS > 3) begin
+      write_register(REG_THRESHOLD, 32'h0001_2345);
+      expect_status(ST_OK, "THRESHOLD write before the resets");
+      random_phase();
+      dsp_rst_n = 1'b0;
+      mgmt_rst_n = 1'b0;
+      #(RESET_NS);
+      mgmt_rst_n = 1'b1;
+      wait_ready(10000.0);
+      flush_replies();
+      send_flush_nop();
+      check_master_zero("management read-back with the dsp side in reset");
+      dsp_rst_n = 1'b1;
+      poll(REG_RESET_STATE, 32'h1, 32'h0, 5000.0, "dsp reset release");
+      check_master_zero("dsp side rewritten from the master copy");
+    end
 
     // all three together mid-traffic, then the whole workload from the start
     random_phase();
@@ -1247,15 +1315,7 @@ module lateen_dfe_tb;
       fail($sformatf("master copy %08h %08h after all resets", reply[1], reply[2]));
     end
     if (NUM_CARRIERS > 3) begin
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        read_registers(carrier_register(c, CARRIER_CTRL), 6);
-        for (int k = 1; k <= 6; k++) begin
-          if (reply[k] !== 32'h0) begin
-            fail($sformatf("carrier %0d register %0d reads %08h after all resets", c, k - 1,
-                           reply[k]));
-          end
-        end
-      end
+      check_master_zero("after all resets");
     end
     run_script("workload_setup");
     write_register(REG_STATUS, 32'h0000_0007);
@@ -1263,6 +1323,25 @@ module lateen_dfe_tb;
     find_latency(0);
     compare(0, WARMUP, 4096, "workload after the reset tests");
     check_status_clean("after the reset tests");
+  endtask
+
+  // Requests that meet a running fade of carrier c, each refused with nothing done.
+  task automatic check_fade_refusals(input int c);
+    write_register(carrier_register(c, CARRIER_CTRL), 32'h0000_0011);
+    expect_status(ST_REFUSED, $sformatf("carrier %0d preset change during its fade", c));
+    transact(OP_CROSSFADE, {4'(c), 3'd1, 5'd0, 4'(FADES_CODE)}, 0);
+    expect_status(ST_REFUSED, $sformatf("carrier %0d second crossfade", c));
+    write_register(carrier_register(c, ACTIVE_HALF), {31'd0, FADES_HALVES[c]});
+    expect_status(ST_REFUSED, $sformatf("carrier %0d ACTIVE_HALF write during its fade", c));
+    read_registers(carrier_register(c, FADE_STATE), 1);
+    if (reply[1][3:0] !== 4'b0001) begin
+      fail($sformatf("carrier %0d FADE_STATE %08h, the fade ended among the refused requests",
+                     c, reply[1]));
+    end
+    read_registers(carrier_register(c, CARRIER_CTRL), 1);
+    if (reply[1] !== 32'h0000_0001) begin
+      fail($sformatf("carrier %0d CARRIER_CTRL %08h after the refused preset change", c, reply[1]));
+    end
   endtask
 
   task automatic test_fades();
@@ -1288,6 +1367,9 @@ module lateen_dfe_tb;
       expect_status(ST_OK, "crossfade");
       if (c == 0) begin
         compare(0, WARMUP, mark - latency, "every carrier before the fades");
+      end
+      if (NUM_CARRIERS > 3) begin
+        check_fade_refusals(c);
       end
       check_fade_window(c * FADE_STARTS * FADES_WINDOW, FADE_FIRST + FADES_SPACING * c,
                         FADES_WINDOW, $sformatf("carrier %0d fade", c));
@@ -1415,6 +1497,22 @@ module lateen_dfe_tb;
     compare(0, WARMUP, 3000, "after the overflow");
     check_status_clean("after the overflow");
 
+    // At four carriers a response waits on mgmt_out, to be sent on the
+    // management pulses of the triggers.
+    if (NUM_CARRIERS > 3) begin
+      mgmt_out_tready = 1'b0;
+      tag++;
+      packet[0] = {OP_READ, tag, carrier_register(FOCUS, CARRIER_CTRL)};
+      packet[1] = 32'd4;
+      send_packet(2);
+      for (int i = 0; mgmt_out_tvalid !== 1'b1; i++) begin
+        @(negedge mgmt_clk);
+        if (i > 2500) begin
+          abort("no response to a read of four registers");
+        end
+      end
+    end
+
     // capture from a steady stream, stopped just after a driver edge
     @(negedge conv_clk);
     #0.1;
@@ -1435,6 +1533,8 @@ module lateen_dfe_tb;
 
     // two conv_clk pulses per trigger, each the next sample of the stream
     changes = 0;
+    mgmt_moves = 0;
+    mgmt_out_tready = 1'b1;
     for (int t = 0; t < 3; t++) begin
       capture_trigger(40, 20);
       want.delete();
@@ -1455,6 +1555,9 @@ module lateen_dfe_tb;
       fail("the six captured samples equal the held one, so the pulses are unseen");
     end
     $display("capture: three triggers gave samples %0d to %0d", next - 6, next - 1);
+    if (NUM_CARRIERS > 3 && mgmt_moves == 0) begin
+      fail("mgmt_out never moved in capture, so the management pulses are unseen");
+    end
 
     // With two dsp_clk pulses per trigger the engine cannot keep up with an
     // arrival every two triggers, so both FIFO flags must be set.
@@ -1467,6 +1570,9 @@ module lateen_dfe_tb;
     @(negedge conv_clk);
     test_mode = 1'b0;
     repeat (50) @(negedge conv_clk);
+    if (NUM_CARRIERS > 3) begin
+      flush_replies();
+    end
     check_status_bits(2'b11, "after 100 capture triggers");
 
     // back to functional mode through reset
