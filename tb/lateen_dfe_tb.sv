@@ -822,7 +822,8 @@ module lateen_dfe_tb;
       if ({conv_out_i, conv_out_q} !== capture_values[$]) begin
         capture_values.push_back({conv_out_i, conv_out_q});
       end
-      if (NUM_CARRIERS > 3 && {mgmt_out_tvalid, mgmt_out_tlast, mgmt_out_tdata} !== mgmt_outputs) begin
+      if (NUM_CARRIERS > 3 &&
+          {mgmt_out_tvalid, mgmt_out_tlast, mgmt_out_tdata} !== mgmt_outputs) begin
         mgmt_outputs = {mgmt_out_tvalid, mgmt_out_tlast, mgmt_out_tdata};
         mgmt_moves++;
         if (i >= 16) begin
