@@ -326,3 +326,75 @@ before the flow changed. Rows H1 to H5 hold the findings.
        ``scan-sim-placed``) and the ``rebuilt`` check of the chain view in
        run 017. Closed: both simulations and
        ``rebuilt`` passed in run 017.
+
+Four-carrier block
+------------------
+
+The plan for ``lateen_dfe4`` was reviewed in the same way, by one reader
+who had the requirements and the whole plan. Sizes, outline, column
+height, trunk growth, the skew window, the drop, the delay-line word, the
+carrier sum and the register map at four carriers were worked through and
+found sound. Rows K1 to K3 hold the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - K1
+     - ``lateen_dfe4`` holds ``lateen_dfe`` one level down, so every flat
+       instance name gains a prefix. The scan script finds controllers by
+       ``^u_ctrl_``, so at the floorplan the controllers' own flops become
+       scan flops, at placement the stitch stops on a flop with no clock
+       from a controller, and the tree script's mean register arrival
+       divides by zero. The floorplan check, clock check, clock split,
+       gating and hold scripts, the controller extraction and the synthesis
+       and equivalence scripts match the same names or take the top to be
+       ``lateen_dfe``.
+     - high
+     - Every shared script and check reads the top module and the instance
+       prefix from the block's setup. ``lateen_dfe`` has an empty prefix,
+       so its netlist, layout and chain files stay byte for byte the same.
+     - CI's flow through placement and the floorplan check on both blocks,
+       and the three-carrier netlist and final DEF digests. Closed: CI
+       passed 11 of 11 steps on both blocks at ``e700ecf``, and run 023
+       rebuilt the three-carrier netlist (``2e3cb316``) and final DEF
+       (``a580b0899af0``) with all five digests confirmed.
+   * - K2
+     - The fades run starts carrier c's crossfade 128 frames after carrier
+       c-1's, from frame 118, and checks 832 samples. At four carriers
+       carrier 3's window runs from sample 8,032 to 8,864, past the
+       8,192-sample case, and the generator's slice yields 160 of 832
+       samples. Its per-carrier lists have three entries.
+     - medium
+     - The spacing is derived from the case length, the window and its
+       settling: (512 - 118 - 52 - 86) / (N - 1) frames, 128 at three
+       carriers and 85 at four. Carrier 3's window then ends at frame 425
+       (sample 6,800), 33 frames separate each window from the next, and
+       the generator checks with the model that each fade has settled. The generator
+       has the fourth carrier's entries.
+     - The fades run at four carriers, and the same run at three
+       unchanged. Closed: the fades run passed at four carriers in runs
+       021 and 022, and the three-carrier runs kept release 1.2's logs
+       and passed in CI and in run 023.
+   * - K3
+     - The lock check wants an equal copy of every locked file. The new
+       ``lateen_dfe4`` limits, and later its die goal, fail ``lock`` for
+       both blocks until copied, and a define in a locked bench would fail
+       it too.
+     - medium
+     - The bench is no longer locked, and its data stay locked. Each lock
+       change is copied into the project in the first landing after it,
+       before any sign-off run.
+     - ``lock`` in the sign-off runs of both blocks. Closed: ``lock``
+       passed in runs 021 and 022 (``lateen_dfe4``) and 023
+       (``lateen_dfe``).
+
+The reader proposed a fades spacing of 96 frames for K2. It was not taken,
+because the spacing must follow from the case length, the window and the
+generator's settling time rather than from a number that was not checked
+against the generator.

@@ -181,6 +181,42 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,458
+   * - 019
+     - ``e00c5fd``
+     - ``lateen_dfe4`` synthesis, count and outline
+     - -126.2 (synthesis)
+     - -19,069
+     - not timed
+     -
+     -
+     -
+   * - 020
+     - ``e00c5fd``
+     - ``lateen_dfe4`` first layout, GDS, sign-off without the bench checks
+     - +15.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 13,979
+   * - 021
+     - ``5ffcf94``
+     - ``lateen_dfe4`` with its own setup, GDS, whole sign-off
+     - +22.5
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 13,901
+   * - 022
+     - ``b3c7cca``
+     - ``lateen_dfe4`` layout of run 021, whole sign-off (SIGNOFF PASS), figures recorded
+     - +22.5
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 13,901
 
 Records:
 
@@ -219,3 +255,11 @@ Records:
   release 1.1 against release 1.2.
 - ``018-release-1.2.rst``: release 1.2, rebuilt from a clean checkout,
   its digests confirmed and signed off with the release bars.
+- ``019-four-carrier-count.rst``: the four-carrier netlist counted by
+  class against release 1.2, and its outline.
+- ``020-four-carrier-first-pass.rst``: the first layout of ``lateen_dfe4``,
+  its sign-off without the bench checks and its hold margin loss.
+- ``021-four-carrier-signoff.rst``: the layout with the block's own setup
+  and its whole sign-off.
+- ``022-four-carrier-pass.rst``: the same layout signed off with the
+  four-carrier bench's added tests, and the mutants that survive.
