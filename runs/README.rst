@@ -217,6 +217,15 @@ decided something stands beside this table.
      - 0
      - 0
      - 13,901
+   * - 023
+     - ``b3c7cca``
+     - ``lateen_dfe`` clean rebuild, GDS, whole sign-off with the release bars
+     - +35.6
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 11,458
 
 Records:
 
@@ -263,3 +272,6 @@ Records:
   and its whole sign-off.
 - ``022-four-carrier-pass.rst``: the same layout signed off with the
   four-carrier bench's added tests, and the mutants that survive.
+- ``023-three-carrier-rebuild.rst``: ``lateen_dfe`` rebuilt from a clean
+  checkout after the shared scripts changed, to the released netlist and
+  layout, and signed off with the release bars.

@@ -9,7 +9,8 @@ exchanges configuration and status packets over 32-bit AXI4-Stream. The
 block is one flat level, `lateen_dfe`, on ASAP7 at a `dsp_clk` of
 1,105.92 MHz. At three carriers it holds six SRAMs: two delay lines, three
 coefficient SRAMs and the power map. The statement of work's seven SRAMs
-are the count at four carriers.
+are the count at four carriers, which the derivative `lateen_dfe4` builds
+beside it (Four-carrier block, below).
 
 ![Final layout](doc/layout.png)
 
@@ -43,10 +44,17 @@ To build release 1.2, check out `4e4f1e3` and run `make signoff`. The
 netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
 release/views/lateen_dfe.sha256`, run from the project's root, shows that
 they are the released ones. Since `4e4f1e3`, main has added the records
-of the release run, and the route stage, the hold margin measurement and
-the congestion picture now share one global-route setup. The layout is
-byte for byte the same (final DEF `a580b0899af0`). The previous releases are 1.1 (`af8f297`,
-clock gating) and 1.0.1 (`77d019d`).
+of the release run, one global-route setup for the route stage, the hold
+margin measurement and the congestion picture, and the four-carrier block
+`lateen_dfe4` through its first full pass. The shared scripts and checks
+now read each block's top module and instance prefix from its setup, and
+the bench takes the carrier count from a define. Run 023 rebuilt
+`lateen_dfe` from a clean checkout of `b3c7cca` to the released netlist
+(`2e3cb316`) and layout (final DEF `a580b0899af0`), with all five digests
+confirmed, and gave **SIGNOFF PASS** with the release bars (30 passed,
+4 not applicable), the final netlist equivalent and the own checks
+passing. The previous releases are 1.1 (`af8f297`, clock
+gating) and 1.0.1 (`77d019d`).
 
 The figures below come from run 017, at commit `5af4bba`, and run 018 at
 `4e4f1e3` gave the same. Release 1.1's
@@ -110,8 +118,68 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 | M, `mgmt_clk` | [waveform](doc/controller/controller_m_SS.png) | [waveform](doc/controller/controller_m_FF.png) |
 | Log excerpt | [SS](doc/controller/controller_timed_SS.txt) | [FF](doc/controller/controller_timed_FF.txt) |
 
+## Four-carrier block
+
+`lateen_dfe4` is the same frozen RTL at four carriers, built and signed off
+as a block of its own beside `lateen_dfe` (specification, Four-carrier
+block). Its top module has the ports of `lateen_dfe` and holds one
+instance, `u_dfe`, of it with `NUM_CARRIERS` = 4. Seven SRAMs stand in
+the three-carrier floorplan on a larger outline: a core of
+247.32 x 123.66 um and a die of 251.64 x 127.98 um (32,204.9 um2) at 54%
+starting utilization (run 019). That die area is to join the locked limits
+as the block's die goal. The block is not released yet. Its first full pass, on final DEF `945599156921`, is runs 020 to 022
+at commits `e00c5fd` to `b3c7cca`, and its own checks passed on that
+layout. Run 022 gave **SIGNOFF PASS** on it (28 passed, 6 not
+applicable) and recorded its figures.
+
+![lateen_dfe4 layout](doc/lateen_dfe4/layout.png)
+
+The pictures of this layout stand in `doc/lateen_dfe4`: the layout, both
+clock trees and the global-route congestion map. Each block is chosen by
+`BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
+builds in its own folder under `build/`.
+
+| Figure | `lateen_dfe` release 1.2 (run 017, `5af4bba`) | `lateen_dfe4` (run, commit) |
+|---|---|---|
+| Synthesized cells / registers | 64,668 / 14,419 | 78,494 / 17,312 (019, `e00c5fd`) |
+| Placed cells / cell area | 71,483 / 11,457.8 um2 | 86,809 / 13,901.1 um2 (021, `5ffcf94`) |
+| Setup WNS / TNS at SS, every mode | +35.6 ps / 0 | +22.5 ps / 0 (021) |
+| Worst hold, `func` and `capture`, SS / FF | +41.6 / +13.7 ps | +42.4 / +11.4 ps (021) |
+| Worst hold, `shift`, SS / FF | +35.2 / +13.1 ps | +40.3 / +2.2 ps (021) |
+| Clock-gating slack, setup SS / hold FF | +142.1 / +83.0 ps | +124.8 / +71.8 ps (021, `make gating-slack`) |
+| Port budgets, every mode and corner | met | met (021) |
+| Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 367.3 / 358.6 ps | 406.3 / 382.3 ps (021, own check) |
+| Skew `dsp_clk` / `conv_clk` at SS, limit 80 ps | 65.0 / 17.2 ps | 74.3 / 18.6 ps (021, own check) |
+| SRAM clock pins ahead of the registers, SS | 41.3 to 48.4 ps | 32.1 to 43.6 ps (021, `make clock-split`) |
+| Hold buffers: placement, tree, route | 1,164: 13, 1,150, 1 | 1,744: 11, 1,733, 0 (021, `make hold-trace`) |
+| Hold buffers by final load: SRAM, SI only, SI and logic, D only, other logic | 18, 448, 13, 421, 264 | 48, 636, 17, 776, 267 (021) |
+| Cell power on the workload at TT | 21.29 mW | 26.40 mW on four carriers (022) |
+| Static drop VDD / VSS, limit 3% | 0.93% / 0.87% | 0.96% / 0.85% (022) |
+| SLVT share, limit 28% | 1.2% | 2.0% (021, own check) |
+| Wire length | 342,552 um | 430,396 um (021) |
+| Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (6 edges over their adjusted capacity, with free tracks) (021) |
+| Routing layers, DRC, LVS | M2 to M7, 0, pass | M2 to M7, 0, pass (021) |
+| Scan shift through all 8 chains | pass | pass, dsp chains of 2,622 flops (021, own check) |
+| Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers (021) |
+| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% (022) |
+| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 28 of 30 / 16 of 20 (022) |
+
+The scan input ports hold the worst hold at FF in `shift` (+1.9 ps on the
+first layout, +2.2 ps on this one). Their input delay counts from a
+register near the mean clock arrival, which the flow's repair sessions,
+with both corners loaded, read about 4 ps apart from sign-off's sessions
+of one corner, so the repair sees them above its margin (runs 020 and 021).
+The `dsp_clk` tree leaves 13.7 ps of insertion and 5.7 ps of skew to the
+limits. Both are the first items of its closure.
+
 ## Open
 
+- `lateen_dfe4` is not signed off yet, and its die goal is not yet among
+  the locked limits. Its scan input ports hold only +2.2 ps of hold at FF
+  in `shift`, its `dsp_clk` tree only 13.7 ps of insertion and 5.7 ps of
+  skew (run 021), and six four-carrier mutants survive with their reasons
+  in run 022. Its floorplan, tree and ECO run the shared scripts with the
+  values of its own setup.
 - Of the 1,164 hold buffers, 728 are needed by no sign-off mode at FF and
   only reach a repair margin. The tree stage's margin of 19.2 ps is set by
   one port end of release 1.1 (`test_si[2]`), while the reordered layout
@@ -163,7 +231,8 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan and clocking.
+- `doc/plan.rst`: the specification, with the floorplan and clocking, and
+  the four-carrier block.
 - `doc/interface.rst`: ports, packets, registers and the outcome of
   colliding requests.
 - `doc/constraints.rst`: how the timing constraints are arranged, and each
@@ -181,6 +250,7 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 - `release/`: the text hand-off views of the released layout, the SHA-256
   of its netlist, GDS, SPEF and final DEF, and short reports on its
   timing, clocks, power, IR drop, DRC and LVS.
+- `doc/lateen_dfe4/`: the pictures of the four-carrier block's layout.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence
@@ -192,13 +262,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the gated decimator unit test (`make gating-test`), the layout flow
-through placement, equivalence of the placed netlist with the RTL, the
-sign-off command's early checks on the placed design, and the floorplan
-check. `.ci/run` passed in a fresh clone with an empty HOME at the release
-1.2 commit `4e4f1e3` (6 of 6 steps in 15 minutes 41 seconds, beside the
-release run).
+It runs the gated decimator unit test (`make gating-test`) and, for each
+block, the sign-off command's lock, design, bench, coverage and mutant
+checks, the layout flow through placement, equivalence of the placed
+netlist with the RTL, the sign-off command's early checks on the placed
+design, and the floorplan check. `.ci/run` passed in a fresh clone with an
+empty HOME at `e700ecf` (11 of 11 steps in 22 minutes 27 seconds, beside
+the rebuild of run 023 on the other cores).
+
+Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
+`make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
+block in `build/lateen_dfe4`.
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
 views, and runs the sign-off command, the equivalence of the final netlist
@@ -218,8 +292,12 @@ final loads, by the sign-off modes that need it at FF and by the clock
 branches of its worst paths, and counts the buffers of each stage. `make
 hold-loss` times the final netlist at FF under the placement estimate, the
 global routes and the extracted SPEF, and gives the slack that each wire
-model loses by class, from which the hold margins are set. Each has a
-`-bad` twin that must be refused.
+model loses by class, from which the hold margins are set. With
+`HOLD_LOSS_SIGNOFF` naming a sign-off run on the same layout, it also gives
+each model's loss to sign-off's own hold slacks. `make hold-endpoint`
+times the worst hold path into given pins at FF in one mode, in a session
+of that corner alone. Each of the first two has a `-bad` twin that must be
+refused.
 
 `make equiv-release` checks every unit that has gained clock gates since
 release 1.0.1 (`77d019d`) against the RTL of that release, with `test_se`
