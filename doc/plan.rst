@@ -987,7 +987,11 @@ loss at FF from each model to sign-off's own timing was:
      - 8.8 ps
 
 The route and ECO margins rise to the measured loss, and the tree margin
-stays. The losses are taken per endpoint straight to sign-off's timing,
+stays. On the layout built with them (run 022) the worst losses were
+27.7 ps from placement (``test_si[1]``), 12.2 ps from global routes (a
+coefficient SRAM input) and 9.0 ps from the router's extraction
+(``test_si[0]``), each over its margin. Sign-off still passed, with
++2.2 ps at the worst port end. The losses are taken per endpoint straight to sign-off's timing,
 not summed from two worst cases on different endpoints. Scan input ports
 lose the most: their input delay counts from a register near the mean
 clock arrival, which the flow's sessions with both corners read about 4 ps

@@ -60,5 +60,29 @@ specification can change:
   value no engine command then uses, which the prover could not decide in
   its time.
 
+Hold margins measured again
+---------------------------
+
+``make hold-loss BLOCK=lateen_dfe4 HOLD_LOSS_SIGNOFF=...`` on this layout,
+against run 022's sign-off timing::
+
+   class          placement: ends  worst  global route: ends  worst     extracted: ends  worst  worst sign-off
+   port                        34   27.7                  34    7.7                  34    9.0             2.2
+   sram                       264   13.0                 278   12.2                 309    3.1            11.4
+   crossing                   105    9.4                 125    4.2                 114    2.6            14.1
+   si_link                  10366    9.9               10546   11.9               10514    2.6            12.2
+   data                      1063    6.9                1191    8.3                1044    2.7            16.0
+
+Each repair's worst loss is again a little over its margin: 27.7 ps from
+placement against 19.2 ps (``test_si[1]`` into
+``u_dfe.u_engine.g_coef[0].u_lane.g_part[0].preadd[11]``), 12.2 ps from
+global routes against 11.8 ps (a coefficient SRAM write input) and 9.0 ps
+from the router's extraction against 8.8 ps (``test_si[0]``). The port
+ends move with the reference register that each session reads, not with
+the wire model, so raising the margins once more would chase them. The
+margins were left as they are for this pass, and the port ends are the
+first item of the block's closure: repair them in a session of one corner,
+as sign-off times them.
+
 Not run here: the project's own checks on this layout ran after run 021
 (all passed), and no DRC draw beyond the default 68 of 338 windows.

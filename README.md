@@ -178,7 +178,10 @@ limits. Both are the first items of its closure.
   the locked limits. Its scan input ports hold only +2.2 ps of hold at FF
   in `shift`, its `dsp_clk` tree only 13.7 ps of insertion and 5.7 ps of
   skew (run 021), and six four-carrier mutants survive with their reasons
-  in run 022. Its floorplan, tree and ECO run the shared scripts with the
+  in run 022. Measured again on that layout, each hold repair lost a
+  little more than its margin (27.7 ps from placement against 19.2 ps,
+  12.2 against 11.8 and 9.0 against 8.8), the first on a scan input port;
+  the margins were not raised again for this pass. Its floorplan, tree and ECO run the shared scripts with the
   values of its own setup.
 - Of the 1,164 hold buffers, 728 are needed by no sign-off mode at FF and
   only reach a repair margin. The tree stage's margin of 19.2 ps is set by
