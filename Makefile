@@ -212,29 +212,44 @@ model:
 	$(PYTHON) tests/test_model.py
 
 # CI
-# Both blocks run the bench checks, the flow through placement and the checks on the placed design. Every
-# step runs even when an earlier one fails, except those that need the placed design of its block.
+# The two blocks run side by side, each through the bench checks, the flow through placement and the checks
+# on the placed design, with THREADS each. Every step runs even when an earlier one fails, except those that
+# need the placed design of its block. Each block writes its tally, and a missing tally fails CI.
 CI_BLOCKS       := lateen_dfe lateen_dfe4
 CI_PLACED_STEPS := equiv-placed early check-floorplan
+CI_DIR          := build/ci
 
 ci: tools-check
-	@failed=""; total=0; \
-	total=$$((total + 1)); $(MAKE) --no-print-directory gating-test || failed="$$failed gating-test"; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(CI_BLOCKS)) --output-sync=recurse $(addprefix ci-block-,$(CI_BLOCKS)); \
+	failed=""; total=1; \
+	$(MAKE) --no-print-directory gating-test || failed="gating-test"; \
 	for block in $(CI_BLOCKS); do \
-	  total=$$((total + 1)); $(MAKE) --no-print-directory ci-bench BLOCK=$$block || failed="$$failed $$block:ci-bench"; \
-	  total=$$((total + 1)); \
-	  if $(MAKE) --no-print-directory placed-def BLOCK=$$block; then \
-	    for step in $(CI_PLACED_STEPS); do \
-	      total=$$((total + 1)); $(MAKE) --no-print-directory $$step BLOCK=$$block || failed="$$failed $$block:$$step"; \
-	    done; \
+	  if [ -f $(CI_DIR)/$$block.tally ]; then \
+	    read steps block_failed < $(CI_DIR)/$$block.tally; \
+	    total=$$((total + steps)); failed="$$failed $$block_failed"; \
 	  else \
-	    failed="$$failed $$block:placement $(addprefix $$block:,$(CI_PLACED_STEPS))"; total=$$((total + $(words $(CI_PLACED_STEPS)))); \
+	    total=$$((total + 1)); failed="$$failed $$block:tally"; \
 	  fi; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
-	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	[ -z "$$(echo $$failed)" ] || echo "failed:$$failed"; \
 	echo "$$((total - count)) passed, $$count failed"; \
-	[ -z "$$failed" ]
+	[ $$count -eq 0 ]
+
+ci-block-%:
+	@failed=""; total=0; \
+	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-bench BLOCK=$* || failed="$$failed $*:ci-bench"; \
+	total=$$((total + 1)); \
+	if $(MAKE) --no-print-directory -j1 placed-def BLOCK=$*; then \
+	  for step in $(CI_PLACED_STEPS); do \
+	    total=$$((total + 1)); $(MAKE) --no-print-directory -j1 $$step BLOCK=$* || failed="$$failed $*:$$step"; \
+	  done; \
+	else \
+	  failed="$$failed $*:placement $(addprefix $*:,$(CI_PLACED_STEPS))"; total=$$((total + $(words $(CI_PLACED_STEPS)))); \
+	fi; \
+	echo "$$total$$failed" > $(CI_DIR)/$*.tally; \
+	echo "$*: $$total steps,$${failed:- none} failed"
 
 .PHONY: placed-def
 placed-def: $(PLACED_DEF)
