@@ -213,7 +213,7 @@ model:
 
 # CI
 # The two blocks run side by side, each through the bench checks, the flow through placement and the checks
-# on the placed design, with THREADS each. Every step runs even when an earlier one fails, except those that
+# on the placed design, with THREADS each. Their lines interleave in the log, so that CI prints as it goes. Every step runs even when an earlier one fails, except those that
 # need the placed design of its block. Each block writes its tally, and a missing tally fails CI.
 CI_BLOCKS       := lateen_dfe lateen_dfe4
 CI_PLACED_STEPS := equiv-placed early check-floorplan
@@ -221,7 +221,7 @@ CI_DIR          := build/ci
 
 ci: tools-check
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -j $(words $(CI_BLOCKS)) --output-sync=recurse $(addprefix ci-block-,$(CI_BLOCKS)); \
+	@$(MAKE) --no-print-directory -j $(words $(CI_BLOCKS)) --output-sync=line $(addprefix ci-block-,$(CI_BLOCKS)); \
 	failed=""; total=1; \
 	$(MAKE) --no-print-directory gating-test || failed="gating-test"; \
 	for block in $(CI_BLOCKS); do \
