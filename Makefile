@@ -213,8 +213,9 @@ model:
 
 # CI
 # The two blocks run side by side, each through the bench checks, the flow through placement and the checks
-# on the placed design, with THREADS each. Their lines interleave in the log, so that CI prints as it goes. Every step runs even when an earlier one fails, except those that
-# need the placed design of its block. Each block writes its tally, and a missing tally fails CI.
+# on the placed design, with THREADS each. Their lines interleave in the log, so that CI prints as it goes.
+# Every step runs even when an earlier one fails, except those that need the placed design of its block.
+# Each block writes its tally, and a missing tally fails CI.
 CI_BLOCKS       := lateen_dfe lateen_dfe4
 CI_PLACED_STEPS := equiv-placed early check-floorplan
 CI_DIR          := build/ci

@@ -25,7 +25,7 @@ $(REPORTS_DIR)/layout.sha256: FORCE
 # TIMING
 # One session of the timer for each mode and corner. The session writes its own records, and its log
 # keeps the timer's messages.
-$(REPORTS_DIR)/timing/%.tsv: $(REPORTS_DIR)/layout.sha256 scripts/report_timing.tcl scripts/corner_libraries.tcl $(SDC_FILES)
+$(REPORTS_DIR)/timing/%.tsv: $(REPORTS_DIR)/layout.sha256 scripts/report_timing.tcl scripts/mode_session.tcl scripts/corner_libraries.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SETUP_PATHS=10 REPORT_HOLD_PATHS=5 \

@@ -57,7 +57,7 @@ hold-endpoint:
 	$(call need_files,$(FINAL_NETLIST) $(FINAL_SPEF))
 	@test -n '$(HOLD_ENDPOINTS)' || { echo "HOLD_ENDPOINTS is empty"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
-	FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) HOLD_MODE=$(HOLD_MODE) HOLD_NETLIST=$(FINAL_NETLIST) \
+	FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) HOLD_MODE=$(HOLD_MODE) HOLD_NETLIST=$(FINAL_NETLIST) \
 	  HOLD_SPEF=$(FINAL_SPEF) HOLD_ENDPOINTS='$(HOLD_ENDPOINTS)' $(PNR) -no_init -exit -threads $(THREADS) \
 	  scripts/hold_endpoint.tcl > $(CHECK_DIR)/hold_endpoint.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_endpoint.log; exit 1; }
 	@grep '^hold endpoint:' $(CHECK_DIR)/hold_endpoint.log

@@ -1,17 +1,8 @@
 set mode $::env(GATING_MODE)
 set corner $::env(GATING_CORNER)
-source $::env(FLOW_ROOT)/flow/names.tcl
-
-# LIBRARIES
-source [file join [file dirname [info script]] corner_libraries.tcl]
-
-# DESIGN
-read_verilog $::env(GATING_NETLIST)
-link_design $block_top
-read_spef $::env(GATING_SPEF)
-set clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+set session_netlist $::env(GATING_NETLIST)
+set session_spef $::env(GATING_SPEF)
+source [file join [file dirname [info script]] mode_session.tcl]
 
 # GATE ENABLES
 # The block clock gates' enable pins; the controllers' own gates are timed with the rest.

@@ -1,17 +1,10 @@
+# FF alone, as sign-off times it. With both corners loaded, an input delay's reference register is read at
+# another arrival.
 set corner FF
 set mode $::env(HOLD_MODE)
-source $::env(FLOW_ROOT)/flow/names.tcl
-source [file join [file dirname [info script]] corner_libraries.tcl]
-
-# DESIGN AT FF ALONE
-# One corner per session, as sign-off times it. With both corners loaded, an input delay's reference register
-# is read at another arrival.
-read_verilog $::env(HOLD_NETLIST)
-link_design $block_top
-read_spef $::env(HOLD_SPEF)
-set clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+set session_netlist $::env(HOLD_NETLIST)
+set session_spef $::env(HOLD_SPEF)
+source [file join [file dirname [info script]] mode_session.tcl]
 
 # WORST HOLD PATHS TO EACH ENDPOINT
 foreach end $::env(HOLD_ENDPOINTS) {

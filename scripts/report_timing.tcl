@@ -1,18 +1,9 @@
 set mode $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set path_counts [dict create max $::env(REPORT_SETUP_PATHS) min $::env(REPORT_HOLD_PATHS)]
-source $::env(FLOW_ROOT)/flow/names.tcl
-
-# LIBRARIES
-source [file join [file dirname [info script]] corner_libraries.tcl]
-
-# DESIGN
-read_verilog $::env(REPORT_NETLIST)
-link_design $block_top
-read_spef $::env(REPORT_SPEF)
-set clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+set session_netlist $::env(REPORT_NETLIST)
+set session_spef $::env(REPORT_SPEF)
+source [file join [file dirname [info script]] mode_session.tcl]
 
 # PATH SPLIT
 # The first level of an instance name behind the block's prefix is its unit. Cells that synthesis or the
