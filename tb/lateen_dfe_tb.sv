@@ -515,6 +515,21 @@ module lateen_dfe_tb;
     reply_status = reply[0][15:8];
   endtask
 
+  // A read of count registers of one carrier whose response waits on mgmt_out, with tready low.
+  task automatic hold_read_response(input int carrier, input int count);
+    mgmt_out_tready = 1'b0;
+    tag++;
+    packet[0] = {OP_READ, tag, carrier_register(carrier, CARRIER_CTRL)};
+    packet[1] = 32'(count);
+    send_packet(2);
+    for (int i = 0; mgmt_out_tvalid !== 1'b1; i++) begin
+      @(negedge mgmt_clk);
+      if (i > 2500) begin
+        abort($sformatf("no response to a read of %0d registers", count));
+      end
+    end
+  endtask
+
   task automatic flush_replies();
     reply_read = reply_write;
   endtask
@@ -1059,17 +1074,7 @@ module lateen_dfe_tb;
     check_configuration("read-back after a reset between packets");
 
     // response cut off after two words
-    mgmt_out_tready = 1'b0;
-    tag++;
-    packet[0] = {OP_READ, tag, carrier_register(0, CARRIER_CTRL)};
-    packet[1] = 32'd6;
-    send_packet(2);
-    for (int i = 0; mgmt_out_tvalid !== 1'b1; i++) begin
-      @(negedge mgmt_clk);
-      if (i > 2500) begin
-        abort("no response to a read of six registers");
-      end
-    end
+    hold_read_response(0, 6);
     @(negedge mgmt_clk);
     mgmt_out_tready = 1'b1;
     repeat (2) @(posedge mgmt_clk);
@@ -1501,17 +1506,7 @@ module lateen_dfe_tb;
     // At four carriers a response waits on mgmt_out, to be sent on the
     // management pulses of the triggers.
     if (NUM_CARRIERS > 3) begin
-      mgmt_out_tready = 1'b0;
-      tag++;
-      packet[0] = {OP_READ, tag, carrier_register(FOCUS, CARRIER_CTRL)};
-      packet[1] = 32'd4;
-      send_packet(2);
-      for (int i = 0; mgmt_out_tvalid !== 1'b1; i++) begin
-        @(negedge mgmt_clk);
-        if (i > 2500) begin
-          abort("no response to a read of four registers");
-        end
-      end
+      hold_read_response(FOCUS, 4);
     end
 
     // capture from a steady stream, stopped just after a driver edge
