@@ -75,3 +75,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_conv_cycle"
 min = 1.0
+
+# Outline of the counted four-carrier netlist: its cells and seven SRAMs at 54% starting utilization, twice as
+# wide as tall, with the die ring (core 247.32 x 123.66 um, die 251.64 x 127.98 um = 32,204.9 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 32205.0
