@@ -47,71 +47,66 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# MACROS BY MASTER
-proc macros_of {master_name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found $inst
-    }
-  }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
-set dline_macros [macros_of fakeram7_64x256]
-set coef_macros {}
-set pmap_macro {}
-foreach inst [macros_of fakeram7_256x32] {
-  if {[string match *pmap* [$inst getName]]} {
-    set pmap_macro $inst
-  } else {
-    lappend coef_macros $inst
+# SRAMS BY INSTANCE
+# Every SRAM of the netlist must have a site in the block's floorplan settings, and every site an SRAM.
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ {}} [$inst getName]] $inst
   }
 }
-if {[llength $dline_macros] != 2 || $pmap_macro eq "" || [llength $coef_macros] < 3} {
-  error "floorplan: expected two delay-line SRAMs, three to five coefficient SRAMs and a power map"
+set sites [dict create]
+foreach {name site orientation} $sram_sites {
+  set full_name $instance_prefix$name
+  if {![dict exists $macros $full_name]} {
+    error "floorplan: no SRAM $full_name in the netlist"
+  }
+  dict set sites $site [list [dict get $macros $full_name] $orientation]
+  dict unset macros $full_name
+}
+if {[dict size $macros] > 0} {
+  error "floorplan: no site for [dict keys $macros]"
 }
 
-set dline_master [[lindex $dline_macros 0] getMaster]
-set dline_width [expr {double([$dline_master getWidth]) / $dbu}]
-set dline_height [expr {double([$dline_master getHeight]) / $dbu}]
-set word_master [$pmap_macro getMaster]
-set word_width [expr {double([$word_master getWidth]) / $dbu}]
-set word_height [expr {double([$word_master getHeight]) / $dbu}]
+proc site_master_size {site} {
+  set master [[lindex [dict get $::sites $site] 0] getMaster]
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
 
 proc snap_down {value origin step} {
   return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
-# The SRAM pins sit on the west edge in R0, so MY turns them east.
-proc put_macro {inst x y orientation} {
+proc put_macro {site x y} {
+  lassign [dict get $::sites $site] inst orientation
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
 # DELAY LINES
-# Both stand flush with the north edge and face each other across the pre-add channel.
+# Both stand flush with the north edge, across the pre-add channel.
+lassign [site_master_size dline_west] dline_width dline_height
 set dline_y [snap_down [expr {$core_y1 - $dline_height}] $core_y0 $row_height]
-put_macro [lindex $dline_macros 0] $core_x0 $dline_y MY
+put_macro dline_west $core_x0 $dline_y
 set dline1_x [expr {$core_x0 + $dline_width + $dline_channel}]
-put_macro [lindex $dline_macros 1] $dline1_x $dline_y R0
+put_macro dline_east $dline1_x $dline_y
 
 # COEFFICIENT SRAMS
-# Facing pairs under the delay lines, the first of each pair mirrored, one site for each carrier.
+# Slots go in pairs from the west edge under the delay lines.
+lassign [site_master_size power_map] word_width word_height
 set column_budget [expr {$dline_height + $word_height + $south_strip_height + 2 * $macro_keepout}]
 if {$core_height < $column_budget} {
   error "floorplan: core lower than the coefficient column of [format %.1f $column_budget] um"
 }
 set pair_pitch [expr {2 * $word_width + $coef_pair_channel + $coef_pair_gap}]
 set coef_y [snap_down [expr {$dline_y - $macro_keepout - $word_height}] $core_y0 $row_height]
-set slot 0
-foreach inst $coef_macros {
+foreach site [lsort -dictionary [dict keys $sites coef_*]] {
+  set slot [string range $site 5 end]
   set x [expr {$core_x0 + ($slot / 2) * $pair_pitch + ($slot % 2) * ($word_width + $coef_pair_channel)}]
-  put_macro $inst $x $coef_y [expr {$slot % 2 ? "R0" : "MY"}]
+  put_macro $site $x $coef_y
   if {$x + $word_width > $core_x1 - $conv_strip_width} {
     error "floorplan: coefficient SRAMs reach into the conversion strip"
   }
-  incr slot
 }
 
 # POWER MAP
@@ -119,7 +114,7 @@ foreach inst $coef_macros {
 # and the power map, which turns its pins east to it.
 set pmap_x [snap_down [expr {$core_x1 - $conv_strip_width - $scanner_width - $word_width}] $core_x0 $site_width]
 set pmap_y [snap_down [expr {$core_y0 + $south_strip_height + $macro_keepout + $row_height}] $core_y0 $row_height]
-put_macro $pmap_macro $pmap_x $pmap_y MY
+put_macro power_map $pmap_x $pmap_y
 
 # CONTROLLERS AND RESET SYNCHRONIZERS
 # A fence at the west end of the south strip keeps them next to the clock and reset pins.

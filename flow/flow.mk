@@ -24,7 +24,9 @@ FINAL_SPEF    ?= $(FLOW_DIR)/5_final.spef
 PLACED_SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains_final.txt
 
-FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/names.tcl $(BLOCK_SETUP)
+# The shared settings source every file of the block's own, so each counts for every stage.
+BLOCK_FILES  := $(addprefix $(dir $(BLOCK_SETUP)),setup.tcl floorplan.tcl clock.tcl eco.tcl)
+FLOW_SCRIPTS := flow/setup.tcl flow/settings.tcl flow/names.tcl $(BLOCK_FILES)
 # The flow SDC sources its neighbours, so all of them count as inputs.
 FLOW_SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
@@ -88,7 +90,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture_setup.tcl
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/picture.tcl
 
 # FLOORPLAN CHECK
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl $(BLOCK_SETUP)
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl $(BLOCK_FILES)
 
 .PHONY: floorplan place cts route final eco check-floorplan check-floorplan-bad check-place-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
