@@ -292,10 +292,7 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins on buffers of the
 
 # TIMING REPAIR
 # The SDC is read again once the tree exists, so that port delays count from the mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+constrain_with placement
 set hold_options {}
 run_hook hold_options
 repair_timing -setup -hold -hold_margin $hold_margin_tree {*}$hold_options

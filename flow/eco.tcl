@@ -10,11 +10,8 @@ foreach vt $vt_flavours {
 }
 
 open_stage $eco_input
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-read_spef 5_final.spef
+constrain_with 5_final.spef
 
 # FILL
 # The decap cells are no spacers to the placer, so fill goes by master name.

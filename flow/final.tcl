@@ -34,7 +34,7 @@ exec $::env(KLAYOUT) -zz -r $::env(FLOW_ROOT)/flow/gds_merge.py \
 # PARASITICS AND TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef 5_final.spef
-read_spef 5_final.spef
+constrain_with 5_final.spef
 puts "\nSLACK AFTER EXTRACTION"
 foreach clock {dsp_clk conv_clk mgmt_clk scan_clk} {
   set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -path_group $clock] 0] slack]

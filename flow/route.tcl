@@ -11,16 +11,13 @@ foreach vt $vt_flavours {
 }
 
 open_stage 3_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # Any overflow stops the stage here, before the long detailed route.
 route_globally -congestion_report_file 4_congestion.rpt -verbose
 
-estimate_parasitics -global_routing
+constrain_with global_routing
 repair_design
 set hold_options {}
 run_hook hold_options

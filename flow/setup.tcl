@@ -46,6 +46,28 @@ proc set_wire_model {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 }
 
+# Port delays count from a reference register near the mean clock arrival, which the SDC picks from the
+# arrivals as they stand when it is read. Read before the wire model, the reference sat up to 1.8 ps off the
+# mean at FF, and hold repair at the scan input ports fell short by as much. A repair or report therefore
+# reads the SDC once its own wire model is in place, and sets the model again after it, because the SDC's
+# port loads come later.
+proc constrain_with {model} {
+  set_parasitics $model
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set_parasitics $model
+}
+
+# A wire model: placement or global_routing estimates, or a SPEF file.
+proc set_parasitics {model} {
+  if {$model in {placement global_routing}} {
+    estimate_parasitics -$model
+  } else {
+    read_spef $model
+  }
+}
+
 # Sources the tool's own additions for a step, where the project keeps any.
 proc run_hook {name} {
   if {![info exists ::env(FLOW_HOOKS)]} {

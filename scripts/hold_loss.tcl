@@ -3,12 +3,9 @@ source $::env(FLOW_ROOT)/flow/scan.tcl
 
 # DESIGN
 # The final layout is timed under the layout's own constraints, with both corners loaded as the repairs had
-# them, and judged at the fast corner.
+# them, and judged at the fast corner. Each wire model reads the constraints again, as its repair does.
 set slack_limit $::env(HOLD_LOSS_LIMIT)
 open_stage $::env(HOLD_LOSS_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 proc endpoint_slacks {} {
@@ -24,7 +21,7 @@ proc endpoint_slacks {} {
 # THREE WIRE MODELS
 # Placement estimate, as the tree stage repairs on it. Global route, as the route stage repairs on it, after
 # the detailed wires are taken off. Then the extracted SPEF.
-estimate_parasitics -placement
+constrain_with placement
 set placed [endpoint_slacks]
 puts "hold loss: [dict size $placed] endpoints under $slack_limit ps on placement parasitics"
 
@@ -34,11 +31,11 @@ foreach net [$block getNets] {
   }
 }
 route_globally
-estimate_parasitics -global_routing
+constrain_with global_routing
 set routed [endpoint_slacks]
 puts "hold loss: [dict size $routed] endpoints under $slack_limit ps on global-route parasitics"
 
-read_spef $::env(HOLD_LOSS_SPEF)
+constrain_with $::env(HOLD_LOSS_SPEF)
 set extracted [endpoint_slacks]
 puts "hold loss: [dict size $extracted] endpoints under $slack_limit ps on the extracted parasitics"
 
