@@ -277,11 +277,23 @@ def notes_of(check):
     return [f"- {note}" for note in check["notes"]]
 
 
-def items_table(check, folder):
-    # The sign-off names its own files by absolute path, which is given here from the project's root.
-    real_folder = os.path.realpath(folder)
+# The sign-off names its own files by absolute path in the folder that it wrote. A run copied elsewhere
+# keeps that path, so both it and the real path are given here as the folder the report was read from.
+RUN_MARKERS = re.compile(r"(/\S+)/drc/violations\.txt")
+
+
+def run_folders(drc, folder):
+    written = {match.group(1) for item in drc["items"] for match in RUN_MARKERS.finditer(item["text"])}
+    return sorted(written | {os.path.realpath(folder)}, key=len, reverse=True)
+
+
+def items_table(check, folder, written_folders):
     rows = [("item", "status", "result")]
-    rows += [(item["name"], item["status"], item["text"].replace(real_folder, folder)) for item in check["items"]]
+    for item in check["items"]:
+        text = item["text"]
+        for written in written_folders:
+            text = text.replace(written, folder)
+        rows.append((item["name"], item["status"], text))
     return table(rows)
 
 
@@ -366,6 +378,7 @@ def signoff_report(args):
 
     # DRC and routing
     drc = check_of(report, "drc")
+    written_folders = run_folders(drc, folder)
     markers = {}
     marker_file = os.path.join(folder, "drc", "violations.txt")
     try:
@@ -381,7 +394,7 @@ def signoff_report(args):
     if sum(markers.values()) != stock + judged:
         raise ReportError(f"{marker_file} holds {sum(markers.values())} markers, the report {stock} + {judged}")
     lines += ["", "DRC", "---", "", f"Status {drc['status']}, {judged} violations judged.", ""]
-    lines += items_table(drc, folder)
+    lines += items_table(drc, folder, written_folders)
     lines += ["", "Notes of the check:", ""] + notes_of(drc)
     lines += ["", "Markers by rule:", ""]
     lines += table([("rule", "markers")] + sorted(markers.items()), right=(1,))
@@ -389,12 +402,12 @@ def signoff_report(args):
     routing = check_of(report, "routing")
     lines += ["", "Routing", "-------", "",
               f"Status {routing['status']}, {figure_of('routing', routing, 'router_violations')} router violations.", ""]
-    lines += items_table(routing, folder)
+    lines += items_table(routing, folder, written_folders)
 
     # LVS
     lvs = check_of(report, "lvs")
     lines += ["", "LVS", "---", "", f"Status {lvs['status']}.", ""]
-    lines += items_table(lvs, folder)
+    lines += items_table(lvs, folder, written_folders)
     lines += ["", "Notes of the check:", ""] + notes_of(lvs)
     write(os.path.join(args.out, "signoff.txt"), lines)
 
