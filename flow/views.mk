@@ -139,8 +139,8 @@ views-compare:
 	[ $$differ -eq 0 ] || { echo "views differ between two builds from one layout"; exit 1; }
 
 # BAD INPUTS
-# The chain check must refuse a list with two flops swapped, the GDS copy a stream cut short, and the
-# comparison a view with one figure changed.
+# The chain check must refuse a list with two flops swapped, the GDS copy a stream cut short, the
+# comparison a view with one figure changed, and the read-back a fast view that holds the slow delays.
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 views-bad: $(VIEWS_TEXT)
@@ -154,6 +154,12 @@ views-bad: $(VIEWS_TEXT)
 	cp $(VIEWS_TEXT) $(VIEWS_BAD_DIR)/
 	sed -i '0,/capacitance : [0-9.]*/s//capacitance : 9.999/' $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_slow.lib
 	$(MAKE) --no-print-directory views-compare VIEWS_REPEAT_DIR=$(VIEWS_BAD_DIR); test $$? -ne 0 && echo "refused as it must be"
+	mkdir -p $(VIEWS_BAD_DIR)/corners/work
+	cp $(VIEWS_DIR)/$(BLOCK_TOP).lef $(VIEWS_DIR)/$(BLOCK_TOP)_slow.lib $(VIEWS_DIR)/$(BLOCK_TOP)_typical.lib $(VIEWS_BAD_DIR)/corners/
+	sed '1s/$(BLOCK_TOP)_slow/$(BLOCK_TOP)_fast/' $(VIEWS_DIR)/$(BLOCK_TOP)_slow.lib > $(VIEWS_BAD_DIR)/corners/$(BLOCK_TOP)_fast.lib
+	$(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_BAD_DIR)/corners) VIEWS_CHECK=abstract $(OPENROAD) -threads $(THREADS) -no_init -exit \
+	  $(CURDIR)/flow/views_check.tcl > $(VIEWS_BAD_DIR)/corners/check.log 2>&1; status=$$?; \
+	  grep -E 'clock to|does not grow' $(VIEWS_BAD_DIR)/corners/check.log; test $$status -eq 1 && echo "refused as it must be"
 
 # RELEASE
 # Only the text views and the digests are copied. The netlist and the GDS are built, never committed.

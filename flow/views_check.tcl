@@ -44,6 +44,7 @@ if {$check eq "abstract"} {
   create_clock -name mgmt_clk -period 4000.0 [get_ports mgmt_clk]
   set_propagated_clock [all_clocks]
   set_output_delay 0.0 -clock mgmt_clk [get_ports mgmt_out_tvalid]
+  set arrivals [dict create]
   foreach corner {slow fast typical} {
     foreach side {max min} {
       set path [lindex [find_timing_paths -path_delay $side -corner $corner -to [get_ports mgmt_out_tvalid]] 0]
@@ -51,7 +52,19 @@ if {$check eq "abstract"} {
         puts "no $side path to mgmt_out_tvalid at $corner"
         exit 1
       }
-      puts [format "clock to mgmt_out_tvalid at %-7s %s %8.1f ps" $corner $side [get_property [lindex [get_property $path points] end] arrival]]
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      dict set arrivals $corner $side $arrival
+      puts [format "clock to mgmt_out_tvalid at %-7s %s %8.1f ps" $corner $side $arrival]
+    }
+  }
+
+  # A model written with other corners loaded takes the slow delays, which would hide hold misses at the
+  # top behind the fast view. Each corner's own delays must order fast, typical, slow.
+  foreach side {max min} {
+    if {!([dict get $arrivals fast $side] < [dict get $arrivals typical $side]
+          && [dict get $arrivals typical $side] < [dict get $arrivals slow $side])} {
+      puts "clock to mgmt_out_tvalid ($side) does not grow from the fast over the typical to the slow view"
+      exit 1
     }
   }
 }
