@@ -8,7 +8,9 @@ chains, and one pair of supply nets. Since release 1.1 most of its
 registers are clocked through block clock gates (see Clock gating), and
 since release 1.2 its scan chains follow the clock tree (see Test). The ports and
 registers are given in the interface notes (Lateen-DFE interface) and the
-function in the specification (Lateen-DFE specification).
+function in the specification (Lateen-DFE specification). A four-carrier
+block, ``lateen_dfe4``, is to be handed over beside it (see Four-carrier
+block).
 
 Figures below will move when the layout is rebuilt. Each one names its
 source: a run in ``runs/``, together with the project's own checks on that
@@ -458,3 +460,260 @@ Known limitations
   cannot be reached. The other changes the overflow event only when the rx
   FIFO is exactly full, which the specification's clock limits never let
   happen, so ``RX_OVERFLOW`` in that case is not checked by the bench.
+
+Four-carrier block
+------------------
+
+``lateen_dfe4`` is the same design at four carriers, handed over as a hard
+block of its own (specification, Four-carrier block). Its top module has the
+ports of ``lateen_dfe`` by the same names, widths and directions, and holds
+one instance, ``u_dfe``, of ``lateen_dfe`` with ``NUM_CARRIERS`` = 4. The
+clocks, modes, resets, port budgets, drivers and loads above hold for it
+unchanged, and its views are written and used as those of ``lateen_dfe``,
+derates included. This section gives what differs.
+
+The block is not released yet. Every figure in this section comes from its
+first-pass layout (final DEF ``945599156921``, runs 021 and 022) and will be
+replaced by the released layout's. Each one names its source: *views* for
+the files that ``make release-views BLOCK=lateen_dfe4`` wrote from that
+layout, *reports* for those of ``make release-reports BLOCK=lateen_dfe4``
+(the sign-off excerpts from run 022), or a run. The figures of
+``lateen_dfe`` beside them are release 1.2's, from the sections above and
+its release reports.
+
+Views of the four-carrier block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are named after the top module and built by the same targets
+with ``BLOCK=lateen_dfe4``, from the layout in ``build/lateen_dfe4/flow``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Kept in
+   * - ``lateen_dfe4.lef``, ``lateen_dfe4_slow.lib``, ``_fast.lib``,
+       ``_typical.lib``, ``lateen_dfe4_func.sdc``, ``_shift.sdc``,
+       ``_capture.sdc``, ``lateen_dfe4_scan_chains.txt``
+     - ``release/lateen_dfe4/views/``
+   * - ``lateen_dfe4.sha256``, the digests of the GDS, netlist, SPEF and
+       final DEF
+     - ``release/lateen_dfe4/views/``
+   * - ``lateen_dfe4.gds`` (and ``.gds.gz``), ``lateen_dfe4.v``,
+       ``lateen_dfe4_typical.spef``
+     - built in ``build/lateen_dfe4/views/``, never kept
+   * - ``timing.txt``, ``closing.txt``, ``clock.txt``, ``signoff.txt``
+     - ``release/lateen_dfe4/reports/``
+
+The Liberty libraries are ``lateen_dfe4_slow``, ``_fast`` and ``_typical``,
+each with the one cell ``lateen_dfe4``. Every instance name inside the block
+starts with ``u_dfe.``, in the flattened SDCs' reference registers, the scan
+chain description, the netlist, the SPEF and the reports. A top's scripts or
+waivers written against ``lateen_dfe``'s names need that prefix.
+
+The first-pass views were read back against ``lateen_dfe4.v``: 160 pins in
+the LEF and in the Liberty, every driver with loads annotated from the
+SPEF, each mode's SDC read without a warning, and the clock to
+``mgmt_out_tvalid`` at 456.1, 323.5 and 249.3 ps in the slow, typical and
+fast view. Written twice, the nine text views were equal byte for byte, and
+the flattened SDCs keep every exception of their sources (views, ``make
+views-check``, ``make views-repeat``, ``make sdc-exceptions``).
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lateen_dfe``
+     - ``lateen_dfe4``, first pass
+     - Source
+   * - Outline
+     - 232.74 x 118.53 um
+     - 251.64 x 127.98 um
+     - views, LEF
+   * - ``VDD`` / ``VSS`` straps on M9
+     - 13 / 13
+     - 14 / 15
+     - views, LEF
+   * - Latest ``dsp_clk`` / ``conv_clk`` insertion at SS with the pin
+       driver, limit 420 ps
+     - 367.3 / 358.6 ps
+     - 406.3 / 382.3 ps
+     - reports, ``clock.txt``
+   * - ``dsp_clk`` / ``conv_clk`` skew at SS, limit 80 ps
+     - 65.0 / 17.2 ps
+     - 74.3 / 18.6 ps
+     - reports, ``clock.txt``
+   * - Block clock gates on ``dsp_clk`` / ``conv_clk`` / ``mgmt_clk``
+     - 161 / 17 / 15
+     - 200 / 17 / 19
+     - reports, ``clock.txt``
+   * - Gate clock pins at SS on ``dsp_clk``
+     - 206.9 to 290.1 ps
+     - 222.1 to 314.3 ps
+     - reports, ``clock.txt``
+   * - Clock-gating slack, setup at SS / hold at FF
+     - +142.1 / +83.0 ps
+     - +124.8 / +71.8 ps
+     - ``make gating-slack``
+   * - Setup WNS at SS, every mode
+     - +35.6 ps
+     - +22.5 ps
+     - reports, ``signoff.txt``
+   * - Worst hold at FF in func and capture / in shift
+     - +13.7 / +13.1 ps
+     - +11.4 / +2.2 ps
+     - reports, ``signoff.txt``
+   * - Power on the workload at TT, cells / SRAMs / block
+     - 21.3 / 56.7 / 78.0 mW
+     - 26.4 / 64.8 / 91.2 mW
+     - reports, ``signoff.txt``
+   * - Current at 0.70 V, block
+     - 111.4 mA
+     - 130.3 mA
+     - reports, ``signoff.txt``
+   * - Static drop ``VDD`` / ``VSS``, limit 3%
+     - 0.93% / 0.87%
+     - 0.96% (6.71 mV) / 0.85% (5.93 mV)
+     - reports, ``signoff.txt``
+   * - Scan flops, dsp chains
+     - 14,396, 2,061 or 2,062 each
+     - 17,289, 2,622 each
+     - views, scan chain description
+
+The ``VDD`` straps stand as in ``lateen_dfe``, 1.6 um wide at a 17.28 um
+pitch from x = 8.28 um. Each ``VSS`` strap is 2.6 um west of a ``VDD``
+strap, and one more stands at x = 247.6 um near the east edge. The worst
+drop is at the first coefficient SRAM on ``VDD``
+(``u_dfe.u_engine.g_coef[0].u_coef.u_macro``) and at the first delay line
+on ``VSS`` (``u_dfe.u_engine.u_dline0.u_macro``).
+
+Pins of the four-carrier block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins stand on the same edges and layers as in ``lateen_dfe``. Positions
+are along the edge from the south-west corner (first pass, views, LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``test_si[7:0]``
+     - south
+     - M5
+     - 2.2 to 2.9
+   * - ``dsp_clk``, ``conv_clk``, ``mgmt_clk``, ``scan_clk``, the three
+       resets, ``test_mode``, ``test_trigger``
+     - south
+     - M5
+     - 23.7 to 25.6
+   * - ``test_so[7:0]``, ``test_se``
+     - south
+     - M5
+     - 30.9 to 32.1
+   * - ``conv_in_i[15:0]``, ``conv_in_q[15:0]``
+     - east
+     - M4
+     - 8.3 to 45.1
+   * - ``conv_out_i[15:0]``, ``conv_out_q[15:0]``
+     - east
+     - M4
+     - 88.9 to 103.8
+   * - ``mgmt_in_*``, ``mgmt_out_*``
+     - north
+     - M5
+     - 163.6 to 173.9
+
+The management pins lie about 18 um further east than in ``lateen_dfe``,
+over the management unit, which the wider engine pushes east. The flow
+places them within 60% to 83% of the core width (the block's own setup), so
+their exact positions move with the released layout.
+
+Clocks of the four-carrier block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clock insertion from the pin, rising edge at a 20 ps input transition, earliest / latest in ps (first pass, views)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+     - TT
+   * - ``dsp_clk``
+     - 31.0 / 379.2
+     - 19.9 / 226.5
+     - 24.3 / 280.0
+   * - ``conv_clk``
+     - 30.3 / 356.9
+     - 19.5 / 219.9
+     - 23.8 / 269.4
+   * - ``mgmt_clk``
+     - 29.9 / 289.8
+     - 19.3 / 174.2
+     - 23.5 / 214.9
+
+The latest figures are 10 to 37 ps later than in ``lateen_dfe``, because the
+``dsp_clk`` tree reaches 13,120 register and SRAM clock pins and the larger
+outline lengthens every tree. The earliest are the controllers' own flops,
+as before. With the pin driver the ``dsp_clk`` tree leaves only 13.7 ps of
+the 420 ps insertion limit and 5.7 ps of the 80 ps skew limit at SS (What
+differs), so a top that budgets the block's latency should expect the
+released figures to move by some picoseconds.
+
+Test of the four-carrier block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modes, the tester's settings and the 5 ns chain budgets are those of
+``lateen_dfe``. The chains keep their ports and domains:
+
+.. list-table:: Chains (first pass, views, scan chain description)
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length
+     - Inverting
+   * - 0 to 4 (``test_si[4:0]``, ``test_so[4:0]``)
+     - dsp
+     - 2,622 each
+     - none
+   * - 5, 6
+     - conv
+     - 1,494, 1,495
+     - 6
+   * - 7
+     - mgmt
+     - 1,190
+     - none
+
+Register order and polarity change with every layout, so tester patterns
+must be generated from the released description.
+
+The scan input ports hold the least hold margin of the block. Sign-off gives
++2.2 ps at FF in shift, and the router's timer -0.9 ps from ``test_si[1]``
+to ``u_dfe.u_engine.g_coef[0].u_lane.g_part[0].preadd[11]`` (reports,
+``signoff.txt`` and ``timing.txt``). Both count the minimum input delay of
+0 ps from the mean ``scan_clk`` arrival at the registers. Until the released
+layout repairs these ends with more margin, a top must deliver ``test_si``
+no earlier than that budget, and should time the chain inputs flat from
+the shift SDC.
+
+Limitations of the four-carrier block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The limitations of ``lateen_dfe`` hold for it as well (Known
+  limitations). With the conv domain held in reset, coefficient loads were
+  again answered in 914 ns (run 022).
+- The block is not released. Its views, digests and reports are not kept
+  in the repository yet, and its sign-off configuration lists no
+  ``[[rebuilt]]`` view, so a whole sign-off does not yet compare rebuilt
+  views with kept ones.
+- The ``dsp_clk`` insertion and skew and the scan input hold are thin on the
+  first pass (What differs, Test of the four-carrier block).
+- Six mutants survive at four carriers, each for a reason that no bench run
+  within the specification can change (run 022).
