@@ -1,8 +1,9 @@
 # HOLD MARGINS
-# Each repair aims past zero by the most hold slack that its wire model was seen to lose at FF against the
-# extracted layout. The first layout lost up to 11.8 ps from global routes to sign-off's timing (test_si[1])
-# and 8.8 ps from the router's extraction to sign-off (test_si[0]), both on scan input ports (specification,
-# four-carrier block).
-set hold_margin_tree 19.2           ;# ps, placement parasitics
-set hold_margin_route 11.8          ;# ps, global-route parasitics
-set hold_margin_eco 8.8             ;# ps, extracted parasitics
+# Each repair aims past zero by the most hold slack that its wire model was seen to lose at FF against
+# sign-off's timing of the extracted layout (specification, four-carrier block). The scan input ports lose up
+# to 21.8 ps from the placement estimate, over their long nets from the south-west corner, and are left to the
+# route repair, whose global routes read them within 0.1 ps of sign-off. The tree margin follows the other
+# classes.
+set hold_margin_tree 13.0           ;# ps, placement parasitics, a coefficient SRAM write input
+set hold_margin_route 12.2          ;# ps, global-route parasitics, a coefficient SRAM write input
+set hold_margin_eco 3.1             ;# ps, extracted parasitics, a delay-line write input
