@@ -803,44 +803,57 @@ Hold is repaired three times, each time on a different wire model: at the
 tree stage on placement parasitics, at the route stage on global-route
 parasitics, and in an ECO on the extracted SPEF. Each repair aims past zero
 by a margin, which must cover the hold slack that its model overstates
-against the extracted layout. The loss is measured at FF with the layout's
-merged constraints on a final layout, where the same netlist is timed under
-all three models (``make hold-loss``). Only endpoints whose figure in the
-repair's model is under 30 ps count, since the repair sets those, and the
-others keep their excess.
+against sign-off. The loss is measured at FF with the layout's merged
+constraints on a final layout, where the same netlist is timed under all
+three models and compared endpoint by endpoint with sign-off's own hold
+slack (``make hold-loss`` with ``HOLD_LOSS_SIGNOFF``). Only endpoints whose
+figure in the repair's model is under 30 ps count, since the repair sets
+those, and the others keep their excess.
+
+Port delays count from a reference register near the mean clock arrival,
+which the SDC picks from the arrivals as they stand when it is read. Each
+repair therefore reads the constraints once its own wire model is in place,
+as sign-off reads them after extraction. Up to release 1.2 the flow read
+them before any parasitics, so the reference register was picked on a tree
+without wires and sat up to 1.8 ps off the mean at FF. That error showed
+as a loss at the scan input ports, and one such port end set the tree
+margin of 19.2 ps in release 1.1. Read after the wire model, a session with
+both corners loaded and a session of FF alone give the same slack at every
+port end.
 
 .. list-table::
    :header-rows: 1
 
    * - Repair
      - Wire model
-     - Worst loss, release 1.1
-     - Worst loss, first 1.2 layout
-     - Margin
+     - Worst loss to sign-off, release 1.2 layout
+     - Margin, 1.2
+     - Margin, 1.3
    * - Tree stage
      - placement estimate
-     - 19.2 ps (``test_si[2]``, a port)
-     - 10.4 ps (a data end)
+     - 11.7 ps (a coefficient SRAM write input)
      - 19.2 ps
+     - 11.7 ps
    * - Route stage
      - global route
-     - 10.1 ps (``test_si[3]``, a port)
-     - 7.3 ps (an SI link)
+     - 10.0 ps (an SI link)
      - 10.7 ps
+     - 10.0 ps
    * - ECO
      - extracted SPEF
-     - 0.6 ps (router's timer to sign-off, ``func`` at FF)
-     - not measured
+     - 3.3 ps (a data input)
      - 0.6 ps
+     - 3.3 ps
 
-The route-stage margin adds the ECO's 0.6 ps, because its repair is the
-last one before sign-off. The classes are test ports, SRAM inputs,
-crossings between controller domains (timed on ``scan_clk`` through two
-trees in ``shift``), SI links and other data ends. The router's own padding
-of ends that already meet the margin is turned off, because the margin
-holds the measured loss. The loss is measured again on every released
-layout, and a class whose loss exceeds its repair's margin raises that
-margin.
+The losses were read on release 1.2's final layout with the constraints
+read on each model. The scan ports lose 0.7, 7.3 and 2.5 ps, and set no
+margin. The classes are test ports, SRAM inputs, crossings between
+controller domains (timed on ``scan_clk`` through two trees in ``shift``),
+SI links and other data ends. The router's own padding of ends that
+already meet the margin is turned off, because the margin holds the
+measured loss. The loss is measured again on every released layout, and a
+class whose loss exceeds its repair's margin raises that margin. The
+margins of each block stand in its ECO settings.
 
 Power
 ~~~~~
@@ -856,6 +869,27 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
 power.
+
+Flow files
+~~~~~~~~~~
+
+The layout flow is a make-driven set of Tcl stage scripts (floorplan,
+placement, tree, route, final, and an ECO round) with the procedures that
+every block uses. Each block has four files of its own under
+``flow/BLOCK``, which the shared settings read after the platform's, in
+this order:
+
+- setup: the top module and the instance prefix of the released names;
+- floorplan: the outline inputs, the channels and strips, each SRAM by
+  instance with its site and orientation, the controllers' fence, the tap
+  pitch and the management pins' span;
+- clock: the trunk's root buffer and repeater pitch, the tree buffers,
+  skew bound and clustering, the scan order's tolerance on the tree, and
+  the SRAM clock pins' early target with their own buffers;
+- ECO: the hold margin of each repair.
+
+Each value of a block stands once, in one of its files. The floorplan stage
+refuses an SRAM of the netlist without a site, and a site without an SRAM.
 
 RTL freeze
 ----------
