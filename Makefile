@@ -45,7 +45,7 @@ endef
 
 .PHONY: help all synth synth-sweep equiv equiv-placed equiv-final equiv-final-bad equiv-release equiv-release-bad lint sim early ci ci-bench signoff model clean-synth FORCE
 .PHONY: cell-models controller-sim reset-x scan-sim scan-sim-placed clock-check clock-split targets-check own-checks own-checks-bad
-.PHONY: controller-sim-bad reset-x-bad scan-sim-bad scan-sim-placed-bad clock-check-bad targets-check-bad
+.PHONY: controller-sim-bad reset-x-bad scan-sim-bad scan-sim-placed-bad clock-check-bad clock-split-bad targets-check-bad
 .PHONY: gating-test gating-test-bad
 FORCE:
 
@@ -73,7 +73,8 @@ help:
 	@echo "make ci              what CI runs"
 	@echo "make signoff         full sign-off on the final layout, then equiv-final and own-checks"
 	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree and layout targets"
-	@echo "make clock-split     clock insertion by stage (controller, trunk, fan-out) and SRAM clock advance"
+	@echo "make clock-split     clock insertion by stage and by tree segment, and SRAM clock advance"
+	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
 	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
@@ -455,24 +456,39 @@ clock-check:
 	@grep -h 'limits:' $(CLOCK_LOGS) | sort -u
 	@! grep -L 'CLOCK CHECK PASS' $(CLOCK_LOGS) | grep . || { echo "clock check failed"; exit 1; }
 
-# Insertion of the latest and earliest sink split into controller, trunk and fan-out, with the SRAM pins' advance.
+# Insertion of the latest and earliest sink split into controller, trunk and fan-out, then segment by segment
+# (trunk, root buffer, tree levels, clock gate, gated levels, SRAM buffer, leaf), with the SRAM pins' advance.
 CLOCK_SPLIT_DIR  ?= $(CHECK_DIR)/clock_split
-CLOCK_SPLIT_RUNS := func_SS capture_SS func_FF capture_FF
-CLOCK_SPLIT_LOGS := $(foreach run,$(CLOCK_SPLIT_RUNS),$(CLOCK_SPLIT_DIR)/$(run).log)
+CLOCK_SPLIT_RUNS ?= func_SS capture_SS func_FF capture_FF
+CLOCK_SPLIT_LOGS  = $(foreach run,$(CLOCK_SPLIT_RUNS),$(CLOCK_SPLIT_DIR)/$(run).log)
 
 $(CLOCK_SPLIT_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	@mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	  $(PNR) -no_init -exit -threads 1 scripts/clock_split.tcl > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
 
 clock-split:
-	$(call need_files,$(FINAL_ODB) $(FINAL_SPEF))
+	$(call need_files,$(FINAL_NETLIST) $(FINAL_SPEF))
 	@$(MAKE) --no-print-directory $(CLOCK_SPLIT_LOGS)
+	@! grep -L 'CLOCK SPLIT DONE' $(CLOCK_SPLIT_LOGS) | grep . || \
+	  { grep -h -e 'clock split:' -e 'CLOCK SPLIT FAIL' $(CLOCK_SPLIT_LOGS); echo "clock split failed"; exit 1; }
 	@grep -h -m1 '^mode ' $(firstword $(CLOCK_SPLIT_LOGS))
 	@grep -hE '^(func|capture) ' $(CLOCK_SPLIT_LOGS)
+	@grep -h -m1 '^segment mode' $(firstword $(CLOCK_SPLIT_LOGS))
+	@grep -hE '^segment (func|capture) ' $(CLOCK_SPLIT_LOGS)
 	@grep -h '^sram' $(CLOCK_SPLIT_LOGS)
-	@! grep -L 'CLOCK SPLIT DONE' $(CLOCK_SPLIT_LOGS) | grep . || { echo "clock split failed"; exit 1; }
+
+# The bad input is the final SPEF without the nets of the dsp_clk tree, which reads cleanly but leaves the
+# tree's wires unannotated.
+CLOCK_SPLIT_BAD := $(CHECK_DIR)/clock_split_unannotated
+clock-split-bad:
+	$(call need_files,$(FINAL_NETLIST) $(FINAL_SPEF))
+	@mkdir -p $(CLOCK_SPLIT_BAD)
+	$(PYTHON) tests/cases/clock_split_unannotated/generate.py --spef $(FINAL_SPEF) --out $(CLOCK_SPLIT_BAD)/5_final.spef
+	$(MAKE) --no-print-directory clock-split FINAL_SPEF=$(CLOCK_SPLIT_BAD)/5_final.spef CLOCK_SPLIT_DIR=$(CLOCK_SPLIT_BAD) \
+	  CLOCK_SPLIT_RUNS=func_SS; test $$? -ne 0 && grep -q 'no parasitics on the net' $(CLOCK_SPLIT_BAD)/func_SS.log \
+	  && echo "refused as it must be"
 
 # Two bad inputs: limits below the measured figures, and one engine register clocked from the pin.
 clock-check-bad:

@@ -1,23 +1,15 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
-source $::env(FLOW_ROOT)/flow/names.tcl
+set session_netlist $::env(CLOCK_NETLIST)
+set session_spef $::env(CLOCK_SPEF)
+source [file join [file dirname [info script]] mode_session.tcl]
 
-# LIBRARIES
-source [file join [file dirname [info script]] corner_libraries.tcl]
-
-# DESIGN
-read_db $::env(CLOCK_ODB)
-read_spef $::env(CLOCK_SPEF)
-set clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+# In capture the scan gates are held closed by case analysis, which the timer does not carry through the
+# gate cell. Their clock arcs are cut so that every sink is timed from its functional clock.
 if {$mode eq "capture"} {
     set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
 }
 sta::find_timing_cmd 1
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # A pin behind a clock gate held open by case analysis sees only the falling edge, so its arrival is taken
 # from that edge, less half the period, as in the clock tree check.
@@ -34,19 +26,6 @@ proc pin_arrival {pin} {
         set shift [expr {[get_property [get_clocks $clock] period] / 2.0}]
     }
     return [expr {[$path arrival] * 1e12 - $shift}]
-}
-
-# Stages by the instance that drives a wire or holds a cell arc. The controller ends at its clock combiner,
-# the trunk at the tree builder's root buffer.
-proc stage_of {pin domain} {
-    set instance [$pin instance]
-    if {$instance eq "NULL" || [get_full_name $instance] eq "" || [string match ${::instance_prefix}u_ctrl_* [get_full_name $instance]]} {
-        return controller
-    }
-    if {[string match ${domain}_trunk_buf* [get_full_name $instance]]} {
-        return trunk
-    }
-    return fanout
 }
 
 # SINKS
@@ -76,10 +55,102 @@ foreach pin [lsort -unique $pins] {
     dict lappend sinks $clock [list [pin_arrival $pin] $name $pin]
 }
 
+# SEGMENTS
+# The controller runs from the port to its clock combiner's output and the trunk over the flow's own
+# repeaters. Every buffer of the tree builder is a level of its own, counted from the root buffer and again
+# behind a block clock gate. A cell arc counts to the segment of its cell, a wire to that of its driver, and
+# the last wire, into the sink's pin, is the leaf.
+proc segment_label {instance domain} {
+    upvar level level gated_level gated_level
+    set name [get_full_name $instance]
+    if {$name eq "" || [string match ${::instance_prefix}u_ctrl_* $name]} {
+        return controller
+    }
+    if {[string match ${domain}_trunk_buf* $name]} {
+        return trunk
+    }
+    if {[string match sram_clkbuf* $name]} {
+        return "SRAM buffer"
+    }
+    if {[string match ICG* [get_property $instance ref_name]]} {
+        set gated_level 0
+        return "clock gate"
+    }
+    if {$gated_level >= 0} {
+        incr gated_level
+        return "gated level $gated_level"
+    }
+    incr level
+    return [expr {$level == 0 ? "root buffer" : "level $level"}]
+}
+
+proc fanout {pin} {
+    return [llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+}
+
+# Returns a list of segments {label cell_ps wire_ps arrival_ps cells fanout} from the port to the sink.
+proc split_path {sink_pin domain} {
+    set path_pins [lreverse [[sink_path $sink_pin] pins]]
+    set level -1
+    set gated_level -1
+    set labels {}
+    set segments [dict create]
+    set label_of [dict create]
+    set previous ""
+    set previous_arrival 0.0
+    set last [expr {[llength $path_pins] - 1}]
+    for {set index 0} {$index <= $last} {incr index} {
+        set pin [lindex $path_pins $index]
+        set arrival [pin_arrival $pin]
+        set delay [expr {$arrival - $previous_arrival}]
+        set instance [$pin instance]
+        if {$previous eq ""} {
+            set label controller
+            set part wire
+        } elseif {$instance ne "NULL" && [$previous instance] eq $instance} {
+            set label [segment_label $instance $domain]
+            dict set label_of [get_full_name $instance] $label
+            set part cell
+        } else {
+            if {![sta::parasitics_annotated $previous [sta::cmd_scene]]} {
+                error "clock split: no parasitics on the net that [get_full_name $previous] drives"
+            }
+            set driver [expr {[$previous instance] eq "NULL" ? "" : [get_full_name [$previous instance]]}]
+            if {$index == $last} {
+                set label leaf
+            } elseif {[dict exists $label_of $driver]} {
+                set label [dict get $label_of $driver]
+            } else {
+                set label controller
+            }
+            set part wire
+        }
+        if {![dict exists $segments $label]} {
+            lappend labels $label
+            dict set segments $label [dict create cell 0.0 wire 0.0 arrival 0.0 cells {} fanout 0]
+        }
+        dict set segments $label $part [expr {[dict get $segments $label $part] + $delay}]
+        dict set segments $label arrival $arrival
+        if {$part eq "cell"} {
+            dict set segments $label cells [concat [dict get $segments $label cells] [list [get_full_name $instance]]]
+            dict set segments $label fanout [fanout $pin]
+        }
+        set previous $pin
+        set previous_arrival $arrival
+    }
+    return [lmap label $labels {
+        set segment [dict get $segments $label]
+        list $label [dict get $segment cell] [dict get $segment wire] [dict get $segment arrival] \
+            [dict get $segment cells] [dict get $segment fanout]
+    }]
+}
+
 # SPLIT OF THE LATEST AND EARLIEST SINK
-# A cell arc counts to the stage of its cell, a wire to the stage of its driver.
+# One summary line a sink (controller, trunk and the fan-out behind it), then one line a segment, with the
+# arrival at the segment's end and the fan-out of its last cell.
 puts [format "%-8s %-3s %-9s %-8s %7s %13s %13s %13s  %s" mode corner clock sink total \
     "controller" "trunk" "fan-out" "trunk buffers, fan-out cells, sink"]
+set segment_lines {}
 foreach clock {dsp_clk conv_clk} {
     if {![dict exists $sinks $clock]} {
         puts "CLOCK SPLIT FAIL $clock reaches no sink"
@@ -87,68 +158,64 @@ foreach clock {dsp_clk conv_clk} {
     }
     set domain [lindex [split $clock _] 0]
     set ordered [lsort -real -index 0 [dict get $sinks $clock]]
-    foreach {label entry} [list latest [lindex $ordered end] earliest [lindex $ordered 0]] {
+    foreach {kind entry} [list latest [lindex $ordered end] earliest [lindex $ordered 0]] {
         lassign $entry total sink sink_pin
-        set path [sink_path $sink_pin]
-        set sums [dict create controller {0.0 0.0} trunk {0.0 0.0} fanout {0.0 0.0}]
-        set counts [dict create controller 0 trunk 0 fanout 0]
-        set previous ""
-        set previous_arrival 0.0
-        foreach pin [lreverse [$path pins]] {
-            set arrival [pin_arrival $pin]
-            set delay [expr {$arrival - $previous_arrival}]
-            if {$previous eq ""} {
-                dict set sums controller [list 0.0 $arrival]
-            } elseif {[$pin instance] ne "NULL" && [$previous instance] eq [$pin instance]} {
-                set stage [stage_of $pin $domain]
-                lassign [dict get $sums $stage] cell wire
-                dict set sums $stage [list [expr {$cell + $delay}] $wire]
-                dict incr counts $stage
-            } else {
-                set stage [stage_of $previous $domain]
-                lassign [dict get $sums $stage] cell wire
-                dict set sums $stage [list $cell [expr {$wire + $delay}]]
-            }
-            set previous $pin
-            set previous_arrival $arrival
-        }
-        set columns {}
+        set segments [split_path $sink_pin $domain]
+        set sums [dict create controller {0.0 0.0 0} trunk {0.0 0.0 0} fanout {0.0 0.0 0}]
         set check 0.0
-        foreach stage {controller trunk fanout} {
-            lassign [dict get $sums $stage] cell wire
-            lappend columns [format "%5.1f + %5.1f" $cell $wire]
+        foreach segment $segments {
+            lassign $segment label cell wire arrival cells fanout
+            set stage [expr {$label in {controller trunk} ? $label : "fanout"}]
+            lassign [dict get $sums $stage] stage_cell stage_wire stage_count
+            dict set sums $stage [list [expr {$stage_cell + $cell}] [expr {$stage_wire + $wire}] \
+                [expr {$stage_count + [llength $cells]}]]
             set check [expr {$check + $cell + $wire}]
+            set last_cell [expr {[llength $cells] > 0 ? [lindex $cells end] : "-"}]
+            lappend segment_lines [format "segment %-8s %-3s %-9s %-8s %-15s %6.1f %6.1f %6.1f %7.1f %3s  %s" \
+                $mode $corner $clock $kind $label $cell $wire [expr {$cell + $wire}] $arrival \
+                [expr {[llength $cells] > 0 ? $fanout : ""}] $last_cell]
         }
         if {abs($check - $total) > 0.5} {
-            puts [format "CLOCK SPLIT FAIL %s stages add to %.1f ps, sink arrival %.1f ps" $clock $check $total]
+            puts [format "CLOCK SPLIT FAIL %s segments add to %.1f ps, sink arrival %.1f ps" $clock $check $total]
             exit 1
         }
-        puts [format "%-8s %-3s %-9s %-8s %7.1f %s  %d, %d, %s" $mode $corner $clock $label $total [join $columns " "] \
-            [dict get $counts trunk] [dict get $counts fanout] $sink]
+        set columns [lmap stage {controller trunk fanout} {
+            lassign [dict get $sums $stage] cell wire
+            format "%5.1f + %5.1f" $cell $wire
+        }]
+        puts [format "%-8s %-3s %-9s %-8s %7.1f %s  %d, %d, %s" $mode $corner $clock $kind $total [join $columns " "] \
+            [lindex [dict get $sums trunk] 2] [lindex [dict get $sums fanout] 2] $sink]
     }
 }
 puts "stage figures are cells + wire, in ps"
+puts [format "segment %-8s %-3s %-9s %-8s %-15s %6s %6s %6s %7s %3s  %s" mode corner clock sink segment \
+    cells wire sum "at end" fo "last cell"]
+puts [join $segment_lines \n]
 
 # SRAM CLOCK PINS
-# Each SRAM is meant to be clocked 30 to 50 ps ahead of the mean register arrival of its clock.
+# Each SRAM is meant to be clocked 30 to 50 ps ahead of the mean register arrival of its clock. Its own
+# buffer hangs on a tree net, whose driver and other loads are given.
 foreach clock [lsort [dict keys $sinks]] {
     set sum 0.0
     set count 0
     set memories {}
     foreach entry [dict get $sinks $clock] {
-        lassign $entry arrival name
+        lassign $entry arrival name pin
         if {[string match */clk $name]} {
-            lappend memories [list $name $arrival]
+            lappend memories [list $name $arrival $pin]
         } else {
             set sum [expr {$sum + $arrival}]
             incr count
         }
     }
+    set mean [expr {$sum / $count}]
     foreach memory [lsort -index 0 $memories] {
-        lassign $memory name arrival
-        set mean [expr {$sum / $count}]
-        puts [format "sram %-8s %-3s %-9s %-40s %6.1f ps, %5.1f ps ahead of the mean register arrival %.1f ps" \
-            $mode $corner $clock $name $arrival [expr {$mean - $arrival}] $mean]
+        lassign $memory name arrival pin
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set feed [get_pins -of_objects $buffer -filter "direction == input"]
+        set feed_driver [get_pins -of_objects [get_nets -of_objects $feed] -filter "direction == output"]
+        puts [format "sram %-8s %-3s %-9s %-40s %6.1f ps, %5.1f ps ahead of the mean register arrival %.1f ps, fed from %s with %d loads" \
+            $mode $corner $clock $name $arrival [expr {$mean - $arrival}] $mean [get_full_name $feed_driver] [fanout $feed_driver]]
     }
 }
 puts "CLOCK SPLIT DONE $mode $corner"
