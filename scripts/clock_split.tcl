@@ -69,6 +69,9 @@ proc segment_label {instance domain} {
     if {[string match ${domain}_trunk_buf* $name]} {
         return trunk
     }
+    if {[string match sram_feedbuf* $name]} {
+        return "SRAM feed"
+    }
     if {[string match sram_clkbuf* $name]} {
         return "SRAM buffer"
     }
@@ -194,7 +197,7 @@ puts [join $segment_lines \n]
 
 # SRAM CLOCK PINS
 # Each SRAM is meant to be clocked 30 to 50 ps ahead of the mean register arrival of its clock. Its own
-# buffer hangs on a tree net, whose driver and other loads are given.
+# buffer hangs on a tree net, directly or behind a feed buffer, and that net's driver and load count are given.
 foreach clock [lsort [dict keys $sinks]] {
     set sum 0.0
     set count 0
@@ -214,6 +217,10 @@ foreach clock [lsort [dict keys $sinks]] {
         set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
         set feed [get_pins -of_objects $buffer -filter "direction == input"]
         set feed_driver [get_pins -of_objects [get_nets -of_objects $feed] -filter "direction == output"]
+        if {[string match sram_feedbuf* [get_full_name [get_cells -of_objects $feed_driver]]]} {
+            set feed [get_pins -of_objects [get_cells -of_objects $feed_driver] -filter "direction == input"]
+            set feed_driver [get_pins -of_objects [get_nets -of_objects $feed] -filter "direction == output"]
+        }
         puts [format "sram %-8s %-3s %-9s %-40s %6.1f ps, %5.1f ps ahead of the mean register arrival %.1f ps, fed from %s with %d loads" \
             $mode $corner $clock $name $arrival [expr {$mean - $arrival}] $mean [get_full_name $feed_driver] [fanout $feed_driver]]
     }
