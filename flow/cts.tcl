@@ -230,7 +230,8 @@ proc mean_register_arrival {domain} {
 }
 
 lassign $sram_clock_advance least_advance most_advance
-set target [expr {[mean_register_arrival dsp] - ($least_advance + $most_advance) / 2.0 - $sram_buffer_delay}]
+set feed_delay [expr {$sram_feed_buffer eq "" ? 0.0 : $sram_feed_delay}]
+set target [expr {[mean_register_arrival dsp] - ($least_advance + $most_advance) / 2.0 - $sram_buffer_delay - $feed_delay}]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_buffers {}
 set index 0
@@ -262,10 +263,23 @@ foreach {iterm old_net} $sram_clocks {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block sram_clk$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  # The way from the tree to the SRAM's buffer can be long. Hung on a tree net, its wire slows every register
+  # below that net, which was balanced without it. A feed buffer beside the tree buffer takes that wire off the
+  # net, and the SRAM's own buffer stays at the pin, where the placement estimate of its arrival holds.
+  set hook $buffer
+  if {$sram_feed_buffer ne ""} {
+    set hook [odb::dbInst_create $block [[ord::get_db] findMaster $sram_feed_buffer] sram_feedbuf$index]
+    $hook setLocation {*}[$best getLocation]
+    $hook setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block sram_feed$index]
+    $feed_net setSigType CLOCK
+    [$hook findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+  }
+  [$hook findITerm A] connect [[$best findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend sram_buffers $buffer $iterm
+  lappend sram_buffers $buffer $iterm $hook
   incr index
 }
 
@@ -274,13 +288,13 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set mean [mean_register_arrival dsp]
   set moved 0
-  foreach {buffer iterm} $sram_buffers {
+  foreach {buffer iterm hook} $sram_buffers {
     set advance [expr {$mean - [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]}]
-    set feed [[$buffer findITerm A] getNet]
+    set feed [[$hook findITerm A] getNet]
     set parent [[$feed getFirstOutput] getInst]
     if {$advance < $least_advance && [lsearch -exact $tree_drivers $parent] >= 0} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+      [$hook findITerm A] disconnect
+      [$hook findITerm A] connect [[$parent findITerm A] getNet]
       incr moved
     }
   }
@@ -304,7 +318,7 @@ check_placement -verbose
 estimate_parasitics -placement
 set mean [mean_register_arrival dsp]
 set middle [expr {($least_advance + $most_advance) / 2.0}]
-foreach {buffer iterm} $sram_buffers {
+foreach {buffer iterm hook} $sram_buffers {
   set pin [get_pins [[$iterm getInst] getName]/clk]
   set best_master ""
   set best_error 1e12

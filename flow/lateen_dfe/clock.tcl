@@ -19,3 +19,5 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set sram_buffer_delay 44            ;# ps, with 25 fF of SRAM clock pin to drive
 set sram_feed_reach 60.0
+set sram_feed_buffer ""             ;# no cell beside the tree, so each SRAM buffer hangs on its tree net
+set sram_feed_delay 0.0

@@ -19,3 +19,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set sram_buffer_delay 44            ;# ps, with 25 fF of SRAM clock pin to drive
 set sram_feed_reach 60.0
+# Five SRAMs hung their feed wires, 25 to 55 um, on one tree net, whose eight clock gates then came 15 ps
+# late and held the latest registers. A BUFx8 beside the tree buffer drives each way instead, and its delay
+# is taken off the SRAM buffers' target arrival.
+set sram_feed_buffer BUFx8_ASAP7_75t_L
+set sram_feed_delay 30.0            ;# ps, the tree's BUFx8 cells at fan-out 1 to 4 at SS
