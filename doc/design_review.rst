@@ -398,3 +398,51 @@ The reader proposed a fades spacing of 96 frames for K2. It was not taken,
 because the spacing must follow from the case length, the window and the
 generator's settling time rather than from a number that was not checked
 against the generator.
+
+Closure of the four-carrier block
+---------------------------------
+
+The closure of ``lateen_dfe4`` changed the layout flow that both blocks
+share and the tree of ``lateen_dfe4``. Each change answers a report, named
+in the row. The RTL and the constraints are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - C1
+     - The port delays count from a reference register that the SDC picks
+       from the clock arrivals as they stand when it is read. The route
+       stage, the ECO and the hold loss measurement read the SDC before any
+       parasitics, so the register was picked on a tree without wires. On
+       ``lateen_dfe4`` ``test_si[1]`` then read +0.88 ps at FF where a
+       session on the same SPEF with the SDC read after it reads -0.91 ps,
+       and the measured losses at the scan ports (27.7, 7.7 and 9.0 ps in
+       run 022's hold loss report) exceeded every margin. In release 1.1
+       one such port end set the tree margin of 19.2 ps, which 728 of
+       release 1.2's 1,164 hold buffers served.
+     - medium
+     - Each repair and report reads the SDC once its own wire model is in
+       place, and ``make hold-loss`` reads it once for each model. The
+       margins of both blocks are set again from losses read that way, on
+       the final layouts of releases 1.2 and run 022. ``lateen_dfe`` is
+       laid out again with its unchanged netlist and constraints.
+     - ``make hold-loss`` with the sign-off run on each final layout, and
+       the whole sign-off of both blocks.
+   * - C2
+     - Five SRAM feed wires of 25 to 55 um hang on one leaf net of the
+       ``dsp_clk`` tree of ``lateen_dfe4``, which also feeds eight clock
+       gates of carrier 1's decimator. Their registers become the latest
+       of the clock, and insertion at SS reaches 406.3 ps against the
+       limit of 420 ps (run 021).
+     - medium
+     - In ``lateen_dfe4`` a BUFx8 beside the feeding tree buffer drives the
+       way to each SRAM's own buffer, which stays at the SRAM's clock pin.
+       ``lateen_dfe`` keeps its tree.
+     - ``make clock-check`` and ``make clock-split`` on the final layout,
+       and sign-off's clocks check.

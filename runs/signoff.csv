@@ -2,19 +2,19 @@ name,figure,value
 lateen_dfe,bench_coef_load_held_ns,914
 lateen_dfe,bench_coef_load_ns,862
 lateen_dfe,bench_samples_per_conv_cycle,1
-lateen_dfe,cell_area_um2,11457.8
+lateen_dfe,cell_area_um2,11414.1
 lateen_dfe,core_area_um2,26087.8
 lateen_dfe,die_area_um2,27586.7
 lateen_dfe,excepted_endpoints,1107
 lateen_dfe,exceptions,32
-lateen_dfe,hold_slack_ns,0.013082
+lateen_dfe,hold_slack_ns,0.007174
 lateen_dfe,max_delays_ns,6.93872
 lateen_dfe,period_ns,0.90422
-lateen_dfe,power_mw,77.9884
-lateen_dfe,setup_slack_ns,0.035583
+lateen_dfe,power_mw,77.9575
+lateen_dfe,setup_slack_ns,0.036625
 lateen_dfe,synth_cells,64668
 lateen_dfe,timed_endpoints,88297
-lateen_dfe,wire_length_um,342552
+lateen_dfe,wire_length_um,342293
 lateen_dfe4,bench_coef_load_held_ns,914
 lateen_dfe4,bench_coef_load_ns,862
 lateen_dfe4,bench_samples_per_conv_cycle,1
