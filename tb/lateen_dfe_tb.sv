@@ -1031,9 +1031,10 @@ module lateen_dfe_tb;
 
     // the live filters are untouched
     clean_restart();
+    load_case("rounding", "expect", "", "");
     release_conv();
     find_latency(0);
-    compare(0, WARMUP, 3000, "workload after the conv reset");
+    compare(0, WARMUP, 3000, "rounding case after the conv reset");
   endtask
 
   task automatic test_review();

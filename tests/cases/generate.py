@@ -205,10 +205,7 @@ def fades_spacing(carriers):
     return spacing
 
 
-def workload(carriers):
-    length = 8192
-    centres = WORKLOAD_CENTRES[carriers]
-    conv_i, conv_q = multicarrier(length, WORKLOAD_BANDS[carriers], seed=1)
+def workload_setup(carriers):
     management = lm.Management(carriers)
     script = Script(management)
     script.add(lm.OP_READ, lm.REG_ID, [1])
@@ -216,13 +213,23 @@ def workload(carriers):
         load(script, carrier, 0, WIDE, both=True)
     tracking = WORKLOAD_TRACKING[carriers]
     limits = WORKLOAD_LIMITS[carriers]
-    for carrier, centre in enumerate(centres):
+    for carrier, centre in enumerate(WORKLOAD_CENTRES[carriers]):
         configure(script, carrier, True, centre, track=tracking[carrier], shift=18,
                   limit=limits[carrier], fade_limit=40)
     script.add(lm.OP_WRITE, lm.REG_SCAN_CTRL, [1, SCAN_THRESHOLD])
     script.add(lm.OP_READ, lm.carrier_register(0, 0), [4])
     for carrier in range(RELEASED_CARRIERS, carriers):
         script.add(lm.OP_READ, lm.carrier_register(carrier, 0), [4])
+    return management, script
+
+
+def workload_stimulus(carriers):
+    return multicarrier(8192, WORKLOAD_BANDS[carriers], seed=1)
+
+
+def workload(carriers):
+    conv_i, conv_q = workload_stimulus(carriers)
+    management, script = workload_setup(carriers)
     script.write("workload_setup")
 
     result = lm.run_datapath(conv_i, conv_q, management.carrier_configs())
@@ -264,6 +271,50 @@ def workload(carriers):
     scan.expect(lm.OP_READ, lm.REG_SCAN_STATUS, [1], [(count << 16) | 1])
     scan.write("workload_scan")
     return result, powers, count
+
+
+# ROUNDING
+# The conv_held run compares samples 512 to 2999 of this case after its dsp restart. It has the
+# workload's bands and setup at another seed, one where an HB3 sum lies one below its half-way
+# point while its -5653 taps add up to an even number, and where that sum one higher changes
+# conv_out. A low bit of the inner taps' partial sum held at one shows only there.
+ROUNDING_SEEDS = {3: 162, 4: 280}
+ROUNDING_COMPARED = (512, 3000)
+
+
+def rounding_stimulus(carriers):
+    return multicarrier(8192, WORKLOAD_BANDS[carriers], seed=ROUNDING_SEEDS[carriers])
+
+
+def hb3_raised(words):
+    """conv_out from the tx words with each such HB3 sum raised by one."""
+    taps = lm.H2[0::2]
+    columns = []
+    for column in range(2):
+        values = [word[column] for word in words]
+        z1 = lm.halfband_interpolate(values, lm.H2, 15, 18)
+        for m in range(len(values)):
+            window = [values[m - j] if m >= j else 0 for j in range(len(taps))]
+            total = sum(tap * value for tap, value in zip(taps, window))
+            if total % (1 << 15) == (1 << 14) - 1 and (window[4] + window[7]) % 2 == 0:
+                z1[2 * m] = lm.round_shift(total + 1, 15, 18)
+        columns.append(lm.halfband_interpolate(z1, lm.H1, 11, 16))
+    return list(zip(*columns))
+
+
+def rounding(carriers):
+    conv_i, conv_q = rounding_stimulus(carriers)
+    management, _ = workload_setup(carriers)
+    result = lm.run_datapath(conv_i, conv_q, management.carrier_configs())
+    write_samples("rounding_stim.hex", zip(conv_i, conv_q))
+    write_samples("rounding_expect.hex", result["conv_out"])
+
+    first, last = ROUNDING_COMPARED
+    raised = hb3_raised(result["tx"])
+    moved = [i for i in range(first, last) if raised[i] != result["conv_out"][i]]
+    if not moved:
+        raise ValueError("no HB3 sum one below half-way moves conv_out among the compared samples")
+    return moved
 
 
 def adjacent(carriers):
@@ -468,11 +519,13 @@ def main():
     fade(carriers)
     rails = saturate(carriers)
     fades(carriers)
+    moved = rounding(carriers)
     active = sum(1 for p in powers[:128] if p > SCAN_THRESHOLD)
     print(f"workload: {len(workload_result['conv_out'])} output samples, "
           f"{len(powers)} scanner blocks, {active} above threshold, "
           f"{sweep_count} active bins in the first sweep")
     print(f"saturate: tx words at the rails (high, low) I {rails['i']} Q {rails['q']}")
+    print(f"rounding: an HB3 sum one higher moves conv_out at samples {moved}")
     print("coefficients WIDE", WIDE)
 
 
