@@ -41,6 +41,12 @@ module lateen_dfe_tb;
   localparam int RESTART_WINDOW = 1600;
   localparam int RESTART_COMPARE = 600;
   localparam int RX_FIFO_WORDS = 8;
+  // conv_held cuts the stream at these conv_clk cycles, each in mid-frame, so that a word more or
+  // less through the crossing leaves the last frame before the cut the same
+  localparam int CUT_STEPS [2] = '{2192, 3200};
+  localparam int CUT_FIRST [2] = '{542, 793};     // first candidate count of arrivals before a cut
+  localparam int CUT_CANDIDATES = 8;
+  localparam int CUT_WINDOW = 400;
   localparam int LAST = NUM_CARRIERS - 1;
   // Checks of one carrier address carrier 0 at three carriers and the added carrier 3 at four.
   localparam int FOCUS = (NUM_CARRIERS > 3) ? LAST : 0;
@@ -221,6 +227,7 @@ module lateen_dfe_tb;
   logic [31:0] expect_c [SAMPLES];
   logic [31:0] fade_windows [WINDOW_WORDS];
   logic [31:0] restart_windows [RESTART_CANDIDATES * RESTART_WINDOW];
+  logic [31:0] cut_windows [2 * CUT_CANDIDATES * CUT_WINDOW];
   logic [33:0] script [SCRIPT_WORDS];
   logic [33:0] script_reply [SCRIPT_WORDS];
 
@@ -995,9 +1002,52 @@ module lateen_dfe_tb;
     compare(1, WARMUP, 3000, "preset 0 after dsp reset, restored half");
   endtask
 
+  // After a conv reset alone the carrier paths go on from the arrivals they have had. conv_out
+  // must follow the model for one of the candidate counts of arrivals before the cut, and the
+  // parity of the last frame started before it is returned.
+  task automatic check_cut(input int cut, input string label, output int parity);
+    int base;
+    int count;
+    bit good;
+    wait_conv_step(CUT_WINDOW + latency + 33);
+    for (int c = 0; c < CUT_CANDIDATES; c++) begin
+      base = (cut * CUT_CANDIDATES + c) * CUT_WINDOW;
+      for (int shift = latency - 8; shift <= latency + 32; shift++) begin
+        good = 1'b1;
+        for (int i = 0; i < CUT_WINDOW; i++) begin
+          if (observed[i + shift] !== cut_windows[base + i]) begin
+            good = 1'b0;
+            break;
+          end
+        end
+        if (good) begin
+          count = CUT_FIRST[cut] + c;
+          parity = ((count - 4) / 4) % 2;
+          $display("%s: %0d arrivals before the cut, frame %0d last, latency %0d", label, count,
+                   (count - 4) / 4, shift);
+          return;
+        end
+      end
+    end
+    parity = -1;
+    fail($sformatf("%s: conv_out follows the model for no count of arrivals from %0d to %0d",
+                   label, CUT_FIRST[cut], CUT_FIRST[cut] + CUT_CANDIDATES - 1));
+  endtask
+
+  task automatic wait_cut(input int cut);
+    if (conv_step > CUT_STEPS[cut]) begin
+      fail($sformatf("conv reset %0d late, at conv_clk cycle %0d", cut, conv_step));
+    end
+    wait_conv_step(CUT_STEPS[cut]);
+    random_phase();
+    hold_conv();
+  endtask
+
   task automatic test_conv_held();
     real start;
+    int parity [2];
     load_case("workload", "expect", "", "");
+    $readmemh({CASES, "conv_restart_windows.hex"}, cut_windows);
     power_on(100.0);
     run_script("workload_setup");
     release_conv();
@@ -1005,8 +1055,7 @@ module lateen_dfe_tb;
     compare(0, WARMUP, 2048, "workload before the conv reset");
 
     // hold the conv domain mid-traffic
-    random_phase();
-    hold_conv();
+    wait_cut(0);
     check_conv_out_zero(64, "conv reset");
     read_registers(REG_RESET_STATE, 1);
     if (reply[1][1] !== 1'b1) begin
@@ -1029,12 +1078,27 @@ module lateen_dfe_tb;
     end
     check_conv_out_zero(16, "conv reset, after the load");
 
+    // the carrier paths go on from where the stream stopped
+    release_conv();
+    check_cut(0, "workload after a conv reset alone", parity[0]);
+
     // the live filters are untouched
     clean_restart();
     load_case("rounding", "expect", "", "");
     release_conv();
     find_latency(0);
     compare(0, WARMUP, 3000, "rounding case after the conv reset");
+
+    // A frame's output waits two frames for its strobe, and across a cut the next frame's
+    // output lands first. The second cut, at the shortest reset, follows a frame of the other
+    // parity.
+    wait_cut(1);
+    #(RESET_NS);
+    release_conv();
+    check_cut(1, "rounding case after a short conv reset", parity[1]);
+    if (parity[0] >= 0 && parity[0] == parity[1]) begin
+      fail("both conv resets followed frames of one parity");
+    end
   endtask
 
   task automatic test_review();

@@ -24,6 +24,15 @@ DC_COEFFICIENTS = {
 }
 
 
+# The conv_held run resets the conv domain alone twice: in the workload, and in the rounding case
+# after a dsp restart. The carrier paths then go on from the arrivals they have had, and how many
+# came before each cut is left to the crossing, so the output from the release on is given for
+# each count from CUT_FIRST on.
+CUT_FIRST = (542, 793)
+CUT_CANDIDATES = 8
+CUT_WINDOW = 400
+
+
 def restart(carriers):
     # The carriers sit at DC with tracking off, so the dsp-side reset values
     # differ from the configuration only in the enable bits, which gate the sum
@@ -65,7 +74,22 @@ def restart(carriers):
     cases.write_samples("restart_windows.hex", windows)
 
 
+def conv_restarts(carriers):
+    management, _ = cases.workload_setup(carriers)
+    configs = management.carrier_configs()
+    stimuli = (cases.workload_stimulus(carriers), cases.rounding_stimulus(carriers))
+    windows = []
+    for (conv_i, conv_q), first in zip(stimuli, CUT_FIRST):
+        arrivals = lm.rx_front(conv_i, conv_q)
+        for count in range(first, first + CUT_CANDIDATES):
+            span = arrivals[:count] + arrivals[:CUT_WINDOW // 4 + 16]
+            paths = [lm.carrier_path(span, config) for config in configs]
+            windows += lm.tx_back(lm.carrier_sum(paths, configs)[count:])[:CUT_WINDOW]
+    cases.write_samples("conv_restart_windows.hex", windows)
+
+
 if __name__ == "__main__":
     arguments = cases.parse_arguments("Writes the restart case from the reference model.")
     cases.configure_output(arguments.carriers, arguments.out, COMMAND)
     restart(arguments.carriers)
+    conv_restarts(arguments.carriers)
