@@ -18,16 +18,16 @@ lateen_dfe,wire_length_um,342293
 lateen_dfe4,bench_coef_load_held_ns,914
 lateen_dfe4,bench_coef_load_ns,862
 lateen_dfe4,bench_samples_per_conv_cycle,1
-lateen_dfe4,cell_area_um2,13901.1
+lateen_dfe4,cell_area_um2,13896.4
 lateen_dfe4,core_area_um2,30583.6
 lateen_dfe4,die_area_um2,32204.9
 lateen_dfe4,excepted_endpoints,1175
 lateen_dfe4,exceptions,32
-lateen_dfe4,hold_slack_ns,0.002201
+lateen_dfe4,hold_slack_ns,0.002296
 lateen_dfe4,max_delays_ns,6.93872
 lateen_dfe4,period_ns,0.90422
-lateen_dfe4,power_mw,91.2364
-lateen_dfe4,setup_slack_ns,0.022496
+lateen_dfe4,power_mw,91.2193
+lateen_dfe4,setup_slack_ns,0.025321
 lateen_dfe4,synth_cells,78494
 lateen_dfe4,timed_endpoints,106123
-lateen_dfe4,wire_length_um,430396
+lateen_dfe4,wire_length_um,431080

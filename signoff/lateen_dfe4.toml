@@ -26,6 +26,28 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# Hand-off views: each committed file against the one that make release-views (make views) builds.
+[[rebuilt]]
+committed = "release/lateen_dfe4/views/lateen_dfe4.lef"
+built = "build/lateen_dfe4/views/lateen_dfe4.lef"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/views/lateen_dfe4_*.lib"
+built = "build/lateen_dfe4/views/lateen_dfe4_*.lib"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/views/lateen_dfe4_*.sdc"
+built = "build/lateen_dfe4/views/lateen_dfe4_*.sdc"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/views/lateen_dfe4_scan_chains.txt"
+built = "build/lateen_dfe4/views/lateen_dfe4_scan_chains.txt"
+
+# The netlist, GDS, SPEF and final DEF are judged by their SHA-256, since they are built and never committed.
+[[rebuilt]]
+committed = "release/lateen_dfe4/views/lateen_dfe4.sha256"
+built = "build/lateen_dfe4/views/lateen_dfe4.sha256"
+
 [[inserted]]
 hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
