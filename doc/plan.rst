@@ -939,7 +939,7 @@ Floorplan
 ~~~~~~~~~
 
 The floorplan is the three-carrier one on the larger core, built by the
-same script. The delay lines face each other across the pre-add channel at
+same stage script from the block's own floorplan file. The delay lines face each other across the pre-add channel at
 the north-west. The four coefficient SRAMs stand under them in two facing
 pairs, ``u_coef0`` with ``u_coef1`` and ``u_coef2`` with ``u_coef3``, each
 pair across the blenders of its two lanes. The column is the same 102.8 um
@@ -956,10 +956,26 @@ Clock budget
 
 The trunks and trees are built as at three carriers. On the larger outline
 the ``dsp_clk`` tree reaches 13,120 register and SRAM clock pins through
-236 block clock gates, against 10,316 sinks and 193 gates, and its latest
-gated registers sit one or two fan-out cells deeper. The split for the
-latest sink at SS in ``func`` and ``capture`` (``make clock-split``, run
-021):
+236 block clock gates, against 10,316 sinks and 193 gates. Against
+release 1.2 the first layouts read 39 ps more insertion on ``dsp_clk``
+(406.3 ps at SS, run 021), which split by segment as follows (``make
+clock-split``, run 025):
+
+- about 24 ps from one more tree level. The root stands in the middle of a
+  larger core and drives two buffers that fan out to seven branches, where
+  release 1.2's root drove its six branches itself;
+- about 13 ps from the SRAM feeds. Five SRAMs hung their feed wires, 25 to
+  55 um, on one leaf net that also feeds eight clock gates of carrier 1's
+  decimator, whose registers then came last;
+- 3 ps from the trunk. The gates' placement adds nothing (97.7 ps from a
+  gate's pin to its latest register, against 97.4 ps).
+
+In this block each SRAM's own clock buffer therefore stays at its clock
+pin, and a BUFx8 placed beside the tree buffer that feeds it drives the way
+there, so that the tree net carries only that cell's input. The buffer's
+30 ps come off the SRAM buffers' target arrival. The extra level stays,
+since the tree builder chooses it. The split for the latest sink at SS in
+``func`` and ``capture`` on the closed layout (run 027):
 
 .. list-table::
    :header-rows: 1
@@ -967,38 +983,32 @@ latest sink at SS in ``func`` and ``capture`` (``make clock-split``, run
    * - Clock
      - Controller
      - Trunk
-     - Fan-out
+     - Tree and gate
      - Insertion
-     - Margin
+     - Skew
    * - ``dsp_clk``
      - 66.2 ps
-     - 66.0 ps (2 buffers)
-     - 274.1 ps (8 cells)
-     - 406.3 ps
-     - 13.7 ps
+     - 66.1 ps (2 buffers)
+     - 256.0 ps (root, 4 levels, gate, 2 gated levels)
+     - 388.3 ps
+     - 55.1 ps
    * - ``conv_clk``
      - 66.5 ps
-     - 128.3 ps (4 buffers)
-     - 187.5 ps (6 cells)
-     - 382.3 ps
-     - 37.7 ps
+     - 127.2 ps (4 buffers)
+     - 186.9 ps (root, 5 levels)
+     - 380.6 ps
+     - 18.6 ps
 
-The trunks grow little, because the root of each tree moves with the centre
-of its sinks. The fan-out takes the 35 ps more on ``dsp_clk``. Skew over
-registers and SRAM clock pins is 74.3 ps on ``dsp_clk`` at SS, from the
-power map's clock pin at 332.0 ps (43.6 ps ahead of the mean register
-arrival) to the latest gated register, and 18.6 ps on ``conv_clk``. All
-seven SRAMs hang off the same tree levels and lie 32.1 to 43.6 ps ahead of
-the registers. The first layout (run 020) read 394.5 ps and 64.7 ps on
-``dsp_clk``, so the insertion and skew margins of this block are thin and
-move with placement.
+The seven SRAM clock pins lie 36.1 to 42.0 ps ahead of the mean register
+arrival at SS.
 
 Hold margins
 ~~~~~~~~~~~~
 
-The tree, route and ECO repairs keep their wire models. Measured on the
-first layout (``make hold-loss`` with the sign-off run, run 020), the worst
-loss at FF from each model to sign-off's own timing was:
+The tree, route and ECO repairs keep their wire models, and each reads the
+constraints once its model is in place (Hold margins, above). The margins
+of this block come from the losses of run 022's final layout read that
+way, against that layout's sign-off (run 024):
 
 .. list-table::
    :header-rows: 1
@@ -1009,27 +1019,26 @@ loss at FF from each model to sign-off's own timing was:
      - Margin
    * - Tree stage
      - placement estimate
-     - 12.9 ps (a delay-line write input)
-     - 19.2 ps
+     - 13.0 ps (a coefficient SRAM write input), and 21.8 ps at the scan
+       input ports
+     - 13.0 ps
    * - Route stage
      - global route
-     - 11.8 ps (``test_si[1]``, a port)
-     - 11.8 ps
+     - 12.2 ps (a coefficient SRAM write input)
+     - 12.2 ps
    * - ECO
      - extracted SPEF
-     - 8.8 ps (``test_si[0]``, a port)
-     - 8.8 ps
+     - 3.1 ps (a delay-line write input)
+     - 3.1 ps
 
-The route and ECO margins rise to the measured loss, and the tree margin
-stays. On the layout built with them (run 022) the worst losses were
-27.7 ps from placement (``test_si[1]``), 12.2 ps from global routes (a
-coefficient SRAM input) and 9.0 ps from the router's extraction
-(``test_si[0]``), each over its margin. Sign-off still passed, with
-+2.2 ps at the worst port end. The losses are taken per endpoint straight to sign-off's timing,
-not summed from two worst cases on different endpoints. Scan input ports
-lose the most: their input delay counts from a register near the mean
-clock arrival, which the flow's sessions with both corners read about 4 ps
-apart from a session of FF alone, and their ends lie on late leaves.
+The scan input ports run long nets from the south-west pins to their first
+flops (130 um for ``test_si[1]``), which the placement estimate reads slow.
+The route repair's global routes read them within 0.1 ps of sign-off, so
+the tree margin follows the other classes and leaves those ends to the
+route repair. On the closed layout (run 027) the ports lose 8.3, 2.8 and
+3.3 ps, the tree margin holds, and one coefficient SRAM write input loses
+14.4 ps from its global routes, 2.2 ps past the route margin. The block's
+worst hold, +2.3 ps at FF, stands on that SRAM's write inputs.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1042,7 +1051,7 @@ the four-carrier workload at TT the block draws 91.2 mW: 26.4 mW in its
 cells (5.6 mW clock, 11.1 mW sequential, 9.7 mW combinational) against
 21.3 mW at three carriers, and 64.8 mW in the SRAMs' own views. The
 static drop is 0.96% (6.7 mV) on VDD, at the first coefficient SRAM, and
-0.85% on VSS (run 021). The SRAM figures rest on typical-only views and are
+0.85% on VSS (run 021, and the same in run 027). The SRAM figures rest on typical-only views and are
 estimates.
 
 Scan chains
