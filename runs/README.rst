@@ -226,6 +226,42 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,458
+   * - 024
+     - ``d913310``
+     - both blocks rebuilt byte for byte with per-block flow files; hold loss read with the constraints on each model
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 025
+     - ``101109b``
+     - ``lateen_dfe4`` with SRAM feed buffers, three trials, GDS, sign-off timing only
+     - +28.2
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - not recorded
+   * - 026
+     - ``50b1a92``
+     - ``lateen_dfe`` laid out again, GDS, whole sign-off, figures recorded
+     - +36.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 11,414
+   * - 027
+     - ``101109b``
+     - ``lateen_dfe4`` closed, GDS, whole sign-off (SIGNOFF PASS), figures recorded
+     - +25.3
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 13,896
 
 Records:
 
@@ -275,3 +311,13 @@ Records:
 - ``023-three-carrier-rebuild.rst``: ``lateen_dfe`` rebuilt from a clean
   checkout after the shared scripts changed, to the released netlist and
   layout, and signed off with the release bars.
+- ``024-flow-files-and-port-reference.rst``: each block's own flow files,
+  rebuilt byte for byte, and the port delays' reference register read
+  before the wire model, with the hold losses read again and the margins.
+- ``025-four-carrier-clock-tree.rst``: the ``dsp_clk`` tree of
+  ``lateen_dfe4`` split by segment against release 1.2, where its extra
+  39 ps come from, and three trials on the SRAM feeds.
+- ``026-three-carrier-1.3-signoff.rst``: ``lateen_dfe`` laid out again on
+  the new margins and signed off, with its hold loss measured again.
+- ``027-four-carrier-closure.rst``: ``lateen_dfe4`` closed and signed off,
+  with its hold loss, clock split and DRC draws.

@@ -28,71 +28,67 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.2, commit `4e4f1e3`. Its RTL, constraints and
-synthesized netlist are those of release 1.1, and the RTL stays frozen at
-`af8f297`. The scan chains are ordered again on the built clock tree, and
-each hold repair has its own margin, derived from the loss of its wire
-model (specification, Scan order and Hold margins). The hold buffers fell
-from 6,677 to 1,164. Run 017 gave **SIGNOFF PASS** on its layout (final
-DEF `a580b0899af0`, 29 checks passed, 5 not applicable), with the final
-netlist proved equal to the RTL and the project's own checks passing. Run
-018 rebuilt `4e4f1e3` from a clean checkout to the same netlist and
-layout, confirmed every digest and gave **SIGNOFF PASS** with the release
-bars (30 passed, 4 not applicable).
+The current release is 1.3, commit RELCOMMIT. It holds two blocks: `lateen_dfe` at three
+carriers and `lateen_dfe4` at four. Both keep the RTL frozen at `af8f297`
+and the constraints of release 1.2, and `lateen_dfe` keeps its synthesized
+netlist (`2e3cb316`). Each layout repair now reads the constraints once its
+wire model is in place, which moved the scan ports' reference register to
+where sign-off reads it, and the hold margins were set again per block
+(specification, Hold margins). `lateen_dfe` was therefore laid out again
+(final DEF `f0b79e20f081`, 572 hold buffers against 1,164), and
+`lateen_dfe4` was closed with SRAM feed buffers on its `dsp_clk` tree
+(final DEF `218451adadc8`). Run 026 signed off `lateen_dfe` (28 checks
+passed; `rebuilt` failed only until the new views were committed, then 9 of
+9) and run 027 gave **SIGNOFF PASS** on `lateen_dfe4` (29 passed, 5 not
+applicable), each with the final netlist proved equal to the RTL and the
+project's own checks passing. RELEASERUNS
 
-To build release 1.2, check out `4e4f1e3` and run `make signoff`. The
-netlist, GDS and SPEF then stand in `build/views`, and `sha256sum -c
-release/views/lateen_dfe.sha256`, run from the project's root, shows that
-they are the released ones. Since `4e4f1e3`, main has added the records
-of the release run, one global-route setup for the route stage, the hold
-margin measurement and the congestion picture, and the four-carrier block
-`lateen_dfe4` through its first full pass. The shared scripts and checks
-now read each block's top module and instance prefix from its setup, and
-the bench takes the carrier count from a define. Run 023 rebuilt
-`lateen_dfe` from a clean checkout of `b3c7cca` to the released netlist
-(`2e3cb316`) and layout (final DEF `a580b0899af0`), with all five digests
-confirmed, and gave **SIGNOFF PASS** with the release bars (30 passed,
-4 not applicable), the final netlist equivalent and the own checks
-passing. The previous releases are 1.1 (`af8f297`, clock
-gating) and 1.0.1 (`77d019d`).
+To build release 1.3, check out RELCOMMIT and run `make signoff` for
+`lateen_dfe`, or `make signoff BLOCK=lateen_dfe4` for the four-carrier
+block. The netlist, GDS and SPEF then stand in `build/views` (or
+`build/lateen_dfe4/views`), and `sha256sum -c
+release/views/lateen_dfe.sha256` (or
+`release/lateen_dfe4/views/lateen_dfe4.sha256`), run from the project's
+root, shows that they are the released ones. MAINSINCE The previous releases are 1.2
+(`4e4f1e3`, scan order and hold margins), 1.1 (`af8f297`, clock gating) and
+1.0.1 (`77d019d`). What changed from 1.2, with both blocks' figures side by
+side, stands in `doc/release-1.3.rst`.
 
-The figures below come from run 017, at commit `5af4bba`, and run 018 at
-`4e4f1e3` gave the same. Release 1.1's
-figures stand in `doc/release-1.1.rst`, and the two are set side by side
-in `doc/release-1.2.rst`.
+The figures below are `lateen_dfe`'s, from run 026 at commit `50b1a92`
+(bench, coverage and mutants recorded again at `0e31625`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 017 (`5af4bba`), bench |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,164 (release 1.1: 6,677) | 017 (`5af4bba`), own check |
-| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, and no more than release 1.1's 21.49 | 21.29 mW (clock 4.38, sequential 9.05, combinational 7.85) | 017 (`5af4bba`) |
-| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,457.8 um2 (71,483 cells) | 017 (`5af4bba`) |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +35.6 ps (func, capture), +758.3 ps (shift) | 017 (`5af4bba`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +13.1 ps (FF, shift), +13.7 ps (FF, func and capture) | 017 (`5af4bba`) |
-| Clock-gating slack at the gate enables | ≥ 0 | +142.1 ps setup at SS, +83.0 ps hold at FF | 017 (`5af4bba`), `make gating-slack` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps, and no later than release 1.1's 369.3 / 359.5 ps | 367.3 / 358.6 ps | 017 (`5af4bba`), own check |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 65.0 / 17.2 ps | 017 (`5af4bba`), own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.3 to 48.4 ps | 017 (`5af4bba`), `make clock-split` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 017 (`5af4bba`) |
-| SLVT share | ≤ 28% of cells | 1.2% (875 of 71,483) | 017 (`5af4bba`), own check |
-| Starting utilization | 54% | 54.0% | 017 (`5af4bba`) |
-| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 017 (`5af4bba`) |
-| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 017 (`5af4bba`) |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 017 (`5af4bba`) |
-| DRC, LVS, router violations | clean | 0 in three draws of 58 windows each, pass, 0 | 017 (`5af4bba`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent | 017 (`5af4bba`), `make equiv-final` |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 026 (`50b1a92`), bench |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 572: placement 13, tree 537, route 22; 228 only for a margin (release 1.2: 1,164) | 026 (`50b1a92`), own check, `make hold-trace` |
+| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, and no more than release 1.1's 21.49 | 21.26 mW (clock 4.38, sequential 9.05, combinational 7.82) | 026 (`50b1a92`) |
+| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,414.1 um2 (70,891 cells) | 026 (`50b1a92`) |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +36.6 ps (func, capture), +758.3 ps (shift) | 026 (`50b1a92`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +7.6 ps (FF, shift), +7.2 ps (FF, func and capture, `mgmt_in_tdata[8]`) | 026 (`50b1a92`) |
+| Clock-gating slack at the gate enables | ≥ 0 | +138.1 ps setup at SS, +83.7 ps hold at FF | 026 (`50b1a92`), `make gating-slack` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps, and no later than release 1.1's 369.3 / 359.5 ps | 367.4 / 359.1 ps | 026 (`50b1a92`), own check |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 64.7 / 17.3 ps | 026 (`50b1a92`), own check |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.4 to 48.1 ps | 026 (`50b1a92`), `make clock-split` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 026 (`50b1a92`) |
+| SLVT share | ≤ 28% of cells | 1.2% (875 of 70,891) | 026 (`50b1a92`), own check |
+| Starting utilization | 54% | 54.0% | 026 (`50b1a92`) |
+| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 026 (`50b1a92`) |
+| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 026 (`50b1a92`) |
+| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 026 (`50b1a92`) |
+| DRC, LVS, router violations | clean | DRC3ROW, pass, 0 | 026 (`50b1a92`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent | 026 (`50b1a92`), `make equiv-final` |
 | Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 017 (`5af4bba`) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 017 (`5af4bba`) |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 017 (`5af4bba`), own check |
-| Scan shift | all 8 chains, on the final and the placed netlist | pass | 017 (`5af4bba`), own check |
-| Four-state reset | no unknown control output | pass (RTL and netlist) | 017 (`5af4bba`), own check |
-| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 017 (`5af4bba`) |
+| Coverage, lines / branches | ≥ 90% | COV3ROW | 0e31625 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | MUT3ROW | 0e31625 |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 026 (`50b1a92`), own check |
+| Scan shift | all 8 chains, on the final and the placed netlist | pass | 026 (`50b1a92`), own check |
+| Four-state reset | no unknown control output | pass (RTL and netlist) | 026 (`50b1a92`), own check |
+| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 026 (`50b1a92`) |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
-(`release/reports/timing.txt`: +11.9 ps in shift and +13.8 ps in func at
-FF), and run 017 says where the difference comes from.
+(`release/reports/timing.txt`), and run 017 says where the difference
+comes from.
 
 The sign-off command reports five checks as not applicable:
 
@@ -102,10 +98,10 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (run 017). Run 018 compared them, 18 of 18 within tolerance.
+  them (runs 026 and 027). RECORDROW
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in run 017.
+as in CI. It passed in runs 026 and 027.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist (`make controller-timed`), and
@@ -125,12 +121,9 @@ as a block of its own beside `lateen_dfe` (specification, Four-carrier
 block). Its top module has the ports of `lateen_dfe` and holds one
 instance, `u_dfe`, of it with `NUM_CARRIERS` = 4. Seven SRAMs stand in
 the three-carrier floorplan on a larger outline: a core of
-247.32 x 123.66 um and a die of 251.64 x 127.98 um (32,204.9 um2) at 54%
-starting utilization (run 019). That die area is to join the locked limits
-as the block's die goal. The block is not released yet. Its first full pass, on final DEF `945599156921`, is runs 020 to 022
-at commits `e00c5fd` to `b3c7cca`, and its own checks passed on that
-layout. Run 022 gave **SIGNOFF PASS** on it (28 passed, 6 not
-applicable) and recorded its figures.
+247.32 x 123.66 um and a die of 251.64 x 127.98 um (32,204.9 um2, the
+locked die goal being at most 32,205 um2) at 54% starting utilization (run
+019). Its hand-off views, digests and reports stand in `release/lateen_dfe4`.
 
 ![lateen_dfe4 layout](doc/lateen_dfe4/layout.png)
 
@@ -139,62 +132,69 @@ clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
 
-| Figure | `lateen_dfe` release 1.2 (run 017, `5af4bba`) | `lateen_dfe4` (run, commit) |
-|---|---|---|
-| Synthesized cells / registers | 64,668 / 14,419 | 78,494 / 17,312 (019, `e00c5fd`) |
-| Placed cells / cell area | 71,483 / 11,457.8 um2 | 86,809 / 13,901.1 um2 (021, `5ffcf94`) |
-| Setup WNS / TNS at SS, every mode | +35.6 ps / 0 | +22.5 ps / 0 (021) |
-| Worst hold, `func` and `capture`, SS / FF | +41.6 / +13.7 ps | +42.4 / +11.4 ps (021) |
-| Worst hold, `shift`, SS / FF | +35.2 / +13.1 ps | +40.3 / +2.2 ps (021) |
-| Clock-gating slack, setup SS / hold FF | +142.1 / +83.0 ps | +124.8 / +71.8 ps (021, `make gating-slack`) |
-| Port budgets, every mode and corner | met | met (021) |
-| Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 367.3 / 358.6 ps | 406.3 / 382.3 ps (021, own check) |
-| Skew `dsp_clk` / `conv_clk` at SS, limit 80 ps | 65.0 / 17.2 ps | 74.3 / 18.6 ps (021, own check) |
-| SRAM clock pins ahead of the registers, SS | 41.3 to 48.4 ps | 32.1 to 43.6 ps (021, `make clock-split`) |
-| Hold buffers: placement, tree, route | 1,164: 13, 1,150, 1 | 1,744: 11, 1,733, 0 (021, `make hold-trace`) |
-| Hold buffers by final load: SRAM, SI only, SI and logic, D only, other logic | 18, 448, 13, 421, 264 | 48, 636, 17, 776, 267 (021) |
-| Cell power on the workload at TT | 21.29 mW | 26.40 mW on four carriers (022) |
-| Static drop VDD / VSS, limit 3% | 0.93% / 0.87% | 0.96% / 0.85% (022) |
-| SLVT share, limit 28% | 1.2% | 2.0% (021, own check) |
-| Wire length | 342,552 um | 430,396 um (021) |
-| Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (6 edges over their adjusted capacity, with free tracks) (021) |
-| Routing layers, DRC, LVS | M2 to M7, 0, pass | M2 to M7, 0, pass (021) |
-| Scan shift through all 8 chains | pass | pass, dsp chains of 2,622 flops (021, own check) |
-| Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers (021) |
-| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% (022) |
-| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 28 of 30 / 16 of 20 (022) |
+| Figure | `lateen_dfe` 1.3 (run 026, `50b1a92`) | `lateen_dfe4` 1.3 (run, commit) | `lateen_dfe4` first pass (run 021 / 022) |
+|---|---|---|---|
+| Synthesized cells / registers | 64,668 / 14,419 | 78,494 / 17,312 (019, `e00c5fd`) | the same |
+| Placed cells / cell area | 70,891 / 11,414.1 um2 | 86,587 / 13,896.4 um2 (027 (`101109b`)) | 86,809 / 13,901.1 um2 |
+| Setup WNS / TNS at SS, every mode | +36.6 ps / 0 | +25.3 ps / 0 (027 (`101109b`)) | +22.5 ps / 0 |
+| Worst hold, `func` and `capture`, SS / FF | +27.2 / +7.2 ps | +34.0 / +2.3 ps (027 (`101109b`), a coefficient SRAM write input) | +42.4 / +11.4 ps |
+| Worst hold, `shift`, SS / FF | +21.7 / +7.6 ps | +34.0 / +2.3 ps (027 (`101109b`)) | +40.3 / +2.2 ps (`test_si[1]`) |
+| Worst hold at a port, FF | +12.6 ps | +11.4 ps (027 (`101109b`), `make hold-loss`) | +2.2 ps |
+| Clock-gating slack, setup SS / hold FF | +138.1 / +83.7 ps | +123.1 / +72.2 ps (027 (`101109b`), `make gating-slack`) | +124.8 / +71.8 ps |
+| Port budgets, every mode and corner | met | met (027 (`101109b`)) | met |
+| Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 367.4 / 359.1 ps | 388.3 / 380.6 ps (027 (`101109b`), own check) | 406.3 / 382.3 ps |
+| Skew `dsp_clk` / `conv_clk` at SS, limit 80 ps | 64.7 / 17.3 ps | 55.1 / 18.6 ps (027 (`101109b`), own check) | 74.3 / 18.6 ps |
+| SRAM clock pins ahead of the registers, SS | 41.4 to 48.1 ps | 36.1 to 42.0 ps (027 (`101109b`), `make clock-split`) | 32.1 to 43.6 ps |
+| Hold buffers: placement, tree, route | 572: 13, 537, 22 | 889: 11, 716, 162 (027 (`101109b`), `make hold-trace`) | 1,744: 11, 1,733, 0 |
+| Hold buffers by final load: SRAM, SI only, SI and logic, D only, other logic | 15, 85, 0, 296, 176 | 18, 185, 2, 507, 177 (027 (`101109b`)) | 48, 636, 17, 776, 267 |
+| Hold buffers that serve only a margin | 228 | 432 (027 (`101109b`)) | not counted |
+| Cell power on the workload at TT | 21.26 mW | 26.39 mW on four carriers (027 (`101109b`)) | 26.40 mW |
+| Static drop VDD / VSS, limit 3% | 0.93% / 0.87% | 0.96% / 0.85% (027 (`101109b`)) | 0.96% / 0.85% |
+| SLVT share, limit 28% | 1.2% | 1.6% (027 (`101109b`), own check) | 2.0% |
+| Wire length | 342,293 um | 431,080 um (027 (`101109b`)) | 430,396 um |
+| Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (15 edges over their adjusted capacity, with free tracks) (027 (`101109b`)) | 0 (6 edges) |
+| Routing layers, DRC, LVS | M2 to M7, DRC3SHORT, pass | M2 to M7, DRC4SHORT, pass (027 (`101109b`)) | M2 to M7, 0, pass |
+| Scan shift through all 8 chains | pass | pass, dsp chains of 2,622 flops (027 (`101109b`), own check) | pass |
+| Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers (027 (`101109b`)) | 1 |
+| Coverage, lines / branches, limit 90% | COV3ROW | COV4ROW (`0e31625`) | 97.6% / 95.0% |
+| Mutants, all / control, limits 26 of 30 / 14 of 20 | MUT3ROW | MUT4ROW (`0e31625`) | 28 of 30 / 16 of 20 |
 
-The scan input ports hold the worst hold at FF in `shift` (+1.9 ps on the
-first layout, +2.2 ps on this one). Their input delay counts from a
-register near the mean clock arrival, which the flow's repair sessions,
-with both corners loaded, read about 4 ps apart from sign-off's sessions
-of one corner, so the repair sees them above its margin (runs 020 and 021).
-The `dsp_clk` tree leaves 13.7 ps of insertion and 5.7 ps of skew to the
-limits. Both are the first items of its closure.
+The scan input ports no longer hold the block's worst hold. With the
+constraints read after each wire model, the flow's repairs see them as
+sign-off does, and they lose 8.3, 2.8 and 3.3 ps from the placement,
+global-route and extracted models (run 027). The `dsp_clk` insertion fell
+by 18 ps once the SRAM feed wires came off the leaf net of carrier 1's
+decimator gates (run 025).
 
 ## Open
 
-- `lateen_dfe4` is not signed off yet, and its die goal is not yet among
-  the locked limits. Its scan input ports hold only +2.2 ps of hold at FF
-  in `shift`, its `dsp_clk` tree only 13.7 ps of insertion and 5.7 ps of
-  skew (run 021), and six four-carrier mutants survive with their reasons
-  in run 022. Measured again on that layout, each hold repair lost a
-  little more than its margin (27.7 ps from placement against 19.2 ps,
-  12.2 against 11.8 and 9.0 against 8.8), the first on a scan input port;
-  the margins were not raised again for this pass. Its floorplan, tree and ECO run the shared scripts with the
-  values of its own setup.
-- Of the 1,164 hold buffers, 728 are needed by no sign-off mode at FF and
-  only reach a repair margin. The tree stage's margin of 19.2 ps is set by
-  one port end of release 1.1 (`test_si[2]`), while the reordered layout
-  lost at most 11.7 ps from that wire model (run 017).
+- `lateen_dfe4`'s coefficient SRAM write inputs hold only +2.3 ps of hold
+  at FF (`u_coef0` `wd_in[2]`), and the route repair's loss there was
+  14.4 ps against its margin of 12.2 ps (run 027). The worst SRAM end moved
+  by about 2 ps between layouts, and the margin was not raised for this
+  release.
+- On `lateen_dfe` one scan link lost 15.2 ps from the placement estimate
+  against the tree margin of 11.7 ps; the route repair padded it, and hold
+  is met with +7.2 ps (run 026). On both blocks the ECO margin is the
+  measured loss to 0.7 ps, and no ECO round runs.
+- `lateen_dfe4`'s `dsp_clk` tree keeps one more level than release 1.2's,
+  about 24 ps of its insertion, because the root of the larger core drives
+  two buffers that fan out to seven branches; no tree setting was tried
+  for it (run 025).
+- Four mutants of `lateen_dfe4` survive: a saturation constant of the
+  decimator that cannot be reached, carrier 2's coefficient SRAM enable
+  held on (its extra reads are never used, and the bench may not look
+  inside the design), `out_tlast` while `out_tvalid` is low (left undefined
+  by the stream), and the preset command register loaded by other
+  requests, which the prover left undecided.
 - In shift, 96 hold buffers sit on crossings between two trees on
   `scan_clk` (management requests into the dsp registers, FIFO words and
   pointers). Moving the trees' relative insertion at FF for them was not
   tried.
 - The wire length grew 2.6% from release 1.1, and its cause was not traced.
-- The gated tree is later than release 1.0's: the insertion margin at SS is
-  52.7 ps on `dsp_clk` and 61.4 ps on `conv_clk` (102.9 and 85.9 ps in
-  release 1.0).
+- The gated tree is later than release 1.0's: the insertion margin of
+  `lateen_dfe` at SS is 52.6 ps on `dsp_clk` and 60.9 ps on `conv_clk`
+  (102.9 and 85.9 ps in release 1.0).
 - The HB3 lines of the tx back (432 flops) and the management packet
   buffer (512 flops) stay ungated, because their load conditions are deep.
 - The block is 44% over the planned 50,000 cells at three carriers in
@@ -204,7 +204,7 @@ limits. Both are the first items of its closure.
   sign-off size limit (at most 1.5 times 100,000) holds.
 - The SRAMs have a typical timing view only, so paths through them, their
   power and the IR drop are estimates.
-- Two mutants survive, as in release 1.0. One is in a saturation branch
+- Two mutants of `lateen_dfe` survive, as in release 1.0. One is in a saturation branch
   that cannot be reached. The other is in the overflow event, which it
   changes only when the rx FIFO is exactly full. The overflow event cannot
   be caught within the specification's clock limits, because the dsp side
@@ -228,9 +228,8 @@ limits. Both are the first items of its closure.
   from `mgmt_rst_n` to `mgmt_in_tready`, and time the functional mode only.
   The integration notes say how a top should use them.
 - The DRC deck of the sign-off command runs on a sample of the die's
-  windows. Three draws of 58 of the 288 windows passed on this layout (run
-  017), as three did on release 1.0 (runs 005 and 007). How far the draws
-  overlap was not worked out.
+  windows. DRCOPEN How far the draws overlap was not
+  worked out.
 
 ## Documents
 
@@ -250,9 +249,13 @@ limits. Both are the first items of its closure.
   and 1.1 side by side.
 - `doc/release-1.2.rst`: the scan order and hold repair of release 1.2,
   with release 1.1 and 1.2 side by side.
-- `release/`: the text hand-off views of the released layout, the SHA-256
-  of its netlist, GDS, SPEF and final DEF, and short reports on its
-  timing, clocks, power, IR drop, DRC and LVS.
+- `doc/release-1.3.rst`: the four-carrier block and the constraints read
+  on each wire model, with both blocks beside release 1.2 and the first
+  four-carrier pass.
+- `release/`: the text hand-off views of the released `lateen_dfe`
+  layout, the SHA-256 of its netlist, GDS, SPEF and final DEF, and short
+  reports on its timing, clocks, power, IR drop, DRC and LVS;
+  `release/lateen_dfe4/` holds the same for the four-carrier block.
 - `doc/lateen_dfe4/`: the pictures of the four-carrier block's layout.
 - `runs/`: the table of runs and a record of each run that decided
   something.
@@ -275,7 +278,11 @@ design, and the floorplan check. The two blocks run side by side.
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
-block in `build/lateen_dfe4`.
+block in `build/lateen_dfe4`. The layout flow's stage scripts and settings
+are shared, and each block's own decisions stand in `flow/BLOCK/`: its
+setup (top module and instance prefix), floorplan (outline, channels, SRAM
+sites, fence, pins), clock (trunk, tree, SRAM clock pins) and ECO (hold
+margins) files (specification, Flow files).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
 views, and runs the sign-off command, the equivalence of the final netlist
@@ -300,7 +307,11 @@ model loses by class, from which the hold margins are set. With
 each model's loss to sign-off's own hold slacks. `make hold-endpoint`
 times the worst hold path into given pins at FF in one mode, in a session
 of that corner alone. Each of the first two has a `-bad` twin that must be
-refused.
+refused. `make clock-split` splits the latest and the earliest sink of each
+functional clock at every corner into the controller, the trunk, each
+tree level, the block clock gate with the levels behind it, and the leaf,
+and gives each SRAM clock pin's lead and feeding net. `make
+clock-split-bad` must refuse a SPEF without the `dsp_clk` tree's nets.
 
 `make equiv-release` checks every unit that has gained clock gates since
 release 1.0.1 (`77d019d`) against the RTL of that release, with `test_se`
