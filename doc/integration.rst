@@ -9,8 +9,7 @@ registers are clocked through block clock gates (see Clock gating), and
 since release 1.2 its scan chains follow the clock tree (see Test). The ports and
 registers are given in the interface notes (Lateen-DFE interface) and the
 function in the specification (Lateen-DFE specification). A four-carrier
-block, ``lateen_dfe4``, is to be handed over beside it (see Four-carrier
-block).
+block, ``lateen_dfe4``, is handed over beside it (see Four-carrier block).
 
 Figures below will move when the layout is rebuilt. Each one names its
 source: a run in ``runs/``, together with the project's own checks on that
@@ -476,14 +475,13 @@ clocks, modes, resets, port budgets, drivers and loads above hold for it
 unchanged, and its views are written and used as those of ``lateen_dfe``,
 derates included. This section gives what differs.
 
-The block is not released yet. Every figure in this section comes from its
-first-pass layout (final DEF ``945599156921``, runs 021 and 022) and will be
-replaced by the released layout's. Each one names its source: *views* for
-the files that ``make release-views BLOCK=lateen_dfe4`` wrote from that
-layout, *reports* for those of ``make release-reports BLOCK=lateen_dfe4``
-(the sign-off excerpts from run 022), or a run. The figures of
-``lateen_dfe`` beside them are release 1.2's, from the sections above and
-its release reports.
+Every figure in this section comes from the released layout (final DEF
+``218451adadc8``, run 027). Each one names its source: *views* for the
+files that ``make release-views BLOCK=lateen_dfe4`` wrote from that layout,
+*reports* for those of ``make release-reports BLOCK=lateen_dfe4`` (the
+sign-off excerpts from run 027), or a run. The figures of ``lateen_dfe``
+beside them are release 1.3's, from the sections above and its release
+reports.
 
 Views of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,13 +513,16 @@ starts with ``u_dfe.``, in the flattened SDCs' reference registers, the scan
 chain description, the netlist, the SPEF and the reports. A top's scripts or
 waivers written against ``lateen_dfe``'s names need that prefix.
 
-The first-pass views were read back against ``lateen_dfe4.v``: 160 pins in
-the LEF and in the Liberty, every driver with loads annotated from the
-SPEF, each mode's SDC read without a warning, and the clock to
-``mgmt_out_tvalid`` at 456.1, 323.5 and 249.3 ps in the slow, typical and
-fast view. Written twice, the nine text views were equal byte for byte, and
-the flattened SDCs keep every exception of their sources (views, ``make
-views-check``, ``make views-repeat``, ``make sdc-exceptions``).
+The views were read back against ``lateen_dfe4.v`` when sign-off built
+them, with every driver that has loads annotated from the SPEF and each
+mode's SDC read without a warning, and the flattened SDCs keep every
+exception of their sources (run 027, ``make views-check`` and ``make
+sdc-exceptions``). Read back from the kept files, the LEF and the Liberty
+have 160 pins each, and the clock to ``mgmt_out_tvalid`` takes 462.7,
+327.8 and 252.2 ps in the slow, typical and fast view (views, the abstract
+read-back of ``make views-check``). Sign-off rebuilt the layout and its
+views and found the kept views and digests in agreement with them (run
+027, rebuilt).
 
 What differs
 ~~~~~~~~~~~~
@@ -531,7 +532,7 @@ What differs
 
    * - Figure
      - ``lateen_dfe``
-     - ``lateen_dfe4``, first pass
+     - ``lateen_dfe4``
      - Source
    * - Outline
      - 232.74 x 118.53 um
@@ -543,32 +544,32 @@ What differs
      - views, LEF
    * - Latest ``dsp_clk`` / ``conv_clk`` insertion at SS with the pin
        driver, limit 420 ps
-     - 367.3 / 358.6 ps
-     - 406.3 / 382.3 ps
+     - 367.4 / 359.1 ps
+     - 388.3 / 380.6 ps
      - reports, ``clock.txt``
    * - ``dsp_clk`` / ``conv_clk`` skew at SS, limit 80 ps
-     - 65.0 / 17.2 ps
-     - 74.3 / 18.6 ps
+     - 64.7 / 17.3 ps
+     - 55.1 / 18.6 ps
      - reports, ``clock.txt``
    * - Block clock gates on ``dsp_clk`` / ``conv_clk`` / ``mgmt_clk``
      - 161 / 17 / 15
      - 200 / 17 / 19
      - reports, ``clock.txt``
    * - Gate clock pins at SS on ``dsp_clk``
-     - 206.9 to 290.1 ps
-     - 222.1 to 314.3 ps
+     - 206.9 to 289.9 ps
+     - 222.5 to 314.2 ps
      - reports, ``clock.txt``
    * - Clock-gating slack, setup at SS / hold at FF
-     - +142.1 / +83.0 ps
-     - +124.8 / +71.8 ps
-     - ``make gating-slack``
+     - +138.1 / +83.7 ps
+     - +123.1 / +72.2 ps
+     - ``make gating-slack`` (runs 026 and 027)
    * - Setup WNS at SS, every mode
-     - +35.6 ps
-     - +22.5 ps
+     - +36.6 ps
+     - +25.3 ps
      - reports, ``signoff.txt``
    * - Worst hold at FF in func and capture / in shift
-     - +13.7 / +13.1 ps
-     - +11.4 / +2.2 ps
+     - +7.2 / +7.6 ps
+     - +2.3 / +2.3 ps
      - reports, ``signoff.txt``
    * - Power on the workload at TT, cells / SRAMs / block
      - 21.3 / 56.7 / 78.0 mW
@@ -580,7 +581,7 @@ What differs
      - reports, ``signoff.txt``
    * - Static drop ``VDD`` / ``VSS``, limit 3%
      - 0.93% / 0.87%
-     - 0.96% (6.71 mV) / 0.85% (5.93 mV)
+     - 0.96% (6.7 mV) / 0.85% (5.93 mV)
      - reports, ``signoff.txt``
    * - Scan flops, dsp chains
      - 14,396, 2,061 or 2,062 each
@@ -598,7 +599,7 @@ Pins of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins stand on the same edges and layers as in ``lateen_dfe``. Positions
-are along the edge from the south-west corner (first pass, views, LEF).
+are along the edge from the south-west corner (views, LEF).
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +616,7 @@ are along the edge from the south-west corner (first pass, views, LEF).
        resets, ``test_mode``, ``test_trigger``
      - south
      - M5
-     - 23.7 to 25.6
+     - 23.7 to 25.7
    * - ``test_so[7:0]``, ``test_se``
      - south
      - M5
@@ -635,13 +636,14 @@ are along the edge from the south-west corner (first pass, views, LEF).
 
 The management pins lie about 18 um further east than in ``lateen_dfe``,
 over the management unit, which the wider engine pushes east. The flow
-places them within 60% to 83% of the core width (the block's own setup), so
-their exact positions move with the released layout.
+places them within 60% to 83% of the core width (the block's own floorplan
+settings), so their exact positions can move when the block is laid out
+again.
 
 Clocks of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Clock insertion from the pin, rising edge at a 20 ps input transition, earliest / latest in ps (first pass, views)
+.. list-table:: Clock insertion from the pin, rising edge at a 20 ps input transition, earliest / latest in ps (views)
    :header-rows: 1
 
    * - Clock
@@ -649,25 +651,24 @@ Clocks of the four-carrier block
      - FF
      - TT
    * - ``dsp_clk``
-     - 31.0 / 379.2
-     - 19.9 / 226.5
-     - 24.3 / 280.0
+     - 31.0 / 362.1
+     - 19.9 / 218.5
+     - 24.3 / 269.2
    * - ``conv_clk``
-     - 30.3 / 356.9
-     - 19.5 / 219.9
-     - 23.8 / 269.4
+     - 30.3 / 355.3
+     - 19.5 / 218.8
+     - 23.8 / 268.1
    * - ``mgmt_clk``
-     - 29.9 / 289.8
-     - 19.3 / 174.2
-     - 23.5 / 214.9
+     - 29.9 / 291.5
+     - 19.3 / 175.5
+     - 23.5 / 216.3
 
-The latest figures are 10 to 37 ps later than in ``lateen_dfe``, because the
+The latest figures are 9 to 21 ps later than in ``lateen_dfe``, because the
 ``dsp_clk`` tree reaches 13,120 register and SRAM clock pins and the larger
 outline lengthens every tree. The earliest are the controllers' own flops,
-as before. With the pin driver the ``dsp_clk`` tree leaves only 13.7 ps of
-the 420 ps insertion limit and 5.7 ps of the 80 ps skew limit at SS (What
-differs), so a top that budgets the block's latency should expect the
-released figures to move by some picoseconds.
+as before. With the pin driver the ``dsp_clk`` tree leaves 31.7 ps of the
+420 ps insertion limit and 24.9 ps of the 80 ps skew limit at SS (What
+differs).
 
 Test of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,7 +676,7 @@ Test of the four-carrier block
 The modes, the tester's settings and the 5 ns chain budgets are those of
 ``lateen_dfe``. The chains keep their ports and domains:
 
-.. list-table:: Chains (first pass, views, scan chain description)
+.. list-table:: Chains (views, scan chain description)
    :header-rows: 1
 
    * - Chains
@@ -698,26 +699,24 @@ The modes, the tester's settings and the 5 ns chain budgets are those of
 Register order and polarity change with every layout, so tester patterns
 must be generated from the released description.
 
-The scan input ports hold the least hold margin of the block. Sign-off gives
-+2.2 ps at FF in shift, and the router's timer -0.9 ps from ``test_si[1]``
-to ``u_dfe.u_engine.g_coef[0].u_lane.g_part[0].preadd[11]`` (reports,
-``signoff.txt`` and ``timing.txt``). Both count the minimum input delay of
-0 ps from the mean ``scan_clk`` arrival at the registers. Until the released
-layout repairs these ends with more margin, a top must deliver ``test_si``
-no earlier than that budget, and should time the chain inputs flat from
-the shift SDC.
+The chain inputs count their minimum input delay of 0 ps from the mean
+``scan_clk`` arrival at the registers, as in ``lateen_dfe``. The worst port
+end of the block, the chain inputs included, keeps +11.4 ps of hold slack
+at FF (run 027, hold loss). The worst hold of the block, +2.3 ps at FF in
+every mode, lies inside it, on the write data inputs of the first
+coefficient SRAM (``u_dfe.u_engine.g_coef[0].u_coef.u_macro``, least at
+``wd_in[2]``), where the router's timer gives +4.5 ps (reports,
+``signoff.txt`` and ``closing.txt``).
 
 Limitations of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The limitations of ``lateen_dfe`` hold for it as well (Known
   limitations). With the conv domain held in reset, coefficient loads were
-  again answered in 914 ns (run 022).
-- The block is not released. Its views, digests and reports are not kept
-  in the repository yet, and its sign-off configuration lists no
-  ``[[rebuilt]]`` view, so a whole sign-off does not yet compare rebuilt
-  views with kept ones.
-- The ``dsp_clk`` insertion and skew and the scan input hold are thin on the
-  first pass (What differs, Test of the four-carrier block).
+  again answered in 914 ns (run 027).
+- The hold slack on the write data inputs of the first coefficient SRAM is
+  thin, +2.3 ps at FF. The global routes lose up to 14.4 ps at one of them,
+  more than the route repair's margin of 12.2 ps, and the margin was not
+  raised for this release (run 027, hold loss).
 - Six mutants survive at four carriers, each for a reason that no bench run
   within the specification can change (run 022).
