@@ -36,9 +36,9 @@ new checks.
    * - Worst hold at FF, every mode
      - +11.4 (``func``, ``capture``), +2.2 ps (``shift``, ``test_si[1]``)
      - +2.3 ps (a coefficient SRAM write input, ``u_coef0`` ``wd_in[2]``)
-   * - Worst hold at a scan input port, FF
-     - +2.2 ps
-     - +11.4 ps (worst port end)
+   * - Worst hold from a scan input port at FF
+     - +2.2 ps (``test_si[1]``)
+     - +11.4 ps (``test_si[0]``; ``test_si[1]`` +18.2 ps)
    * - ``dsp_clk`` insertion / skew at SS
      - 406.3 / 74.3 ps
      - 388.3 / 55.1 ps

@@ -139,7 +139,7 @@ builds in its own folder under `build/`.
 | Setup WNS / TNS at SS, every mode | +36.6 ps / 0 | +25.3 ps / 0 (027 (`101109b`)) | +22.5 ps / 0 |
 | Worst hold, `func` and `capture`, SS / FF | +27.2 / +7.2 ps | +34.0 / +2.3 ps (027 (`101109b`), a coefficient SRAM write input) | +42.4 / +11.4 ps |
 | Worst hold, `shift`, SS / FF | +21.7 / +7.6 ps | +34.0 / +2.3 ps (027 (`101109b`)) | +40.3 / +2.2 ps (`test_si[1]`) |
-| Worst hold at a port, FF | +12.6 ps | +11.4 ps (027 (`101109b`), `make hold-loss`) | +2.2 ps |
+| Worst hold from a port at FF, sign-off's timing | +7.2 ps (`mgmt_in_tdata[8]`), scan inputs +16.3 ps | +11.4 ps (027 (`101109b`), `test_si[0]`), functional ports +12.4 ps | +2.2 ps (`test_si[1]`) |
 | Clock-gating slack, setup SS / hold FF | +138.1 / +83.7 ps | +123.1 / +72.2 ps (027 (`101109b`), `make gating-slack`) | +124.8 / +71.8 ps |
 | Port budgets, every mode and corner | met | met (027 (`101109b`)) | met |
 | Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 367.4 / 359.1 ps | 388.3 / 380.6 ps (027 (`101109b`), own check) | 406.3 / 382.3 ps |
