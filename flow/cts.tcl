@@ -230,8 +230,7 @@ proc mean_register_arrival {domain} {
 }
 
 lassign $sram_clock_advance least_advance most_advance
-set feed_delay [expr {$sram_feed_buffer eq "" ? 0.0 : $sram_feed_delay}]
-set target [expr {[mean_register_arrival dsp] - ($least_advance + $most_advance) / 2.0 - $sram_buffer_delay - $feed_delay}]
+set target [expr {[mean_register_arrival dsp] - ($least_advance + $most_advance) / 2.0 - $sram_buffer_delay - $sram_feed_delay}]
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_buffers {}
 set index 0
@@ -293,8 +292,13 @@ for {set round 0} {$round < 3} {incr round} {
     set feed [[$hook findITerm A] getNet]
     set parent [[$feed getFirstOutput] getInst]
     if {$advance < $least_advance && [lsearch -exact $tree_drivers $parent] >= 0} {
+      set upper [[$parent findITerm A] getNet]
       [$hook findITerm A] disconnect
-      [$hook findITerm A] connect [[$parent findITerm A] getNet]
+      [$hook findITerm A] connect $upper
+      # A feed buffer follows its new tree buffer, so its long wire stays off the tree net.
+      if {$hook ne $buffer} {
+        $hook setLocation {*}[[[$upper getFirstOutput] getInst] getLocation]
+      }
       incr moved
     }
   }

@@ -4,16 +4,12 @@ source $::env(FLOW_ROOT)/flow/setup.tcl
 set macro_power {fakeram7_64x256 9e-3 fakeram7_256x32 5e-3}   ;# W
 
 open_stage 4_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 # HAND-OFF VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db 5_final.odb
 write_def 5_final.def
 write_verilog 5_final.v
-write_sdc 5_final.sdc
 
 # GDS
 set lef_files_for_gds [lindex $lef_files 0]
@@ -35,6 +31,7 @@ exec $::env(KLAYOUT) -zz -r $::env(FLOW_ROOT)/flow/gds_merge.py \
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef 5_final.spef
 constrain_with 5_final.spef
+write_sdc 5_final.sdc
 puts "\nSLACK AFTER EXTRACTION"
 foreach clock {dsp_clk conv_clk mgmt_clk scan_clk} {
   set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -path_group $clock] 0] slack]

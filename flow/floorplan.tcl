@@ -61,6 +61,9 @@ foreach {name site orientation} $sram_sites {
   if {![dict exists $macros $full_name]} {
     error "floorplan: no SRAM $full_name in the netlist"
   }
+  if {![regexp {^(dline_west|dline_east|power_map|coef_[0-9]+)$} $site] || [dict exists $sites $site]} {
+    error "floorplan: site $site of $full_name is unknown or taken"
+  }
   dict set sites $site [list [dict get $macros $full_name] $orientation]
   dict unset macros $full_name
 }

@@ -47,16 +47,14 @@ proc set_wire_model {} {
 }
 
 # Port delays count from a reference register near the mean clock arrival, which the SDC picks from the
-# arrivals as they stand when it is read. Read before the wire model, the reference sat up to 1.8 ps off the
-# mean at FF, and hold repair at the scan input ports fell short by as much. A repair or report therefore
-# reads the SDC once its own wire model is in place, and sets the model again after it, because the SDC's
-# port loads come later.
+# arrivals as they stand when it is read. Read before any parasitics, the register was picked on a tree
+# without wires, and the scan input ports' hold at FF read about 6 ps high. A repair or report therefore
+# reads the SDC once its own wire model is in place.
 proc constrain_with {model} {
   set_parasitics $model
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  set_parasitics $model
 }
 
 # A wire model: placement or global_routing estimates, or a SPEF file.

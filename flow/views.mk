@@ -159,7 +159,8 @@ views-bad: $(VIEWS_TEXT)
 	sed '1s/$(BLOCK_TOP)_slow/$(BLOCK_TOP)_fast/' $(VIEWS_DIR)/$(BLOCK_TOP)_slow.lib > $(VIEWS_BAD_DIR)/corners/$(BLOCK_TOP)_fast.lib
 	$(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_BAD_DIR)/corners) VIEWS_CHECK=abstract $(OPENROAD) -threads $(THREADS) -no_init -exit \
 	  $(CURDIR)/flow/views_check.tcl > $(VIEWS_BAD_DIR)/corners/check.log 2>&1; status=$$?; \
-	  grep -E 'clock to|does not grow' $(VIEWS_BAD_DIR)/corners/check.log; test $$status -eq 1 && echo "refused as it must be"
+	  grep -E 'clock to|does not grow' $(VIEWS_BAD_DIR)/corners/check.log; \
+	  test $$status -eq 1 && grep -q 'does not grow' $(VIEWS_BAD_DIR)/corners/check.log && echo "refused as it must be"
 
 # RELEASE
 # Only the text views and the digests are copied. The netlist and the GDS are built, never committed.

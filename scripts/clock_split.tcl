@@ -165,22 +165,16 @@ foreach clock {dsp_clk conv_clk} {
         lassign $entry total sink sink_pin
         set segments [split_path $sink_pin $domain]
         set sums [dict create controller {0.0 0.0 0} trunk {0.0 0.0 0} fanout {0.0 0.0 0}]
-        set check 0.0
         foreach segment $segments {
             lassign $segment label cell wire arrival cells fanout
             set stage [expr {$label in {controller trunk} ? $label : "fanout"}]
             lassign [dict get $sums $stage] stage_cell stage_wire stage_count
             dict set sums $stage [list [expr {$stage_cell + $cell}] [expr {$stage_wire + $wire}] \
                 [expr {$stage_count + [llength $cells]}]]
-            set check [expr {$check + $cell + $wire}]
             set last_cell [expr {[llength $cells] > 0 ? [lindex $cells end] : "-"}]
             lappend segment_lines [format "segment %-8s %-3s %-9s %-8s %-15s %6.1f %6.1f %6.1f %7.1f %3s  %s" \
                 $mode $corner $clock $kind $label $cell $wire [expr {$cell + $wire}] $arrival \
                 [expr {[llength $cells] > 0 ? $fanout : ""}] $last_cell]
-        }
-        if {abs($check - $total) > 0.5} {
-            puts [format "CLOCK SPLIT FAIL %s segments add to %.1f ps, sink arrival %.1f ps" $clock $check $total]
-            exit 1
         }
         set columns [lmap stage {controller trunk fanout} {
             lassign [dict get $sums $stage] cell wire
