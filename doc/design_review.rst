@@ -420,20 +420,18 @@ in the row. The RTL and the constraints are unchanged.
        from the clock arrivals as they stand when it is read. The route
        stage, the ECO and the hold loss measurement read the SDC before any
        parasitics, so the register was picked on a tree without wires. On
-       ``lateen_dfe4`` ``test_si[1]`` then read +0.88 ps at FF where a
-       session on the same SPEF with the SDC read after it reads -0.91 ps,
-       and the measured losses at the scan ports (27.7, 7.7 and 9.0 ps in
-       run 022's hold loss report) exceeded every margin. In release 1.1
-       one such port end set the tree margin of 19.2 ps, which 728 of
-       release 1.2's 1,164 hold buffers served.
+       ``lateen_dfe4``'s first layout every scan input and enable end then
+       read 5.9, 8.0 and 6.4 ps high under the placement, global-route and
+       extracted models, and the measured losses at the scan ports (27.7,
+       7.7 and 9.0 ps in run 022's hold loss report) exceeded every margin.
      - medium
      - Each repair and report reads the SDC once its own wire model is in
        place, and ``make hold-loss`` reads it once for each model. The
-       margins of both blocks are set again from losses read that way, on
-       the final layouts of releases 1.2 and run 022. ``lateen_dfe`` is
-       laid out again with its unchanged netlist and constraints.
+       margins of both blocks are set again from losses read that way.
+       ``lateen_dfe`` is laid out again with its unchanged netlist and
+       constraints.
      - ``make hold-loss`` with the sign-off run on each final layout, and
-       the whole sign-off of both blocks.
+       the whole sign-off of both blocks. STATEC1
    * - C2
      - Five SRAM feed wires of 25 to 55 um hang on one leaf net of the
        ``dsp_clk`` tree of ``lateen_dfe4``, which also feeds eight clock
@@ -442,7 +440,8 @@ in the row. The RTL and the constraints are unchanged.
        limit of 420 ps (run 021).
      - medium
      - In ``lateen_dfe4`` a BUFx8 beside the feeding tree buffer drives the
-       way to each SRAM's own buffer, which stays at the SRAM's clock pin.
+       way to each SRAM's own buffer, which stays at the SRAM's clock pin,
+       and moves with the hook when an SRAM is hooked one level up.
        ``lateen_dfe`` keeps its tree.
      - ``make clock-check`` and ``make clock-split`` on the final layout,
-       and sign-off's clocks check.
+       and sign-off's clocks check. STATEC2

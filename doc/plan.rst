@@ -813,47 +813,52 @@ those, and the others keep their excess.
 Port delays count from a reference register near the mean clock arrival,
 which the SDC picks from the arrivals as they stand when it is read. Each
 repair therefore reads the constraints once its own wire model is in place,
-as sign-off reads them after extraction. Up to release 1.2 the flow read
-them before any parasitics, so the reference register was picked on a tree
-without wires and sat up to 1.8 ps off the mean at FF. That error showed
-as a loss at the scan input ports, and one such port end set the tree
-margin of 19.2 ps in release 1.1. Read after the wire model, a session with
-both corners loaded and a session of FF alone give the same slack at every
-port end.
+as sign-off reads them after extraction. Up to release 1.2 the route stage,
+the ECO and the loss measurement read them before any parasitics, so the
+reference register was picked on a tree without wires. On the first
+four-carrier layout that made every scan input and enable end read 5.9,
+8.0 and 6.4 ps high under the three models, and on release 1.2's layout
+0.5 ps low (run 024). Read after the wire model, a session with both
+corners loaded and a session of FF alone give the same slack at every port
+end.
 
 .. list-table::
    :header-rows: 1
 
    * - Repair
      - Wire model
-     - Worst loss to sign-off, release 1.2 layout
+     - Worst loss to sign-off
      - Margin, 1.2
      - Margin, 1.3
    * - Tree stage
      - placement estimate
-     - 11.7 ps (a coefficient SRAM write input)
+     - 11.7 ps on release 1.2's layout, 15.2 ps (an SI link) on run 026's
      - 19.2 ps
-     - 11.7 ps
+     - 15.2 ps
    * - Route stage
      - global route
-     - 10.0 ps (an SI link)
+     - 10.0 ps (an SI link) on release 1.2's layout, 8.2 ps on run 026's
      - 10.7 ps
      - 10.0 ps
    * - ECO
      - extracted SPEF
-     - 3.3 ps (a data input)
+     - 3.3 ps (a data input) on both
      - 0.6 ps
      - 3.3 ps
 
-The losses were read on release 1.2's final layout with the constraints
-read on each model. The scan ports lose 0.7, 7.3 and 2.5 ps, and set no
-margin. The classes are test ports, SRAM inputs, crossings between
+The losses were first read on release 1.2's final layout with the
+constraints read on each model, where the scan ports lose 0.7, 7.3 and
+2.5 ps and set no margin. The layout built with those margins (run 026)
+lost 15.2 ps from the placement estimate on one SI link, which raised the
+tree margin. The classes are test ports, SRAM inputs, crossings between
 controller domains (timed on ``scan_clk`` through two trees in ``shift``),
 SI links and other data ends. The router's own padding of ends that
 already meet the margin is turned off, because the margin holds the
 measured loss. The loss is measured again on every released layout, and a
 class whose loss exceeds its repair's margin raises that margin. The
-margins of each block stand in its ECO settings.
+margins of each block stand in its ECO file. The ECO round is a stage of
+its own (``make eco``) for the last violations on a routed layout, and runs
+only when sign-off finds one, so no released layout has been through it.
 
 Power
 ~~~~~
@@ -875,9 +880,10 @@ Flow files
 
 The layout flow is a make-driven set of Tcl stage scripts (floorplan,
 placement, tree, route, final, and an ECO round) with the procedures that
-every block uses. Each block has four files of its own under
+every block uses. Each block has four Tcl files of its own under
 ``flow/BLOCK``, which the shared settings read after the platform's, in
-this order:
+this order, beside a make include that names its design description and
+its build, document and release folders:
 
 - setup: the top module and the instance prefix of the released names;
 - floorplan: the outline inputs, the channels and strips, each SRAM by
@@ -886,7 +892,10 @@ this order:
 - clock: the trunk's root buffer and repeater pitch, the tree buffers,
   skew bound and clustering, the scan order's tolerance on the tree, and
   the SRAM clock pins' early target with their own buffers;
-- ECO: the hold margin of each repair.
+- ECO: the hold margin of each repair. The ECO round's steps (fill
+  removed, unchanged cells locked, repair on the extracted SPEF, the
+  touched nets routed again, fill) are the same for both blocks and stand
+  in the shared ECO stage.
 
 Each value of a block stands once, in one of its files. The floorplan stage
 refuses an SRAM of the netlist without a site, and a site without an SRAM.
@@ -964,16 +973,19 @@ clock-split``, run 025):
 - about 24 ps from one more tree level. The root stands in the middle of a
   larger core and drives two buffers that fan out to seven branches, where
   release 1.2's root drove its six branches itself;
-- about 13 ps from the SRAM feeds. Five SRAMs hung their feed wires, 25 to
-  55 um, on one leaf net that also feeds eight clock gates of carrier 1's
-  decimator, whose registers then came last;
+- about 13 ps from the SRAM feeds, as read at the tree stage. Five SRAMs
+  hung their feed wires, 25 to 55 um, on one leaf net that also feeds eight
+  clock gates of carrier 1's decimator, whose registers then came last;
 - 3 ps from the trunk. The gates' placement adds nothing (97.7 ps from a
   gate's pin to its latest register, against 97.4 ps).
 
 In this block each SRAM's own clock buffer therefore stays at its clock
 pin, and a BUFx8 placed beside the tree buffer that feeds it drives the way
 there, so that the tree net carries only that cell's input. The buffer's
-30 ps come off the SRAM buffers' target arrival. The extra level stays,
+30 ps come off the SRAM buffers' target arrival, and when an SRAM that is
+still late is hooked one level up, its feed buffer moves beside the new
+tree buffer. The change took 18 ps off the insertion of the routed layout,
+more than the tree stage's reading of the feeds. The extra level stays,
 since the tree builder chooses it. The split for the latest sink at SS in
 ``func`` and ``capture`` on the closed layout (run 027):
 
@@ -1007,38 +1019,42 @@ Hold margins
 
 The tree, route and ECO repairs keep their wire models, and each reads the
 constraints once its model is in place (Hold margins, above). The margins
-of this block come from the losses of run 022's final layout read that
-way, against that layout's sign-off (run 024):
+of this block were first set from the losses of run 022's final layout read
+that way, against that layout's sign-off (run 024), and raised where the
+layout built with them lost more (run 027):
 
 .. list-table::
    :header-rows: 1
 
    * - Repair
      - Wire model
-     - Worst loss to sign-off
+     - Worst loss, run 022's layout
+     - Worst loss, run 027's layout
      - Margin
    * - Tree stage
      - placement estimate
-     - 13.0 ps (a coefficient SRAM write input), and 21.8 ps at the scan
-       input ports
+     - 13.0 ps (a coefficient SRAM write input), 21.8 ps at the scan input
+       ports
+     - 11.4 ps (an SI link), 8.3 ps at the ports
      - 13.0 ps
    * - Route stage
      - global route
      - 12.2 ps (a coefficient SRAM write input)
-     - 12.2 ps
+     - 14.4 ps (a coefficient SRAM write input)
+     - 14.4 ps
    * - ECO
      - extracted SPEF
      - 3.1 ps (a delay-line write input)
-     - 3.1 ps
+     - 3.8 ps (the same SRAM input)
+     - 3.8 ps
 
 The scan input ports run long nets from the south-west pins to their first
 flops (130 um for ``test_si[1]``), which the placement estimate reads slow.
-The route repair's global routes read them within 0.1 ps of sign-off, so
-the tree margin follows the other classes and leaves those ends to the
-route repair. On the closed layout (run 027) the ports lose 8.3, 2.8 and
-3.3 ps, the tree margin holds, and one coefficient SRAM write input loses
-14.4 ps from its global routes, 2.2 ps past the route margin. The block's
-worst hold, +2.3 ps at FF, stands on that SRAM's write inputs.
+The route repair's global routes read them within 3 ps of sign-off, so the
+tree margin follows the other classes and leaves those ends to the route
+repair. The coefficient SRAM write inputs set the route margin on both
+layouts, and their worst end moved by about 2 ps from one layout to the
+next.
 
 Power and drop
 ~~~~~~~~~~~~~~

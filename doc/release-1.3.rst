@@ -18,15 +18,17 @@ What changed
   once its wire model is in place. The port delays count from a reference
   register that the SDC picks from the arrivals as they stand, and read
   before any parasitics it was picked on a tree without wires, which made
-  the scan input ports' hold read up to 1.8 ps optimistic at FF (design
-  review C1, run 024).
+  the first four-carrier layout's scan input ends read 5.9 to 8.0 ps high
+  at FF (design review C1, run 024).
 - Hold margins, set per block from the losses read that way against
-  sign-off: 11.7, 10.0 and 3.3 ps (tree, route, ECO) for ``lateen_dfe``,
-  where release 1.2 had 19.2, 10.7 and 0.6 ps, and 13.0, 12.2 and 3.1 ps
-  for ``lateen_dfe4`` (specification, Hold margins).
+  sign-off and raised where the next layout lost more: 15.2, 10.0 and
+  3.3 ps (tree, route, ECO) for ``lateen_dfe``, where release 1.2 had
+  19.2, 10.7 and 0.6 ps, and 13.0, 14.4 and 3.8 ps for ``lateen_dfe4``
+  (specification, Hold margins).
 - SRAM clock feeds of ``lateen_dfe4``: a BUFx8 beside the feeding tree
-  buffer drives the way to each SRAM's own clock buffer, which took 18 ps
-  off the ``dsp_clk`` insertion (design review C2, run 025).
+  buffer drives the way to each SRAM's own clock buffer, and follows it
+  when the SRAM is hooked one level up. The first layout with it took 18 ps
+  off the ``dsp_clk`` insertion (design review C2, runs 025 and 027).
 - Bench: the ``conv_held`` run compares a case whose HB3 sum lands on its
   rounding boundary, and releases the conversion reset alone twice, after
   frames of either parity. It catches two of the four-carrier block's six
@@ -158,19 +160,19 @@ every own check passed. Bench, coverage and mutant figures were recorded at
      - 0 in three draws, pass
      - DRC_THREE
      - 0 in one draw, pass
-     - DRC4_THREE
+     - 0 in three draws of 68 of 338 windows, pass
    * - Coverage, lines / branches
      - ≥ 90%
      - 97.6% / 95.2%
-     - COV3
+     - 97.6% / 95.2%
      - 97.6% / 95.0%
-     - COV4
+     - 97.6% / 95.0%
    * - Mutants, all / control
      - 26 of 30 / 14 of 20
      - 29 of 30 / 19 of 20
-     - MUT3
+     - 29 of 30 / 19 of 20
      - 28 of 30 / 16 of 20 (run 022)
-     - MUT4
+     - 29 of 30 / 17 of 20
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF (``timing.txt`` in each release folder)

@@ -31,35 +31,25 @@ the mean clock arrival that the SDC picks when it is read. Run 022 had
 traced the thin port holds of ``lateen_dfe4`` to sessions with both corners
 loaded. Timing ``test_si[1]`` into
 ``u_dfe.u_engine.g_coef[0].u_lane.g_part[0].preadd[11]`` on that layout
-with the flow's SPEF showed otherwise:
+with the flow's SPEF read before the SDC gave -0.91 ps at FF both with
+both corners loaded and with FF alone, on the same reference register
+(``product_high[23]``, 200.79 ps). A reference chosen for each corner apart
+gave the same figure as the plain one, so the corners loaded do not
+matter. What matters is when the SDC is read: before any parasitics the
+register is picked on a tree without wires. The route stage read the SDC
+before global routing, the ECO before the SPEF, and ``make hold-loss``
+once before all three models. The tree stage read it after the placement
+estimates of its SRAM hookup, which is close to its repair's model. Each
+now reads it after its own model (commit ``d913310``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Session
-     - SDC read
-     - Reference register
-     - Hold at FF
-   * - both corners
-     - before the SPEF
-     - ``accumulator[12]``, 202.59 ps
-     - +0.88 ps
-   * - both corners
-     - after the SPEF
-     - ``product_high[23]``, 200.79 ps
-     - -0.91 ps
-   * - FF alone
-     - after the SPEF
-     - ``product_high[23]``, 200.79 ps
-     - -0.91 ps
-
-A reference chosen for each corner apart gave the same figures as the
-plain one, so the corners loaded do not matter. What matters is when the
-SDC is read: before any parasitics the register is picked on a tree without
-wires. The tree stage read the SDC after a placement estimate of the tree
-before its SRAM hookup, the route stage before global routing, the ECO
-before the SPEF, and ``make hold-loss`` once before all three models.
-Each now reads it after its own model (commit ``d913310``).
+How far the early reading was off shows in the hold loss tables of the
+same layout before and after the change: every ``test_si`` and ``test_se``
+end moved by 5.9, 8.0 and 6.4 ps under the placement, global-route and
+extracted models, the ``mgmt_out`` ends by 3.6, 1.6 and 6.7 ps and the
+``conv_out`` ends by about 1.5 ps, each reading high before. On release
+1.2's layout of ``lateen_dfe`` the early reading was 0.5 ps low instead,
+so the error follows the register that happens to be picked, and its sign
+is not fixed.
 
 Hold loss with the constraints on each model
 --------------------------------------------

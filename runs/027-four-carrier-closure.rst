@@ -99,6 +99,8 @@ layout.
 DRC
 ---
 
-Three draws of windows, the default and ``--seed 2`` and ``--seed 3``
-(``signoff run signoff/lateen_dfe4.toml --only drc --seed N -j 3``), each
-found no violation (see the runs table).
+Three draws of windows each found no violation: the default draw of the
+whole sign-off and ``signoff run signoff/lateen_dfe4.toml --only drc
+--seed N -j 3`` with seeds 2 and 3 (1,064 and 1,137 s). Each ran the deck
+on 68 of the die's 338 windows. How far the draws overlap was not worked
+out.

@@ -78,8 +78,8 @@ The figures below are `lateen_dfe`'s, from run 026 at commit `50b1a92`
 | DRC, LVS, router violations | clean | DRC3ROW, pass, 0 | 026 (`50b1a92`) |
 | Final netlist against the RTL, scan held off | equivalent | equivalent | 026 (`50b1a92`), `make equiv-final` |
 | Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
-| Coverage, lines / branches | ≥ 90% | COV3ROW | 0e31625 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | MUT3ROW | 0e31625 |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 0e31625 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 0e31625 |
 | Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 026 (`50b1a92`), own check |
 | Scan shift | all 8 chains, on the final and the placed netlist | pass | 026 (`50b1a92`), own check |
 | Four-state reset | no unknown control output | pass (RTL and netlist) | 026 (`50b1a92`), own check |
@@ -153,11 +153,11 @@ builds in its own folder under `build/`.
 | SLVT share, limit 28% | 1.2% | 1.6% (027 (`101109b`), own check) | 2.0% |
 | Wire length | 342,293 um | 431,080 um (027 (`101109b`)) | 430,396 um |
 | Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (15 edges over their adjusted capacity, with free tracks) (027 (`101109b`)) | 0 (6 edges) |
-| Routing layers, DRC, LVS | M2 to M7, DRC3SHORT, pass | M2 to M7, DRC4SHORT, pass (027 (`101109b`)) | M2 to M7, 0, pass |
+| Routing layers, DRC, LVS | M2 to M7, DRC3SHORT, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass (027 (`101109b`)) | M2 to M7, 0, pass |
 | Scan shift through all 8 chains | pass | pass, dsp chains of 2,622 flops (027 (`101109b`), own check) | pass |
 | Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers (027 (`101109b`)) | 1 |
-| Coverage, lines / branches, limit 90% | COV3ROW | COV4ROW (`0e31625`) | 97.6% / 95.0% |
-| Mutants, all / control, limits 26 of 30 / 14 of 20 | MUT3ROW | MUT4ROW (`0e31625`) | 28 of 30 / 16 of 20 |
+| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% (`0e31625`) | 97.6% / 95.0% |
+| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 17 of 20 (`0e31625`) | 28 of 30 / 16 of 20 |
 
 The scan input ports no longer hold the block's worst hold. With the
 constraints read after each wire model, the flow's repairs see them as
@@ -177,6 +177,10 @@ decimator gates (run 025).
   against the tree margin of 11.7 ps; the route repair padded it, and hold
   is met with +7.2 ps (run 026). On both blocks the ECO margin is the
   measured loss to 0.7 ps, and no ECO round runs.
+- `make hold-loss` classes an end by the router's worst path to it at
+  FF, so an end whose worst path starts at a port there only when that
+  path is also the router's worst counts as a port. The worst hold from a
+  port is therefore read from sign-off's own paths.
 - `lateen_dfe4`'s `dsp_clk` tree keeps one more level than release 1.2's,
   about 24 ps of its insertion, because the root of the larger core drives
   two buffers that fan out to seven branches; no tree setting was tried
