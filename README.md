@@ -277,8 +277,8 @@ block, the sign-off command's lock, design, bench, coverage and mutant
 checks, the layout flow through placement, equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
 design, and the floorplan check. The two blocks run side by side.
-`.ci/run` passed in a fresh clone with an empty HOME at `3afc3ec` (11 of
-11 steps in 12 minutes 57 seconds).
+`.ci/run` passed in a fresh clone with an empty HOME at `0e909b5` (11 of
+11 steps in 13 minutes 56 seconds).
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
