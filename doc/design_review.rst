@@ -431,7 +431,9 @@ in the row. The RTL and the constraints are unchanged.
        ``lateen_dfe`` is laid out again with its unchanged netlist and
        constraints.
      - ``make hold-loss`` with the sign-off run on each final layout, and
-       the whole sign-off of both blocks. STATEC1
+       the whole sign-off of both blocks. Closed: runs 028 and 029 gave
+       SIGNOFF PASS with the release bars on both blocks, and on their
+       layouts the scan ports set no margin.
    * - C2
      - Five SRAM feed wires of 25 to 55 um hang on one leaf net of the
        ``dsp_clk`` tree of ``lateen_dfe4``, which also feeds eight clock
@@ -444,4 +446,6 @@ in the row. The RTL and the constraints are unchanged.
        and moves with the hook when an SRAM is hooked one level up.
        ``lateen_dfe`` keeps its tree.
      - ``make clock-check`` and ``make clock-split`` on the final layout,
-       and sign-off's clocks check. STATEC2
+       and sign-off's clocks check. Closed: ``dsp_clk`` reads 388.0 ps
+       of insertion and 57.6 ps of skew at SS on the released layout, and
+       sign-off's clocks check passed in run 029.

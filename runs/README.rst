@@ -262,6 +262,24 @@ decided something stands beside this table.
      - 0
      - 0
      - 13,896
+   * - 028
+     - ``0e909b5``
+     - ``lateen_dfe`` release 1.3, clean rebuild, GDS, whole sign-off with the release bars
+     - +36.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 11,430
+   * - 029
+     - ``0e909b5``
+     - ``lateen_dfe4`` release 1.3, clean rebuild, GDS, whole sign-off with the release bars
+     - RUN029SETUP
+     - 0
+     - RUN029HOLD
+     - 0
+     - RUN029DRC
+     - RUN029AREA
 
 Records:
 
@@ -321,3 +339,8 @@ Records:
   the new margins and signed off, with its hold loss measured again.
 - ``027-four-carrier-closure.rst``: ``lateen_dfe4`` closed and signed off,
   with its hold loss, clock split and DRC draws.
+- ``028-release-1.3-lateen_dfe.rst``: release 1.3 of ``lateen_dfe``,
+  rebuilt from a clean checkout, its digests confirmed and signed off with
+  the release bars, with its hold loss and DRC draws.
+- ``029-release-1.3-lateen_dfe4.rst``: release 1.3 of ``lateen_dfe4``, the
+  same for the four-carrier block.

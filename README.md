@@ -54,36 +54,37 @@ root, shows that they are the released ones. MAINSINCE The previous releases are
 1.0.1 (`77d019d`). What changed from 1.2, with both blocks' figures side by
 side, stands in `doc/release-1.3.rst`.
 
-The figures below are `lateen_dfe`'s, from run 026 at commit `50b1a92`
-(bench, coverage and mutants recorded again at `0e31625`).
+The figures below are `lateen_dfe`'s, from run 028, the release rebuild of
+`0e909b5` from a clean checkout; runs 026 and 027 were the first pass of
+each block on the new flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 026 (`50b1a92`), bench |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 572: placement 13, tree 537, route 22; 228 only for a margin (release 1.2: 1,164) | 026 (`50b1a92`), own check, `make hold-trace` |
-| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, and no more than release 1.1's 21.49 | 21.26 mW (clock 4.38, sequential 9.05, combinational 7.82) | 026 (`50b1a92`) |
-| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,414.1 um2 (70,891 cells) | 026 (`50b1a92`) |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +36.6 ps (func, capture), +758.3 ps (shift) | 026 (`50b1a92`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +7.6 ps (FF, shift), +7.2 ps (FF, func and capture, `mgmt_in_tdata[8]`) | 026 (`50b1a92`) |
-| Clock-gating slack at the gate enables | ≥ 0 | +138.1 ps setup at SS, +83.7 ps hold at FF | 026 (`50b1a92`), `make gating-slack` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps, and no later than release 1.1's 369.3 / 359.5 ps | 367.4 / 359.1 ps | 026 (`50b1a92`), own check |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 64.7 / 17.3 ps | 026 (`50b1a92`), own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.4 to 48.1 ps | 026 (`50b1a92`), `make clock-split` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 026 (`50b1a92`) |
-| SLVT share | ≤ 28% of cells | 1.2% (875 of 70,891) | 026 (`50b1a92`), own check |
-| Starting utilization | 54% | 54.0% | 026 (`50b1a92`) |
-| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 026 (`50b1a92`) |
-| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 026 (`50b1a92`) |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 026 (`50b1a92`) |
-| DRC, LVS, router violations | clean | DRC3ROW, pass, 0 | 026 (`50b1a92`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent | 026 (`50b1a92`), `make equiv-final` |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 028 (`0e909b5`), bench |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 784: placement 13, tree 763, route 8; 421 only for a margin (release 1.2: 1,164) | 028 (`0e909b5`), own check, `make hold-trace` |
+| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, and no more than release 1.1's 21.49 | 21.26 mW (clock 4.38, sequential 9.05, combinational 7.83) | 028 (`0e909b5`) |
+| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,430.3 um2 (71,103 cells) | 028 (`0e909b5`) |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +36.5 ps (func, capture), +758.3 ps (shift) | 028 (`0e909b5`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +7.3 ps (FF, shift), +8.7 ps (FF, func and capture) | 028 (`0e909b5`) |
+| Clock-gating slack at the gate enables | ≥ 0 | +142.3 ps setup at SS, +83.6 ps hold at FF | `make gating-slack` on the same layout |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps, and no later than release 1.1's 369.3 / 359.5 ps | 367.4 / 358.5 ps | 028 (`0e909b5`), own check |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 64.9 / 17.1 ps | 028 (`0e909b5`), own check |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.1 to 48.2 ps | `make clock-split` on the same layout |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 028 (`0e909b5`) |
+| SLVT share | ≤ 28% of cells | 1.2% (875 of 71,103) | 028 (`0e909b5`), own check |
+| Starting utilization | 54% | 54.0% | 028 (`0e909b5`) |
+| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2) | 028 (`0e909b5`) |
+| Static IR drop per rail | ≤ 3% | 0.93% (6.49 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 028 (`0e909b5`) |
+| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 028 (`0e909b5`) |
+| DRC, LVS, router violations | clean | 0 in three draws of 58 of 288 windows, pass, 0 | 028 (`0e909b5`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent | 028 (`0e909b5`), `make equiv-final` |
 | Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 0e31625 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 0e31625 |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 026 (`50b1a92`), own check |
-| Scan shift | all 8 chains, on the final and the placed netlist | pass | 026 (`50b1a92`), own check |
-| Four-state reset | no unknown control output | pass (RTL and netlist) | 026 (`50b1a92`), own check |
-| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 026 (`50b1a92`) |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 028 (`0e909b5`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 028 (`0e909b5`) |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 028 (`0e909b5`), own check |
+| Scan shift | all 8 chains, on the final and the placed netlist | pass | 028 (`0e909b5`), own check |
+| Four-state reset | no unknown control output | pass (RTL and netlist) | 028 (`0e909b5`), own check |
+| Size | about 72,000 cells, at most 71,849 in release 1.1 | 64,668 cells synthesized at 3 carriers | 028 (`0e909b5`) |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
@@ -98,10 +99,11 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (runs 026 and 027). RECORDROW
+  them (runs 026 and 027). Runs 028 and 029 compared them, 18 of 18
+  within tolerance for each block.
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in runs 026 and 027.
+as in CI. It passed in runs 026 to 029.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist (`make controller-timed`), and
@@ -153,7 +155,7 @@ builds in its own folder under `build/`.
 | SLVT share, limit 28% | 1.2% | 1.6% (027 (`101109b`), own check) | 2.0% |
 | Wire length | 342,293 um | 431,080 um (027 (`101109b`)) | 430,396 um |
 | Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (15 edges over their adjusted capacity, with free tracks) (027 (`101109b`)) | 0 (6 edges) |
-| Routing layers, DRC, LVS | M2 to M7, DRC3SHORT, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass (027 (`101109b`)) | M2 to M7, 0, pass |
+| Routing layers, DRC, LVS | M2 to M7, 0 in three draws of 58 of 288 windows, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass (027 (`101109b`)) | M2 to M7, 0, pass |
 | Scan shift through all 8 chains | pass | pass, dsp chains of 2,622 flops (027 (`101109b`), own check) | pass |
 | Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers (027 (`101109b`)) | 1 |
 | Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% (`0e31625`) | 97.6% / 95.0% |
@@ -232,7 +234,7 @@ decimator gates (run 025).
   from `mgmt_rst_n` to `mgmt_in_tready`, and time the functional mode only.
   The integration notes say how a top should use them.
 - The DRC deck of the sign-off command runs on a sample of the die's
-  windows. DRCOPEN How far the draws overlap was not
+  windows. Three draws passed on each released layout, 58 of 288 windows on `lateen_dfe` (run 028) and 68 of 338 on `lateen_dfe4` (run 029). How far the draws overlap was not
   worked out.
 
 ## Documents
