@@ -1012,7 +1012,9 @@ since the tree builder chooses it. The split for the latest sink at SS in
      - 18.6 ps
 
 The seven SRAM clock pins lie 36.1 to 42.0 ps ahead of the mean register
-arrival at SS.
+arrival at SS. The released layout (run 029) reads 388.0 ps of insertion
+and 57.6 ps of skew on ``dsp_clk``, 381.8 and 18.3 ps on ``conv_clk``, with
+the SRAMs 39.5 to 43.7 ps ahead.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -1050,11 +1052,13 @@ layout built with them lost more (run 027):
 
 The scan input ports run long nets from the south-west pins to their first
 flops (130 um for ``test_si[1]``), which the placement estimate reads slow.
-The route repair's global routes read them within 3 ps of sign-off, so the
-tree margin follows the other classes and leaves those ends to the route
-repair. The coefficient SRAM write inputs set the route margin on both
-layouts, and their worst end moved by about 2 ps from one layout to the
-next.
+The route repair's global routes read them within 3 ps of sign-off on run
+027's layout, so the tree margin follows the other classes and leaves those
+ends to the route repair. The coefficient SRAM write inputs set the route
+margin on both layouts, and their worst end moved by about 2 ps from one
+layout to the next. On the released layout (run 029) the losses were
+11.2, 14.6 and 4.0 ps, and hold was met with +6.4 ps at FF, at
+``test_si[1]``, whose global routes had read 17.0 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 Lateen-DFE release 1.3
 ======================
 
-Release 1.3 adds the four-carrier block ``lateen_dfe4`` beside
-``lateen_dfe``. Both blocks keep the RTL frozen at ``af8f297`` and the
+Release 1.3 is commit ``0e909b5``. It adds the four-carrier block
+``lateen_dfe4`` beside ``lateen_dfe``. Both blocks keep the RTL frozen at ``af8f297`` and the
 constraints of release 1.2, and ``lateen_dfe`` keeps its synthesized netlist
 (``2e3cb316``). The layout flow changed in how it reads the constraints
 and in its hold margins, so ``lateen_dfe`` was laid out again and signed
@@ -44,11 +44,14 @@ What changed
 Figures
 -------
 
-Run 026 signed off the new ``lateen_dfe`` layout (final DEF
-``f0b79e20f081``) and run 027 the closed ``lateen_dfe4`` layout (final DEF
-``218451adadc8``). Both final netlists were proved equal to the RTL and
-every own check passed. Bench, coverage and mutant figures were recorded at
-``0e31625`` with the new bench.
+Runs 028 and 029 rebuilt ``0e909b5`` from a clean checkout: ``lateen_dfe``
+to final DEF ``1d67b2549712`` and ``lateen_dfe4`` to ``d2d6ef11db21``. Each
+confirmed its five digests and gave SIGNOFF PASS with the release bars (30
+checks passed; ``frozen``, ``antenna``, ``levels`` and ``faults`` had
+nothing to judge), with the final netlist proved equal to the RTL and the
+own checks passing. The gating slack, SRAM leads and hold buffer classes
+come from ``make gating-slack``, ``make clock-split`` and ``make
+hold-trace`` on the same layouts built on main.
 
 .. list-table::
    :header-rows: 1
@@ -56,67 +59,73 @@ every own check passed. Bench, coverage and mutant figures were recorded at
    * - Item
      - Limit or target
      - ``lateen_dfe`` 1.2 (run 017)
-     - ``lateen_dfe`` 1.3 (run 026)
-     - ``lateen_dfe4`` first pass (run 021)
-     - ``lateen_dfe4`` 1.3 (run 027)
+     - ``lateen_dfe`` 1.3 (run 028)
+     - ``lateen_dfe4`` first pass (runs 021, 022)
+     - ``lateen_dfe4`` 1.3 (run 029)
    * - Setup WNS at SS, every mode (TNS)
      - ≥ 0
      - +35.6 ps (0)
-     - +36.6 ps (0)
+     - +36.5 ps (0)
      - +22.5 ps (0)
-     - +25.3 ps (0)
+     - +23.7 ps (0)
    * - Hold WNS at SS / FF, ``func`` and ``capture``
      - ≥ 0
      - +41.6 / +13.7 ps
-     - +27.2 / +7.2 ps
+     - +28.4 / +8.7 ps
      - +42.4 / +11.4 ps
-     - +34.0 / +2.3 ps
+     - +34.2 / +8.1 ps
    * - Hold WNS at SS / FF, ``shift``
      - ≥ 0
      - +35.2 / +13.1 ps
-     - +21.7 / +7.6 ps
+     - +21.3 / +7.3 ps
      - +40.3 / +2.2 ps
-     - +34.0 / +2.3 ps
+     - +34.2 / +6.4 ps
+   * - Hold margins, tree / route / ECO
+     -
+     - 19.2 / 10.7 / 0.6 ps
+     - 15.2 / 10.0 / 3.3 ps
+     - 19.2 / 11.8 / 8.8 ps
+     - 13.0 / 14.4 / 3.8 ps
    * - Clock-gating slack, setup SS / hold FF
      - ≥ 0
      - +142.1 / +83.0 ps
-     - +138.1 / +83.7 ps
+     - +142.3 / +83.6 ps
      - +124.8 / +71.8 ps
-     - +123.1 / +72.2 ps
+     - +126.9 / +71.8 ps
    * - Insertion ``dsp_clk`` / ``conv_clk`` at SS
      - ≤ 420 ps (``lateen_dfe4`` aim 390)
      - 367.3 / 358.6 ps
-     - 367.4 / 359.1 ps
+     - 367.4 / 358.5 ps
      - 406.3 / 382.3 ps
-     - 388.3 / 380.6 ps
+     - 388.0 / 381.8 ps
    * - Skew ``dsp_clk`` / ``conv_clk`` at SS
      - ≤ 80 ps (``lateen_dfe4`` aim 70)
      - 65.0 / 17.2 ps
-     - 64.7 / 17.3 ps
+     - 64.9 / 17.1 ps
      - 74.3 / 18.6 ps
-     - 55.1 / 18.6 ps
+     - 57.6 / 18.3 ps
    * - SRAM clock pins ahead of the registers at SS
      - 30 to 50 ps
      - 41.3 to 48.4 ps
-     - 41.4 to 48.1 ps
+     - 41.1 to 48.2 ps
      - 32.1 to 43.6 ps
-     - 36.1 to 42.0 ps
+     - 39.5 to 43.7 ps
    * - Hold buffers (placement, tree, route)
      -
      - 1,164 (13, 1,150, 1)
-     - 572 (13, 537, 22)
+     - 784 (13, 763, 8)
      - 1,744 (11, 1,733, 0)
-     - 889 (11, 716, 162)
+     - 1,018 (11, 705, 302)
    * - Hold buffers that serve only a margin
      -
      - 728
-     - 228
+     - 421
      - not counted
-     - 432
+     - 556
    * - Cell power at TT on the block's workload (clock, sequential, combinational)
      -
      - 21.29 mW (4.38, 9.05, 7.85)
-     - 21.26 mW (4.38, 9.05, 7.82)
+     - 21.26 mW (4.38, 9.05, 7.83)
      - 26.40 mW (5.61, 11.07, 9.72)
      - 26.39 mW (5.63, 11.07, 9.69)
    * - Static IR drop VDD / VSS
@@ -130,13 +139,13 @@ every own check passed. Bench, coverage and mutant figures were recorded at
      - 1.2%
      - 1.2%
      - 2.0%
-     - 1.6%
+     - 2.0%
    * - Placed cells, cell area
      -
      - 71,483, 11,457.8 um2
-     - 70,891, 11,414.1 um2
+     - 71,103, 11,430.3 um2
      - 86,809, 13,901.1 um2
-     - 86,587, 13,896.4 um2
+     - 86,065, 13,852.7 um2
    * - Die area
      - 29,000 / 32,205 um2
      - 27,586.7 um2
@@ -146,9 +155,9 @@ every own check passed. Bench, coverage and mutant figures were recorded at
    * - Wire length
      -
      - 342,552 um
-     - 342,293 um
+     - 342,336 um
      - 430,396 um
-     - 431,080 um
+     - 430,024 um
    * - Global-route overflow
      - 0
      - 0
@@ -157,10 +166,10 @@ every own check passed. Bench, coverage and mutant figures were recorded at
      - 0
    * - DRC, LVS
      - clean
-     - 0 in three draws, pass
-     - DRC_THREE
+     - 0 in three draws of 58 windows, pass
+     - 0 in three draws of 58 windows, pass
      - 0 in one draw, pass
-     - 0 in three draws of 68 of 338 windows, pass
+     - 0 in three draws of 68 windows, pass
    * - Coverage, lines / branches
      - ≥ 90%
      - 97.6% / 95.2%
@@ -171,18 +180,19 @@ every own check passed. Bench, coverage and mutant figures were recorded at
      - 26 of 30 / 14 of 20
      - 29 of 30 / 19 of 20
      - 29 of 30 / 19 of 20
-     - 28 of 30 / 16 of 20 (run 022)
+     - 28 of 30 / 16 of 20
      - 29 of 30 / 17 of 20
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF (``timing.txt`` in each release folder)
-reads within a few ps of it.
+reads within a few ps of it. Runs 026 and 027 were the first layouts of
+each block on the new flow; their figures stand in their records.
 
 Hold loss on the released layouts
 ---------------------------------
 
-``make hold-loss`` with each block's sign-off run gives the worst loss at
-FF from each repair's model to sign-off (runs 026 and 027):
+``make hold-loss`` with each block's release sign-off gives the worst loss
+at FF from each repair's model to sign-off (runs 028 and 029):
 
 .. list-table::
    :header-rows: 1
@@ -191,28 +201,29 @@ FF from each repair's model to sign-off (runs 026 and 027):
      - ``lateen_dfe`` loss / margin
      - ``lateen_dfe4`` loss / margin
    * - Tree stage
-     - 15.2 / 11.7 ps (a scan link)
-     - 11.4 / 13.0 ps (a scan link)
+     - 15.2 / 15.2 ps (a scan link)
+     - 11.2 / 13.0 ps (a data input)
    * - Route stage
-     - 8.2 / 10.0 ps (a scan link)
-     - 14.4 / 12.2 ps (a coefficient SRAM write input)
+     - 8.6 / 10.0 ps (a coefficient SRAM write input)
+     - 14.6 / 14.4 ps (a coefficient SRAM write input)
    * - ECO
-     - 3.3 / 3.3 ps (a data input)
-     - 3.8 / 3.1 ps (the same SRAM input)
+     - 3.6 / 3.3 ps (a delay-line write input)
+     - 4.0 / 3.8 ps (a coefficient SRAM write input)
 
-The scan ports set no margin on either block. Two losses pass their
-margins, each on the layout built with it. The tree and route repairs work
-in series, so the scan link of ``lateen_dfe`` was padded by the route repair,
-and sign-off met hold with +7.2 ps. The SRAM write input of ``lateen_dfe4``
-holds the block's worst hold, +2.3 ps at FF. No ECO round runs on either
-layout.
+The scan ports set no margin on either block. Three losses pass their
+margins by 0.2 to 0.3 ps, each on the layout built with the margin that
+the previous layout gave, and no ECO round runs on either layout.
 
 Still open
 ----------
 
-- ``lateen_dfe4``'s coefficient SRAM write inputs: +2.3 ps of hold at FF,
-  with the route repair's loss there 2.2 ps past its margin. The worst SRAM
-  end moved by about 2 ps between layouts, and the margin was not raised.
+- The hold margins follow the last measured layout, and each new layout
+  moves the worst ends by a few ps: three losses pass their margins by
+  0.2 to 0.3 ps on the released layouts, where hold is met with +7.3 ps
+  (``lateen_dfe``) and +6.4 ps (``lateen_dfe4``) at FF.
+- ``lateen_dfe4``'s worst hold is a scan input end, ``test_si[1]`` in
+  ``shift`` at +6.4 ps, on a first flop 130 um from its pin. Its loss sets
+  no margin, but its slack moves with the layout.
 - ``lateen_dfe4``'s ``dsp_clk`` tree keeps one more level than release
   1.2's (about 24 ps); the tree builder chooses it.
 - Four mutants of ``lateen_dfe4`` survive: the decimator's saturation
@@ -221,7 +232,8 @@ Still open
   design), ``out_tlast`` while ``out_tvalid`` is low (undefined by the
   stream), and the preset command register loaded by other requests, which
   the prover left undecided.
-- ``lateen_dfe``'s tree-stage loss passed its margin on one scan link.
+- ``make hold-loss`` classes an end by the router's worst path to it, so
+  the worst hold from a port is read from sign-off's own paths.
 - The DRC draws' overlap was not worked out.
 - Release 1.2's items stand: the ``shift`` crossings between trees keep
   their buffers, the ungated HB3 lines and management packet buffer, the

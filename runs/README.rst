@@ -274,12 +274,12 @@ decided something stands beside this table.
    * - 029
      - ``0e909b5``
      - ``lateen_dfe4`` release 1.3, clean rebuild, GDS, whole sign-off with the release bars
-     - RUN029SETUP
+     - +23.7
      - 0
-     - RUN029HOLD
+     - +6.4
      - 0
-     - RUN029DRC
-     - RUN029AREA
+     - 0
+     - 13,853
 
 Records:
 

@@ -28,34 +28,37 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.3, commit RELCOMMIT. It holds two blocks: `lateen_dfe` at three
-carriers and `lateen_dfe4` at four. Both keep the RTL frozen at `af8f297`
-and the constraints of release 1.2, and `lateen_dfe` keeps its synthesized
-netlist (`2e3cb316`). Each layout repair now reads the constraints once its
-wire model is in place, which moved the scan ports' reference register to
-where sign-off reads it, and the hold margins were set again per block
+The current release is 1.3, commit `0e909b5`. It holds two blocks:
+`lateen_dfe` at three carriers and `lateen_dfe4` at four. Both keep the RTL
+frozen at `af8f297` and the constraints of release 1.2, and `lateen_dfe`
+keeps its synthesized netlist (`2e3cb316`). Each layout repair now reads
+the constraints once its wire model is in place, so that the scan ports'
+reference register is picked as sign-off picks it, and the hold margins
+were set again per block from the losses measured against sign-off
 (specification, Hold margins). `lateen_dfe` was therefore laid out again
-(final DEF `f0b79e20f081`, 572 hold buffers against 1,164), and
+(final DEF `1d67b2549712`, 784 hold buffers against 1,164), and
 `lateen_dfe4` was closed with SRAM feed buffers on its `dsp_clk` tree
-(final DEF `218451adadc8`). Run 026 signed off `lateen_dfe` (28 checks
-passed; `rebuilt` failed only until the new views were committed, then 9 of
-9) and run 027 gave **SIGNOFF PASS** on `lateen_dfe4` (29 passed, 5 not
-applicable), each with the final netlist proved equal to the RTL and the
-project's own checks passing. RELEASERUNS
+(final DEF `d2d6ef11db21`). Runs 028 and 029 rebuilt `0e909b5` from a
+clean checkout to those layouts, confirmed every digest, and each gave
+**SIGNOFF PASS** with the release bars (30 passed, 4 not applicable), with
+the final netlist proved equal to the RTL and the project's own checks
+passing.
 
-To build release 1.3, check out RELCOMMIT and run `make signoff` for
+To build release 1.3, check out `0e909b5` and run `make signoff` for
 `lateen_dfe`, or `make signoff BLOCK=lateen_dfe4` for the four-carrier
 block. The netlist, GDS and SPEF then stand in `build/views` (or
 `build/lateen_dfe4/views`), and `sha256sum -c
 release/views/lateen_dfe.sha256` (or
 `release/lateen_dfe4/views/lateen_dfe4.sha256`), run from the project's
-root, shows that they are the released ones. MAINSINCE The previous releases are 1.2
-(`4e4f1e3`, scan order and hold margins), 1.1 (`af8f297`, clock gating) and
-1.0.1 (`77d019d`). What changed from 1.2, with both blocks' figures side by
-side, stands in `doc/release-1.3.rst`.
+root, shows that they are the released ones. Since `0e909b5`, main has
+added the release runs' records, the release reports, pictures and
+documents; nothing that builds a block has changed. The previous releases
+are 1.2 (`4e4f1e3`, scan order and hold margins), 1.1 (`af8f297`, clock
+gating) and 1.0.1 (`77d019d`). What changed from 1.2, with both blocks'
+figures side by side, stands in `doc/release-1.3.rst`.
 
 The figures below are `lateen_dfe`'s, from run 028, the release rebuild of
-`0e909b5` from a clean checkout; runs 026 and 027 were the first pass of
+`0e909b5` from a clean checkout. Runs 026 and 027 were the first pass of
 each block on the new flow.
 
 | Target | Limit | Measured | Run |
@@ -134,51 +137,56 @@ clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
 
-| Figure | `lateen_dfe` 1.3 (run 026, `50b1a92`) | `lateen_dfe4` 1.3 (run, commit) | `lateen_dfe4` first pass (run 021 / 022) |
+| Figure | `lateen_dfe` 1.3 (run 028) | `lateen_dfe4` 1.3 (run 029) | `lateen_dfe4` first pass (run 021 / 022) |
 |---|---|---|---|
-| Synthesized cells / registers | 64,668 / 14,419 | 78,494 / 17,312 (019, `e00c5fd`) | the same |
-| Placed cells / cell area | 70,891 / 11,414.1 um2 | 86,587 / 13,896.4 um2 (027 (`101109b`)) | 86,809 / 13,901.1 um2 |
-| Setup WNS / TNS at SS, every mode | +36.6 ps / 0 | +25.3 ps / 0 (027 (`101109b`)) | +22.5 ps / 0 |
-| Worst hold, `func` and `capture`, SS / FF | +27.2 / +7.2 ps | +34.0 / +2.3 ps (027 (`101109b`), a coefficient SRAM write input) | +42.4 / +11.4 ps |
-| Worst hold, `shift`, SS / FF | +21.7 / +7.6 ps | +34.0 / +2.3 ps (027 (`101109b`)) | +40.3 / +2.2 ps (`test_si[1]`) |
-| Worst hold from a port at FF, sign-off's timing | +7.2 ps (`mgmt_in_tdata[8]`), scan inputs +16.3 ps | +11.4 ps (027 (`101109b`), `test_si[0]`), functional ports +12.4 ps | +2.2 ps (`test_si[1]`) |
-| Clock-gating slack, setup SS / hold FF | +138.1 / +83.7 ps | +123.1 / +72.2 ps (027 (`101109b`), `make gating-slack`) | +124.8 / +71.8 ps |
-| Port budgets, every mode and corner | met | met (027 (`101109b`)) | met |
-| Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 367.4 / 359.1 ps | 388.3 / 380.6 ps (027 (`101109b`), own check) | 406.3 / 382.3 ps |
-| Skew `dsp_clk` / `conv_clk` at SS, limit 80 ps | 64.7 / 17.3 ps | 55.1 / 18.6 ps (027 (`101109b`), own check) | 74.3 / 18.6 ps |
-| SRAM clock pins ahead of the registers, SS | 41.4 to 48.1 ps | 36.1 to 42.0 ps (027 (`101109b`), `make clock-split`) | 32.1 to 43.6 ps |
-| Hold buffers: placement, tree, route | 572: 13, 537, 22 | 889: 11, 716, 162 (027 (`101109b`), `make hold-trace`) | 1,744: 11, 1,733, 0 |
-| Hold buffers by final load: SRAM, SI only, SI and logic, D only, other logic | 15, 85, 0, 296, 176 | 18, 185, 2, 507, 177 (027 (`101109b`)) | 48, 636, 17, 776, 267 |
-| Hold buffers that serve only a margin | 228 | 432 (027 (`101109b`)) | not counted |
-| Cell power on the workload at TT | 21.26 mW | 26.39 mW on four carriers (027 (`101109b`)) | 26.40 mW |
-| Static drop VDD / VSS, limit 3% | 0.93% / 0.87% | 0.96% / 0.85% (027 (`101109b`)) | 0.96% / 0.85% |
-| SLVT share, limit 28% | 1.2% | 1.6% (027 (`101109b`), own check) | 2.0% |
-| Wire length | 342,293 um | 431,080 um (027 (`101109b`)) | 430,396 um |
-| Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (15 edges over their adjusted capacity, with free tracks) (027 (`101109b`)) | 0 (6 edges) |
-| Routing layers, DRC, LVS | M2 to M7, 0 in three draws of 58 of 288 windows, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass (027 (`101109b`)) | M2 to M7, 0, pass |
-| Scan shift through all 8 chains | pass | pass, dsp chains of 2,622 flops (027 (`101109b`), own check) | pass |
-| Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers (027 (`101109b`)) | 1 |
-| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% (`0e31625`) | 97.6% / 95.0% |
-| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 17 of 20 (`0e31625`) | 28 of 30 / 16 of 20 |
+| Synthesized cells / registers | 64,668 / 14,419 | 78,494 / 17,312 (run 019, `e00c5fd`) | the same |
+| Placed cells / cell area | 71,103 / 11,430.3 um2 | 86,065 / 13,852.7 um2 | 86,809 / 13,901.1 um2 |
+| Setup WNS / TNS at SS, every mode | +36.5 ps / 0 | +23.7 ps / 0 | +22.5 ps / 0 |
+| Worst hold, `func` and `capture`, SS / FF | +28.4 / +8.7 ps | +34.2 / +8.1 ps (a coefficient SRAM write input) | +42.4 / +11.4 ps |
+| Worst hold, `shift`, SS / FF | +21.3 / +7.3 ps | +34.2 / +6.4 ps (`test_si[1]`) | +40.3 / +2.2 ps (`test_si[1]`) |
+| Worst hold from a port at FF, sign-off's paths | +12.0 ps (`mgmt_in_tdata[8]`), scan inputs +17.8 ps | +6.4 ps (`test_si[1]`), functional ports +14.0 ps | +2.2 ps (`test_si[1]`) |
+| Hold margins, tree / route / ECO | 15.2 / 10.0 / 3.3 ps | 13.0 / 14.4 / 3.8 ps | 19.2 / 11.8 / 8.8 ps |
+| Clock-gating slack, setup SS / hold FF | +142.3 / +83.6 ps | +126.9 / +71.8 ps (`make gating-slack`) | +124.8 / +71.8 ps |
+| Port budgets, every mode and corner | met | met | met |
+| Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 367.4 / 358.5 ps | 388.0 / 381.8 ps (own check) | 406.3 / 382.3 ps |
+| Skew `dsp_clk` / `conv_clk` at SS, limit 80 ps | 64.9 / 17.1 ps | 57.6 / 18.3 ps (own check) | 74.3 / 18.6 ps |
+| SRAM clock pins ahead of the registers, SS | 41.1 to 48.2 ps | 39.5 to 43.7 ps (`make clock-split`) | 32.1 to 43.6 ps |
+| Hold buffers: placement, tree, route | 784: 13, 763, 8 | 1,018: 11, 705, 302 (`make hold-trace`) | 1,744: 11, 1,733, 0 |
+| Hold buffers by final load: SRAM, SI only, SI and logic, D only, other logic | 16, 241, 0, 304, 223 | 18, 256, 2, 572, 170 | 48, 636, 17, 776, 267 |
+| Hold buffers that serve only a margin | 421 | 556 | not counted |
+| Cell power on the workload at TT | 21.26 mW | 26.39 mW on four carriers | 26.40 mW |
+| Static drop VDD / VSS, limit 3% | 0.93% / 0.87% | 0.96% / 0.85% | 0.96% / 0.85% |
+| SLVT share, limit 28% | 1.2% | 2.0% (own check) | 2.0% |
+| Wire length | 342,336 um | 430,024 um | 430,396 um |
+| Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (6 edges) |
+| Routing layers, DRC, LVS | M2 to M7, 0 in three draws of 58 of 288 windows, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass | M2 to M7, 0, pass |
+| Scan shift through all 8 chains | pass | pass, 17,289 scan flops (own check) | pass |
+| Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers | 1 |
+| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% | 97.6% / 95.0% |
+| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 17 of 20 | 28 of 30 / 16 of 20 |
 
-The scan input ports no longer hold the block's worst hold. With the
-constraints read after each wire model, the flow's repairs see them as
-sign-off does, and they lose 8.3, 2.8 and 3.3 ps from the placement,
-global-route and extracted models (run 027). The `dsp_clk` insertion fell
-by 18 ps once the SRAM feed wires came off the leaf net of carrier 1's
-decimator gates (run 025).
+Each column's figures come from its run unless the row names a check run
+on the same layout built on main at the same commit. With the constraints
+read after each wire model, the flow's repairs see the scan input ports as
+sign-off does: on the released layout `test_si[1]` read 17.0 ps on the
+route repair's global routes, above its margin, and lost 10.6 ps from there
+to sign-off's +6.4 ps (run 029). The `dsp_clk` insertion fell by 18 ps
+once the SRAM feed wires came off the leaf net of carrier 1's decimator
+gates (runs 025 and 029).
 
 ## Open
 
-- `lateen_dfe4`'s coefficient SRAM write inputs hold only +2.3 ps of hold
-  at FF (`u_coef0` `wd_in[2]`), and the route repair's loss there was
-  14.4 ps against its margin of 12.2 ps (run 027). The worst SRAM end moved
-  by about 2 ps between layouts, and the margin was not raised for this
-  release.
-- On `lateen_dfe` one scan link lost 15.2 ps from the placement estimate
-  against the tree margin of 11.7 ps; the route repair padded it, and hold
-  is met with +7.2 ps (run 026). On both blocks the ECO margin is the
-  measured loss to 0.7 ps, and no ECO round runs.
+- The hold margins follow the last measured layout, and each new layout
+  moves the worst ends by a few ps. On the released layouts the route
+  margin of `lateen_dfe4` is passed by 0.2 ps on a coefficient SRAM write
+  input (14.6 ps against 14.4) and the ECO model's loss passes the ECO
+  margin by 0.2 ps (`lateen_dfe4`) and 0.3 ps (`lateen_dfe`); hold is met
+  with +6.4 ps and +7.3 ps at FF (runs 028 and 029). No ECO round runs on
+  either layout.
+- `lateen_dfe4`'s worst hold is again a scan input end, `test_si[1]` in
+  `shift` at +6.4 ps, on a first flop 130 um from its pin. Its loss no
+  longer sets a margin, but its slack still moves with the layout by
+  several ps.
 - `make hold-loss` classes an end by the router's worst path to it at
   FF, so an end whose worst path starts at a port there only when that
   path is also the router's worst counts as a port. The worst hold from a
