@@ -1,9 +1,6 @@
 source $::env(FLOW_ROOT)/flow/setup.tcl
 
 open_stage $::env(PICTURE_CTS_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # The routing stage's own global route, on the tree stage's database.
