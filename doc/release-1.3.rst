@@ -235,6 +235,11 @@ Still open
 - ``make hold-loss`` classes an end by the router's worst path to it, so
   the worst hold from a port is read from sign-off's own paths.
 - The DRC draws' overlap was not worked out.
+- At ``0e909b5`` ``make pictures`` refuses both congestion maps, because
+  the picture's global route still read the constraints with the tree built
+  before routing, as the route stage no longer does. The layouts and their
+  sign-off are unaffected, and main mends the picture's script at
+  ``83c8ca8``.
 - Release 1.2's items stand: the ``shift`` crossings between trees keep
   their buffers, the ungated HB3 lines and management packet buffer, the
   half-band tap sum standing twice, typical-only SRAM views, the one-word
