@@ -14,7 +14,7 @@ block, ``lateen_dfe4``, is handed over beside it (see Four-carrier block).
 Figures below will move when the layout is rebuilt. Each one names its
 source: a run in ``runs/``, together with the project's own checks on that
 run's layout, or *views* for the hand-off views that ``make views`` wrote
-from the layout of run 026 (final DEF ``f0b79e20f081``, release 1.3), as
+from the layout of run 028 (final DEF ``1d67b2549712``, release 1.3), as
 kept in ``release/views/`` or built there. They are renewed from the same
 places.
 
@@ -70,25 +70,25 @@ Clocks
    * - ``dsp_clk``
      - 904.22 ps
      - 30.3 / 342.7
-     - 19.5 / 206.5
+     - 19.5 / 206.6
      - 23.8 / 255.4
    * - ``conv_clk``
      - 2,034.50 ps
-     - 30.6 / 334.2
-     - 19.7 / 202.6
-     - 24.1 / 248.3
+     - 30.6 / 333.6
+     - 19.7 / 202.3
+     - 24.1 / 247.9
    * - ``mgmt_clk``
      - 4,000 ps
-     - 30.2 / 275.9
-     - 19.4 / 166.3
-     - 23.7 / 206.2
+     - 30.2 / 274.6
+     - 19.4 / 164.6
+     - 23.7 / 204.4
 
 - The functional clocks are asynchronous to each other. Each crossing is
   synchronized inside the block and bounded by the block's own
   constraints, so a top times no path between them through the block.
 - The bench runs ``dsp_clk`` 500 ppm slow and fast against ``conv_clk``
   (``r1_slow``, ``r1_fast``), and the block kept one output sample per
-  ``conv_clk`` cycle in both (run 026).
+  ``conv_clk`` cycle in both (run 028).
 - Each clock passes through its own controller at the south-west corner.
   The latest figure is the balanced tree to the registers and SRAMs. It
   includes the registers behind the block clock gates, which the tree
@@ -102,8 +102,8 @@ Clocks
   the block's tree.
 - The views' figures have no driver in front of the pin. The clock check,
   which times the tree with the block's own pin driver (BUFx4) and
-  derates, gives 367.4 ps for ``dsp_clk`` and 359.1 ps for ``conv_clk``
-  at SS against a budget of 420 ps (run 026, clock check).
+  derates, gives 367.4 ps for ``dsp_clk`` and 358.5 ps for ``conv_clk``
+  at SS against a budget of 420 ps (run 028, clock check).
 - ``scan_clk`` (100 MHz) is not in the timing views, which are made from
   func mode.
 
@@ -117,7 +117,7 @@ schedules and latency are those of release 1.0, and every output is
 bit-exact with it. The rules and the banks are given in the specification
 (Lateen-DFE specification, Clock gating).
 
-.. list-table:: Block clock gates (views, with the gate clock pins at SS from the clock check of run 026)
+.. list-table:: Block clock gates (views, with the gate clock pins at SS from the clock check of run 028)
    :header-rows: 1
 
    * - Clock
@@ -127,15 +127,15 @@ bit-exact with it. The rules and the banks are given in the specification
    * - ``dsp_clk``
      - 161
      - 7,180
-     - 206.9 to 289.9
+     - 206.6 to 289.8
    * - ``conv_clk``
      - 17
      - 1,508
-     - 222.8 to 297.2
+     - 222.4 to 296.6
    * - ``mgmt_clk``
      - 15
      - 336
-     - 198.1 to 234.1
+     - 198.4 to 234.2
 
 - In func mode the gates need nothing from the top. Each one is placed
   with its registers, and its clock pin is a sink of its domain's tree.
@@ -143,7 +143,7 @@ bit-exact with it. The rules and the banks are given in the specification
   small tree, so the gate pins are held to the insertion limit but not to
   the skew limit.
 - The enables are timed at the gates in every mode. The worst setup slack
-  is +138.1 ps at SS and the worst hold slack +83.7 ps at FF (run 026,
+  is +142.3 ps at SS and the worst hold slack +83.6 ps at FF (run 028,
   clock-gating report).
 
 Derates in the views
@@ -283,10 +283,11 @@ Positions are along the edge from the south-west corner of the block
 Each switching port is buffered inside the block. The port budgets are
 814 ps on the converter buses, 2.0 ns on the management streams and 5 ns on
 the chain pins, each counted from the mean clock arrival at the domain's
-registers. They are met in every mode and corner (run 026). The least hold
-slack of the block at FF, +7.2 ps in func and capture, is at a management
-input (``mgmt_in_tdata[8]``) against its minimum input delay of 0 ps
-(run 026).
+registers. They are met in every mode and corner (run 028). The least hold
+slack at a port is +12.0 ps at FF in func and capture, at a management
+input (``mgmt_in_tdata[8]``) against its minimum input delay of 0 ps.
+Inside the block the least hold slack is +8.7 ps at FF in func and capture
+and +7.3 ps in shift (run 028).
 
 Power
 -----
@@ -310,7 +311,7 @@ The block clock gates cut the power of the cells by about a third against
 release 1.0, mostly in the registers and the clock network. The SRAM figure
 comes from their models and did not change.
 
-.. list-table:: Power and current at TT on the workload (run 026)
+.. list-table:: Power and current at TT on the workload (run 028)
    :header-rows: 1
 
    * - Group
@@ -345,7 +346,7 @@ comes from their models and did not change.
 The worst static drop inside the block stays within the budget of 3% of the
 supply on each rail:
 
-.. list-table:: Static IR drop at TT on the workload (run 026)
+.. list-table:: Static IR drop at TT on the workload (run 028)
    :header-rows: 1
 
    * - Rail
@@ -401,13 +402,13 @@ controllers' own flops are not scanned.
   low, so each gate takes the enable that the shifted-in state gives. A
   capture pulse then reaches a gated bank only where a functional edge
   would. The scan shift check and the capture bench pass on the final
-  netlist (run 026).
+  netlist (run 028).
 - In shift the converter and the controller fabric must ignore the block's
   outputs, because ``mgmt_out_tvalid`` and ``conv_out`` toggle with the
   chain contents. The block does not time them in that mode.
 - ``test_trigger`` is synchronized in each controller. The capture bench
   holds it high for 24 to 40 ``conv_clk`` cycles and low for at least 8
-  between triggers (run 026). Shorter pulses are not verified.
+  between triggers (run 028). Shorter pulses are not verified.
 - When ``test_se`` rises again the scan gates open at the next low phase of
   ``scan_clk``, so the return to shift has no glitch.
 - The chain outputs carry arcs from the functional clocks in the views.
@@ -441,7 +442,7 @@ Known limitations
 -----------------
 
 - The SRAMs have a typical view only, so the paths through them, their
-  power and the IR drop are estimates (run 026).
+  power and the IR drop are estimates (run 028).
 - The timing views leave the block's derates out of the output and
   insertion arcs (views, Derates in the views).
 - The views have no arc from ``mgmt_rst_n`` to ``mgmt_in_tready``. Inside
@@ -458,7 +459,7 @@ Known limitations
   sees no sample lost (run 017).
 - A coefficient load takes up to 70 ``dsp_clk`` cycles when frames start 33
   to 35 cycles apart. With the conv domain held in reset the bench saw
-  loads answered in 914 ns (run 026).
+  loads answered in 914 ns (run 028).
 - Two mutants survive (run 017). One sits in a saturation branch that
   cannot be reached. The other changes the overflow event only when the rx
   FIFO is exactly full, which the specification's clock limits never let
@@ -544,11 +545,11 @@ What differs
      - views, LEF
    * - Latest ``dsp_clk`` / ``conv_clk`` insertion at SS with the pin
        driver, limit 420 ps
-     - 367.4 / 359.1 ps
+     - 367.4 / 358.5 ps
      - 388.3 / 380.6 ps
      - reports, ``clock.txt``
    * - ``dsp_clk`` / ``conv_clk`` skew at SS, limit 80 ps
-     - 64.7 / 17.3 ps
+     - 64.9 / 17.1 ps
      - 55.1 / 18.6 ps
      - reports, ``clock.txt``
    * - Block clock gates on ``dsp_clk`` / ``conv_clk`` / ``mgmt_clk``
@@ -556,19 +557,19 @@ What differs
      - 200 / 17 / 19
      - reports, ``clock.txt``
    * - Gate clock pins at SS on ``dsp_clk``
-     - 206.9 to 289.9 ps
+     - 206.6 to 289.8 ps
      - 222.5 to 314.2 ps
      - reports, ``clock.txt``
    * - Clock-gating slack, setup at SS / hold at FF
-     - +138.1 / +83.7 ps
+     - +142.3 / +83.6 ps
      - +123.1 / +72.2 ps
-     - ``make gating-slack`` (runs 026 and 027)
+     - ``make gating-slack`` (runs 028 and 027)
    * - Setup WNS at SS, every mode
-     - +36.6 ps
+     - +36.5 ps
      - +25.3 ps
      - reports, ``signoff.txt``
    * - Worst hold at FF in func and capture / in shift
-     - +7.2 / +7.6 ps
+     - +8.7 / +7.3 ps
      - +2.3 / +2.3 ps
      - reports, ``signoff.txt``
    * - Power on the workload at TT, cells / SRAMs / block
