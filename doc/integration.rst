@@ -519,8 +519,8 @@ them, with every driver that has loads annotated from the SPEF and each
 mode's SDC read without a warning, and the flattened SDCs keep every
 exception of their sources (run 027, ``make views-check`` and ``make
 sdc-exceptions``). Read back from the kept files, the LEF and the Liberty
-have 160 pins each, and the clock to ``mgmt_out_tvalid`` takes 462.7,
-327.8 and 252.2 ps in the slow, typical and fast view (views, the abstract
+have 160 pins each, and the clock to ``mgmt_out_tvalid`` takes 459.9,
+325.9 and 250.8 ps in the slow, typical and fast view (views, the abstract
 read-back of ``make views-check``). Sign-off rebuilt the layout and its
 views and found the kept views and digests in agreement with them (run
 027, rebuilt).
@@ -562,8 +562,8 @@ What differs
      - reports, ``clock.txt``
    * - Clock-gating slack, setup at SS / hold at FF
      - +142.3 / +83.6 ps
-     - +123.1 / +72.2 ps
-     - ``make gating-slack`` (runs 028 and 027)
+     - +126.9 / +71.8 ps
+     - ``make gating-slack`` (runs 028 and 029)
    * - Setup WNS at SS, every mode
      - +36.5 ps
      - +25.3 ps
@@ -652,19 +652,19 @@ Clocks of the four-carrier block
      - FF
      - TT
    * - ``dsp_clk``
-     - 31.0 / 362.1
-     - 19.9 / 218.5
-     - 24.3 / 269.2
+     - 31.0 / 361.8
+     - 19.9 / 218.1
+     - 24.3 / 268.6
    * - ``conv_clk``
-     - 30.3 / 355.3
-     - 19.5 / 218.8
-     - 23.8 / 268.1
+     - 30.4 / 356.4
+     - 19.6 / 219.6
+     - 23.9 / 269.0
    * - ``mgmt_clk``
-     - 29.9 / 291.5
-     - 19.3 / 175.5
-     - 23.5 / 216.3
+     - 29.9 / 290.4
+     - 19.3 / 174.5
+     - 23.5 / 215.3
 
-The latest figures are 9 to 21 ps later than in ``lateen_dfe``, because the
+The latest figures are 10 to 23 ps later than in ``lateen_dfe``, because the
 ``dsp_clk`` tree reaches 13,120 register and SRAM clock pins and the larger
 outline lengthens every tree. The earliest are the controllers' own flops,
 as before. With the pin driver the ``dsp_clk`` tree leaves 31.7 ps of the
