@@ -477,10 +477,10 @@ unchanged, and its views are written and used as those of ``lateen_dfe``,
 derates included. This section gives what differs.
 
 Every figure in this section comes from the released layout (final DEF
-``218451adadc8``, run 027). Each one names its source: *views* for the
+``d2d6ef11db21``, run 029). Each one names its source: *views* for the
 files that ``make release-views BLOCK=lateen_dfe4`` wrote from that layout,
 *reports* for those of ``make release-reports BLOCK=lateen_dfe4`` (the
-sign-off excerpts from run 027), or a run. The figures of ``lateen_dfe``
+sign-off excerpts from run 029), or a run. The figures of ``lateen_dfe``
 beside them are release 1.3's, from the sections above and its release
 reports.
 
@@ -517,13 +517,13 @@ waivers written against ``lateen_dfe``'s names need that prefix.
 The views were read back against ``lateen_dfe4.v`` when sign-off built
 them, with every driver that has loads annotated from the SPEF and each
 mode's SDC read without a warning, and the flattened SDCs keep every
-exception of their sources (run 027, ``make views-check`` and ``make
+exception of their sources (run 029, ``make views-check`` and ``make
 sdc-exceptions``). Read back from the kept files, the LEF and the Liberty
 have 160 pins each, and the clock to ``mgmt_out_tvalid`` takes 459.9,
 325.9 and 250.8 ps in the slow, typical and fast view (views, the abstract
 read-back of ``make views-check``). Sign-off rebuilt the layout and its
 views and found the kept views and digests in agreement with them (run
-027, rebuilt).
+029, rebuilt).
 
 What differs
 ~~~~~~~~~~~~
@@ -546,11 +546,11 @@ What differs
    * - Latest ``dsp_clk`` / ``conv_clk`` insertion at SS with the pin
        driver, limit 420 ps
      - 367.4 / 358.5 ps
-     - 388.3 / 380.6 ps
+     - 388.0 / 381.8 ps
      - reports, ``clock.txt``
    * - ``dsp_clk`` / ``conv_clk`` skew at SS, limit 80 ps
      - 64.9 / 17.1 ps
-     - 55.1 / 18.6 ps
+     - 57.6 / 18.3 ps
      - reports, ``clock.txt``
    * - Block clock gates on ``dsp_clk`` / ``conv_clk`` / ``mgmt_clk``
      - 161 / 17 / 15
@@ -558,7 +558,7 @@ What differs
      - reports, ``clock.txt``
    * - Gate clock pins at SS on ``dsp_clk``
      - 206.6 to 289.8 ps
-     - 222.5 to 314.2 ps
+     - 222.7 to 314.3 ps
      - reports, ``clock.txt``
    * - Clock-gating slack, setup at SS / hold at FF
      - +142.3 / +83.6 ps
@@ -566,11 +566,11 @@ What differs
      - ``make gating-slack`` (runs 028 and 029)
    * - Setup WNS at SS, every mode
      - +36.5 ps
-     - +25.3 ps
+     - +23.7 ps
      - reports, ``signoff.txt``
    * - Worst hold at FF in func and capture / in shift
      - +8.7 / +7.3 ps
-     - +2.3 / +2.3 ps
+     - +8.1 / +6.4 ps
      - reports, ``signoff.txt``
    * - Power on the workload at TT, cells / SRAMs / block
      - 21.3 / 56.7 / 78.0 mW
@@ -667,8 +667,8 @@ Clocks of the four-carrier block
 The latest figures are 10 to 23 ps later than in ``lateen_dfe``, because the
 ``dsp_clk`` tree reaches 13,120 register and SRAM clock pins and the larger
 outline lengthens every tree. The earliest are the controllers' own flops,
-as before. With the pin driver the ``dsp_clk`` tree leaves 31.7 ps of the
-420 ps insertion limit and 24.9 ps of the 80 ps skew limit at SS (What
+as before. With the pin driver the ``dsp_clk`` tree leaves 32.0 ps of the
+420 ps insertion limit and 22.4 ps of the 80 ps skew limit at SS (What
 differs).
 
 Test of the four-carrier block
@@ -701,23 +701,26 @@ Register order and polarity change with every layout, so tester patterns
 must be generated from the released description.
 
 The chain inputs count their minimum input delay of 0 ps from the mean
-``scan_clk`` arrival at the registers, as in ``lateen_dfe``. The worst port
-end of the block, the chain inputs included, keeps +11.4 ps of hold slack
-at FF (run 027, hold loss). The worst hold of the block, +2.3 ps at FF in
-every mode, lies inside it, on the write data inputs of the first
-coefficient SRAM (``u_dfe.u_engine.g_coef[0].u_coef.u_macro``, least at
-``wd_in[2]``), where the router's timer gives +4.5 ps (reports,
-``signoff.txt`` and ``closing.txt``).
+``scan_clk`` arrival at the registers, as in ``lateen_dfe``. The worst hold
+of the block, +6.4 ps at FF in shift, is at a chain input, from
+``test_si[1]`` to a register of the first coefficient lane
+(``u_dfe.u_engine.g_coef[0].u_lane.g_part[0].preadd[11]``), where the
+router's timer gives +4.9 ps. In func and capture the worst, +8.1 ps at FF,
+is on the write data inputs of the first coefficient SRAM
+(``u_dfe.u_engine.g_coef[0].u_coef.u_macro``, least at ``wd_in[0]``), where
+the router's timer gives +10.8 ps (run 029, and reports, ``signoff.txt``
+and ``closing.txt``).
 
 Limitations of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The limitations of ``lateen_dfe`` hold for it as well (Known
   limitations). With the conv domain held in reset, coefficient loads were
-  again answered in 914 ns (run 027).
-- The hold slack on the write data inputs of the first coefficient SRAM is
-  thin, +2.3 ps at FF. The global routes lose up to 14.4 ps at one of them,
-  more than the route repair's margin of 12.2 ps, and the margin was not
-  raised for this release (run 027, hold loss).
+  again answered in 914 ns (run 029).
+- The hold slack at FF is thin at the chain input ``test_si[1]``, +6.4 ps
+  in shift, and on the write data inputs of the first coefficient SRAM,
+  +8.1 ps. The global routes lose up to 14.6 ps at one of those SRAM inputs
+  (``wd_in[31]``), 0.2 ps more than the route repair's margin of 14.4 ps
+  (run 029, hold loss).
 - Six mutants survive at four carriers, each for a reason that no bench run
   within the specification can change (run 022).
