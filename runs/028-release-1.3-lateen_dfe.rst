@@ -23,6 +23,9 @@ passed 5 of 5 (GDS, compressed GDS, netlist, SPEF and final DEF). The final
 netlist was proved equal to the RTL (EQUIVALENT, exit 0), every own check
 passed, and ``gatesim`` ran the new ``conv_held`` checks on the synthesized
 and final netlists. The clone's working tree was unchanged after the run.
+The release reports were written on main from this run's sign-off folder
+and the same layout built there, at ``f85b3f6``, so their commit line names
+that commit and their layout line this run's final DEF.
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,9 @@ scan shift through all 8 chains on the final and the placed netlist
 (17,289 scan flops), the SLVT share, the utilization, the controllers at
 gate level and the four-state reset. ``goals`` holds the locked die area.
 The clone's working tree was unchanged after the run.
+The release reports were written on main from this run's sign-off folder
+and the same layout built there, at ``0d604bd``, so their commit line names
+that commit and their layout line this run's final DEF.
 
 .. list-table::
    :header-rows: 1
