@@ -290,8 +290,10 @@ block, the sign-off command's lock, design, bench, coverage and mutant
 checks, the layout flow through placement, equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
 design, and the floorplan check. The two blocks run side by side.
-`.ci/run` passed in a fresh clone with an empty HOME at `0e909b5` (11 of
-11 steps in 13 minutes 56 seconds).
+`.ci/run` passed in a fresh clone with an empty HOME at `0e909b5`, the
+release commit (11 of 11 steps in 13 minutes 56 seconds), and at `823f3e9`
+(11 of 11 in 14 minutes 6 seconds); later commits change only documents
+and run records.
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
