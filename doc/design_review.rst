@@ -449,3 +449,18 @@ in the row. The RTL and the constraints are unchanged.
        and sign-off's clocks check. Closed: ``dsp_clk`` reads 388.0 ps
        of insertion and 57.6 ps of skew at SS on the released layout, and
        sign-off's clocks check passed in run 029.
+
+The changes were read by one reader who had no part in them, against the
+plan and the run records. The reader found a fault in C2: an SRAM whose
+feed was hooked one tree level up left its feed buffer behind, 110 um from
+the driver of its new net, so the feed buffer now moves with the hook.
+Also mended from that reading: an unknown or repeated SRAM site is refused,
+the figure for the early port reference was corrected (5.9 to 8.0 ps high
+on the four-carrier scan ends, 0.5 ps low on release 1.2, where the plan
+had said 1.8 ps), the margins that the next layouts passed were raised, the
+final stage writes its SDC after the constraints are read on the SPEF, and
+a clock-split check that could not fail was dropped. Left as they are: the
+block files repeat values that both blocks share, because each block's
+files state its own decisions, and the bench's conversion-reset cut
+constants stand in the bench and in the case generator. The reader found
+no architecture change that the plan does not describe.
