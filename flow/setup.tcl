@@ -50,20 +50,16 @@ proc set_wire_model {} {
 # arrivals as they stand when it is read. Read before any parasitics, the register was picked on a tree
 # without wires, and the scan input ports' hold at FF read about 6 ps high. A repair or report therefore
 # reads the SDC once its own wire model is in place.
+# The model is placement or global_routing for estimates, else a SPEF file.
 proc constrain_with {model} {
-  set_parasitics $model
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-}
-
-# A wire model: placement or global_routing estimates, or a SPEF file.
-proc set_parasitics {model} {
   if {$model in {placement global_routing}} {
     estimate_parasitics -$model
   } else {
     read_spef $model
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Sources the tool's own additions for a step, where the project keeps any.

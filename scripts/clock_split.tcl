@@ -3,43 +3,9 @@ set corner $::env(CLOCK_CORNER)
 set session_netlist $::env(CLOCK_NETLIST)
 set session_spef $::env(CLOCK_SPEF)
 source [file join [file dirname [info script]] mode_session.tcl]
-
-# In capture the scan gates are held closed by case analysis, which the timer does not carry through the
-# gate cell. Their clock arcs are cut so that every sink is timed from its functional clock.
-if {$mode eq "capture"} {
-    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
-}
-sta::find_timing_cmd 1
-
-# A pin behind a clock gate held open by case analysis sees only the falling edge, so its arrival is taken
-# from that edge, less half the period, as in the clock tree check.
-proc pin_arrival {pin} {
-    set vertex [lindex [$pin vertices] end]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    set shift 0.0
-    if {$path eq "NULL"} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
-        if {$path eq "NULL"} {
-            error "clock split: no arrival at [get_full_name $pin]"
-        }
-        regexp {(\S+) [v^] \(clock prop\)} [$path tag] -> clock
-        set shift [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    }
-    return [expr {[$path arrival] * 1e12 - $shift}]
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # SINKS
-# The timer's path objects go stale as later queries are made, so a sink keeps its pin and its worst path is
-# asked for again when it is split.
-proc sink_path {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path eq "NULL"} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
-    }
-    return $path
-}
-
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
 set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] [get_pins -of_objects $memories -filter "name == clk"]]
 set sinks [dict create]
@@ -48,11 +14,12 @@ foreach pin [lsort -unique $pins] {
     if {[string match ${instance_prefix}u_ctrl_* $name]} {
         continue
     }
-    set path [sink_path $pin]
-    if {$path eq "NULL" || ![regexp {(\S+) [v^] \(clock prop\)} [$path tag] -> clock]} {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
         continue
     }
-    dict lappend sinks $clock [list [pin_arrival $pin] $name $pin]
+    lassign $arrival clock latency
+    dict lappend sinks $clock [list $latency $name $pin]
 }
 
 # SEGMENTS
@@ -93,7 +60,7 @@ proc fanout {pin} {
 
 # Returns a list of segments {label cell_ps wire_ps arrival_ps cells fanout} from the port to the sink.
 proc split_path {sink_pin domain} {
-    set path_pins [lreverse [[sink_path $sink_pin] pins]]
+    set path_pins [lreverse [[clock_path $sink_pin] pins]]
     set level -1
     set gated_level -1
     set labels {}
@@ -104,7 +71,10 @@ proc split_path {sink_pin domain} {
     set last [expr {[llength $path_pins] - 1}]
     for {set index 0} {$index <= $last} {incr index} {
         set pin [lindex $path_pins $index]
-        set arrival [pin_arrival $pin]
+        set arrival [lindex [clock_arrival $pin] 1]
+        if {$arrival eq ""} {
+            error "clock split: no arrival at [get_full_name $pin]"
+        }
         set delay [expr {$arrival - $previous_arrival}]
         set instance [$pin instance]
         if {$previous eq ""} {

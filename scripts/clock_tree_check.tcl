@@ -1,35 +1,16 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
+set session_netlist $::env(CLOCK_NETLIST)
+set session_spef $::env(CLOCK_SPEF)
 source $::env(CLOCK_LIMITS)
-source $::env(FLOW_ROOT)/flow/names.tcl
-
-# LIBRARIES
-# The kit has one RC extraction, so the slow corner (SS) and the fast corner (FF) differ only in their cells.
-source [file join [file dirname [info script]] corner_libraries.tcl]
-
-# DESIGN
-read_verilog $::env(CLOCK_NETLIST)
-link_design $block_top
-read_spef $::env(CLOCK_SPEF)
-set clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-# In capture the scan gates are held closed by case analysis, which the timer does not carry through the
-# gate cell. Their clock arcs are cut so that every sink is timed from its functional clock.
-if {$mode eq "capture"} {
-    set_disable_timing -from CLK -to GCLK [get_cells -hierarchical ${instance_prefix}u_ctrl_*.u_scan_gate.u_icg]
-}
-sta::find_timing_cmd 1
+source [file join [file dirname [info script]] mode_session.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # SINK ARRIVALS
 # Sinks are the clock pins of registers and memories, and skew is taken over them. The block clock gates'
 # clock pins stand ahead of their registers by the gate and its small tree, so they are held to the insertion
 # limit alone, and their setup and hold are timed by the clock-gating checks. The controllers' own registers
 # and gates run on the raw pin, ahead of the tree, and are left out.
-# The kit's ICG adds conditional arcs for the falling edge alone. With the enable tied by case analysis,
-# OpenSTA keeps only those, and a sink behind the gate sees no rising edge. Such a sink is timed on the falling
-# edge, less half the period. The clock comes from the path's tag, which the Tcl interface gives only as text.
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set pins [concat [get_pins -hierarchical -filter "is_register_clock == 1"] \
@@ -43,19 +24,14 @@ foreach pin [lsort -unique $pins] {
     if {[string match ${instance_prefix}u_ctrl_* $name]} {
         continue
     }
-    set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path eq "NULL"} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex fall max]
-        incr falling
-    }
-    if {$path eq "NULL" || ![regexp {(\S+) ([v^]) \(clock prop\)} [$path tag] -> clock edge]} {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
         lappend unclocked $name
         continue
     }
-    set latency [expr {[$path arrival] * 1e12}]
-    if {$edge eq "v"} {
-        set latency [expr {$latency - [get_property [get_clocks $clock] period] / 2.0}]
+    lassign $arrival clock latency transition
+    if {$transition eq "fall"} {
+        incr falling
     }
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
         dict lappend gate_sinks $clock [list $latency $name]
