@@ -54,8 +54,10 @@ root, shows that they are the released ones. Since `0e909b5`, main has
 added the release runs' records, the release reports, pictures and
 documents, and mended the congestion picture's script, which at
 `0e909b5` refuses both blocks' congestion maps because its global route no
-longer matched the route stage's. Nothing that builds or signs off a
-block has changed. The previous releases
+longer matched the route stage's. The clock check and the clock split now
+share one clock-arrival script, and the layout setup lost a procedure used
+once; both blocks rebuild to the released final DEFs and the clock checks'
+outputs are unchanged. The previous releases
 are 1.2 (`4e4f1e3`, scan order and hold margins), 1.1 (`af8f297`, clock
 gating) and 1.0.1 (`77d019d`). What changed from 1.2, with both blocks'
 figures side by side, stands in `doc/release-1.3.rst`.
