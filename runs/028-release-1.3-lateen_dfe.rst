@@ -17,6 +17,14 @@ ran ``make signoff THREADS=7 SIGNOFF_ARGS="--release -j 7"`` for
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS lateen_dfe: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Before the clone's sign-off, the parasitics and slack checks ran on both
+layouts as built on main at the same commit (``signoff run ... --only
+parasitics,slack -j 3``, about 10 minutes each, side by side): both passed,
+``lateen_dfe`` with +36.5 ps of setup and +7.3 ps of hold, ``lateen_dfe4``
+with +23.7 and +6.4 ps. Two DRC draws (seeds 2 and 3) that had started on
+run 026's layout were stopped after 5 minutes, when the raised margins
+replaced that layout, and were run again on this one.
+
 The final DEF came out as ``1d67b2549712``, the layout built on main from
 the same commit, and ``sha256sum -c release/views/lateen_dfe.sha256``
 passed 5 of 5 (GDS, compressed GDS, netlist, SPEF and final DEF). The final

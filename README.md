@@ -74,10 +74,10 @@ each block on the new flow.
 | Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,430.3 um2 (71,103 cells) | 028 (`0e909b5`) |
 | Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +36.5 ps (func, capture), +758.3 ps (shift) | 028 (`0e909b5`) |
 | Hold slack at SS, FF and TT, every mode | ≥ 0 | +7.3 ps (FF, shift), +8.7 ps (FF, func and capture) | 028 (`0e909b5`) |
-| Clock-gating slack at the gate enables | ≥ 0 | +142.3 ps setup at SS, +83.6 ps hold at FF | `make gating-slack` on the same layout |
+| Clock-gating slack at the gate enables | ≥ 0 | +142.3 ps setup at SS, +83.6 ps hold at FF | `make gating-slack` on run 028's layout, built on main at `0e909b5` |
 | Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps, and no later than release 1.1's 369.3 / 359.5 ps | 367.4 / 358.5 ps | 028 (`0e909b5`), own check |
 | Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 64.9 / 17.1 ps | 028 (`0e909b5`), own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.1 to 48.2 ps | `make clock-split` on the same layout |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 41.1 to 48.2 ps | `make clock-split` on run 028's layout, built on main at `0e909b5` |
 | Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 028 (`0e909b5`) |
 | SLVT share | ≤ 28% of cells | 1.2% (875 of 71,103) | 028 (`0e909b5`), own check |
 | Starting utilization | 54% | 54.0% | 028 (`0e909b5`) |
@@ -142,7 +142,7 @@ clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
 
-| Figure | `lateen_dfe` 1.3 (run 028) | `lateen_dfe4` 1.3 (run 029) | `lateen_dfe4` first pass (run 021 / 022) |
+| Figure | `lateen_dfe` 1.3 (run 028, `0e909b5`) | `lateen_dfe4` 1.3 (run 029, `0e909b5`) | `lateen_dfe4` first pass (run 021 / 022, `5ffcf94` / `b3c7cca`) |
 |---|---|---|---|
 | Synthesized cells / registers | 64,668 / 14,419 | 78,494 / 17,312 (run 019, `e00c5fd`) | the same |
 | Placed cells / cell area | 71,103 / 11,430.3 um2 | 86,065 / 13,852.7 um2 | 86,809 / 13,901.1 um2 |
@@ -170,8 +170,9 @@ builds in its own folder under `build/`.
 | Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% | 97.6% / 95.0% |
 | Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 17 of 20 | 28 of 30 / 16 of 20 |
 
-Each column's figures come from its run unless the row names a check run
-on the same layout built on main at the same commit. With the constraints
+Each column's figures come from its run unless the row names a check
+(`make gating-slack`, `make clock-split`, `make hold-trace`), which ran on
+the same layout built on main at the same commit. With the constraints
 read after each wire model, the flow's repairs see the scan input ports as
 sign-off does: on the released layout `test_si[1]` read 17.0 ps on the
 route repair's global routes, above its margin, and lost 10.6 ps from there
