@@ -294,9 +294,9 @@ checks, the layout flow through placement, equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
 design, and the floorplan check. The two blocks run side by side.
 `.ci/run` passed in a fresh clone with an empty HOME at `0e909b5`, the
-release commit (11 of 11 steps in 13 minutes 56 seconds), and at `823f3e9`
-(11 of 11 in 14 minutes 6 seconds); later commits change only documents
-and run records.
+release commit (11 of 11 steps in 13 minutes 56 seconds), at `823f3e9`
+(11 of 11 in 14 minutes 6 seconds), and at `480954b` (11 of 11 in
+15 minutes 18 seconds); later commits change only the README.
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
