@@ -120,5 +120,6 @@ eco: $(FLOW_DIR)/5_final.odb
 	cd $(FLOW_DIR) && $(FLOW_ENV) FLOW_ECO_INPUT=$(FLOW_ECO_INPUT) \
 	  $(PNR) -threads $(THREADS) -no_init -exit -log 4_eco.log $(CURDIR)/flow/eco.tcl
 
+include flow/metal_eco.mk
 include flow/views.mk
 include flow/pictures.mk

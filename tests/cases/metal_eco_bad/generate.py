@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+SPARE = re.compile(r"^(.*)spare_g([0-9]+)_([A-Za-z0-9]+)$")
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+def statements(block):
+    return [" ".join(part.split()) for part in block.split(";") if part.strip().startswith("-")]
+
+
+def write_case(out, name, patch, expect, start_def=None):
+    with open(os.path.join(out, f"{name}.patch"), "w") as handle:
+        handle.write(patch)
+    with open(os.path.join(out, f"{name}.expect"), "w") as handle:
+        handle.write(expect + "\n")
+    if start_def is not None:
+        with open(os.path.join(out, f"{name}.def"), "w") as handle:
+            handle.write(start_def)
+    print(f"case {name}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes patches that the metal-only ECO stage must refuse.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--cases", nargs="+", required=True)
+    args = parser.parse_args()
+
+    with open(args.def_file) as handle:
+        text = handle.read()
+    os.makedirs(args.out, exist_ok=True)
+    for name in os.listdir(args.out):
+        if name.endswith((".patch", ".expect", ".def")):
+            os.remove(os.path.join(args.out, name))
+
+    start, end = section(text, "COMPONENTS")
+    cells = {}
+    for statement in statements(text[start:end]):
+        words = statement.split()
+        cells[words[1]] = words[2]
+    start, end = section(text, "NETS")
+    nets_start, nets_end = start, end
+    nets = {}
+    for statement in statements(text[start:end]):
+        nets[statement.split()[1]] = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
+    pin_net = {(cell, pin): net for net, pins in nets.items() for cell, pin in pins}
+
+    spares = {name: SPARE.match(name) for name in cells if SPARE.match(name)}
+    groups = sorted({int(match.group(2)) for match in spares.values()})
+    logic = [name for name, master in cells.items()
+             if name not in spares and re.match(r"(BUF|INV|NAND|NOR|AND|OR)", master)]
+    flops = [name for name, master in cells.items()
+             if name not in spares and re.match(r"(DFF|SDF)", master) and (name, "CLK") in pin_net]
+    spare_flops = sorted(name for name, match in spares.items() if match.group(3) == "flop")
+    spare_nands = sorted(name for name, match in spares.items() if match.group(3) == "nand")
+    faults = []
+
+    for case in args.cases:
+        if case == "not_spare":
+            write_case(args.out, case, f"use {logic[0]}\n", "is not a spare")
+        elif case == "absent_spare":
+            group = groups[-1] + 1 if groups else 0
+            write_case(args.out, case, f"use spare_g{group}_nand\n", "is not a free spare, no such cell")
+        elif case == "used_spare":
+            if not spare_nands:
+                faults.append(f"{case}: the layout has no spare NAND")
+                continue
+            spare = spare_nands[0]
+            prefix, group = spares[spare].group(1), spares[spare].group(2)
+            tie = f"{prefix}spare_g{group}_tie"
+            target = next(net for net, pins in nets.items() if net != tie and any(cell in logic for cell, pin in pins))
+            block = text[nets_start:nets_end]
+            block = re.sub(rf"(\n\s*- {re.escape(tie)} [^;]*?)\s+\( {re.escape(spare)} A \)", r"\1", block, count=1)
+            block = re.sub(rf"(\n\s*- {re.escape(target)} )", rf"\1( {spare} A ) ", block, count=1)
+            start_def = text[:nets_start] + block + text[nets_end:]
+            write_case(args.out, case, f"use {spare}\nconnect {spare} B {target}\n",
+                       f"{spare} is not a free spare, its A is on net", start_def)
+        elif case in ("clock_sram", "clock_branch", "clock_unowned"):
+            if not spare_flops:
+                faults.append(f"{case}: the layout has no spare flop")
+                continue
+            spare = spare_flops[0]
+            mgmt = next((name for name in flops if "u_mgmt." in name), None)
+            dsp = next((name for name in flops if "g_carrier" in name), None)
+            sram = next((net for net in nets if re.search(r"sram_clk[0-9]+$", net)), None)
+            if None in (mgmt, dsp, sram):
+                faults.append(f"{case}: no management register, carrier register or SRAM clock net")
+                continue
+            if case == "clock_sram":
+                net, expect = sram, "is an SRAM clock net"
+            elif case == "clock_branch":
+                net, expect = pin_net[(dsp, "CLK")], "comes from"
+            else:
+                net, expect = pin_net[(mgmt, "CLK")], "needs a stands_for line"
+            stands = "" if case == "clock_unowned" else f"stands_for {spare} {mgmt}\n"
+            write_case(args.out, case, f"use {spare}\n{stands}connect {spare} CLK {net}\n", expect)
+        else:
+            faults.append(f"{case}: no such case")
+
+    for fault in faults:
+        print(f"metal eco bad: {fault}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
