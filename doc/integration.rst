@@ -438,6 +438,38 @@ one set after the clock tree was built (specification, Scan order), not
 the placement's, so a tester pattern must be generated from the released
 description. Chain lengths, ports, domains and polarity did not change.
 
+Metal-only changes
+------------------
+
+A later fix of the block can be made in metal alone, on the released
+layout. Such a change keeps every cell, its place and the fill, the outline,
+the pins and their order, and the power grid. Only signal wires and vias
+from M1 to M7 change, so the abstract and the cell layers of the GDS stay
+as released. The new netlist, SPEF, GDS and timing views replace the
+released ones, and the ID register's metal revision tells the two apart
+(interface notes, Registers).
+
+The change is written as a patch of pin moves (specification, Metal-only
+ECO):
+
+.. code-block:: text
+
+   # REGISTER rebuilt from the spare flop of group 7
+   use spare_g7_flop
+   stands_for spare_g7_flop REGISTER
+   connect spare_g7_flop D D_NET
+   connect spare_g7_flop CLK CLOCK_NET
+   disconnect REGISTER QN
+   connect spare_g7_flop QN Q_NET
+
+``use`` takes a free spare, ``connect`` moves a pin to a net (a new name
+makes a new net), ``disconnect`` leaves a pin open, and ``stands_for``
+names the register that a spare flop replaces, whose own clock branch must
+then clock it. ``make metal-eco ECO_PATCH=P`` applies it to the final DEF
+and writes the new layout and its files into ``build/eco/NAME``, and
+``signoff run signoff/lateen_dfe_eco.toml -D eco=build/eco/NAME`` (or
+``lateen_dfe4_eco.toml``) signs it off against the released layout.
+
 Known limitations
 -----------------
 

@@ -900,6 +900,76 @@ its build, document and release folders:
 Each value of a block stands once, in one of its files. The floorplan stage
 refuses an SRAM of the netlist without a site, and a site without an SRAM.
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO changes the connections of a released layout and leaves
+its base layers alone. It starts from the block's released final DEF and a
+patch, in which every edit moves one cell pin to another net. New logic
+comes only from free spare cells. The stage (``make metal-eco
+ECO_PATCH=P``) tears up the wires of the nets that the patch touches and
+routes them again. Every other wire, every cell with its place and
+orientation, and the fill stay as they are. The final stage then writes the
+DEF, netlist, SPEF and GDS into the ECO's folder (``ECO_DIR``, by default
+``build/eco/`` and the patch's name).
+
+A patch holds one edit a line, applied in order, and ``#`` starts a
+comment. Cell and net names are written as in the DEF, with escaped
+brackets, or plain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``use CELL``
+     - takes the free spare CELL, so that later lines may connect it
+   * - ``connect CELL PIN NET``
+     - moves PIN of CELL to NET, which is created if it does not exist
+   * - ``disconnect CELL PIN``
+     - leaves PIN of CELL open
+   * - ``stands_for CELL REGISTER``
+     - the spare flop or clock gate CELL takes the place of the register
+       REGISTER, for the clock rule
+
+A spare is free while none of its outputs has a load and every input is on
+its own group's tie net (``spare_gN_tie``). The stage refuses a patch
+before any edit when:
+
+- a ``use`` names a cell that is not a spare, or a spare that is not free;
+- a line edits a spare that no ``use`` takes, or a filler, tap or SRAM;
+- a taken spare flop or clock gate is clocked without a ``stands_for``
+  line, or from a net that is not a leaf net of its register's branch.
+
+The branch of a clock net is the first cell above it that is neither a
+buffer nor an inverter, that is its clock gate or, on an ungated branch,
+the controller's output, together with the count of inverters on the way.
+A leaf net clocks at least one register. An SRAM clock net
+(``sram_clk*``, ``sram_feed*``) or any net that clocks an SRAM is never
+taken. The rule is judged on the start layout, so a spare cannot be clocked
+from a net that the same patch builds.
+
+After the edits every touched net must have exactly one driver for its
+loads, or the patch is refused, still before anything is written. The
+reroute must end with no router violation over the whole layout and no
+wiring fault. ``make metal-eco`` then compares the new DEF with its start
+(``scripts/def_compare.py``). No cell may be added, removed, moved, turned
+or changed, the pins and supply nets must be equal, and only the touched
+nets may differ in connections or wires. The comparison lists those nets
+with their wire length and layers. ``make metal-eco-bad`` shows each
+refusal on a generated patch, and ``make def-compare-bad`` shows the
+comparison failing on a DEF with one cell moved by a site.
+
+Each block has a sign-off configuration for an ECO on its released layout
+(``signoff/lateen_dfe_eco.toml``, ``signoff/lateen_dfe4_eco.toml``). It
+includes the block's limits and keeps its modes, macros, scan and
+crossings, and reads the design description and synthesized netlist at the
+new metal revision and the ECO's DEF and GDS. Its frozen check starts from
+the released final DEF and keeps the base layers, ports, pins, pin order
+and outline. The ECO's folder is given as ``-D eco=build/eco/NAME``. The
+hand-off views of an ECO are built from its own layout and are not
+committed, so the configuration compares none with the released ones.
+
 RTL freeze
 ----------
 
