@@ -63,6 +63,7 @@ help:
 	@echo "make metal-eco ECO_PATCH=P [ECO_DIR=D]  metal-only ECO of patch P on the final DEF, into D (build/eco/NAME)"
 	@echo "make metal-eco-bad   patches that the ECO stage must refuse: no spare, a used spare, wrong clocks"
 	@echo "make def-compare-bad the ECO's DEF comparison on a DEF with one cell moved, which must fail"
+	@echo "make trial-patch     the trial ECO's patch for the final DEF: revision 0 to 1, a register and a gate on spares"
 	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
 	@echo "make release-views   text views and the digests of the built netlist, GDS, SPEF and DEF into $(RELEASE_DIR)/views"

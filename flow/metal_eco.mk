@@ -54,3 +54,16 @@ def-compare-bad:
 	$(DEF_COMPARE) --before $(ECO_START) --after $(ECO_BAD_DIR)/moved.def --touched $(ECO_DIR)/touched_nets.txt \
 	  > $(ECO_BAD_DIR)/moved.log; status=$$?; grep -E 'FAULT|DEF COMPARE' $(ECO_BAD_DIR)/moved.log; \
 	  [ $$status -eq 1 ] && echo "refused as it must be"
+
+# TRIAL ECO
+# Metal revision 0 to 1, with one management register and the gate before it rebuilt from nearby spares.
+TRIAL_PATCH ?= $(BUILD_DIR)/eco/trial.patch
+
+.PHONY: trial-patch
+trial-patch:
+	$(call need_files,$(FINAL_DEF))
+	@mkdir -p $(dir $(TRIAL_PATCH))
+	$(FLOW_ENV) TRIAL_DEF=$(abspath $(FINAL_DEF)) TRIAL_PATCH=$(abspath $(TRIAL_PATCH)) TRIAL_REVISION_BIT=8 \
+	  $(PNR) -threads $(THREADS) -no_init -exit scripts/trial_patch.tcl > $(TRIAL_PATCH).log 2>&1 \
+	  || { tail -5 $(TRIAL_PATCH).log; exit 1; }
+	@grep '^trial patch:' $(TRIAL_PATCH).log
