@@ -933,8 +933,8 @@ brackets, or plain.
        REGISTER, for the clock rule
 
 A spare is free while none of its outputs has a load and every input is on
-its own group's tie net (``spare_gN_tie``). The stage refuses a patch
-before any edit when:
+its group's tie net, the output of the group's tie cell ``spare_gN_tie``.
+The stage refuses a patch before any edit when:
 
 - a ``use`` names a cell that is not a spare, or a spare that is not free;
 - a line edits a spare that no ``use`` takes, or a filler, tap or SRAM;

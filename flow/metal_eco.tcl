@@ -37,11 +37,22 @@ proc find_net {name} {
 }
 
 # SPARES
+# The group of a spare and the net of its group's tie cell, which is named after the cell where the tie
+# cell has no net.
 proc spare_group {inst} {
-  if {[regexp {^(.*)spare_g([0-9]+)_[A-Za-z0-9]+$} [$inst getName] match prefix group]} {
-    return [list $group ${prefix}spare_g${group}_tie]
+  if {![regexp {^(.*)spare_g([0-9]+)_[A-Za-z0-9]+$} [$inst getName] match prefix group]} {
+    return {}
   }
-  return {}
+  set tie ${prefix}spare_g${group}_tie
+  set tie_cell [find_inst $tie]
+  if {$tie_cell ne "NULL"} {
+    foreach iterm [$tie_cell getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set tie [[$iterm getNet] getName]
+      }
+    }
+  }
+  return [list $group $tie]
 }
 
 # Why a spare is not free, or nothing while it is: no output may have a load and every input must be on

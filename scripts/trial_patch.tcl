@@ -56,7 +56,15 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*)spare_g([0-9]+)_([A-Za-z0-9]+)$} [$inst getName] match prefix group kind] || $kind eq "tie"} {
     continue
   }
-  set tie ${prefix}spare_g${group}_tie
+  set tie NULL
+  set tie_cell [$block findInst ${prefix}spare_g${group}_tie]
+  if {$tie_cell ne "NULL"} {
+    set tie [[output_iterm $tie_cell] getNet]
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+  set tie [$tie getName]
   set free 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

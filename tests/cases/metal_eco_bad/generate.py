@@ -5,6 +5,7 @@ import re
 import sys
 
 SPARE = re.compile(r"^(.*)spare_g([0-9]+)_([A-Za-z0-9]+)$")
+OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L"}
 
 
 def section(text, name):
@@ -60,6 +61,16 @@ def main():
              if name not in spares and re.match(r"(BUF|INV|NAND|NOR|AND|OR)", master)]
     flops = [name for name, master in cells.items()
              if name not in spares and re.match(r"(DFF|SDF)", master) and (name, "CLK") in pin_net]
+    drivers = {net: cell for net, pins in nets.items() for cell, pin in pins if pin in OUTPUT_PINS}
+
+    def clock_root(net):
+        for _ in range(64):
+            cell = drivers.get(net)
+            if cell is None or not re.match(r"(BUF|HB|INV)", cells[cell]):
+                return cell
+            net = pin_net.get((cell, "A"))
+        return None
+
     spare_flops = sorted(name for name, match in spares.items() if match.group(3) == "flop")
     spare_nands = sorted(name for name, match in spares.items() if match.group(3) == "nand")
     faults = []
@@ -76,7 +87,8 @@ def main():
                 continue
             spare = spare_nands[0]
             prefix, group = spares[spare].group(1), spares[spare].group(2)
-            tie = f"{prefix}spare_g{group}_tie"
+            tie_cell = f"{prefix}spare_g{group}_tie"
+            tie = next(net for net, pins in nets.items() if any(cell == tie_cell for cell, pin in pins))
             target = next(net for net, pins in nets.items() if net != tie and any(cell in logic for cell, pin in pins))
             block = text[nets_start:nets_end]
             block = re.sub(rf"(\n\s*- {re.escape(tie)} [^;]*?)\s+\( {re.escape(spare)} A \)", r"\1", block, count=1)
@@ -84,6 +96,19 @@ def main():
             start_def = text[:nets_start] + block + text[nets_end:]
             write_case(args.out, case, f"use {spare}\nconnect {spare} B {target}\n",
                        f"{spare} is not a free spare, its A is on net", start_def)
+        elif case == "clock_gate":
+            if not spare_flops:
+                faults.append(f"{case}: the layout has no spare flop")
+                continue
+            spare = spare_flops[0]
+            roots = {name: clock_root(pin_net[(name, "CLK")]) for name in flops if "u_mgmt." in name}
+            gated = next((name for name, root in roots.items() if root and cells[root].startswith("ICG")), None)
+            other = next((name for name, root in roots.items() if gated and root != roots[gated]), None)
+            if other is None:
+                faults.append(f"{case}: no two management registers on different clock gates")
+                continue
+            write_case(args.out, case, f"use {spare}\nstands_for {spare} {gated}\n"
+                       f"connect {spare} CLK {pin_net[(other, 'CLK')]}\n", "comes from")
         elif case in ("clock_sram", "clock_branch", "clock_unowned"):
             if not spare_flops:
                 faults.append(f"{case}: the layout has no spare flop")
