@@ -313,17 +313,8 @@ if {[file size 4_route_drc.rpt] > 0} {
 }
 
 # CHECKS
-# The whole layout is counted once more, beside the reroute's own report.
-detailed_route -check_only -output_drc 4_route_check.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
-if {[file size 4_route_check.rpt] > 0} {
-  error "metal eco: the layout has router violations, see 4_route_check.rpt"
-}
-set faults [check_wiring]
-if {$faults > 0} {
-  error "metal eco: $faults wiring faults"
-}
-puts "metal eco: no router violations, no wiring faults"
+run_hook eco_checks
+puts "metal eco: rerouted with no router violations"
 
 write_db 4_route.odb
 write_def 4_route.def
