@@ -468,6 +468,13 @@ $(CLOCK_SPLIT_DIR)/%.log: FORCE
 	CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	  $(PNR) -no_init -exit -threads 1 scripts/clock_split.tcl > $@.new 2>&1; echo "exit $$?" >> $@.new; mv $@.new $@
 
+# SCAN ENDS
+# Distance from each test port to its chain's first and last flop on the final layout.
+.PHONY: scan-ends
+scan-ends:
+	$(call need_files,$(FINAL_DEF) $(SCAN_CHAINS))
+	$(PYTHON) scripts/scan_ends.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS)
+
 clock-split:
 	$(call need_files,$(FINAL_NETLIST) $(FINAL_SPEF))
 	@$(MAKE) --no-print-directory $(CLOCK_SPLIT_LOGS)

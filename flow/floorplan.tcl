@@ -31,9 +31,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height / $aspect_ratio / $site_width) * $site_width}]
+lassign $core_size core_width core_height
+if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 ||
+    abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the row and site grid"
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]

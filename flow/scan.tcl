@@ -102,6 +102,30 @@ proc find_port {port_name} {
   return $bterm
 }
 
+proc port_centre {port_name} {
+  set box [[lindex [[find_port $port_name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Index and distance in microns of the member nearest a point. With skip_first_stages, a synchronizer's first
+# stage is passed over, since it must not close a chain.
+proc nearest_flop {members point {skip_first_stages 0}} {
+  lassign $point x y
+  set best -1
+  set best_distance 1e18
+  set index 0
+  foreach item $members {
+    lassign $item flop_x flop_y inst
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance && !($skip_first_stages && [regexp {sync.*stage[^0-9]*0([^0-9]|$)} [$inst getName]])} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return [list $best [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
 # Chains run in snake order through vertical slices of their domain, so each link stays short.
 proc stitch_scan_chains {chain_counts chain_file} {
   set block [ord::get_db_block]
@@ -122,7 +146,26 @@ proc stitch_scan_chains {chain_counts chain_file} {
   set chain 0
   set out [open $chain_file w]
   foreach {domain count} $chain_counts {
-    set members [lsort -real -index 0 [dict get $flops $domain]]
+    set members [dict get $flops $domain]
+
+    # CHAIN ENDS
+    # A domain with flops near the test pins starts and ends each of its chains there, so every port net is
+    # short and the placement's estimate of its hold stands. The long links go between flops, where the
+    # whole scan period is free.
+    set firsts {}
+    set lasts {}
+    if {[lindex [nearest_flop $members [port_centre "test_si\[$chain\]"]] 1] <= $::scan_end_reach} {
+      for {set part 0} {$part < $count} {incr part} {
+        set index [lindex [nearest_flop $members [port_centre "test_si\[[expr {$chain + $part}]\]"]] 0]
+        lappend firsts [lindex $members $index 2]
+        set members [lreplace $members $index $index]
+        set index [lindex [nearest_flop $members [port_centre "test_so\[[expr {$chain + $part}]\]"] 1] 0]
+        lappend lasts [lindex $members $index 2]
+        set members [lreplace $members $index $index]
+      }
+    }
+
+    set members [lsort -real -index 0 $members]
     set total [llength $members]
     for {set part 0} {$part < $count} {incr part} {
       set slice [lrange $members [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
@@ -149,6 +192,10 @@ proc stitch_scan_chains {chain_counts chain_file} {
             break
           }
         }
+      }
+
+      if {[llength $firsts] > 0} {
+        set ordered [concat [list [list 0 0 [lindex $firsts $part]]] $ordered [list [list 0 0 [lindex $lasts $part]]]]
       }
 
       set in_term [find_port "test_si\[$chain\]"]

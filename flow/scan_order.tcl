@@ -188,7 +188,17 @@ proc reorder_scan_chains {placed_file final_file tolerance} {
   set ::scan_arrivals [dict create]
   set out [open $final_file w]
   set emptied {}
-  foreach chain [read_scan_chains $placed_file] {
+  set chains [read_scan_chains $placed_file]
+  set domain_flops [dict create]
+  foreach chain $chains {
+    foreach name [dict get $chain members] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        dict lappend domain_flops [dict get $chain domain] [concat [$inst getLocation] [list $inst]]
+      }
+    }
+  }
+  foreach chain $chains {
     set insts {}
     foreach name [dict get $chain members] {
       set inst [$block findInst $name]
@@ -201,8 +211,16 @@ proc reorder_scan_chains {placed_file final_file tolerance} {
 
     # The port buffers stay, and so does the last flop, because repair may have joined the scan output to a
     # functional output behind an inverter. The first flop takes over the old first flop's scan input net.
+    # A chain that starts beside its test pin keeps that flop first.
     set entry [[[lindex $insts 0] findITerm SI] getNet]
-    set ordered [concat [order_chain [lrange $insts 0 end-1] $tolerance] [lrange $insts end end]]
+    set head {}
+    set nearest [nearest_flop [dict get $domain_flops [dict get $chain domain]] [port_centre [dict get $chain in]]]
+    if {[lindex $nearest 1] <= $::scan_end_reach} {
+      set head [lrange $insts 0 0]
+      set insts [lrange $insts 1 end]
+    }
+    set ordered [concat $head [order_chain [lrange $insts 0 end-1] $tolerance] [lrange $insts end end]]
+    set insts [concat $head $insts]
     lassign [chain_figures $ordered] across later worst wire
     set link $entry
     foreach inst $ordered {

@@ -17,6 +17,7 @@ set global_route_adjustment 0.3
 # CELLS AND SCAN
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set scan_chains {dsp 5 conv 2 mgmt 1}
+set scan_end_reach 40.0             ;# um, test pins to a domain's nearest flop for chains that start and end there
 
 # BLOCK
 # The block's own decisions for each stage come after the shared settings.

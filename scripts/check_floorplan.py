@@ -8,7 +8,6 @@ import sys
 
 PIN_SIDE_LIMIT = 0.25           # share of an edge that counts as the south-west corner
 UTILIZATION_TOLERANCE = 0.02
-ASPECT_TOLERANCE = 0.02
 SYNC_FIRST_STAGE = re.compile(r"sync.*stage[^0-9]*0([^0-9]|$)")
 REPEATERS = ("BUF", "INV", "CKINV", "HB")          # cells that repair may put on a chain link
 
@@ -156,10 +155,9 @@ def check_outline(report, design, masters, settings):
     target = float(settings["start_utilization"])
     report.check("start utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.3f} against {target:.2f}, core {x1 - x0:.2f} x {y1 - y0:.2f} um")
-    aspect = (y1 - y0) / (x1 - x0)
-    target = float(settings["aspect_ratio"])
-    report.check("outline", abs(aspect - target) <= ASPECT_TOLERANCE * target * 2,
-                 f"height over width {aspect:.3f} against {target}")
+    width, height = (float(value) for value in settings["core_size"])
+    report.check("outline", abs(x1 - x0 - width) < 0.001 and abs(y1 - y0 - height) < 0.001,
+                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um against {width:.2f} x {height:.2f}")
 
 
 # MACROS

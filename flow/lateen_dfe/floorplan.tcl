@@ -1,6 +1,7 @@
 # OUTLINE
-set start_utilization 0.54
-set aspect_ratio 0.5                ;# height over width
+# The core of release 1.3 stands as numbers, so that a netlist grown by a few cells keeps the die.
+set core_size {228.42 114.21}       ;# um, width and height
+set start_utilization 0.54          ;# expected on the synthesized netlist
 set core_margin 2.16                ;# die edge to core, one M4 and row grid step
 
 # CHANNELS AND STRIPS
