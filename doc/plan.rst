@@ -686,6 +686,14 @@ A derivative with four or five carriers needs an outline of its own at the
 same utilization (about 33,000 to 38,000 um2 of core by the counts of
 run 001).
 
+From release 1.4 each block's floorplan file gives the core of release 1.3
+as numbers (228.42 x 114.21 um here, 247.32 x 123.66 um for
+``lateen_dfe4``) instead of computing it from the netlist again. The metal
+revision adds a few cells, and ``lateen_dfe4``'s die lies 0.1 um2 under its
+goal, so one more site of width computed from a grown netlist would break
+it. The starting utilization is still read on the synthesized netlist and
+checked against 54% by the floorplan check.
+
 Floorplan
 ~~~~~~~~~
 
@@ -789,6 +797,18 @@ before the SRAM clock pins join the tree and before any hold repair:
 - A buffer or inverter left with no load by a moved SI pin is removed.
 - A synchronizer's first stage never closes a chain, and domains, chain
   counts and lengths are those of placement.
+
+A domain whose nearest flop lies within 40 um of the test pins (``dsp``,
+whose flops reach to 13 um of the south-west corner) starts and ends each of
+its chains there. At the stitch each chain takes the free flop nearest its
+``test_si`` pin as its first flop and the one nearest its ``test_so`` pin as
+its last, and the tree stage keeps that first flop in place. The port nets
+are then a few microns long, so the placement estimate of their hold holds,
+and the two long links of each chain run between flops. The ``conv`` chains
+(flops at least 186 um away, in the east strip) and the ``mgmt`` chain
+(under the north pins) keep their long port nets, because hanging one of
+their flops near the corner would cost far more clock insertion than the
+domain's margin.
 
 SI has the whole scan period in ``shift`` and 904 ps in ``func``, so the
 longer links cost nothing. The placement order (``scan_chains.txt``) and
