@@ -1,6 +1,11 @@
 // Band-selective filter core: converter in and out, carrier paths, filter engine, scanner and management.
+`ifndef LATEEN_METAL_REV
+`define LATEEN_METAL_REV 0
+`endif
+
 module lateen_dfe #(
-  parameter int NUM_CARRIERS = 3
+  parameter int NUM_CARRIERS = 3,
+  parameter int METAL_REV = `LATEEN_METAL_REV  // ID[15:8], moved by metal edits after release
 ) (
   input  logic        dsp_clk,
   input  logic        conv_clk,
@@ -473,7 +478,8 @@ module lateen_dfe #(
   logic mgmt_ready;
 
   lateen_mgmt #(
-    .NUM_CARRIERS (NUM_CARRIERS)
+    .NUM_CARRIERS (NUM_CARRIERS),
+    .METAL_REV    (METAL_REV)
   ) u_mgmt (
     .clk                 (mgmt_clock),
     .rst                 (mgmt_rst),

@@ -1,6 +1,7 @@
 // Management unit: request packets in, one response packet out for each.
 module lateen_mgmt #(
-  parameter int NUM_CARRIERS = 4
+  parameter int NUM_CARRIERS = 4,
+  parameter int METAL_REV = 0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -67,6 +68,16 @@ module lateen_mgmt #(
   localparam logic [1:0] ANSWER_OK = 2'd0;
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_0000 + 32'(NUM_CARRIERS);
+
+  // METAL REVISION
+  // ID[15:8] comes from tie cells, so that a metal-only edit can change it.
+  logic [7:0] metal_revision;
+
+  lateen_metal_rev #(
+    .REVISION (METAL_REV)
+  ) u_metal_rev (
+    .revision (metal_revision)
+  );
 
   // Read-back and rewrite walk CARRIER_CTRL, NCO_FCW, TRACK_LIMIT and
   // ACTIVE_HALF of every carrier, then SCAN_CTRL and THRESHOLD.
@@ -295,7 +306,7 @@ module lateen_mgmt #(
   always_comb begin
     local_word = '0;
     case (kind)
-      REG_ID: local_word = ID_VALUE;
+      REG_ID: local_word = {ID_VALUE[31:16], metal_revision, ID_VALUE[7:0]};
       REG_STATUS: local_word = {29'd0, status_bits};
       REG_RESET_STATE: local_word = {30'd0, conv_level, dsp_level};
       REG_SCAN_CTRL: local_word = {25'd0, master_dwell, 3'd0, master_scan_enable};
