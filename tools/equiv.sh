@@ -6,8 +6,9 @@ netlist=$2
 stages=$3
 top=$4
 carriers=$5
-threads=$6
-shift 6
+metal_rev=$6
+threads=$7
+shift 7
 
 # INPUTS
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with
@@ -44,6 +45,9 @@ fi
 parameters=()
 if [ "$carriers" != default ]; then
     parameters=(-G NUM_CARRIERS=$carriers)
+fi
+if [ "$metal_rev" != default ]; then
+    parameters+=(-D LATEEN_METAL_REV=$metal_rev)
 fi
 gatesyn ref --top $top "${parameters[@]}" "${lib_flags[@]}" "${remove_ports[@]}" \
     --threads $threads --findings "$work/in/reference.findings" -o "$work/in/reference.v" "$@"

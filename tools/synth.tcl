@@ -1,5 +1,5 @@
-lassign $argv out_dir top num_carriers threads
-set rtl_files [lrange $argv 4 end]
+lassign $argv out_dir top num_carriers metal_rev threads
+set rtl_files [lrange $argv 5 end]
 set_thread_count $threads
 
 source [file join [file dirname [info script]] synth_cells.tcl]
@@ -15,14 +15,30 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_reset_inputs {dsp_rst_n conv_rst_n mgmt_rst_n}
 
 # DESIGN
-# NUM_CARRIERS stays at the RTL's own value unless a count is given.
+# NUM_CARRIERS and the metal revision stay at the RTL's own values unless given.
 set parameters {}
 if {$num_carriers ne "default"} {
     set parameters [list -parameter NUM_CARRIERS=$num_carriers]
 }
+# The metal revision is a macro, since lateen_dfe4 takes it through lateen_dfe's default.
+if {$metal_rev ne "default"} {
+    lappend parameters -define LATEEN_METAL_REV=$metal_rev
+}
 read_rtl -top $top {*}$parameters {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
+
+# METAL REVISION
+# The tie pairs of ID[15:8] and the nets they drive are kept as written. Without this the open cell of each
+# pair goes, and the bit's net may be folded into the logic that reads it, which a metal edit can't undo.
+set revision_cells [get_cells *u_metal_rev.g_bit*.u_tie_*]
+set revision_nets [get_nets *u_mgmt.metal_revision*]
+puts "metal revision: [llength $revision_cells] tie cells, [llength $revision_nets] nets kept"
+if {[llength $revision_cells] != 16 || [llength $revision_nets] != 8} {
+    error "metal revision: expected 16 tie cells and 8 nets"
+}
+set_dont_touch $revision_cells
+set_dont_touch $revision_nets
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages

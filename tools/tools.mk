@@ -11,17 +11,20 @@ SIM_VERSION   := $(shell $(SIM) --version 2>&1 | head -1)
 
 # SYNTHESIS
 # $(call synth_run,OUT_DIR) writes OUT_DIR/TOP.v and OUT_DIR/stages, with the log beside them.
+# An empty METAL_REV leaves the revision at the RTL's default.
+SYNTH_METAL_REV = $(or $(METAL_REV),default)
+
 define synth_run
 	@mkdir -p $(1)
-	$(SYNTH) tools/synth.tcl $(1) $(BLOCK_TOP) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(1) $(BLOCK_TOP) $(NUM_CARRIERS) $(SYNTH_METAL_REV) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)/synth.log
+	@grep -E '^(cells|registers|area|worst slack|total negative slack|metal revision)[ :]' $(1)/synth.log
 endef
 
 # EQUIVALENCE
 # $(call equiv_run,WORK_DIR,NETLIST,STAGES_DIR)
 define equiv_run
-	tools/equiv.sh $(1) $(2) $(3) $(BLOCK_TOP) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1).log 2>&1 \
+	tools/equiv.sh $(1) $(2) $(3) $(BLOCK_TOP) $(NUM_CARRIERS) $(SYNTH_METAL_REV) $(THREADS) $(RTL_FILES) > $(1).log 2>&1 \
 	  || { tail -20 $(1).log; exit 1; }
 	@grep Verdict $(1).log
 endef
@@ -29,7 +32,7 @@ endef
 # $(call equiv_refused,WORK_DIR,NETLIST,STAGES_DIR) passes only when the checker proves a difference (exit 1).
 # No answer (2) or a refused input (3 to 5) fails as well.
 define equiv_refused
-	tools/equiv.sh $(1) $(2) $(3) $(BLOCK_TOP) $(NUM_CARRIERS) $(THREADS) $(RTL_FILES) > $(1).log 2>&1; status=$$?; \
+	tools/equiv.sh $(1) $(2) $(3) $(BLOCK_TOP) $(NUM_CARRIERS) $(SYNTH_METAL_REV) $(THREADS) $(RTL_FILES) > $(1).log 2>&1; status=$$?; \
 	  grep Verdict $(1).log; echo "exit $$status"; [ $$status -eq 1 ]
 endef
 
