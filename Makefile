@@ -25,7 +25,18 @@ MACRO_MODELS := models/fakeram7_64x256.sv models/fakeram7_256x32.sv
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
 BENCH_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-SYNTH_DIR     ?= $(BUILD_DIR)/synth
+# METAL REVISION
+# METAL_REV builds the block at another metal revision, in a synthesis folder of its own. Simulator runs
+# then take it as the RTL's macro, and the bench expects BENCH_METAL_REV, which follows it unless given.
+METAL_REV       ?=
+BENCH_METAL_REV ?= $(METAL_REV)
+
+REV_DIR       := $(BUILD_DIR)$(if $(METAL_REV),/rev$(METAL_REV))
+SYNTH_DIR     ?= $(REV_DIR)/synth
+ifneq ($(METAL_REV),)
+FLOW_DIR      ?= $(REV_DIR)/flow
+CHECK_DIR     ?= $(REV_DIR)/checks
+endif
 SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK_TOP).v
 FLOW_NETLIST  := $(SYNTH_NETLIST)
 
@@ -58,7 +69,7 @@ help:
 	@echo "make equiv-release   each gated unit, test_se held low, against the RTL of release $(RELEASE_COMMIT)"
 	@echo "make equiv-release-bad  the carrier path with one load condition left out of a gate, which must fail"
 	@echo "make lint            RTL lint"
-	@echo "make sim             testbench on the RTL in the simulator"
+	@echo "make sim             testbench on the RTL in the simulator, with SIM_PLUSARGS (+test=workload)"
 	@echo "make floorplan | place | cts | route | final   layout stages"
 	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
@@ -83,13 +94,16 @@ help:
 	@echo "make model           reference model tests"
 	@echo "make gating-test     gated CIC decimator alone, with a reset between strobes, in the simulator"
 	@echo "make gating-test-bad the same with the reset left out of one gate's enable, which must fail"
-	@echo "Variables: THREADS=$(THREADS) NUM_CARRIERS=$(NUM_CARRIERS)"
+	@echo "Variables: THREADS=$(THREADS) NUM_CARRIERS=$(NUM_CARRIERS) METAL_REV=$(METAL_REV) BENCH_METAL_REV=$(BENCH_METAL_REV)"
 
 all: synth equiv
 
 # SYNTHESIS
+# The stamps name the revision only when one is given, so the default build keeps its stamps.
+REV_STAMP = $(if $(METAL_REV), METAL_REV=$(METAL_REV))
+
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR))
@@ -103,7 +117,7 @@ synth-sweep:
 
 # EQUIVALENCE
 $(SYNTH_DIR)/equiv.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(EQUIV_VERSION))
 
 $(SYNTH_DIR)/equiv.passed: $(SYNTH_DIR)/equiv.sha256
 	$(call equiv_run,$(SYNTH_DIR)/equiv,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
@@ -117,7 +131,7 @@ $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(FLOW_DIR)/equiv.sha256: $(PLACED_NETLIST) FORCE
-	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(EQUIV_VERSION))
 
 $(FLOW_DIR)/equiv.passed: $(FLOW_DIR)/equiv.sha256 $(SYNTH_NETLIST)
 	$(call equiv_run,$(FLOW_DIR)/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
@@ -129,7 +143,7 @@ equiv-placed: $(FLOW_DIR)/equiv.passed
 FINAL_EQUIV_DIR := $(FLOW_DIR)/equiv_final
 
 $(FINAL_EQUIV_DIR).sha256: $(FLOW_DIR)/5_final.v FORCE
-	$(call content_stamp,$(FLOW_DIR)/5_final.v $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(FLOW_DIR)/5_final.v $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(EQUIV_VERSION))
 
 $(FINAL_EQUIV_DIR).passed: $(FINAL_EQUIV_DIR).sha256 $(SYNTH_NETLIST)
 	$(call equiv_run,$(FINAL_EQUIV_DIR),$(FLOW_DIR)/5_final.v,$(SYNTH_DIR)/stages)
@@ -204,8 +218,15 @@ equiv-release-bad: $(RELEASE_RTL_DIR)/rtl.done $(EQUIV_RELEASE_BAD_RTL)
 lint:
 	$(call lint_run,build/lint)
 
+# The simulator exits 0 after a bench that prints its fail line, so the log must end the run with BENCH PASS.
+SIM_PLUSARGS ?= +test=workload
+SIM_LOG      ?= $(REV_DIR)/sim/sim.log
+
 sim:
-	$(call sim_run,$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),1,+test=workload)
+	@mkdir -p $(dir $(SIM_LOG))
+	$(call sim_run,$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),1,$(SIM_PLUSARGS)) \
+	  > $(SIM_LOG) 2>&1; status=$$?; cat $(SIM_LOG); \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_LOG) && ! grep -q '^BENCH FAIL' $(SIM_LOG)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -281,6 +302,7 @@ CELL_MODEL_DIR := $(CHECK_DIR)/cells
 NAMES_ENV    = FLOW_ROOT=$(CURDIR) $(BLOCK_ENV)
 SIM_DEFINES := $(shell $(PYTHON) -c 'import json; \
   print(" ".join(f"{name}={value}" for name, value in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}).items()))')
+SIM_DEFINES += $(if $(METAL_REV),LATEEN_METAL_REV=$(METAL_REV)) $(if $(BENCH_METAL_REV),METAL_REV=$(BENCH_METAL_REV))
 
 # The checks read the netlists and layouts as they stand and never start synthesis or a layout stage.
 # $(call need_files,FILES)
