@@ -10,6 +10,13 @@ module lateen_dfe_tb;
   localparam int NUM_CARRIERS = 3;
   localparam string CASES = "tests/cases/";
 `endif
+
+  // METAL_REV is the metal revision that ID[15:8] must read
+`ifndef METAL_REV
+`define METAL_REV 0
+`endif
+  localparam logic [7:0] METAL_REVISION = `METAL_REV;
+  localparam logic [31:0] ID_VALUE = {16'h4C44, METAL_REVISION, 8'(NUM_CARRIERS)};
   localparam int SAMPLES = 8192;
   localparam int CAPTURE = 1 << 17;
   localparam int SCRIPT_WORDS = 1024;
@@ -617,6 +624,7 @@ module lateen_dfe_tb;
     int start;
     int length;
     int expect_index;
+    logic [33:0] expected;
     $readmemh({CASES, name, ".hex"}, script);
     $readmemh({CASES, name, "_resp.hex"}, script_reply);
     index = 0;
@@ -642,10 +650,19 @@ module lateen_dfe_tb;
         end
       end
       for (int i = 0; i < reply_length; i++) begin
-        if (reply[i] !== script_reply[expect_index][31:0] ||
-            (i == reply_length - 1) !== script_reply[expect_index][32]) begin
-          fail($sformatf("%s: response word %0d is %08h, expected %09h", name, i, reply[i],
-                         script_reply[expect_index]));
+        expected = script_reply[expect_index];
+
+        // The case data hold ID[15:8] at revision 0, so those bits are compared with METAL_REV instead.
+        if (i == 1 && packet[0][31:24] == OP_READ && packet[0][15:0] == REG_ID) begin
+          if (reply[i][15:8] !== METAL_REVISION) begin
+            fail($sformatf("%s: ID %08h reads metal revision %02h, expected %02h", name, reply[i],
+                           reply[i][15:8], METAL_REVISION));
+          end
+          expected[15:8] = reply[i][15:8];
+        end
+
+        if (reply[i] !== expected[31:0] || (i == reply_length - 1) !== expected[32]) begin
+          fail($sformatf("%s: response word %0d is %08h, expected %09h", name, i, reply[i], expected));
         end
         expect_index++;
       end
@@ -1241,8 +1258,8 @@ module lateen_dfe_tb;
         #1.0;
         send_flush_nop();
         read_registers(REG_ID, 1);
-        if (reply[1] !== 32'h4C44_0000 + NUM_CARRIERS) begin
-          fail($sformatf("ID %08h in the first access after power-on", reply[1]));
+        if (reply[1] !== ID_VALUE) begin
+          fail($sformatf("ID %08h in the first access after power-on, expected %08h", reply[1], ID_VALUE));
         end
       end
     join
