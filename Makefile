@@ -88,6 +88,9 @@ help:
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
+	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist"
+	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
+	@echo "make rev-check-bad | rev-check-final-bad  each on a netlist with one bit folded, which must fail"
 	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
@@ -571,9 +574,35 @@ $(FLOORPLAN_BAD): tests/cases/floorplan_bad/make_bad.py
 	$(PYTHON) $< $@ --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX)
 endif
 
+# METAL REVISION CHECK
+# Each bit of ID[15:8] must have its tie pair, a net from one of the two, and a way through logic to the
+# register that captures the read word. The synthesized netlist must carry the revision it was built for.
+# The bad input has one bit's pair removed and its loads tied to the constant.
+REV_CHECK_DIR := $(CHECK_DIR)/metal_rev
+REV_CHECK      = $(PYTHON) scripts/check_metal_rev.py --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX) \
+  --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(foreach model,$(MACRO_MODELS),$(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(model))).lef)
+
+.PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad
+rev-check:
+	$(call need_files,$(SYNTH_NETLIST))
+	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(or $(METAL_REV),0)
+
+rev-check-final:
+	$(call need_files,$(FINAL_NETLIST))
+	$(REV_CHECK) --netlist $(FINAL_NETLIST) $(if $(METAL_REV),--expect $(METAL_REV))
+
+rev-check-bad rev-check-final-bad:
+	$(call need_files,$(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)))
+	@mkdir -p $(REV_CHECK_DIR)
+	$(PYTHON) tests/cases/rev_folded/generate.py --netlist $(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)) \
+	  --prefix=$(BLOCK_PREFIX) --out $(REV_CHECK_DIR)/$@.v
+	$(REV_CHECK) --netlist $(REV_CHECK_DIR)/$@.v > $(REV_CHECK_DIR)/$@.log; status=$$?; cat $(REV_CHECK_DIR)/$@.log; \
+	  [ $$status -eq 1 ] && grep -q '^bit 3: no tie cell' $(REV_CHECK_DIR)/$@.log && echo "refused as it must be"
+
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
 OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions
+OWN_CHECKS     += rev-check-final
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:
