@@ -25,7 +25,18 @@ MACRO_MODELS := models/fakeram7_64x256.sv models/fakeram7_256x32.sv
 SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
 BENCH_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
-SYNTH_DIR     ?= $(BUILD_DIR)/synth
+# METAL REVISION
+# METAL_REV builds the block at another metal revision, in a synthesis folder of its own. Simulator runs
+# then take it as the RTL's macro, and the bench expects BENCH_METAL_REV, which follows it unless given.
+METAL_REV       ?=
+BENCH_METAL_REV ?= $(METAL_REV)
+
+REV_DIR       := $(BUILD_DIR)$(if $(METAL_REV),/rev$(METAL_REV))
+SYNTH_DIR     ?= $(REV_DIR)/synth
+ifneq ($(METAL_REV),)
+FLOW_DIR      ?= $(REV_DIR)/flow
+CHECK_DIR     ?= $(REV_DIR)/checks
+endif
 SYNTH_NETLIST := $(SYNTH_DIR)/$(BLOCK_TOP).v
 FLOW_NETLIST  := $(SYNTH_NETLIST)
 
@@ -58,7 +69,7 @@ help:
 	@echo "make equiv-release   each gated unit, test_se held low, against the RTL of release $(RELEASE_COMMIT)"
 	@echo "make equiv-release-bad  the carrier path with one load condition left out of a gate, which must fail"
 	@echo "make lint            RTL lint"
-	@echo "make sim             testbench on the RTL in the simulator"
+	@echo "make sim             testbench on the RTL in the simulator, with SIM_PLUSARGS (+test=workload)"
 	@echo "make floorplan | place | cts | route | final   layout stages"
 	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
@@ -77,19 +88,25 @@ help:
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
+	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist"
+	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
+	@echo "make rev-check-bad | rev-check-final-bad  each on a netlist with one bit folded, which must fail"
 	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
 	@echo "make model           reference model tests"
 	@echo "make gating-test     gated CIC decimator alone, with a reset between strobes, in the simulator"
 	@echo "make gating-test-bad the same with the reset left out of one gate's enable, which must fail"
-	@echo "Variables: THREADS=$(THREADS) NUM_CARRIERS=$(NUM_CARRIERS)"
+	@echo "Variables: THREADS=$(THREADS) NUM_CARRIERS=$(NUM_CARRIERS) METAL_REV=$(METAL_REV) BENCH_METAL_REV=$(BENCH_METAL_REV)"
 
 all: synth equiv
 
 # SYNTHESIS
+# The stamps name the revision only when one is given, so the default build keeps its stamps.
+REV_STAMP = $(if $(METAL_REV), METAL_REV=$(METAL_REV))
+
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR))
@@ -103,7 +120,7 @@ synth-sweep:
 
 # EQUIVALENCE
 $(SYNTH_DIR)/equiv.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(EQUIV_VERSION))
 
 $(SYNTH_DIR)/equiv.passed: $(SYNTH_DIR)/equiv.sha256
 	$(call equiv_run,$(SYNTH_DIR)/equiv,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
@@ -117,7 +134,7 @@ $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(FLOW_DIR)/equiv.sha256: $(PLACED_NETLIST) FORCE
-	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(EQUIV_VERSION))
 
 $(FLOW_DIR)/equiv.passed: $(FLOW_DIR)/equiv.sha256 $(SYNTH_NETLIST)
 	$(call equiv_run,$(FLOW_DIR)/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
@@ -129,7 +146,7 @@ equiv-placed: $(FLOW_DIR)/equiv.passed
 FINAL_EQUIV_DIR := $(FLOW_DIR)/equiv_final
 
 $(FINAL_EQUIV_DIR).sha256: $(FLOW_DIR)/5_final.v FORCE
-	$(call content_stamp,$(FLOW_DIR)/5_final.v $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS) $(EQUIV_VERSION))
+	$(call content_stamp,$(FLOW_DIR)/5_final.v $(RTL_FILES) tools/equiv.sh tools/equiv_libraries.sh,NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(EQUIV_VERSION))
 
 $(FINAL_EQUIV_DIR).passed: $(FINAL_EQUIV_DIR).sha256 $(SYNTH_NETLIST)
 	$(call equiv_run,$(FINAL_EQUIV_DIR),$(FLOW_DIR)/5_final.v,$(SYNTH_DIR)/stages)
@@ -204,8 +221,15 @@ equiv-release-bad: $(RELEASE_RTL_DIR)/rtl.done $(EQUIV_RELEASE_BAD_RTL)
 lint:
 	$(call lint_run,build/lint)
 
+# The simulator exits 0 after a bench that prints its fail line, so the log must end the run with BENCH PASS.
+SIM_PLUSARGS ?= +test=workload
+SIM_LOG      ?= $(REV_DIR)/sim/sim.log
+
 sim:
-	$(call sim_run,$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),1,+test=workload)
+	@mkdir -p $(dir $(SIM_LOG))
+	$(call sim_run,$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES),1,$(SIM_PLUSARGS)) \
+	  > $(SIM_LOG) 2>&1; status=$$?; cat $(SIM_LOG); \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_LOG) && ! grep -q '^BENCH FAIL' $(SIM_LOG)
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -281,6 +305,7 @@ CELL_MODEL_DIR := $(CHECK_DIR)/cells
 NAMES_ENV    = FLOW_ROOT=$(CURDIR) $(BLOCK_ENV)
 SIM_DEFINES := $(shell $(PYTHON) -c 'import json; \
   print(" ".join(f"{name}={value}" for name, value in json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}).items()))')
+SIM_DEFINES += $(if $(METAL_REV),LATEEN_METAL_REV=$(METAL_REV)) $(if $(BENCH_METAL_REV),METAL_REV=$(BENCH_METAL_REV))
 
 # The checks read the netlists and layouts as they stand and never start synthesis or a layout stage.
 # $(call need_files,FILES)
@@ -556,9 +581,35 @@ $(FLOORPLAN_BAD): tests/cases/floorplan_bad/make_bad.py
 	$(PYTHON) $< $@ --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX)
 endif
 
+# METAL REVISION CHECK
+# Each bit of ID[15:8] must have its tie pair, a net from one of the two, and a way through logic to the
+# register that captures the read word. The synthesized netlist must carry the revision it was built for.
+# The bad input has one bit's pair removed and its loads tied to the constant.
+REV_CHECK_DIR := $(CHECK_DIR)/metal_rev
+REV_CHECK      = $(PYTHON) scripts/check_metal_rev.py --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX) \
+  --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(foreach model,$(MACRO_MODELS),$(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(model))).lef)
+
+.PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad
+rev-check:
+	$(call need_files,$(SYNTH_NETLIST))
+	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(or $(METAL_REV),0)
+
+rev-check-final:
+	$(call need_files,$(FINAL_NETLIST))
+	$(REV_CHECK) --netlist $(FINAL_NETLIST) $(if $(METAL_REV),--expect $(METAL_REV))
+
+rev-check-bad rev-check-final-bad:
+	$(call need_files,$(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)))
+	@mkdir -p $(REV_CHECK_DIR)
+	$(PYTHON) tests/cases/rev_folded/generate.py --netlist $(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)) \
+	  --prefix=$(BLOCK_PREFIX) --out $(REV_CHECK_DIR)/$@.v
+	$(REV_CHECK) --netlist $(REV_CHECK_DIR)/$@.v > $(REV_CHECK_DIR)/$@.log; status=$$?; cat $(REV_CHECK_DIR)/$@.log; \
+	  [ $$status -eq 1 ] && grep -q '^bit 3: no tie cell' $(REV_CHECK_DIR)/$@.log && echo "refused as it must be"
+
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
 OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions
+OWN_CHECKS     += rev-check-final
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:
