@@ -339,6 +339,8 @@ foreach {buffer iterm hook} $sram_buffers {
 }
 detailed_placement
 
+source $::env(FLOW_ROOT)/flow/spares.tcl
+
 write_db 3_cts.odb
 write_def 3_cts.def
 

@@ -8,6 +8,7 @@ OPENROAD     ?= openroad
 KLAYOUT      ?= klayout
 PYTHON       ?= python3
 FLOW_HOOKS   ?= tools/hooks
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 
 # LAYOUT FILES
 # What the checks, views, pictures and reports read. Each can be pointed elsewhere on its own.
@@ -57,7 +58,7 @@ endef
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
-CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
+CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/spares.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 ROUTE_INPUTS     := $(FLOW_DIR)/3_cts.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 FINAL_INPUTS     := $(FLOW_DIR)/4_route.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/final.tcl flow/gds_merge.py $(wildcard $(FLOW_HOOKS)/final_*.tcl)
 
@@ -90,7 +91,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture_setup.tcl
 	  $(OPENROAD) -threads $(THREADS) -no_init -exit $(CURDIR)/flow/picture.tcl
 
 # FLOORPLAN CHECK
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7 --settings flow/settings.tcl $(BLOCK_FILES)
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(BLOCK_FILES)
 
 .PHONY: floorplan place cts route final eco check-floorplan check-floorplan-bad check-place-bad FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
