@@ -4,7 +4,7 @@ import re
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes a DEF in which every hold buffer stands twice.")
+    parser = argparse.ArgumentParser(description="Writes a DEF in which every hold buffer stands three times.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -19,6 +19,7 @@ def main():
         match = re.match(r"(\s*- )hold([0-9]+)( .*)$", line)
         if match:
             lines.append(f"{match.group(1)}hold{match.group(2)}9{match.group(3)}")
+            lines.append(f"{match.group(1)}hold{match.group(2)}99{match.group(3)}")
     with open(args.out, "w") as handle:
         handle.write(text[:start] + "\n".join(lines) + text[end:])
 
