@@ -155,7 +155,8 @@ proc place_near {inst target_x target_y} {
 
 # GROUPS
 # One TIELO a group ties every input of its spares, the clock pins included, and every output stays open. The
-# tie goes nearest the point, then the cells from the widest down.
+# tie goes nearest the point, then the cells from the widest down. The tie net must not take the tie cell's
+# name: the SPEF reader would take its inner nodes for pins of the cell and leave it without parasitics.
 set totals [dict create]
 foreach {function master count} $spare_mix {
   dict incr totals $function $count
@@ -169,7 +170,7 @@ set group 0
 foreach point $points {
   lassign $point x y
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_g${group}_tie]
-  set tie_net [odb::dbNet_create $block spare_g${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_g${group}_tie_net]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $tie_net

@@ -7,7 +7,9 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# A spare is named spare_g<N>_<function>, and its group's tie cell and tie net are both spare_g<N>_tie.
+# A spare is named spare_g<N>_<function>, its group's tie cell spare_g<N>_tie and the tie net spare_g<N>_tie_net.
+# A net may not share a cell's name: the SPEF reader takes such a net's inner nodes for pins of the cell, and
+# leaves the net without parasitics (STA-1652).
 SPARE = re.compile(r"^spare_g(\d+)_([a-z]+?)(\d*)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 RAILS = {"VDD", "VSS", "1'b0", "1'b1"}
@@ -15,6 +17,14 @@ RAILS = {"VDD", "VSS", "1'b0", "1'b1"}
 
 class SpareError(Exception):
     pass
+
+
+def tie_cell(group):
+    return f"spare_g{group}_tie"
+
+
+def tie_net(group):
+    return f"spare_g{group}_tie_net"
 
 
 def plain(name):
@@ -200,10 +210,9 @@ def classify(design, masters):
 
     tie_nets = {}
     for group, members in groups.items():
-        tie = f"spare_g{group}_tie"
-        if tie in design.cells:
-            nets = set(design.cells[tie]["pins"].values())
-            tie_nets[group] = tie if tie in nets else None
+        if tie_cell(group) in design.cells:
+            nets = set(design.cells[tie_cell(group)]["pins"].values())
+            tie_nets[group] = tie_net(group) if tie_net(group) in nets else None
     every_tie = {net for net in tie_nets.values() if net}
 
     for group, members in sorted(groups.items()):
@@ -214,10 +223,10 @@ def classify(design, masters):
             if master is None:
                 states[name] = ("bad", f"master {cell['master']} not in the LEF")
                 continue
-            if name == f"spare_g{group}_tie":
+            if name == tie_cell(group):
                 continue
             if own is None:
-                states[name] = ("bad", f"group {group} has no tie cell on net spare_g{group}_tie")
+                states[name] = ("bad", f"group {group} has no tie cell on net {tie_net(group)}")
                 continue
             loaded = [pin for pin in signal_pins(master, "OUTPUT")
                       if any(load != (name, pin) for load in design.nets.get(cell["pins"].get(pin), []))]
@@ -244,12 +253,12 @@ def classify(design, masters):
 
     # A tie cell may drive only the inputs of its own group's spares.
     for group, members in sorted(groups.items()):
-        tie = f"spare_g{group}_tie"
+        tie = tie_cell(group)
         if tie not in design.cells:
             continue
         net = tie_nets.get(group)
         if net is None:
-            states[tie] = ("bad", f"output not on net {tie}")
+            states[tie] = ("bad", f"output not on net {tie_net(group)}")
             continue
         strangers = [f"{cell}/{pin}" for cell, pin in design.nets[net] if cell != tie and (
             cell not in members or pin not in signal_pins(masters[design.cells[cell]["master"]], "INPUT"))]
