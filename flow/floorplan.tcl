@@ -8,8 +8,28 @@ link_design $block_top
 read_sdc $::env(FLOW_SDC)
 set_wire_model
 
-# CORE SIZE
+# METAL REVISION
+# The tie pairs of ID[15:8] and the bit nets stay as synthesis left them. Without dont_touch the placement's
+# repair took each TIELO and the inverter behind it for a TIEHI and removed both, and a metal edit would find
+# no pair to move the bit between.
 set block [ord::get_db_block]
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[regexp [released_name {u_mgmt\\?[./]u_metal_rev\\?[./]}] [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+if {$revision_ties != 16} {
+  error "floorplan: $revision_ties tie cells of the metal revision, not 16"
+}
+
+# CORE SIZE
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
