@@ -214,6 +214,10 @@ def check(args):
               f"{captured[0] if captured else '-'}")
         if not captured:
             faults.append(f"bit {bit}: net {net} reaches no D pin of {register} ({len(ends)} register pins reached)")
+        for other in range(BITS):
+            other_register = args.prefix + CAPTURE_REGISTER.format(index=CAPTURE_FIRST + other)
+            if other != bit and any(name == other_register or name.startswith(other_register + "$") for name, _ in ends):
+                faults.append(f"bit {bit}: net {net} also reaches {other_register}, the register of bit {other}")
         revision |= (side == "high") << bit
 
     for fault in faults:
