@@ -464,3 +464,36 @@ block files repeat values that both blocks share, because each block's
 files state its own decisions, and the bench's conversion-reset cut
 constants stand in the bench and in the case generator. The reader found
 no architecture change that the plan does not describe.
+
+ECO readiness
+-------------
+
+Release 1.4 prepares both blocks for metal-only revisions, with the
+function, ports, schedules and every target unchanged. Row E1 is its one
+RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - E1
+     - ``ID`` is a constant that synthesis folds into the read logic, so a
+       part revised in metal alone reads the same ``ID`` as the first one,
+       and software cannot tell whether it carries the fix.
+     - medium
+     - ``ID[15:8]`` is the metal revision, one TIEHI and one TIELO cell for
+       each bit in ``lateen_metal_rev`` inside the management unit, with
+       the joined cell chosen by ``METAL_REV`` (default from the macro
+       ``LATEEN_METAL_REV``, 0). Synthesis keeps the 16 cells and the 8
+       bit nets.
+     - ``make rev-check`` on both synthesized netlists (revision 0) and on
+       the revision-1 netlists, which report 1, with ``rev-check-bad``
+       refusing a folded bit. The bench compares ``ID[15:8]`` with its
+       ``METAL_REV`` and passes all 12 runs at revisions 0 and 1 on both
+       blocks. ``make equiv`` passed at both revisions on both blocks.
+       Open: the trial ECO from revision 0 to 1 on the 1.4 layouts.

@@ -254,7 +254,7 @@ address outside the table gives ``BAD_ADDRESS``.
      - ``ID``
      - RO
      - 0x4C440000 + ``NUM_CARRIERS``
-     - block identity and carrier count
+     - [7:0] ``NUM_CARRIERS``, [15:8] metal revision, [31:16] 0x4C44
    * - 0x0001
      - ``STATUS``
      - RW1C
@@ -320,6 +320,13 @@ Reads of RW registers return the management unit's master copy. Reads of RO
 registers other than ``ID`` and ``RESET_STATE`` cross to the dsp domain.
 ``STATUS`` collects its bits from every domain and is cleared by writing
 ones.
+
+The metal revision in ``ID[15:8]`` is 0 in the layout as released, which is
+the reset value in the table. Each of its bits is driven by one cell of a
+pair of tie cells, one tied high and one tied low, so a revision that
+changes metal layers alone moves a bit by joining its net to the other
+cell. The rest of ``ID`` never changes. Software can tell a part with a
+metal fix from the first one by this field.
 
 Writing ``ACTIVE_HALF`` is for restoring a saved state. It is refused while
 the carrier is fading or while the end of its last fade has not yet reached

@@ -318,6 +318,17 @@ time, and events (a fade's end) come back the same way. The packet format,
 the register map and the outcomes of colliding requests are in the
 interface notes.
 
+``ID[15:8]`` is the metal revision. Each bit comes from its own pair of kit
+tie cells (one TIEHI and one TIELO) in the management unit's revision
+module, and the bit's net joins one of them, so a metal-only edit changes
+the bit by joining the other. The RTL takes the revision as the parameter
+``METAL_REV`` of ``lateen_dfe``, whose default is the macro
+``LATEEN_METAL_REV``, or 0 when the macro is not defined. Release 1.4 is at
+revision 0, so ``ID`` reads 0x4C440000 + ``NUM_CARRIERS``. Synthesis and
+layout keep both cells of every pair, and each bit stays a net from its tie
+cell through logic to the register that captures the read word, never a
+folded constant.
+
 Crossings
 ---------
 
