@@ -314,10 +314,19 @@ clock controllers, without and
 with the routed delays, a four-state reset check, a scan shift through
 every chain on the final netlist with the final chain order and on the
 placed netlist with the placement order, clock insertion and skew at every
-corner, the hold buffer count, the Vt share and floorplan targets, and the
-flattened mode SDCs against their sources. `make release-views` and `make
+corner, the hold buffer count, the Vt share and floorplan targets, the
+flattened mode SDCs against their sources, and the tie pairs of the metal
+revision (`make rev-check-final`). `make release-views` and `make
 release-reports` renew `release/`, and `make pictures` the pictures in
 `doc/`.
+
+`make rev-check` shows that each bit of the metal revision in `ID[15:8]`
+comes from its own tie pair and reaches the register that captures the read
+word in the synthesized netlist, and prints the revision it carries.
+`METAL_REV=N` builds and checks the block at revision N in `build/revN`
+(`build/lateen_dfe4/revN`), and the bench then expects N. The design
+descriptions `designs/lateen_dfe_rev1.json` and
+`designs/lateen_dfe4_rev1.json` give both blocks at revision 1.
 
 `make hold-trace` classes every hold buffer of the final layout by its
 final loads, by the sign-off modes that need it at FF and by the clock
