@@ -63,7 +63,7 @@ TRIAL_PATCH ?= $(BUILD_DIR)/eco/trial.patch
 trial-patch:
 	$(call need_files,$(FINAL_DEF))
 	@mkdir -p $(dir $(TRIAL_PATCH))
-	$(FLOW_ENV) TRIAL_DEF=$(abspath $(FINAL_DEF)) TRIAL_PATCH=$(abspath $(TRIAL_PATCH)) TRIAL_REVISION_BIT=8 \
+	$(FLOW_ENV) TRIAL_DEF=$(abspath $(FINAL_DEF)) TRIAL_PATCH=$(abspath $(TRIAL_PATCH)) TRIAL_ID_BIT=8 \
 	  $(PNR) -threads $(THREADS) -no_init -exit scripts/trial_patch.tcl > $(TRIAL_PATCH).log 2>&1 \
 	  || { tail -5 $(TRIAL_PATCH).log; exit 1; }
 	@grep '^trial patch:' $(TRIAL_PATCH).log

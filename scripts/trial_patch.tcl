@@ -53,7 +53,7 @@ proc scan_only {iterm} {
 # FREE SPARES
 set spares [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(.*)spare_g([0-9]+)_([A-Za-z0-9]+)$} [$inst getName] match prefix group kind] || $kind eq "tie"} {
+  if {![regexp {^(.*)spare_g([0-9]+)_([A-Za-z]+)[0-9]*$} [$inst getName] match prefix group kind] || $kind eq "tie"} {
     continue
   }
   set tie NULL
@@ -106,7 +106,15 @@ foreach group [dict keys $spares] {
     break
   }
 }
-set gate_functions {NAND2 NOR2 AOI21 OAI21 XOR2 XNOR2}
+set gate_functions {}
+dict for {group entries} $spares {
+  foreach entry $entries {
+    lassign $entry kind function
+    if {$kind ni {flop gate buf inv} && $function ni $gate_functions} {
+      lappend gate_functions $function
+    }
+  }
+}
 set best {}
 foreach register [$block getInsts] {
   if {![regexp [released_name {u_mgmt\.}] [$register getName]] || [regexp {sync|toggle|stage|req_|ack_|event_}\
@@ -157,35 +165,31 @@ puts [format "trial patch: %s and its D gate %s from group %s, %.1f um apart in 
   [$gate getName] $group [expr {$score / double([$block getDbUnitsPerMicron])}]]
 
 # METAL REVISION
-# Bit 8 of ID is the revision's lowest bit. Its net moves from the TIELO of its pair to the TIEHI.
-set revision_bit $::env(TRIAL_REVISION_BIT)
-set revision_low NULL
-set revision_high NULL
-foreach inst [$block getInsts] {
-  if {![regexp [released_name {u_mgmt\.}] [$inst getName]] || ![regexp -nocase {rev} [$inst getName]]} {
-    continue
+# ID[15:8] holds the revision, and each of its bits has a TIEHI and a TIELO cell. The bit's net moves from
+# its TIELO to its TIEHI.
+set revision_bit [expr {$::env(TRIAL_ID_BIT) - 8}]
+proc revision_tie {bit side} {
+  set name "${::instance_prefix}u_mgmt.u_metal_rev.g_bit\[$bit\].u_tie_$side"
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [[ord::get_db_block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
   }
-  if {![regexp "\\\\?\\\[$revision_bit\\\\?\\\]" [$inst getName]]} {
-    continue
-  }
-  switch -glob [[$inst getMaster] getName] {
-    TIELO* {set revision_low $inst}
-    TIEHI* {set revision_high $inst}
-  }
+  error "trial patch: no tie cell $name"
 }
-if {$revision_low eq "NULL" || $revision_high eq "NULL"} {
-  error "trial patch: no TIELO and TIEHI pair for revision bit $revision_bit"
-}
+set revision_low [revision_tie $revision_bit low]
+set revision_high [revision_tie $revision_bit high]
 set bit_net [[output_iterm $revision_low] getNet]
-if {$bit_net eq "NULL"} {
-  error "trial patch: revision bit $revision_bit is not on [$revision_low getName]"
+if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
+  error "trial patch: ID bit $::env(TRIAL_ID_BIT) is not joined to [$revision_low getName]"
 }
 
 # PATCH
 set patch [open $::env(TRIAL_PATCH) w]
 puts $patch "# Trial ECO: metal revision 0 to 1, and [$register getName] with its D gate rebuilt from spare group $group."
 puts $patch ""
-puts $patch "# REVISION BIT 8"
+puts $patch "# ID BIT $::env(TRIAL_ID_BIT)"
 puts $patch "disconnect [$revision_low getName] [[[output_iterm $revision_low] getMTerm] getName]"
 puts $patch "connect [$revision_high getName] [[[output_iterm $revision_high] getMTerm] getName] [$bit_net getName]"
 puts $patch ""

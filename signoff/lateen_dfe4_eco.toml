@@ -8,7 +8,7 @@ design = "designs/lateen_dfe4_rev1.json"
 eco = "build/lateen_dfe4/eco/trial"
 
 [files]
-synth = "build/lateen_dfe4/synth_rev1/lateen_dfe4.v"
+synth = "build/lateen_dfe4/rev1/synth/lateen_dfe4.v"
 def = "$eco/5_final.def"
 gds = "$eco/5_final.gds"
 

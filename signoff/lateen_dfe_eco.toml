@@ -8,7 +8,7 @@ design = "designs/lateen_dfe_rev1.json"
 eco = "build/eco/trial"
 
 [files]
-synth = "build/synth_rev1/lateen_dfe.v"
+synth = "build/rev1/synth/lateen_dfe.v"
 def = "$eco/5_final.def"
 gds = "$eco/5_final.gds"
 

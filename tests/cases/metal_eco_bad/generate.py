@@ -71,8 +71,9 @@ def main():
             net = pin_net.get((cell, "A"))
         return None
 
-    spare_flops = sorted(name for name, match in spares.items() if match.group(3) == "flop")
-    spare_nands = sorted(name for name, match in spares.items() if match.group(3) == "nand")
+    kinds = {name: re.sub(r"[0-9]+$", "", match.group(3)) for name, match in spares.items()}
+    spare_flops = sorted(name for name, kind in kinds.items() if kind == "flop")
+    spare_nands = sorted(name for name, kind in kinds.items() if kind == "nand")
     faults = []
 
     for case in args.cases:
