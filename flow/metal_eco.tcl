@@ -306,8 +306,20 @@ close $touched_file
 puts "metal eco: wires of $torn nets torn up"
 global_route -end_incremental
 
+# The router may shift a neighbouring net's pin access to make room for the new wires (seen on lateen_dfe's
+# trial). Every other net's wires are therefore marked fixed while it runs, and marked routed again after.
+set fixed {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+    $net setWireType FIXED
+    lappend fixed $net
+  }
+}
 detailed_route -output_drc 4_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+foreach net $fixed {
+  $net setWireType ROUTED
+}
 if {[file size 4_route_drc.rpt] > 0} {
   error "metal eco: the reroute left violations, see 4_route_drc.rpt"
 }
