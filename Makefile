@@ -243,7 +243,7 @@ model:
 # Every step runs even when an earlier one fails, except those that need the placed design of its block.
 # Each block writes its tally, and a missing tally fails CI.
 CI_BLOCKS       := lateen_dfe lateen_dfe4
-CI_PLACED_STEPS := equiv-placed early check-floorplan
+CI_PLACED_STEPS := equiv-placed early check-floorplan rev-check rev-check-placed
 CI_DIR          := build/ci
 
 ci: tools-check
@@ -589,7 +589,7 @@ REV_CHECK_DIR := $(CHECK_DIR)/metal_rev
 REV_CHECK      = $(PYTHON) scripts/check_metal_rev.py --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX) \
   --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(foreach model,$(MACRO_MODELS),$(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(model))).lef)
 
-.PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad
+.PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad rev-check-placed
 rev-check:
 	$(call need_files,$(SYNTH_NETLIST))
 	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(or $(METAL_REV),0)
@@ -597,6 +597,10 @@ rev-check:
 rev-check-final:
 	$(call need_files,$(FINAL_NETLIST))
 	$(REV_CHECK) --netlist $(FINAL_NETLIST) $(if $(METAL_REV),--expect $(METAL_REV))
+
+# The placed netlist, so that CI sees a pair that placement broke.
+rev-check-placed: $(PLACED_NETLIST)
+	$(REV_CHECK) --netlist $(PLACED_NETLIST) --expect $(or $(METAL_REV),0)
 
 rev-check-bad rev-check-final-bad:
 	$(call need_files,$(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)))

@@ -26,6 +26,24 @@ estimate_parasitics -placement
 repair_design
 # The one-cycle loops (NCO phase, accumulator) start at single-drive scan flops, which only sizing recovers.
 repair_timing -setup
+
+# METAL REVISION PAIRS
+# The open cell of each pair has no net to pull it, so it goes beside the joined one before legalizing.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp [released_name {u_mgmt\\?[./]u_metal_rev\\?[./]g_bit\\?\[([0-9])\\?\]\\?[./]u_tie_(high|low)$}] [$inst getName] -> bit kind]} {
+    dict set revision_pairs $bit $kind $inst
+  }
+}
+dict for {bit pair} $revision_pairs {
+  set high [dict get $pair high]
+  set low [dict get $pair low]
+  if {[[$high findITerm H] getNet] ne "NULL" && [llength [[[$high findITerm H] getNet] getITerms]] > 1} {
+    lassign [list $high $low] joined open
+  } else {
+    lassign [list $low $high] joined open
+  }
+  $open setLocation {*}[$joined getLocation]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -160,6 +160,26 @@ def check_outline(report, design, masters, settings):
                  f"core {x1 - x0:.2f} x {y1 - y0:.2f} um against {width:.2f} x {height:.2f}")
 
 
+# METAL REVISION PAIRS
+# Each bit's TIEHI and TIELO stand side by side, so that a metal edit moves the bit over a few microns.
+REVISION_CELL = re.compile(r"u_metal_rev\\?[./]g_bit\\?\[(\d)\\?\]\\?[./]u_tie_(high|low)$")
+PAIR_REACH = 3.0
+
+
+def check_revision_pairs(report, design):
+    pairs = {}
+    for name, component in design["components"].items():
+        match = REVISION_CELL.search(name)
+        if match and component["location"]:
+            pairs.setdefault(int(match.group(1)), {})[match.group(2)] = component["location"][:2]
+    complete = {bit: pair for bit, pair in pairs.items() if len(pair) == 2}
+    apart = {bit: abs(pair["high"][0] - pair["low"][0]) + abs(pair["high"][1] - pair["low"][1])
+             for bit, pair in complete.items()}
+    worst = max(apart.values(), default=0.0)
+    report.check("revision pairs", len(complete) == 8 and worst <= PAIR_REACH,
+                 f"{len(complete)} of 8 pairs placed, at most {worst:.2f} um apart")
+
+
 # MACROS
 def check_macros(report, design, masters, settings):
     core = core_box(design)
@@ -382,6 +402,7 @@ def main():
         check_pins(report, placed, settings)
         check_chains(report, placed, masters, settings)
         check_layers(report, placed, settings)
+        check_revision_pairs(report, placed)
     except (CheckError, KeyError, OSError, ValueError) as error:
         print(f"ERROR {type(error).__name__}: {error}")
         return 2
