@@ -72,11 +72,15 @@ help:
 	@echo "make early           sign-off constraint and tap checks on the placed DEF"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         full sign-off on the final layout, then equiv-final and own-checks"
-	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree and layout targets"
+	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree, layout targets and spare cells"
 	@echo "make clock-split     clock insertion by stage and by tree segment, and SRAM clock advance"
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
+	@echo "make spare-check     every spare cell of the final layout free or used, none half wired; the reach of the groups"
+	@echo "make spare-check-bad the same on layouts with a spare wired wrongly, which must fail"
+	@echo "make equiv-spare-bad a spare NOR in place of a NAND, which the equivalence check must refuse"
+	@echo "make spare-map       the spare cells' map from the final layout, into the views folder"
 	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
@@ -490,7 +494,8 @@ clock-split-bad:
 	  CLOCK_SPLIT_RUNS=func_SS; test $$? -ne 0 && grep -q 'no parasitics on the net' $(CLOCK_SPLIT_BAD)/func_SS.log \
 	  && echo "refused as it must be"
 
-# Two bad inputs: limits below the measured figures, and one engine register clocked from the pin.
+# Three bad inputs: limits below the measured figures, one engine register clocked from the pin, and a spare
+# flop wired into a data path with its clock still tied.
 clock-check-bad:
 	$(call need_files,$(FINAL_NETLIST))
 	$(MAKE) --no-print-directory clock-check CLOCK_LIMITS=tests/cases/clock_tight/limits.tcl \
@@ -500,6 +505,11 @@ clock-check-bad:
 	  --out $(CHECK_DIR)/clock_detached/5_final.v
 	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_detached/5_final.v \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_detached CLOCK_RUNS=func_SS; test $$? -ne 0 && echo "refused as it must be"
+	@mkdir -p $(CHECK_DIR)/clock_spare
+	$(SPARE_WIRED) flop --input $(FINAL_NETLIST) --top $(BLOCK_TOP) --out $(CHECK_DIR)/clock_spare/5_final.v
+	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_spare/5_final.v \
+	  CLOCK_DIR=$(CHECK_DIR)/clock_spare CLOCK_RUNS=func_SS; test $$? -ne 0 \
+	  && grep -q 'sinks have no clock arrival: .*spare_g' $(CHECK_DIR)/clock_spare/func_SS.log && echo "refused as it must be"
 
 # CLOCK-GATING SLACK
 # Worst setup and hold at the block clock gates' enable pins, for each mode and corner. A report, not a
@@ -532,12 +542,14 @@ targets-check:
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 
 targets-check-bad:
-	$(call need_files,$(FINAL_DEF))
+	$(call need_files,$(FINAL_DEF) $(FLOORPLAN_DEF))
 	@mkdir -p $(CHECK_DIR)/targets
 	$(PYTHON) tests/cases/vt_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/vt_heavy.def
 	$(PYTHON) scripts/check_vt_share.py --def $(CHECK_DIR)/targets/vt_heavy.def --limit $(VT_SHARE_LIMIT); test $$? -eq 1 && echo "refused as it must be"
 	$(PYTHON) tests/cases/hold_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/hold_heavy.def
 	$(PYTHON) scripts/check_hold_count.py --def $(CHECK_DIR)/targets/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); test $$? -eq 1 && echo "refused as it must be"
+	$(SPARE_WIRED) flop --input $(FINAL_DEF) --out $(CHECK_DIR)/targets/spare_flop.def
+	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(CHECK_DIR)/targets/spare_flop.def; test $$? -eq 1 && echo "refused as it must be"
 
 # A block with an instance prefix is given its own twin of the floorplan's bad DEF, so that its chains are
 # refused for the domains they cross and not for a controller that the prefix hides.
@@ -549,9 +561,47 @@ $(FLOORPLAN_BAD): tests/cases/floorplan_bad/make_bad.py
 	$(PYTHON) $< $@ --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX)
 endif
 
+# SPARE CELLS
+# Every spare of the final layout and netlist is free (no output load, every input on its group's tie net) or
+# used (logic like any other cell). A half-wired spare, a spare input on a rail or on another group's tie net,
+# and a tie cell that drives anything but its group's spare inputs fail. The checks that leave spares out take
+# the free ones from the same script.
+SPARE_CHECK  = $(PYTHON) scripts/spares.py check --platform $(PLATFORM_DIR) --top $(BLOCK_TOP)
+SPARE_WIRED  = $(PYTHON) tests/cases/spare_wired/generate.py --platform $(PLATFORM_DIR)
+SPARE_BAD_DIR = $(CHECK_DIR)/spares_bad
+
+.PHONY: spare-check spare-check-bad equiv-spare-bad
+
+spare-check:
+	$(call need_files,$(FINAL_DEF) $(FINAL_NETLIST))
+	$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST)
+
+# Three bad layouts: a spare flop that drives logic with its clock still tied, a spare with one input on the
+# next group's tie net, and a data-path gate input on a tie net.
+spare-check-bad:
+	$(call need_files,$(FINAL_DEF))
+	@mkdir -p $(SPARE_BAD_DIR)
+	@for mode in flop half tie; do \
+	  $(SPARE_WIRED) $$mode --input $(FINAL_DEF) --out $(SPARE_BAD_DIR)/$$mode.def || exit 1; \
+	  $(SPARE_CHECK) --def $(SPARE_BAD_DIR)/$$mode.def > $(SPARE_BAD_DIR)/$$mode.log; status=$$?; \
+	  grep -E 'BAD|FAIL' $(SPARE_BAD_DIR)/$$mode.log; \
+	  [ $$status -eq 1 ] && echo "$$mode: refused as it must be" || exit 1; \
+	done
+
+# A spare NOR in place of a data-path NAND is a used spare, which the spare check passes as logic. The
+# equivalence check must then prove the difference.
+equiv-spare-bad:
+	$(call need_files,$(FINAL_NETLIST) $(SYNTH_NETLIST))
+	@mkdir -p $(SPARE_BAD_DIR)
+	$(SPARE_WIRED) nor --input $(FINAL_NETLIST) --top $(BLOCK_TOP) --out $(SPARE_BAD_DIR)/5_final.v
+	$(SPARE_CHECK) --netlist $(SPARE_BAD_DIR)/5_final.v | grep -E '^  (used|BAD)|SPARE CHECK'
+	$(call equiv_refused,$(SPARE_BAD_DIR)/equiv,$(SPARE_BAD_DIR)/5_final.v,$(SYNTH_DIR)/stages)
+	@echo "refused as it must be"
+
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
-OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions
+OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions \
+  spare-check
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:

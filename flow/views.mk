@@ -6,7 +6,7 @@ VIEWS_MODES   := func shift capture
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(BLOCK_TOP)_$(mode).sdc)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(BLOCK_TOP)_$(corner).lib)
 VIEWS_TEXT    := $(VIEWS_DIR)/$(BLOCK_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v \
-  $(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt
+  $(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt $(VIEWS_DIR)/$(BLOCK_TOP)_spares.txt
 VIEWS_FILES   := $(VIEWS_TEXT) $(VIEWS_DIR)/$(BLOCK_TOP).gds $(VIEWS_DIR)/$(BLOCK_TOP)_typical.spef
 
 VIEWS_ENV = FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) THREADS=$(THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
@@ -36,7 +36,7 @@ views-check: $(VIEWS_DIR)/views.checked
 
 # LAYOUT
 # The views follow the content of the final layout as it stands, and never start a layout stage.
-VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SCAN_CHAINS)
+VIEWS_INPUTS = $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SCAN_CHAINS)
 
 $(VIEWS_DIR)/layout.sha256: FORCE
 	@mkdir -p $(@D)
@@ -77,8 +77,17 @@ $(VIEWS_DIR)/$(BLOCK_TOP).lef: $(VIEWS_DIR)/layout.sha256 flow/views_lef.tcl flo
 
 # SCAN CHAINS
 # The flow's chain list is checked link by link against the final netlist before it is handed over.
-$(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt: $(VIEWS_DIR)/layout.sha256 scripts/report_scan_chains.py
-	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) --out $@
+$(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt: $(VIEWS_DIR)/layout.sha256 scripts/report_scan_chains.py scripts/spares.py
+	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) \
+	  --platform $(PLATFORM_DIR) --out $@
+
+# SPARE MAP
+# Every spare cell and tie cell of the final layout with its master, place and group, for metal-only edits.
+$(VIEWS_DIR)/$(BLOCK_TOP)_spares.txt: $(VIEWS_DIR)/layout.sha256 scripts/spares.py
+	$(PYTHON) scripts/spares.py map --platform $(PLATFORM_DIR) --def $(FINAL_DEF) --out $@
+
+.PHONY: spare-map
+spare-map: $(VIEWS_DIR)/$(BLOCK_TOP)_spares.txt
 
 # MODE CONSTRAINTS
 # Each mode is read on the extracted layout and written back flat, with the port budgets' reference
@@ -139,15 +148,20 @@ views-compare:
 	[ $$differ -eq 0 ] || { echo "views differ between two builds from one layout"; exit 1; }
 
 # BAD INPUTS
-# The chain check must refuse a list with two flops swapped, the GDS copy a stream cut short, the
-# comparison a view with one figure changed, and the read-back a fast view that holds the slow delays.
+# The chain check must refuse a list with two flops swapped and a netlist with a spare flop wired into a data
+# path off every chain, the GDS copy a stream cut short, the comparison a view with one figure changed, and the
+# read-back a fast view that holds the slow delays.
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
 views-bad: $(VIEWS_TEXT)
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
 	awk 'NR == 2 {held = $$0; next} NR == 3 {print; print held; next} {print}' $(SCAN_CHAINS) > $(VIEWS_BAD_DIR)/scan_chains.txt
 	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(VIEWS_BAD_DIR)/scan_chains.txt --netlist $(FINAL_NETLIST) \
-	  --out $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_scan_chains.txt; test $$? -eq 1 && echo "refused as it must be"
+	  --platform $(PLATFORM_DIR) --out $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_scan_chains.txt; test $$? -eq 1 && echo "refused as it must be"
+	$(PYTHON) tests/cases/spare_wired/generate.py flop --platform $(PLATFORM_DIR) --input $(FINAL_NETLIST) --top $(BLOCK_TOP) \
+	  --out $(VIEWS_BAD_DIR)/spare_flop.v
+	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(SCAN_CHAINS) --netlist $(VIEWS_BAD_DIR)/spare_flop.v \
+	  --platform $(PLATFORM_DIR) --out $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_scan_chains.txt; test $$? -eq 1 && echo "refused as it must be"
 	head -c 100000 $(FINAL_GDS) > $(VIEWS_BAD_DIR)/cut.gds
 	$(PYTHON) scripts/report_gds_view.py $(VIEWS_BAD_DIR)/cut.gds $(VIEWS_BAD_DIR)/$(BLOCK_TOP).gds; \
 	  test $$? -eq 1 && echo "refused as it must be"

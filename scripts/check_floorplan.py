@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from spares import SpareError, free_spares, plain, read_def as read_spare_design, read_lef
+
 PIN_SIDE_LIMIT = 0.25           # share of an edge that counts as the south-west corner
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.02
@@ -262,7 +264,7 @@ def check_pins(report, design, settings):
 
 
 # SCAN CHAINS
-def check_chains(report, design, masters, settings):
+def check_chains(report, design, masters, settings, free):
     components = design["components"]
     pin_net = {}
     loads = {}
@@ -345,10 +347,13 @@ def check_chains(report, design, masters, settings):
                 problems.append(f"chain {chain} ends on {members[-1]}")
         stitched += len(members)
         chain += 1
-    scan_flops = sum(1 for c in components.values() if c["master"].startswith("SDFH"))
+    # A free spare flop stays off every chain. A spare flop in use is logic, and must be stitched.
+    spares = sum(1 for name, c in components.items() if c["master"].startswith("SDFH") and plain(name) in free)
+    scan_flops = sum(1 for c in components.values() if c["master"].startswith("SDFH")) - spares
     report.check("scan chains", not problems and counted == wanted,
                  "; ".join(problems) or f"{chain} chains {counted}, {stitched} of {scan_flops} scan flops")
-    report.check("every scan flop stitched", stitched == scan_flops and scan_flops > 0, f"{stitched} of {scan_flops}")
+    report.check("every scan flop stitched", stitched == scan_flops and scan_flops > 0,
+                 f"{stitched} of {scan_flops}" + (f", {spares} free spare flops aside" if spares else ""))
 
 
 # ROUTING LAYERS
@@ -382,9 +387,10 @@ def main():
         check_outline(report, floorplan, masters, settings)
         check_macros(report, placed, masters, settings)
         check_pins(report, placed, settings)
-        check_chains(report, placed, masters, settings)
+        free = set(free_spares(read_spare_design(args.placed), read_lef(args.platform)))
+        check_chains(report, placed, masters, settings, free)
         check_layers(report, placed, settings)
-    except (CheckError, KeyError, OSError, ValueError) as error:
+    except (CheckError, SpareError, KeyError, OSError, ValueError) as error:
         print(f"ERROR {type(error).__name__}: {error}")
         return 2
     print(f"{report.failures} checks failed" if report.failures else "floorplan checks passed")

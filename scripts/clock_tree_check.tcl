@@ -6,6 +6,15 @@ source $::env(CLOCK_LIMITS)
 source [file join [file dirname [info script]] mode_session.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
+# FREE SPARES
+# A free spare's clock pin stays on its group's tie net, outside every tree, so it is no sink. A spare in use is
+# a sink like any other.
+set free_spares [dict create]
+foreach name [exec python3 [file join [file dirname [info script]] spares.py] free --netlist $session_netlist \
+    --top $block_top --platform $::env(FLOW_HOME)/platforms/asap7] {
+    dict set free_spares $name 1
+}
+
 # SINK ARRIVALS
 # Sinks are the clock pins of registers and memories, and skew is taken over them. The block clock gates'
 # clock pins stand ahead of their registers by the gate and its small tree, so they are held to the insertion
@@ -19,9 +28,14 @@ set sinks [dict create]
 set gate_sinks [dict create]
 set unclocked {}
 set falling 0
+set spare_pins 0
 foreach pin [lsort -unique $pins] {
     set name [get_full_name $pin]
     if {[string match ${instance_prefix}u_ctrl_* $name]} {
+        continue
+    }
+    if {[dict exists $free_spares [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spare_pins
         continue
     }
     set arrival [clock_arrival $pin]
@@ -121,7 +135,7 @@ if {[llength $unclocked] > 0} {
     puts "FAIL [llength $unclocked] sinks have no clock arrival: [lrange $unclocked 0 5]"
     incr failures
 }
-puts "$falling sinks timed on the falling edge"
+puts "$falling sinks timed on the falling edge, $spare_pins clock pins of free spares left out"
 puts [format "largest slew on the tree %.1f ps over %d pins, at %s (no SDC limit on clock-path slew)" \
     $worst_slew [llength $tree_pins] $worst_slew_pin]
 puts [format "limits: insertion %.0f ps, skew %.0f ps on %s" $insertion_limit_ps $skew_limit_ps $limited_clocks]

@@ -158,7 +158,8 @@ def timing_reports(args):
 # CLOCK TREE
 CLOCK_HEADER = re.compile(r"mode\s+corner\s+clock\s+sinks\s+min ps\s+max ps\s+skew$")
 CLOCK_ROW = re.compile(r"(func|capture)\s+(SS|FF|TT)\s+(\w+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(ok|FAIL)?$")
-CLOCK_OTHER = re.compile(r"  (earliest|latest)\s+\S+$|\d+ sinks timed on the falling edge$|FAIL .*$")
+CLOCK_OTHER = re.compile(r"  (earliest|latest)\s+\S+$|FAIL .*$"
+                         r"|\d+ sinks timed on the falling edge(, \d+ clock pins of free spares left out)?$")
 CLOCK_GATES = re.compile(r"  gates (\d+), clock pins from (-?[\d.]+) to (-?[\d.]+) ps ?(ok|FAIL)?$")
 CLOCK_SLEW = re.compile(r"largest slew on the tree ([\d.]+) ps over (\d+) pins, at (\S+) \(no SDC limit on clock-path slew\)$")
 CLOCK_LIMITS = re.compile(r"limits: (.*)$")

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from spares import SpareError, free_spares, read_lef, read_verilog
+
 CHAIN_LINE = re.compile(r"chain (\d+) domain (dsp|conv|mgmt) length (\d+) in (test_si\[\d+\]) out (test_so\[\d+\])$")
 INSTANCE = re.compile(r"([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -131,6 +133,7 @@ def main():
     parser.add_argument("--top", required=True, help="top module, named in the title")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--platform", required=True, help="platform folder, for the cells' pins")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -141,11 +144,13 @@ def main():
         if numbers != list(range(len(chains))):
             raise ChainError(f"chains numbered {numbers}")
         listed = [flop for chain in chains for flop in chain["flops"]]
-        scan_flops = sorted(name for name, (cell, _) in cells.items() if cell.startswith("SDFH"))
+        # Free spare flops stay off every chain, and a spare flop in use must be on one.
+        free = set(free_spares(read_verilog(args.netlist, args.top), read_lef(args.platform)))
+        scan_flops = sorted(name for name, (cell, _) in cells.items() if cell.startswith("SDFH") and name not in free)
         if sorted(listed) != scan_flops:
             raise ChainError(f"{len(listed)} flops in the chains, {len(scan_flops)} scan flops in the netlist")
         results = [check_chain(chain, cells, drivers) for chain in chains]
-    except (ChainError, KeyError, OSError) as error:
+    except (ChainError, SpareError, KeyError, OSError) as error:
         print(f"scan chains: {error}")
         return 1
 
