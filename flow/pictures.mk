@@ -6,7 +6,7 @@ PICTURE_DIR   ?= $(BUILD_DIR)/pictures
 PICTURE_WIDTH ?= 2000
 
 CLOCK_PICTURES := $(DOC_DIR)/clock_dsp.png $(DOC_DIR)/clock_conv.png
-PICTURES       := $(DOC_DIR)/layout.png $(CLOCK_PICTURES) $(DOC_DIR)/congestion.png
+PICTURES       := $(DOC_DIR)/layout.png $(CLOCK_PICTURES) $(DOC_DIR)/congestion.png $(DOC_DIR)/spares.png
 
 # The GUI draws offscreen, with no display.
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(BLOCK_ENV) PICTURE_WIDTH=$(PICTURE_WIDTH) \
@@ -27,6 +27,10 @@ pictures: $(PICTURES)
 $(DOC_DIR)/layout.png: FORCE
 	$(call need_files,$(FINAL_DEF))
 	$(call draw_picture,flow/picture_layout.tcl,$(FINAL_DEF))
+
+$(DOC_DIR)/spares.png: FORCE
+	$(call need_files,$(FINAL_DEF))
+	$(call draw_picture,flow/picture_spares.tcl,$(FINAL_DEF))
 
 $(CLOCK_PICTURES): $(DOC_DIR)/clock_%.png: FORCE
 	$(call need_files,$(FINAL_DEF))
