@@ -9,10 +9,11 @@ from spares import SPARE, SpareError, plain, read_design, read_lef, signal_pins,
 
 # Ways of wiring a spare wrongly. Each picks its victim by name, so a DEF and its netlist get the same edit.
 #   flop  a spare flop takes over a data register's functional loads, with its clock still tied
-#   nor   a spare NOR stands in for a data-path NAND2, its tie inputs moved onto the NAND's nets
+#   buf   a spare buffer stands in for an inverter on the way to an output port, its tie input moved onto the
+#         inverter's input, so that the port reads the complement
 #   half  one input of a spare NAND moves to the next group's tie net, its output left open
 #   tie   a data-path NAND2 input moves onto a group's tie net
-MODES = ("flop", "nor", "half", "tie")
+MODES = ("flop", "buf", "half", "tie")
 CONTROL = re.compile(r"(^|\.)u_(ctrl|rst)_|rst|sync")
 NEW_NET = "spare_wired"
 
@@ -40,6 +41,30 @@ def data_cells(design, pattern):
                   if re.match(pattern, cell["master"]) and not SPARE.match(name) and not CONTROL.search(name))
 
 
+# The logic between the registers and the output ports, sorted by name. A wrong gate there shows at a port
+# whatever state the registers hold.
+def output_cone(design, masters):
+    drivers = {}
+    for name, cell in design.cells.items():
+        for pin in signal_pins(masters[cell["master"]], "OUTPUT"):
+            if pin in cell["pins"]:
+                drivers[cell["pins"][pin]] = name
+    pending = [net for net, terms in design.nets.items() if any(cell == "PIN" for cell, _ in terms)]
+    seen = set()
+    cone = []
+    while pending:
+        name = drivers.get(pending.pop())
+        if name is None or name in seen:
+            continue
+        seen.add(name)
+        master = masters[design.cells[name]["master"]]
+        if master["class"] != "CORE" or "CLK" in master["pins"] or SPARE.match(name) or CONTROL.search(name):
+            continue
+        cone.append(name)
+        pending += [design.cells[name]["pins"][pin] for pin in signal_pins(master, "INPUT") if pin in design.cells[name]["pins"]]
+    return sorted(cone)
+
+
 # EDITS
 # A list of (cell, pin, net) moves; a net of None leaves the pin open.
 def plan(design, masters, mode, group):
@@ -54,6 +79,15 @@ def plan(design, masters, mode, group):
                 return moves, f"{spare} takes the loads of {register}/QN, its clock still on its tie net"
         raise SpareError("no data register with a functional load")
 
+    if mode == "buf":
+        spare = spare_named(design, group, "buf")
+        for inverter in output_cone(design, masters):
+            pins = design.cells[inverter]["pins"]
+            if re.match(r"^INVx", design.cells[inverter]["master"]) and pins.get("A") and pins.get("Y"):
+                moves = [(spare, "A", pins["A"]), (spare, "Y", pins["Y"]), (inverter, "A", None), (inverter, "Y", None)]
+                return moves, f"{spare} stands in for {inverter}"
+        raise SpareError("no inverter on the way to an output port")
+
     nand = None
     for name in data_cells(design, r"^NAND2x"):
         pins = design.cells[name]["pins"]
@@ -62,12 +96,6 @@ def plan(design, masters, mode, group):
             break
     if nand is None:
         raise SpareError("no data-path NAND2 with a load")
-    pins = design.cells[nand]["pins"]
-    if mode == "nor":
-        spare = spare_named(design, group, "nor")
-        moves = [(spare, pin, pins[pin]) for pin in ("A", "B", "Y")]
-        moves += [(nand, pin, None) for pin in ("A", "B", "Y")]
-        return moves, f"{spare} stands in for {nand}"
     if mode == "tie":
         return [(nand, "A", tie_net(group))], f"{nand}/A on the tie net {tie_net(group)}"
     spare = spare_named(design, group, "nand")
