@@ -43,6 +43,10 @@ built = "build/views/lateen_dfe_*.sdc"
 committed = "release/views/lateen_dfe_scan_chains.txt"
 built = "build/views/lateen_dfe_scan_chains.txt"
 
+[[rebuilt]]
+committed = "release/views/lateen_dfe_spares.txt"
+built = "build/views/lateen_dfe_spares.txt"
+
 # The netlist, GDS, SPEF and final DEF are judged by their SHA-256, since they are built and never committed.
 [[rebuilt]]
 committed = "release/views/lateen_dfe.sha256"

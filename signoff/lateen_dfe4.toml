@@ -43,6 +43,10 @@ built = "build/lateen_dfe4/views/lateen_dfe4_*.sdc"
 committed = "release/lateen_dfe4/views/lateen_dfe4_scan_chains.txt"
 built = "build/lateen_dfe4/views/lateen_dfe4_scan_chains.txt"
 
+[[rebuilt]]
+committed = "release/lateen_dfe4/views/lateen_dfe4_spares.txt"
+built = "build/lateen_dfe4/views/lateen_dfe4_spares.txt"
+
 # The netlist, GDS, SPEF and final DEF are judged by their SHA-256, since they are built and never committed.
 [[rebuilt]]
 committed = "release/lateen_dfe4/views/lateen_dfe4.sha256"

@@ -1,10 +1,10 @@
 # HOLD MARGINS
-# Each repair aims past zero by the most hold slack that its wire model lost at FF against sign-off's timing
-# on the last measured layout, over test ports, SRAM inputs, crossings, scan links and data. A loss past its
-# margin raises the margin.
-set hold_margin_tree 15.2           ;# ps, placement parasitics, a scan link (run 026)
-set hold_margin_route 10.0          ;# ps, global-route parasitics, a scan link (release 1.2's layout)
-set hold_margin_eco 3.3             ;# ps, extracted parasitics, a data input (release 1.2's layout)
+# Each repair aims past zero by its wire model's hold loss at FF against sign-off's timing. The loss moves by
+# up to 6 ps from one layout to the next (release 1.3's and two trial layouts of 1.4), so each margin stands
+# above the largest loss seen on any of them.
+set hold_margin_tree 16.5           ;# ps, placement parasitics, largest loss 15.2 (a scan link, release 1.3)
+set hold_margin_route 13.0          ;# ps, global-route parasitics, largest loss 11.5 (a crossing, 1.4 trial)
+set hold_margin_eco 5.5             ;# ps, extracted parasitics, largest loss 4.8 (an SRAM input, 1.4 trial)
 
 # SPARE CELLS
 # From scripts/spare_mix.py on the placed netlist of release 1.3's layout: two cells of each function (the

@@ -1,12 +1,11 @@
 # HOLD MARGINS
-# Each repair aims past zero by the most hold slack that its wire model lost at FF against sign-off's timing
-# on the last measured layout. A loss past its margin raises the margin. The scan input ports lose up to
-# 21.8 ps from the placement estimate, over their long nets from the south-west corner, and are left to the
-# route repair, whose global routes read them within 3 ps of sign-off, so the tree margin follows the other
-# classes.
-set hold_margin_tree 13.0           ;# ps, placement parasitics, a coefficient SRAM write input (run 022's layout)
-set hold_margin_route 14.4          ;# ps, global-route parasitics, a coefficient SRAM write input (run 027)
-set hold_margin_eco 3.8             ;# ps, extracted parasitics, the same input (run 027)
+# Each repair aims past zero by its wire model's hold loss at FF against sign-off's timing. The loss moves by
+# up to 4 ps from one layout to the next (release 1.3's and two trial layouts of 1.4), so each margin stands
+# above the largest loss seen on any of them. With the chains starting beside the test pins, the scan input
+# ports lose at most 3.3 ps from the placement estimate (21.8 ps in release 1.3).
+set hold_margin_tree 16.5           ;# ps, placement parasitics, largest loss 14.7 (a scan link, 1.4 trial)
+set hold_margin_route 16.0          ;# ps, global-route parasitics, largest loss 14.6 (an SRAM input, release 1.3)
+set hold_margin_eco 5.0             ;# ps, extracted parasitics, largest loss 4.0 (an SRAM input and a scan link)
 
 # SPARE CELLS
 # From scripts/spare_mix.py on the placed netlist of release 1.3's layout: two cells of each function (the

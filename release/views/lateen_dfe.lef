@@ -14,7 +14,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.616 0 23.64 0.084 ;
+        RECT  24.576 0 24.6 0.084 ;
     END
   END conv_clk
   PIN conv_in_i[0]
@@ -22,7 +22,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 48.576 232.74 48.6 ;
+        RECT  232.656 46.848 232.74 46.872 ;
     END
   END conv_in_i[0]
   PIN conv_in_i[10]
@@ -30,7 +30,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 28.32 232.74 28.344 ;
+        RECT  232.656 24.768 232.74 24.792 ;
     END
   END conv_in_i[10]
   PIN conv_in_i[11]
@@ -38,7 +38,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 23.904 232.74 23.928 ;
+        RECT  232.656 24.096 232.74 24.12 ;
     END
   END conv_in_i[11]
   PIN conv_in_i[12]
@@ -46,7 +46,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 20.928 232.74 20.952 ;
+        RECT  232.656 23.52 232.74 23.544 ;
     END
   END conv_in_i[12]
   PIN conv_in_i[13]
@@ -54,7 +54,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 18.048 232.74 18.072 ;
+        RECT  232.656 34.464 232.74 34.488 ;
     END
   END conv_in_i[13]
   PIN conv_in_i[14]
@@ -62,7 +62,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 14.88 232.74 14.904 ;
+        RECT  232.656 38.496 232.74 38.52 ;
     END
   END conv_in_i[14]
   PIN conv_in_i[15]
@@ -70,7 +70,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 14.976 232.74 15 ;
+        RECT  232.656 36.096 232.74 36.12 ;
     END
   END conv_in_i[15]
   PIN conv_in_i[1]
@@ -78,7 +78,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 48.192 232.74 48.216 ;
+        RECT  232.656 45.888 232.74 45.912 ;
     END
   END conv_in_i[1]
   PIN conv_in_i[2]
@@ -86,7 +86,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 45.408 232.74 45.432 ;
+        RECT  232.656 44.928 232.74 44.952 ;
     END
   END conv_in_i[2]
   PIN conv_in_i[3]
@@ -94,7 +94,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 44.16 232.74 44.184 ;
+        RECT  232.656 45.312 232.74 45.336 ;
     END
   END conv_in_i[3]
   PIN conv_in_i[4]
@@ -102,7 +102,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 41.76 232.74 41.784 ;
+        RECT  232.656 43.296 232.74 43.32 ;
     END
   END conv_in_i[4]
   PIN conv_in_i[5]
@@ -110,7 +110,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 38.976 232.74 39 ;
+        RECT  232.656 40.704 232.74 40.728 ;
     END
   END conv_in_i[5]
   PIN conv_in_i[6]
@@ -118,7 +118,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 38.112 232.74 38.136 ;
+        RECT  232.656 37.152 232.74 37.176 ;
     END
   END conv_in_i[6]
   PIN conv_in_i[7]
@@ -126,7 +126,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 34.848 232.74 34.872 ;
+        RECT  232.656 32.832 232.74 32.856 ;
     END
   END conv_in_i[7]
   PIN conv_in_i[8]
@@ -134,7 +134,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 32.64 232.74 32.664 ;
+        RECT  232.656 26.88 232.74 26.904 ;
     END
   END conv_in_i[8]
   PIN conv_in_i[9]
@@ -142,7 +142,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 31.584 232.74 31.608 ;
+        RECT  232.656 29.28 232.74 29.304 ;
     END
   END conv_in_i[9]
   PIN conv_in_q[0]
@@ -150,7 +150,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 47.52 232.74 47.544 ;
+        RECT  232.656 46.944 232.74 46.968 ;
     END
   END conv_in_q[0]
   PIN conv_in_q[10]
@@ -158,7 +158,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 29.568 232.74 29.592 ;
+        RECT  232.656 24.192 232.74 24.216 ;
     END
   END conv_in_q[10]
   PIN conv_in_q[11]
@@ -166,7 +166,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 24.576 232.74 24.6 ;
+        RECT  232.656 23.424 232.74 23.448 ;
     END
   END conv_in_q[11]
   PIN conv_in_q[12]
@@ -174,7 +174,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 21.6 232.74 21.624 ;
+        RECT  232.656 23.808 232.74 23.832 ;
     END
   END conv_in_q[12]
   PIN conv_in_q[13]
@@ -182,7 +182,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 16.896 232.74 16.92 ;
+        RECT  232.656 35.328 232.74 35.352 ;
     END
   END conv_in_q[13]
   PIN conv_in_q[14]
@@ -190,7 +190,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 15.744 232.74 15.768 ;
+        RECT  232.656 39.072 232.74 39.096 ;
     END
   END conv_in_q[14]
   PIN conv_in_q[15]
@@ -198,7 +198,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 18.528 232.74 18.552 ;
+        RECT  232.656 37.056 232.74 37.08 ;
     END
   END conv_in_q[15]
   PIN conv_in_q[1]
@@ -206,7 +206,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 48.384 232.74 48.408 ;
+        RECT  232.656 46.56 232.74 46.584 ;
     END
   END conv_in_q[1]
   PIN conv_in_q[2]
@@ -214,7 +214,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 46.08 232.74 46.104 ;
+        RECT  232.656 46.368 232.74 46.392 ;
     END
   END conv_in_q[2]
   PIN conv_in_q[3]
@@ -222,7 +222,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 44.928 232.74 44.952 ;
+        RECT  232.656 46.08 232.74 46.104 ;
     END
   END conv_in_q[3]
   PIN conv_in_q[4]
@@ -230,7 +230,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 42.816 232.74 42.84 ;
+        RECT  232.656 44.352 232.74 44.376 ;
     END
   END conv_in_q[4]
   PIN conv_in_q[5]
@@ -238,7 +238,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 39.648 232.74 39.672 ;
+        RECT  232.656 42.144 232.74 42.168 ;
     END
   END conv_in_q[5]
   PIN conv_in_q[6]
@@ -246,7 +246,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 37.824 232.74 37.848 ;
+        RECT  232.656 38.016 232.74 38.04 ;
     END
   END conv_in_q[6]
   PIN conv_in_q[7]
@@ -254,7 +254,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 35.808 232.74 35.832 ;
+        RECT  232.656 32.16 232.74 32.184 ;
     END
   END conv_in_q[7]
   PIN conv_in_q[8]
@@ -262,7 +262,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 33.312 232.74 33.336 ;
+        RECT  232.656 25.824 232.74 25.848 ;
     END
   END conv_in_q[8]
   PIN conv_in_q[9]
@@ -270,7 +270,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 30.624 232.74 30.648 ;
+        RECT  232.656 27.84 232.74 27.864 ;
     END
   END conv_in_q[9]
   PIN conv_out_i[0]
@@ -278,7 +278,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 98.112 232.74 98.136 ;
+        RECT  232.656 94.368 232.74 94.392 ;
     END
   END conv_out_i[0]
   PIN conv_out_i[10]
@@ -286,7 +286,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 89.664 232.74 89.688 ;
+        RECT  232.656 85.92 232.74 85.944 ;
     END
   END conv_out_i[10]
   PIN conv_out_i[11]
@@ -294,7 +294,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 88.032 232.74 88.056 ;
+        RECT  232.656 84.768 232.74 84.792 ;
     END
   END conv_out_i[11]
   PIN conv_out_i[12]
@@ -302,7 +302,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 85.44 232.74 85.464 ;
+        RECT  232.656 82.848 232.74 82.872 ;
     END
   END conv_out_i[12]
   PIN conv_out_i[13]
@@ -310,7 +310,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 85.92 232.74 85.944 ;
+        RECT  232.656 82.752 232.74 82.776 ;
     END
   END conv_out_i[13]
   PIN conv_out_i[14]
@@ -318,7 +318,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 84.96 232.74 84.984 ;
+        RECT  232.656 81.888 232.74 81.912 ;
     END
   END conv_out_i[14]
   PIN conv_out_i[15]
@@ -326,7 +326,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 84.288 232.74 84.312 ;
+        RECT  232.656 81.216 232.74 81.24 ;
     END
   END conv_out_i[15]
   PIN conv_out_i[1]
@@ -334,7 +334,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 97.728 232.74 97.752 ;
+        RECT  232.656 93.792 232.74 93.816 ;
     END
   END conv_out_i[1]
   PIN conv_out_i[2]
@@ -342,7 +342,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 97.92 232.74 97.944 ;
+        RECT  232.656 94.272 232.74 94.296 ;
     END
   END conv_out_i[2]
   PIN conv_out_i[3]
@@ -350,7 +350,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 96.672 232.74 96.696 ;
+        RECT  232.656 92.832 232.74 92.856 ;
     END
   END conv_out_i[3]
   PIN conv_out_i[4]
@@ -358,7 +358,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 97.056 232.74 97.08 ;
+        RECT  232.656 93.12 232.74 93.144 ;
     END
   END conv_out_i[4]
   PIN conv_out_i[5]
@@ -366,7 +366,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 94.56 232.74 94.584 ;
+        RECT  232.656 91.584 232.74 91.608 ;
     END
   END conv_out_i[5]
   PIN conv_out_i[6]
@@ -374,7 +374,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 93.6 232.74 93.624 ;
+        RECT  232.656 89.952 232.74 89.976 ;
     END
   END conv_out_i[6]
   PIN conv_out_i[7]
@@ -382,7 +382,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 92.64 232.74 92.664 ;
+        RECT  232.656 88.8 232.74 88.824 ;
     END
   END conv_out_i[7]
   PIN conv_out_i[8]
@@ -390,7 +390,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 91.392 232.74 91.416 ;
+        RECT  232.656 87.936 232.74 87.96 ;
     END
   END conv_out_i[8]
   PIN conv_out_i[9]
@@ -398,7 +398,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 90.624 232.74 90.648 ;
+        RECT  232.656 87.264 232.74 87.288 ;
     END
   END conv_out_i[9]
   PIN conv_out_q[0]
@@ -406,7 +406,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 95.136 232.74 95.16 ;
+        RECT  232.656 91.296 232.74 91.32 ;
     END
   END conv_out_q[0]
   PIN conv_out_q[10]
@@ -414,7 +414,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 89.184 232.74 89.208 ;
+        RECT  232.656 86.112 232.74 86.136 ;
     END
   END conv_out_q[10]
   PIN conv_out_q[11]
@@ -422,7 +422,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 88.704 232.74 88.728 ;
+        RECT  232.656 85.248 232.74 85.272 ;
     END
   END conv_out_q[11]
   PIN conv_out_q[12]
@@ -430,7 +430,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 87.744 232.74 87.768 ;
+        RECT  232.656 84.096 232.74 84.12 ;
     END
   END conv_out_q[12]
   PIN conv_out_q[13]
@@ -438,7 +438,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 87.168 232.74 87.192 ;
+        RECT  232.656 84.288 232.74 84.312 ;
     END
   END conv_out_q[13]
   PIN conv_out_q[14]
@@ -446,7 +446,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 87.072 232.74 87.096 ;
+        RECT  232.656 83.808 232.74 83.832 ;
     END
   END conv_out_q[14]
   PIN conv_out_q[15]
@@ -454,7 +454,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 84.48 232.74 84.504 ;
+        RECT  232.656 81.12 232.74 81.144 ;
     END
   END conv_out_q[15]
   PIN conv_out_q[1]
@@ -462,7 +462,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 95.904 232.74 95.928 ;
+        RECT  232.656 91.776 232.74 91.8 ;
     END
   END conv_out_q[1]
   PIN conv_out_q[2]
@@ -470,7 +470,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 94.464 232.74 94.488 ;
+        RECT  232.656 90.432 232.74 90.456 ;
     END
   END conv_out_q[2]
   PIN conv_out_q[3]
@@ -478,7 +478,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 94.848 232.74 94.872 ;
+        RECT  232.656 90.528 232.74 90.552 ;
     END
   END conv_out_q[3]
   PIN conv_out_q[4]
@@ -486,7 +486,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 95.424 232.74 95.448 ;
+        RECT  232.656 90.816 232.74 90.84 ;
     END
   END conv_out_q[4]
   PIN conv_out_q[5]
@@ -494,7 +494,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 93.696 232.74 93.72 ;
+        RECT  232.656 89.568 232.74 89.592 ;
     END
   END conv_out_q[5]
   PIN conv_out_q[6]
@@ -502,7 +502,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 92.928 232.74 92.952 ;
+        RECT  232.656 89.088 232.74 89.112 ;
     END
   END conv_out_q[6]
   PIN conv_out_q[7]
@@ -510,7 +510,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 92.16 232.74 92.184 ;
+        RECT  232.656 88.32 232.74 88.344 ;
     END
   END conv_out_q[7]
   PIN conv_out_q[8]
@@ -518,7 +518,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 91.584 232.74 91.608 ;
+        RECT  232.656 86.592 232.74 86.616 ;
     END
   END conv_out_q[8]
   PIN conv_out_q[9]
@@ -526,7 +526,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  232.656 90.432 232.74 90.456 ;
+        RECT  232.656 87.168 232.74 87.192 ;
     END
   END conv_out_q[9]
   PIN conv_rst_n
@@ -534,7 +534,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.536 0 25.56 0.084 ;
+        RECT  25.44 0 25.464 0.084 ;
     END
   END conv_rst_n
   PIN dsp_clk
@@ -542,7 +542,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.96 0 24.984 0.084 ;
+        RECT  23.616 0 23.64 0.084 ;
     END
   END dsp_clk
   PIN dsp_rst_n
@@ -558,7 +558,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.192 0 24.216 0.084 ;
+        RECT  25.056 0 25.08 0.084 ;
     END
   END mgmt_clk
   PIN mgmt_in_tdata[0]
@@ -566,7 +566,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.048 118.446 150.072 118.53 ;
+        RECT  169.824 118.446 169.848 118.53 ;
     END
   END mgmt_in_tdata[0]
   PIN mgmt_in_tdata[10]
@@ -574,7 +574,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.952 118.446 149.976 118.53 ;
+        RECT  164.448 118.446 164.472 118.53 ;
     END
   END mgmt_in_tdata[10]
   PIN mgmt_in_tdata[11]
@@ -582,7 +582,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.664 118.446 149.688 118.53 ;
+        RECT  164.352 118.446 164.376 118.53 ;
     END
   END mgmt_in_tdata[11]
   PIN mgmt_in_tdata[12]
@@ -590,7 +590,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.216 118.446 153.24 118.53 ;
+        RECT  166.08 118.446 166.104 118.53 ;
     END
   END mgmt_in_tdata[12]
   PIN mgmt_in_tdata[13]
@@ -598,7 +598,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.64 118.446 152.664 118.53 ;
+        RECT  167.904 118.446 167.928 118.53 ;
     END
   END mgmt_in_tdata[13]
   PIN mgmt_in_tdata[14]
@@ -606,7 +606,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.696 118.446 153.72 118.53 ;
+        RECT  170.112 118.446 170.136 118.53 ;
     END
   END mgmt_in_tdata[14]
   PIN mgmt_in_tdata[15]
@@ -614,7 +614,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.984 118.446 154.008 118.53 ;
+        RECT  170.976 118.446 171 118.53 ;
     END
   END mgmt_in_tdata[15]
   PIN mgmt_in_tdata[16]
@@ -622,7 +622,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.08 118.446 154.104 118.53 ;
+        RECT  174.24 118.446 174.264 118.53 ;
     END
   END mgmt_in_tdata[16]
   PIN mgmt_in_tdata[17]
@@ -630,7 +630,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.408 118.446 153.432 118.53 ;
+        RECT  173.76 118.446 173.784 118.53 ;
     END
   END mgmt_in_tdata[17]
   PIN mgmt_in_tdata[18]
@@ -638,7 +638,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.584 118.446 151.608 118.53 ;
+        RECT  174.432 118.446 174.456 118.53 ;
     END
   END mgmt_in_tdata[18]
   PIN mgmt_in_tdata[19]
@@ -646,7 +646,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.872 118.446 151.896 118.53 ;
+        RECT  174.144 118.446 174.168 118.53 ;
     END
   END mgmt_in_tdata[19]
   PIN mgmt_in_tdata[1]
@@ -654,7 +654,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.144 118.446 150.168 118.53 ;
+        RECT  169.152 118.446 169.176 118.53 ;
     END
   END mgmt_in_tdata[1]
   PIN mgmt_in_tdata[20]
@@ -662,7 +662,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.448 118.446 152.472 118.53 ;
+        RECT  174.336 118.446 174.36 118.53 ;
     END
   END mgmt_in_tdata[20]
   PIN mgmt_in_tdata[21]
@@ -670,7 +670,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.768 118.446 156.792 118.53 ;
+        RECT  174.528 118.446 174.552 118.53 ;
     END
   END mgmt_in_tdata[21]
   PIN mgmt_in_tdata[22]
@@ -678,7 +678,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.424 118.446 155.448 118.53 ;
+        RECT  172.224 118.446 172.248 118.53 ;
     END
   END mgmt_in_tdata[22]
   PIN mgmt_in_tdata[23]
@@ -686,7 +686,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.616 118.446 155.64 118.53 ;
+        RECT  171.84 118.446 171.864 118.53 ;
     END
   END mgmt_in_tdata[23]
   PIN mgmt_in_tdata[24]
@@ -694,7 +694,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.792 118.446 153.816 118.53 ;
+        RECT  171.456 118.446 171.48 118.53 ;
     END
   END mgmt_in_tdata[24]
   PIN mgmt_in_tdata[25]
@@ -702,7 +702,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.888 118.446 153.912 118.53 ;
+        RECT  171.744 118.446 171.768 118.53 ;
     END
   END mgmt_in_tdata[25]
   PIN mgmt_in_tdata[26]
@@ -710,7 +710,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.504 118.446 153.528 118.53 ;
+        RECT  171.552 118.446 171.576 118.53 ;
     END
   END mgmt_in_tdata[26]
   PIN mgmt_in_tdata[27]
@@ -718,7 +718,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.312 118.446 153.336 118.53 ;
+        RECT  171.36 118.446 171.384 118.53 ;
     END
   END mgmt_in_tdata[27]
   PIN mgmt_in_tdata[28]
@@ -726,7 +726,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.328 118.446 155.352 118.53 ;
+        RECT  173.28 118.446 173.304 118.53 ;
     END
   END mgmt_in_tdata[28]
   PIN mgmt_in_tdata[29]
@@ -734,7 +734,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.752 118.446 154.776 118.53 ;
+        RECT  174.048 118.446 174.072 118.53 ;
     END
   END mgmt_in_tdata[29]
   PIN mgmt_in_tdata[2]
@@ -742,7 +742,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.28 118.446 149.304 118.53 ;
+        RECT  169.536 118.446 169.56 118.53 ;
     END
   END mgmt_in_tdata[2]
   PIN mgmt_in_tdata[30]
@@ -750,7 +750,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.848 118.446 154.872 118.53 ;
+        RECT  171.936 118.446 171.96 118.53 ;
     END
   END mgmt_in_tdata[30]
   PIN mgmt_in_tdata[31]
@@ -758,7 +758,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.136 118.446 155.16 118.53 ;
+        RECT  173.856 118.446 173.88 118.53 ;
     END
   END mgmt_in_tdata[31]
   PIN mgmt_in_tdata[3]
@@ -766,7 +766,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.992 118.446 149.016 118.53 ;
+        RECT  169.632 118.446 169.656 118.53 ;
     END
   END mgmt_in_tdata[3]
   PIN mgmt_in_tdata[4]
@@ -774,7 +774,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.568 118.446 149.592 118.53 ;
+        RECT  170.016 118.446 170.04 118.53 ;
     END
   END mgmt_in_tdata[4]
   PIN mgmt_in_tdata[5]
@@ -782,7 +782,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.624 118.446 150.648 118.53 ;
+        RECT  170.208 118.446 170.232 118.53 ;
     END
   END mgmt_in_tdata[5]
   PIN mgmt_in_tdata[6]
@@ -790,7 +790,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.432 118.446 150.456 118.53 ;
+        RECT  169.92 118.446 169.944 118.53 ;
     END
   END mgmt_in_tdata[6]
   PIN mgmt_in_tdata[7]
@@ -798,7 +798,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.296 118.446 151.32 118.53 ;
+        RECT  170.304 118.446 170.328 118.53 ;
     END
   END mgmt_in_tdata[7]
   PIN mgmt_in_tdata[8]
@@ -806,7 +806,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.776 118.446 151.8 118.53 ;
+        RECT  169.728 118.446 169.752 118.53 ;
     END
   END mgmt_in_tdata[8]
   PIN mgmt_in_tdata[9]
@@ -814,7 +814,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.24 118.446 150.264 118.53 ;
+        RECT  164.64 118.446 164.664 118.53 ;
     END
   END mgmt_in_tdata[9]
   PIN mgmt_in_tlast
@@ -822,7 +822,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.744 118.446 147.768 118.53 ;
+        RECT  169.344 118.446 169.368 118.53 ;
     END
   END mgmt_in_tlast
   PIN mgmt_in_tready
@@ -830,7 +830,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.824 118.446 145.848 118.53 ;
+        RECT  168.48 118.446 168.504 118.53 ;
     END
   END mgmt_in_tready
   PIN mgmt_in_tvalid
@@ -838,7 +838,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.016 118.446 146.04 118.53 ;
+        RECT  168.672 118.446 168.696 118.53 ;
     END
   END mgmt_in_tvalid
   PIN mgmt_out_tdata[0]
@@ -846,7 +846,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.832 118.446 152.856 118.53 ;
+        RECT  174.72 118.446 174.744 118.53 ;
     END
   END mgmt_out_tdata[0]
   PIN mgmt_out_tdata[10]
@@ -854,7 +854,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.864 118.446 156.888 118.53 ;
+        RECT  171.264 118.446 171.288 118.53 ;
     END
   END mgmt_out_tdata[10]
   PIN mgmt_out_tdata[11]
@@ -862,7 +862,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.928 118.446 152.952 118.53 ;
+        RECT  170.88 118.446 170.904 118.53 ;
     END
   END mgmt_out_tdata[11]
   PIN mgmt_out_tdata[12]
@@ -870,7 +870,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.232 118.446 155.256 118.53 ;
+        RECT  171.072 118.446 171.096 118.53 ;
     END
   END mgmt_out_tdata[12]
   PIN mgmt_out_tdata[13]
@@ -878,7 +878,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.096 118.446 156.12 118.53 ;
+        RECT  172.8 118.446 172.824 118.53 ;
     END
   END mgmt_out_tdata[13]
   PIN mgmt_out_tdata[14]
@@ -886,7 +886,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.192 118.446 156.216 118.53 ;
+        RECT  172.32 118.446 172.344 118.53 ;
     END
   END mgmt_out_tdata[14]
   PIN mgmt_out_tdata[15]
@@ -894,7 +894,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.288 118.446 156.312 118.53 ;
+        RECT  173.088 118.446 173.112 118.53 ;
     END
   END mgmt_out_tdata[15]
   PIN mgmt_out_tdata[16]
@@ -902,7 +902,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.04 118.446 155.064 118.53 ;
+        RECT  173.664 118.446 173.688 118.53 ;
     END
   END mgmt_out_tdata[16]
   PIN mgmt_out_tdata[17]
@@ -910,7 +910,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.56 118.446 154.584 118.53 ;
+        RECT  172.128 118.446 172.152 118.53 ;
     END
   END mgmt_out_tdata[17]
   PIN mgmt_out_tdata[18]
@@ -918,7 +918,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.68 118.446 151.704 118.53 ;
+        RECT  174.624 118.446 174.648 118.53 ;
     END
   END mgmt_out_tdata[18]
   PIN mgmt_out_tdata[19]
@@ -926,7 +926,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.024 118.446 153.048 118.53 ;
+        RECT  174.816 118.446 174.84 118.53 ;
     END
   END mgmt_out_tdata[19]
   PIN mgmt_out_tdata[1]
@@ -934,7 +934,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.176 118.446 154.2 118.53 ;
+        RECT  174.912 118.446 174.936 118.53 ;
     END
   END mgmt_out_tdata[1]
   PIN mgmt_out_tdata[20]
@@ -942,7 +942,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.368 118.446 154.392 118.53 ;
+        RECT  173.952 118.446 173.976 118.53 ;
     END
   END mgmt_out_tdata[20]
   PIN mgmt_out_tdata[21]
@@ -950,7 +950,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.672 118.446 156.696 118.53 ;
+        RECT  175.008 118.446 175.032 118.53 ;
     END
   END mgmt_out_tdata[21]
   PIN mgmt_out_tdata[22]
@@ -958,7 +958,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.944 118.446 154.968 118.53 ;
+        RECT  173.376 118.446 173.4 118.53 ;
     END
   END mgmt_out_tdata[22]
   PIN mgmt_out_tdata[23]
@@ -966,7 +966,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.48 118.446 156.504 118.53 ;
+        RECT  171.648 118.446 171.672 118.53 ;
     END
   END mgmt_out_tdata[23]
   PIN mgmt_out_tdata[24]
@@ -974,7 +974,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.904 118.446 155.928 118.53 ;
+        RECT  170.688 118.446 170.712 118.53 ;
     END
   END mgmt_out_tdata[24]
   PIN mgmt_out_tdata[25]
@@ -982,7 +982,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.712 118.446 155.736 118.53 ;
+        RECT  170.592 118.446 170.616 118.53 ;
     END
   END mgmt_out_tdata[25]
   PIN mgmt_out_tdata[26]
@@ -990,7 +990,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.6 118.446 153.624 118.53 ;
+        RECT  171.168 118.446 171.192 118.53 ;
     END
   END mgmt_out_tdata[26]
   PIN mgmt_out_tdata[27]
@@ -998,7 +998,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.12 118.446 153.144 118.53 ;
+        RECT  172.416 118.446 172.44 118.53 ;
     END
   END mgmt_out_tdata[27]
   PIN mgmt_out_tdata[28]
@@ -1006,7 +1006,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156 118.446 156.024 118.53 ;
+        RECT  172.992 118.446 173.016 118.53 ;
     END
   END mgmt_out_tdata[28]
   PIN mgmt_out_tdata[29]
@@ -1014,7 +1014,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.52 118.446 155.544 118.53 ;
+        RECT  172.896 118.446 172.92 118.53 ;
     END
   END mgmt_out_tdata[29]
   PIN mgmt_out_tdata[2]
@@ -1022,7 +1022,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.336 118.446 150.36 118.53 ;
+        RECT  173.472 118.446 173.496 118.53 ;
     END
   END mgmt_out_tdata[2]
   PIN mgmt_out_tdata[30]
@@ -1030,7 +1030,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.576 118.446 156.6 118.53 ;
+        RECT  170.496 118.446 170.52 118.53 ;
     END
   END mgmt_out_tdata[30]
   PIN mgmt_out_tdata[31]
@@ -1038,7 +1038,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.808 118.446 155.832 118.53 ;
+        RECT  173.568 118.446 173.592 118.53 ;
     END
   END mgmt_out_tdata[31]
   PIN mgmt_out_tdata[3]
@@ -1046,7 +1046,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.856 118.446 149.88 118.53 ;
+        RECT  172.704 118.446 172.728 118.53 ;
     END
   END mgmt_out_tdata[3]
   PIN mgmt_out_tdata[4]
@@ -1054,7 +1054,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.2 118.446 151.224 118.53 ;
+        RECT  175.104 118.446 175.128 118.53 ;
     END
   END mgmt_out_tdata[4]
   PIN mgmt_out_tdata[5]
@@ -1062,7 +1062,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.384 118.446 156.408 118.53 ;
+        RECT  172.032 118.446 172.056 118.53 ;
     END
   END mgmt_out_tdata[5]
   PIN mgmt_out_tdata[6]
@@ -1070,7 +1070,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.544 118.446 152.568 118.53 ;
+        RECT  172.608 118.446 172.632 118.53 ;
     END
   END mgmt_out_tdata[6]
   PIN mgmt_out_tdata[7]
@@ -1078,7 +1078,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.968 118.446 151.992 118.53 ;
+        RECT  172.512 118.446 172.536 118.53 ;
     END
   END mgmt_out_tdata[7]
   PIN mgmt_out_tdata[8]
@@ -1086,7 +1086,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.464 118.446 154.488 118.53 ;
+        RECT  170.784 118.446 170.808 118.53 ;
     END
   END mgmt_out_tdata[8]
   PIN mgmt_out_tdata[9]
@@ -1094,7 +1094,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.272 118.446 154.296 118.53 ;
+        RECT  170.4 118.446 170.424 118.53 ;
     END
   END mgmt_out_tdata[9]
   PIN mgmt_out_tlast
@@ -1102,7 +1102,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.76 118.446 149.784 118.53 ;
+        RECT  173.184 118.446 173.208 118.53 ;
     END
   END mgmt_out_tlast
   PIN mgmt_out_tready
@@ -1110,7 +1110,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.608 118.446 148.632 118.53 ;
+        RECT  168.768 118.446 168.792 118.53 ;
     END
   END mgmt_out_tready
   PIN mgmt_out_tvalid
@@ -1118,7 +1118,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.512 118.446 148.536 118.53 ;
+        RECT  168.864 118.446 168.888 118.53 ;
     END
   END mgmt_out_tvalid
   PIN mgmt_rst_n
@@ -1126,7 +1126,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.632 0 25.656 0.084 ;
+        RECT  25.536 0 25.56 0.084 ;
     END
   END mgmt_rst_n
   PIN scan_clk
@@ -1134,7 +1134,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.44 0 25.464 0.084 ;
+        RECT  25.344 0 25.368 0.084 ;
     END
   END scan_clk
   PIN test_mode
@@ -1142,7 +1142,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.344 0 25.368 0.084 ;
+        RECT  25.632 0 25.656 0.084 ;
     END
   END test_mode
   PIN test_se
@@ -1222,7 +1222,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.72 0 30.744 0.084 ;
+        RECT  30.816 0 30.84 0.084 ;
     END
   END test_so[0]
   PIN test_so[1]
@@ -1230,7 +1230,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.816 0 30.84 0.084 ;
+        RECT  30.912 0 30.936 0.084 ;
     END
   END test_so[1]
   PIN test_so[2]
@@ -1254,7 +1254,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.392 0 31.416 0.084 ;
+        RECT  31.296 0 31.32 0.084 ;
     END
   END test_so[4]
   PIN test_so[5]
@@ -1262,7 +1262,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.584 0 31.608 0.084 ;
+        RECT  31.488 0 31.512 0.084 ;
     END
   END test_so[5]
   PIN test_so[6]
@@ -1270,7 +1270,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.776 0 31.8 0.084 ;
+        RECT  31.68 0 31.704 0.084 ;
     END
   END test_so[6]
   PIN test_so[7]
@@ -1278,7 +1278,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.968 0 31.992 0.084 ;
+        RECT  31.872 0 31.896 0.084 ;
     END
   END test_so[7]
   PIN test_trigger
@@ -1286,7 +1286,7 @@ MACRO lateen_dfe
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.808 0 23.832 0.084 ;
+        RECT  24.192 0 24.216 0.084 ;
     END
   END test_trigger
   PIN VDD

@@ -22,7 +22,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 8.448 251.64 8.472 ;
+        RECT  251.556 9.024 251.64 9.048 ;
     END
   END conv_in_i[0]
   PIN conv_in_i[10]
@@ -30,7 +30,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 31.968 251.64 31.992 ;
+        RECT  251.556 26.88 251.64 26.904 ;
     END
   END conv_in_i[10]
   PIN conv_in_i[11]
@@ -38,7 +38,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 36.096 251.64 36.12 ;
+        RECT  251.556 31.776 251.64 31.8 ;
     END
   END conv_in_i[11]
   PIN conv_in_i[12]
@@ -46,7 +46,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 39.648 251.64 39.672 ;
+        RECT  251.556 35.232 251.64 35.256 ;
     END
   END conv_in_i[12]
   PIN conv_in_i[13]
@@ -54,7 +54,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 42.72 251.64 42.744 ;
+        RECT  251.556 41.664 251.64 41.688 ;
     END
   END conv_in_i[13]
   PIN conv_in_i[14]
@@ -62,7 +62,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 43.68 251.64 43.704 ;
+        RECT  251.556 43.296 251.64 43.32 ;
     END
   END conv_in_i[14]
   PIN conv_in_i[15]
@@ -70,7 +70,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 45.12 251.64 45.144 ;
+        RECT  251.556 43.872 251.64 43.896 ;
     END
   END conv_in_i[15]
   PIN conv_in_i[1]
@@ -78,7 +78,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 8.256 251.64 8.28 ;
+        RECT  251.556 10.272 251.64 10.296 ;
     END
   END conv_in_i[1]
   PIN conv_in_i[2]
@@ -86,7 +86,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 11.232 251.64 11.256 ;
+        RECT  251.556 11.52 251.64 11.544 ;
     END
   END conv_in_i[2]
   PIN conv_in_i[3]
@@ -94,7 +94,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 12.864 251.64 12.888 ;
+        RECT  251.556 13.056 251.64 13.08 ;
     END
   END conv_in_i[3]
   PIN conv_in_i[4]
@@ -110,7 +110,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 18.144 251.64 18.168 ;
+        RECT  251.556 17.952 251.64 17.976 ;
     END
   END conv_in_i[5]
   PIN conv_in_i[6]
@@ -118,7 +118,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 20.256 251.64 20.28 ;
+        RECT  251.556 21.024 251.64 21.048 ;
     END
   END conv_in_i[6]
   PIN conv_in_i[7]
@@ -126,7 +126,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 24 251.64 24.024 ;
+        RECT  251.556 20.448 251.64 20.472 ;
     END
   END conv_in_i[7]
   PIN conv_in_i[8]
@@ -134,7 +134,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 26.4 251.64 26.424 ;
+        RECT  251.556 23.04 251.64 23.064 ;
     END
   END conv_in_i[8]
   PIN conv_in_i[9]
@@ -142,7 +142,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 29.664 251.64 29.688 ;
+        RECT  251.556 25.824 251.64 25.848 ;
     END
   END conv_in_i[9]
   PIN conv_in_q[0]
@@ -150,7 +150,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 9.216 251.64 9.24 ;
+        RECT  251.556 9.312 251.64 9.336 ;
     END
   END conv_in_q[0]
   PIN conv_in_q[10]
@@ -158,7 +158,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 32.928 251.64 32.952 ;
+        RECT  251.556 27.936 251.64 27.96 ;
     END
   END conv_in_q[10]
   PIN conv_in_q[11]
@@ -166,7 +166,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 37.632 251.64 37.656 ;
+        RECT  251.556 30.912 251.64 30.936 ;
     END
   END conv_in_q[11]
   PIN conv_in_q[12]
@@ -174,7 +174,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 40.224 251.64 40.248 ;
+        RECT  251.556 36.672 251.64 36.696 ;
     END
   END conv_in_q[12]
   PIN conv_in_q[13]
@@ -182,7 +182,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 44.064 251.64 44.088 ;
+        RECT  251.556 42.72 251.64 42.744 ;
     END
   END conv_in_q[13]
   PIN conv_in_q[14]
@@ -190,7 +190,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 44.832 251.64 44.856 ;
+        RECT  251.556 43.968 251.64 43.992 ;
     END
   END conv_in_q[14]
   PIN conv_in_q[15]
@@ -198,7 +198,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 44.64 251.64 44.664 ;
+        RECT  251.556 44.064 251.64 44.088 ;
     END
   END conv_in_q[15]
   PIN conv_in_q[1]
@@ -206,7 +206,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 8.352 251.64 8.376 ;
+        RECT  251.556 9.504 251.64 9.528 ;
     END
   END conv_in_q[1]
   PIN conv_in_q[2]
@@ -214,7 +214,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 10.368 251.64 10.392 ;
+        RECT  251.556 10.944 251.64 10.968 ;
     END
   END conv_in_q[2]
   PIN conv_in_q[3]
@@ -230,7 +230,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 14.208 251.64 14.232 ;
+        RECT  251.556 14.112 251.64 14.136 ;
     END
   END conv_in_q[4]
   PIN conv_in_q[5]
@@ -238,7 +238,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 16.896 251.64 16.92 ;
+        RECT  251.556 16.8 251.64 16.824 ;
     END
   END conv_in_q[5]
   PIN conv_in_q[6]
@@ -246,7 +246,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 20.928 251.64 20.952 ;
+        RECT  251.556 21.6 251.64 21.624 ;
     END
   END conv_in_q[6]
   PIN conv_in_q[7]
@@ -254,7 +254,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 21.888 251.64 21.912 ;
+        RECT  251.556 19.872 251.64 19.896 ;
     END
   END conv_in_q[7]
   PIN conv_in_q[8]
@@ -262,7 +262,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 25.92 251.64 25.944 ;
+        RECT  251.556 22.368 251.64 22.392 ;
     END
   END conv_in_q[8]
   PIN conv_in_q[9]
@@ -270,7 +270,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 28.896 251.64 28.92 ;
+        RECT  251.556 25.056 251.64 25.08 ;
     END
   END conv_in_q[9]
   PIN conv_out_i[0]
@@ -278,7 +278,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 103.776 251.64 103.8 ;
+        RECT  251.556 104.256 251.64 104.28 ;
     END
   END conv_out_i[0]
   PIN conv_out_i[10]
@@ -286,7 +286,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 94.176 251.64 94.2 ;
+        RECT  251.556 92.832 251.64 92.856 ;
     END
   END conv_out_i[10]
   PIN conv_out_i[11]
@@ -294,7 +294,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 91.776 251.64 91.8 ;
+        RECT  251.556 90.24 251.64 90.264 ;
     END
   END conv_out_i[11]
   PIN conv_out_i[12]
@@ -302,7 +302,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 90.24 251.64 90.264 ;
+        RECT  251.556 89.376 251.64 89.4 ;
     END
   END conv_out_i[12]
   PIN conv_out_i[13]
@@ -310,7 +310,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 90.912 251.64 90.936 ;
+        RECT  251.556 88.512 251.64 88.536 ;
     END
   END conv_out_i[13]
   PIN conv_out_i[14]
@@ -318,7 +318,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 89.664 251.64 89.688 ;
+        RECT  251.556 87.36 251.64 87.384 ;
     END
   END conv_out_i[14]
   PIN conv_out_i[15]
@@ -326,7 +326,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 88.896 251.64 88.92 ;
+        RECT  251.556 85.824 251.64 85.848 ;
     END
   END conv_out_i[15]
   PIN conv_out_i[1]
@@ -334,7 +334,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 103.584 251.64 103.608 ;
+        RECT  251.556 103.2 251.64 103.224 ;
     END
   END conv_out_i[1]
   PIN conv_out_i[2]
@@ -342,7 +342,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 100.8 251.64 100.824 ;
+        RECT  251.556 104.448 251.64 104.472 ;
     END
   END conv_out_i[2]
   PIN conv_out_i[3]
@@ -350,7 +350,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 101.856 251.64 101.88 ;
+        RECT  251.556 101.568 251.64 101.592 ;
     END
   END conv_out_i[3]
   PIN conv_out_i[4]
@@ -358,7 +358,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 102.624 251.64 102.648 ;
+        RECT  251.556 102.336 251.64 102.36 ;
     END
   END conv_out_i[4]
   PIN conv_out_i[5]
@@ -366,7 +366,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 99.552 251.64 99.576 ;
+        RECT  251.556 98.976 251.64 99 ;
     END
   END conv_out_i[5]
   PIN conv_out_i[6]
@@ -374,7 +374,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 98.88 251.64 98.904 ;
+        RECT  251.556 98.208 251.64 98.232 ;
     END
   END conv_out_i[6]
   PIN conv_out_i[7]
@@ -382,7 +382,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 96.768 251.64 96.792 ;
+        RECT  251.556 96.48 251.64 96.504 ;
     END
   END conv_out_i[7]
   PIN conv_out_i[8]
@@ -390,7 +390,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 97.632 251.64 97.656 ;
+        RECT  251.556 95.232 251.64 95.256 ;
     END
   END conv_out_i[8]
   PIN conv_out_i[9]
@@ -398,7 +398,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 95.904 251.64 95.928 ;
+        RECT  251.556 93.696 251.64 93.72 ;
     END
   END conv_out_i[9]
   PIN conv_out_q[0]
@@ -406,7 +406,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 102.816 251.64 102.84 ;
+        RECT  251.556 100.896 251.64 100.92 ;
     END
   END conv_out_q[0]
   PIN conv_out_q[10]
@@ -414,7 +414,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 93.984 251.64 94.008 ;
+        RECT  251.556 92.064 251.64 92.088 ;
     END
   END conv_out_q[10]
   PIN conv_out_q[11]
@@ -422,7 +422,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 93.312 251.64 93.336 ;
+        RECT  251.556 91.104 251.64 91.128 ;
     END
   END conv_out_q[11]
   PIN conv_out_q[12]
@@ -430,7 +430,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 92.736 251.64 92.76 ;
+        RECT  251.556 91.296 251.64 91.32 ;
     END
   END conv_out_q[12]
   PIN conv_out_q[13]
@@ -438,7 +438,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 92.832 251.64 92.856 ;
+        RECT  251.556 88.128 251.64 88.152 ;
     END
   END conv_out_q[13]
   PIN conv_out_q[14]
@@ -446,7 +446,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 92.16 251.64 92.184 ;
+        RECT  251.556 86.4 251.64 86.424 ;
     END
   END conv_out_q[14]
   PIN conv_out_q[15]
@@ -454,7 +454,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 89.376 251.64 89.4 ;
+        RECT  251.556 86.688 251.64 86.712 ;
     END
   END conv_out_q[15]
   PIN conv_out_q[1]
@@ -462,7 +462,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 101.184 251.64 101.208 ;
+        RECT  251.556 100.512 251.64 100.536 ;
     END
   END conv_out_q[1]
   PIN conv_out_q[2]
@@ -470,7 +470,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 95.232 251.64 95.256 ;
+        RECT  251.556 103.488 251.64 103.512 ;
     END
   END conv_out_q[2]
   PIN conv_out_q[3]
@@ -478,7 +478,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 100.032 251.64 100.056 ;
+        RECT  251.556 99.552 251.64 99.576 ;
     END
   END conv_out_q[3]
   PIN conv_out_q[4]
@@ -486,7 +486,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 100.608 251.64 100.632 ;
+        RECT  251.556 100.032 251.64 100.056 ;
     END
   END conv_out_q[4]
   PIN conv_out_q[5]
@@ -494,7 +494,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 98.592 251.64 98.616 ;
+        RECT  251.556 97.824 251.64 97.848 ;
     END
   END conv_out_q[5]
   PIN conv_out_q[6]
@@ -502,7 +502,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 98.016 251.64 98.04 ;
+        RECT  251.556 97.056 251.64 97.08 ;
     END
   END conv_out_q[6]
   PIN conv_out_q[7]
@@ -510,7 +510,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 94.848 251.64 94.872 ;
+        RECT  251.556 96 251.64 96.024 ;
     END
   END conv_out_q[7]
   PIN conv_out_q[8]
@@ -518,7 +518,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 96.864 251.64 96.888 ;
+        RECT  251.556 94.848 251.64 94.872 ;
     END
   END conv_out_q[8]
   PIN conv_out_q[9]
@@ -526,7 +526,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  251.556 95.52 251.64 95.544 ;
+        RECT  251.556 94.08 251.64 94.104 ;
     END
   END conv_out_q[9]
   PIN conv_rst_n
@@ -534,7 +534,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.44 0 25.464 0.084 ;
+        RECT  25.536 0 25.56 0.084 ;
     END
   END conv_rst_n
   PIN dsp_clk
@@ -566,7 +566,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.64 127.896 164.664 127.98 ;
+        RECT  158.208 127.896 158.232 127.98 ;
     END
   END mgmt_in_tdata[0]
   PIN mgmt_in_tdata[10]
@@ -574,7 +574,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.16 127.896 164.184 127.98 ;
+        RECT  155.808 127.896 155.832 127.98 ;
     END
   END mgmt_in_tdata[10]
   PIN mgmt_in_tdata[11]
@@ -582,7 +582,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.448 127.896 164.472 127.98 ;
+        RECT  156 127.896 156.024 127.98 ;
     END
   END mgmt_in_tdata[11]
   PIN mgmt_in_tdata[12]
@@ -590,7 +590,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.504 127.896 165.528 127.98 ;
+        RECT  158.112 127.896 158.136 127.98 ;
     END
   END mgmt_in_tdata[12]
   PIN mgmt_in_tdata[13]
@@ -598,7 +598,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.808 127.896 167.832 127.98 ;
+        RECT  159.552 127.896 159.576 127.98 ;
     END
   END mgmt_in_tdata[13]
   PIN mgmt_in_tdata[14]
@@ -606,7 +606,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.096 127.896 168.12 127.98 ;
+        RECT  158.688 127.896 158.712 127.98 ;
     END
   END mgmt_in_tdata[14]
   PIN mgmt_in_tdata[15]
@@ -614,7 +614,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.904 127.896 167.928 127.98 ;
+        RECT  159.36 127.896 159.384 127.98 ;
     END
   END mgmt_in_tdata[15]
   PIN mgmt_in_tdata[16]
@@ -622,7 +622,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.288 127.896 168.312 127.98 ;
+        RECT  161.952 127.896 161.976 127.98 ;
     END
   END mgmt_in_tdata[16]
   PIN mgmt_in_tdata[17]
@@ -630,7 +630,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.44 127.896 169.464 127.98 ;
+        RECT  162.24 127.896 162.264 127.98 ;
     END
   END mgmt_in_tdata[17]
   PIN mgmt_in_tdata[18]
@@ -638,7 +638,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.672 127.896 168.696 127.98 ;
+        RECT  160.8 127.896 160.824 127.98 ;
     END
   END mgmt_in_tdata[18]
   PIN mgmt_in_tdata[19]
@@ -646,7 +646,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.632 127.896 169.656 127.98 ;
+        RECT  162.144 127.896 162.168 127.98 ;
     END
   END mgmt_in_tdata[19]
   PIN mgmt_in_tdata[1]
@@ -654,7 +654,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.12 127.896 165.144 127.98 ;
+        RECT  157.632 127.896 157.656 127.98 ;
     END
   END mgmt_in_tdata[1]
   PIN mgmt_in_tdata[20]
@@ -662,7 +662,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.648 127.896 171.672 127.98 ;
+        RECT  163.008 127.896 163.032 127.98 ;
     END
   END mgmt_in_tdata[20]
   PIN mgmt_in_tdata[21]
@@ -670,7 +670,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.84 127.896 171.864 127.98 ;
+        RECT  160.224 127.896 160.248 127.98 ;
     END
   END mgmt_in_tdata[21]
   PIN mgmt_in_tdata[22]
@@ -678,7 +678,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.936 127.896 171.96 127.98 ;
+        RECT  160.512 127.896 160.536 127.98 ;
     END
   END mgmt_in_tdata[22]
   PIN mgmt_in_tdata[23]
@@ -686,7 +686,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.32 127.896 172.344 127.98 ;
+        RECT  162.336 127.896 162.36 127.98 ;
     END
   END mgmt_in_tdata[23]
   PIN mgmt_in_tdata[24]
@@ -694,7 +694,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.592 127.896 170.616 127.98 ;
+        RECT  160.896 127.896 160.92 127.98 ;
     END
   END mgmt_in_tdata[24]
   PIN mgmt_in_tdata[25]
@@ -702,7 +702,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.864 127.896 168.888 127.98 ;
+        RECT  161.856 127.896 161.88 127.98 ;
     END
   END mgmt_in_tdata[25]
   PIN mgmt_in_tdata[26]
@@ -710,7 +710,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.48 127.896 168.504 127.98 ;
+        RECT  160.992 127.896 161.016 127.98 ;
     END
   END mgmt_in_tdata[26]
   PIN mgmt_in_tdata[27]
@@ -718,7 +718,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.264 127.896 171.288 127.98 ;
+        RECT  162.912 127.896 162.936 127.98 ;
     END
   END mgmt_in_tdata[27]
   PIN mgmt_in_tdata[28]
@@ -726,7 +726,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.032 127.896 172.056 127.98 ;
+        RECT  162.624 127.896 162.648 127.98 ;
     END
   END mgmt_in_tdata[28]
   PIN mgmt_in_tdata[29]
@@ -734,7 +734,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.744 127.896 171.768 127.98 ;
+        RECT  163.2 127.896 163.224 127.98 ;
     END
   END mgmt_in_tdata[29]
   PIN mgmt_in_tdata[2]
@@ -742,7 +742,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.024 127.896 165.048 127.98 ;
+        RECT  157.248 127.896 157.272 127.98 ;
     END
   END mgmt_in_tdata[2]
   PIN mgmt_in_tdata[30]
@@ -750,7 +750,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.128 127.896 172.152 127.98 ;
+        RECT  160.704 127.896 160.728 127.98 ;
     END
   END mgmt_in_tdata[30]
   PIN mgmt_in_tdata[31]
@@ -758,7 +758,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.552 127.896 171.576 127.98 ;
+        RECT  162.528 127.896 162.552 127.98 ;
     END
   END mgmt_in_tdata[31]
   PIN mgmt_in_tdata[3]
@@ -766,7 +766,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.312 127.896 165.336 127.98 ;
+        RECT  158.304 127.896 158.328 127.98 ;
     END
   END mgmt_in_tdata[3]
   PIN mgmt_in_tdata[4]
@@ -774,7 +774,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.792 127.896 165.816 127.98 ;
+        RECT  158.016 127.896 158.04 127.98 ;
     END
   END mgmt_in_tdata[4]
   PIN mgmt_in_tdata[5]
@@ -782,7 +782,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.696 127.896 165.72 127.98 ;
+        RECT  156.288 127.896 156.312 127.98 ;
     END
   END mgmt_in_tdata[5]
   PIN mgmt_in_tdata[6]
@@ -790,7 +790,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.984 127.896 166.008 127.98 ;
+        RECT  157.536 127.896 157.56 127.98 ;
     END
   END mgmt_in_tdata[6]
   PIN mgmt_in_tdata[7]
@@ -798,7 +798,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  166.08 127.896 166.104 127.98 ;
+        RECT  158.496 127.896 158.52 127.98 ;
     END
   END mgmt_in_tdata[7]
   PIN mgmt_in_tdata[8]
@@ -806,7 +806,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  166.368 127.896 166.392 127.98 ;
+        RECT  158.592 127.896 158.616 127.98 ;
     END
   END mgmt_in_tdata[8]
   PIN mgmt_in_tdata[9]
@@ -814,7 +814,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  163.872 127.896 163.896 127.98 ;
+        RECT  155.904 127.896 155.928 127.98 ;
     END
   END mgmt_in_tdata[9]
   PIN mgmt_in_tlast
@@ -822,7 +822,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.544 127.896 164.568 127.98 ;
+        RECT  157.152 127.896 157.176 127.98 ;
     END
   END mgmt_in_tlast
   PIN mgmt_in_tready
@@ -830,7 +830,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  163.584 127.896 163.608 127.98 ;
+        RECT  156.192 127.896 156.216 127.98 ;
     END
   END mgmt_in_tready
   PIN mgmt_in_tvalid
@@ -838,7 +838,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  163.776 127.896 163.8 127.98 ;
+        RECT  156.384 127.896 156.408 127.98 ;
     END
   END mgmt_in_tvalid
   PIN mgmt_out_tdata[0]
@@ -846,7 +846,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.248 127.896 169.272 127.98 ;
+        RECT  163.968 127.896 163.992 127.98 ;
     END
   END mgmt_out_tdata[0]
   PIN mgmt_out_tdata[10]
@@ -854,7 +854,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.704 127.896 172.728 127.98 ;
+        RECT  163.584 127.896 163.608 127.98 ;
     END
   END mgmt_out_tdata[10]
   PIN mgmt_out_tdata[11]
@@ -862,7 +862,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.224 127.896 172.248 127.98 ;
+        RECT  165.12 127.896 165.144 127.98 ;
     END
   END mgmt_out_tdata[11]
   PIN mgmt_out_tdata[12]
@@ -870,7 +870,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.28 127.896 173.304 127.98 ;
+        RECT  164.64 127.896 164.664 127.98 ;
     END
   END mgmt_out_tdata[12]
   PIN mgmt_out_tdata[13]
@@ -878,7 +878,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.608 127.896 172.632 127.98 ;
+        RECT  164.448 127.896 164.472 127.98 ;
     END
   END mgmt_out_tdata[13]
   PIN mgmt_out_tdata[14]
@@ -886,7 +886,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.8 127.896 172.824 127.98 ;
+        RECT  162.432 127.896 162.456 127.98 ;
     END
   END mgmt_out_tdata[14]
   PIN mgmt_out_tdata[15]
@@ -894,7 +894,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.992 127.896 173.016 127.98 ;
+        RECT  164.928 127.896 164.952 127.98 ;
     END
   END mgmt_out_tdata[15]
   PIN mgmt_out_tdata[16]
@@ -902,7 +902,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.96 127.896 168.984 127.98 ;
+        RECT  163.104 127.896 163.128 127.98 ;
     END
   END mgmt_out_tdata[16]
   PIN mgmt_out_tdata[17]
@@ -910,7 +910,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.728 127.896 169.752 127.98 ;
+        RECT  164.16 127.896 164.184 127.98 ;
     END
   END mgmt_out_tdata[17]
   PIN mgmt_out_tdata[18]
@@ -918,7 +918,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.768 127.896 168.792 127.98 ;
+        RECT  161.184 127.896 161.208 127.98 ;
     END
   END mgmt_out_tdata[18]
   PIN mgmt_out_tdata[19]
@@ -926,7 +926,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.072 127.896 171.096 127.98 ;
+        RECT  163.776 127.896 163.8 127.98 ;
     END
   END mgmt_out_tdata[19]
   PIN mgmt_out_tdata[1]
@@ -934,7 +934,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.112 127.896 170.136 127.98 ;
+        RECT  161.088 127.896 161.112 127.98 ;
     END
   END mgmt_out_tdata[1]
   PIN mgmt_out_tdata[20]
@@ -942,7 +942,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.472 127.896 173.496 127.98 ;
+        RECT  164.832 127.896 164.856 127.98 ;
     END
   END mgmt_out_tdata[20]
   PIN mgmt_out_tdata[21]
@@ -950,7 +950,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.184 127.896 173.208 127.98 ;
+        RECT  161.664 127.896 161.688 127.98 ;
     END
   END mgmt_out_tdata[21]
   PIN mgmt_out_tdata[22]
@@ -958,7 +958,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.568 127.896 173.592 127.98 ;
+        RECT  161.376 127.896 161.4 127.98 ;
     END
   END mgmt_out_tdata[22]
   PIN mgmt_out_tdata[23]
@@ -966,7 +966,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.664 127.896 173.688 127.98 ;
+        RECT  164.736 127.896 164.76 127.98 ;
     END
   END mgmt_out_tdata[23]
   PIN mgmt_out_tdata[24]
@@ -974,7 +974,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.824 127.896 169.848 127.98 ;
+        RECT  161.472 127.896 161.496 127.98 ;
     END
   END mgmt_out_tdata[24]
   PIN mgmt_out_tdata[25]
@@ -982,7 +982,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.152 127.896 169.176 127.98 ;
+        RECT  163.296 127.896 163.32 127.98 ;
     END
   END mgmt_out_tdata[25]
   PIN mgmt_out_tdata[26]
@@ -990,7 +990,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  168.576 127.896 168.6 127.98 ;
+        RECT  161.76 127.896 161.784 127.98 ;
     END
   END mgmt_out_tdata[26]
   PIN mgmt_out_tdata[27]
@@ -998,7 +998,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.36 127.896 171.384 127.98 ;
+        RECT  163.488 127.896 163.512 127.98 ;
     END
   END mgmt_out_tdata[27]
   PIN mgmt_out_tdata[28]
@@ -1006,7 +1006,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.76 127.896 173.784 127.98 ;
+        RECT  164.064 127.896 164.088 127.98 ;
     END
   END mgmt_out_tdata[28]
   PIN mgmt_out_tdata[29]
@@ -1014,7 +1014,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.896 127.896 172.92 127.98 ;
+        RECT  163.872 127.896 163.896 127.98 ;
     END
   END mgmt_out_tdata[29]
   PIN mgmt_out_tdata[2]
@@ -1022,7 +1022,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.056 127.896 169.08 127.98 ;
+        RECT  161.28 127.896 161.304 127.98 ;
     END
   END mgmt_out_tdata[2]
   PIN mgmt_out_tdata[30]
@@ -1030,7 +1030,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.856 127.896 173.88 127.98 ;
+        RECT  161.568 127.896 161.592 127.98 ;
     END
   END mgmt_out_tdata[30]
   PIN mgmt_out_tdata[31]
@@ -1038,7 +1038,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  173.376 127.896 173.4 127.98 ;
+        RECT  164.352 127.896 164.376 127.98 ;
     END
   END mgmt_out_tdata[31]
   PIN mgmt_out_tdata[3]
@@ -1046,7 +1046,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.344 127.896 169.368 127.98 ;
+        RECT  164.544 127.896 164.568 127.98 ;
     END
   END mgmt_out_tdata[3]
   PIN mgmt_out_tdata[4]
@@ -1054,7 +1054,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.496 127.896 170.52 127.98 ;
+        RECT  165.216 127.896 165.24 127.98 ;
     END
   END mgmt_out_tdata[4]
   PIN mgmt_out_tdata[5]
@@ -1062,7 +1062,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.016 127.896 170.04 127.98 ;
+        RECT  160.032 127.896 160.056 127.98 ;
     END
   END mgmt_out_tdata[5]
   PIN mgmt_out_tdata[6]
@@ -1070,7 +1070,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.976 127.896 171 127.98 ;
+        RECT  159.936 127.896 159.96 127.98 ;
     END
   END mgmt_out_tdata[6]
   PIN mgmt_out_tdata[7]
@@ -1078,7 +1078,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.92 127.896 169.944 127.98 ;
+        RECT  162.816 127.896 162.84 127.98 ;
     END
   END mgmt_out_tdata[7]
   PIN mgmt_out_tdata[8]
@@ -1086,7 +1086,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.304 127.896 170.328 127.98 ;
+        RECT  162.72 127.896 162.744 127.98 ;
     END
   END mgmt_out_tdata[8]
   PIN mgmt_out_tdata[9]
@@ -1094,7 +1094,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.456 127.896 171.48 127.98 ;
+        RECT  165.024 127.896 165.048 127.98 ;
     END
   END mgmt_out_tdata[9]
   PIN mgmt_out_tlast
@@ -1102,7 +1102,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.408 127.896 165.432 127.98 ;
+        RECT  157.056 127.896 157.08 127.98 ;
     END
   END mgmt_out_tlast
   PIN mgmt_out_tready
@@ -1110,7 +1110,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.928 127.896 164.952 127.98 ;
+        RECT  157.344 127.896 157.368 127.98 ;
     END
   END mgmt_out_tready
   PIN mgmt_out_tvalid
@@ -1118,7 +1118,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.216 127.896 165.24 127.98 ;
+        RECT  157.44 127.896 157.464 127.98 ;
     END
   END mgmt_out_tvalid
   PIN mgmt_rst_n
@@ -1126,7 +1126,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.536 0 25.56 0.084 ;
+        RECT  25.632 0 25.656 0.084 ;
     END
   END mgmt_rst_n
   PIN scan_clk
@@ -1134,7 +1134,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.344 0 25.368 0.084 ;
+        RECT  25.44 0 25.464 0.084 ;
     END
   END scan_clk
   PIN test_mode
@@ -1142,7 +1142,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.632 0 25.656 0.084 ;
+        RECT  25.344 0 25.368 0.084 ;
     END
   END test_mode
   PIN test_se
@@ -1230,7 +1230,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.008 0 31.032 0.084 ;
+        RECT  31.104 0 31.128 0.084 ;
     END
   END test_so[1]
   PIN test_so[2]
@@ -1246,7 +1246,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.488 0 31.512 0.084 ;
+        RECT  31.392 0 31.416 0.084 ;
     END
   END test_so[3]
   PIN test_so[4]
@@ -1254,7 +1254,7 @@ MACRO lateen_dfe4
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.68 0 31.704 0.084 ;
+        RECT  31.584 0 31.608 0.084 ;
     END
   END test_so[4]
   PIN test_so[5]
