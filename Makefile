@@ -87,7 +87,7 @@ help:
 	@echo "make early           sign-off constraint and tap checks on the placed DEF"
 	@echo "make ci              what CI runs"
 	@echo "make signoff         full sign-off on the final layout, then equiv-final and own-checks"
-	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree and layout targets"
+	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree, layout targets and spare cells"
 	@echo "make clock-split     clock insertion by stage and by tree segment, and SRAM clock advance"
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
@@ -95,6 +95,10 @@ help:
 	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist"
 	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
 	@echo "make rev-check-bad | rev-check-final-bad  each on a netlist with one bit folded, which must fail"
+	@echo "make spare-check     every spare cell of the final layout free or used, none half wired; the reach of the groups"
+	@echo "make spare-check-bad the same on layouts with a spare wired wrongly, which must fail"
+	@echo "make equiv-spare-bad a spare buffer in place of an inverter, which the equivalence check must refuse"
+	@echo "make spare-map       the spare cells' map from the final layout, into the views folder"
 	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
@@ -247,7 +251,7 @@ model:
 # Every step runs even when an earlier one fails, except those that need the placed design of its block.
 # Each block writes its tally, and a missing tally fails CI.
 CI_BLOCKS       := lateen_dfe lateen_dfe4
-CI_PLACED_STEPS := equiv-placed early check-floorplan
+CI_PLACED_STEPS := equiv-placed early check-floorplan rev-check rev-check-placed
 CI_DIR          := build/ci
 
 ci: tools-check
@@ -526,7 +530,8 @@ clock-split-bad:
 	  CLOCK_SPLIT_RUNS=func_SS; test $$? -ne 0 && grep -q 'no parasitics on the net' $(CLOCK_SPLIT_BAD)/func_SS.log \
 	  && echo "refused as it must be"
 
-# Two bad inputs: limits below the measured figures, and one engine register clocked from the pin.
+# Three bad inputs: limits below the measured figures, one engine register clocked from the pin, and a spare
+# flop wired into a data path with its clock still tied.
 clock-check-bad:
 	$(call need_files,$(FINAL_NETLIST))
 	$(MAKE) --no-print-directory clock-check CLOCK_LIMITS=tests/cases/clock_tight/limits.tcl \
@@ -536,6 +541,11 @@ clock-check-bad:
 	  --out $(CHECK_DIR)/clock_detached/5_final.v
 	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_detached/5_final.v \
 	  CLOCK_DIR=$(CHECK_DIR)/clock_detached CLOCK_RUNS=func_SS; test $$? -ne 0 && echo "refused as it must be"
+	@mkdir -p $(CHECK_DIR)/clock_spare
+	$(SPARE_WIRED) flop --input $(FINAL_NETLIST) --top $(BLOCK_TOP) --out $(CHECK_DIR)/clock_spare/5_final.v
+	$(MAKE) --no-print-directory clock-check FINAL_NETLIST=$(CHECK_DIR)/clock_spare/5_final.v \
+	  CLOCK_DIR=$(CHECK_DIR)/clock_spare CLOCK_RUNS=func_SS; test $$? -ne 0 \
+	  && grep -q 'sinks have no clock arrival: .*spare_g' $(CHECK_DIR)/clock_spare/func_SS.log && echo "refused as it must be"
 
 # CLOCK-GATING SLACK
 # Worst setup and hold at the block clock gates' enable pins, for each mode and corner. A report, not a
@@ -568,12 +578,14 @@ targets-check:
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 
 targets-check-bad:
-	$(call need_files,$(FINAL_DEF))
+	$(call need_files,$(FINAL_DEF) $(FLOORPLAN_DEF))
 	@mkdir -p $(CHECK_DIR)/targets
 	$(PYTHON) tests/cases/vt_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/vt_heavy.def
 	$(PYTHON) scripts/check_vt_share.py --def $(CHECK_DIR)/targets/vt_heavy.def --limit $(VT_SHARE_LIMIT); test $$? -eq 1 && echo "refused as it must be"
 	$(PYTHON) tests/cases/hold_heavy/generate.py --def $(FINAL_DEF) --out $(CHECK_DIR)/targets/hold_heavy.def
 	$(PYTHON) scripts/check_hold_count.py --def $(CHECK_DIR)/targets/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); test $$? -eq 1 && echo "refused as it must be"
+	$(SPARE_WIRED) flop --input $(FINAL_DEF) --out $(CHECK_DIR)/targets/spare_flop.def
+	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(CHECK_DIR)/targets/spare_flop.def; test $$? -eq 1 && echo "refused as it must be"
 
 # A block with an instance prefix is given its own twin of the floorplan's bad DEF, so that its chains are
 # refused for the domains they cross and not for a controller that the prefix hides.
@@ -593,7 +605,7 @@ REV_CHECK_DIR := $(CHECK_DIR)/metal_rev
 REV_CHECK      = $(PYTHON) scripts/check_metal_rev.py --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX) \
   --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(foreach model,$(MACRO_MODELS),$(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(model))).lef)
 
-.PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad
+.PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad rev-check-placed
 rev-check:
 	$(call need_files,$(SYNTH_NETLIST))
 	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(or $(METAL_REV),0)
@@ -601,6 +613,10 @@ rev-check:
 rev-check-final:
 	$(call need_files,$(FINAL_NETLIST))
 	$(REV_CHECK) --netlist $(FINAL_NETLIST) $(if $(METAL_REV),--expect $(METAL_REV))
+
+# The placed netlist, so that CI sees a pair that placement broke.
+rev-check-placed: $(PLACED_NETLIST)
+	$(REV_CHECK) --netlist $(PLACED_NETLIST) --expect $(or $(METAL_REV),0)
 
 rev-check-bad rev-check-final-bad:
 	$(call need_files,$(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)))
@@ -610,10 +626,48 @@ rev-check-bad rev-check-final-bad:
 	$(REV_CHECK) --netlist $(REV_CHECK_DIR)/$@.v > $(REV_CHECK_DIR)/$@.log; status=$$?; cat $(REV_CHECK_DIR)/$@.log; \
 	  [ $$status -eq 1 ] && grep -q '^bit 3: no tie cell' $(REV_CHECK_DIR)/$@.log && echo "refused as it must be"
 
+# SPARE CELLS
+# Every spare of the final layout and netlist is free (no output load, every input on its group's tie net) or
+# used (logic like any other cell). A half-wired spare, a spare input on a rail or on another group's tie net,
+# and a tie cell that drives anything but its group's spare inputs fail. The checks that leave spares out take
+# the free ones from the same script.
+SPARE_CHECK  = $(PYTHON) scripts/spares.py check --platform $(PLATFORM_DIR) --top $(BLOCK_TOP)
+SPARE_WIRED  = $(PYTHON) tests/cases/spare_wired/generate.py --platform $(PLATFORM_DIR)
+SPARE_BAD_DIR = $(CHECK_DIR)/spares_bad
+
+.PHONY: spare-check spare-check-bad equiv-spare-bad
+
+spare-check:
+	$(call need_files,$(FINAL_DEF) $(FINAL_NETLIST))
+	$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST)
+
+# Three bad layouts: a spare flop that drives logic with its clock still tied, a spare with one input on the
+# next group's tie net, and a data-path gate input on a tie net.
+spare-check-bad:
+	$(call need_files,$(FINAL_DEF))
+	@mkdir -p $(SPARE_BAD_DIR)
+	@for mode in flop half tie; do \
+	  $(SPARE_WIRED) $$mode --input $(FINAL_DEF) --out $(SPARE_BAD_DIR)/$$mode.def || exit 1; \
+	  $(SPARE_CHECK) --def $(SPARE_BAD_DIR)/$$mode.def > $(SPARE_BAD_DIR)/$$mode.log; status=$$?; \
+	  grep -E 'BAD|FAIL' $(SPARE_BAD_DIR)/$$mode.log; \
+	  [ $$status -eq 1 ] && echo "$$mode: refused as it must be" || exit 1; \
+	done
+
+# A spare buffer in place of an inverter on the way to an output port is a used spare, which the spare check
+# passes as logic. The equivalence check must then prove the difference. A spare NOR in place of a NAND
+# between registers ended undecided after 17 minutes, since the checker then needs the reset to relate them.
+equiv-spare-bad:
+	$(call need_files,$(FINAL_NETLIST) $(SYNTH_NETLIST))
+	@mkdir -p $(SPARE_BAD_DIR)
+	$(SPARE_WIRED) buf --input $(FINAL_NETLIST) --top $(BLOCK_TOP) --out $(SPARE_BAD_DIR)/5_final.v
+	$(SPARE_CHECK) --netlist $(SPARE_BAD_DIR)/5_final.v | grep -E '^  (used|BAD)|SPARE CHECK'
+	$(call equiv_refused,$(SPARE_BAD_DIR)/equiv,$(SPARE_BAD_DIR)/5_final.v,$(SYNTH_DIR)/stages)
+	@echo "refused as it must be"
+
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
-OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions
-OWN_CHECKS     += rev-check-final
+OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions \
+  spare-check rev-check-final
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:
