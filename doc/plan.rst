@@ -980,6 +980,11 @@ A leaf net clocks at least one register. An SRAM clock net
 taken. The rule is judged on the start layout, so a spare cannot be clocked
 from a net that the same patch builds.
 
+A cell that a spare replaces keeps its inputs, so that none floats, and
+only its outputs are opened. A replaced register may stay in its scan
+chain, so that the chain keeps its order and length. A tie net drives
+nothing but its own group's spares.
+
 After the edits every touched net must have exactly one driver for its
 loads, or the patch is refused, still before anything is written. The
 reroute must end with no router violation over the whole layout and no

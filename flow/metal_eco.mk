@@ -28,7 +28,7 @@ metal-eco:
 # Each case is a patch that the stage must refuse before it writes anything: exit status 1 with the case's
 # own refusal. The cases with spares need a layout that has them.
 ECO_BAD_DIR   ?= $(CHECK_DIR)/metal_eco_bad
-ECO_BAD_CASES ?= not_spare absent_spare used_spare clock_sram clock_branch clock_gate clock_unowned
+ECO_BAD_CASES ?= not_spare absent_spare used_spare tie_load clock_sram clock_branch clock_gate clock_unowned
 
 metal-eco-bad:
 	$(call need_files,$(ECO_START))

@@ -215,13 +215,19 @@ foreach edit $edits {
   if {[spare_group $inst] ne "" && ![dict exists $used $name]} {
     refuse "line $number: $name is a spare that no use line takes"
   }
+  set net [find_net $net_name]
+  if {$command eq "connect" && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {spare_g[0-9]+_tie$} [$driver getName]] && [lindex [spare_group $inst] 1] ne $net_name} {
+      refuse "line $number: $net_name is a spare tie net, which drives only its own group's spares"
+    }
+  }
   if {$command ne "connect" || ![dict exists $used $name] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
     continue
   }
   if {![dict exists $stands_for $name]} {
     refuse "line $number: the clock of $name needs a stands_for line"
   }
-  set net [find_net $net_name]
   if {$net eq "NULL"} {
     refuse "line $number: $net_name is a new net, not a leaf net of the clock tree"
   }

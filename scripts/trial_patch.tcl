@@ -160,7 +160,6 @@ if {$best eq ""} {
   error "trial patch: no management register with a spare flop and a spare gate of its D gate's function"
 }
 lassign $best score register gate group spare_flop spare_gate functional
-set tie [lindex [dict get $spares $group] 0 3]
 puts [format "trial patch: %s and its D gate %s from group %s, %.1f um apart in all" [$register getName] \
   [$gate getName] $group [expr {$score / double([$block getDbUnitsPerMicron])}]]
 
@@ -195,17 +194,16 @@ puts $patch "connect [$revision_high getName] [[[output_iterm $revision_high] ge
 puts $patch ""
 
 # The spare gate takes the gate's inputs and its output net. An input that read the register reads the
-# spare flop. The old gate stays in place with its inputs on the group's tie net and its output open.
+# spare flop. The old gate keeps its inputs, so none floats, and only its output opens. A tie net may drive
+# nothing but its own group's spares, which the spare check holds.
 set q_pin [[[output_iterm $register] getMTerm] getName]
 set q_old [[output_iterm $register] getNet]
 set q_net eco_trial_[regsub -all {[^A-Za-z0-9]+} [$register getName] _]
 puts $patch "# GATE"
 puts $patch "use [$spare_gate getName]"
-set gate_inputs {}
 foreach iterm [$gate getITerms] {
   if {[$iterm isInputSignal]} {
     set net [expr {[$iterm getNet] eq $q_old ? $q_net : [[$iterm getNet] getName]}]
-    lappend gate_inputs [[$iterm getMTerm] getName]
     puts $patch "connect [$spare_gate getName] [[$iterm getMTerm] getName] $net"
   }
 }
@@ -213,9 +211,6 @@ set gate_output [[[output_iterm $gate] getMTerm] getName]
 set d_net [[$register findITerm D] getNet]
 puts $patch "disconnect [$gate getName] $gate_output"
 puts $patch "connect [$spare_gate getName] $gate_output [$d_net getName]"
-foreach pin $gate_inputs {
-  puts $patch "connect [$gate getName] $pin $tie"
-}
 puts $patch ""
 
 # The spare flop takes the register's D and its leaf clock net and drives every functional load. The

@@ -97,6 +97,13 @@ def main():
             start_def = text[:nets_start] + block + text[nets_end:]
             write_case(args.out, case, f"use {spare}\nconnect {spare} B {target}\n",
                        f"{spare} is not a free spare, its A is on net", start_def)
+        elif case == "tie_load":
+            tie_nets = [net for net, pins in nets.items() if any(SPARE.match(cell) and pin in ("L", "H") for cell, pin in pins)]
+            if not tie_nets:
+                faults.append(f"{case}: the layout has no spare tie net")
+                continue
+            cell = next(name for name in logic if (name, "A") in pin_net)
+            write_case(args.out, case, f"connect {cell} A {tie_nets[0]}\n", "is a spare tie net")
         elif case == "clock_gate":
             if not spare_flops:
                 faults.append(f"{case}: the layout has no spare flop")
