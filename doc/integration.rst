@@ -22,8 +22,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final layout into
-``build/views``. The text views of a release (LEF, Liberty, SDC and the
-scan chain description) are kept in ``release/views/``. The netlist, GDS
+``build/views``. The text views of a release (LEF, Liberty, SDC, the
+scan chain description and, from release 1.4, the spare map) are kept in
+``release/views/``. The netlist, GDS
 and SPEF are built, not kept: check out the release commit, run ``make
 signoff`` (or ``make final views``), and compare them with
 ``sha256sum -c release/views/lateen_dfe.sha256`` from the project's root.
@@ -51,6 +52,9 @@ signoff`` (or ``make final views``), and compare them with
        own corner
    * - ``lateen_dfe_scan_chains.txt``
      - ports, length, domain and register order of each scan chain
+   * - ``lateen_dfe_spares.txt``
+     - every spare cell and tie cell, with its master, place, orientation
+       and group (specification, Spare cells)
 
 The slow view is at 0.63 V and 100 C, the fast at 0.77 V and 0 C and the
 typical at 0.70 V and 25 C. The SRAMs have a typical view only, which all

@@ -875,6 +875,170 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
 power.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 each block carries spare cells for metal-only edits. They
+stand in groups on a grid over the standard-cell area, which is the core
+less the SRAMs with their 2 um keep-outs and the controllers' fence. Each
+group has its own TIELO cell, whose net ties every input of the group's
+spares, the clock pins of flops and clock gates included. Every output is
+left open, so a spare is on no clock tree and no scan chain.
+
+The spares are placed at the end of the tree stage, after its hold repair
+and legalization. Each cell takes the free site nearest its group's point,
+one after the other, so that no other cell moves, and the spares are then
+fixed (FIRM) and dont_touch, as are their tie nets. The route stage's
+repair therefore leaves them as they are, and its filler and detailed
+route work around them. The placement, the scan stitch, the tree builder
+and the tree stage's hold repair never see a spare. On both blocks the
+placed DEF and both chain files are the same, byte for byte, as those of
+release 1.3.
+
+Instances are named ``spare_g<N>_<function>``, with ``N`` the group from 0
+and an index behind the function where a group holds more than one cell of
+it (``spare_g7_flop0``, ``spare_g7_nand1``, ``spare_g7_buf0``). The tie cell
+is ``spare_g<N>_tie`` and its net ``spare_g<N>_tie_net``. The net must not
+take the cell's name, because the SPEF reader then takes the net's inner
+nodes for pins of the cell and leaves the net without parasitics, which
+the views' read-back refused on the first layout with spares. ``make
+spare-map`` writes one line per spare cell, tie cells included, with its
+master, the lower-left corner of its place in um, its orientation and its
+group. The map is a hand-off view (``BLOCK_spares.txt``).
+
+Mix
+^^^
+
+The mix is taken from the block's own placed netlist, after the scan flop
+swap (``scripts/spare_mix.py``):
+
+- the scan flop and the clock gate of the netlist (``SDFHx1`` and
+  ``ICGx2``);
+- the most used drive of NAND2, NOR2, inverter, AOI, OAI, XOR and XNOR,
+  and the two most used buffer drives, among the cells that the flow's
+  repair may use (no ``xp`` drives and no SLVT).
+
+A group holds two cells of each function, one of each buffer drive, so
+that a patch of two like gates can stay within one group. The rest of the
+group's share of the spare area goes to the functions by their count in the
+netlist, the largest quotient first, which adds flops and inverters. The
+spare area is 1.5% of the placed cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - ``lateen_dfe``
+     - ``lateen_dfe4``
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - 4
+   * - gate
+     - ``ICGx2_ASAP7_75t_R``
+     - 2
+     - 2
+   * - nand, nor
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - 2 each
+   * - inv
+     - ``INVx1_ASAP7_75t_R``
+     - 3
+     - 4
+   * - aoi, oai
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 2 each
+     - 2 each
+   * - xor, xnor
+     - ``XOR2x2_ASAP7_75t_R``, ``XNOR2x2_ASAP7_75t_R``
+     - 2 each
+     - 2 each
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx3_ASAP7_75t_R``
+     - 1 each
+     - 1 each
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - Group
+     -
+     - 23 cells, 3.50 um2
+     - 25 cells, 3.91 um2
+
+Grid
+^^^^
+
+Every cell should lie within about 20 um of a group, so that a patch keeps
+its wires short. A point at the centre of a square grid cell of pitch
+``p`` is at most ``p / sqrt(2)`` from any point of the cell. We allow
+3.7 um for a group's own size and its offset from the point, which gives
+``p = sqrt(2) (20 - 3.7)``, or 23 um. The core is divided into grid cells
+of about that pitch, and every grid cell with at least 5% of standard-cell
+area holds one group, at the free point nearest the centre of its free
+area. A first rule that took only grid cells at least half free left the
+channels between the SRAMs without a group, with cells up to 46 um from
+the nearest one.
+
+The figures below are read by ``make spare-check`` from each block's
+final layout with spares (groups, area and reach) and by ``make
+spare-map``. The reach is the distance from a standard cell's centre to
+the centre of its nearest group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lateen_dfe``
+     - ``lateen_dfe4``
+   * - Grid
+     - 10 x 5 cells of 22.84 x 22.84 um
+     - 11 x 5 cells of 22.48 x 24.73 um
+   * - Groups, spare cells with their tie cells
+     - 46, 1,058
+     - 51, 1,275
+   * - Spare area
+     - 161.0 um2, 1.41% of the other cells' 11,430.9 um2
+     - 199.3 um2, 1.44% of the other cells' 13,850.2 um2
+   * - Largest reach, straight and along the axes
+     - 16.2 um, 22.8 um
+     - 17.1 um, 24.2 um
+   * - Farthest spare from its group's point
+     - 11.4 um
+     - 3.9 um
+
+The share is a little under 1.5% because the mix was sized against the
+placed cell area, before the tree and its hold buffers. In ``lateen_dfe``
+two groups (11 and 21) stand in the 6 um gap between the second and third
+coefficient SRAMs, where only about 2 um of rows lie outside the keep-outs,
+so their cells string out along the gap over up to 21 um.
+
+Free and used spares
+^^^^^^^^^^^^^^^^^^^^
+
+A spare is free while none of its outputs has a load and every input is
+on its own group's tie net. A spare that drives anything is used, and is
+logic like any other cell. Its inputs must then be off the rails and off
+other groups' tie nets, and a flop's or clock gate's clock pin must be off
+its tie net. Any other spare is half wired. A tie cell may drive only its
+own group's spare inputs. ``scripts/spares.py`` holds this definition,
+and ``make spare-check`` holds every spare of the final DEF and netlist to
+it.
+
+The project's checks that would trip on a free spare leave out exactly the
+free spares that this definition gives, and never a spare by its name: the
+clock tree check (a tied clock pin has no arrival), the scan chain view and
+the floorplan check's count of stitched scan flops. A used spare flop must
+therefore be clocked from a tree and stitched into a chain like any other
+register.
+
+The sign-off command's structure and timing groups pass on both layouts
+with spares and report nothing about them: no constant output, unread
+input or undriven net, and no register clock pin without a clock. The
+sign-off configurations therefore need no entry for free spares.
+
 Flow files
 ~~~~~~~~~~
 
@@ -892,7 +1056,8 @@ its build, document and release folders:
 - clock: the trunk's root buffer and repeater pitch, the tree buffers,
   skew bound and clustering, the scan order's tolerance on the tree, and
   the SRAM clock pins' early target with their own buffers;
-- ECO: the hold margin of each repair. The ECO round's steps (fill
+- ECO: the hold margin of each repair, and the spare cells' pitch, group
+  count, tie cell and mix. The ECO round's steps (fill
   removed, unchanged cells locked, repair on the extracted SPEF, the
   touched nets routed again, fill) are the same for both blocks and stand
   in the shared ECO stage.
