@@ -5,10 +5,19 @@ set session_spef $::env(GATING_SPEF)
 source [file join [file dirname [info script]] mode_session.tcl]
 
 # GATE ENABLES
-# The block clock gates' enable pins; the controllers' own gates are timed with the rest.
+# The block clock gates' enable pins; the controllers' own gates are timed with the rest. A free spare gate
+# has its enable tied and gates nothing, so it is left out; a spare gate in use counts like any other.
+set free_spares [dict create]
+foreach name [exec python3 [file join [file dirname [info script]] spares.py] free --netlist $session_netlist \
+    --top $block_top --platform $::env(FLOW_HOME)/platforms/asap7] {
+    dict set free_spares $name 1
+}
 set enables {}
+set spare_gates 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    if {![string match ${instance_prefix}u_ctrl_* [get_full_name $gate]]} {
+    if {[dict exists $free_spares [get_full_name $gate]]} {
+        incr spare_gates
+    } elseif {![string match ${instance_prefix}u_ctrl_* [get_full_name $gate]]} {
         lappend enables [get_pins -of_objects $gate -filter "name == ENA"]
     }
 }
@@ -28,5 +37,5 @@ foreach side {max min} check {setup hold} {
     puts [format "gating %-7s %-3s %-5s %8.1f ps  %s -> %s" $mode $corner $check [get_property $path_end slack] \
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
-puts "gates [llength $enables]"
+puts "gates [llength $enables], $spare_gates free spare gates left out"
 puts "GATING SLACK DONE $mode $corner"
