@@ -77,6 +77,7 @@ help:
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
+	@echo "make spare-mix       spare mix, grid pitch and group count from the placed netlist, for the block's ECO file"
 	@echo "make spare-check     every spare cell of the final layout free or used, none half wired; the reach of the groups"
 	@echo "make spare-check-bad the same on layouts with a spare wired wrongly, which must fail"
 	@echo "make equiv-spare-bad a spare buffer in place of an inverter, which the equivalence check must refuse"
@@ -570,7 +571,12 @@ SPARE_CHECK  = $(PYTHON) scripts/spares.py check --platform $(PLATFORM_DIR) --to
 SPARE_WIRED  = $(PYTHON) tests/cases/spare_wired/generate.py --platform $(PLATFORM_DIR)
 SPARE_BAD_DIR = $(CHECK_DIR)/spares_bad
 
-.PHONY: spare-check spare-check-bad equiv-spare-bad
+.PHONY: spare-mix spare-check spare-check-bad equiv-spare-bad
+
+# The mix, pitch and group count for the block's ECO file, from the placed netlist, which the spares never touch.
+spare-mix:
+	$(call need_files,$(PLACED_DEF))
+	$(PYTHON) scripts/spare_mix.py --def $(PLACED_DEF) --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(BLOCK_FILES)
 
 spare-check:
 	$(call need_files,$(FINAL_DEF) $(FINAL_NETLIST))
