@@ -910,7 +910,7 @@ Mix
 ^^^
 
 The mix is taken from the block's own placed netlist, after the scan flop
-swap (``scripts/spare_mix.py``):
+swap (``make spare-mix``, which also gives the pitch and group count):
 
 - the scan flop and the clock gate of the netlist (``SDFHx1`` and
   ``ICGx2``);
