@@ -95,6 +95,7 @@ help:
 	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist"
 	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
 	@echo "make rev-check-bad | rev-check-final-bad  each on a netlist with one bit folded, which must fail"
+	@echo "make spare-mix       spare mix, grid pitch and group count from the placed netlist, for the block's ECO file"
 	@echo "make spare-check     every spare cell of the final layout free or used, none half wired; the reach of the groups"
 	@echo "make spare-check-bad the same on layouts with a spare wired wrongly, which must fail"
 	@echo "make equiv-spare-bad a spare buffer in place of an inverter, which the equivalence check must refuse"
@@ -635,7 +636,12 @@ SPARE_CHECK  = $(PYTHON) scripts/spares.py check --platform $(PLATFORM_DIR) --to
 SPARE_WIRED  = $(PYTHON) tests/cases/spare_wired/generate.py --platform $(PLATFORM_DIR)
 SPARE_BAD_DIR = $(CHECK_DIR)/spares_bad
 
-.PHONY: spare-check spare-check-bad equiv-spare-bad
+.PHONY: spare-mix spare-check spare-check-bad equiv-spare-bad
+
+# The mix, pitch and group count for the block's ECO file, from the placed netlist, which the spares never touch.
+spare-mix:
+	$(call need_files,$(PLACED_DEF))
+	$(PYTHON) scripts/spare_mix.py --def $(PLACED_DEF) --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(BLOCK_FILES)
 
 spare-check:
 	$(call need_files,$(FINAL_DEF) $(FINAL_NETLIST))
