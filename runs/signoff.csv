@@ -2,32 +2,32 @@ name,figure,value
 lateen_dfe,bench_coef_load_held_ns,914
 lateen_dfe,bench_coef_load_ns,862
 lateen_dfe,bench_samples_per_conv_cycle,1
-lateen_dfe,cell_area_um2,11414.1
+lateen_dfe,cell_area_um2,11548.5
 lateen_dfe,core_area_um2,26087.8
 lateen_dfe,die_area_um2,27586.7
 lateen_dfe,excepted_endpoints,1107
 lateen_dfe,exceptions,32
-lateen_dfe,hold_slack_ns,0.007174
+lateen_dfe,hold_slack_ns,0.011051
 lateen_dfe,max_delays_ns,6.93872
 lateen_dfe,period_ns,0.90422
-lateen_dfe,power_mw,77.9575
-lateen_dfe,setup_slack_ns,0.036625
-lateen_dfe,synth_cells,64668
+lateen_dfe,power_mw,77.9564
+lateen_dfe,setup_slack_ns,0.028391
+lateen_dfe,synth_cells,63191
 lateen_dfe,timed_endpoints,88297
-lateen_dfe,wire_length_um,342293
+lateen_dfe,wire_length_um,341698
 lateen_dfe4,bench_coef_load_held_ns,914
 lateen_dfe4,bench_coef_load_ns,862
 lateen_dfe4,bench_samples_per_conv_cycle,1
-lateen_dfe4,cell_area_um2,13896.4
+lateen_dfe4,cell_area_um2,14139.3
 lateen_dfe4,core_area_um2,30583.6
 lateen_dfe4,die_area_um2,32204.9
 lateen_dfe4,excepted_endpoints,1175
 lateen_dfe4,exceptions,32
-lateen_dfe4,hold_slack_ns,0.002296
+lateen_dfe4,hold_slack_ns,0.009376
 lateen_dfe4,max_delays_ns,6.93872
 lateen_dfe4,period_ns,0.90422
-lateen_dfe4,power_mw,91.2193
-lateen_dfe4,setup_slack_ns,0.025321
-lateen_dfe4,synth_cells,78494
+lateen_dfe4,power_mw,91.3348
+lateen_dfe4,setup_slack_ns,0.016772
+lateen_dfe4,synth_cells,78617
 lateen_dfe4,timed_endpoints,106123
-lateen_dfe4,wire_length_um,431080
+lateen_dfe4,wire_length_um,434303
