@@ -453,18 +453,31 @@ as released. The new netlist, SPEF, GDS and timing views replace the
 released ones, and the ID register's metal revision tells the two apart
 (interface notes, Registers).
 
+The base layers hold what such a fix needs. Spare cells stand in groups
+on a grid of about 23 um over the standard-cell area, 46 groups in
+``lateen_dfe`` and 51 in ``lateen_dfe4``, so that every cell lies within
+17 um of a group's centre (23 um along the axes). Each group holds three
+scan flops (four in ``lateen_dfe4``) of the block's own type, two clock
+gates, two each of NAND2, NOR2, AOI21, OAI22, XOR2 and XNOR2, three
+inverters (four), a BUFx2 and a BUFx3, and a TIELO that ties every input
+of the group. Their outputs are open, and the spare flops stand outside
+every clock tree and scan chain. The spare map among the views gives each
+cell's name, master, place and group. Each bit of ``ID[15:8]`` comes from a
+TIEHI and TIELO pair beside the management unit, so a metal edit moves the
+revision by joining a bit's net to the other cell of its pair.
+
 The change is written as a patch of pin moves (specification, Metal-only
 ECO):
 
 .. code-block:: text
 
    # REGISTER rebuilt from the spare flop of group 7
-   use spare_g7_flop
-   stands_for spare_g7_flop REGISTER
-   connect spare_g7_flop D D_NET
-   connect spare_g7_flop CLK CLOCK_NET
+   use spare_g7_flop0
+   stands_for spare_g7_flop0 REGISTER
+   connect spare_g7_flop0 D D_NET
+   connect spare_g7_flop0 CLK CLOCK_NET
    disconnect REGISTER QN
-   connect spare_g7_flop QN Q_NET
+   connect spare_g7_flop0 QN Q_NET
 
 ``use`` takes a free spare, ``connect`` moves a pin to a net (a new name
 makes a new net), ``disconnect`` leaves a pin open, and ``stands_for``

@@ -814,8 +814,10 @@ whose flops reach to 13 um of the south-west corner) starts and ends each of
 its chains there. At the stitch each chain takes the free flop nearest its
 ``test_si`` pin as its first flop and the one nearest its ``test_so`` pin as
 its last, and the tree stage keeps that first flop in place. The port nets
-are then a few microns long, so the placement estimate of their hold holds,
-and the two long links of each chain run between flops. The ``conv`` chains
+are then a few tens of microns long, so the placement estimate of their hold
+holds, and the two long links of each chain run between flops. The
+timing-driven placement after the stitch can still draw an end flop away
+(``lateen_dfe``'s chain 1 ends 77 um from ``test_so[1]`` in release 1.4). The ``conv`` chains
 (flops at least 186 um away, in the east strip) and the ``mgmt`` chain
 (under the north pins) keep their long port nets, because hanging one of
 their flops near the corner would cost far more clock insertion than the
@@ -861,21 +863,25 @@ end.
      - Worst loss to sign-off
      - Margin, 1.2
      - Margin, 1.3
+     - Margin, 1.4
    * - Tree stage
      - placement estimate
      - 11.7 ps on release 1.2's layout, 15.2 ps (an SI link) on run 026's
      - 19.2 ps
      - 15.2 ps
+     - 16.5 ps
    * - Route stage
      - global route
      - 10.0 ps (an SI link) on release 1.2's layout, 8.2 ps on run 026's
      - 10.7 ps
      - 10.0 ps
+     - 13.0 ps
    * - ECO
      - extracted SPEF
      - 3.3 ps (a data input) on both
      - 0.6 ps
      - 3.3 ps
+     - 5.5 ps
 
 The losses were first read on release 1.2's final layout with the
 constraints read on each model, where the scan ports lose 0.7, 7.3 and
@@ -887,7 +893,16 @@ SI links and other data ends. The router's own padding of ends that
 already meet the margin is turned off, because the margin holds the
 measured loss. The loss is measured again on every released layout, and a
 class whose loss exceeds its repair's margin raises that margin. The
-margins of each block stand in its ECO file. The ECO round is a stage of
+margins of each block stand in its ECO file.
+
+From one layout to the next the worst loss of a model moves by up to 6 ps,
+so in release 1.3 three losses passed, by 0.2 to 0.3 ps, the margins set
+from the layout before. Release 1.4 sets each margin above the largest loss
+seen on release 1.3's layout and on two trial layouts of 1.4 (placement
+15.2 ps, global route 11.5 ps, extracted 4.8 ps here). On the layout built
+with these margins (run 030) the three models lose 10.0, 11.5 and 3.9 ps.
+
+The ECO round is a stage of
 its own (``make eco``) for the last violations on a routed layout, and runs
 only when sign-off finds one, so no released layout has been through it.
 
@@ -1330,6 +1345,14 @@ margin on both layouts, and their worst end moved by about 2 ps from one
 layout to the next. On the released layout (run 029) the losses were
 11.2, 14.6 and 4.0 ps, and hold was met with +6.4 ps at FF, at
 ``test_si[1]``, whose global routes had read 17.0 ps.
+
+In release 1.4 the ``dsp`` chains start beside the test pins (Scan order),
+and the scan input ports lose at most 3.5 ps from the placement estimate.
+The margins stand above the largest loss seen on run 029's layout and two
+trial layouts of 1.4: 16.5 ps for the tree (14.7 ps, an SI link), 16.0 ps
+for the route (14.6 ps, an SRAM input) and 5.0 ps for the ECO (4.0 ps). On
+the layout built with them (run 031) the three models lose 14.4, 13.4 and
+3.5 ps, and ``test_si[1]`` holds +24.0 ps at FF.
 
 Power and drop
 ~~~~~~~~~~~~~~
