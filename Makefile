@@ -632,7 +632,7 @@ rev-check-bad rev-check-final-bad:
 # used (logic like any other cell). A half-wired spare, a spare input on a rail or on another group's tie net,
 # and a tie cell that drives anything but its group's spare inputs fail. The checks that leave spares out take
 # the free ones from the same script.
-SPARE_CHECK  = $(PYTHON) scripts/spares.py check --platform $(PLATFORM_DIR) --top $(BLOCK_TOP)
+SPARE_CHECK  = $(PYTHON) scripts/spares.py check --platform $(PLATFORM_DIR) --top $(BLOCK_TOP) --eco $(dir $(BLOCK_SETUP))eco.tcl
 SPARE_WIRED  = $(PYTHON) tests/cases/spare_wired/generate.py --platform $(PLATFORM_DIR)
 SPARE_BAD_DIR = $(CHECK_DIR)/spares_bad
 
@@ -647,15 +647,15 @@ spare-check:
 	$(call need_files,$(FINAL_DEF) $(FINAL_NETLIST))
 	$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST)
 
-# Three bad layouts: a spare flop that drives logic with its clock still tied, a spare with one input on the
-# next group's tie net, and a data-path gate input on a tie net.
+# Four bad layouts: a spare flop that drives logic with its clock still tied, a spare with one input on the
+# next group's tie net, a data-path gate input on a tie net, and a whole group deleted.
 spare-check-bad:
 	$(call need_files,$(FINAL_DEF))
 	@mkdir -p $(SPARE_BAD_DIR)
-	@for mode in flop half tie; do \
+	@for mode in flop half tie drop; do \
 	  $(SPARE_WIRED) $$mode --input $(FINAL_DEF) --out $(SPARE_BAD_DIR)/$$mode.def || exit 1; \
 	  $(SPARE_CHECK) --def $(SPARE_BAD_DIR)/$$mode.def > $(SPARE_BAD_DIR)/$$mode.log; status=$$?; \
-	  grep -E 'BAD|FAIL' $(SPARE_BAD_DIR)/$$mode.log; \
+	  grep -E 'BAD|MIX|FAIL' $(SPARE_BAD_DIR)/$$mode.log; \
 	  [ $$status -eq 1 ] && echo "$$mode: refused as it must be" || exit 1; \
 	done
 

@@ -309,6 +309,58 @@ def reach(design, masters):
     return worst, worst_manhattan
 
 
+# EXPECTED GROUPS
+# The block's ECO file gives the group count, the tie cell and the mix. Names follow the spare stage: an index
+# behind the function only where a group holds more than one cell of it.
+def read_eco_file(path):
+    with open(path) as handle:
+        text = handle.read()
+    groups = re.search(r"^set spare_groups\s+(\d+)", text, re.M)
+    tie = re.search(r"^set spare_tie\s+(\S+)", text, re.M)
+    mix = re.search(r"^set spare_mix\s+\{(.*?)\}", text, re.M | re.S)
+    if not (groups and tie and mix):
+        raise SpareError(f"{path}: no spare_groups, spare_tie or spare_mix")
+    words = re.sub(r"#[^\n]*", "", mix.group(1)).split()
+    if not words or len(words) % 3:
+        raise SpareError(f"{path}: spare_mix is not a list of function, master and count")
+    entries = [(words[i], words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)]
+    totals = Counter()
+    for function, _, count in entries:
+        totals[function] += count
+    cells = {"tie": tie.group(1)}
+    copies = Counter()
+    for function, master, count in entries:
+        for _ in range(count):
+            suffix = str(copies[function]) if totals[function] > 1 else ""
+            copies[function] += 1
+            cells[f"{function}{suffix}"] = master
+    return int(groups.group(1)), cells
+
+
+def compare_groups(design, expected_groups, expected_cells):
+    found = defaultdict(dict)
+    for name, cell in design.cells.items():
+        match = SPARE.match(name)
+        if match:
+            found[int(match.group(1))][name.split("_", 2)[2]] = cell["master"]
+    faults = []
+    for group in sorted(set(found) | set(range(expected_groups))):
+        cells = found.get(group, {})
+        if group >= expected_groups:
+            faults.append(f"group {group} is beyond the {expected_groups} groups of the ECO file")
+        elif not cells:
+            faults.append(f"group {group} is missing")
+        else:
+            for cell in sorted(expected_cells.keys() - cells.keys()):
+                faults.append(f"spare_g{group}_{cell} is missing")
+            for cell in sorted(cells.keys() - expected_cells.keys()):
+                faults.append(f"spare_g{group}_{cell} is not in the mix")
+            for cell in sorted(expected_cells.keys() & cells.keys()):
+                if cells[cell] != expected_cells[cell]:
+                    faults.append(f"spare_g{group}_{cell} is a {cells[cell]}, the mix has {expected_cells[cell]}")
+    return faults
+
+
 def cell_area(design, masters, names):
     return sum(masters[design.cells[name]["master"]]["size"][0] * masters[design.cells[name]["master"]]["size"][1]
                for name in names)
@@ -318,6 +370,7 @@ def cell_area(design, masters, names):
 def check(args, masters):
     failures = 0
     layouts = [path for path in (args.def_file, args.netlist) if path]
+    expected = read_eco_file(args.eco) if args.eco else None
     results = {}
     for path in layouts:
         design = read_design(path, args.top)
@@ -332,6 +385,15 @@ def check(args, masters):
             by_state[state][spare_function(name)] += 1
         groups = {SPARE.match(name).group(1) for name in states}
         print(f"spares in {path}: {len(states)} cells in {len(groups)} groups")
+        if expected:
+            faults = compare_groups(design, *expected)
+            print(f"  groups against {args.eco}: {expected[0]} groups of {len(expected[1])} cells, "
+                  f"{len(faults)} faults")
+            for fault in faults[:20]:
+                print(f"  MIX   {fault}")
+            if len(faults) > 20:
+                print(f"  MIX   ... {len(faults) - 20} more")
+            failures += len(faults)
         for state in ("free", "used", "bad"):
             functions = " ".join(f"{function} {count}" for function, count in sorted(by_state[state].items()))
             print(f"  {state:5s} {sum(by_state[state].values()):5d}  {functions}")
@@ -390,6 +452,7 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
     parser.add_argument("--top", help="top module of the netlist, where it holds several")
+    parser.add_argument("--eco", help="the block's ECO file, whose group count and mix every layout must hold")
     parser.add_argument("--out")
     args = parser.parse_args()
 

@@ -13,7 +13,8 @@ from spares import SPARE, SpareError, plain, read_design, read_lef, signal_pins,
 #         inverter's input, so that the port reads the complement
 #   half  one input of a spare NAND moves to the next group's tie net, its output left open
 #   tie   a data-path NAND2 input moves onto a group's tie net
-MODES = ("flop", "buf", "half", "tie")
+#   drop  a whole group is deleted, its tie net with it (layout only)
+MODES = ("flop", "buf", "half", "tie", "drop")
 CONTROL = re.compile(r"(^|\.)u_(ctrl|rst)_|rst|sync")
 NEW_NET = "spare_wired"
 
@@ -173,6 +174,32 @@ def edit_def(text, moves):
     return text[:start.start()] + f"NETS {count} ;" + body + text[end:]
 
 
+def drop_group(text, group):
+    pattern = re.compile(rf"^spare_g{group}_")
+    start = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    end = text.index("\nEND COMPONENTS", start.end())
+    kept, dropped = [], 0
+    for statement in re.findall(r"\s*- .*?;", text[start.end():end], re.S):
+        if pattern.match(plain(statement.split()[1])):
+            dropped += 1
+        else:
+            kept.append(statement)
+    if not dropped:
+        raise SpareError(f"no group {group}")
+    text = text[:start.start()] + f"COMPONENTS {int(start.group(1)) - dropped} ;" + "".join(kept) + text[end:]
+
+    start = re.search(r"^NETS (\d+) ;", text, re.M)
+    end = text.index("\nEND NETS", start.end())
+    kept, removed = [], 0
+    for statement in re.findall(r"\s*- .*?;", text[start.end():end], re.S):
+        if plain(statement.split()[1]) == tie_net(group):
+            removed += 1
+            continue
+        kept.append(re.sub(rf"\( spare_g{group}_\S+ \S+ \) ?", "", statement))
+    text = text[:start.start()] + f"NETS {int(start.group(1)) - removed} ;" + "".join(kept) + text[end:]
+    return text, f"group {group} deleted, {dropped} cells"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a layout or netlist with a spare cell wired wrongly.")
     parser.add_argument("mode", choices=MODES)
@@ -185,6 +212,15 @@ def main():
 
     try:
         masters = read_lef(args.platform)
+        if args.mode == "drop":
+            if not args.input.endswith(".def"):
+                raise SpareError("a group is deleted from a DEF only")
+            with open(args.input) as handle:
+                text, summary = drop_group(handle.read(), args.group)
+            with open(args.out, "w") as handle:
+                handle.write(text)
+            print(f"spare wired ({args.mode}): {summary}, into {args.out}")
+            return 0
         design = read_design(args.input, args.top)
         moves, summary = plan(design, masters, args.mode, args.group)
         with open(args.input) as handle:
