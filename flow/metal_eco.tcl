@@ -79,6 +79,103 @@ proc spare_in_use {inst} {
   return ""
 }
 
+# Free, used or bad, as scripts/spares.py classifies a spare, with the reason for a bad one. A used spare
+# drives something, and every input is on a net of its own kind: off the rails, off other groups' tie
+# nets, and a clock pin off its tie net.
+proc spare_state {inst} {
+  lassign [spare_group $inst] group tie
+  regexp {^(.*)spare_g[0-9]+_} [$inst getName] match prefix
+  if {$tie ne "${prefix}spare_g${group}_tie_net"} {
+    return [list bad "group $group has no tie cell on net ${prefix}spare_g${group}_tie_net"]
+  }
+  set loaded 0
+  set inputs 0
+  set tied 0
+  set clocks_tied {}
+  set problems {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set loaded 1
+      }
+      continue
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr inputs
+    if {$net eq "NULL"} {
+      lappend problems "$pin unconnected"
+    } elseif {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      lappend problems "$pin on rail [$net getName]"
+    } elseif {[$net getName] eq $tie} {
+      incr tied
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend clocks_tied $pin
+      }
+    } elseif {[regexp {spare_g[0-9]+_tie_net$} [$net getName]] && [$net getFirstOutput] ne "NULL"
+              && [regexp {spare_g[0-9]+_tie$} [[[$net getFirstOutput] getInst] getName]]} {
+      lappend problems "$pin on another group's tie net [$net getName]"
+    }
+  }
+  if {!$loaded && $tied == $inputs && [llength $problems] == 0} {
+    return [list free ""]
+  }
+  if {!$loaded} {
+    lappend problems "no output load, yet not every input on its tie net"
+    return [list bad [join $problems ", "]]
+  }
+  if {[llength $clocks_tied] > 0} {
+    lappend problems "drives logic with [join $clocks_tied] still tied"
+  }
+  if {[llength $problems] > 0} {
+    return [list bad [join $problems ", "]]
+  }
+  return [list used ""]
+}
+
+# CLOCK TREE NETS
+# Every net that carries a clock: marked CLOCK, or feeding a clock pin, and every net above such a net
+# through buffers and inverters.
+proc clock_tree_nets {block} {
+  set found [dict create]
+  set pending {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {$clock} {
+        break
+      }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      dict set found [$net getName] 1
+      lappend pending $net
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB|CKBUF|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set above [input_net [$driver getInst]]
+    if {$above ne "NULL" && ![dict exists $found [$above getName]]} {
+      dict set found [$above getName] 1
+      lappend pending $above
+    }
+  }
+  return $found
+}
+
 # CLOCK BRANCHES
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -111,6 +208,20 @@ proc clock_branch {net} {
   return [list "none" $inverted]
 }
 
+# The nets from a clock net up to its branch, the net itself first.
+proc clock_path {net} {
+  set path {}
+  for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
+    lappend path $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return $path
+}
+
 proc clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -120,11 +231,14 @@ proc clock_pin {inst} {
   return NULL
 }
 
-# Why a net cannot clock a spare that stands for the register, or nothing when it can.
-proc clock_refusal {net register} {
+# Why a net cannot clock a spare that stands for the register, or nothing when it can. The register's branch
+# is given where it was read before the edits.
+proc clock_refusal {net register {wanted {}}} {
   set name [$net getName]
-  if {[regexp {sram_(clk|feed)} $name]} {
-    return "$name is an SRAM clock net"
+  foreach above [clock_path $net] {
+    if {[regexp {sram_(clk|feed)} [$above getName]]} {
+      return "[$above getName] is an SRAM clock net"
+    }
   }
   set leaf 0
   foreach iterm [$net getITerms] {
@@ -139,11 +253,13 @@ proc clock_refusal {net register} {
   if {!$leaf} {
     return "$name clocks no register, so it is no leaf net"
   }
-  set register_pin [clock_pin $register]
-  if {$register_pin eq "NULL" || [$register_pin getNet] eq "NULL"} {
-    return "[$register getName] has no clock"
+  if {$wanted eq ""} {
+    set register_pin [clock_pin $register]
+    if {$register_pin eq "NULL" || [$register_pin getNet] eq "NULL"} {
+      return "[$register getName] has no clock"
+    }
+    set wanted [clock_branch [$register_pin getNet]]
   }
-  set wanted [clock_branch [$register_pin getNet]]
   set found [clock_branch $net]
   if {$wanted ne $found} {
     return "$name comes from [lindex $found 0] (inverted [lindex $found 1]), [$register getName] from [lindex $wanted 0] (inverted [lindex $wanted 1])"
@@ -155,6 +271,7 @@ proc clock_refusal {net register} {
 set edits {}
 set used [dict create]
 set stands_for [dict create]
+set clock_edits [dict create]
 set handle [open $::env(ECO_PATCH)]
 set number 0
 while {[gets $handle line] >= 0} {
@@ -163,7 +280,7 @@ while {[gets $handle line] >= 0} {
   if {[llength $words] == 0} {
     continue
   }
-  set arity [dict create use 2 connect 4 disconnect 3 stands_for 3]
+  set arity [dict create use 2 connect 4 disconnect 3 stands_for 3 clock_edit 2]
   set command [lindex $words 0]
   if {![dict exists $arity $command] || [llength $words] != [dict get $arity $command]} {
     refuse "line $number does not read: $line"
@@ -184,6 +301,9 @@ while {[gets $handle line] >= 0} {
         refuse "line $number: [$inst getName] is not a free spare, $reason"
       }
       dict set used [$inst getName] $number
+    }
+    clock_edit {
+      dict set clock_edits [$inst getName] $number
     }
     stands_for {
       set register [find_inst [lindex $words 2]]
@@ -209,6 +329,13 @@ close $handle
 
 # Spares are edited only once taken by a use line, and a taken spare flop or clock gate is clocked only
 # from a leaf net of the branch of the register it stands for.
+set wanted_branch [dict create]
+dict for {name register} $stands_for {
+  set register_pin [clock_pin $register]
+  if {$register_pin ne "NULL" && [$register_pin getNet] ne "NULL"} {
+    dict set wanted_branch $name [clock_branch [$register_pin getNet]]
+  }
+}
 foreach edit $edits {
   lassign $edit number command inst iterm net_name
   set name [$inst getName]
@@ -236,6 +363,42 @@ foreach edit $edits {
     refuse "line $number: $name may not be clocked from $net_name, $reason"
   }
 }
+# A cell that drives a clock-tree net is edited only where a clock_edit line names it, since moving one pin
+# there can carry a whole leaf onto another branch.
+set clock_nets [clock_tree_nets $block]
+foreach edit $edits {
+  lassign $edit number command inst
+  if {[dict exists $clock_edits [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      refuse "line $number: [$inst getName] drives the clock-tree net [$net getName], and no clock_edit line names it"
+    }
+  }
+}
+
+# Every taken spare flop or clock gate needs a stands_for line and a new clock.
+dict for {name number} $used {
+  set clock [clock_pin [find_inst $name]]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  if {![dict exists $stands_for $name]} {
+    refuse "line $number: $name needs a stands_for line"
+  }
+  set clocked 0
+  foreach edit $edits {
+    if {[lindex $edit 1] eq "connect" && [lindex $edit 3] eq $clock} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    refuse "line $number: $name has no connect line for its [[$clock getMTerm] getName], which stays on its tie net"
+  }
+}
+
 if {[llength $edits] == 0} {
   refuse "the patch moves no pin"
 }
@@ -268,6 +431,30 @@ foreach edit $edits {
   }
 }
 
+# CHECKS AFTER THE EDITS
+# The clock rule again, on the nets as the patch leaves them, against each register's branch as released.
+dict for {name register} $stands_for {
+  set clock [clock_pin [find_inst $name]]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    refuse "$name stands for [$register getName] and has no clock after the edits"
+  }
+  set wanted [expr {[dict exists $wanted_branch $name] ? [dict get $wanted_branch $name] : ""}]
+  set reason [clock_refusal [$clock getNet] $register $wanted]
+  if {$reason ne ""} {
+    refuse "after the edits $name is clocked from [[$clock getNet] getName], $reason"
+  }
+}
+
+# Every taken spare must now be a used spare.
+dict for {name number} $used {
+  lassign [spare_state [find_inst $name]] state reason
+  if {$state eq "free"} {
+    refuse "line $number: $name is taken but still free, its output drives nothing"
+  } elseif {$state ne "used"} {
+    refuse "line $number: $name is half wired after the edits: $reason"
+  }
+}
+
 # Every touched net keeps one driver for its loads. One left without pins is removed.
 set removed {}
 dict for {name net} $touched {
@@ -292,6 +479,99 @@ dict for {name net} $touched {
   }
 }
 puts "metal eco: [dict size $touched] nets touched, [llength $created] new ([join $created]), [llength $removed] emptied ([join $removed])"
+
+# SCAN CHAINS
+# Each chain is traced back from its test_so port through QN to SI, across buffers and inverters on the
+# links, to its test_si port. The chains must keep their ports and lengths, and a flop may differ from the
+# start's list only where a spare has taken its register's slot.
+proc link_source {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    if {$net eq "NULL"} {
+      return [list fault "an open link"]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      return [list fault "net [$net getName] has no driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$driver getMTerm] getName] eq "QN" && [$inst findITerm SI] ne "NULL"} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB[1-4]|INV|CKINVDC)} $master]} {
+      return [list fault "net [$net getName] is driven by [$inst getName] ($master), no buffer or inverter"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list fault "more than 64 cells on one link"]
+}
+
+if {![info exists ::env(ECO_CHAINS)] || ![file readable $::env(ECO_CHAINS)]} {
+  refuse "no chain list of the start layout (ECO_CHAINS)"
+}
+set released {}
+set handle [open $::env(ECO_CHAINS)]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^chain ([0-9]+) domain \S+ length ([0-9]+) in (\S+) out (\S+)$} $line match chain length port_in port_out]} {
+    lappend released [list $line $chain $length $port_in $port_out {}]
+  } elseif {[regexp {^  (\S+)$} $line match flop] && [llength $released] > 0} {
+    lset released end 5 [concat [lindex $released end 5] [list $flop]]
+  } else {
+    refuse "$::env(ECO_CHAINS) holds a line that is no chain line: $line"
+  }
+}
+close $handle
+
+set replaced [dict create]
+dict for {name register} $stands_for {
+  dict set replaced [$register getName] $name
+}
+set traced {}
+set slots {}
+foreach entry $released {
+  lassign $entry header chain length port_in port_out flops
+  set port [$block findBTerm $port_out]
+  if {$port eq "NULL"} {
+    refuse "chain $chain: no port $port_out"
+  }
+  set order {}
+  lassign [link_source [$port getNet]] kind source
+  while {$kind eq "flop" && [llength $order] <= $length} {
+    set order [linsert $order 0 [$source getName]]
+    lassign [link_source [[$source findITerm SI] getNet]] kind source
+  }
+  if {$kind eq "fault"} {
+    refuse "chain $chain cannot be traced after [llength $order] flops from $port_out: $source"
+  }
+  if {$kind ne "port" || $source ne $port_in} {
+    refuse "chain $chain reaches [expr {$kind eq "port" ? $source : "no port"}] from $port_out, not $port_in"
+  }
+  if {[llength $order] != $length} {
+    refuse "chain $chain is [llength $order] flops long, the start's list has $length"
+  }
+  foreach old $flops new $order {
+    if {$old eq $new} {
+      continue
+    }
+    if {![dict exists $replaced $old] || [dict get $replaced $old] ne $new} {
+      refuse "chain $chain holds $new where the start's list has $old"
+    }
+    lappend slots "$new for $old in chain $chain"
+  }
+  lappend traced $header {*}[lmap flop $order {string cat "  " $flop}]
+}
+dict for {name register} $stands_for {
+  if {[[find_inst $name] findITerm SI] ne "NULL" && [lsearch -exact $traced "  $name"] < 0} {
+    refuse "$name stands for [$register getName] but takes no chain slot"
+  }
+}
+puts "metal eco: [llength $released] chains traced from test_so to test_si, [llength $slots] slots taken by spares\
+  ([join $slots {, }])"
 
 # REROUTE
 # Only the touched nets lose their wires. Every other net keeps its wires, and no cell or fill moves.
@@ -336,3 +616,6 @@ puts "metal eco: rerouted with no router violations"
 
 write_db 4_route.odb
 write_def 4_route.def
+set handle [open scan_chains_final.txt w]
+puts $handle [join $traced "\n"]
+close $handle

@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-from spares import SpareError, free_spares, read_lef, read_verilog
+from spares import SpareError, free_spares, read_lef, read_verilog, signal_pins
 
 CHAIN_LINE = re.compile(r"chain (\d+) domain (dsp|conv|mgmt) length (\d+) in (test_si\[\d+\]) out (test_so\[\d+\])$")
 INSTANCE = re.compile(r"([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)$", re.S)
@@ -128,6 +128,25 @@ def check_chain(chain, cells, drivers):
     return inverters, polarities
 
 
+# A cell is retired when no output reaches a port or a live cell, such as a register that a metal-only ECO
+# rebuilt from a spare, together with its old D gate. A retired flop shifts nothing that is read.
+def retired_cells(design, masters):
+    outputs = {name: [cell["pins"].get(pin) for pin in signal_pins(masters[cell["master"]], "OUTPUT")]
+               for name, cell in design.cells.items() if cell["master"] in masters}
+    retired = set()
+    changed = True
+    while changed:
+        changed = False
+        for name, nets in outputs.items():
+            if name in retired:
+                continue
+            if all(net is None or all(cell != "PIN" and (cell == name or cell in retired)
+                                      for cell, _ in design.nets.get(net, [])) for net in nets):
+                retired.add(name)
+                changed = True
+    return retired
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the scan chain description, each link checked in the netlist.")
     parser.add_argument("--top", required=True, help="top module, named in the title")
@@ -144,9 +163,14 @@ def main():
         if numbers != list(range(len(chains))):
             raise ChainError(f"chains numbered {numbers}")
         listed = [flop for chain in chains for flop in chain["flops"]]
-        # Free spare flops stay off every chain, and a spare flop in use must be on one.
-        free = set(free_spares(read_verilog(args.netlist, args.top), read_lef(args.platform)))
-        scan_flops = sorted(name for name, (cell, _) in cells.items() if cell.startswith("SDFH") and name not in free)
+        # Free spare flops stay off every chain, and a spare flop in use must be on one. Retired flops stay
+        # off as well.
+        design = read_verilog(args.netlist, args.top)
+        masters = read_lef(args.platform)
+        free = set(free_spares(design, masters))
+        retired = {name for name in retired_cells(design, masters) if cells.get(name, ("",))[0].startswith("SDFH")}
+        scan_flops = sorted(name for name, (cell, _) in cells.items()
+                            if cell.startswith("SDFH") and name not in free and name not in retired)
         if sorted(listed) != scan_flops:
             raise ChainError(f"{len(listed)} flops in the chains, {len(scan_flops)} scan flops in the netlist")
         results = [check_chain(chain, cells, drivers) for chain in chains]
@@ -175,6 +199,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"scan chains: {len(chains)} chains, {len(listed)} flops, every link found in {args.netlist}")
+    for name in sorted(retired - free):
+        print(f"scan chains: {name} is retired, its output reaching no live cell, and is on no chain")
     return 0
 
 

@@ -213,9 +213,18 @@ puts $patch "disconnect [$gate getName] $gate_output"
 puts $patch "connect [$spare_gate getName] $gate_output [$d_net getName]"
 puts $patch ""
 
-# The spare flop takes the register's D and its leaf clock net and drives every functional load. The
-# register keeps its pins and stays in its scan chain, so the chains keep their order and length, and
-# only its scan successor still reads it.
+# The spare flop takes the register's D, its leaf clock net and its chain slot, and drives every functional
+# load and the chain's next link. The register keeps every pin but QN's loads, so none of its inputs floats,
+# and it then drives only the old gate.
+set scan_links {}
+foreach load [$q_old getITerms] {
+  if {[$load isInputSignal] && [scan_only $load]} {
+    lappend scan_links $load
+  }
+}
+if {[llength $scan_links] != 1} {
+  error "trial patch: [$register getName] has [llength $scan_links] scan links from its $q_pin, not one"
+}
 puts $patch "# REGISTER"
 puts $patch "use [$spare_flop getName]"
 puts $patch "stands_for [$spare_flop getName] [$register getName]"
@@ -226,6 +235,14 @@ foreach load $functional {
   if {[$load getInst] eq $gate} {
     continue
   }
+  puts $patch "connect [[$load getInst] getName] [[$load getMTerm] getName] $q_net"
+}
+puts $patch ""
+puts $patch "# CHAIN SLOT"
+foreach pin {SE SI} {
+  puts $patch "connect [$spare_flop getName] $pin [[[$register findITerm $pin] getNet] getName]"
+}
+foreach load $scan_links {
   puts $patch "connect [[$load getInst] getName] [[$load getMTerm] getName] $q_net"
 }
 close $patch

@@ -74,6 +74,8 @@ def main():
     kinds = {name: re.sub(r"[0-9]+$", "", match.group(3)) for name, match in spares.items()}
     spare_flops = sorted(name for name, kind in kinds.items() if kind == "flop")
     spare_nands = sorted(name for name, kind in kinds.items() if kind == "nand")
+    # A data net driven by a NAND, for inputs that must read something real.
+    nand_net = next((net for net, cell in sorted(drivers.items()) if cell in logic and cells[cell].startswith("NAND")), None)
     faults = []
 
     for case in args.cases:
@@ -136,6 +138,57 @@ def main():
                 net, expect = pin_net[(mgmt, "CLK")], "needs a stands_for line"
             stands = "" if case == "clock_unowned" else f"stands_for {spare} {mgmt}\n"
             write_case(args.out, case, f"use {spare}\n{stands}connect {spare} CLK {net}\n", expect)
+        elif case in ("clock_tied", "chain_slot", "clock_buffer", "clock_moved"):
+            if not spare_flops:
+                faults.append(f"{case}: the layout has no spare flop")
+                continue
+            spare = spare_flops[0]
+            register = next((name for name in flops if "u_mgmt." in name and (name, "D") in pin_net
+                             and any(pin != "SI" and cell != name for cell, pin in nets[pin_net[(name, "QN")]])), None)
+            if register is None:
+                faults.append(f"{case}: no management register with a functional load")
+                continue
+            clock, data, output = (pin_net[(register, pin)] for pin in ("CLK", "D", "QN"))
+            load = next((cell, pin) for cell, pin in nets[output] if pin != "SI" and cell != register)
+            head = f"use {spare}\nstands_for {spare} {register}\n"
+            if case == "clock_tied":
+                write_case(args.out, case, head + f"connect {spare} D {data}\nconnect {spare} QN eco_bad_q\n",
+                           "which stays on its tie net")
+            elif case == "chain_slot":
+                write_case(args.out, case, head + f"connect {spare} CLK {clock}\nconnect {spare} D {data}\n"
+                           f"connect {spare} QN eco_bad_q\nconnect {load[0]} {load[1]} eco_bad_q\n",
+                           "takes no chain slot")
+            else:
+                sram = next((net for net in nets if re.search(r"sram_clk[0-9]+$", net)), None)
+                leaf = drivers.get(clock)
+                if sram is None or leaf is None:
+                    faults.append(f"{case}: no SRAM clock net or no driver of {clock}")
+                    continue
+                marked = f"clock_edit {leaf}\n" if case == "clock_moved" else ""
+                write_case(args.out, case, marked + head + f"connect {spare} CLK {clock}\nconnect {leaf} A {sram}\n",
+                           "after the edits" if case == "clock_moved" else "no clock_edit line names it")
+        elif case in ("input_open", "output_open", "taken_free"):
+            if not spare_nands or nand_net is None:
+                faults.append(f"{case}: the layout has no spare NAND or no data-path NAND")
+                continue
+            spare = spare_nands[0]
+            prefix, group = spares[spare].group(1), spares[spare].group(2)
+            data = nand_net
+            if case == "input_open":
+                write_case(args.out, case, f"use {spare}\ndisconnect {spare} A\n", "half wired after the edits: A unconnected")
+            elif case == "output_open":
+                write_case(args.out, case, f"use {spare}\nconnect {spare} A {data}\n", "no output load")
+            else:
+                write_case(args.out, case, f"use {spare}\nconnect {spare} A {prefix}spare_g{group}_tie_net\n",
+                           "is taken but still free")
+        elif case == "chain_cut":
+            linked = next((name for name in flops if (name, "SI") in pin_net
+                           and re.match(r"SDF", cells.get(drivers.get(pin_net[(name, "SI")], ""), ""))), None)
+            data = nand_net
+            if linked is None or data is None:
+                faults.append(f"{case}: no flop linked straight from another, or no NAND output")
+                continue
+            write_case(args.out, case, f"connect {linked} SI {data}\n", "cannot be traced")
         else:
             faults.append(f"{case}: no such case")
 
