@@ -73,6 +73,7 @@ help:
 	@echo "make floorplan | place | cts | route | final   layout stages"
 	@echo "make metal-eco ECO_PATCH=P [ECO_DIR=D]  metal-only ECO of patch P on the final DEF, into D (build/eco/NAME)"
 	@echo "make metal-eco-check spare, revision and chain view checks on the ECO in ECO_DIR (part of make metal-eco)"
+	@echo "make metal-eco-check-bad the same against the start's chain list and revision 0, which must fail"
 	@echo "make metal-eco-bad   patches that the ECO stage must refuse: no spare, a used spare, wrong clocks, a broken chain"
 	@echo "make def-compare-bad the ECO's DEF comparison on a DEF with one cell moved, which must fail"
 	@echo "make trial-patch     the trial ECO's patch for the final DEF: revision 0 to 1, a register and a gate on spares"

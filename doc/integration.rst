@@ -474,17 +474,29 @@ ECO):
    # REGISTER rebuilt from the spare flop of group 7
    use spare_g7_flop0
    stands_for spare_g7_flop0 REGISTER
-   connect spare_g7_flop0 D D_NET
    connect spare_g7_flop0 CLK CLOCK_NET
-   disconnect REGISTER QN
-   connect spare_g7_flop0 QN Q_NET
+   connect spare_g7_flop0 D D_NET
+   connect spare_g7_flop0 QN NEW_Q_NET
+   connect LOAD A NEW_Q_NET
+
+   # the register's chain slot
+   connect spare_g7_flop0 SE SE_NET
+   connect spare_g7_flop0 SI SI_NET
+   connect NEXT_FLOP SI NEW_Q_NET
 
 ``use`` takes a free spare, ``connect`` moves a pin to a net (a new name
 makes a new net), ``disconnect`` leaves a pin open, and ``stands_for``
 names the register that a spare flop replaces, whose own clock branch must
-then clock it. ``make metal-eco ECO_PATCH=P`` applies it to the final DEF
-and writes the new layout and its files into ``build/eco/NAME``, and
-``signoff run signoff/lateen_dfe_eco.toml -D eco=build/eco/NAME`` (or
+then clock it. Here ``CLOCK_NET``, ``D_NET``, ``SE_NET`` and ``SI_NET`` are
+the register's own nets, ``LOAD`` stands for each functional load of its
+output, and ``NEXT_FLOP`` is its successor in the scan chain. The spare flop
+thus shifts in the register's place, and the chains keep their order and
+length. The register keeps all its pins, so that no input floats, and its
+output then drives nothing that is read. ``make metal-eco ECO_PATCH=P``
+applies the patch to the released final DEF, whose SHA-256 must be the one
+in the block's release digest file, and writes the new layout, its files
+and its scan chain list into ``build/eco/NAME``. ``signoff run
+signoff/lateen_dfe_eco.toml -D eco=build/eco/NAME`` (or
 ``lateen_dfe4_eco.toml``) signs it off against the released layout.
 
 Known limitations

@@ -1071,7 +1071,8 @@ other groups' tie nets, and a flop's or clock gate's clock pin must be off
 its tie net. Any other spare is half wired. A tie cell may drive only its
 own group's spare inputs. ``scripts/spares.py`` holds this definition,
 and ``make spare-check`` holds every spare of the final DEF and netlist to
-it.
+it. The same check compares each layout with the block's ECO file, so that
+a missing or extra group, a missing or extra spare and a wrong master fail.
 
 The project's checks that would trip on a free spare leave out exactly the
 free spares that this definition gives, and never a spare by its name: the
@@ -1141,7 +1142,9 @@ brackets, or plain.
      - leaves PIN of CELL open
    * - ``stands_for CELL REGISTER``
      - the spare flop or clock gate CELL takes the place of the register
-       REGISTER, for the clock rule
+       REGISTER, for the clock rule and the scan chains
+   * - ``clock_edit CELL``
+     - allows edits to CELL although it drives a clock-tree net
 
 A spare is free while none of its outputs has a load and every input is on
 its group's tie net, the output of the group's tie cell ``spare_gN_tie``.
@@ -1149,8 +1152,12 @@ The stage refuses a patch before any edit when:
 
 - a ``use`` names a cell that is not a spare, or a spare that is not free;
 - a line edits a spare that no ``use`` takes, or a filler, tap or SRAM;
-- a taken spare flop or clock gate is clocked without a ``stands_for``
-  line, or from a net that is not a leaf net of its register's branch.
+- a taken spare flop or clock gate has no ``stands_for`` line or no
+  ``connect`` of its clock pin, or is clocked from a net that is not a leaf
+  net of its register's branch;
+- a line edits a cell that drives a clock-tree net (marked as clock, or
+  feeding clock pins through buffers and inverters) without a
+  ``clock_edit`` line for it.
 
 The branch of a clock net is the first cell above it that is neither a
 buffer nor an inverter, that is its clock gate or, on an ungated branch,
@@ -1158,12 +1165,22 @@ the controller's output, together with the count of inverters on the way.
 A leaf net clocks at least one register. An SRAM clock net
 (``sram_clk*``, ``sram_feed*``) or any net that clocks an SRAM is never
 taken. The rule is judged on the start layout, so a spare cannot be clocked
-from a net that the same patch builds.
+from a net that the same patch builds, and again after the edits, against
+the register's branch as released and with no SRAM clock net on the way up.
 
-A cell that a spare replaces keeps its inputs, so that none floats, and
-only its outputs are opened. A replaced register may stay in its scan
-chain, so that the chain keeps its order and length. A tie net drives
-nothing but its own group's spares.
+After the edits every taken spare must be a used spare by the definition
+above (Free and used spares). One that is still free, or has an input open,
+on a rail or on another group's tie net, or its clock pin still tied, is
+refused. A cell that a spare replaces keeps its inputs, so that none floats,
+and only its outputs are opened. A spare flop that replaces a register takes
+its chain slot: its SI and SE join the register's nets, and the chain's next
+link moves to the spare's output. The stage then traces each chain back from
+its ``test_so`` port through SI pins, across buffers and inverters on the
+links, to its ``test_si`` port, and writes the ECO's chain list
+(``scan_chains_final.txt``). A chain that cannot be traced, a changed
+length, a flop that differs from the start's list other than where a spare
+took its register's slot, and a spare flop with no slot are refused. A tie
+net drives nothing but its own group's spares.
 
 After the edits every touched net must have exactly one driver for its
 loads, or the patch is refused, still before anything is written. The
@@ -1172,9 +1189,18 @@ wiring fault. ``make metal-eco`` then compares the new DEF with its start
 (``scripts/def_compare.py``). No cell may be added, removed, moved, turned
 or changed, the pins and supply nets must be equal, and only the touched
 nets may differ in connections or wires. The comparison lists those nets
-with their wire length and layers. ``make metal-eco-bad`` shows each
-refusal on a generated patch, and ``make def-compare-bad`` shows the
-comparison failing on a DEF with one cell moved by a site.
+with their wire length and layers. Before the stage runs, ``make
+metal-eco`` refuses a start DEF whose SHA-256 differs from the final DEF's
+line in the block's release digest file (``ECO_DIGEST`` names another for a
+start that is not a release). After the final stage it runs the spare check,
+the revision check (``METAL_REV`` when given) and the chain view check on
+the ECO's DEF, netlist and chain list, and fails if any of them fails. The
+chain view leaves out a retired register, one whose output reaches no
+read cell. ``make metal-eco-bad`` shows each refusal on a generated patch
+and on a start that is not the release, ``make metal-eco-check-bad`` shows
+the checks failing on an ECO read against the start's chain list and
+revision 0, and ``make def-compare-bad`` shows the comparison failing on a
+DEF with one cell moved by a site.
 
 Each block has a sign-off configuration for an ECO on its released layout
 (``signoff/lateen_dfe_eco.toml``, ``signoff/lateen_dfe4_eco.toml``). It

@@ -34,7 +34,7 @@ define eco_start_check
 	echo "metal eco: $(1) is the final DEF of $(2) ($$(echo $$actual | cut -c 1-12))"
 endef
 
-.PHONY: metal-eco metal-eco-check metal-eco-bad def-compare-bad
+.PHONY: metal-eco metal-eco-check metal-eco-check-bad metal-eco-bad def-compare-bad
 metal-eco:
 	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH is not set"; exit 1; }
 	$(call need_files,$(ECO_START) $(ECO_PATCH) $(ECO_DIGEST) $(ECO_CHAINS))
@@ -47,17 +47,27 @@ metal-eco:
 
 # The block's own checks on the ECO's layout and netlist: spares, metal revision (METAL_REV when given) and the
 # chain view from the ECO's own chain list. Each runs even when one before it fails.
+ECO_CHECK_CHAINS ?= $(ECO_DIR)/scan_chains_final.txt
+
 metal-eco-check:
-	$(call need_files,$(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.v $(ECO_DIR)/scan_chains_final.txt)
+	$(call need_files,$(ECO_DIR)/5_final.def $(ECO_DIR)/5_final.v $(ECO_CHECK_CHAINS))
 	@failed=""; \
 	$(SPARE_CHECK) --def $(ECO_DIR)/5_final.def --netlist $(ECO_DIR)/5_final.v > $(ECO_DIR)/spare_check.log \
 	  || failed="$$failed spare-check"; \
 	grep -E '^spares in|^  (used|BAD|MIX)|groups against|SPARE CHECK' $(ECO_DIR)/spare_check.log; \
 	$(MAKE) --no-print-directory rev-check-final FINAL_NETLIST=$(ECO_DIR)/5_final.v || failed="$$failed rev-check-final"; \
-	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(ECO_DIR)/scan_chains_final.txt \
+	$(PYTHON) scripts/report_scan_chains.py --top $(BLOCK_TOP) --chains $(ECO_CHECK_CHAINS) \
 	  --netlist $(ECO_DIR)/5_final.v --platform $(PLATFORM_DIR) --out $(ECO_DIR)/$(BLOCK_TOP)_scan_chains.txt \
 	  || failed="$$failed scan-chains"; \
 	[ -z "$$failed" ] && echo "ECO CHECKS PASS" || { echo "ECO CHECKS FAIL:$$failed"; exit 1; }
+
+# The checks must fail on a built ECO read against the start's chain list, which still holds the replaced
+# register, and against revision 0.
+metal-eco-check-bad:
+	$(MAKE) --no-print-directory metal-eco-check ECO_CHECK_CHAINS=$(ECO_CHAINS) METAL_REV=0 > $(ECO_DIR)/check_bad.log 2>&1; \
+	  status=$$?; grep -E '^(scan chains|metal revision|ECO CHECKS)|CHECK (PASS|FAIL)' $(ECO_DIR)/check_bad.log; \
+	  [ $$status -ne 0 ] && grep -q 'ECO CHECKS FAIL: rev-check-final scan-chains' $(ECO_DIR)/check_bad.log \
+	  && echo "refused as it must be"
 
 # Each case is a patch that the stage must refuse before it writes anything: exit status 1 with the case's
 # own refusal. The cases with spares need a layout that has them.

@@ -172,7 +172,11 @@ def main():
         scan_flops = sorted(name for name, (cell, _) in cells.items()
                             if cell.startswith("SDFH") and name not in free and name not in retired)
         if sorted(listed) != scan_flops:
-            raise ChainError(f"{len(listed)} flops in the chains, {len(scan_flops)} scan flops in the netlist")
+            only_listed = sorted(set(listed) - set(scan_flops))[:3]
+            only_netlist = sorted(set(scan_flops) - set(listed))[:3]
+            raise ChainError(f"{len(listed)} flops in the chains, {len(scan_flops)} scan flops in the netlist "
+                             f"(listed only: {' '.join(only_listed) or '-'}; in the netlist only: "
+                             f"{' '.join(only_netlist) or '-'})")
         results = [check_chain(chain, cells, drivers) for chain in chains]
     except (ChainError, SpareError, KeyError, OSError) as error:
         print(f"scan chains: {error}")
