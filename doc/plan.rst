@@ -1029,8 +1029,8 @@ channels between the SRAMs without a group, with cells up to 46 um from
 the nearest one.
 
 The figures below are read by ``make spare-check`` from each block's
-final layout with spares (groups, area and reach) and by ``make
-spare-map``. The reach is the distance from a standard cell's centre to
+released 1.4 layout (runs 032 and 033), and the farthest spare from the
+tree stage's log. The reach is the distance from a standard cell's centre to
 the centre of its nearest group.
 
 .. list-table::
@@ -1046,20 +1046,21 @@ the centre of its nearest group.
      - 46, 1,058
      - 51, 1,275
    * - Spare area
-     - 161.0 um2, 1.41% of the other cells' 11,430.9 um2
-     - 199.3 um2, 1.44% of the other cells' 13,850.2 um2
+     - 161.0 um2, 1.41% of the other cells' 11,387.5 um2
+     - 199.3 um2, 1.43% of the other cells' 13,940.0 um2
    * - Largest reach, straight and along the axes
-     - 16.2 um, 22.8 um
-     - 17.1 um, 24.2 um
+     - 16.1 um, 22.8 um
+     - 17.0 um, 24.0 um
    * - Farthest spare from its group's point
-     - 11.4 um
-     - 3.9 um
+     - 4.9 um
+     - 7.3 um
 
 The share is a little under 1.5% because the mix was sized against the
 placed cell area, before the tree and its hold buffers. In ``lateen_dfe``
 two groups (11 and 21) stand in the 6 um gap between the second and third
-coefficient SRAMs, where only about 2 um of rows lie outside the keep-outs,
-so their cells string out along the gap over up to 21 um.
+coefficient SRAMs, where only about 2 um of rows lie outside the keep-outs.
+On an earlier layout their cells strung out along the gap over up to
+21 um.
 
 Free and used spares
 ^^^^^^^^^^^^^^^^^^^^
@@ -1373,7 +1374,8 @@ layout to the next. On the released layout (run 029) the losses were
 ``test_si[1]``, whose global routes had read 17.0 ps.
 
 In release 1.4 the ``dsp`` chains start beside the test pins (Scan order),
-and the scan input ports lose at most 3.5 ps from the placement estimate.
+and the scan input ports lose at most 3.5 ps from the placement estimate
+(run 031).
 The margins stand above the largest loss seen on run 029's layout and two
 trial layouts of 1.4: 16.5 ps for the tree (14.7 ps, an SI link), 16.0 ps
 for the route (14.6 ps, an SRAM input) and 5.0 ps for the ECO (4.0 ps). On

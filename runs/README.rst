@@ -344,3 +344,16 @@ Records:
   the release bars, with its hold loss and DRC draws.
 - ``029-release-1.3-lateen_dfe4.rst``: release 1.3 of ``lateen_dfe4``, the
   same for the four-carrier block.
+- ``030-1.4-lateen_dfe-layout.rst``: ``lateen_dfe`` laid out with the metal
+  revision, the spares, the new chain ends and margins, signed off and
+  recorded, with its hold loss and scan inputs beside release 1.3.
+- ``031-1.4-lateen_dfe4-layout.rst``: the same for ``lateen_dfe4``.
+- ``032-release-1.4-lateen_dfe.rst``: release 1.4 of ``lateen_dfe``,
+  rebuilt from a clean checkout, its digests confirmed and signed off with
+  the release bars, with its DRC draws.
+- ``033-release-1.4-lateen_dfe4.rst``: release 1.4 of ``lateen_dfe4``, the
+  same for the four-carrier block.
+- ``034-trial-eco-lateen_dfe.rst``: the trial metal-only ECO on
+  ``lateen_dfe``'s 1.4 layout (revision 0 to 1, a register and a gate
+  rebuilt from spares) and its whole sign-off.
+- ``035-trial-eco-lateen_dfe4.rst``: the same on ``lateen_dfe4``.

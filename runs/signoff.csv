@@ -15,6 +15,22 @@ lateen_dfe,setup_slack_ns,0.028391
 lateen_dfe,synth_cells,63191
 lateen_dfe,timed_endpoints,88297
 lateen_dfe,wire_length_um,341698
+lateen_dfe-eco,bench_coef_load_held_ns,914
+lateen_dfe-eco,bench_coef_load_ns,862
+lateen_dfe-eco,bench_samples_per_conv_cycle,1
+lateen_dfe-eco,cell_area_um2,11548.5
+lateen_dfe-eco,core_area_um2,26087.8
+lateen_dfe-eco,die_area_um2,27586.7
+lateen_dfe-eco,excepted_endpoints,1107
+lateen_dfe-eco,exceptions,32
+lateen_dfe-eco,hold_slack_ns,0.011051
+lateen_dfe-eco,max_delays_ns,6.93872
+lateen_dfe-eco,period_ns,0.90422
+lateen_dfe-eco,power_mw,77.9568
+lateen_dfe-eco,setup_slack_ns,0.028391
+lateen_dfe-eco,synth_cells,65049
+lateen_dfe-eco,timed_endpoints,88303
+lateen_dfe-eco,wire_length_um,341710
 lateen_dfe4,bench_coef_load_held_ns,914
 lateen_dfe4,bench_coef_load_ns,862
 lateen_dfe4,bench_samples_per_conv_cycle,1
