@@ -469,8 +469,12 @@ ECO readiness
 -------------
 
 Release 1.4 prepares both blocks for metal-only revisions, with the
-function, ports, schedules and every target unchanged. Row E1 is its one
-RTL change.
+function, ports, schedules and every target unchanged. Its plan was
+reviewed in the same way, by one reader who had the requirements, the whole
+plan and the released project. The spare area and grid, the outline, power,
+drop, the trees with tied spare clocks, the ``ID`` read path and the frozen
+kinds of the ECO sign-off were worked through and found sound. Rows S1 to
+S5 hold the findings, and row E1 is the release's one RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +485,93 @@ RTL change.
      - Severity
      - Fix
      - Covered by, state
+   * - S1
+     - The trial rebuilds a bit of a management register that sits behind
+       its own block clock gate (``mgmt_clk`` has 15 gates over 1,102
+       sinks). Clocked from the nearest leaf net of its domain, the spare
+       flop loads every cycle or on another register's enable, and the
+       equivalence check, which compares each register's clock and takes a
+       gate as an enable, refuses it. In ``dsp`` the nearest leaf can be an
+       SRAM's own clock net, 30 to 50 ps early.
+     - high
+     - A spare flop or clock gate is clocked from a leaf net of the same
+       gate, or of the same ungated branch, as the register it stands for,
+       never from an SRAM clock net. The metal ECO stage refuses any other
+       clock net before it edits, and the clock check and hold at FF are
+       run again in every mode on the trial.
+     - The trial's equivalence at revision 1, clock check and FF hold in
+       every mode. Closed: in both trials the spare flop took the register's
+       own leaf net behind its clock gate, sign-off's ``equiv`` and
+       ``rtl`` passed at revision 1, the clock check passed in every mode
+       and corner with insertion and skew as released, and hold at FF was
+       met in every mode (runs 034 and 035). The stage refuses an SRAM
+       clock net, another branch, another gate's leaf and a clock moved
+       after the check (``make metal-eco-bad``).
+   * - S2
+     - Checks that skip spares by name drop the spare that holds the
+       rebuilt bit, leave its loads undriven and fail equivalence. Loosened
+       until the trial passes, the refusal of a wired-in spare can no
+       longer fail.
+     - high
+     - One definition in ``scripts/spares.py``: a spare is free while none
+       of its outputs has a load and every input is on its group's tie net,
+       and any other spare is logic. Every own check that leaves spares out
+       takes the free ones from it.
+     - ``make spare-check`` and the own checks on the trial layout, and
+       their bad inputs (a spare flop with a tied clock driving logic, an
+       input on the next group's tie net, a spare buffer in place of an
+       inverter that equivalence must refuse). Closed: on both trial
+       layouts the two used spares count as logic and pass, and every bad
+       input is refused; the stage classifies every taken spare after its
+       edits. Open: the stage's copy of the rules is not tested against
+       the script's.
+   * - S3
+     - Spares kept from every repair need dont_touch, and a dont_touch flop
+       stops the tree builder. Placed before the stitch, a spare flop with
+       its clock tied stops the stitch. Placed after it, the placement
+       stage's unclocked-endpoint check meets 40 to 48 unclocked flops and
+       fails the stage and CI.
+     - medium
+     - Spares go in at the end of the tree stage, after its hold repair and
+       legalization, into free sites near their grid points, FIRM and
+       dont_touch there.
+     - CI's flow through placement unchanged, the tree-stage log and
+       sign-off of the 1.4 layouts. Closed: with the spares added to release
+       1.3's flow alone, the placed DEF and both chain files stayed byte
+       for byte those of release 1.3 and no cell of the tree stage moved, CI's placement steps are
+       unchanged, and runs 030 and 031 signed off both layouts with no
+       unclocked register.
+   * - S4
+     - The bench requires ``ID`` to equal ``0x4C440000 + NUM_CARRIERS``,
+       as the locked responses hold. At revision 1 the bench fails on the
+       patched RTL and gate-level simulation on the ECO netlist, so no
+       metal ECO, each of which moves the revision, could pass sign-off.
+     - medium
+     - The bench takes the expected revision by the define ``METAL_REV``,
+       0 by default, and compares ``ID[15:8]`` with it and the other bits
+       with the locked data. The trial runs the whole sign-off of its own
+       configuration at revision 1.
+     - The trial's whole sign-off, bench and gate-level simulation
+       included. Closed: bench 18 of 18 and gatesim 24 of 24 at revision
+       1 in both trials, which passed sign-off (runs 034 and 035), and the
+       bench at revision 0 in runs 032 and 033.
+   * - S5
+     - Every test pin lies within 30 um of the south-west corner. The
+       ``conv`` chains' flops sit in the east strip, at least 158 um away,
+       and the ``mgmt`` chain's under the north pins. A ``conv`` flop moved
+       to the corner costs about 115 ps of ``conv_clk`` insertion.
+     - medium
+     - Only a chain whose domain has flops within 40 um of the test pins
+       (the five ``dsp`` chains) starts and ends beside them. The others
+       keep their long port nets, and the port class keeps its own loss,
+       measured on the layout built with it.
+     - Hold at FF in ``shift`` at each scan input, and ``make hold-loss``
+       by class on both layouts. Closed: the ``dsp`` chains start 17 to 43 um
+       from their scan inputs, the scan ports lose at most 5.9 ps from the
+       placement estimate, and ``test_si[1]`` of ``lateen_dfe4`` holds
+       +24.0 ps at FF against +6.4 ps (runs 030 and 031). Open: one chain
+       end of ``lateen_dfe`` was drawn 77 um from its pin by the placement
+       after the stitch.
    * - E1
      - ``ID`` is a constant that synthesis folds into the read logic, so a
        part revised in metal alone reads the same ``ID`` as the first one,
@@ -496,4 +587,27 @@ RTL change.
        refusing a folded bit. The bench compares ``ID[15:8]`` with its
        ``METAL_REV`` and passes all 12 runs at revisions 0 and 1 on both
        blocks. ``make equiv`` passed at both revisions on both blocks.
-       Open: the trial ECO from revision 0 to 1 on the 1.4 layouts.
+       Closed: the placement kept every pair only once the floorplan set
+       them dont_touch (the repair had removed seven TIELO cells), and
+       both released layouts read revision 0 with every pair within
+       0.59 um (runs 032 and 033). The trial ECOs moved bit 8 by one
+       metal edit and read revision 1 (runs 034 and 035).
+
+The implementation was then read by one reader who had no part in it,
+against the plan. The reader showed that the metal ECO path ran none of
+the project's own checks, so that the trial's spare flop drove logic
+outside every scan chain and the chain view refused the trial netlist.
+From that reading the spare flop of a rebuilt register now takes its
+register's chain slot, the stage writes the ECO's own chain list and runs
+the spare, revision and chain checks on its result, every taken spare is
+classified after the edits, the clock rule is checked again after them, an
+edit to a cell that drives a clock net needs a line of its own, the start
+must match the release digest, and the spare check compares every group
+with the block's ECO file. Each mend was seen refusing its bad case. Left
+open, and listed in the README: the chain ends are picked on the quick
+placement (one end of ``lateen_dfe`` lies 77 um from its pin), the
+synchronizer rule of the stitch misses the FIFO pointer synchronizers'
+first stages (about 204 um from the test pins), and the stage keeps its
+own copy of the free-or-used rules. The reader found the free-or-used
+definition, the checks that skip spares, the spare placement, the metal
+revision and the DEF comparison sound.

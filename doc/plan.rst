@@ -1098,7 +1098,8 @@ this order, beside a make include that names its design description and
 its build, document and release folders:
 
 - setup: the top module and the instance prefix of the released names;
-- floorplan: the outline inputs, the channels and strips, each SRAM by
+- floorplan: the core size of release 1.3 and the starting utilization
+  it is checked against, the channels and strips, each SRAM by
   instance with its site and orientation, the controllers' fence, the tap
   pitch and the management pins' span;
 - clock: the trunk's root buffer and repeater pitch, the tree buffers,

@@ -54,8 +54,9 @@ made the metal-only ECO path stricter (the spare flop of a rebuilt
 register takes its chain slot, the stage checks the start against the
 release digest, classifies every taken spare and checks the clock rule
 again after the edits, and `make metal-eco` runs the spare, revision and
-chain checks on its result), and added the release records, the trial
-ECO on both layouts, pictures and documents. The released layouts are
+chain checks on its result), and added the release records and reports
+(`release/reports`, `release/lateen_dfe4/reports`), the trial ECO on both
+layouts, pictures and documents. The released layouts are
 unchanged by it. The previous releases are 1.3 (`0e909b5`, the
 four-carrier block), 1.2 (`4e4f1e3`, scan order and hold margins), 1.1
 (`af8f297`, clock gating) and 1.0.1 (`77d019d`). What changed from 1.3,
@@ -109,11 +110,15 @@ The sign-off command reports five checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (runs 026 and 027). Runs 028 and 029 compared them, 18 of 18
+  them (runs 030 and 031). Runs 032 and 033 compared them, 18 of 18
   within tolerance for each block.
 
+The ECO configurations (`signoff/lateen_dfe_eco.toml`,
+`signoff/lateen_dfe4_eco.toml`) judge `frozen` against the released final
+DEF, and list no committed view, so `rebuilt` has nothing to judge there.
+
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in runs 026 to 029.
+as in CI. It passed in runs 030 to 035.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist (`make controller-timed`), and
