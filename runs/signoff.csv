@@ -47,3 +47,19 @@ lateen_dfe4,setup_slack_ns,0.016772
 lateen_dfe4,synth_cells,78617
 lateen_dfe4,timed_endpoints,106123
 lateen_dfe4,wire_length_um,434303
+lateen_dfe4-eco,bench_coef_load_held_ns,914
+lateen_dfe4-eco,bench_coef_load_ns,862
+lateen_dfe4-eco,bench_samples_per_conv_cycle,1
+lateen_dfe4-eco,cell_area_um2,14139.3
+lateen_dfe4-eco,core_area_um2,30583.6
+lateen_dfe4-eco,die_area_um2,32204.9
+lateen_dfe4-eco,excepted_endpoints,1175
+lateen_dfe4-eco,exceptions,32
+lateen_dfe4-eco,hold_slack_ns,0.009376
+lateen_dfe4-eco,max_delays_ns,6.93872
+lateen_dfe4-eco,period_ns,0.90422
+lateen_dfe4-eco,power_mw,91.3353
+lateen_dfe4-eco,setup_slack_ns,0.016772
+lateen_dfe4-eco,synth_cells,78759
+lateen_dfe4-eco,timed_endpoints,106129
+lateen_dfe4-eco,wire_length_um,434350
