@@ -67,7 +67,7 @@ the released layout). ``record`` wrote the trial's figures as
      - +16.8 / +9.4 ps
      - +16.8 / +9.4 ps
    * - Power on the workload at TT, SRAMs included
-     - 91.34 mW
+     - 91.33 mW
      - 91.34 mW
    * - Wire length
      - 434,303 um
