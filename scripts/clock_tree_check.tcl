@@ -6,14 +6,7 @@ source $::env(CLOCK_LIMITS)
 source [file join [file dirname [info script]] mode_session.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
-# FREE SPARES
-# A free spare's clock pin stays on its group's tie net, outside every tree, so it is no sink. A spare in use is
-# a sink like any other.
-set free_spares [dict create]
-foreach name [exec python3 [file join [file dirname [info script]] spares.py] free --netlist $session_netlist \
-    --top $block_top --platform $::env(FLOW_HOME)/platforms/asap7] {
-    dict set free_spares $name 1
-}
+set free_spares [free_spares]
 
 # SINK ARRIVALS
 # Sinks are the clock pins of registers and memories, and skew is taken over them. The block clock gates'
@@ -34,6 +27,7 @@ foreach pin [lsort -unique $pins] {
     if {[string match ${instance_prefix}u_ctrl_* $name]} {
         continue
     }
+    # A free spare's clock pin stays on its group's tie net, outside every tree, so it is no sink.
     if {[dict exists $free_spares [get_full_name [get_cells -of_objects $pin]]]} {
         incr spare_pins
         continue

@@ -7,11 +7,7 @@ source [file join [file dirname [info script]] mode_session.tcl]
 # GATE ENABLES
 # The block clock gates' enable pins; the controllers' own gates are timed with the rest. A free spare gate
 # has its enable tied and gates nothing, so it is left out; a spare gate in use counts like any other.
-set free_spares [dict create]
-foreach name [exec python3 [file join [file dirname [info script]] spares.py] free --netlist $session_netlist \
-    --top $block_top --platform $::env(FLOW_HOME)/platforms/asap7] {
-    dict set free_spares $name 1
-}
+set free_spares [free_spares]
 set enables {}
 set spare_gates 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {

@@ -9,3 +9,15 @@ read_spef $session_spef
 set clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# FREE SPARES
+# The names of the spares that spares.py finds free in the session's netlist, as a dict for lookup.
+proc free_spares {} {
+  set names [dict create]
+  foreach name [exec python3 [file join $::session_scripts spares.py] free --netlist $::session_netlist \
+      --top $::block_top --platform $::env(FLOW_HOME)/platforms/asap7] {
+    dict set names $name 1
+  }
+  return $names
+}
+set session_scripts [file dirname [info script]]
