@@ -79,6 +79,12 @@ wires changed (``scripts/def_compare.py``):
 Sign-off
 --------
 
+A first sign-off of the trial, with an earlier patch that left the spare
+flop outside every scan chain, was stopped after about 30 minutes, when the
+patch changed to take the register's chain slot (the chain view refused
+that netlist). Its frozen, structure, LVS, crossings and macros checks had
+passed. The run below is on the patch above.
+
 The whole sign-off of the ECO configuration passed (80 minutes, beside
 other runs), bench and gate-level simulation at revision 1 included::
 

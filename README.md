@@ -335,7 +335,9 @@ synthesized and placed netlists (`make rev-check`, `make
 rev-check-placed`). The two blocks run side by side. `.ci/run` passed in
 a fresh clone with an empty HOME at `3609106`, after the release commit
 (15 of 15 steps in 15 minutes 25 seconds), and at `a6e2c06` (15 of 15 in
-15 minutes 10 seconds); later commits change only the README.
+15 minutes 10 seconds). After that the clock check and the clock-gating
+slack took their free spares from one shared procedure (`c70f037`, logs
+byte for byte as before on `lateen_dfe`), and CI was not run again.
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
