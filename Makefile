@@ -693,4 +693,5 @@ clean-synth:
 include mk/controller_timed.mk
 include mk/hold_trace.mk
 include mk/hold_loss.mk
+include mk/eco.mk
 include flow/reports.mk

@@ -1,22 +1,19 @@
 include = "signoff/lateen_dfe4.limits.toml"
 name = "lateen_dfe4-eco"
-design = "$design"
+design = "designs/lateen_dfe4_eco.json"
 
-# The ECO's folder and the design at its revision, each given on the command line as -D NAME=VALUE.
-[vars]
-design = "designs/lateen_dfe4_rev1.json"
-eco = "build/lateen_dfe4/eco/trial"
-
+# Revision 1: the RTL copy with eco/rtl.diff applied, its synthesized netlist, and the metal-only ECO on
+# release 1.4's layout.
 [files]
 synth = "build/lateen_dfe4/rev1/synth/lateen_dfe4.v"
-def = "$eco/5_final.def"
-gds = "$eco/5_final.gds"
+def = "build/lateen_dfe4/eco/request_error/5_final.def"
+gds = "build/lateen_dfe4/eco/request_error/5_final.gds"
 
-# The released layout is the start. Only wires and vias may differ from it.
+# Release 1.4's layout is the start. Only wires and vias may differ from it.
 [frozen]
 start = "build/lateen_dfe4/flow/5_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO on the released layout, which keeps every cell, its place and the fill"
+reason = "a metal-only ECO on release 1.4's layout, which keeps every cell, its place and the fill"
 
 [[mode]]
 name = "func"
@@ -37,6 +34,32 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# The ECO's hand-off views: each committed file against the one that make eco-views builds.
+[[rebuilt]]
+committed = "release/lateen_dfe4/eco/views/lateen_dfe4.lef"
+built = "build/lateen_dfe4/eco/request_error/views/lateen_dfe4.lef"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/eco/views/lateen_dfe4_*.lib"
+built = "build/lateen_dfe4/eco/request_error/views/lateen_dfe4_*.lib"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/eco/views/lateen_dfe4_*.sdc"
+built = "build/lateen_dfe4/eco/request_error/views/lateen_dfe4_*.sdc"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/eco/views/lateen_dfe4_scan_chains.txt"
+built = "build/lateen_dfe4/eco/request_error/views/lateen_dfe4_scan_chains.txt"
+
+[[rebuilt]]
+committed = "release/lateen_dfe4/eco/views/lateen_dfe4_spares.txt"
+built = "build/lateen_dfe4/eco/request_error/views/lateen_dfe4_spares.txt"
+
+# The ECO's netlist, GDS, SPEF and final DEF are judged by their SHA-256.
+[[rebuilt]]
+committed = "release/lateen_dfe4/eco/views/lateen_dfe4.sha256"
+built = "build/lateen_dfe4/eco/request_error/views/lateen_dfe4.sha256"
 
 [[inserted]]
 hold = { test_se = 0 }

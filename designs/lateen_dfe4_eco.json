@@ -1,7 +1,8 @@
 {
-  "top": "lateen_dfe",
+  "top": "lateen_dfe4",
   "files": [
-    "rtl/*.sv"
+    "build/lateen_dfe4/eco/src/rtl/*.sv",
+    "build/lateen_dfe4/eco/src/rtl/dfe4/lateen_dfe4.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,7 +50,7 @@
   "bench": {
     "top": "lateen_dfe_tb",
     "files": [
-      "tb/lateen_dfe_tb.sv"
+      "build/lateen_dfe4/eco/src/tb/lateen_dfe_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,14 +69,16 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
-      "+test=capture"
+      "+test=capture",
+      "+test=request_error"
     ],
     "defines": {
+      "CARRIERS": 4,
       "METAL_REV": 1
     }
   },
   "spec": "doc/plan.rst",
-  "model": "model/lateen_model.py",
+  "model": "build/lateen_dfe4/eco/src/model/lateen_model.py",
   "macros": [
     "fakeram7_64x256",
     "fakeram7_256x32"

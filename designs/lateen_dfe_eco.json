@@ -1,8 +1,7 @@
 {
-  "top": "lateen_dfe4",
+  "top": "lateen_dfe",
   "files": [
-    "rtl/*.sv",
-    "rtl/dfe4/lateen_dfe4.sv"
+    "build/eco/src/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,7 +49,7 @@
   "bench": {
     "top": "lateen_dfe_tb",
     "files": [
-      "tb/lateen_dfe_tb.sv"
+      "build/eco/src/tb/lateen_dfe_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -69,15 +68,15 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
-      "+test=capture"
+      "+test=capture",
+      "+test=request_error"
     ],
     "defines": {
-      "CARRIERS": 4,
       "METAL_REV": 1
     }
   },
   "spec": "doc/plan.rst",
-  "model": "model/lateen_model.py",
+  "model": "build/eco/src/model/lateen_model.py",
   "macros": [
     "fakeram7_64x256",
     "fakeram7_256x32"
