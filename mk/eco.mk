@@ -35,3 +35,33 @@ eco-src: $(ECO_SRC)/applied
 # The design description names the copy, so its file list is read only once the copy exists.
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN_JSON) METAL_REV=1
+
+# BROKEN FIX
+# The ECO's bench test on two copies of the patched management unit, each broken by a diff under
+# tests/cases/eco_fix_broken: BAD_ADDRESS left out of the set, and a set by every status but OK. Each run
+# must end in the test's own fail line. The simulator exits 0 after a bench fail line, so the log decides.
+# A copy in which the clear wins over a set passes the test, because a clear and a new error never meet
+# in one cycle at the ports.
+ECO_BAD_CASES := no_bad_address any_status
+ECO_BAD_DIR   := $(ECO_BUILD_DIR)/checks/bench_bad
+ECO_BAD_RTL    = $(filter-out %/lateen_mgmt.sv,$(RTL_FILES))
+ECO_BENCH_TOP  = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+
+.PHONY: eco-bench-bad eco-bench-bad-run
+
+eco-bench-bad: eco-src
+	@$(MAKE) --no-print-directory eco-bench-bad-run DESIGN_JSON=$(ECO_DESIGN_JSON) METAL_REV=1
+
+$(ECO_BAD_DIR)/%/lateen_mgmt.sv: $(ECO_SRC)/applied tests/cases/eco_fix_broken/%.patch
+	@mkdir -p $(@D)
+	patch -s -o - $(ECO_SRC)/rtl/lateen_mgmt.sv tests/cases/eco_fix_broken/$*.patch > $@ || { rm -f $@; exit 1; }
+
+eco-bench-bad-run: $(foreach case,$(ECO_BAD_CASES),$(ECO_BAD_DIR)/$(case)/lateen_mgmt.sv)
+	@for case in $(ECO_BAD_CASES); do \
+	  log=$(ECO_BAD_DIR)/$$case/sim.log; \
+	  $(call sim_run,$(ECO_BENCH_TOP),$(ECO_BAD_RTL) $(ECO_BAD_DIR)/$$case/lateen_mgmt.sv $(MACRO_MODELS) $(BENCH_FILES),1,+test=$(ECO_NAME)) \
+	    > $$log 2>&1; \
+	  grep '^BENCH FAIL at' $$log | head -3; grep -E '^BENCH (PASS|FAIL [0-9])' $$log; \
+	  ! grep -q '^BENCH PASS' $$log && grep -q '^BENCH FAIL at .*REQUEST_ERROR should be' $$log \
+	    && echo "$$case: refused as it must be" || exit 1; \
+	done
