@@ -324,7 +324,8 @@ module, and the bit's net joins one of them, so a metal-only edit changes
 the bit by joining the other. The RTL takes the revision as the parameter
 ``METAL_REV`` of ``lateen_dfe``, whose default is the macro
 ``LATEEN_METAL_REV``, or 0 when the macro is not defined. Release 1.4 is at
-revision 0, so ``ID`` reads 0x4C440000 + ``NUM_CARRIERS``. Synthesis and
+revision 0, so ``ID`` reads 0x4C440000 + ``NUM_CARRIERS``, and release 1.4.1
+is at revision 1 (Functional fix in metal, below). Synthesis and
 layout keep both cells of every pair, and each bit stays a net from its tie
 cell through logic to the register that captures the read word, never a
 folded constant.
@@ -1213,6 +1214,141 @@ the released final DEF and keeps the base layers, ports, pins, pin order
 and outline. The ECO's folder is given as ``-D eco=build/eco/NAME``. The
 hand-off views of an ECO are built from its own layout and are not
 committed, so the configuration compares none with the released ones.
+
+Functional fix in metal (release 1.4.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1 changes the function of both blocks in metal alone. The base
+layers of release 1.4 stay as they are, and only wires and vias differ.
+``STATUS[3]`` becomes ``REQUEST_ERROR``, a sticky bit that is set when a
+response goes out with status ``BAD_REQUEST`` or ``BAD_ADDRESS``, so that
+the controller can learn that some request was malformed without reading
+every response. Its set and clear rules are in the interface notes
+(Lateen-DFE interface, Registers). The bit is set, read and cleared in the
+``mgmt_clk`` domain, where the responses are formed, and nothing crosses.
+The metal revision moves to 1.
+
+In the RTL the fix is two registers of the management unit. The bit itself
+is ``status_bits[3]``, and its event is ``request_error_pulse``, which the
+sequencer sets beside ``refused_pulse`` (the ``REFUSED_SEEN`` event) as the
+response header goes out. Both stand in the existing ``always_ff`` blocks
+of the sequencer and the status on the ungated ``mgmt_clk`` branch, with
+their enables and the synchronous reset in the D logic. No clock gate is
+added, because a gate's output would be a new clock net, which the stage's
+clock rule refuses.
+
+Sources
+^^^^^^^
+
+The RTL, model, testbench and flow scripts of release 1.4 are not changed,
+so make still rebuilds the 1.4 layout byte for byte. ``make metal-eco``
+refuses to start unless the rebuilt final DEF has the digest of release
+1.4. The change stands in the folder ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``eco/rtl.diff``
+     - the RTL change, which also sets the default metal revision to 1
+   * - ``eco/model.diff``
+     - the change to the Python model
+   * - ``eco/bench.diff``
+     - the change to the testbench, with the new test ``request_error``
+   * - ``eco/lateen_dfe.patch``, ``eco/lateen_dfe4.patch``
+     - the metal patch of each block, with a comment on each edit
+
+``make eco-src`` applies the three diffs to copies of the sources under the
+build folder, and ``make eco-synth`` synthesizes the revision-1 netlist
+from the patched copy. Sign-off compares the ECO layout with that netlist.
+
+Patch
+^^^^^
+
+The patch is written from the difference between the synthesized netlists
+at revision 0 and revision 1, mapped onto the layout's netlist, which also
+holds the scan flops, the hold buffers and the clock tree. New flops and
+gates are taken from the spare groups nearest the logic they join. The
+revision moves from 0 to 1 by one edit of a tie pair.
+
+The new registers replace no register of release 1.4, so ``stands_for``
+does not fit them. Two patch lines are added to the stage for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``clock_as SPARE REGISTER``
+     - the spare flop SPARE builds a register that exists only at the new
+       revision and is clocked like REGISTER, a released register on the
+       same ungated branch. SPARE's clock pin must join the leaf net of
+       REGISTER itself. The line stands in place of ``stands_for``.
+   * - ``chain_insert SPARE FLOP``
+     - stitches SPARE into the scan chain of FLOP right after FLOP. SPARE's
+       SI joins the scan output of FLOP, and the link that FLOP drove moves
+       to SPARE's QN.
+
+A chain may grow by exactly the insertions that the patch lists. An
+insertion that the patch does not list, a cut chain and a broken slot are
+refused. The stage takes an insertion only between two flops of the leaf
+net that clocks the spare, so that both new links keep the hold built into
+the chain order since release 1.2 (about 17 ps on a bare link at FF in
+shift, see Scan order). Where the ECO still needs a hold repair, it takes
+only spare buffers, two in each group.
+
+Runs and checks
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco``
+     - builds the 1.4 layout, checks its digest and runs the stage with the
+       block's patch into ``build/eco/request_error``
+       (``build/lateen_dfe4/eco/request_error`` for ``lateen_dfe4``)
+   * - ``make eco-views``
+     - writes the views of the ECO layout: netlist, SPEF and GDS with their
+       digests and that of the final DEF, LEF, Liberty, SDC, chain list and
+       spare map
+   * - ``make eco-checks``
+     - runs the project's own checks on the ECO layout (below)
+   * - ``make signoff``
+     - signs off both configurations of the block, its own on the 1.4
+       layout and the ECO's
+   * - ``make drc-windows``
+     - lists the DRC windows that hold a rerouted net against the windows
+       that each draw checked (below)
+
+``make eco-checks`` runs, each on the ECO layout and netlist:
+
+- the spare check, the revision check at revision 1 and the chain view
+  from the ECO's chain list;
+- the clock check in every mode and corner. ``dsp_clk`` and ``conv_clk``
+  must keep the figures of release 1.4, and ``mgmt_clk`` gains one sink
+  for each spare flop;
+- a gate-level scan shift simulation through every chain;
+- hold at FF in ``shift`` on each inserted link.
+
+The ECO configurations (``signoff/lateen_dfe_eco.toml``,
+``signoff/lateen_dfe4_eco.toml``) keep the locked limits of their blocks
+and read the design at revision 1 from the patched copy. Their frozen
+check starts from the final DEF of release 1.4 and keeps the base layers,
+ports, pins, pin order and outline. Unlike the trial, release 1.4.1 commits
+the views of its ECO layout, in ``release/eco/views`` and
+``release/lateen_dfe4/eco/views``, and the configurations compare them in
+``[[rebuilt]]`` entries with those that sign-off builds. The views and
+digests of release 1.4 stay where they are, as the ECO's start.
+
+The sign-off command checks DRC on a sample of the die's 10 um windows in
+each draw, 58 of 288 on ``lateen_dfe`` and 68 of 338 on ``lateen_dfe4``,
+so a draw can miss a rerouted net. ``make drc-windows`` lists the windows
+that hold a rerouted net against those that each draw checked, and draws
+with other seeds are run until each of them has been checked once. Any
+window still unchecked is listed.
 
 RTL freeze
 ----------
