@@ -253,13 +253,15 @@ address outside the table gives ``BAD_ADDRESS``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4C440000 + ``NUM_CARRIERS``
+     - 0x4C440000 + ``NUM_CARRIERS``, 0x4C440100 + ``NUM_CARRIERS`` at
+       revision 1
      - [7:0] ``NUM_CARRIERS``, [15:8] metal revision, [31:16] 0x4C44
    * - 0x0001
      - ``STATUS``
      - RW1C
      - 0
-     - [0] ``TX_UNDERFLOW``, [1] ``RX_OVERFLOW``, [2] ``REFUSED_SEEN``
+     - [0] ``TX_UNDERFLOW``, [1] ``RX_OVERFLOW``, [2] ``REFUSED_SEEN``,
+       [3] ``REQUEST_ERROR`` from metal revision 1
    * - 0x0002
      - ``RESET_STATE``
      - RO
@@ -319,13 +321,18 @@ address outside the table gives ``BAD_ADDRESS``.
 Reads of RW registers return the management unit's master copy. Reads of RO
 registers other than ``ID`` and ``RESET_STATE`` cross to the dsp domain.
 ``STATUS`` collects its bits from every domain and is cleared by writing
-ones.
+ones. Writing zero to a bit leaves it. A bit set in the same cycle as its
+clear stays set, and the management reset clears every bit.
 
-The metal revision in ``ID[15:8]`` is 0 in the layout as released, which is
-the reset value in the table. Each of its bits is driven by one cell of a
-pair of tie cells, one tied high and one tied low, so a revision that
-changes metal layers alone moves a bit by joining its net to the other
-cell. The rest of ``ID`` never changes. Software can tell a part with a
+``REQUEST_ERROR`` is set when a response header goes out with status
+``BAD_REQUEST`` or ``BAD_ADDRESS``. ``OK``, ``REFUSED`` and ``IN_RESET``
+leave it. It exists from metal revision 1 (release 1.4.1). At revision 0
+bit 3 reads 0 and ignores writes, like any unused bit.
+
+The metal revision in ``ID[15:8]`` is 0 in release 1.4 and 1 in release
+1.4.1. Each of its bits is driven by one cell of a pair of tie cells, one
+tied high and one tied low, so a revision that changes metal layers alone
+moves a bit by joining its net to the other cell. The rest of ``ID`` never changes. Software can tell a part with a
 metal fix from the first one by this field.
 
 Writing ``ACTIVE_HALF`` is for restoring a saved state. It is refused while
