@@ -499,6 +499,33 @@ and its scan chain list into ``build/eco/NAME``. ``signoff run
 signoff/lateen_dfe_eco.toml -D eco=build/eco/NAME`` (or
 ``lateen_dfe4_eco.toml``) signs it off against the released layout.
 
+Release 1.4.1
+~~~~~~~~~~~~~
+
+Release 1.4.1 is such a fix, made on the layout of release 1.4 of both
+blocks. It adds the sticky bit ``REQUEST_ERROR`` in ``STATUS[3]``, which is
+set by a response with status ``BAD_REQUEST`` or ``BAD_ADDRESS`` (interface
+notes, Registers), and moves the metal revision to 1.
+
+Software tells the two apart by ``ID[15:8]``. A part that reads 0 has the
+layout of release 1.4, and one that reads 1 has release 1.4.1 with
+``REQUEST_ERROR``. At revision 0 the bit always reads 0, so software that
+polls it must check the revision first.
+
+The hand-off views of release 1.4.1 are written from the ECO layout (``make
+eco-views``). Its text views and digest file are kept in
+``release/eco/views/`` (``release/lateen_dfe4/eco/views/`` for
+``lateen_dfe4``). The netlist, GDS and SPEF are built, not kept, and
+compared with that digest file. A top takes all its 1.4.1 views from
+there. The netlist, SPEF, GDS, scan chain description, spare
+map and digest file are the ECO's own, while the LEF keeps the pins and
+outline of release 1.4. Release 1.4's views stay where they are.
+
+The fix stitches each spare flop that it takes into the ``mgmt`` chain, so
+that chain grows by one flop for each of them and the other chains keep
+their lengths. Tester patterns for 1.4.1 must be generated from its own
+scan chain description.
+
 Known limitations
 -----------------
 
