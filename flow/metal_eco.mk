@@ -73,7 +73,8 @@ metal-eco-check-bad:
 # own refusal. The cases with spares need a layout that has them.
 ECO_BAD_DIR   ?= $(CHECK_DIR)/metal_eco_bad
 ECO_BAD_CASES ?= not_spare absent_spare used_spare tie_load clock_sram clock_branch clock_gate clock_unowned \
-  clock_tied clock_buffer clock_moved input_open output_open taken_free chain_cut chain_slot
+  clock_tied clock_buffer clock_moved input_open output_open taken_free chain_cut chain_slot chain_unlisted \
+  chain_leaf clock_as_leaf
 
 # A start that is not the released layout (the used_spare case's) is refused by make metal-eco itself,
 # before the stage runs.

@@ -271,6 +271,9 @@ proc clock_refusal {net register {wanted {}}} {
 set edits {}
 set used [dict create]
 set stands_for [dict create]
+set clock_as [dict create]
+set builds [dict create]
+set inserted [dict create]
 set clock_edits [dict create]
 set handle [open $::env(ECO_PATCH)]
 set number 0
@@ -280,7 +283,7 @@ while {[gets $handle line] >= 0} {
   if {[llength $words] == 0} {
     continue
   }
-  set arity [dict create use 2 connect 4 disconnect 3 stands_for 3 clock_edit 2]
+  set arity [dict create use 2 connect 4 disconnect 3 stands_for 3 clock_as 3 builds 3 chain_insert 3 clock_edit 2]
   set command [lindex $words 0]
   if {![dict exists $arity $command] || [llength $words] != [dict get $arity $command]} {
     refuse "line $number does not read: $line"
@@ -305,12 +308,22 @@ while {[gets $handle line] >= 0} {
     clock_edit {
       dict set clock_edits [$inst getName] $number
     }
-    stands_for {
+    stands_for - clock_as {
       set register [find_inst [lindex $words 2]]
       if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
         refuse "line $number: no register [lindex $words 2]"
       }
-      dict set stands_for [$inst getName] $register
+      dict set $command [$inst getName] $register
+    }
+    builds {
+      dict set builds [$inst getName] [lindex $words 2]
+    }
+    chain_insert {
+      set flop [find_inst [lindex $words 2]]
+      if {$flop eq "NULL" || [$flop findITerm SI] eq "NULL"} {
+        refuse "line $number: no scan flop [lindex $words 2]"
+      }
+      dict set inserted [$inst getName] [$flop getName]
     }
     default {
       set iterm [$inst findITerm [lindex $words 2]]
@@ -328,9 +341,32 @@ while {[gets $handle line] >= 0} {
 close $handle
 
 # Spares are edited only once taken by a use line, and a taken spare flop or clock gate is clocked only
-# from a leaf net of the branch of the register it stands for.
+# from a leaf net of the branch of the register it stands for. A spare flop that builds a register new at
+# this revision names a released register of its branch by clock_as, and takes that register's own leaf net.
+dict for {name register} $clock_as {
+  if {[dict exists $stands_for $name]} {
+    refuse "$name has both a stands_for and a clock_as line"
+  }
+  if {![dict exists $builds $name]} {
+    refuse "$name is clocked as [$register getName] but no builds line names the register it builds"
+  }
+}
+dict for {name register} $builds {
+  if {![dict exists $clock_as $name]} {
+    refuse "$name builds $register but has no clock_as line"
+  }
+}
+set owners [dict merge $stands_for $clock_as]
+set wanted_leaf [dict create]
+dict for {name register} $clock_as {
+  set register_pin [clock_pin $register]
+  if {$register_pin eq "NULL" || [$register_pin getNet] eq "NULL"} {
+    refuse "$name is clocked as [$register getName], which has no clock"
+  }
+  dict set wanted_leaf $name [[$register_pin getNet] getName]
+}
 set wanted_branch [dict create]
-dict for {name register} $stands_for {
+dict for {name register} $owners {
   set register_pin [clock_pin $register]
   if {$register_pin ne "NULL" && [$register_pin getNet] ne "NULL"} {
     dict set wanted_branch $name [clock_branch [$register_pin getNet]]
@@ -352,15 +388,22 @@ foreach edit $edits {
   if {$command ne "connect" || ![dict exists $used $name] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
     continue
   }
-  if {![dict exists $stands_for $name]} {
-    refuse "line $number: the clock of $name needs a stands_for line"
+  if {![dict exists $owners $name]} {
+    refuse "line $number: the clock of $name needs a stands_for or clock_as line"
   }
   if {$net eq "NULL"} {
     refuse "line $number: $net_name is a new net, not a leaf net of the clock tree"
   }
-  set reason [clock_refusal $net [dict get $stands_for $name]]
+  set reason [clock_refusal $net [dict get $owners $name]]
   if {$reason ne ""} {
     refuse "line $number: $name may not be clocked from $net_name, $reason"
+  }
+  if {[dict exists $clock_as $name]} {
+    set register [dict get $clock_as $name]
+    set leaf [[clock_pin $register] getNet]
+    if {$leaf eq "NULL" || [$leaf getName] ne [$net getName]} {
+      refuse "line $number: $name is clocked as [$register getName], so it takes that register's leaf net, not $net_name"
+    }
   }
 }
 # A cell that drives a clock-tree net is edited only where a clock_edit line names it, since moving one pin
@@ -385,8 +428,8 @@ dict for {name number} $used {
   if {$clock eq "NULL"} {
     continue
   }
-  if {![dict exists $stands_for $name]} {
-    refuse "line $number: $name needs a stands_for line"
+  if {![dict exists $owners $name]} {
+    refuse "line $number: $name needs a stands_for or clock_as line"
   }
   set clocked 0
   foreach edit $edits {
@@ -433,7 +476,7 @@ foreach edit $edits {
 
 # CHECKS AFTER THE EDITS
 # The clock rule again, on the nets as the patch leaves them, against each register's branch as released.
-dict for {name register} $stands_for {
+dict for {name register} $owners {
   set clock [clock_pin [find_inst $name]]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     refuse "$name stands for [$register getName] and has no clock after the edits"
@@ -442,6 +485,9 @@ dict for {name register} $stands_for {
   set reason [clock_refusal [$clock getNet] $register $wanted]
   if {$reason ne ""} {
     refuse "after the edits $name is clocked from [[$clock getNet] getName], $reason"
+  }
+  if {[dict exists $clock_as $name] && [[$clock getNet] getName] ne [dict get $wanted_leaf $name]} {
+    refuse "after the edits $name is clocked from [[$clock getNet] getName], not from [dict get $wanted_leaf $name], the leaf net of [$register getName]"
   }
 }
 
@@ -531,17 +577,35 @@ set replaced [dict create]
 dict for {name register} $stands_for {
   dict set replaced [$register getName] $name
 }
+
+# A chain may grow by exactly the insertions that chain_insert lines list, each right after its flop.
+set after [dict create]
+dict for {spare flop} $inserted {
+  dict lappend after $flop $spare
+}
+set placed [dict create]
 set traced {}
 set slots {}
+set insertions {}
 foreach entry $released {
   lassign $entry header chain length port_in port_out flops
+  set expected {}
+  foreach old $flops {
+    lappend expected [expr {[dict exists $replaced $old] ? [dict get $replaced $old] : $old}]
+    if {[dict exists $after $old]} {
+      foreach spare [dict get $after $old] {
+        lappend expected $spare
+        dict set placed $spare $chain
+      }
+    }
+  }
   set port [$block findBTerm $port_out]
   if {$port eq "NULL"} {
     refuse "chain $chain: no port $port_out"
   }
   set order {}
   lassign [link_source [$port getNet]] kind source
-  while {$kind eq "flop" && [llength $order] <= $length} {
+  while {$kind eq "flop" && [llength $order] <= [llength $expected] + 1} {
     set order [linsert $order 0 [$source getName]]
     lassign [link_source [[$source findITerm SI] getNet]] kind source
   }
@@ -551,27 +615,60 @@ foreach entry $released {
   if {$kind ne "port" || $source ne $port_in} {
     refuse "chain $chain reaches [expr {$kind eq "port" ? $source : "no port"}] from $port_out, not $port_in"
   }
-  if {[llength $order] != $length} {
-    refuse "chain $chain is [llength $order] flops long, the start's list has $length"
-  }
-  foreach old $flops new $order {
-    if {$old eq $new} {
+  foreach want $expected new $order {
+    if {$want eq $new} {
       continue
     }
-    if {![dict exists $replaced $old] || [dict get $replaced $old] ne $new} {
-      refuse "chain $chain holds $new where the start's list has $old"
+    if {$new ne "" && [spare_group [find_inst $new]] ne "" && ![dict exists $inserted $new] && ![dict exists $owners $new]} {
+      refuse "chain $chain holds the spare $new where the start's list has $want, an insertion that no chain_insert line lists"
     }
-    lappend slots "$new for $old in chain $chain"
+    if {$new ne "" && [dict exists $owners $new] && ![dict exists $inserted $new] && ![dict exists $stands_for $new]} {
+      refuse "chain $chain holds $new where the start's list has $want, an insertion that no chain_insert line lists"
+    }
+    refuse "chain $chain holds [expr {$new eq "" ? "no flop" : $new}] where the start's list with the patch's insertions has [expr {$want eq "" ? "no flop" : $want}]"
   }
+  foreach old $flops {
+    if {[dict exists $replaced $old]} {
+      lappend slots "[dict get $replaced $old] for $old in chain $chain"
+    }
+  }
+
+  # Each inserted flop sits between two flops of its own leaf net, so that its links keep the hold that the
+  # chain order was built for.
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    set spare [lindex $order $position]
+    if {![dict exists $inserted $spare]} {
+      continue
+    }
+    set leaf [[clock_pin [find_inst $spare]] getNet]
+    set leaf [expr {$leaf eq "NULL" ? "none" : [$leaf getName]}]
+    foreach neighbour [list [lindex $order [expr {$position - 1}]] [lindex $order [expr {$position + 1}]]] {
+      if {$neighbour eq ""} {
+        continue
+      }
+      set other [[clock_pin [find_inst $neighbour]] getNet]
+      set other [expr {$other eq "NULL" ? "none" : [$other getName]}]
+      if {$other ne $leaf} {
+        refuse "chain $chain: $spare on leaf $leaf is inserted beside $neighbour on leaf $other, not between two flops of its own leaf"
+      }
+    }
+    lappend insertions "$spare after [lindex $order [expr {$position - 1}]] in chain $chain"
+  }
+  regsub { length [0-9]+ } $header " length [llength $order] " header
   lappend traced $header {*}[lmap flop $order {string cat "  " $flop}]
 }
-dict for {name register} $stands_for {
+dict for {spare flop} $inserted {
+  if {![dict exists $placed $spare]} {
+    refuse "no chain of the start's list holds $flop, after which $spare is to be inserted"
+  }
+}
+dict for {name register} $owners {
   if {[[find_inst $name] findITerm SI] ne "NULL" && [lsearch -exact $traced "  $name"] < 0} {
     refuse "$name stands for [$register getName] but takes no chain slot"
   }
 }
 puts "metal eco: [llength $released] chains traced from test_so to test_si, [llength $slots] slots taken by spares\
-  ([join $slots {, }])"
+  ([join $slots {, }]), [llength $insertions] flops inserted ([join $insertions {, }])"
 
 # REROUTE
 # Only the touched nets lose their wires. Every other net keeps its wires, and no cell or fill moves.

@@ -181,6 +181,44 @@ def main():
             else:
                 write_case(args.out, case, f"use {spare}\nconnect {spare} A {prefix}spare_g{group}_tie_net\n",
                            "is taken but still free")
+        elif case in ("chain_unlisted", "chain_leaf", "clock_as_leaf"):
+            if not spare_flops:
+                faults.append(f"{case}: the layout has no spare flop")
+                continue
+            spare = spare_flops[0]
+            successor = {}
+            for name in flops:
+                if (name, "QN") in pin_net:
+                    for cell, pin in nets[pin_net[(name, "QN")]]:
+                        if pin == "SI" and cell in cells and re.match(r"SDF", cells[cell]):
+                            successor[name] = cell
+            mgmt = [name for name in flops if "u_mgmt." in name and name in successor and (name, "D") in pin_net
+                    and (name, "SE") in pin_net]
+            same = [name for name in mgmt if pin_net[(successor[name], "CLK")] == pin_net[(name, "CLK")]]
+            other = [name for name in mgmt if pin_net[(successor[name], "CLK")] != pin_net[(name, "CLK")]]
+            register = (other if case == "chain_leaf" else same)[:1]
+            if not register:
+                faults.append(f"{case}: no management register with a chain successor on the leaf needed")
+                continue
+            register = register[0]
+            clock = pin_net[(register, "CLK")]
+            if case == "clock_as_leaf":
+                root = clock_root(clock)
+                clock = next((pin_net[(name, "CLK")] for name in mgmt if pin_net[(name, "CLK")] != clock
+                              and clock_root(pin_net[(name, "CLK")]) == root), None)
+                if clock is None:
+                    faults.append(f"{case}: no second leaf net on the branch of {register}")
+                    continue
+            insert = f"chain_insert {spare} {register}\n" if case != "chain_unlisted" else ""
+            patch = (f"use {spare}\nclock_as {spare} {register}\nbuilds {spare} eco_bad_register\n"
+                     f"connect {spare} CLK {clock}\nconnect {spare} D {pin_net[(register, 'D')]}\n"
+                     f"connect {spare} SE {pin_net[(register, 'SE')]}\n{insert}"
+                     f"connect {spare} SI {pin_net[(register, 'QN')]}\nconnect {spare} QN eco_bad_chain\n"
+                     f"connect {successor[register]} SI eco_bad_chain\n")
+            expect = {"chain_unlisted": "an insertion that no chain_insert line lists",
+                      "chain_leaf": "not between two flops of its own leaf",
+                      "clock_as_leaf": "so it takes that register's leaf net"}[case]
+            write_case(args.out, case, patch, expect)
         elif case == "chain_cut":
             linked = next((name for name in flops if (name, "SI") in pin_net
                            and re.match(r"SDF", cells.get(drivers.get(pin_net[(name, "SI")], ""), ""))), None)
