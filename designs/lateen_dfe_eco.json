@@ -64,12 +64,11 @@
       "+test=presets",
       "+test=conv_held",
       "+test=adjacent",
-      "+test=review",
+      "+test=review_request_error",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
-      "+test=capture",
-      "+test=request_error"
+      "+test=capture"
     ],
     "defines": {
       "METAL_REV": 1

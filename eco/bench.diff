@@ -202,11 +202,15 @@
    // MAIN
  
    initial begin
-@@ -1807,6 +1995,7 @@
+@@ -1807,6 +1995,11 @@
        "fades": test_fades();
        "capture": test_capture();
        "restart": test_restart();
 +      "request_error": test_request_error();
++      "review_request_error": begin
++        test_review();
++        test_request_error();
++      end
        default: abort({"unknown test ", test_name});
      endcase
      finish_run();
