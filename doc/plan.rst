@@ -1306,7 +1306,7 @@ Runs and checks
 
    * - Target
      - What it does
-   * - ``make eco``
+   * - ``make eco-layout``
      - builds the 1.4 layout, checks its digest and runs the stage with the
        block's patch into ``build/eco/request_error``
        (``build/lateen_dfe4/eco/request_error`` for ``lateen_dfe4``)

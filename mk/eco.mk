@@ -14,10 +14,14 @@ ECO_CONFIG      := signoff/$(BLOCK)_eco.toml
 
 # The checks, views and simulator runs of the ECO are those of the block, read from the ECO's folder at
 # revision 1.
+# The ECO's final files are marked old (-o), so that no rule of the base flow ever builds them again there.
+ECO_FINAL_FILES = $(addprefix $(ECO_BUILD_DIR)/,5_final.def 5_final.odb 5_final.v 5_final.gds 5_final.spef \
+  scan_chains_final.txt)
 ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_DESIGN_JSON) METAL_REV=1 FLOW_DIR=$(ECO_BUILD_DIR) \
-  CHECK_DIR=$(ECO_BUILD_DIR)/checks VIEWS_DIR=$(ECO_VIEWS_DIR) RELEASE_VIEWS_DIR=$(RELEASE_DIR)/eco/views
+  CHECK_DIR=$(ECO_BUILD_DIR)/checks VIEWS_DIR=$(ECO_VIEWS_DIR) RELEASE_VIEWS_DIR=$(RELEASE_DIR)/eco/views \
+  $(addprefix -o ,$(ECO_FINAL_FILES))
 
-.PHONY: eco-src eco-synth eco eco-views eco-checks eco-signoff eco-release-views
+.PHONY: eco-src eco-synth eco-layout eco-views eco-checks eco-signoff eco-release-views
 
 # PATCHED COPIES
 $(ECO_SRC)/inputs.sha256: FORCE
@@ -42,9 +46,9 @@ eco-synth: eco-src
 # must end in the test's own fail line. The simulator exits 0 after a bench fail line, so the log decides.
 # A copy in which the clear wins over a set passes the test, because a clear and a new error never meet
 # in one cycle at the ports.
-ECO_BAD_CASES := no_bad_address any_status
-ECO_BAD_DIR   := $(ECO_BUILD_DIR)/checks/bench_bad
-ECO_BAD_RTL    = $(filter-out %/lateen_mgmt.sv,$(RTL_FILES))
+ECO_BENCH_BAD_CASES := no_bad_address any_status
+ECO_BENCH_BAD_DIR   := $(ECO_BUILD_DIR)/checks/bench_bad
+ECO_BENCH_BAD_RTL    = $(filter-out %/lateen_mgmt.sv,$(RTL_FILES))
 ECO_BENCH_TOP  = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
 .PHONY: eco-bench-bad eco-bench-bad-run
@@ -52,16 +56,84 @@ ECO_BENCH_TOP  = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESI
 eco-bench-bad: eco-src
 	@$(MAKE) --no-print-directory eco-bench-bad-run DESIGN_JSON=$(ECO_DESIGN_JSON) METAL_REV=1
 
-$(ECO_BAD_DIR)/%/lateen_mgmt.sv: $(ECO_SRC)/applied tests/cases/eco_fix_broken/%.patch
+$(ECO_BENCH_BAD_DIR)/%/lateen_mgmt.sv: $(ECO_SRC)/applied tests/cases/eco_fix_broken/%.patch
 	@mkdir -p $(@D)
 	patch -s -o - $(ECO_SRC)/rtl/lateen_mgmt.sv tests/cases/eco_fix_broken/$*.patch > $@ || { rm -f $@; exit 1; }
 
-eco-bench-bad-run: $(foreach case,$(ECO_BAD_CASES),$(ECO_BAD_DIR)/$(case)/lateen_mgmt.sv)
-	@for case in $(ECO_BAD_CASES); do \
-	  log=$(ECO_BAD_DIR)/$$case/sim.log; \
-	  $(call sim_run,$(ECO_BENCH_TOP),$(ECO_BAD_RTL) $(ECO_BAD_DIR)/$$case/lateen_mgmt.sv $(MACRO_MODELS) $(BENCH_FILES),1,+test=$(ECO_NAME)) \
+eco-bench-bad-run: $(foreach case,$(ECO_BENCH_BAD_CASES),$(ECO_BENCH_BAD_DIR)/$(case)/lateen_mgmt.sv)
+	@for case in $(ECO_BENCH_BAD_CASES); do \
+	  log=$(ECO_BENCH_BAD_DIR)/$$case/sim.log; \
+	  $(call sim_run,$(ECO_BENCH_TOP),$(ECO_BENCH_BAD_RTL) $(ECO_BENCH_BAD_DIR)/$$case/lateen_mgmt.sv $(MACRO_MODELS) $(BENCH_FILES),1,+test=$(ECO_NAME)) \
 	    > $$log 2>&1; \
 	  grep '^BENCH FAIL at' $$log | head -3; grep -E '^BENCH (PASS|FAIL [0-9])' $$log; \
 	  ! grep -q '^BENCH PASS' $$log && grep -q '^BENCH FAIL at .*REQUEST_ERROR should be' $$log \
 	    && echo "$$case: refused as it must be" || exit 1; \
 	done
+
+# METAL-ONLY ECO
+# The stage runs on release 1.4's final DEF, rebuilt by the base flow and checked against the release digest
+# by make metal-eco. It redoes only when the start, the patch or the stage's scripts change.
+ECO_STAGE_INPUTS = $(FINAL_DEF) $(SCAN_CHAINS) $(ECO_METAL_PATCH) flow/metal_eco.tcl flow/metal_eco.mk flow/final.tcl \
+  $(FLOW_SCRIPTS) scripts/def_compare.py
+
+$(ECO_BUILD_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(ECO_STAGE_INPUTS),eco $(ECO_NAME) THREADS=$(THREADS))
+
+$(ECO_BUILD_DIR)/eco.done: $(ECO_BUILD_DIR)/inputs.sha256
+	$(call need_files,$(ECO_METAL_PATCH))
+	@$(MAKE) --no-print-directory metal-eco ECO_PATCH=$(ECO_METAL_PATCH) ECO_DIR=$(ECO_BUILD_DIR) METAL_REV=1
+	@touch $@
+
+eco-layout: final eco-synth
+	@$(MAKE) --no-print-directory $(ECO_BUILD_DIR)/eco.done
+
+# OWN EQUIVALENCE
+# The ECO's final netlist against the revision-1 synthesized one, both cut at their registers, with the spare
+# flops named by the patch's stands_for and builds lines. The bad input is the released layout, which lacks
+# the fix.
+ECO_CEC = $(PYTHON) scripts/eco_cec.py --top $(BLOCK_TOP) --platform $(PLATFORM_DIR) --new $(REV1_SYNTH_NETLIST)
+REV1_SYNTH_NETLIST := $(BUILD_DIR)/rev1/synth/$(BLOCK_TOP).v
+
+.PHONY: eco-cec eco-cec-bad
+eco-cec:
+	$(call need_files,$(REV1_SYNTH_NETLIST) $(ECO_BUILD_DIR)/5_final.v $(ECO_METAL_PATCH))
+	$(ECO_CEC) --layout $(ECO_BUILD_DIR)/5_final.v --patch $(ECO_METAL_PATCH) --out $(ECO_BUILD_DIR)/checks/cec
+
+eco-cec-bad:
+	$(call need_files,$(REV1_SYNTH_NETLIST) $(FINAL_NETLIST))
+	$(ECO_CEC) --layout $(FINAL_NETLIST) --out $(ECO_BUILD_DIR)/checks/cec_bad > $(ECO_BUILD_DIR)/checks/cec_bad.log 2>&1; \
+	  status=$$?; tail -3 $(ECO_BUILD_DIR)/checks/cec_bad.log; [ $$status -ne 0 ] && echo "refused as it must be"
+
+# VIEWS AND CHECKS OF THE ECO
+# The block's own targets, read from the ECO's folder at revision 1.
+ECO_OWN_CHECKS := metal-eco-check eco-cec clock-check scan-sim spare-check rev-check-final eco-link-hold
+
+eco-views:
+	$(call need_files,$(ECO_BUILD_DIR)/eco.done)
+	@$(ECO_MAKE) views
+
+eco-release-views:
+	@$(ECO_MAKE) release-views
+
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(ECO_MAKE) ECO_DIR=$(ECO_BUILD_DIR) SCAN_DIR=$(ECO_BUILD_DIR)/checks/scan $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	[ -z "$$failed" ]
+
+# SIGN-OFF OF THE ECO
+eco-signoff:
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+# HOLD ON THE INSERTED LINKS
+# At FF in shift: into each inserted spare flop's SI, and into the SI that its QN now drives.
+ECO_INSERTED   = $(shell awk '$$1 == "chain_insert" {print $$2}' $(ECO_METAL_PATCH))
+ECO_INSERTED_Q = $(shell awk '$$1 == "chain_insert" {spare[$$2] = 1} $$1 == "connect" && $$3 == "QN" && spare[$$2] {print $$4}' $(ECO_METAL_PATCH))
+
+.PHONY: eco-link-hold
+eco-link-hold:
+	@test -n '$(ECO_INSERTED)' || { echo "the patch inserts no flop"; exit 1; }
+	@$(MAKE) --no-print-directory hold-endpoint HOLD_MODE=shift HOLD_ENDPOINTS='$(addsuffix /SI,$(ECO_INSERTED))' \
+	  HOLD_ENDPOINT_NETS='$(ECO_INSERTED_Q)'

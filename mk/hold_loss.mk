@@ -51,6 +51,7 @@ endif
 # The worst hold path at FF into each pin of HOLD_ENDPOINTS, in one mode, in a session of that corner alone.
 HOLD_MODE      ?= shift
 HOLD_ENDPOINTS ?=
+HOLD_ENDPOINT_NETS ?=
 
 .PHONY: hold-endpoint
 hold-endpoint:
@@ -58,6 +59,6 @@ hold-endpoint:
 	@test -n '$(HOLD_ENDPOINTS)' || { echo "HOLD_ENDPOINTS is empty"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
 	FLOW_HOME=$(FLOW_HOME) $(NAMES_ENV) HOLD_MODE=$(HOLD_MODE) HOLD_NETLIST=$(FINAL_NETLIST) \
-	  HOLD_SPEF=$(FINAL_SPEF) HOLD_ENDPOINTS='$(HOLD_ENDPOINTS)' $(PNR) -no_init -exit -threads $(THREADS) \
+	  HOLD_SPEF=$(FINAL_SPEF) HOLD_ENDPOINTS='$(HOLD_ENDPOINTS)' HOLD_ENDPOINT_NETS='$(HOLD_ENDPOINT_NETS)' $(PNR) -no_init -exit -threads $(THREADS) \
 	  scripts/hold_endpoint.tcl > $(CHECK_DIR)/hold_endpoint.log 2>&1 || { tail -20 $(CHECK_DIR)/hold_endpoint.log; exit 1; }
 	@grep '^hold endpoint:' $(CHECK_DIR)/hold_endpoint.log

@@ -7,7 +7,19 @@ set session_spef $::env(HOLD_SPEF)
 source [file join [file dirname [info script]] mode_session.tcl]
 
 # WORST HOLD PATHS TO EACH ENDPOINT
-foreach end $::env(HOLD_ENDPOINTS) {
+# HOLD_ENDPOINT_NETS adds the scan inputs that each named net drives.
+set endpoints $::env(HOLD_ENDPOINTS)
+if {[info exists ::env(HOLD_ENDPOINT_NETS)]} {
+  foreach net_name $::env(HOLD_ENDPOINT_NETS) {
+    set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"]
+    set scan_loads [lsearch -all -inline -glob [get_full_name $loads] */SI]
+    if {[llength $scan_loads] == 0} {
+      error "hold endpoint: net $net_name drives no scan input"
+    }
+    lappend endpoints {*}$scan_loads
+  }
+}
+foreach end $endpoints {
   set paths [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1]
   if {[llength $paths] == 0} {
     error "hold endpoint: no path to $end"
