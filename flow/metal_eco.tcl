@@ -619,6 +619,9 @@ foreach entry $released {
     if {$want eq $new} {
       continue
     }
+    if {[dict exists $stands_for $want] && $new eq [[dict get $stands_for $want] getName]} {
+      refuse "$want stands for $new but takes no chain slot"
+    }
     if {$new ne "" && [spare_group [find_inst $new]] ne "" && ![dict exists $inserted $new] && ![dict exists $owners $new]} {
       refuse "chain $chain holds the spare $new where the start's list has $want, an insertion that no chain_insert line lists"
     }

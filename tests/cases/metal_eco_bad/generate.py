@@ -135,7 +135,7 @@ def main():
             elif case == "clock_branch":
                 net, expect = pin_net[(dsp, "CLK")], "comes from"
             else:
-                net, expect = pin_net[(mgmt, "CLK")], "needs a stands_for line"
+                net, expect = pin_net[(mgmt, "CLK")], "needs a stands_for or clock_as line"
             stands = "" if case == "clock_unowned" else f"stands_for {spare} {mgmt}\n"
             write_case(args.out, case, f"use {spare}\n{stands}connect {spare} CLK {net}\n", expect)
         elif case in ("clock_tied", "chain_slot", "clock_buffer", "clock_moved"):
