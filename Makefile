@@ -287,6 +287,7 @@ ci: tools-check
 ci-block-%:
 	@failed=""; total=0; \
 	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-bench BLOCK=$* || failed="$$failed $*:ci-bench"; \
+	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-eco-bench BLOCK=$* || failed="$$failed $*:ci-eco-bench"; \
 	total=$$((total + 1)); \
 	if $(MAKE) --no-print-directory -j1 placed-def BLOCK=$*; then \
 	  for step in $(CI_PLACED_STEPS); do \
@@ -297,6 +298,13 @@ ci-block-%:
 	fi; \
 	echo "$$total$$failed" > $(CI_DIR)/$*.tally; \
 	echo "$*: $$total steps,$${failed:- none} failed"
+
+# The functional ECO's bench at revision 1, on copies with the diffs in eco/ applied, so that a landing
+# that breaks a diff fails.
+.PHONY: ci-eco-bench
+ci-eco-bench:
+	@$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out $(CI_DIR)/eco_bench_$(BLOCK)
 
 .PHONY: placed-def
 placed-def: $(PLACED_DEF)
