@@ -130,7 +130,8 @@ eco-signoff:
 # HOLD ON THE INSERTED LINKS
 # At FF in shift: into each inserted spare flop's SI, and into the SI that its QN now drives.
 ECO_INSERTED   = $(shell awk '$$1 == "chain_insert" {print $$2}' $(ECO_METAL_PATCH))
-ECO_INSERTED_Q = $(shell awk '$$1 == "chain_insert" {spare[$$2] = 1} $$1 == "connect" && $$3 == "QN" && spare[$$2] {print $$4}' $(ECO_METAL_PATCH))
+ECO_INSERTED_Q = $(shell awk 'NR == FNR {if ($$1 == "chain_insert") spare[$$2] = 1; next} \
+  $$1 == "connect" && $$3 == "QN" && spare[$$2] {print $$4}' $(ECO_METAL_PATCH) $(ECO_METAL_PATCH))
 
 .PHONY: eco-link-hold
 eco-link-hold:

@@ -12,7 +12,12 @@ set endpoints $::env(HOLD_ENDPOINTS)
 if {[info exists ::env(HOLD_ENDPOINT_NETS)]} {
   foreach net_name $::env(HOLD_ENDPOINT_NETS) {
     set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"]
-    set scan_loads [lsearch -all -inline -glob [get_full_name $loads] */SI]
+    set scan_loads {}
+    foreach pin $loads {
+      if {[string match */SI [get_full_name $pin]]} {
+        lappend scan_loads [get_full_name $pin]
+      }
+    }
     if {[llength $scan_loads] == 0} {
       error "hold endpoint: net $net_name drives no scan input"
     }
