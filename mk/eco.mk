@@ -89,8 +89,9 @@ eco-layout: final eco-synth
 
 # OWN EQUIVALENCE
 # The ECO's final netlist against the revision-1 synthesized one, both cut at their registers, with the spare
-# flops named by the patch's stands_for and builds lines. The bad input is the released layout, which lacks
-# the fix.
+# flops named by the patch's stands_for and builds lines. The bad inputs are the ECO's netlist with two
+# inputs of a used spare AOI21 swapped, which must be proved different, and the released layout, which lacks
+# the fix's registers.
 ECO_CEC = $(PYTHON) scripts/eco_cec.py --top $(BLOCK_TOP) --platform $(PLATFORM_DIR) --new $(REV1_SYNTH_NETLIST)
 REV1_SYNTH_NETLIST := $(BUILD_DIR)/rev1/synth/$(BLOCK_TOP).v
 
@@ -100,9 +101,17 @@ eco-cec:
 	$(ECO_CEC) --layout $(ECO_BUILD_DIR)/5_final.v --patch $(ECO_METAL_PATCH) --out $(ECO_BUILD_DIR)/checks/cec
 
 eco-cec-bad:
-	$(call need_files,$(REV1_SYNTH_NETLIST) $(FINAL_NETLIST))
+	$(call need_files,$(REV1_SYNTH_NETLIST) $(FINAL_NETLIST) $(ECO_BUILD_DIR)/5_final.v)
+	@mkdir -p $(ECO_BUILD_DIR)/checks/cec_swapped
+	$(PYTHON) tests/cases/eco_cec_swapped/generate.py --netlist $(ECO_BUILD_DIR)/5_final.v \
+	  --out $(ECO_BUILD_DIR)/checks/cec_swapped/5_final.v
+	$(ECO_CEC) --layout $(ECO_BUILD_DIR)/checks/cec_swapped/5_final.v --patch $(ECO_METAL_PATCH) \
+	  --out $(ECO_BUILD_DIR)/checks/cec_swapped > $(ECO_BUILD_DIR)/checks/cec_swapped.log 2>&1; \
+	  status=$$?; tail -2 $(ECO_BUILD_DIR)/checks/cec_swapped.log; \
+	  [ $$status -eq 1 ] && grep -q 'NOT EQUIVALENT' $(ECO_BUILD_DIR)/checks/cec_swapped.log && echo "refused as it must be"
 	$(ECO_CEC) --layout $(FINAL_NETLIST) --out $(ECO_BUILD_DIR)/checks/cec_bad > $(ECO_BUILD_DIR)/checks/cec_bad.log 2>&1; \
-	  status=$$?; tail -3 $(ECO_BUILD_DIR)/checks/cec_bad.log; [ $$status -ne 0 ] && echo "refused as it must be"
+	  status=$$?; tail -2 $(ECO_BUILD_DIR)/checks/cec_bad.log; \
+	  [ $$status -eq 2 ] && grep -q 'have no counterpart' $(ECO_BUILD_DIR)/checks/cec_bad.log && echo "refused as it must be"
 
 # VIEWS AND CHECKS OF THE ECO
 # The block's own targets, read from the ECO's folder at revision 1.
@@ -138,3 +147,10 @@ eco-link-hold:
 	@test -n '$(ECO_INSERTED)' || { echo "the patch inserts no flop"; exit 1; }
 	@$(MAKE) --no-print-directory hold-endpoint HOLD_MODE=shift HOLD_ENDPOINTS='$(addsuffix /SI,$(ECO_INSERTED))' \
 	  HOLD_ENDPOINT_NETS='$(ECO_INSERTED_Q)'
+
+# SUMMARY
+.PHONY: eco-summary
+eco-summary:
+	$(call need_files,$(ECO_BUILD_DIR)/5_final.def $(ECO_BUILD_DIR)/changed_nets.txt)
+	$(PYTHON) scripts/eco_summary.py --patch $(ECO_METAL_PATCH) --def $(ECO_BUILD_DIR)/5_final.def \
+	  --changed $(ECO_BUILD_DIR)/changed_nets.txt

@@ -210,7 +210,8 @@ def main():
     log = result.stdout + result.stderr
     with open(os.path.join(args.out, "cec.log"), "w") as handle:
         handle.write(log)
-    verdict = [line for line in log.splitlines() if "quivalen" in line or "UNDECIDED" in line.upper()]
+    verdict = [line[:300] for line in log.splitlines()
+               if re.search(r"equivalent|undecided|verification failed|^output ", line, re.I)]
     print("\n".join(verdict) if verdict else log[-2000:])
     if any("Networks are equivalent" in line for line in verdict):
         print("ECO CEC PASS")
