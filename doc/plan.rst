@@ -1272,8 +1272,23 @@ holds the scan flops, the hold buffers and the clock tree. New flops and
 gates are taken from the spare groups nearest the logic they join. The
 revision moves from 0 to 1 by one edit of a tie pair.
 
+``scripts/eco_compare.py`` lists the registers whose next state differs
+and cuts each new cone at the nets that the layout already has, found by
+random simulation of both netlists. A net found that way is only a
+candidate, because a deep address decode is rarely hit by random patterns,
+so each net that the patch reads is then proved equal to its revision-1
+counterpart with ``scripts/eco_cec.py --pair``. That script cuts both
+netlists at their registers and has ABC prove the next state of every
+register and every output equal, output by output. The whole ECO netlist
+is proved against the revision-1 netlist in the same way (``make
+eco-cec``); the released netlist against its own synthesized one is equal
+in about 20 s. The spare mix has no AND or OR gate, so the fix is built
+from NAND, NOR, XNOR, AOI21, OAI22 and inverters. Where a group has too
+few NAND2 cells, an OAI22 with each pair of inputs on one net stands in for
+one.
+
 The new registers replace no register of release 1.4, so ``stands_for``
-does not fit them. Two patch lines are added to the stage for them:
+does not fit them. Three patch lines are added to the stage for them:
 
 .. list-table::
    :header-rows: 1
@@ -1285,6 +1300,10 @@ does not fit them. Two patch lines are added to the stage for them:
        revision and is clocked like REGISTER, a released register on the
        same ungated branch. SPARE's clock pin must join the leaf net of
        REGISTER itself. The line stands in place of ``stands_for``.
+   * - ``builds SPARE NAME``
+     - names the revision-1 register that SPARE builds, as the synthesized
+       netlist names it. Every ``clock_as`` spare needs one, and the
+       project's own equivalence check matches SPARE to NAME by it.
    * - ``chain_insert SPARE FLOP``
      - stitches SPARE into the scan chain of FLOP right after FLOP. SPARE's
        SI joins the scan output of FLOP, and the link that FLOP drove moves

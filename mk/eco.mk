@@ -149,8 +149,14 @@ eco-link-hold:
 	  HOLD_ENDPOINT_NETS='$(ECO_INSERTED_Q)'
 
 # SUMMARY
+# The patch's edits, the spares taken and the rerouted nets, also kept among the release reports.
+ECO_SUMMARY := $(RELEASE_DIR)/eco/reports/summary.txt
+
 .PHONY: eco-summary
 eco-summary:
 	$(call need_files,$(ECO_BUILD_DIR)/5_final.def $(ECO_BUILD_DIR)/changed_nets.txt)
-	$(PYTHON) scripts/eco_summary.py --patch $(ECO_METAL_PATCH) --def $(ECO_BUILD_DIR)/5_final.def \
-	  --changed $(ECO_BUILD_DIR)/changed_nets.txt
+	@mkdir -p $(dir $(ECO_SUMMARY))
+	{ echo "# Written by make eco-summary from the ECO layout, final DEF $$(sha256sum < $(ECO_BUILD_DIR)/5_final.def | cut -c 1-12)."; \
+	  $(PYTHON) scripts/eco_summary.py --patch $(ECO_METAL_PATCH) --def $(ECO_BUILD_DIR)/5_final.def \
+	  --changed $(ECO_BUILD_DIR)/changed_nets.txt; } > $(ECO_SUMMARY).new && mv $(ECO_SUMMARY).new $(ECO_SUMMARY)
+	@cat $(ECO_SUMMARY)
