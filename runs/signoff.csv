@@ -26,11 +26,11 @@ lateen_dfe-eco,exceptions,32
 lateen_dfe-eco,hold_slack_ns,0.011051
 lateen_dfe-eco,max_delays_ns,6.93872
 lateen_dfe-eco,period_ns,0.90422
-lateen_dfe-eco,power_mw,77.9568
+lateen_dfe-eco,power_mw,77.9576
 lateen_dfe-eco,setup_slack_ns,0.028391
-lateen_dfe-eco,synth_cells,65049
-lateen_dfe-eco,timed_endpoints,88303
-lateen_dfe-eco,wire_length_um,341710
+lateen_dfe-eco,synth_cells,63234
+lateen_dfe-eco,timed_endpoints,88309
+lateen_dfe-eco,wire_length_um,341923
 lateen_dfe4,bench_coef_load_held_ns,914
 lateen_dfe4,bench_coef_load_ns,862
 lateen_dfe4,bench_samples_per_conv_cycle,1
