@@ -611,3 +611,110 @@ first stages (about 204 um from the test pins), and the stage keeps its
 own copy of the free-or-used rules. The reader found the free-or-used
 definition, the checks that skip spares, the spare placement, the metal
 revision and the DEF comparison sound.
+
+Functional fix in metal
+-----------------------
+
+Release 1.4.1 adds ``STATUS[3]`` ``REQUEST_ERROR`` in a metal revision of
+both blocks. Its plan was reviewed in the same way, by one reader who had
+the requirements, the whole plan and the released project. The set events
+(only the management unit's own checks give ``BAD_REQUEST`` and
+``BAD_ADDRESS``, and the dsp side answers 0, 2 or 3), set against a clear,
+the reset, the absence of any crossing, the locked test data, the spare
+count, the gate levels in the 4 ns ``mgmt_clk`` period, capture mode and
+the frozen kinds were worked through and found sound. Row R1 is the change
+of function, and rows F1 to F5 hold the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - R1
+     - The register map gains a bit in a metal revision. A controller can
+       learn that a request was malformed only by reading every response,
+       and a part at revision 0 must stay readable by the same software.
+     - change
+     - ``STATUS[3]`` is RW1C and set by a response header with
+       ``BAD_REQUEST`` or ``BAD_ADDRESS``. ``ID[15:8]`` reads 1. Software
+       reads the revision before it relies on the bit, which reads 0 at
+       revision 0 (interface notes, integration notes).
+     - The bench test ``request_error`` at revision 1 on both blocks, and
+       its bad copies (``make eco-bench-bad``). The ECO sign-off's bench,
+       gate-level simulation, ``equiv`` and ``rtl`` at revision 1. Closed:
+       the test passes on the patched RTL of both blocks and fails on a
+       copy without ``BAD_ADDRESS`` and on one set by any status. A set
+       and a clear cannot meet in one cycle at the ports, so the bench
+       checks a clear followed by an error instead.
+   * - F1
+     - The fix put into the released RTL behind ``METAL_REV``, with the
+       model and bench changed in place, rebuilds the 1.4 layout only if
+       synthesis gives the same netlist bytes and net names from a changed
+       file. Otherwise the ECO stage refuses its start on the digest.
+     - high
+     - Release 1.4's RTL, model, bench and flow scripts stay. The RTL,
+       model and bench changes are diffs in ``eco/`` that make applies to
+       copies, and the revision-1 netlist is synthesized from the patched
+       copy.
+     - Clean-checkout ``make signoff``: the rebuilt 1.4 final DEFs match
+       the release digests before the edits, and the ECO configurations'
+       ``equiv`` and ``rtl`` run at revision 1. Closed: in runs 038 and 039
+       the stage found ``5ead9536149f`` and ``3e10daf89d0d`` and every ECO
+       view came out with its committed digest.
+   * - F2
+     - The stage needs a released register for every spare flop and
+       holds every chain to its start length. ``STATUS[3]`` and its event
+       register exist only at revision 1, so the stage stops, a spare in
+       the ``mgmt`` chain is one flop too long, and a new clock gate's
+       output is a new net that the clock rule refuses.
+     - high
+     - ``clock_as`` names a released register of the same ungated branch,
+       whose own leaf net must clock the spare, and ``builds`` names the
+       revision-1 register. A chain grows by exactly the ``chain_insert``
+       lines. No new clock gate: the enable and the reset are in the D
+       logic of the RTL diff.
+     - The stage on both blocks. ``make metal-eco-bad`` refuses an unlisted
+       insertion (``chain_unlisted``), an insertion beside another leaf
+       (``chain_leaf``) and a spare on another leaf of the right branch
+       (``clock_as_leaf``), with the older cases. Closed: both blocks built
+       their two registers this way, and ``metal-eco-bad`` refused all 20
+       cases on both.
+   * - F3
+     - One set of committed views would serve the start's digest check,
+       the main configuration's ``rebuilt`` and the ECO's hand-off, and
+       fails one of them whichever way it is written.
+     - medium
+     - 1.4's views and digests stay as the start's. The ECO's views and
+       digest file are committed apart and named in the ECO
+       configuration's ``[[rebuilt]]`` entries.
+     - The ECO configurations' ``rebuilt`` with ``--release``, and the main
+       configurations' ``rebuilt`` at 1.4.1.
+   * - F4
+     - A chain slot chosen by place can link the spare to a flop behind a
+       clock gate or on another leaf, and miss hold at FF in shift by up to
+       about 22 ps, with two spare buffers a group to repair it.
+     - medium
+     - The stage takes an insertion only between two flops of the leaf net
+       that clocks the spare. This is stricter than the plan, which also
+       lets the next flop's leaf be no later than the spare's at FF: the
+       stage has no timer to read that.
+     - Hold at FF in shift on each inserted link (``make eco-link-hold``)
+       and the gate-level shift simulation on the ECO netlists. Closed:
+       the eight links read +28.5 to +50.6 ps, and the shift simulation
+       passed through all 8 chains of both ECO netlists (runs 038 and
+       039).
+   * - F5
+     - Sign-off checks a fifth of the 10 um windows in each draw, so a
+       marker on a rerouted net escapes three independent draws about half
+       the time.
+     - medium
+     - The windows that hold a rerouted net are listed against the windows
+       each draw checked, and draws with other seeds go on until each is
+       checked once, or the rest are listed. The command reports its
+       windows only through its window GDS files, which
+       ``scripts/drc_windows.py`` places on the grid from their vias.
+     - ``make drc-windows`` over the release draw and the seeded draws.

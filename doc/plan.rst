@@ -1367,7 +1367,14 @@ each draw, 58 of 288 on ``lateen_dfe`` and 68 of 338 on ``lateen_dfe4``,
 so a draw can miss a rerouted net. ``make drc-windows`` lists the windows
 that hold a rerouted net against those that each draw checked, and draws
 with other seeds are run until each of them has been checked once. Any
-window still unchecked is listed.
+window still unchecked is listed. The command names its windows only
+through the clipped GDS of each, which holds the whole die's boundary, so
+``scripts/drc_windows.py`` places each window on the grid from its vias,
+which reach at most 0.6 um past the window, and refuses a draw that it
+cannot place. The grid divides the die evenly, 24 x 12 windows of
+9.70 x 9.88 um on ``lateen_dfe`` and 26 x 13 on ``lateen_dfe4``. A draw
+whose windows add nothing is stopped once its window files are written,
+about two minutes in, and only finished draws count.
 
 RTL freeze
 ----------

@@ -280,6 +280,69 @@ decided something stands beside this table.
      - 0
      - 0
      - 13,853
+   * - 030
+     - ``8faf883``
+     - ``lateen_dfe`` release 1.4 layout, whole sign-off on main, recorded
+     - +28.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 11,548
+   * - 031
+     - ``8faf883``
+     - ``lateen_dfe4`` release 1.4 layout, whole sign-off on main, recorded
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 14,139
+   * - 032
+     - ``5a7b5d8``
+     - ``lateen_dfe`` release 1.4, clean rebuild, GDS, whole sign-off with the release bars
+     - +28.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 11,548
+   * - 033
+     - ``5a7b5d8``
+     - ``lateen_dfe4`` release 1.4, clean rebuild, GDS, whole sign-off with the release bars
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 14,139
+   * - 034
+     - ``476d42d``
+     - ``lateen_dfe`` trial metal-only ECO, whole sign-off of its configuration
+     - +28.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 11,548
+   * - 035
+     - ``476d42d``
+     - ``lateen_dfe4`` trial metal-only ECO, whole sign-off of its configuration
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 14,139
+   * - 036
+     - ``3b57d31``
+     - ``lateen_dfe`` 1.4.1 ECO at revision 1, whole sign-off on main, recorded
+     - +28.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 11,548
 
 Records:
 
@@ -357,3 +420,6 @@ Records:
   ``lateen_dfe``'s 1.4 layout (revision 0 to 1, a register and a gate
   rebuilt from spares) and its whole sign-off.
 - ``035-trial-eco-lateen_dfe4.rst``: the same on ``lateen_dfe4``.
+- ``036-1.4.1-lateen_dfe-eco-record.rst``: the 1.4.1 ECO of
+  ``lateen_dfe`` at revision 1, signed off on main and recorded, with the
+  ECO's own endpoints.
