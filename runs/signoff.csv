@@ -58,8 +58,8 @@ lateen_dfe4-eco,exceptions,32
 lateen_dfe4-eco,hold_slack_ns,0.009376
 lateen_dfe4-eco,max_delays_ns,6.93872
 lateen_dfe4-eco,period_ns,0.90422
-lateen_dfe4-eco,power_mw,91.3353
+lateen_dfe4-eco,power_mw,91.3364
 lateen_dfe4-eco,setup_slack_ns,0.016772
-lateen_dfe4-eco,synth_cells,78759
-lateen_dfe4-eco,timed_endpoints,106129
-lateen_dfe4-eco,wire_length_um,434350
+lateen_dfe4-eco,synth_cells,78792
+lateen_dfe4-eco,timed_endpoints,106135
+lateen_dfe4-eco,wire_length_um,434556
