@@ -343,6 +343,15 @@ decided something stands beside this table.
      - 0
      - 0
      - 11,548
+   * - 037
+     - ``3b57d31``
+     - ``lateen_dfe4`` 1.4.1 ECO at revision 1, whole sign-off on main, recorded
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 14,139
 
 Records:
 
@@ -423,3 +432,4 @@ Records:
 - ``036-1.4.1-lateen_dfe-eco-record.rst``: the 1.4.1 ECO of
   ``lateen_dfe`` at revision 1, signed off on main and recorded, with the
   ECO's own endpoints.
+- ``037-1.4.1-lateen_dfe4-eco-record.rst``: the same for ``lateen_dfe4``.
