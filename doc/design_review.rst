@@ -692,7 +692,10 @@ of function, and rows F1 to F5 hold the findings.
        digest file are committed apart and named in the ECO
        configuration's ``[[rebuilt]]`` entries.
      - The ECO configurations' ``rebuilt`` with ``--release``, and the main
-       configurations' ``rebuilt`` at 1.4.1.
+       configurations' ``rebuilt`` at 1.4.1. Closed: ``rebuilt`` passed
+       10 of 10 in both ECO configurations (runs 036 to 039) and in both
+       main configurations in the clean checkout at 1.4.1 (run 038 within
+       its whole sign-off, run 039 with ``--only lock,rebuilt``).
    * - F4
      - A chain slot chosen by place can link the spare to a flop behind a
        clock gate or on another leaf, and miss hold at FF in shift by up to
@@ -718,3 +721,8 @@ of function, and rows F1 to F5 hold the findings.
        windows only through its window GDS files, which
        ``scripts/drc_windows.py`` places on the grid from their vias.
      - ``make drc-windows`` over the release draw and the seeded draws.
+       Closed for ``lateen_dfe``: its 9 windows were all checked, in the
+       default draw and seeds 11, 12, 14 and 19. Open for ``lateen_dfe4``:
+       10 of its 11 windows were checked, in the default draw and seeds 41,
+       42, 44 and 50, and ``c18r09`` (the revision bit's net) was drawn by
+       seed 57, which had not finished.

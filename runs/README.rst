@@ -353,6 +353,25 @@ decided something stands beside this table.
      - 0
      - 14,139
 
+   * - 038
+     - ``04f5b6e``
+     - ``lateen_dfe`` release 1.4.1, clean rebuild of both layouts, ECO and block configurations with the release bars
+     - +28.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 11,548
+   * - 039
+     - ``04f5b6e``
+     - ``lateen_dfe4`` release 1.4.1, clean rebuild of both layouts, ECO configuration with the release bars
+     - +16.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 14,139
+
 Records:
 
 - ``001-carrier-count.rst``: cell counts at three carrier counts, and the
@@ -433,3 +452,9 @@ Records:
   ``lateen_dfe`` at revision 1, signed off on main and recorded, with the
   ECO's own endpoints.
 - ``037-1.4.1-lateen_dfe4-eco-record.rst``: the same for ``lateen_dfe4``.
+- ``038-release-1.4.1-lateen_dfe.rst``: release 1.4.1 of ``lateen_dfe``,
+  rebuilt from a clean checkout (release 1.4's layout, then the ECO on
+  it), both configurations signed off with the release bars, and the DRC
+  windows of the rerouted nets.
+- ``039-release-1.4.1-lateen_dfe4.rst``: the same for ``lateen_dfe4``,
+  whose own configuration ran only its lock and view comparison.

@@ -28,97 +28,96 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.4, commit `5a7b5d8`. It holds two blocks,
-`lateen_dfe` at three carriers and `lateen_dfe4` at four, both made ready
-for a fix in metal alone. `ID[15:8]` is now the metal revision, one tie
-pair for each bit beside the management unit (the one RTL change, read as
-0), spare cells stand in 46 and 51 groups over the standard-cell area, and
-`make metal-eco` makes a metal-only ECO on a released layout from a patch
-of pin moves (specification, Spare cells and Metal-only ECO). The `dsp`
-chains start and end beside the test pins, and the hold margins stand
-above every loss seen so far. The outlines, the constraints and every
-target are those of release 1.3. Runs 032 and 033 rebuilt `5a7b5d8` from a
-clean checkout to final DEFs `5ead9536149f` and `3e10daf89d0d`, confirmed
-every digest, and each gave **SIGNOFF PASS** with the release bars, with
-the final netlist proved equal to the RTL and the project's own checks
-passing.
+The current release is 1.4.1, commit `04f5b6e`. It is a fix in
+metal alone on the base layers of release 1.4, in both blocks: `STATUS[3]`
+is now `REQUEST_ERROR`, set when a response header goes out with
+`BAD_REQUEST` or `BAD_ADDRESS`, and `ID[15:8]` reads 1 (interface notes,
+Registers). Every cell of release 1.4 keeps its master and place; only
+wires and vias differ. Release 1.4's RTL, model, bench and flow scripts
+are unchanged, so make rebuilds its layouts byte for byte, and the change
+stands in `eco/`: diffs of the RTL, model and bench that make applies to
+copies, and the metal patch of each block, built from 17 and 16 spare
+cells (specification, Functional fix in metal). Runs 038 and 039 rebuilt
+the release from a clean checkout: the 1.4 final DEFs `5ead9536149f` and
+`3e10daf89d0d` before the edits, and the ECO layouts `9d1bd2ad458b` and
+`837f92b9044f` after them, each with every committed digest. Both ECO configurations gave
+**SIGNOFF PASS** with the release bars (31 passed each), with `frozen`,
+`equiv` and `rtl` at revision 1, and so did `lateen_dfe`'s own
+configuration on release 1.4's layout. The project's own checks passed on
+all four layouts, the ECO netlists proved equal to the revision-1 netlists
+(`make eco-cec`).
 
-To build release 1.4, check out `5a7b5d8` and run `make signoff` for
-`lateen_dfe`, or `make signoff BLOCK=lateen_dfe4` for the four-carrier
-block. The netlist, GDS and SPEF then stand in `build/views` (or
-`build/lateen_dfe4/views`), and `sha256sum -c
-release/views/lateen_dfe.sha256` (or
-`release/lateen_dfe4/views/lateen_dfe4.sha256`), run from the project's
-root, shows that they are the released ones. Since `5a7b5d8`, main has
-made the metal-only ECO path stricter (the spare flop of a rebuilt
-register takes its chain slot, the stage checks the start against the
-release digest, classifies every taken spare and checks the clock rule
-again after the edits, and `make metal-eco` runs the spare, revision and
-chain checks on its result), and added the release records and reports
-(`release/reports`, `release/lateen_dfe4/reports`), the trial ECO on both
-layouts, pictures and documents. The released layouts are
-unchanged by it. The previous releases are 1.3 (`0e909b5`, the
-four-carrier block), 1.2 (`4e4f1e3`, scan order and hold margins), 1.1
-(`af8f297`, clock gating) and 1.0.1 (`77d019d`). What changed from 1.3,
-with both blocks' figures side by side and the trial ECO, stands in
-`doc/release-1.4.rst`.
+To build release 1.4.1, check out `04f5b6e` and run `make signoff`
+for `lateen_dfe`, or `make signoff BLOCK=lateen_dfe4`. It builds release
+1.4's layout, checks it against the 1.4 digest, applies the block's metal
+patch, and signs off both configurations, the ECO's
+(`signoff/lateen_dfe_eco.toml`) and the block's own on the 1.4 layout.
+The 1.4.1 hand-off then stands in `build/eco/request_error/views` (or
+`build/lateen_dfe4/eco/request_error/views`), and `sha256sum -c
+release/eco/views/lateen_dfe.sha256` (or
+`release/lateen_dfe4/eco/views/lateen_dfe4.sha256`) shows that it is the
+released one. Release 1.4 (`5a7b5d8`) stays buildable at its own commit.
+Since `04f5b6e`, main has added the records of runs 036 to 039, the
+DRC window lists of both ECO layouts and the release notes; the released
+layouts are unchanged by it. The previous releases are 1.4 (`5a7b5d8`, spares and the metal
+revision), 1.3 (`0e909b5`, the four-carrier block), 1.2 (`4e4f1e3`, scan
+order and hold margins), 1.1 (`af8f297`, clock gating) and 1.0.1
+(`77d019d`). What changed from 1.4 stands in `doc/release-1.4.1.rst`.
 
-The figures below are `lateen_dfe`'s, from run 032, the release rebuild of
-`5a7b5d8` from a clean checkout. Runs 030 and 031 signed off the same
-layouts on main and recorded their figures.
+The figures below are `lateen_dfe`'s at release 1.4.1, from run 038, the
+release rebuild of `04f5b6e` from a clean checkout. Runs 036 and 037
+signed off the same ECO layouts on main and recorded their figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 032 (`5a7b5d8`), bench |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,081: placement 1, tree 1,067, route 13; 363 only for a margin (release 1.3: 784) | 032 (`5a7b5d8`), own check, `make hold-trace` |
-| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, no more than release 1.1's 21.49, and at most 2% over release 1.3's 21.27 | 21.26 mW (clock 4.41, sequential 9.09, combinational 7.77) | 032 (`5a7b5d8`) |
-| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,548.5 um2 (71,390 cells, 1,058 of them spares) | 032 (`5a7b5d8`) |
-| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.41%), every cell within 16.1 um of a group's centre (22.8 um along the axes) | 032 (`5a7b5d8`), own check, `make spare-check` |
-| Metal revision | `ID[15:8]`, 0, from 8 live tie pairs | 0, every pair present and reaching the read register, pairs at most 0.59 um apart | 032 (`5a7b5d8`), own checks |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +28.4 ps (func, capture), +753.5 ps (shift) | 032 (`5a7b5d8`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.1 ps (FF, every mode); scan inputs +14.8 ps | 032 (`5a7b5d8`) |
-| Clock-gating slack at the gate enables | ≥ 0 | +121.0 ps setup at SS, +82.6 ps hold at FF | `make gating-slack` on run 032's layout, built on main at `5a7b5d8` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 374.3 / 381.7 ps (release 1.3: 367.4 / 358.5) | 032 (`5a7b5d8`), own check |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 60.9 / 11.6 ps | 032 (`5a7b5d8`), own check |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 038 (`04f5b6e`), bench at revision 1 |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,081: placement 1, tree 1,067, route 13; 363 only for a margin (release 1.3: 784); the ECO adds none | 032 (`5a7b5d8`), own check, `make hold-trace` |
+| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, no more than release 1.1's 21.49, and at most 2% over release 1.3's 21.27 | 21.27 mW (clock 4.41, sequential 9.09, combinational 7.77; release 1.4: 21.26) | 038 (`04f5b6e`) |
+| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,548.5 um2 (71,390 cells, 1,058 of them spares, 17 in use since 1.4.1) | 038 (`04f5b6e`) |
+| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.41%), every cell within 16.1 um of a group's centre (22.8 um along the axes); 1,041 free after the ECO | 032 (`5a7b5d8`) and 038 (`04f5b6e`), own check, `make spare-check` |
+| Metal revision | `ID[15:8]`, from 8 live tie pairs | 1, bit 0 moved to its tie-high cell by one metal edit, every pair present and reaching the read register | 038 (`04f5b6e`), own checks |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +28.4 ps (func, capture), +753.5 ps (shift) | 038 (`04f5b6e`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.1 ps (FF, every mode); scan inputs +14.8 ps; the ECO's own endpoints +31.4 ps | 038 (`04f5b6e`) |
+| Clock-gating slack at the gate enables | ≥ 0 | +121.0 ps setup at SS, +82.6 ps hold at FF | `make gating-slack` on the ECO layout of run 038, built on main |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 374.3 / 381.7 ps (release 1.3: 367.4 / 358.5) | 038 (`04f5b6e`), own check |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 60.9 / 11.6 ps | 038 (`04f5b6e`), own check |
 | SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 32.5 to 43.0 ps | `make clock-split` on run 032's layout, built on main at `5a7b5d8` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 032 (`5a7b5d8`) |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 038 (`04f5b6e`) |
 | SLVT share | ≤ 28% of cells | 0.9% (629 of 71,390) | 032 (`5a7b5d8`), own check |
 | Starting utilization | 54% | 53.5% | 032 (`5a7b5d8`) |
-| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2), as in release 1.3 | 032 (`5a7b5d8`) |
-| Static IR drop per rail | ≤ 3% | 0.93% (6.50 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 032 (`5a7b5d8`) |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 032 (`5a7b5d8`) |
-| DRC, LVS, router violations | clean | 0 in three draws of 58 of 288 windows, pass, 0 | 032 (`5a7b5d8`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent | 032 (`5a7b5d8`), `make equiv-final` |
+| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2), as in release 1.3 | 038 (`04f5b6e`) |
+| Static IR drop per rail | ≤ 3% | 0.93% (6.50 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 038 (`04f5b6e`) |
+| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 038 (`04f5b6e`) |
+| DRC, LVS, router violations | clean | 0 in every draw, which together checked all 9 windows of 10 um that hold a rerouted net (`release/eco/reports/drc_windows.txt`), pass, 0 | 038 (`04f5b6e`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent at revision 1 (sign-off's `equiv` and `rtl`; `make eco-cec` against the revision-1 netlist), and release 1.4's netlist against its RTL | 038 (`04f5b6e`), `make eco-cec`, `make equiv-final` |
 | Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 032 (`5a7b5d8`) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 032 (`5a7b5d8`) |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 038 (`04f5b6e`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 038 (`04f5b6e`) |
 | Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 032 (`5a7b5d8`), own check |
-| Scan shift | all 8 chains, on the final and the placed netlist | pass | 032 (`5a7b5d8`), own check |
+| Scan shift | all 8 chains, on the final and the placed netlist | pass, on the ECO netlist too (chain 7: 1,102 flops) | 038 (`04f5b6e`), own check |
 | Four-state reset | no unknown control output | pass (RTL and netlist) | 032 (`5a7b5d8`), own check |
-| Size | about 72,000 cells, at most 71,849 in release 1.1 | 63,191 cells synthesized at 3 carriers | 032 (`5a7b5d8`) |
+| Size | about 72,000 cells, at most 71,849 in release 1.1 | 63,234 cells synthesized at 3 carriers and revision 1 | 038 (`04f5b6e`) |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
 (`release/reports/timing.txt`), and run 017 says where the difference
 comes from.
 
-The sign-off command reports five checks as not applicable:
+The sign-off command reports these checks as not applicable:
 
-- `frozen`: the layout is rebuilt from the netlist every time, so no part
-  of it is frozen against a start database.
+- `frozen`, in the block's own configuration: that layout is rebuilt from
+  the netlist every time. The ECO configurations judge it against release
+  1.4's final DEF and pass it (base layers, ports, pins, pin order and
+  outline unchanged).
 - `antenna`: the ASAP7 kit has no antenna rules.
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configuration lists no planted fault of its own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (runs 030 and 031). Runs 032 and 033 compared them, 18 of 18
-  within tolerance for each block.
-
-The ECO configurations (`signoff/lateen_dfe_eco.toml`,
-`signoff/lateen_dfe4_eco.toml`) judge `frozen` against the released final
-DEF, and list no committed view, so `rebuilt` has nothing to judge there.
+  them (runs 036 and 037 for the ECO configurations). The release runs 038
+  and 039 compared them, within tolerance for each configuration.
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in runs 030 to 035.
+as in CI. It passed in runs 030 to 039.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist (`make controller-timed`), and
@@ -148,6 +147,22 @@ The pictures of this layout stand in `doc/lateen_dfe4`: the layout, both
 clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
+
+At release 1.4.1 both blocks carry the same metal fix. Every figure of
+the table below it stays as in release 1.4, except these:
+
+| Figure | `lateen_dfe` 1.4.1 (run 038) | `lateen_dfe4` 1.4.1 (run 039) |
+|---|---|---|
+| `ID` | `0x4C440103` | `0x4C440104` |
+| Synthesized cells / registers, revision 1 | 63,234 / 14,421 | 78,792 / 17,314 |
+| Spares taken (groups), pin moves | 17 (42, 43), 62 | 16 (47, 38), 61 |
+| Frozen: cells added, removed, resized, moved; nets rerouted | 0, 1, 0, 0; 39 | 0, 1, 0, 0; 38 |
+| Worst setup at SS / hold at FF of the ECO's own endpoints | +1,274.3 / +31.4 ps | +1,268.9 / +27.4 ps |
+| `mgmt_clk` sinks (release 1.4) | 1,104 (1,102) | 1,194 (1,192) |
+| Chain 7 length (release 1.4) | 1,102 (1,100) | 1,192 (1,190) |
+| Cell power on the workload at TT | 21.27 mW | 26.51 mW |
+| Wire length | 341,923 um | 434,556 um |
+| DRC windows holding a rerouted net, checked | 9 of 9, in 5 draws | 10 of 11, in 5 draws (see Open) |
 
 | Figure | `lateen_dfe` 1.4 (run 032, `5a7b5d8`) | `lateen_dfe4` 1.4 (run 033, `5a7b5d8`) | `lateen_dfe4` 1.3 (run 029, `0e909b5`) |
 |---|---|---|---|
@@ -189,25 +204,39 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
 
 ## Open
 
-- The trial ECO was judged by sign-off's own equivalence checks (runs 034
-  and 035), but the project's own equivalence of the trial netlist with the
-  RTL at revision 1 (`make equiv-final` on the ECO folder) ended undecided
-  (exit 2) after 16 minutes on `lateen_dfe`: the checker found no relation
-  between the rebuilt register's spare flop and the RTL register, and asked
-  for the resets to be named. A second try in the checker's settled mode,
-  where registers may be copied or moved, also ended undecided after about
-  18 minutes, with no partner found for the spare flop
-  (`spare_g42_flop0`). The trial's equivalence therefore rests on the
-  sign-off command's `equiv` and `rtl` checks.
-- In the trial the replaced register stays in place as a retired flop, its
-  output reaching only the replaced gate, whose output is open. The chain
-  view leaves out such a retired flop. The metal ECO stage holds its own
-  Tcl copy of the free-or-used rules of `scripts/spares.py`, which agree on
-  the trial and the bad cases but are not tested against each other. The
-  ECO's databases are read from DEF, so they no longer carry dont_touch on
-  the spares, tie nets and revision cells, which matters only if a timing
-  repair ever runs on them.
-- The ECO sign-off configurations take the released layout from
+- The whole sign-off of `lateen_dfe4`'s own configuration did not finish
+  at 1.4.1: both starts were stopped to free memory for the ECO runs, after
+  the kernel had ended sign-offs that ran four at once. Only its lock and
+  view comparison ran (run 039, `rebuilt` 10 of 10). Its layout and digests
+  are release 1.4's, signed off with the release bars in run 033.
+- The metal ECO stage routes every touched net again in full, so a patch
+  that adds one load to a large net moves that whole net's wires: in
+  release 1.4.1 the two `mgmt_clk` leaf nets of each block, the
+  management reset buffers (38 to 41 loads) and two scan enable nets.
+  That widens the DRC windows to check (9 on `lateen_dfe`, 11 on
+  `lateen_dfe4`) and changes the clock arrival of the leaves' other sinks
+  slightly. Routing only the new branch was not tried.
+- The spare groups hold two NAND2 cells each, and the fix's event decode
+  needs four, so two OAI22 cells with each pair of inputs on one net stand
+  in for the others. The read word of `lateen_dfe4` takes three cells of
+  group 38, 18 to 24 um from the logic, because group 47 had no NOR2
+  left.
+- The stage takes a chain insertion only between two flops of the spare's
+  own leaf net, which is stricter than the plan (it also allows a next
+  flop whose leaf is no later at FF), because the stage has no timer.
+- The project's own equivalence of the ECO netlists is a combinational
+  proof with the registers matched by name (`make eco-cec`); the
+  sequential checker (`make equiv-final` at revision 1) was not run on
+  them. Sign-off's `equiv` and `rtl` judge them too.
+- A clear of `STATUS[3]` and a new error cannot meet in one cycle at the
+  ports, so the bench checks a clear followed by an error. The model has
+  no management reset, so its diff leaves the reset out.
+- The metal ECO stage holds its own Tcl copy of the free-or-used rules of
+  `scripts/spares.py`, which agree on both ECOs and the bad cases but are
+  not tested against each other. The ECO's databases are read from DEF,
+  so they no longer carry dont_touch on the spares, tie nets and revision
+  cells, which matters only if a timing repair ever runs on them.
+- The ECO sign-off configurations take release 1.4's layout from
   `build/flow/5_final.def` (or `build/lateen_dfe4/flow`); `make metal-eco`
   checks its digest against the release, and the sign-off's frozen check
   does not.
@@ -237,9 +266,15 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
   cell area, a little under the planned 1.5%, with 46 and 51 groups
   against the planned 40 and 48.
 - The DRC deck of the sign-off command runs on a sample of the die's
-  windows. Three draws passed on each released layout, 58 of 288 windows on
-  `lateen_dfe` (run 032) and 68 of 338 on `lateen_dfe4` (run 033). How far
-  the draws overlap was not worked out.
+  windows. Three draws passed on each layout of release 1.4, 58 of 288
+  windows on `lateen_dfe` (run 032) and 68 of 338 on `lateen_dfe4` (run
+  033); how far those draws overlap was not worked out. For the 1.4.1 ECO
+  only the windows that hold a rerouted net were followed, draw by draw
+  (`make drc-windows`). On `lateen_dfe`
+  all 9 such windows were checked. On `lateen_dfe4` 10 of 11 were; window
+  `c18r09`, which holds only the metal revision bit's net, was drawn by
+  seed 57, whose run had not finished when this was written, so it stands
+  unchecked.
 - `make hold-loss` classes an end by the router's worst path to it at
   FF, so an end whose worst path starts at a port there only when that
   path is also the router's worst counts as a port. The worst hold from a
@@ -286,7 +321,9 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
   (HB3). Folding them was left out of the clock gating change.
 - The Liberty views carry the block's derates only in part, have no arc
   from `mgmt_rst_n` to `mgmt_in_tready`, and time the functional mode only.
-  The integration notes say how a top should use them.## Documents
+  The integration notes say how a top should use them.
+
+## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan and clocking, and
   the four-carrier block.
@@ -310,6 +347,11 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
 - `doc/release-1.4.rst`: spare cells, the metal revision and the
   metal-only ECO of release 1.4, with both blocks beside release 1.3 and
   the trial ECO.
+- `doc/release-1.4.1.rst`: `STATUS[3]` `REQUEST_ERROR` built in metal
+  alone on both blocks, with both ECO layouts beside release 1.4.
+- `eco/`: the functional ECO of release 1.4.1, as diffs of the RTL, model
+  and bench that make applies to copies, and the metal patch of each
+  block.
 - `release/`: the text hand-off views of the released `lateen_dfe`
   layout, the SHA-256 of its netlist, GDS, SPEF and final DEF, and short
   reports on its timing, clocks, power, IR drop, DRC and LVS;
@@ -330,14 +372,14 @@ It runs the gated decimator unit test (`make gating-test`) and, for each
 block, the sign-off command's lock, design, bench, coverage and mutant
 checks, the layout flow through placement, equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
-design, the floorplan check, and the metal revision's tie pairs in the
+design, the floorplan check, the metal revision's tie pairs in the
 synthesized and placed netlists (`make rev-check`, `make
-rev-check-placed`). The two blocks run side by side. `.ci/run` passed in
-a fresh clone with an empty HOME at `3609106`, after the release commit
-(15 of 15 steps in 15 minutes 25 seconds), and at `a6e2c06` (15 of 15 in
-15 minutes 10 seconds). After that the clock check and the clock-gating
-slack took their free spares from one shared procedure (`c70f037`, logs
-byte for byte as before on `lateen_dfe`), and CI was not run again.
+rev-check-placed`), and the functional ECO's bench at revision 1 on copies
+with the diffs of `eco/` applied (`make ci-eco-bench`), so that a landing
+that breaks a diff fails. The two blocks run side by side. `.ci/run` passed in a fresh clone with
+an empty HOME at `289acc6`, after the release commit: 17 of 17 steps in
+25 minutes, on cores shared with two sign-off runs (15 minutes alone in
+release 1.4).
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
@@ -348,18 +390,24 @@ sites, fence, pins), clock (trunk, tree, SRAM clock pins) and ECO (hold
 margins) files (specification, Flow files).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
-views, and runs the sign-off command, the equivalence of the final netlist
-with the RTL (`make equiv-final`) and the project's own checks (`make
-own-checks`): the gated decimator unit test, gate-level simulation of the
-clock controllers, without and
-with the routed delays, a four-state reset check, a scan shift through
-every chain on the final netlist with the final chain order and on the
-placed netlist with the placement order, clock insertion and skew at every
-corner, the hold buffer count, the Vt share and floorplan targets, the
-flattened mode SDCs against their sources, and the tie pairs of the metal
-revision (`make rev-check-final`). `make release-views` and `make
-release-reports` renew `release/`, and `make pictures` the pictures in
-`doc/`.
+views, builds the functional ECO on that layout once its final DEF matches
+release 1.4's digest (`make eco-layout`, `make eco-views`), and runs the
+sign-off command on both configurations, the ECO's first, with the project's
+own checks of each. On the ECO layout (`make eco-checks`): the spare and
+revision checks, the chain view, the equivalence with the revision-1
+netlist (`make eco-cec`), the clock check, a scan shift through every
+chain and the hold of the inserted links. On the block's layout: the
+equivalence of the final netlist with the RTL (`make equiv-final`) and
+`make own-checks`, which holds the gated decimator unit test, gate-level
+simulation of the clock controllers, without and with the routed delays,
+a four-state reset check, a scan shift through every chain on the final
+netlist with the final chain order and on the placed netlist with the
+placement order, clock insertion and skew at every corner, the hold buffer
+count, the Vt share and floorplan targets, the flattened mode SDCs against
+their sources, and the tie pairs of the metal revision (`make
+rev-check-final`). `make release-views` and `make release-reports` renew
+`release/`, `make eco-release-views` the ECO's views, and `make pictures`
+the pictures in `doc/`.
 
 `make rev-check` shows that each bit of the metal revision in `ID[15:8]`
 comes from its own tie pair and reaches the register that captures the read
