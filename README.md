@@ -414,8 +414,9 @@ comes from its own tie pair and reaches the register that captures the read
 word in the synthesized netlist, and prints the revision it carries.
 `METAL_REV=N` builds and checks the block at revision N in `build/revN`
 (`build/lateen_dfe4/revN`), and the bench then expects N. The design
-descriptions `designs/lateen_dfe_rev1.json` and
-`designs/lateen_dfe4_rev1.json` give both blocks at revision 1.
+descriptions `designs/lateen_dfe_eco.json` and
+`designs/lateen_dfe4_eco.json` give both blocks at revision 1, from the
+copies of the sources with the diffs of `eco/` applied (`make eco-src`).
 
 `make spare-check` holds every spare cell of the final layout free or
 used, with each group's count and mix as in the block's ECO file, and
