@@ -263,7 +263,7 @@ window of a draw from the vias in its clipped GDS.
 
 A seed whose windows added none was stopped once its window files stood,
 about two minutes in, and is not counted (seeds 13, 15, 16, 17 and 18 on
-``lateen_dfe``, 43, 45 and 46 on ``lateen_dfe4``). The lists stand in
+``lateen_dfe``; 43, 45 to 49 and 51 to 56 on ``lateen_dfe4``). The lists stand in
 ``release/eco/reports/drc_windows.txt`` and
 ``release/lateen_dfe4/eco/reports/drc_windows.txt``.
 

@@ -74,6 +74,6 @@ layout built on main (``signoff run signoff/lateen_dfe4_eco.toml --only
 drc --seed N -j 2``, 1,712 to 2,083 s) checked seven more, each with no
 violation. Window ``c18r09``, which holds only the net of the revision
 bit, was drawn by seed 57, whose run had not finished when this was
-written, so it stands unchecked. Seeds 43, 45, 46, 47, 48, 49, 51 to 56
+written, so it stands unchecked. Seeds 43, 45 to 49 and 51 to 56
 added no window and were stopped about two minutes in; they are not
 counted.
