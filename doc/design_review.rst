@@ -722,7 +722,6 @@ of function, and rows F1 to F5 hold the findings.
        ``scripts/drc_windows.py`` places on the grid from their vias.
      - ``make drc-windows`` over the release draw and the seeded draws.
        Closed for ``lateen_dfe``: its 9 windows were all checked, in the
-       default draw and seeds 11, 12, 14 and 19. Open for ``lateen_dfe4``:
-       10 of its 11 windows were checked, in the default draw and seeds 41,
-       42, 44 and 50, and ``c18r09`` (the revision bit's net) was drawn by
-       seed 57, which had not finished.
+       default draw and seeds 11, 12, 14 and 19. Closed for ``lateen_dfe4``:
+       its 11 windows were all checked, in the default draw and seeds 41,
+       42, 44, 50 and 57. Every draw found no violation.

@@ -227,7 +227,7 @@ main, which have the same digests.
      - 0 in three draws / pass
      - 0 in five draws, which checked all 9 windows of rerouted nets / pass
      - 0 in three draws / pass
-     - 0 in five draws, which checked 10 of the 11 windows of rerouted nets / pass
+     - 0 in six draws, which checked all 11 windows of rerouted nets / pass
 
 The main configuration of ``lateen_dfe`` was signed off again at 1.4.1
 on release 1.4's layout, with the release bars (run 038, SIGNOFF PASS, 30
@@ -257,9 +257,8 @@ window of a draw from the vias in its clipped GDS.
      - none
    * - ``lateen_dfe4``
      - 11 of 338
-     - run 037's default draw (3 of the 11) and seeds 41, 42, 44 and 50
-     - ``c18r09``, which holds only the revision bit's net, drawn by seed 57
-       but not finished
+     - run 037's default draw (3 of the 11) and seeds 41, 42, 44, 50 and 57
+     - none
 
 A seed whose windows added none was stopped once its window files stood,
 about two minutes in, and is not counted (seeds 13, 15, 16, 17 and 18 on

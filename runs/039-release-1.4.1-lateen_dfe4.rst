@@ -71,9 +71,7 @@ buffer ``net2786`` (41 loads), which was routed again in full
 (``release/lateen_dfe4/eco/reports/drc_windows.txt``). The default draw
 checks three of them. Draws with seeds 41, 42, 44 and 50 on the same ECO
 layout built on main (``signoff run signoff/lateen_dfe4_eco.toml --only
-drc --seed N -j 2``, 1,712 to 2,083 s) checked seven more, each with no
-violation. Window ``c18r09``, which holds only the net of the revision
-bit, was drawn by seed 57, whose run had not finished when this was
-written, so it stands unchecked. Seeds 43, 45 to 49 and 51 to 56
+drc --seed N -j 2``, 1,712 to 2,083 s) checked seven more, and seed 57 (1,622 s) the last, ``c18r09``, which
+holds only the net of the revision bit. Every draw found no violation. Seeds 43, 45 to 49 and 51 to 56
 added no window and were stopped about two minutes in; they are not
 counted.

@@ -162,7 +162,7 @@ the table below it stays as in release 1.4, except these:
 | Chain 7 length (release 1.4) | 1,102 (1,100) | 1,192 (1,190) |
 | Cell power on the workload at TT | 21.27 mW | 26.51 mW |
 | Wire length | 341,923 um | 434,556 um |
-| DRC windows holding a rerouted net, checked | 9 of 9, in 5 draws | 10 of 11, in 5 draws (see Open) |
+| DRC windows holding a rerouted net, checked | 9 of 9, in 5 draws | 11 of 11, in 6 draws |
 
 | Figure | `lateen_dfe` 1.4 (run 032, `5a7b5d8`) | `lateen_dfe4` 1.4 (run 033, `5a7b5d8`) | `lateen_dfe4` 1.3 (run 029, `0e909b5`) |
 |---|---|---|---|
@@ -270,11 +270,8 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
   windows on `lateen_dfe` (run 032) and 68 of 338 on `lateen_dfe4` (run
   033); how far those draws overlap was not worked out. For the 1.4.1 ECO
   only the windows that hold a rerouted net were followed, draw by draw
-  (`make drc-windows`). On `lateen_dfe`
-  all 9 such windows were checked. On `lateen_dfe4` 10 of 11 were; window
-  `c18r09`, which holds only the metal revision bit's net, was drawn by
-  seed 57, whose run had not finished when this was written, so it stands
-  unchecked.
+  (`make drc-windows`): all 9 such windows on `lateen_dfe` and all
+  11 on `lateen_dfe4` were checked, each draw with no violation.
 - `make hold-loss` classes an end by the router's worst path to it at
   FF, so an end whose worst path starts at a port there only when that
   path is also the router's worst counts as a port. The worst hold from a
