@@ -2,30 +2,20 @@
 import argparse
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import Counter
+
+import spares
 
 SPARE = re.compile(r"^(?:.*\.)?spare_g(\d+)_([a-z]+)\d+$")
 
 
-def plain(name):
-    return name.replace("\\", "")
-
-
 def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    places = {}
-    for match in re.finditer(r"- (\S+) (\S+) \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
-        places[plain(match.group(1))] = (int(match.group(3)) / units, int(match.group(4)) / units, match.group(2))
-    nets = text[text.index("\nNETS"):text.index("END NETS")]
-    members = {}
-    for statement in nets.split(";"):
-        statement = statement.strip()
-        if statement.startswith("-"):
-            name = plain(statement.split()[1])
-            members[name] = [plain(cell) for cell, pin in re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])]
+    """Places and masters of the cells, and the cells on each signal net, from the spare check's DEF reader."""
+    design = spares.read_def(path)
+    places = {name: (cell["x"], cell["y"], cell["master"]) for name, cell in design.cells.items()
+              if cell["x"] is not None}
+    members = {net: [cell for cell, pin in pins if cell != "PIN"] for net, pins in design.nets.items()
+               if net not in design.rails}
     return places, members
 
 
@@ -45,7 +35,7 @@ def main():
                 continue
             edits[words[0]] += 1
             if words[0] == "use":
-                used.append(plain(words[1]))
+                used.append(spares.plain(words[1]))
     places, members = read_def(args.def_file)
 
     print(f"edits: {sum(edits[k] for k in ('connect', 'disconnect'))} pin moves "
