@@ -310,9 +310,15 @@ def signoff_report(args):
         if key not in report:
             raise ReportError(f"{args.report}: no {key}")
 
+    # An ECO's configuration also names its frozen start. The signed layout is the DEF with the GDS beside it,
+    # and it must be the one given.
     defs = [path for path in report["inputs"] if path.endswith(".def")]
+    if len(defs) > 1:
+        folders = {os.path.dirname(path) for path in report["inputs"] if path.endswith(".gds")}
+        defs = [path for path in defs if os.path.dirname(path) in folders
+                and os.path.normpath(path) == os.path.relpath(args.layout)]
     if len(defs) != 1:
-        raise ReportError(f"the sign-off report names {len(defs)} DEF files")
+        raise ReportError(f"the sign-off report names {len(defs)} DEF files that could be {args.layout}")
     signed_layout = report["inputs"][defs[0]][:12]
     current_layout = file_hash(args.layout)[:12]
     if signed_layout != current_layout and not args.any_layout:
