@@ -85,7 +85,8 @@ was needed.
        after ``req_data[18]``
 
 The distances come from ``make eco-summary`` (``release/eco/reports`` and
-``release/lateen_dfe4/eco/reports``). Cells wired only to other spares are
+``release/lateen_dfe4/eco/reports``, beside the sign-off excerpts of runs
+038 and 039). Cells wired only to other spares are
 left out of the range. The read-word cells of ``lateen_dfe4`` come from
 group 38, 18 to 24 um away, because group 47 had no NOR2 left.
 

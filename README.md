@@ -62,7 +62,11 @@ DRC window lists of both ECO layouts and the release notes; the released
 layouts are unchanged by it. The previous releases are 1.4 (`5a7b5d8`, spares and the metal
 revision), 1.3 (`0e909b5`, the four-carrier block), 1.2 (`4e4f1e3`, scan
 order and hold margins), 1.1 (`af8f297`, clock gating) and 1.0.1
-(`77d019d`). What changed from 1.4 stands in `doc/release-1.4.1.rst`.
+(`77d019d`). What changed from 1.4 stands in `doc/release-1.4.1.rst`. The ECO layouts are drawn in
+`doc/eco/layout.png` and `doc/lateen_dfe4/eco/layout.png` (the fix's
+wires are too short to see at that scale), and their sign-off excerpts,
+edit summaries and DRC window lists stand in `release/eco/reports` and
+`release/lateen_dfe4/eco/reports`.
 
 The figures below are `lateen_dfe`'s at release 1.4.1, from run 038, the
 release rebuild of `04f5b6e` from a clean checkout. Runs 036 and 037
