@@ -235,6 +235,10 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
 - A clear of `STATUS[3]` and a new error cannot meet in one cycle at the
   ports, so the bench checks a clear followed by an error. The model has
   no management reset, so its diff leaves the reset out.
+- `scripts/eco_compare.py` and `scripts/eco_cec.py` read Verilog netlists
+  with a reader of their own, beside the readers of the spare, revision and
+  chain checks; they need buses, assigns and constants that the others
+  skip, and were not merged with them.
 - The metal ECO stage holds its own Tcl copy of the free-or-used rules of
   `scripts/spares.py`, which agree on both ECOs and the bad cases but are
   not tested against each other. The ECO's databases are read from DEF,
