@@ -1,11 +1,11 @@
 // Band-selective filter core: converter in and out, carrier paths, filter engine, scanner and management.
 `ifndef LATEEN_METAL_REV
-`define LATEEN_METAL_REV 0
+`define LATEEN_METAL_REV 2
 `endif
 
 module lateen_dfe #(
   parameter int NUM_CARRIERS = 3,
-  parameter int METAL_REV = `LATEEN_METAL_REV  // ID[15:8], moved by metal edits after release
+  parameter int METAL_REV = `LATEEN_METAL_REV  // ID[15:8], the die revision over base-layer and metal changes
 ) (
   input  logic        dsp_clk,
   input  logic        conv_clk,
