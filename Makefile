@@ -17,6 +17,11 @@ BLOCK_PREFIX   := $(shell sed -n 's/^set instance_prefix  *"\{0,1\}\([A-Za-z0-9_
 BLOCK_ENV       = BLOCK_SETUP=$(abspath $(BLOCK_SETUP)) BLOCK_TOP=$(BLOCK_TOP) BLOCK_PREFIX=$(BLOCK_PREFIX)
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
+# SPEED GRADE
+# Every session that reads the constraints without a grade file of its own (synthesis, layout, own checks)
+# takes the block's build grade from DSP_GRADE: constraints/grade_$(DSP_GRADE).sdc.
+export DSP_GRADE
+
 # SOURCES
 # The RTL list is the one in the design description, each pattern expanded in sorted order.
 RTL_FILES := $(shell $(PYTHON) -c 'import glob, json; \
@@ -126,7 +131,7 @@ all: synth equiv
 REV_STAMP = $(if $(METAL_REV), METAL_REV=$(METAL_REV))
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) $(SYNTH_VERSION))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl tools/synth_cells.tcl $(SDC_FILES),$(BLOCK_TOP) NUM_CARRIERS=$(NUM_CARRIERS)$(REV_STAMP) DSP_GRADE=$(DSP_GRADE) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synth_run,$(SYNTH_DIR))

@@ -61,12 +61,15 @@
       "+test=presets",
       "+test=conv_held",
       "+test=adjacent",
-      "+test=review",
+      "+test=review_request_error",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
       "+test=capture"
-    ]
+    ],
+    "defines": {
+      "METAL_REV": 2
+    }
   },
   "spec": "doc/plan.rst",
   "model": "model/lateen_model.py",
@@ -78,6 +81,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/grade_1106.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -21,7 +21,7 @@ set_input_delay 0.0 -clock dsp_clk [get_ports dsp_rst_n]
 set_input_delay 0.0 -clock conv_clk [get_ports conv_rst_n]
 set_input_delay 0.0 -clock mgmt_clk [get_ports mgmt_rst_n]
 # Each reset asserts asynchronously and is released through its own synchronizer, so only its delay is bounded.
-set_max_delay -ignore_clock_latency -from [get_ports dsp_rst_n] 904.22
+set_max_delay -ignore_clock_latency -from [get_ports dsp_rst_n] $dsp_clk_period
 # Removal is met by the synchronizer, which releases on its own clock.
 set_false_path -hold -from [get_ports dsp_rst_n]
 # The same bound, one conv_clk period, for the converter domain reset.
@@ -38,25 +38,25 @@ set_false_path -hold -from [get_ports mgmt_rst_n]
 # start at the pin, and the bound below takes its place.
 set_input_delay 0.0 -clock dsp_clk [get_ports test_trigger]
 # The trigger is synchronized in each controller, so it is bounded like a crossing into the fastest clock.
-set_max_delay -ignore_clock_latency -from [get_ports test_trigger] 904.22
+set_max_delay -ignore_clock_latency -from [get_ports test_trigger] $dsp_clk_period
 # The trigger synchronizers need no hold check.
 set_false_path -hold -from [get_ports test_trigger]
 
 # CLOCK CROSSINGS
 # The rx FIFO pointers and the handshake toggles are synchronized, so the bound is the faster period.
-set_max_delay -ignore_clock_latency -from [get_clocks conv_clk] -to [get_clocks dsp_clk] 904.22
+set_max_delay -ignore_clock_latency -from [get_clocks conv_clk] -to [get_clocks dsp_clk] $dsp_clk_period
 # Asynchronous crossing, so no hold check from conv_clk to dsp_clk.
 set_false_path -hold -from [get_clocks conv_clk] -to [get_clocks dsp_clk]
 # The tx FIFO pointers and status bits into the converter domain, bounded by the dsp_clk period.
-set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks conv_clk] 904.22
+set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks conv_clk] $dsp_clk_period
 # Asynchronous crossing, so no hold check from dsp_clk to conv_clk.
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks conv_clk]
 # Management requests and held data into the dsp domain, bounded by the dsp_clk period.
-set_max_delay -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk] 904.22
+set_max_delay -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk] $dsp_clk_period
 # Asynchronous crossing, so no hold check from mgmt_clk to dsp_clk.
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks dsp_clk]
 # Acknowledges and read data back to the management unit, bounded by the dsp_clk period.
-set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk] 904.22
+set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk] $dsp_clk_period
 # Asynchronous crossing, so no hold check from dsp_clk to mgmt_clk.
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks mgmt_clk]
 # Converter domain status to the management unit, bounded by the conv_clk period.

@@ -62,14 +62,15 @@
       "+test=presets",
       "+test=conv_held",
       "+test=adjacent",
-      "+test=review",
+      "+test=review_request_error",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
       "+test=capture"
     ],
     "defines": {
-      "CARRIERS": 4
+      "CARRIERS": 4,
+      "METAL_REV": 2
     }
   },
   "spec": "doc/plan.rst",
@@ -82,6 +83,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/grade_1106.sdc",
       "constraints/func.sdc"
     ]
   },

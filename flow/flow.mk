@@ -56,11 +56,17 @@ define stage_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
+FLOORPLAN_INPUTS := $(FLOW_DIR)/grade.txt $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
 CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/spares.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 ROUTE_INPUTS     := $(FLOW_DIR)/3_cts.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 FINAL_INPUTS     := $(FLOW_DIR)/4_route.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/final.tcl flow/gds_merge.py $(wildcard $(FLOW_HOOKS)/final_*.tcl)
+
+# The build grade is an input of every stage through the floorplan, as a file that changes only with it.
+$(FLOW_DIR)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "DSP_GRADE=$(DSP_GRADE)" > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(FLOW_DIR)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_hash,$(FLOORPLAN_INPUTS))

@@ -1,3 +1,4 @@
+# The 1,105.92 MHz grade of the block, on the one layout that is closed at 1,228.80 MHz.
 include = "signoff/lateen_dfe.limits.toml"
 design = "design.json"
 
@@ -8,15 +9,15 @@ gds = "build/flow/5_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_1106.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/grade_1106.sdc", "constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/grade_1106.sdc", "constraints/capture.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -36,8 +37,8 @@ committed = "release/views/lateen_dfe_*.lib"
 built = "build/views/lateen_dfe_*.lib"
 
 [[rebuilt]]
-committed = "release/views/lateen_dfe_*.sdc"
-built = "build/views/lateen_dfe_*.sdc"
+committed = "release/views/lateen_dfe_1106_*.sdc"
+built = "build/views/lateen_dfe_1106_*.sdc"
 
 [[rebuilt]]
 committed = "release/views/lateen_dfe_scan_chains.txt"

@@ -8,15 +8,15 @@ gds = "build/lateen_dfe4/flow/5_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/grade_1106.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/grade_1106.sdc", "constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/grade_1106.sdc", "constraints/capture.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"

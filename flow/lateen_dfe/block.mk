@@ -2,3 +2,6 @@ DESIGN_JSON := design.json
 BUILD_DIR   := build
 DOC_DIR     := doc
 RELEASE_DIR := release
+# The layout is closed at the 1,228.80 MHz grade and signed off at both; the SDC views are written per grade.
+DSP_GRADE   ?= 1229
+VIEW_GRADES := 1106 1229
