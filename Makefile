@@ -719,6 +719,7 @@ clean-synth:
 include mk/controller_timed.mk
 include mk/hold_trace.mk
 include mk/hold_loss.mk
+include mk/path_classes.mk
 include mk/eco.mk
 include mk/drc_windows.mk
 include flow/reports.mk
