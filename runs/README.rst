@@ -458,3 +458,6 @@ Records:
   windows of the rerouted nets.
 - ``039-release-1.4.1-lateen_dfe4.rst``: the same for ``lateen_dfe4``,
   whose own configuration ran only its lock and view comparison.
+- ``tree-allowance-1.4.rst``: the setup slack that release 1.4's tree
+  stage took from each placed endpoint at SS, by path class at both
+  grades, and the allowance for a placed layout at 1,228.80 MHz.

@@ -447,6 +447,18 @@ tree level, the block clock gate with the levels behind it, and the leaf,
 and gives each SRAM clock pin's lead and feeding net. `make
 clock-split-bad` must refuse a SPEF without the `dsp_clk` tree's nets.
 
+`make path-classes` times the placed database (`PATH_CLASSES_ODB`, else
+`2_place.odb`) at SS under the placement estimate and the flow SDC at
+`DSP_GRADE`, with ideal clocks before the tree and propagated clocks after
+it. It classes the worst setup path of every `dsp_clk` endpoint by its
+start and end registers (tracking product, blend scale, partial products,
+SRAM read, NCO phase, MAC accumulator and others), counts each class's
+endpoints below 0, +10, +30 and +60 ps with its worst path, and writes an
+endpoint table. `make path-classes-change` joins a placed and a post-tree
+table of the same grade into each class's loss to the tree. `make
+path-classes-bad` must see a missing database, constraints without
+`dsp_clk` and an unknown corner refused.
+
 `make equiv-release` checks every unit that has gained clock gates since
 release 1.0.1 (`77d019d`) against the RTL of that release, with `test_se`
 held low, one unit at a time. It prints one line for each unit and passes
