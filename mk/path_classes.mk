@@ -31,7 +31,8 @@ path-classes:
 
 # Each case must be refused with exit status 1 and its own reason in the log: a database that is not there,
 # constraints without dsp_clk, and a corner that the flow does not define. A session that crashes, or is refused
-# for another reason, fails the target.
+# for another reason, fails the target. Last, the good run's paths with the NCO phase registers renamed must be
+# refused, since a class that no register matches means its rule no longer fits the RTL.
 PATH_CLASSES_BAD_DIR = $(PATH_CLASSES_DIR)/bad
 
 # $(call path_classes_refused,NAME,ODB,CORNER,SDC,REASON)
@@ -47,6 +48,12 @@ path-classes-bad:
 	$(call path_classes_refused,missing,$(PATH_CLASSES_BAD_DIR)/none.odb,slow,$(FLOW_SDC),cannot read)
 	$(call path_classes_refused,no_clock,$(PATH_CLASSES_ODB),slow,tests/cases/path_classes_bad/no_clock.sdc,define no dsp_clk)
 	$(call path_classes_refused,typical,$(PATH_CLASSES_ODB),typical,$(FLOW_SDC),at corner typical)
+	@echo "case renamed"
+	@$(call path_classes_run,$(PATH_CLASSES_ODB),slow,$(FLOW_SDC),$(PATH_CLASSES_BAD_DIR)/good) > /dev/null; \
+	  [ $$status -eq 0 ] || { echo "the good run failed"; exit 1; }
+	sed 's/u_nco\.phase\[/u_nco.angle[/' $(PATH_CLASSES_BAD_DIR)/good.raw > $(PATH_CLASSES_BAD_DIR)/renamed.raw
+	@$(PYTHON) scripts/path_classes.py summary $(PATH_CLASSES_BAD_DIR)/renamed.raw --table $(PATH_CLASSES_BAD_DIR)/renamed.tsv; \
+	  status=$$?; echo "exit $$status"; [ $$status -eq 1 ] || { echo "case renamed was not refused"; exit 1; }
 	@echo "refused as they must be"
 
 # The loss from placed to post-tree slack of every endpoint below the limit when placed, by class.

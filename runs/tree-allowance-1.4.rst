@@ -20,8 +20,8 @@ The figures match the stages' own reports. At 904.22 ps the placed
 +1,152.7 ps, as in the placement log, and the post-tree WNS is +20.0 ps
 against the tree stage's ``worst slack max 19.98``. ``make
 path-classes-bad`` on the same placed database refused a missing
-database, constraints without ``dsp_clk`` and the corner ``typical``,
-each with exit status 1.
+database, constraints without ``dsp_clk``, the corner ``typical`` and the
+placed paths with the NCO phase registers renamed, each with exit status 1.
 
 Classes at 813.80 ps
 --------------------

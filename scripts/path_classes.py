@@ -126,6 +126,10 @@ def summary(arguments):
         if stray and slack < arguments.limit:
             strays.append((slack, start, end))
     rows.sort(key=lambda row: (row[3], row[0]))
+    # A class that holds no endpoint at any slack has a rule that no longer fits the RTL's names.
+    empty = [name for name in CLASSES[:-1] if not any(row[2] == name for row in rows)]
+    if empty:
+        raise InputError(f"no endpoint at all in {', '.join(empty)}: the rules no longer fit the register names")
 
     with open(arguments.table, "w") as table:
         for key in ("database", "corner", "clocks", "period"):

@@ -457,7 +457,8 @@ endpoints below 0, +10, +30 and +60 ps with its worst path, and writes an
 endpoint table. `make path-classes-change` joins a placed and a post-tree
 table of the same grade into each class's loss to the tree. `make
 path-classes-bad` must see a missing database, constraints without
-`dsp_clk` and an unknown corner refused.
+`dsp_clk`, an unknown corner and paths whose NCO phase registers were
+renamed refused.
 
 `make equiv-release` checks every unit that has gained clock gates since
 release 1.0.1 (`77d019d`) against the RTL of that release, with `test_se`
