@@ -720,6 +720,7 @@ include mk/controller_timed.mk
 include mk/hold_trace.mk
 include mk/hold_loss.mk
 include mk/path_classes.mk
+include mk/pin_map.mk
 include mk/eco.mk
 include mk/drc_windows.mk
 include flow/reports.mk

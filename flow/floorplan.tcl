@@ -179,11 +179,27 @@ foreach pattern {*_clk *_rst_n test_*} {
 set half_y [expr {$core_y0 + $core_height / 2}]
 set mgmt_x0 [expr {$core_x0 + [lindex $mgmt_pin_span 0] * $core_width}]
 set mgmt_x1 [expr {$core_x0 + [lindex $mgmt_pin_span 1] * $core_width}]
-set_io_pin_constraint -pin_names $southwest -region bottom:$core_x0-[expr {$core_x0 + 30}]
-set_io_pin_constraint -pin_names [port_names conv_in_*] -region right:$core_y0-$half_y
-set_io_pin_constraint -pin_names [port_names conv_out_*] -region right:$half_y-$core_y1
-set_io_pin_constraint -pin_names [concat [port_names mgmt_in_*] [port_names mgmt_out_*]] -region top:$mgmt_x0-$mgmt_x1
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[info exists pin_map]} {
+  # A block with a pin map keeps those pins exactly, so that the part drops into the place of the release
+  # the map was written from. Every signal port must be in it.
+  source $pin_map
+  set unplaced {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "floorplan: [llength $unplaced] ports not in the pin map $pin_map: [lrange $unplaced 0 9]"
+  }
+  puts "floorplan: [llength [[ord::get_db_block] getBTerms]] ports, signal pins from $pin_map"
+} else {
+  set_io_pin_constraint -pin_names $southwest -region bottom:$core_x0-[expr {$core_x0 + 30}]
+  set_io_pin_constraint -pin_names [port_names conv_in_*] -region right:$core_y0-$half_y
+  set_io_pin_constraint -pin_names [port_names conv_out_*] -region right:$half_y-$core_y1
+  set_io_pin_constraint -pin_names [concat [port_names mgmt_in_*] [port_names mgmt_out_*]] -region top:$mgmt_x0-$mgmt_x1
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -56,7 +56,7 @@ define stage_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
 
-FLOORPLAN_INPUTS := $(FLOW_DIR)/grade.txt $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
+FLOORPLAN_INPUTS := $(FLOW_DIR)/grade.txt $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) $(wildcard $(dir $(BLOCK_SETUP))pins.tcl) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/floorplan_*.tcl)
 PLACE_INPUTS     := $(FLOW_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(wildcard $(FLOW_HOOKS)/place_*.tcl)
 CTS_INPUTS       := $(FLOW_DIR)/2_place.odb $(FLOW_DIR)/scan_chains.txt $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/cts.tcl flow/spares.tcl flow/scan.tcl flow/scan_order.tcl $(wildcard $(FLOW_HOOKS)/cts_*.tcl $(FLOW_HOOKS)/hold_*.tcl)
 ROUTE_INPUTS     := $(FLOW_DIR)/3_cts.odb $(FLOW_SDC_FILES) $(FLOW_SCRIPTS) flow/route.tcl $(wildcard $(FLOW_HOOKS)/route_*.tcl $(FLOW_HOOKS)/hold_*.tcl)

@@ -4,6 +4,11 @@ set core_size {247.32 123.66}       ;# um, width and height
 set start_utilization 0.54          ;# expected on the synthesized netlist
 set core_margin 2.16                ;# die edge to core, one M4 and row grid step
 
+# PIN MAP
+# Release 1.4's pins as numbers, written from its LEF by scripts/pin_map.py, so that a rebuilt block keeps
+# its footprint and pin map.
+set pin_map [file join $block_dir pins.tcl]
+
 # CHANNELS AND STRIPS
 set macro_keepout 2.0
 set south_strip_height 10.0
