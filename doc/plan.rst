@@ -25,8 +25,8 @@ Clocks and rates
      - Period
      - Drives
    * - ``dsp_clk``
-     - 1,105.92 MHz
-     - 904.22 ps
+     - 1,105.92 MHz or 1,228.80 MHz
+     - 904.22 ps or 813.80 ps
      - carrier paths, engine, scanner, SRAMs, dsp side of both FIFOs
    * - ``conv_clk``
      - 491.52 MHz
@@ -44,7 +44,12 @@ Clocks and rates
 The three functional clocks are asynchronous to each other and may drift by
 some hundreds of ppm. No clock is divided. Slower rates are clock enables.
 At 122.88 MSPS a sample comes every 4 ``conv_clk`` cycles and every 9
-``dsp_clk`` cycles, and at 30.72 MSPS every 16 and every 36.
+``dsp_clk`` cycles, and at 30.72 MSPS every 16 and every 36. From release
+1.5 ``lateen_dfe`` also has a faster speed grade, with ``dsp_clk`` at
+1,228.80 MHz, where a sample comes every 10 ``dsp_clk`` cycles and an
+output every 40 (Speed grades, below). Every figure of this specification
+that counts ``dsp_clk`` cycles is given at 1,105.92 MHz, the slower grade,
+which has the tighter schedule.
 
 Every rate enable on the dsp side is derived from rx FIFO arrivals, never
 from a free-running counter, so the dsp side follows the converter's rate
@@ -318,14 +323,18 @@ time, and events (a fade's end) come back the same way. The packet format,
 the register map and the outcomes of colliding requests are in the
 interface notes.
 
-``ID[15:8]`` is the metal revision. Each bit comes from its own pair of kit
+``ID[15:8]`` is the die revision, counted over base-layer and metal
+changes. Each bit comes from its own pair of kit
 tie cells (one TIEHI and one TIELO) in the management unit's revision
 module, and the bit's net joins one of them, so a metal-only edit changes
 the bit by joining the other. The RTL takes the revision as the parameter
 ``METAL_REV`` of ``lateen_dfe``, whose default is the macro
-``LATEEN_METAL_REV``, or 0 when the macro is not defined. Release 1.4 is at
-revision 0, so ``ID`` reads 0x4C440000 + ``NUM_CARRIERS``, and release 1.4.1
-is at revision 1 (Functional fix in metal, below). Synthesis and
+``LATEEN_METAL_REV``, or 2 when the macro is not defined. Release 1.4 is at
+revision 0, so ``ID`` reads 0x4C440000 + ``NUM_CARRIERS``, release 1.4.1
+is at revision 1 (Functional fix in metal, below), and the base layers of
+release 1.5 read 2, so that no two different parts read the same ``ID``.
+The next metal fix on the 1.5 base makes it 3. ``REQUEST_ERROR`` exists
+from revision 1. Synthesis and
 layout keep both cells of every pair, and each bit stays a net from its tie
 cell through logic to the register that captures the read word, never a
 folded constant.
@@ -1220,6 +1229,11 @@ Functional fix in metal (release 1.4.1)
 
 Release 1.4.1 changes the function of both blocks in metal alone. The base
 layers of release 1.4 stay as they are, and only wires and vias differ.
+From release 1.5 the fix stands in the RTL, the model and the testbench
+themselves, and main no longer builds the 1.4 layouts. The diffs, patches,
+targets and configurations named in this section stand at release
+1.4.1's commit, where they still build; only the ECO stage and its refused
+patches (``make metal-eco-bad``) carry on, on the new layouts.
 ``STATUS[3]`` becomes ``REQUEST_ERROR``, a sticky bit that is set when a
 response goes out with status ``BAD_REQUEST`` or ``BAD_ADDRESS``, so that
 the controller can learn that some request was malformed without reading
@@ -1566,3 +1580,106 @@ The eight chains keep their domains: five in ``dsp`` of 2,622 flops each
 (2,061 or 2,062 at three carriers), two in ``conv`` of 1,494 and 1,495 and
 one in ``mgmt`` of 1,190, 17,289 scan flops in all. They are ordered on the
 built tree as at three carriers.
+
+Speed grades
+------------
+
+From release 1.5 ``lateen_dfe`` comes in two speed grades that share one
+layout. The faster grade runs ``dsp_clk`` at 1,228.80 MHz (813.80 ps, ten
+times 122.88 MHz), the slower one at 1,105.92 MHz (904.22 ps) as before.
+The layout is closed at the faster grade and signed off at both, by the
+configurations ``lateen_dfe_1229`` and ``lateen_dfe``. The top module, its
+GDS and LEF cell stay ``lateen_dfe``, so either grade drops into the same
+place in the chip. ``conv_clk``, ``mgmt_clk``, ``scan_clk``, the modes,
+the ports, the port budgets and every other target are those of the
+slower grade. ``lateen_dfe4`` has the slower grade only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Configuration
+     - ``dsp_clk`` period
+     - Setup uncertainty
+     - Cycles an arrival / an output
+   * - 1,228.80 MHz
+     - ``lateen_dfe_1229``
+     - 813.80 ps
+     - 24.41 ps
+     - 10 / 40
+   * - 1,105.92 MHz
+     - ``lateen_dfe``, ``lateen_dfe4``
+     - 904.22 ps
+     - 27.13 ps
+     - 9 / 36
+
+Both grades run the same RTL, so the schedule is set by the slower one,
+which has fewer cycles for each arrival. The faster grade leaves 8 idle
+cycles in each 40-cycle output period, where the slower grade leaves 4 in
+36. No path in either grade is a multicycle or half-cycle path, so hold
+does not depend on the period, and each setup path has 90.42 ps more at
+the slower grade.
+
+Constraints
+~~~~~~~~~~~
+
+The period and the setup uncertainty of ``dsp_clk`` come from one file for
+each grade, ``constraints/grade_1229.sdc`` and
+``constraints/grade_1106.sdc``. ``constraints/clocks.sdc`` creates the
+clock from them and ``constraints/common.sdc`` bounds the crossings and
+the reset and trigger inputs by the same period. A sign-off configuration
+reads its grade's file ahead of each mode's file. Every other session
+(synthesis, the layout stages, the project's own checks) reads the grade
+that ``DSP_GRADE`` names, which make sets from the block's build grade,
+1229 for ``lateen_dfe`` and 1106 for ``lateen_dfe4``.
+
+Budgets at 813.80 ps
+~~~~~~~~~~~~~~~~~~~~
+
+- Setup: 813.80 ps less 24.41 ps of uncertainty and 5% OCV on both clock
+  and data, at SS 0.63 V 100 C, with scan flops and clock gates in.
+- SRAM read: about 240 ps of derated access leaves about 525 ps for wire,
+  the capturing register's setup and skew.
+- Insertion at most 420 ps and skew at most 80 ps for ``dsp_clk`` and
+  ``conv_clk``, the SRAM clock pins 30 to 50 ps ahead of the registers.
+- Hold: 8 ps of uncertainty at SS and FF in every mode.
+- Cell power on the workload at TT, SRAMs excluded: at most 24.5 mW at
+  1,228.80 MHz and 22.8 mW at 1,105.92 MHz, 15% and 7% over release
+  1.4.1's 21.27 mW, with leakage reported apart.
+
+Closing the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs work cheapest first:
+
+1. Threshold voltage. Most cells are RVT, and LVT costs nothing under the
+   statement of work, so failing paths go to LVT first. The layout
+   repairs never take SLVT (it stays in the flow's don't-use list), so the
+   SLVT cells are only those that synthesis chose, and their share is held
+   to 28% by the project's check. Leakage is reported apart.
+2. Sizing and buffering in the repairs, and placement.
+3. RTL, for a path that these cannot close. A pipeline stage goes in only
+   where the slower grade's tightest schedule has room: arrivals 8
+   ``dsp_clk`` cycles apart, frames of 33 cycles with the delay-line
+   write in cycle 32, and the rate margin of Clocks and rates. By the
+   schedule of release 1.4 that allows the tracking path one stage at most
+   and the mixer none. The MAC accumulator and the NCO phase accumulator
+   with its loop correction stay one cycle each.
+
+The RTL loop ends when the slack at SS after the tree stage is zero or
+better, or when the placed slack is within an allowance for the tree,
++35 ps of placed WNS, measured on the layout of release 1.4 (run record "Tree allowance on
+release 1.4's layout"). Release 1.5's RTL needed no stage: placed at
+813.80 ps it held +18.4 ps with ideal clocks and +11.0 ps after the tree
+stage (run 040), so the schedule of release 1.4 stands.
+
+Outline
+~~~~~~~
+
+The block keeps its 1.4 core of 228.42 x 114.21 um and die of
+232.74 x 118.53 um, with the same pin map, as numbers in the floorplan
+file. The starting utilization is read on the new netlist and must stay
+within half a point of 54%. A netlist that needed more would get a new
+outline at 54% and 2:1 within the die goal, and the integration notes
+would give its footprint. ``lateen_dfe4`` keeps its 1.4 outline in the
+same way.
