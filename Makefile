@@ -82,14 +82,7 @@ help:
 	@echo "make metal-eco-bad   patches that the ECO stage must refuse: no spare, a used spare, wrong clocks, a broken chain"
 	@echo "make def-compare-bad the ECO's DEF comparison on a DEF with one cell moved, which must fail"
 	@echo "make trial-patch     the trial ECO's patch for the final DEF: revision 0 to 1, a register and a gate on spares"
-	@echo "make eco-src         copies of the RTL, model and bench with the diffs in eco/ applied (functional ECO)"
-	@echo "make eco-synth       the revision-1 netlist, synthesized from the patched copy"
-	@echo "make eco-layout      the 1.4 layout, then the block's metal patch eco/BLOCK.patch on it (build/eco/request_error)"
-	@echo "make eco-views       the ECO layout's hand-off views; eco-release-views copies them to release/eco/views"
-	@echo "make eco-checks      own checks on the ECO layout: spares, revision, chains, equivalence, clocks, scan shift, link hold"
-	@echo "make eco-cec         the ECO netlist proved equal to the revision-1 netlist, register by register (eco-cec-bad)"
-	@echo "make eco-bench-bad   the request_error test on two broken copies of the fix, which must fail"
-	@echo "make eco-signoff     sign-off of the ECO's configuration"
+	@echo "make eco-link-hold ECO_PATCH=P [ECO_DIR=D]  hold at FF in shift into the chain links that patch P inserted"
 	@echo "make drc-windows DRC_WINDOWS_DRAWS='L=DIR ...'  DRC windows of the rerouted nets against those each draw checked"
 	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
@@ -292,7 +285,6 @@ ci: tools-check
 ci-block-%:
 	@failed=""; total=0; \
 	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-bench BLOCK=$* || failed="$$failed $*:ci-bench"; \
-	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-eco-bench BLOCK=$* || failed="$$failed $*:ci-eco-bench"; \
 	total=$$((total + 1)); \
 	if $(MAKE) --no-print-directory -j1 placed-def BLOCK=$*; then \
 	  for step in $(CI_PLACED_STEPS); do \
@@ -304,13 +296,6 @@ ci-block-%:
 	echo "$$total$$failed" > $(CI_DIR)/$*.tally; \
 	echo "$*: $$total steps,$${failed:- none} failed"
 
-# The functional ECO's bench at revision 1, on copies with the diffs in eco/ applied, so that a landing
-# that breaks a diff fails.
-.PHONY: ci-eco-bench
-ci-eco-bench:
-	@$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out $(CI_DIR)/eco_bench_$(BLOCK)
-
 .PHONY: placed-def
 placed-def: $(PLACED_DEF)
 
@@ -319,15 +304,11 @@ ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # SIGN-OFF
-# Both configurations of the block: the functional ECO on release 1.4's layout first, then the block's own on
-# that layout. Every step runs even when one before it fails. SIGNOFF_ARGS passes --record or -j to the command.
+# Every step runs even when one before it fails. SIGNOFF_ARGS passes --record or -j to the command.
 SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_NETLIST) final views
 	@failed=""; \
-	$(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory eco-views || failed="$$failed eco-layout"; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \

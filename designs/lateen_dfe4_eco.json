@@ -1,100 +1,0 @@
-{
-  "top": "lateen_dfe4",
-  "files": [
-    "build/lateen_dfe4/eco/src/rtl/*.sv",
-    "build/lateen_dfe4/eco/src/rtl/dfe4/lateen_dfe4.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "dsp_clk",
-      "period_ns": 0.90422,
-      "target_ns": 0.90422
-    },
-    {
-      "port": "conv_clk",
-      "period_ns": 2.03451,
-      "target_ns": 2.03451
-    },
-    {
-      "port": "mgmt_clk",
-      "period_ns": 4.0,
-      "target_ns": 4.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "dsp_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "conv_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "mgmt_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "defines": {
-    "LATEEN_METAL_REV": 1
-  },
-  "bench": {
-    "top": "lateen_dfe_tb",
-    "files": [
-      "build/lateen_dfe4/eco/src/tb/lateen_dfe_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=r1_slow",
-      "+test=r1_fast",
-      "+test=workload +ppm=-50000",
-      "+test=presets",
-      "+test=conv_held",
-      "+test=adjacent",
-      "+test=review_request_error",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=fades",
-      "+test=capture"
-    ],
-    "defines": {
-      "CARRIERS": 4,
-      "METAL_REV": 1
-    }
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/lateen_dfe4/eco/src/model/lateen_model.py",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeram7_256x32"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/flow.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_samples_per_conv_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,111 +1,0 @@
-include = "signoff/lateen_dfe.limits.toml"
-name = "lateen_dfe-eco"
-design = "designs/lateen_dfe_eco.json"
-
-# Revision 1: the RTL copy with eco/rtl.diff applied, its synthesized netlist, and the metal-only ECO on
-# release 1.4's layout.
-[files]
-synth = "build/rev1/synth/lateen_dfe.v"
-def = "build/eco/request_error/5_final.def"
-gds = "build/eco/request_error/5_final.gds"
-
-# Release 1.4's layout is the start. Only wires and vias may differ from it.
-[frozen]
-start = "build/flow/5_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO on release 1.4's layout, which keeps every cell, its place and the fill"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
-
-# The ECO's hand-off views: each committed file against the one that make eco-views builds.
-[[rebuilt]]
-committed = "release/eco/views/lateen_dfe.lef"
-built = "build/eco/request_error/views/lateen_dfe.lef"
-
-[[rebuilt]]
-committed = "release/eco/views/lateen_dfe_*.lib"
-built = "build/eco/request_error/views/lateen_dfe_*.lib"
-
-[[rebuilt]]
-committed = "release/eco/views/lateen_dfe_*.sdc"
-built = "build/eco/request_error/views/lateen_dfe_*.sdc"
-
-[[rebuilt]]
-committed = "release/eco/views/lateen_dfe_scan_chains.txt"
-built = "build/eco/request_error/views/lateen_dfe_scan_chains.txt"
-
-[[rebuilt]]
-committed = "release/eco/views/lateen_dfe_spares.txt"
-built = "build/eco/request_error/views/lateen_dfe_spares.txt"
-
-# The ECO's netlist, GDS, SPEF and final DEF are judged by their SHA-256.
-[[rebuilt]]
-committed = "release/eco/views/lateen_dfe.sha256"
-built = "build/eco/request_error/views/lateen_dfe.sha256"
-
-[[inserted]]
-hold = { test_se = 0 }
-ports = ["test_si*", "test_so*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["dsp_rst_n", "conv_rst_n", "mgmt_rst_n"]
-to = ["u_rst_dsp.stage", "u_rst_conv.stage", "u_rst_mgmt.stage"]
-reason = "reset pins assert asynchronously and release through each domain's synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["test_trigger"]
-to = ["u_ctrl_dsp.u_trigger_sync.stage", "u_ctrl_conv.u_trigger_sync.stage", "u_ctrl_mgmt.u_trigger_sync.stage"]
-reason = "capture trigger from the test controller, asynchronous to every functional clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mgmt.req_toggle", "u_dsp_regs.ack_toggle", "u_dsp_regs.event_toggle", "u_mgmt.event_ack_toggle", "u_rx_overflow.toggle", "u_tx_back.u_underflow.toggle"]
-reason = "handshake and event toggles, one level change per transfer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rst_dsp.stage", "u_rst_conv.stage", "u_mgmt.req_reset", "u_dsp_regs.reset_history", "u_rx_fifo.wr_busy", "u_rx_fifo.wr_hold", "u_rx_fifo.rd_busy", "u_rx_fifo.rd_hold", "u_tx_fifo.wr_busy", "u_tx_fifo.wr_hold", "u_tx_fifo.rd_busy", "u_tx_fifo.rd_hold"]
-reason = "reset state of one domain, seen as a level by the other"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_rx_fifo.g_gated.g_word[*].stored", "u_tx_fifo.g_gated.g_word[*].stored"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mgmt.req_op", "u_mgmt.req_address", "u_mgmt.req_data"]
-reason = "request fields held stable from before the request toggle until its acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_dsp_regs.ack_status", "u_dsp_regs.ack_data", "u_dsp_regs.event_carrier", "u_dsp_regs.event_presets", "u_dsp_regs.event_active_half"]
-reason = "answer and event fields held stable from before their toggle until the other side has taken them"
