@@ -15,12 +15,13 @@ BLOCK_SETUP    := flow/$(BLOCK)/setup.tcl
 BLOCK_TOP      := $(shell sed -n 's/^set block_top  *\([A-Za-z0-9_]*\).*/\1/p' $(BLOCK_SETUP))
 BLOCK_PREFIX   := $(shell sed -n 's/^set instance_prefix  *"\{0,1\}\([A-Za-z0-9_.]*\).*/\1/p' $(BLOCK_SETUP))
 BLOCK_ENV       = BLOCK_SETUP=$(abspath $(BLOCK_SETUP)) BLOCK_TOP=$(BLOCK_TOP) BLOCK_PREFIX=$(BLOCK_PREFIX)
-SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 # SPEED GRADE
 # Every session that reads the constraints without a grade file of its own (synthesis, layout, own checks)
 # takes the block's build grade from DSP_GRADE: constraints/grade_$(DSP_GRADE).sdc.
 export DSP_GRADE
+# Every grade that the block is signed off at, each with its own SDC views, else the build grade alone.
+BLOCK_GRADES := $(or $(VIEW_GRADES),$(DSP_GRADE))
 
 # SOURCES
 # The RTL list is the one in the design description, each pattern expanded in sorted order.
@@ -93,9 +94,9 @@ help:
 	@echo "make release-reports timing, closing paths, clock tree and sign-off excerpts into $(RELEASE_DIR)/reports"
 	@echo "make release-reports-bad  each report's extraction on a damaged input, which must be refused"
 	@echo "make check-place-bad  placement refusing a constraint that matches nothing"
-	@echo "make early           sign-off constraint and tap checks on the placed DEF"
+	@echo "make early           sign-off constraint and tap checks on the placed DEF, each configuration"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         full sign-off on the final layout, then equiv-final and own-checks"
+	@echo "make signoff         layout, views, every configuration in SIGNOFF_CONFIGS, then equiv-final and own-checks"
 	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree, layout targets and spare cells"
 	@echo "make clock-split     clock insertion by stage and by tree segment, and SRAM clock advance"
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
@@ -249,8 +250,13 @@ sim:
 	  > $(SIM_LOG) 2>&1; status=$$?; cat $(SIM_LOG); \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_LOG) && ! grep -q '^BENCH FAIL' $(SIM_LOG)
 
+# Each configuration holds the constraints of its own grade to its limits.
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config --early $(PLACED_DEF) || failed="$$failed $$config"; \
+	done; \
+	[ -z "$$failed" ] || { echo "early failed:$$failed"; exit 1; }
 
 model:
 	$(PYTHON) tests/test_model.py
@@ -299,17 +305,33 @@ ci-block-%:
 .PHONY: placed-def
 placed-def: $(PLACED_DEF)
 
-# Coverage and mutants run from RTL freeze on.
+# The first configuration of SIGNOFF_CONFIGS is the build grade's. It runs coverage and mutants too, which
+# count from RTL freeze on, and every other grade runs the bench at its own period. A run empties its folder,
+# so each has its own.
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); checks=design,bench; \
+	  [ $$config = $(firstword $(SIGNOFF_CONFIGS)) ] && checks=$(CI_BENCH_CHECKS); \
+	  $(SIGNOFF) run $$config --only $$checks -j $(THREADS) --out $(CI_DIR)/bench_$$name || failed="$$failed $$name"; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench failed:$$failed"; exit 1; }
 
 # SIGN-OFF
-# Every step runs even when one before it fails. SIGNOFF_ARGS passes --record or -j to the command.
+# The final layout and its views, then every configuration of the block in the order of SIGNOFF_CONFIGS, then
+# the equivalence of the final netlist and the own checks. Every step runs even when one before it fails.
+# SIGNOFF_ARGS passes --record or -j to each run of the command.
 SIGNOFF_ARGS ?=
 
-signoff: $(SYNTH_NETLIST) final views
+signoff: $(SYNTH_NETLIST) final
+	@test -n "$(SIGNOFF_CONFIGS)" || { echo "SIGNOFF_CONFIGS is empty"; exit 1; }
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
+	done; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
