@@ -85,7 +85,7 @@ help:
 	@echo "make trial-patch     the trial ECO's patch for the final DEF: revision 0 to 1, a register and a gate on spares"
 	@echo "make eco-link-hold ECO_PATCH=P [ECO_DIR=D]  hold at FF in shift into the chain links that patch P inserted"
 	@echo "make drc-windows DRC_WINDOWS_DRAWS='L=DIR ...'  DRC windows of the rerouted nets against those each draw checked"
-	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
+	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by grade (VIEW_GRADES) and mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
 	@echo "make release-views   text views and the digests of the built netlist, GDS, SPEF and DEF into $(RELEASE_DIR)/views"
 	@echo "make views-repeat    text views written twice from one layout and compared byte for byte"

@@ -3,7 +3,10 @@ VIEWS_DIR     ?= $(BUILD_DIR)/views
 VIEWS_CORNERS := slow fast typical
 VIEWS_MODES   := func shift capture
 
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(BLOCK_TOP)_$(mode).sdc)
+# A block with VIEW_GRADES has one SDC view of each mode for each grade (lateen_dfe_1229_func.sdc), read with
+# that grade's file. Without, each mode has one view at the grade that DSP_GRADE gives (lateen_dfe4_func.sdc).
+VIEWS_SDC_NAMES := $(if $(VIEW_GRADES),$(foreach grade,$(VIEW_GRADES),$(addprefix $(grade)_,$(VIEWS_MODES))),$(VIEWS_MODES))
+VIEWS_SDC     := $(foreach name,$(VIEWS_SDC_NAMES),$(VIEWS_DIR)/$(BLOCK_TOP)_$(name).sdc)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(BLOCK_TOP)_$(corner).lib)
 VIEWS_TEXT    := $(VIEWS_DIR)/$(BLOCK_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v \
   $(VIEWS_DIR)/$(BLOCK_TOP)_scan_chains.txt $(VIEWS_DIR)/$(BLOCK_TOP)_spares.txt
@@ -92,15 +95,34 @@ spare-map: $(VIEWS_DIR)/$(BLOCK_TOP)_spares.txt
 # MODE CONSTRAINTS
 # Each mode is read on the extracted layout and written back flat, with the port budgets' reference
 # registers resolved. The driving cells lose their library name, which is the slow corner's.
-$(VIEWS_DIR)/$(BLOCK_TOP)_%.sdc: constraints/%.sdc $(SDC_FILES) $(VIEWS_DIR)/layout.sha256 flow/views_sdc.tcl $(VIEWS_SCRIPTS)
-	$(call views_session,$(PNR),views_sdc,sdc_$*,VIEWS_MODE_SDC=$(abspath $<) VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/$*.sdc))
+# $(call views_sdc_write,NAME,MODE_SDC,GRADE_SDC) writes the view TOP_NAME.sdc.
+define views_sdc_write
+	$(call views_session,$(PNR),views_sdc,sdc_$(1),VIEWS_GRADE_SDC=$(if $(3),$(abspath $(3))) VIEWS_MODE_SDC=$(abspath $(2)) \
+	  VIEWS_OUT=$(abspath $(VIEWS_DIR)/work/$(1).sdc))
 	sed -e '1{/generated-by/d}' -e '/^# libraries:/d' -e 's/^\(set_driving_cell\) -library [^ ]*/\1/' \
-	  $(VIEWS_DIR)/work/$*.sdc > $@.new && mv $@.new $@
+	  $(VIEWS_DIR)/work/$(1).sdc > $@.new && mv $@.new $@
+endef
+
+VIEWS_SDC_INPUTS = $(SDC_FILES) $(VIEWS_DIR)/layout.sha256 flow/views_sdc.tcl $(VIEWS_SCRIPTS)
+
+ifeq ($(VIEW_GRADES),)
+$(VIEWS_DIR)/$(BLOCK_TOP)_%.sdc: constraints/%.sdc $(VIEWS_SDC_INPUTS)
+	$(call views_sdc_write,$*,$<,)
+else
+# The grade's file is read ahead of the mode's, as in the sign-off configuration of that grade.
+define views_sdc_grade
+$(VIEWS_DIR)/$(BLOCK_TOP)_$(1)_%.sdc: constraints/%.sdc constraints/grade_$(1).sdc $$(VIEWS_SDC_INPUTS)
+	$$(call views_sdc_write,$(1)_$$*,$$<,constraints/grade_$(1).sdc)
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call views_sdc_grade,$(grade))))
+endif
 
 # TIMING VIEWS
-# The timing model would count the clock ports' driving cell into every arc, so it is built from the
-# functional mode without any.
-$(VIEWS_DIR)/work/func_undriven.sdc: $(VIEWS_DIR)/$(BLOCK_TOP)_func.sdc
+# One Liberty view per corner serves every grade. It is written from the func view of the block's build grade
+# (DSP_GRADE), without the clock ports' driving cell, which the timing model would count into every arc.
+VIEWS_LIB_SDC := $(VIEWS_DIR)/$(BLOCK_TOP)_$(if $(VIEW_GRADES),$(DSP_GRADE)_)func.sdc
+
+$(VIEWS_DIR)/work/func_undriven.sdc: $(VIEWS_LIB_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS_DIR)/$(BLOCK_TOP)_%.lib: $(VIEWS_DIR)/work/func_undriven.sdc $(VIEWS_DIR)/layout.sha256 flow/views_lib.tcl $(VIEWS_SCRIPTS)
@@ -109,19 +131,31 @@ $(VIEWS_DIR)/$(BLOCK_TOP)_%.lib: $(VIEWS_DIR)/work/func_undriven.sdc $(VIEWS_DIR
 	$(call views_untagged,$(VIEWS_DIR)/work/$(BLOCK_TOP)_$*.lib,$@)
 
 # READ-BACK
-# Every view is read in a fresh session of the open timer. Any warning after the netlist is linked fails.
+# Every view is read in a fresh session of the open timer. Any warning after the netlist is linked fails, and
+# so does an SDC view whose dsp_clk is not the period of its grade.
+# $(call views_sdc_check,DIR,NAME,GRADE) reads DIR/TOP_NAME.sdc with the netlist DIR/TOP.v.
+define views_sdc_check
+log=$(1)/work/check_sdc_$(2).log; \
+	if ! $(VIEWS_ENV) VIEWS_DIR=$(abspath $(1)) VIEWS_CHECK=sdc VIEWS_SDC_NAME=$(2) $(OPENROAD) -threads $(THREADS) \
+	  -no_init -exit $(CURDIR)/flow/views_check.tcl > $$log 2>&1; then tail -20 $$log; false; \
+	elif sed -n '/^READ SDC/,$$p' $$log | grep -E 'WARNING|ERROR'; then false; \
+	else \
+	  echo "$(2): $$(grep '^clocks:' $$log), $$(grep '^dsp_clk:' $$log)"; \
+	  awk -v period="$$(sed -n 's/^set dsp_clk_period  *//p' constraints/grade_$(3).sdc)" \
+	    '$$1 == "dsp_clk:" {found = 1; if (period == "" || $$2 - period > 0.005 || period - $$2 > 0.005) bad = 1} \
+	    END {exit !found || bad}' $$log || { echo "$(2): dsp_clk is not the period of grade $(3)"; false; }; \
+	fi
+endef
+
 $(VIEWS_DIR)/views.checked: $(VIEWS_FILES) flow/views_check.tcl flow/views_top.v
 	$(call views_session,$(OPENROAD),views_check,check_abstract,VIEWS_CHECK=abstract)
 	@grep -E '^(pins|clock to)' $(VIEWS_DIR)/work/check_abstract.log
 	$(call views_session,$(OPENROAD),views_check,check_spef,VIEWS_CHECK=spef)
 	@sed -n '/^READ SPEF/,$$p' $(VIEWS_DIR)/work/check_spef.log
 	@! sed -n '/^READ SPEF/,$$p' $(VIEWS_DIR)/work/check_spef.log | grep -E 'WARNING|ERROR'
-	@for mode in $(VIEWS_MODES); do \
-	  $(VIEWS_ENV) VIEWS_CHECK=sdc VIEWS_MODE=$$mode $(OPENROAD) -threads $(THREADS) -no_init -exit \
-	    $(CURDIR)/flow/views_check.tcl > $(VIEWS_DIR)/work/check_sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/work/check_sdc_$$mode.log; exit 1; }; \
-	  echo "$$mode: $$(grep '^clocks:' $(VIEWS_DIR)/work/check_sdc_$$mode.log)"; \
-	  ! sed -n '/^READ SDC/,$$p' $(VIEWS_DIR)/work/check_sdc_$$mode.log | grep -E 'WARNING|ERROR' || exit 1; \
+	@for name in $(VIEWS_SDC_NAMES); do \
+	  grade=$(if $(VIEW_GRADES),$${name%%_*},$(DSP_GRADE)); \
+	  $(call views_sdc_check,$(VIEWS_DIR),$$name,$$grade) || exit 1; \
 	done
 	@touch $@
 
@@ -150,8 +184,10 @@ views-compare:
 # BAD INPUTS
 # The chain check must refuse a list with two flops swapped and a netlist with a spare flop wired into a data
 # path off every chain, the GDS copy a stream cut short, the comparison a view with one figure changed, and the
-# read-back a fast view that holds the slow delays.
+# read-back a fast view that holds the slow delays and an SDC view whose dsp_clk period is not its grade's.
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+VIEWS_BAD_SDC := $(firstword $(VIEWS_SDC_NAMES))
+VIEWS_BAD_GRADE := $(if $(VIEW_GRADES),$(firstword $(VIEW_GRADES)),$(DSP_GRADE))
 
 views-bad: $(VIEWS_TEXT)
 	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)
@@ -175,36 +211,67 @@ views-bad: $(VIEWS_TEXT)
 	  $(CURDIR)/flow/views_check.tcl > $(VIEWS_BAD_DIR)/corners/check.log 2>&1; status=$$?; \
 	  grep -E 'clock to|does not grow' $(VIEWS_BAD_DIR)/corners/check.log; \
 	  test $$status -eq 1 && grep -q 'does not grow' $(VIEWS_BAD_DIR)/corners/check.log && echo "refused as it must be"
+	mkdir -p $(VIEWS_BAD_DIR)/work
+	sed -i 's/^\(create_clock -name dsp_clk -period\) [0-9.]*/\1 1000.0000/' $(VIEWS_BAD_DIR)/$(BLOCK_TOP)_$(VIEWS_BAD_SDC).sdc
+	@$(call views_sdc_check,$(VIEWS_BAD_DIR),$(VIEWS_BAD_SDC),$(VIEWS_BAD_GRADE)); \
+	  test $$? -ne 0 && grep -q '^dsp_clk: 1000.00 ps' $(VIEWS_BAD_DIR)/work/check_sdc_$(VIEWS_BAD_SDC).log && echo "refused as it must be"
 
 # RELEASE
 # Only the text views and the digests are copied. The netlist and the GDS are built, never committed.
 RELEASE_VIEWS_DIR ?= $(RELEASE_DIR)/views
 RELEASE_TEXT      := $(filter-out $(VIEWS_DIR)/$(BLOCK_TOP).v,$(VIEWS_TEXT)) $(VIEWS_DIR)/$(BLOCK_TOP).sha256
 
+# An SDC view that the block no longer writes (one named by mode alone, before the grades) is removed.
 release-views: $(VIEWS_DIR)/views.checked $(RELEASE_TEXT)
 	@mkdir -p $(RELEASE_VIEWS_DIR)
 	rm -f $(addprefix $(RELEASE_VIEWS_DIR)/,$(BLOCK_TOP).v $(BLOCK_TOP).gds.gz $(BLOCK_TOP).gds.sha256)
+	@for view in $(RELEASE_VIEWS_DIR)/$(BLOCK_TOP)_*.sdc; do \
+	  case " $(notdir $(VIEWS_SDC)) " in *" $$(basename $$view) "*) ;; *) test ! -e $$view || { rm $$view && echo "removed $$view"; };; esac; \
+	done
 	cp $(RELEASE_TEXT) $(RELEASE_VIEWS_DIR)/
 	@ls -l $(RELEASE_VIEWS_DIR)
 
 .PHONY: sdc-exceptions sdc-exceptions-bad
 
 # MODE EXCEPTIONS
-# Every exception and derate of a mode's source SDC must stand in its flattened view, and nothing more.
+# Every exception and derate of a mode's source SDC, read with its grade's file, must stand in its flattened
+# view, and nothing more. Each grade of the views is compared on its own.
 SDC_CHECK = $(PYTHON) scripts/sdc_exceptions.py --top $(BLOCK_TOP) --constraints constraints --netlist $(VIEWS_DIR)/$(BLOCK_TOP).v
+SDC_GRADED = $(if $(VIEW_GRADES),--graded)
 
 sdc-exceptions:
 	$(call need_files,$(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v)
-	$(SDC_CHECK) --views $(VIEWS_DIR)
+	@failed=""; \
+	for grade in $(BLOCK_GRADES); do \
+	  echo "grade $$grade"; \
+	  $(SDC_CHECK) --views $(VIEWS_DIR) --grade $$grade $(SDC_GRADED) || failed="$$failed $$grade"; \
+	done; \
+	[ -z "$$failed" ] || { echo "sdc exceptions failed at grade$$failed"; exit 1; }
 
-# The bad copy bounds the converter reset 100 ps later in func and drops one chain input's case analysis
-# in capture. An edit that matches nothing leaves the copy good, and the target then fails.
+# The bad copy of each grade's views bounds the converter reset 100 ps later in func and drops one chain
+# input's case analysis in capture. An edit that matches nothing leaves the copy good, and the target then
+# fails. With two grades or more, the views of the first grade are also compared as the second's, which
+# differ in the dsp_clk bounds.
 SDC_BAD_DIR = $(VIEWS_DIR)/work/sdc_bad
+SDC_BAD_PREFIX = $(BLOCK_TOP)$(if $(VIEW_GRADES),_$${grade})
 
 sdc-exceptions-bad:
 	$(call need_files,$(VIEWS_SDC) $(VIEWS_DIR)/$(BLOCK_TOP).v)
-	@mkdir -p $(SDC_BAD_DIR)
-	cp $(VIEWS_SDC) $(SDC_BAD_DIR)/
-	sed -i 's/-from \[get_ports {conv_rst_n}\] 2034.5000/-from [get_ports {conv_rst_n}] 2134.5000/' $(SDC_BAD_DIR)/$(BLOCK_TOP)_func.sdc
-	sed -i '/^set_case_analysis 0 \[get_ports {test_si\[3\]}\]/d' $(SDC_BAD_DIR)/$(BLOCK_TOP)_capture.sdc
-	$(SDC_CHECK) --views $(SDC_BAD_DIR); test $$? -eq 1 && echo "refused as it must be"
+	@rm -rf $(SDC_BAD_DIR) && mkdir -p $(SDC_BAD_DIR)
+	@for grade in $(BLOCK_GRADES); do \
+	  cp $(VIEWS_SDC) $(SDC_BAD_DIR)/ || exit 1; \
+	  sed -i 's/-from \[get_ports {conv_rst_n}\] 2034.5000/-from [get_ports {conv_rst_n}] 2134.5000/' $(SDC_BAD_DIR)/$(SDC_BAD_PREFIX)_func.sdc; \
+	  sed -i '/^set_case_analysis 0 \[get_ports {test_si\[3\]}\]/d' $(SDC_BAD_DIR)/$(SDC_BAD_PREFIX)_capture.sdc; \
+	  $(SDC_CHECK) --views $(SDC_BAD_DIR) --grade $$grade $(SDC_GRADED) > $(SDC_BAD_DIR)/$$grade.log; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR)|missing from|only in' $(SDC_BAD_DIR)/$$grade.log; \
+	  [ $$status -eq 1 ] && echo "grade $$grade: refused as it must be" || exit 1; \
+	done
+ifneq ($(word 2,$(VIEW_GRADES)),)
+	@first=$(word 1,$(VIEW_GRADES)); second=$(word 2,$(VIEW_GRADES)); \
+	for mode in $(VIEWS_MODES); do \
+	  cp $(VIEWS_DIR)/$(BLOCK_TOP)_$${first}_$$mode.sdc $(SDC_BAD_DIR)/$(BLOCK_TOP)_$${second}_$$mode.sdc || exit 1; \
+	done; \
+	$(SDC_CHECK) --views $(SDC_BAD_DIR) --grade $$second --graded > $(SDC_BAD_DIR)/swapped.log; status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR)' $(SDC_BAD_DIR)/swapped.log; \
+	[ $$status -eq 1 ] && echo "grade $$first read as $$second: refused as it must be"
+endif

@@ -112,6 +112,7 @@ if {$check eq "spef"} {
 
 if {$check eq "sdc"} {
   puts "READ SDC"
-  read_sdc $views/${block_top}_$::env(VIEWS_MODE).sdc
+  read_sdc $views/${block_top}_$::env(VIEWS_SDC_NAME).sdc
   puts "clocks: [lmap clock [all_clocks] {get_name $clock}]"
+  puts "dsp_clk: [format %.2f [get_property [get_clocks dsp_clk] period]] ps"
 }

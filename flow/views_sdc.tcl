@@ -15,6 +15,9 @@ foreach corner {slow fast typical} {
 
 # MODE
 set ::clock_tree_built 1
+if {$::env(VIEWS_GRADE_SDC) ne ""} {
+  read_sdc $::env(VIEWS_GRADE_SDC)
+}
 read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $::env(VIEWS_OUT)

@@ -229,6 +229,8 @@ class Reader:
                 self.read(target)
             else:
                 self.outside(target)
+        elif name == "if":
+            self.conditional(command, path)
         elif name == "create_clock":
             arguments = self.arguments(command)
             self.clocks.append(arguments[arguments.index("-name") + 1])
@@ -240,6 +242,16 @@ class Reader:
             self.atoms.update(self.derate(self.arguments(command), command))
         elif name not in PLAIN:
             raise SdcError(f"{name} is neither an exception nor a plain constraint")
+
+    # The constraints choose the speed grade only when no grade file was read ahead of them. The comparison
+    # reads that file itself, so the branch must be the one that is skipped.
+    def conditional(self, command, path):
+        parts = words(command)
+        match = re.fullmatch(r"\{!\[info exists (\w+)\]\}", parts[1]) if len(parts) == 3 else None
+        if not match:
+            raise SdcError(f"a condition other than a variable that is not set: {command.splitlines()[0]}")
+        if match.group(1) not in self.variables:
+            raise SdcError(f"${match.group(1)} is not set: give the grade (--grade) that sets it")
 
     # A file sourced from outside the constraints folder is not read, so it must hold no constraint of
     # its own outside its procs.
@@ -380,7 +392,9 @@ def main():
                                                  "flattened SDC of the views.")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--top", required=True, help="top module, which names the views")
-    parser.add_argument("--views", required=True, help="folder with TOP_<mode>.sdc")
+    parser.add_argument("--views", required=True, help="folder with TOP_<mode>.sdc, or TOP_<grade>_<mode>.sdc")
+    parser.add_argument("--grade", help="speed grade whose file is read ahead of each SDC (grade_<grade>.sdc)")
+    parser.add_argument("--graded", action="store_true", help="the views are named by grade and mode")
     parser.add_argument("--netlist", required=True, help="netlist whose ports the patterns are matched against")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--flow", default="flow", help="the layout's SDC, reported against the modes")
@@ -391,8 +405,14 @@ def main():
         sources, views = {}, {}
         counted = Counter()
         derates = Counter()
+        if args.graded and not args.grade:
+            raise SdcError("--graded needs --grade")
+        grade_file = os.path.join(args.constraints, f"grade_{args.grade}.sdc") if args.grade else None
+        view_prefix = f"{args.top}_{args.grade}" if args.graded else args.top
         for mode in args.modes + [args.flow]:
             reader = Reader(ports, args.constraints)
+            if grade_file:
+                reader.read(grade_file)
             reader.read(os.path.join(args.constraints, f"{mode}.sdc"))
             sources[mode] = reader.atoms
             for path, count in reader.statements.items():
@@ -401,7 +421,7 @@ def main():
                 derates[path] = count
         for mode in args.modes:
             reader = Reader(ports, args.views)
-            reader.read(os.path.join(args.views, f"{args.top}_{mode}.sdc"))
+            reader.read(os.path.join(args.views, f"{view_prefix}_{mode}.sdc"))
             views[mode] = reader.atoms
     except (SdcError, OSError, ValueError, IndexError) as error:
         print(f"ERROR {error}")
