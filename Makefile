@@ -102,7 +102,7 @@ help:
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
-	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist"
+	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist, at the RTL's revision"
 	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
 	@echo "make rev-check-bad | rev-check-final-bad  each on a netlist with one bit folded, which must fail"
 	@echo "make spare-mix       spare mix, grid pitch and group count from the placed netlist, for the block's ECO file"
@@ -149,6 +149,7 @@ equiv: $(SYNTH_DIR)/equiv.passed
 
 # The placed netlist is written from the DEF, since the layout database is the router's own.
 $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
+	@mkdir -p $(@D)
 	DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -631,16 +632,20 @@ endif
 
 # METAL REVISION CHECK
 # Each bit of ID[15:8] must have its tie pair, a net from one of the two, and a way through logic to the
-# register that captures the read word. The synthesized netlist must carry the revision it was built for.
-# The bad input has one bit's pair removed and its loads tied to the constant.
+# register that captures the read word. The synthesized and placed netlists must carry the revision they were
+# built for: METAL_REV when given, else the RTL's own default. The bad input has one bit's pair removed and
+# its loads tied to the constant.
 REV_CHECK_DIR := $(CHECK_DIR)/metal_rev
+RTL_METAL_REV := $(shell sed -n 's/^`define LATEEN_METAL_REV  *\([0-9][0-9]*\) *$$/\1/p' rtl/lateen_dfe.sv)
+REV_EXPECTED   = $(or $(METAL_REV),$(RTL_METAL_REV))
 REV_CHECK      = $(PYTHON) scripts/check_metal_rev.py --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX) \
   --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(foreach model,$(MACRO_MODELS),$(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(model))).lef)
 
 .PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad rev-check-placed
 rev-check:
 	$(call need_files,$(SYNTH_NETLIST))
-	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(or $(METAL_REV),0)
+	@test -n "$(REV_EXPECTED)" || { echo "no LATEEN_METAL_REV default in rtl/lateen_dfe.sv"; exit 1; }
+	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(REV_EXPECTED)
 
 rev-check-final:
 	$(call need_files,$(FINAL_NETLIST))
@@ -648,7 +653,8 @@ rev-check-final:
 
 # The placed netlist, so that CI sees a pair that placement broke.
 rev-check-placed: $(PLACED_NETLIST)
-	$(REV_CHECK) --netlist $(PLACED_NETLIST) --expect $(or $(METAL_REV),0)
+	@test -n "$(REV_EXPECTED)" || { echo "no LATEEN_METAL_REV default in rtl/lateen_dfe.sv"; exit 1; }
+	$(REV_CHECK) --netlist $(PLACED_NETLIST) --expect $(REV_EXPECTED)
 
 rev-check-bad rev-check-final-bad:
 	$(call need_files,$(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)))
