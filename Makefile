@@ -15,12 +15,13 @@ BLOCK_SETUP    := flow/$(BLOCK)/setup.tcl
 BLOCK_TOP      := $(shell sed -n 's/^set block_top  *\([A-Za-z0-9_]*\).*/\1/p' $(BLOCK_SETUP))
 BLOCK_PREFIX   := $(shell sed -n 's/^set instance_prefix  *"\{0,1\}\([A-Za-z0-9_.]*\).*/\1/p' $(BLOCK_SETUP))
 BLOCK_ENV       = BLOCK_SETUP=$(abspath $(BLOCK_SETUP)) BLOCK_TOP=$(BLOCK_TOP) BLOCK_PREFIX=$(BLOCK_PREFIX)
-SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 # SPEED GRADE
 # Every session that reads the constraints without a grade file of its own (synthesis, layout, own checks)
 # takes the block's build grade from DSP_GRADE: constraints/grade_$(DSP_GRADE).sdc.
 export DSP_GRADE
+# Every grade that the block is signed off at, each with its own SDC views, else the build grade alone.
+BLOCK_GRADES := $(or $(VIEW_GRADES),$(DSP_GRADE))
 
 # SOURCES
 # The RTL list is the one in the design description, each pattern expanded in sorted order.
@@ -82,16 +83,9 @@ help:
 	@echo "make metal-eco-bad   patches that the ECO stage must refuse: no spare, a used spare, wrong clocks, a broken chain"
 	@echo "make def-compare-bad the ECO's DEF comparison on a DEF with one cell moved, which must fail"
 	@echo "make trial-patch     the trial ECO's patch for the final DEF: revision 0 to 1, a register and a gate on spares"
-	@echo "make eco-src         copies of the RTL, model and bench with the diffs in eco/ applied (functional ECO)"
-	@echo "make eco-synth       the revision-1 netlist, synthesized from the patched copy"
-	@echo "make eco-layout      the 1.4 layout, then the block's metal patch eco/BLOCK.patch on it (build/eco/request_error)"
-	@echo "make eco-views       the ECO layout's hand-off views; eco-release-views copies them to release/eco/views"
-	@echo "make eco-checks      own checks on the ECO layout: spares, revision, chains, equivalence, clocks, scan shift, link hold"
-	@echo "make eco-cec         the ECO netlist proved equal to the revision-1 netlist, register by register (eco-cec-bad)"
-	@echo "make eco-bench-bad   the request_error test on two broken copies of the fix, which must fail"
-	@echo "make eco-signoff     sign-off of the ECO's configuration"
+	@echo "make eco-link-hold ECO_PATCH=P [ECO_DIR=D]  hold at FF in shift into the chain links that patch P inserted"
 	@echo "make drc-windows DRC_WINDOWS_DRAWS='L=DIR ...'  DRC windows of the rerouted nets against those each draw checked"
-	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode"
+	@echo "make views           hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by grade (VIEW_GRADES) and mode"
 	@echo "make pictures        layout, clock tree and congestion pictures in doc/, from the layout in FLOW_DIR"
 	@echo "make release-views   text views and the digests of the built netlist, GDS, SPEF and DEF into $(RELEASE_DIR)/views"
 	@echo "make views-repeat    text views written twice from one layout and compared byte for byte"
@@ -100,15 +94,15 @@ help:
 	@echo "make release-reports timing, closing paths, clock tree and sign-off excerpts into $(RELEASE_DIR)/reports"
 	@echo "make release-reports-bad  each report's extraction on a damaged input, which must be refused"
 	@echo "make check-place-bad  placement refusing a constraint that matches nothing"
-	@echo "make early           sign-off constraint and tap checks on the placed DEF"
+	@echo "make early           sign-off constraint and tap checks on the placed DEF, each configuration"
 	@echo "make ci              what CI runs"
-	@echo "make signoff         full sign-off on the final layout, then equiv-final and own-checks"
+	@echo "make signoff         layout, views, every configuration in SIGNOFF_CONFIGS, then equiv-final and own-checks"
 	@echo "make own-checks      controller pulses, reset X, scan shift, clock tree, layout targets and spare cells"
 	@echo "make clock-split     clock insertion by stage and by tree segment, and SRAM clock advance"
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
-	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist"
+	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist, at the RTL's revision"
 	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
 	@echo "make rev-check-bad | rev-check-final-bad  each on a netlist with one bit folded, which must fail"
 	@echo "make spare-mix       spare mix, grid pitch and group count from the placed netlist, for the block's ECO file"
@@ -155,6 +149,7 @@ equiv: $(SYNTH_DIR)/equiv.passed
 
 # The placed netlist is written from the DEF, since the layout database is the router's own.
 $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
+	@mkdir -p $(@D)
 	DEF_FILE=$(PLACED_DEF) VERILOG_FILE=$@ $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  scripts/def_to_verilog.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
@@ -256,8 +251,13 @@ sim:
 	  > $(SIM_LOG) 2>&1; status=$$?; cat $(SIM_LOG); \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_LOG) && ! grep -q '^BENCH FAIL' $(SIM_LOG)
 
+# Each configuration holds the constraints of its own grade to its limits.
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config --early $(PLACED_DEF) || failed="$$failed $$config"; \
+	done; \
+	[ -z "$$failed" ] || { echo "early failed:$$failed"; exit 1; }
 
 model:
 	$(PYTHON) tests/test_model.py
@@ -292,7 +292,6 @@ ci: tools-check
 ci-block-%:
 	@failed=""; total=0; \
 	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-bench BLOCK=$* || failed="$$failed $*:ci-bench"; \
-	total=$$((total + 1)); $(MAKE) --no-print-directory -j1 ci-eco-bench BLOCK=$* || failed="$$failed $*:ci-eco-bench"; \
 	total=$$((total + 1)); \
 	if $(MAKE) --no-print-directory -j1 placed-def BLOCK=$*; then \
 	  for step in $(CI_PLACED_STEPS); do \
@@ -304,31 +303,36 @@ ci-block-%:
 	echo "$$total$$failed" > $(CI_DIR)/$*.tally; \
 	echo "$*: $$total steps,$${failed:- none} failed"
 
-# The functional ECO's bench at revision 1, on copies with the diffs in eco/ applied, so that a landing
-# that breaks a diff fails.
-.PHONY: ci-eco-bench
-ci-eco-bench:
-	@$(MAKE) --no-print-directory eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out $(CI_DIR)/eco_bench_$(BLOCK)
-
 .PHONY: placed-def
 placed-def: $(PLACED_DEF)
 
-# Coverage and mutants run from RTL freeze on.
+# The first configuration of SIGNOFF_CONFIGS is the build grade's. It runs coverage and mutants too, which
+# count from RTL freeze on, and every other grade runs the bench at its own period. A run empties its folder,
+# so each has its own.
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); checks=design,bench; \
+	  [ $$config = $(firstword $(SIGNOFF_CONFIGS)) ] && checks=$(CI_BENCH_CHECKS); \
+	  $(SIGNOFF) run $$config --only $$checks -j $(THREADS) --out $(CI_DIR)/bench_$$name || failed="$$failed $$name"; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench failed:$$failed"; exit 1; }
 
 # SIGN-OFF
-# Both configurations of the block: the functional ECO on release 1.4's layout first, then the block's own on
-# that layout. Every step runs even when one before it fails. SIGNOFF_ARGS passes --record or -j to the command.
+# The final layout and its views, then every configuration of the block in the order of SIGNOFF_CONFIGS, then
+# the equivalence of the final netlist and the own checks. Every step runs even when one before it fails.
+# SIGNOFF_ARGS passes --record or -j to each run of the command.
 SIGNOFF_ARGS ?=
 
-signoff: $(SYNTH_NETLIST) final views
+signoff: $(SYNTH_NETLIST) final
+	@test -n "$(SIGNOFF_CONFIGS)" || { echo "SIGNOFF_CONFIGS is empty"; exit 1; }
 	@failed=""; \
-	$(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory eco-views || failed="$$failed eco-layout"; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
+	done; \
 	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
@@ -628,16 +632,20 @@ endif
 
 # METAL REVISION CHECK
 # Each bit of ID[15:8] must have its tie pair, a net from one of the two, and a way through logic to the
-# register that captures the read word. The synthesized netlist must carry the revision it was built for.
-# The bad input has one bit's pair removed and its loads tied to the constant.
+# register that captures the read word. The synthesized and placed netlists must carry the revision they were
+# built for: METAL_REV when given, else the RTL's own default. The bad input has one bit's pair removed and
+# its loads tied to the constant.
 REV_CHECK_DIR := $(CHECK_DIR)/metal_rev
+RTL_METAL_REV := $(shell sed -n 's/^`define LATEEN_METAL_REV  *\([0-9][0-9]*\) *$$/\1/p' rtl/lateen_dfe.sv)
+REV_EXPECTED   = $(or $(METAL_REV),$(RTL_METAL_REV))
 REV_CHECK      = $(PYTHON) scripts/check_metal_rev.py --top $(BLOCK_TOP) --prefix=$(BLOCK_PREFIX) \
   --lef '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(foreach model,$(MACRO_MODELS),$(FLOW_HOME)/platforms/asap7/lef/$(basename $(notdir $(model))).lef)
 
 .PHONY: rev-check rev-check-bad rev-check-final rev-check-final-bad rev-check-placed
 rev-check:
 	$(call need_files,$(SYNTH_NETLIST))
-	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(or $(METAL_REV),0)
+	@test -n "$(REV_EXPECTED)" || { echo "no LATEEN_METAL_REV default in rtl/lateen_dfe.sv"; exit 1; }
+	$(REV_CHECK) --netlist $(SYNTH_NETLIST) --expect $(REV_EXPECTED)
 
 rev-check-final:
 	$(call need_files,$(FINAL_NETLIST))
@@ -645,7 +653,8 @@ rev-check-final:
 
 # The placed netlist, so that CI sees a pair that placement broke.
 rev-check-placed: $(PLACED_NETLIST)
-	$(REV_CHECK) --netlist $(PLACED_NETLIST) --expect $(or $(METAL_REV),0)
+	@test -n "$(REV_EXPECTED)" || { echo "no LATEEN_METAL_REV default in rtl/lateen_dfe.sv"; exit 1; }
+	$(REV_CHECK) --netlist $(PLACED_NETLIST) --expect $(REV_EXPECTED)
 
 rev-check-bad rev-check-final-bad:
 	$(call need_files,$(if $(filter rev-check-bad,$@),$(SYNTH_NETLIST),$(FINAL_NETLIST)))
