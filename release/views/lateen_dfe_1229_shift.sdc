@@ -5,8 +5,8 @@ current_design lateen_dfe
 ###############################################################################
 # Timing Constraints
 ###############################################################################
-create_clock -name dsp_clk -period 904.2200 [get_ports {dsp_clk}]
-set_clock_uncertainty -setup 27.1300 dsp_clk
+create_clock -name dsp_clk -period 813.8000 [get_ports {dsp_clk}]
+set_clock_uncertainty -setup 24.4100 dsp_clk
 set_clock_uncertainty -hold 8.0000 dsp_clk
 set_propagated_clock [get_clocks {dsp_clk}]
 create_clock -name conv_clk -period 2034.5000 [get_ports {conv_clk}]
@@ -24,22 +24,22 @@ set_propagated_clock [get_clocks {scan_clk}]
 set_input_delay 0.0000 -clock [get_clocks {conv_clk}] -add_delay [get_ports {conv_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {dsp_clk}] -add_delay [get_ports {dsp_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {mgmt_clk}] -add_delay [get_ports {mgmt_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_si[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_si[7]}]
 set_input_delay 0.0000 -clock [get_clocks {dsp_clk}] -add_delay [get_ports {test_trigger}]
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay [get_ports {conv_out_i[0]}]
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay [get_ports {conv_out_i[10]}]
@@ -108,44 +108,44 @@ set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay [get_ports {mg
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay [get_ports {mgmt_out_tdata[9]}]
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay [get_ports {mgmt_out_tlast}]
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -add_delay [get_ports {mgmt_out_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {g_carrier[0].u_path.u_decimator.g_comb[4].stage_q[16]$_SDFF_PP0_/CLK}] [get_ports {test_so[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_engine.g_coef[0].u_port.sram_address[6]$_DFF_P_/CLK}] [get_ports {test_so[7]}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {conv_clk}]\
-    -to [get_clocks {dsp_clk}] 904.2200
+    -to [get_clocks {dsp_clk}] 813.8000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {conv_clk}]\
     -to [get_clocks {mgmt_clk}] 2034.5000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {dsp_clk}]\
-    -to [get_clocks {conv_clk}] 904.2200
+    -to [get_clocks {conv_clk}] 813.8000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {dsp_clk}]\
-    -to [get_clocks {mgmt_clk}] 904.2200
+    -to [get_clocks {mgmt_clk}] 813.8000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {mgmt_clk}]\
-    -to [get_clocks {dsp_clk}] 904.2200
+    -to [get_clocks {dsp_clk}] 813.8000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {conv_rst_n}] 2034.5000
 set_max_delay -ignore_clock_latency\
     -from [get_ports {mgmt_rst_n}] 4000.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {dsp_rst_n}]\
-           [get_ports {test_trigger}]] 904.2200
+           [get_ports {test_trigger}]] 813.8000
 set_false_path -hold\
     -from [get_clocks {conv_clk}]\
     -to [get_clocks {mgmt_clk}]
