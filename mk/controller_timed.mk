@@ -1,8 +1,10 @@
 # TIMED CONTROLLER CHECK
-# The netlist and SPEF are copied first, since the layout may be rewritten during a run.
+# The netlist and SPEF are copied first, since the layout may be rewritten during a run. Each corner's SDF is
+# simulated at the dsp_clk period of every grade of the block.
 CONTROLLER_TIMED_DIR     ?= $(CHECK_DIR)/controller_timed
 CONTROLLER_TIMED_DOC     ?= $(DOC_DIR)/controller
 CONTROLLER_TIMED_CORNERS ?= SS FF
+CONTROLLER_TIMED_GRADES  ?= $(BLOCK_GRADES)
 CONTROLLER_TIMED_THREADS ?= 2
 CONTROLLER_TIMED_TB      := tests/controller_timed/controller_meter.sv tests/controller_timed/controller_timed_tb.sv
 CONTROLLER_TIMED_LAYOUT   = $(CONTROLLER_TIMED_DIR)/layout
@@ -11,6 +13,9 @@ CONTROLLER_TIMED_LAYOUT   = $(CONTROLLER_TIMED_DIR)/layout
 
 # The slow corner takes the larger value of each SDF triple, the fast corner the smaller.
 controller_timed_pick = $(if $(filter FF,$(1)),min,max)
+
+# $(call grade_period,GRADE) is the dsp_clk period in ps that the grade's constraints set.
+grade_period = $(shell sed -n 's/^set dsp_clk_period  *\([0-9.]*\).*/\1/p' constraints/grade_$(1).sdc)
 
 # $(call controller_timed_copy,DIR) copies the netlist and SPEF. The final stage writes the SPEF after the
 # netlist, so a SPEF older than the netlist belongs to an earlier layout and is refused.
@@ -30,12 +35,13 @@ define controller_timed_sdf
 	  || { grep -E 'SDF|rror|no parasitics' $(basename $(4)).log | tail -12; exit 1; }
 endef
 
-# $(call controller_timed_sim,CORNER,NETLIST,SDF,OUT_DIR) leaves passed=1 in the shell when the bench passed and
-# no controller cell saw a timing violation. The first synchronizer stage is left out, because the trigger is
-# asynchronous and may change in its window.
+# $(call controller_timed_sim,CORNER,NETLIST,SDF,OUT_DIR,DSP_PERIOD) leaves passed=1 in the shell when the bench
+# passed and no controller cell saw a timing violation. The first synchronizer stage is left out, because the
+# trigger is asynchronous and may change in its window.
 define controller_timed_sim
 	@mkdir -p $(4)
-	$(call sim_timed_run,controller_timed_tb,$(MACRO_MODELS) $(2) $(CONTROLLER_TIMED_TB),controller_timed_tb.dut,$(3),$(call controller_timed_pick,$(1)),$(4)/sim.log,$(4)/violations.txt,+corner=$(1) +vcd=$(4)/controllers.vcd); \
+	@test -n "$(5)" || { echo "no dsp_clk period for the bench"; exit 1; }
+	$(call sim_timed_run,controller_timed_tb,$(MACRO_MODELS) $(2) $(CONTROLLER_TIMED_TB),controller_timed_tb.dut,$(3),$(call controller_timed_pick,$(1)),$(4)/sim.log,$(4)/violations.txt,+define+DSP_PERIOD_PS=$(5) +corner=$(1) +vcd=$(4)/controllers.vcd); \
 	  grep -E '\.$(subst .,\.,$(BLOCK_PREFIX))u_ctrl_' $(4)/violations.txt | grep -v 'u_trigger_sync\.stage\[0\]' > $(4)/controller_violations.txt; \
 	  grep -E 'FAIL|CONTROLLER TIMED|annotated' $(4)/sim.log | grep -v '^\[' | head -12; \
 	  sed 's/^/timing violation: /' $(4)/controller_violations.txt | head -6; \
@@ -52,7 +58,8 @@ controller-timed:
 	done; \
 	[ -z "$$failed" ] || { echo "controller timed failed:$$failed"; exit 1; }
 
-# One corner on the copied layout: SDF, bench, pictures and the excerpt of the log.
+# One corner on the copied layout: its SDF, then the bench at each grade. Every grade runs even when one before
+# it fails.
 CONTROLLER_TIMED_CORNER ?= SS
 CONTROLLER_TIMED_OUT     = $(CONTROLLER_TIMED_DIR)/$(CONTROLLER_TIMED_CORNER)
 
@@ -61,20 +68,35 @@ controller-timed-corner:
 	@echo "controller timed, $(CONTROLLER_TIMED_CORNER) corner"
 	rm -rf $(CONTROLLER_TIMED_OUT)
 	$(call controller_timed_sdf,$(CONTROLLER_TIMED_CORNER),$(CONTROLLER_TIMED_LAYOUT)/5_final.v,$(CONTROLLER_TIMED_LAYOUT)/5_final.spef,$(CONTROLLER_TIMED_OUT)/$(BLOCK_TOP).sdf)
-	$(call controller_timed_sim,$(CONTROLLER_TIMED_CORNER),$(CONTROLLER_TIMED_LAYOUT)/5_final.v,$(CONTROLLER_TIMED_OUT)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_OUT)); \
+	@failed=""; \
+	for grade in $(CONTROLLER_TIMED_GRADES); do \
+	  $(MAKE) --no-print-directory controller-timed-grade CONTROLLER_TIMED_GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
+	[ -z "$$failed" ] || { echo "controller timed failed at $(CONTROLLER_TIMED_CORNER), grade$$failed"; exit 1; }
+
+# One grade at one corner: bench, pictures and the excerpt of the log.
+CONTROLLER_TIMED_GRADE ?= $(DSP_GRADE)
+CONTROLLER_TIMED_RUN    = $(CONTROLLER_TIMED_OUT)/$(CONTROLLER_TIMED_GRADE)
+
+.PHONY: controller-timed-grade
+controller-timed-grade: SIM_THREADS = $(CONTROLLER_TIMED_THREADS)
+controller-timed-grade:
+	@echo "controller timed, $(CONTROLLER_TIMED_CORNER) corner, grade $(CONTROLLER_TIMED_GRADE)"
+	rm -rf $(CONTROLLER_TIMED_RUN)
+	$(call controller_timed_sim,$(CONTROLLER_TIMED_CORNER),$(CONTROLLER_TIMED_LAYOUT)/5_final.v,$(CONTROLLER_TIMED_OUT)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_RUN),$(call grade_period,$(CONTROLLER_TIMED_GRADE))); \
 	  [ $$passed -eq 1 ]
-	$(PYTHON) scripts/waveform_picture.py --vcd $(CONTROLLER_TIMED_OUT)/controllers.vcd \
-	  --corner $(CONTROLLER_TIMED_CORNER) --prefix=$(BLOCK_PREFIX) --out-dir $(CONTROLLER_TIMED_OUT)
+	$(PYTHON) scripts/waveform_picture.py --vcd $(CONTROLLER_TIMED_RUN)/controllers.vcd \
+	  --corner $(CONTROLLER_TIMED_CORNER) --prefix=$(BLOCK_PREFIX) --out-dir $(CONTROLLER_TIMED_RUN)
 	@{ echo "Generated by make controller-timed from the log of tests/controller_timed/controller_timed_tb.sv. Do not edit."; \
 	  echo "netlist sha256 $$(sha256sum < $(CONTROLLER_TIMED_LAYOUT)/5_final.v | cut -c1-16)," \
 	    "SPEF sha256 $$(sha256sum < $(CONTROLLER_TIMED_LAYOUT)/5_final.spef | cut -c1-16)," \
 	    "SDF $(call controller_timed_pick,$(CONTROLLER_TIMED_CORNER)) of each triple"; \
-	  sed -n '/^corner /,/CONTROLLER TIMED/p' $(CONTROLLER_TIMED_OUT)/sim.log; \
-	} > $(CONTROLLER_TIMED_OUT)/controller_timed_$(CONTROLLER_TIMED_CORNER).txt
+	  sed -n '/^corner /,/CONTROLLER TIMED/p' $(CONTROLLER_TIMED_RUN)/sim.log; \
+	} > $(CONTROLLER_TIMED_RUN)/controller_timed_$(CONTROLLER_TIMED_CORNER).txt
 
-# Pictures and excerpts of the last run, for the documents.
-CONTROLLER_TIMED_RESULTS = $(foreach corner,$(CONTROLLER_TIMED_CORNERS),$(CONTROLLER_TIMED_DIR)/$(corner)/controller_timed_$(corner).txt \
-  $(foreach key,a b m,$(CONTROLLER_TIMED_DIR)/$(corner)/controller_$(key)_$(corner).png))
+# Pictures and excerpts of the last run at the build grade, for the documents.
+CONTROLLER_TIMED_RESULTS = $(foreach corner,$(CONTROLLER_TIMED_CORNERS),$(CONTROLLER_TIMED_DIR)/$(corner)/$(DSP_GRADE)/controller_timed_$(corner).txt \
+  $(foreach key,a b m,$(CONTROLLER_TIMED_DIR)/$(corner)/$(DSP_GRADE)/controller_$(key)_$(corner).png))
 
 controller-timed-doc:
 	$(call need_files,$(CONTROLLER_TIMED_RESULTS))
@@ -82,9 +104,10 @@ controller-timed-doc:
 	cp $(CONTROLLER_TIMED_RESULTS) $(CONTROLLER_TIMED_DOC)/
 
 # BAD INPUTS
-# Two must be refused at the slow corner: controllers that load one pulse in place of two, and a combiner in
-# controller A whose rising delay is 100 ps longer, which shortens every high phase after it.
+# Two must be refused at the slow corner and the build grade: controllers that load one pulse in place of two,
+# and a combiner in controller A whose rising delay is 100 ps longer, which shortens every high phase after it.
 CONTROLLER_TIMED_BAD = $(CONTROLLER_TIMED_DIR)/bad
+CONTROLLER_TIMED_BAD_PERIOD = $(call grade_period,$(DSP_GRADE))
 
 controller-timed-bad: SIM_THREADS = $(CONTROLLER_TIMED_THREADS)
 controller-timed-bad:
@@ -93,11 +116,11 @@ controller-timed-bad:
 	$(call controller_timed_sdf,SS,$(CONTROLLER_TIMED_BAD)/5_final.v,$(CONTROLLER_TIMED_BAD)/5_final.spef,$(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf)
 	$(PYTHON) tests/controller_timed/bad_inputs.py one-pulse --netlist $(CONTROLLER_TIMED_BAD)/5_final.v --prefix=$(BLOCK_PREFIX) \
 	  --out $(CONTROLLER_TIMED_BAD)/one_pulse.v
-	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/one_pulse.v,$(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_BAD)/one_pulse); \
+	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/one_pulse.v,$(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_BAD)/one_pulse,$(CONTROLLER_TIMED_BAD_PERIOD)); \
 	  [ $$passed -eq 0 ] && grep -q 'CONTROLLER TIMED FAIL' $(CONTROLLER_TIMED_BAD)/one_pulse/sim.log \
 	  && echo "one pulse: refused as it must be"
 	$(PYTHON) tests/controller_timed/bad_inputs.py slow-rise --sdf $(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf \
 	  --instance $(BLOCK_PREFIX)u_ctrl_dsp.u_combine.u_or --add 100 --out $(CONTROLLER_TIMED_BAD)/slow_rise.sdf
-	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/5_final.v,$(CONTROLLER_TIMED_BAD)/slow_rise.sdf,$(CONTROLLER_TIMED_BAD)/slow_rise); \
+	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/5_final.v,$(CONTROLLER_TIMED_BAD)/slow_rise.sdf,$(CONTROLLER_TIMED_BAD)/slow_rise,$(CONTROLLER_TIMED_BAD_PERIOD)); \
 	  [ $$passed -eq 0 ] && grep -q 'CONTROLLER TIMED FAIL' $(CONTROLLER_TIMED_BAD)/slow_rise/sim.log \
 	  && echo "slow rise: refused as it must be"

@@ -2,7 +2,8 @@
 `timescale 1ps/1fs
 module controller_timed_tb;
 
-  localparam realtime DSP_PERIOD  = 904.22;
+  // The dsp_clk period of the grade under test, given by make from the grade's constraints (813.80 or 904.22).
+  localparam realtime DSP_PERIOD  = `DSP_PERIOD_PS;
   localparam realtime CONV_PERIOD = 2034.51;
   localparam realtime MGMT_PERIOD = 4000.0;
   localparam realtime SCAN_PERIOD = 10000.0;
