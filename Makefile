@@ -101,6 +101,7 @@ help:
 	@echo "make clock-split     clock insertion by stage and by tree segment, and SRAM clock advance"
 	@echo "make clock-split-bad the same on a SPEF without the dsp_clk tree's nets, which must fail"
 	@echo "make gating-slack    worst setup and hold at the block clock gates' enables, every mode, SS and FF"
+	@echo "make gating-slack-grades  the same at every grade of the block, into CHECK_DIR/gating_slack_GRADE"
 	@echo "make own-checks-bad  each of those on its bad input, which must fail"
 	@echo "make rev-check       metal revision tie pairs and their paths to the ID read in the synthesized netlist, at the RTL's revision"
 	@echo "make rev-check-final the same in FINAL_NETLIST, at METAL_REV when given"
@@ -110,7 +111,7 @@ help:
 	@echo "make spare-check-bad the same on layouts with a spare wired wrongly, which must fail"
 	@echo "make equiv-spare-bad a spare buffer in place of an inverter, which the equivalence check must refuse"
 	@echo "make spare-map       the spare cells' map from the final layout, into the views folder"
-	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF"
+	@echo "make controller-timed      controller pulses in the routed netlist with SDF delays, SS and FF, at each grade's dsp_clk"
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
 	@echo "make model           reference model tests"
@@ -598,6 +599,19 @@ gating-slack:
 	  grep -q 'GATING SLACK DONE' $(GATING_DIR_SLACK)/$$run.log || { tail -5 $(GATING_DIR_SLACK)/$$run.log; exit 1; }; \
 	  grep '^gating ' $(GATING_DIR_SLACK)/$$run.log; \
 	done
+
+# The same report at every grade of the block, each in a folder of its own.
+.PHONY: gating-slack-grades
+gating-slack-grades:
+	@failed=""; \
+	for grade in $(BLOCK_GRADES); do \
+	  if $(MAKE) --no-print-directory gating-slack DSP_GRADE=$$grade GATING_DIR_SLACK=$(CHECK_DIR)/gating_slack_$$grade; then \
+	    grep -h -m1 '^dsp_clk period' $(CHECK_DIR)/gating_slack_$$grade/$(firstword $(GATING_RUNS)).log | sed "s/^/grade $$grade: /"; \
+	  else \
+	    failed="$$failed $$grade"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "gating slack failed at grade$$failed"; exit 1; }
 
 # LAYOUT TARGETS
 VT_SHARE_LIMIT := 28

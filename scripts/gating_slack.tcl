@@ -34,4 +34,5 @@ foreach side {max min} check {setup hold} {
         [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 puts "gates [llength $enables], $spare_gates free spare gates left out"
+puts [format "dsp_clk period %.2f ps" [get_property [get_clocks dsp_clk] period]]
 puts "GATING SLACK DONE $mode $corner"
