@@ -2,11 +2,13 @@ Constraints
 ===========
 
 ``lateen_dfe`` is timed in three modes, ``func``, ``shift`` and ``capture``,
-at the slow, fast and typical corners. Each mode has its own SDC file in
-``constraints/``, and the layout flow has a fourth, ``flow.sdc``, which
-times all three modes at once. The mode files hold only what sets the mode
-apart. The rest is kept in files arranged by clock and by interface, which
-the mode files source.
+at the slow, fast and typical corners, and at two speed grades of
+``dsp_clk``. Each mode has its own SDC file in ``constraints/``, and the
+layout flow has a fourth, ``flow.sdc``, which times all three modes at once.
+The mode files hold only what sets the mode apart. The rest is kept in files
+arranged by clock and by interface, which the mode files source. A grade
+file sets the ``dsp_clk`` period and its setup uncertainty, and nothing else
+changes between the grades.
 
 Files
 -----
@@ -17,6 +19,9 @@ Files
    * - File
      - Contents
      - Sourced by
+   * - ``grade_1229.sdc``, ``grade_1106.sdc``
+     - ``dsp_clk`` period and setup uncertainty of one speed grade
+     - read ahead of a mode file, or by ``clocks.sdc`` (see Speed grades)
    * - ``clocks.sdc``
      - ``dsp_clk``, ``conv_clk`` and ``mgmt_clk``
      - all modes, flow
@@ -48,6 +53,56 @@ resolves that to one reference register once the clock tree is built.
 Each clock carries a setup uncertainty of 3% of its period and 8 ps for
 hold. Cell and net delays are derated by 5% early and late. The SRAMs have
 a typical view only, so their own delays are derated by 10%.
+
+Speed grades
+------------
+
+``lateen_dfe`` is closed at the faster grade and signed off at both, on one
+layout. ``lateen_dfe4`` has the slower grade only. ``conv_clk``,
+``mgmt_clk`` and ``scan_clk`` are the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``dsp_clk``
+     - Period
+     - Setup uncertainty
+     - Cycles per carrier output
+   * - 1229
+     - 1,228.80 MHz
+     - 813.80 ps
+     - 24.41 ps
+     - 40
+   * - 1106
+     - 1,105.92 MHz
+     - 904.22 ps
+     - 27.13 ps
+     - 36
+
+The bounds that follow the ``dsp_clk`` period (the ``dsp_rst_n`` and
+``test_trigger`` delays and the crossings to and from ``dsp_clk``) take it
+from the grade file as well.
+
+``clocks.sdc`` reads a grade file only when none has been read before it, so
+every session gets its grade in one of three ways:
+
+- Each sign-off configuration lists its grade file ahead of every mode file:
+  ``grade_1229.sdc`` in ``signoff/lateen_dfe_1229.toml``, ``grade_1106.sdc``
+  in ``signoff/lateen_dfe.toml`` and ``signoff/lateen_dfe4.toml``. The SDC
+  views of ``lateen_dfe`` are read the same way, once for each grade (see
+  Flattened mode SDCs).
+- Any other session (synthesis, the layout stages, the project's own checks
+  and the views of ``lateen_dfe4``) reads ``grade_$DSP_GRADE.sdc``. Make
+  exports ``DSP_GRADE`` from the block's ``flow/BLOCK/block.mk``, 1229 for
+  ``lateen_dfe`` and 1106 for ``lateen_dfe4``, and it can be given on the
+  command line to run a check at the other grade (``make gating-slack
+  DSP_GRADE=1106``).
+- A session with neither gets grade 1229.
+
+The sign-off bench runs at the period of its design description's first
+clock, ``dsp_clk``: 0.8138 ns in ``designs/lateen_dfe_1229.json`` and
+0.90422 ns in ``design.json`` and ``designs/lateen_dfe4.json``.
 
 Exceptions
 ----------
@@ -136,8 +191,8 @@ named here, and CI runs the equivalence of the placed netlist.
        notes, Test).
    * - all modes, flow
      - ``dsp_rst_n``, ``conv_rst_n``, ``mgmt_rst_n``
-     - maximum delay from, one period of the domain clock (904.22,
-       2,034.50 and 4,000 ps), clock latency ignored
+     - maximum delay from, one period of the domain clock (the grade's
+       ``dsp_clk`` period, 2,034.50 and 4,000 ps), clock latency ignored
      - each reset asserts asynchronously and is released through its
        domain's synchronizer, so only the pin's delay is bounded. The
        ``mgmt_rst_n`` bound also covers the clear path to
@@ -151,7 +206,7 @@ named here, and CI runs the equivalence of the placed netlist.
      - crossing ``reset``
    * - all modes, flow
      - ``test_trigger``
-     - maximum delay from, 904.22 ps, clock latency ignored
+     - maximum delay from, one ``dsp_clk`` period, clock latency ignored
      - the trigger is asynchronous to the functional clocks and is
        synchronized in each controller
      - crossing ``synchroniser`` ``test_trigger`` (to
@@ -164,31 +219,31 @@ named here, and CI runs the equivalence of the placed netlist.
      - as above
    * - all modes, flow
      - ``conv_clk`` to ``dsp_clk``
-     - maximum delay 904.22 ps, clock latency ignored, and false path for
-       hold
+     - maximum delay of one ``dsp_clk`` period, clock latency ignored, and
+       false path for hold
      - rx FIFO write pointer and words, tx FIFO read pointer and the conv
        reset state into the dsp domain, bounded by the faster period
      - crossings ``synchroniser`` (``u_rx_fifo.wr_gray``,
        ``u_rst_dsp.stage``) and ``qualified`` (``u_rx_fifo.g_gated``, the FIFO words)
    * - all modes, flow
      - ``dsp_clk`` to ``conv_clk``
-     - maximum delay 904.22 ps, clock latency ignored, and false path for
-       hold
+     - maximum delay of one ``dsp_clk`` period, clock latency ignored, and
+       false path for hold
      - tx FIFO write pointer and words, rx FIFO read pointer and the dsp
        reset state into the converter domain
      - crossings ``synchroniser`` (``u_rx_fifo.wr_gray``,
        ``u_rst_dsp.stage``) and ``qualified`` (``u_rx_fifo.g_gated``, the FIFO words)
    * - all modes, flow
      - ``mgmt_clk`` to ``dsp_clk``
-     - maximum delay 904.22 ps, clock latency ignored, and false path for
-       hold
+     - maximum delay of one ``dsp_clk`` period, clock latency ignored, and
+       false path for hold
      - management requests with held fields
      - crossings ``synchroniser`` (``u_mgmt.req_toggle``,
        ``u_rst_dsp.stage``) and ``qualified`` (``u_mgmt.req_op``)
    * - all modes, flow
      - ``dsp_clk`` to ``mgmt_clk``
-     - maximum delay 904.22 ps, clock latency ignored, and false path for
-       hold
+     - maximum delay of one ``dsp_clk`` period, clock latency ignored, and
+       false path for hold
      - acknowledges, events and read data back to the management unit
      - crossings ``synchroniser`` (``u_mgmt.req_toggle``,
        ``u_rst_dsp.stage``) and ``qualified`` (``u_dsp_regs.ack_status``)
@@ -221,19 +276,30 @@ Flattened mode SDCs
 -------------------
 
 ``make views`` reads each mode on the extracted layout and writes it back
-flat, with the port budgets' reference registers resolved. The writer joins
-exceptions that share a value (``dsp_rst_n`` and ``test_trigger``, the
-hold false paths of one clock) and repeats the SRAM derates once per
-corner, so the files do not read line for line like the sources.
+flat, with the port budgets' reference registers resolved. For
+``lateen_dfe`` every mode is written once for each grade in ``VIEW_GRADES``
+of its ``block.mk``, with the grade file read ahead of the mode file, as
+``lateen_dfe_1229_func.sdc`` or ``lateen_dfe_1106_func.sdc``. The views of
+``lateen_dfe4`` keep the mode names (``lateen_dfe4_func.sdc``) and take the
+grade from ``DSP_GRADE``. The read-back of the views fails on an SDC view
+whose ``dsp_clk`` period is not its grade's.
+
+The writer joins exceptions that share a value (``dsp_rst_n`` and
+``test_trigger``, the hold false paths of one clock) and repeats the SRAM
+derates once per corner, so the files do not read line for line like the
+sources.
 ``scripts/sdc_exceptions.py`` expands both into single terms (one check,
 start and end object each) and fails on any term that is missing or added:
 
 .. code-block:: text
 
-   python3 scripts/sdc_exceptions.py --views build/views --netlist build/views/lateen_dfe.v
+   python3 scripts/sdc_exceptions.py --top lateen_dfe --views build/views --netlist build/views/lateen_dfe.v \
+     --grade 1229 --graded
 
-On the views of run 005 it passed all three modes, with 45
-(func), 221 (shift) and 44 (capture) exception terms and 32 derate terms
-each. It also lists what ``flow.sdc`` adds to or leaves out of the modes.
-A command that it does not know fails it, so a new kind of constraint
-must be judged before the comparison passes.
+``make sdc-exceptions`` runs it for every grade of the block. It also lists
+what ``flow.sdc`` adds to or leaves out of the modes. A command that it does
+not know fails it, so a new kind of constraint must be judged before the
+comparison passes. On the views of run 005 it passed all three modes, with
+45 (func), 221 (shift) and 44 (capture) exception terms and 32 derate terms
+each. Views written from release 1.4's layout at both grades gave the same
+counts.

@@ -11,12 +11,41 @@ registers are given in the interface notes (Lateen-DFE interface) and the
 function in the specification (Lateen-DFE specification). A four-carrier
 block, ``lateen_dfe4``, is handed over beside it (see Four-carrier block).
 
+From release 1.5 one layout of ``lateen_dfe`` serves two speed grades of
+``dsp_clk`` (see Speed grades). ``lateen_dfe4`` has the slower grade only.
+
 Figures below will move when the layout is rebuilt. Each one names its
 source: a run in ``runs/``, together with the project's own checks on that
 run's layout, or *views* for the hand-off views that ``make views`` wrote
 from the layout of run 028 (final DEF ``1d67b2549712``, release 1.3), as
 kept in ``release/views/`` or built there. They are renewed from the same
 places.
+
+Speed grades
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``dsp_clk``
+     - Period
+     - Signed off by
+   * - 1229
+     - 1,228.80 MHz
+     - 813.80 ps
+     - ``signoff/lateen_dfe_1229.toml``
+   * - 1106
+     - 1,105.92 MHz
+     - 904.22 ps
+     - ``signoff/lateen_dfe.toml``
+
+The layout is closed at the faster grade and signed off by both
+configurations, with the grade's own period, setup uncertainty and
+crossing bounds (Constraints, Speed grades). ``conv_clk``, ``mgmt_clk`` and
+``scan_clk`` do not change. A top picks the grade by the ``dsp_clk`` it
+drives and takes the SDC views of that grade. The netlist, SPEF, GDS, LEF,
+Liberty views, scan chain description and spare map are the same for both.
 
 Views
 -----
@@ -44,12 +73,13 @@ signoff`` (or ``make final views``), and compare them with
    * - ``lateen_dfe_typical.spef``
      - parasitics. The kit has one set of RC rules, which serves every
        corner.
-   * - ``lateen_dfe_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
-     - the three mode constraints, flattened (see Constraints, Flattened
-       mode SDCs)
+   * - ``lateen_dfe_1229_func.sdc``, ``_1229_shift.sdc``,
+       ``_1229_capture.sdc``, and the same with ``1106``
+     - the three mode constraints of each grade, flattened (see Constraints,
+       Flattened mode SDCs)
    * - ``lateen_dfe_slow.lib``, ``_fast.lib``, ``_typical.lib``
-     - timing models of func mode, each written in a session with only its
-       own corner
+     - timing models of func mode at the 1229 grade, which serve both
+       grades, each written in a session with only its own corner
    * - ``lateen_dfe_scan_chains.txt``
      - ports, length, domain and register order of each scan chain
    * - ``lateen_dfe_spares.txt``
@@ -59,6 +89,14 @@ signoff`` (or ``make final views``), and compare them with
 The slow view is at 0.63 V and 100 C, the fast at 0.77 V and 0 C and the
 typical at 0.70 V and 25 C. The SRAMs have a typical view only, which all
 three corners use.
+
+The Liberty views are written once, from the func view of the build grade
+(1229). We wrote them from the 1229 func view of release 1.4's layout and
+compared them with release 1.4's own, whose func view equals the 1106 one
+byte for byte. They differ only in the ``minimum_period`` of ``dsp_clk``,
+which holds the setup uncertainty and is 2.72 ps (27.13 less 24.41 ps)
+shorter at the 1229 grade in every corner. A top at the 1106 grade that
+checks the minimum period must allow for that difference.
 
 Clocks
 ------
@@ -72,7 +110,7 @@ Clocks
      - FF
      - TT
    * - ``dsp_clk``
-     - 904.22 ps
+     - 904.22 ps (release 1.3)
      - 30.3 / 342.7
      - 19.5 / 206.6
      - 23.8 / 255.4
@@ -495,36 +533,52 @@ length. The register keeps all its pins, so that no input floats, and its
 output then drives nothing that is read. ``make metal-eco ECO_PATCH=P``
 applies the patch to the released final DEF, whose SHA-256 must be the one
 in the block's release digest file, and writes the new layout, its files
-and its scan chain list into ``build/eco/NAME``. ``signoff run
-signoff/lateen_dfe_eco.toml -D eco=build/eco/NAME`` (or
-``lateen_dfe4_eco.toml``) signs it off against the released layout.
+and its scan chain list into ``build/eco/NAME``. A fix is signed off by a
+configuration of its own that names that layout and the netlist of the
+fixed RTL, as release 1.4.1 did. ``make eco-link-hold ECO_PATCH=P`` times
+hold at FF in shift into every chain link that the patch inserts.
 
-Release 1.4.1
+Die revisions
 ~~~~~~~~~~~~~
 
-Release 1.4.1 is such a fix, made on the layout of release 1.4 of both
-blocks. It adds the sticky bit ``REQUEST_ERROR`` in ``STATUS[3]``, which is
-set by a response with status ``BAD_REQUEST`` or ``BAD_ADDRESS`` (interface
-notes, Registers), and moves the metal revision to 1.
+``ID[15:8]`` counts base-layer and metal changes together (interface notes,
+Registers):
 
-Software tells the two apart by ``ID[15:8]``. A part that reads 0 has the
-layout of release 1.4, and one that reads 1 has release 1.4.1 with
-``REQUEST_ERROR``. At revision 0 the bit always reads 0, so software that
-polls it must check the revision first.
+.. list-table::
+   :header-rows: 1
 
-The hand-off views of release 1.4.1 are written from the ECO layout (``make
-eco-views``). Its text views and digest file are kept in
-``release/eco/views/`` (``release/lateen_dfe4/eco/views/`` for
-``lateen_dfe4``). The netlist, GDS and SPEF are built, not kept, and
-compared with that digest file. A top takes all its 1.4.1 views from
-there. The netlist, SPEF, GDS, scan chain description, spare
-map and digest file are the ECO's own, while the LEF keeps the pins and
-outline of release 1.4. Release 1.4's views stay where they are.
+   * - ``ID[15:8]``
+     - Base layers
+     - Metal
+     - ``REQUEST_ERROR`` in ``STATUS[3]``
+   * - 0
+     - release 1.4
+     - release 1.4
+     - no, bit 3 reads 0
+   * - 1
+     - release 1.4
+     - release 1.4.1, a metal fix
+     - yes
+   * - 2
+     - release 1.5
+     - release 1.5
+     - yes
+   * - 3
+     - release 1.5
+     - the next metal fix
+     - yes
 
-The fix stitches each spare flop that it takes into the ``mgmt`` chain, so
-that chain grows by one flop for each of them and the other chains keep
-their lengths. Tester patterns for 1.4.1 must be generated from its own
-scan chain description.
+``REQUEST_ERROR`` exists from revision 1, so software that relies on
+``STATUS[3]`` must first read a revision of at least 1.
+
+Release 1.4.1 added ``REQUEST_ERROR`` in metal alone on the layouts of
+release 1.4. Its hand-off stands at its own commit (``04f5b6e``): the
+functional fix, its configurations and its views in ``release/eco/views/``
+(``release/lateen_dfe4/eco/views/``) are kept there and no longer on main.
+A top takes all its 1.4.1 views from that commit. The fix stitched each
+spare flop that it took into the ``mgmt`` chain, so tester patterns for
+1.4.1 must be generated from its own scan chain description. Release 1.5
+has the bit in its RTL, and its layout is a new one at revision 2.
 
 Known limitations
 -----------------
@@ -538,6 +592,9 @@ Known limitations
   capture (views).
 - The timing views hold func mode only, and the chain outputs keep arcs
   that the block does not time (views, Test).
+- The timing views are written at the 1229 grade and serve both, so their
+  ``dsp_clk`` minimum period holds the 1229 grade's setup uncertainty
+  (views).
 - The abstract obstructs M1 to M9 over the whole block, although M8 and M9
   carry only the block's power (views).
 - After a dsp reset the engine clears its delay lines for 64 cycles while

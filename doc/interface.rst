@@ -253,15 +253,14 @@ address outside the table gives ``BAD_ADDRESS``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4C440000 + ``NUM_CARRIERS``, 0x4C440100 + ``NUM_CARRIERS`` at
-       revision 1
-     - [7:0] ``NUM_CARRIERS``, [15:8] metal revision, [31:16] 0x4C44
+     - 0x4C440200 + ``NUM_CARRIERS`` at revision 2
+     - [7:0] ``NUM_CARRIERS``, [15:8] die revision, [31:16] 0x4C44
    * - 0x0001
      - ``STATUS``
      - RW1C
      - 0
      - [0] ``TX_UNDERFLOW``, [1] ``RX_OVERFLOW``, [2] ``REFUSED_SEEN``,
-       [3] ``REQUEST_ERROR`` from metal revision 1
+       [3] ``REQUEST_ERROR`` from revision 1
    * - 0x0002
      - ``RESET_STATE``
      - RO
@@ -326,14 +325,35 @@ clear stays set, and the management reset clears every bit.
 
 ``REQUEST_ERROR`` is set when a response header goes out with status
 ``BAD_REQUEST`` or ``BAD_ADDRESS``. ``OK``, ``REFUSED`` and ``IN_RESET``
-leave it. It exists from metal revision 1 (release 1.4.1). At revision 0
-bit 3 reads 0 and ignores writes, like any unused bit.
+leave it. It exists from revision 1. At revision 0 bit 3 reads 0 and
+ignores writes, like any unused bit, so software must read a revision of at
+least 1 in ``ID[15:8]`` before it relies on ``STATUS[3]``.
 
-The metal revision in ``ID[15:8]`` is 0 in release 1.4 and 1 in release
-1.4.1. Each of its bits is driven by one cell of a pair of tie cells, one
+``ID[15:8]`` is the die revision. It counts base-layer and metal changes
+together, and the rest of ``ID`` never changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID[15:8]``
+     - Die
+     - ``REQUEST_ERROR``
+   * - 0
+     - release 1.4 base layers
+     - no
+   * - 1
+     - release 1.4.1, a metal fix on the 1.4 base layers
+     - yes
+   * - 2
+     - release 1.5 base layers
+     - yes
+   * - 3
+     - the next metal fix on the 1.5 base layers
+     - yes
+
+Each bit of the revision is driven by one cell of a pair of tie cells, one
 tied high and one tied low, so a revision that changes metal layers alone
-moves a bit by joining its net to the other cell. The rest of ``ID`` never changes. Software can tell a part with a
-metal fix from the first one by this field.
+moves a bit by joining its net to the other cell.
 
 Writing ``ACTIVE_HALF`` is for restoring a saved state. It is refused while
 the carrier is fading or while the end of its last fade has not yet reached
