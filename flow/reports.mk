@@ -4,7 +4,9 @@ RELEASE_REPORTS_DIR ?= $(RELEASE_DIR)/reports
 REPORT_TIMER        ?= $(PNR)
 REPORT_RUNS         := $(foreach mode,func shift capture,$(foreach corner,SS FF TT,$(mode)_$(corner)))
 REPORT_TSV          := $(foreach run,$(REPORT_RUNS),$(REPORTS_DIR)/timing/$(run).tsv)
-SIGNOFF_REPORT      ?= build/signoff/$(BLOCK)/report.json
+# Each configuration of the block has its own excerpt, signoff_NAME.txt, from its report in build/signoff/NAME.
+SIGNOFF_NAMES       ?= $(basename $(notdir $(SIGNOFF_CONFIGS)))
+SIGNOFF_REPORT      ?= build/signoff/$(firstword $(SIGNOFF_NAMES))/report.json
 # With yes, the sign-off excerpts may come from another layout than the final DEF, and say so.
 SIGNOFF_ANY_LAYOUT  ?= no
 
@@ -51,8 +53,11 @@ release-clock:
 # SIGN-OFF
 release-signoff:
 	@mkdir -p $(RELEASE_REPORTS_DIR)
-	$(REPORT_RELEASE) signoff --report $(SIGNOFF_REPORT) --layout $(FINAL_DEF) --out $(RELEASE_REPORTS_DIR) \
-	  $(if $(filter yes,$(SIGNOFF_ANY_LAYOUT)),--any-layout)
+	rm -f $(RELEASE_REPORTS_DIR)/signoff.txt
+	for name in $(SIGNOFF_NAMES); do \
+	  $(REPORT_RELEASE) signoff --report build/signoff/$$name/report.json --name $$name --layout $(FINAL_DEF) \
+	    --out $(RELEASE_REPORTS_DIR) $(if $(filter yes,$(SIGNOFF_ANY_LAYOUT)),--any-layout) || exit 1; \
+	done
 
 # BAD INPUTS
 # Each extraction must refuse a damaged copy of its input: a timing record cut short, a clock log without

@@ -326,7 +326,7 @@ def signoff_report(args):
                           "run the sign-off on this layout")
 
     lines = [
-        "Sign-off excerpts",
+        f"Sign-off excerpts{' of ' + args.name if args.name else ''}",
         "",
         f"Layout {signed_layout} (SHA-256 of {os.path.basename(defs[0])} in the sign-off's inputs), commit {commit()}.",
     ]
@@ -416,7 +416,7 @@ def signoff_report(args):
     lines += ["", "LVS", "---", "", f"Status {lvs['status']}.", ""]
     lines += items_table(lvs, folder, written_folders)
     lines += ["", "Notes of the check:", ""] + notes_of(lvs)
-    write(os.path.join(args.out, "signoff.txt"), lines)
+    write(os.path.join(args.out, f"signoff_{args.name}.txt" if args.name else "signoff.txt"), lines)
 
 
 def main():
@@ -430,6 +430,7 @@ def main():
     signoff = commands.add_parser("signoff")
     signoff.add_argument("--report", required=True)
     signoff.add_argument("--any-layout", action="store_true")
+    signoff.add_argument("--name", help="the configuration's name, which the excerpt's file then carries")
     for command in (timing, clock, signoff):
         command.add_argument("--layout", required=True)
         command.add_argument("--out", required=True)
