@@ -7,7 +7,7 @@ at 491.52 MSPS, selects up to three carriers, filters each with its own
 rate. A band scanner measures power across the band, and a management unit
 exchanges configuration and status packets over 32-bit AXI4-Stream. The
 block is one flat level, `lateen_dfe`, on ASAP7 at a `dsp_clk` of
-1,105.92 MHz. At three carriers it holds six SRAMs: two delay lines, three
+1,105.92 MHz, and from release 1.5 also at 1,228.80 MHz. At three carriers it holds six SRAMs: two delay lines, three
 coefficient SRAMs and the power map. The statement of work's seven SRAMs
 are the count at four carriers, which the derivative `lateen_dfe4` builds
 beside it (Four-carrier block, below).
@@ -57,20 +57,34 @@ The 1.4.1 hand-off then stands in `build/eco/request_error/views` (or
 release/eco/views/lateen_dfe.sha256` (or
 `release/lateen_dfe4/eco/views/lateen_dfe4.sha256`) shows that it is the
 released one. Release 1.4 (`5a7b5d8`) stays buildable at its own commit.
-Since `04f5b6e`, main has added the records of runs 036 to 039, the
-DRC window lists of both ECO layouts and the release notes; the released
-layouts are unchanged by it. The previous releases are 1.4 (`5a7b5d8`, spares and the metal
+After `04f5b6e`, main added the records of runs 036 to 039, the
+DRC window lists of both ECO layouts and the release notes, up to
+`052543e`; the released layouts are unchanged by it. The previous releases are 1.4 (`5a7b5d8`, spares and the metal
 revision), 1.3 (`0e909b5`, the four-carrier block), 1.2 (`4e4f1e3`, scan
 order and hold margins), 1.1 (`af8f297`, clock gating) and 1.0.1
-(`77d019d`). What changed from 1.4 stands in `doc/release-1.4.1.rst`. The ECO layouts are drawn in
+(`77d019d`). What changed from 1.4 stands in `doc/release-1.4.1.rst`. At
+`052543e` the ECO layouts are drawn in
 `doc/eco/layout.png` and `doc/lateen_dfe4/eco/layout.png` (the fix's
 wires are too short to see at that scale), and their sign-off excerpts,
 edit summaries and DRC window lists stand in `release/eco/reports` and
 `release/lateen_dfe4/eco/reports`.
 
+Main now works towards release 1.5. `REQUEST_ERROR` is in the RTL, the
+model and the bench, and `ID[15:8]`, the die revision, reads 2 by default
+(interface notes, Registers). `lateen_dfe` gains a faster speed grade:
+one layout closed at a `dsp_clk` of 1,228.80 MHz (813.80 ps) and signed off
+twice, by `signoff/lateen_dfe_1229.toml` at 813.80 ps and by
+`signoff/lateen_dfe.toml` at 904.22 ps (constraints notes, Speed grades).
+`lateen_dfe4` keeps the one grade of 904.22 ps. There is no layout of the
+new RTL yet, so `release/` still holds release 1.4's views and reports. The
+functional ECO of 1.4.1 (the diffs in `eco/`, its targets, configurations,
+design descriptions, views, reports and pictures) is no longer on main.
+
 The figures below are `lateen_dfe`'s at release 1.4.1, from run 038, the
 release rebuild of `04f5b6e` from a clean checkout. Runs 036 and 037
-signed off the same ECO layouts on main and recorded their figures.
+signed off the same ECO layouts on main and recorded their figures. The
+targets named here that main no longer has (`make eco-cec`) ran at
+`04f5b6e`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -208,6 +222,26 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
 
 ## Open
 
+- There is no layout of the release 1.5 RTL. The `[[rebuilt]]` entries of
+  both `lateen_dfe` configurations name the SDC views by grade
+  (`lateen_dfe_1229_*.sdc`, `lateen_dfe_1106_*.sdc`), which `make
+  release-views` writes from the new layout, removing the views named by
+  mode alone. Until then `release/views` holds release 1.4's views, and
+  `rebuilt` cannot pass.
+- The Liberty views of `lateen_dfe` are written at the 1,228.80 MHz grade
+  and serve both. Their `dsp_clk` minimum period holds that grade's setup
+  uncertainty, 2.72 ps less than the slower grade's (integration notes,
+  Views).
+- `make ci THREADS=4` on the 1.5 RTL gave 14 of 15 steps in 23.5 minutes.
+  `check-floorplan` of `lateen_dfe` fails on its placed layout at
+  813.80 ps: placement's repair put 11 repeaters on the chain 5 link from
+  `u_rx_front.live` to `u_rx_fifo.g_gated.g_word[1].stored[15]`, and the
+  check follows at most 8, so it reads the chain as ending there. Whether
+  the link should stay off that tree or the check should follow further
+  is not decided.
+- `make release-reports` takes its sign-off excerpts from one run,
+  `build/signoff/BLOCK` (for `lateen_dfe` the 904.22 ps configuration),
+  and not yet from the 813.80 ps one.
 - The whole sign-off of `lateen_dfe4`'s own configuration did not finish
   at 1.4.1: both starts were stopped to free memory for the ECO runs, after
   the kernel had ended sign-offs that ran four at once. Only its lock and
@@ -228,26 +262,18 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
 - The stage takes a chain insertion only between two flops of the spare's
   own leaf net, which is stricter than the plan (it also allows a next
   flop whose leaf is no later at FF), because the stage has no timer.
-- The project's own equivalence of the ECO netlists is a combinational
-  proof with the registers matched by name (`make eco-cec`); the
+- In release 1.4.1, the project's own equivalence of the ECO netlists was
+  a combinational proof with the registers matched by name (`make eco-cec`); the
   sequential checker (`make equiv-final` at revision 1) was not run on
-  them. Sign-off's `equiv` and `rtl` judge them too.
+  them. Sign-off's `equiv` and `rtl` judged them too.
 - A clear of `STATUS[3]` and a new error cannot meet in one cycle at the
   ports, so the bench checks a clear followed by an error. The model has
-  no management reset, so its diff leaves the reset out.
-- `scripts/eco_compare.py` and `scripts/eco_cec.py` read Verilog netlists
-  with a reader of their own, beside the readers of the spare, revision and
-  chain checks; they need buses, assigns and constants that the others
-  skip, and were not merged with them.
+  no management reset, so its `REQUEST_ERROR` has none either.
 - The metal ECO stage holds its own Tcl copy of the free-or-used rules of
   `scripts/spares.py`, which agree on both ECOs and the bad cases but are
   not tested against each other. The ECO's databases are read from DEF,
   so they no longer carry dont_touch on the spares, tie nets and revision
   cells, which matters only if a timing repair ever runs on them.
-- The ECO sign-off configurations take release 1.4's layout from
-  `build/flow/5_final.def` (or `build/lateen_dfe4/flow`); `make metal-eco`
-  checks its digest against the release, and the sign-off's frozen check
-  does not.
 - The margins now stand above every loss seen, and no loss passes them on
   the released layouts (runs 030 to 033). They cost hold buffers: 1,081
   against 784 in `lateen_dfe` and 1,387 against 1,018 in `lateen_dfe4`,
@@ -354,9 +380,6 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
   the trial ECO.
 - `doc/release-1.4.1.rst`: `STATUS[3]` `REQUEST_ERROR` built in metal
   alone on both blocks, with both ECO layouts beside release 1.4.
-- `eco/`: the functional ECO of release 1.4.1, as diffs of the RTL, model
-  and bench that make applies to copies, and the metal patch of each
-  block.
 - `release/`: the text hand-off views of the released `lateen_dfe`
   layout, the SHA-256 of its netlist, GDS, SPEF and final DEF, and short
   reports on its timing, clocks, power, IR drop, DRC and LVS;
@@ -374,15 +397,15 @@ The test command, which CI runs, is
     make ci
 
 It runs the gated decimator unit test (`make gating-test`) and, for each
-block, the sign-off command's lock, design, bench, coverage and mutant
-checks, the layout flow through placement, equivalence of the placed
-netlist with the RTL, the sign-off command's early checks on the placed
-design, the floorplan check, the metal revision's tie pairs in the
-synthesized and placed netlists (`make rev-check`, `make
-rev-check-placed`), and the functional ECO's bench at revision 1 on copies
-with the diffs of `eco/` applied (`make ci-eco-bench`), so that a landing
-that breaks a diff fails. The two blocks run side by side. `.ci/run` passed in a fresh clone with
-an empty HOME at `289acc6`, after the release commit: 17 of 17 steps in
+block, the sign-off command's bench at every grade of the block (`make
+ci-bench`: lock, design, bench, coverage and mutants in the build grade's
+configuration, design and bench in any other), the layout flow through
+placement, equivalence of the placed netlist with the RTL, the sign-off
+command's early checks on the placed design in each configuration, the
+floorplan check, and the metal revision's tie pairs in the synthesized and
+placed netlists at the RTL's own revision (`make rev-check`, `make
+rev-check-placed`). The two blocks run side by side. `.ci/run` passed in a fresh clone with
+an empty HOME at `289acc6`, after the release 1.4.1 commit: 17 of 17 steps in
 25 minutes, on cores shared with two sign-off runs (15 minutes alone in
 release 1.4).
 
@@ -395,41 +418,43 @@ sites, fence, pins), clock (trunk, tree, SRAM clock pins) and ECO (hold
 margins) files (specification, Flow files).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
-views, builds the functional ECO on that layout once its final DEF matches
-release 1.4's digest (`make eco-layout`, `make eco-views`), and runs the
-sign-off command on both configurations, the ECO's first, with the project's
-own checks of each. On the ECO layout (`make eco-checks`): the spare and
-revision checks, the chain view, the equivalence with the revision-1
-netlist (`make eco-cec`), the clock check, a scan shift through every
-chain and the hold of the inserted links. On the block's layout: the
-equivalence of the final netlist with the RTL (`make equiv-final`) and
-`make own-checks`, which holds the gated decimator unit test, gate-level
-simulation of the clock controllers, without and with the routed delays,
-a four-state reset check, a scan shift through every chain on the final
+views, and runs the sign-off command on every configuration of the block,
+listed in `SIGNOFF_CONFIGS` of its `flow/BLOCK/block.mk`: for `lateen_dfe`
+`signoff/lateen_dfe_1229.toml` and then `signoff/lateen_dfe.toml`, each
+into `build/signoff/NAME`. Then come the equivalence of the final netlist
+with the RTL (`make equiv-final`) and `make own-checks`. Every step runs
+even when one before it fails, and `SIGNOFF_ARGS` goes to each sign-off
+run. `make own-checks` holds the gated decimator unit test, gate-level
+simulation of the clock controllers, without and with the routed delays
+(the latter at each grade's `dsp_clk`), a four-state reset check, a scan shift through every chain on the final
 netlist with the final chain order and on the placed netlist with the
 placement order, clock insertion and skew at every corner, the hold buffer
-count, the Vt share and floorplan targets, the flattened mode SDCs against
-their sources, and the tie pairs of the metal revision (`make
-rev-check-final`). `make release-views` and `make release-reports` renew
-`release/`, `make eco-release-views` the ECO's views, and `make pictures`
-the pictures in `doc/`.
+count, the Vt share and floorplan targets, the flattened mode SDCs of
+every grade against their sources, and the tie pairs of the metal revision
+(`make rev-check-final`). `make release-views` and `make release-reports`
+renew `release/`, and `make pictures` the pictures in `doc/`. The SDC
+views of `lateen_dfe` are written once for each grade in `VIEW_GRADES`
+(`lateen_dfe_1229_func.sdc`, `lateen_dfe_1106_func.sdc`), and `make
+gating-slack-grades` gives the clock-gate enable slack at every grade.
 
 `make rev-check` shows that each bit of the metal revision in `ID[15:8]`
 comes from its own tie pair and reaches the register that captures the read
-word in the synthesized netlist, and prints the revision it carries.
+word in the synthesized netlist, and that it carries the RTL's own default
+revision, the `LATEEN_METAL_REV` line of `rtl/lateen_dfe.sv` (2).
 `METAL_REV=N` builds and checks the block at revision N in `build/revN`
 (`build/lateen_dfe4/revN`), and the bench then expects N. The design
-descriptions `designs/lateen_dfe_eco.json` and
-`designs/lateen_dfe4_eco.json` give both blocks at revision 1, from the
-copies of the sources with the diffs of `eco/` applied (`make eco-src`).
+description `designs/lateen_dfe_1229.json` gives `lateen_dfe` at the
+813.80 ps grade, for its sign-off configuration.
 
 `make spare-check` holds every spare cell of the final layout free or
 used, with each group's count and mix as in the block's ECO file, and
 `make scan-ends` prints how far each chain's first and last flop lie from
 its test pins. `make metal-eco ECO_PATCH=P` applies a metal-only patch to
 the released layout and checks the result (specification, Metal-only ECO),
-`make trial-patch` writes the trial patch of release 1.4, and `make
-metal-eco-bad` shows each of the stage's refusals on a bad patch.
+`make trial-patch` writes the trial patch of release 1.4, `make
+metal-eco-bad` shows each of the stage's refusals on a bad patch, and
+`make eco-link-hold ECO_PATCH=P` times hold into the chain links that the
+patch inserts.
 
 `make hold-trace` classes every hold buffer of the final layout by its
 final loads, by the sign-off modes that need it at FF and by the clock
