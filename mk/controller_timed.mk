@@ -35,13 +35,13 @@ define controller_timed_sdf
 	  || { grep -E 'SDF|rror|no parasitics' $(basename $(4)).log | tail -12; exit 1; }
 endef
 
-# $(call controller_timed_sim,CORNER,NETLIST,SDF,OUT_DIR,DSP_PERIOD) leaves passed=1 in the shell when the bench
-# passed and no controller cell saw a timing violation. The first synchronizer stage is left out, because the
-# trigger is asynchronous and may change in its window.
+# $(call controller_timed_sim,CORNER,NETLIST,SDF,OUT_DIR) leaves passed=1 in the shell when the bench passed and
+# no controller cell saw a timing violation. The first synchronizer stage is left out, because the trigger is
+# asynchronous and may change in its window. The bench takes the dsp_clk period of CONTROLLER_TIMED_GRADE.
 define controller_timed_sim
 	@mkdir -p $(4)
-	@test -n "$(5)" || { echo "no dsp_clk period for the bench"; exit 1; }
-	$(call sim_timed_run,controller_timed_tb,$(MACRO_MODELS) $(2) $(CONTROLLER_TIMED_TB),controller_timed_tb.dut,$(3),$(call controller_timed_pick,$(1)),$(4)/sim.log,$(4)/violations.txt,+define+DSP_PERIOD_PS=$(5) +corner=$(1) +vcd=$(4)/controllers.vcd); \
+	@test -n "$(CONTROLLER_TIMED_PERIOD)" || { echo "no dsp_clk period for grade $(CONTROLLER_TIMED_GRADE)"; exit 1; }
+	$(call sim_timed_run,controller_timed_tb,$(MACRO_MODELS) $(2) $(CONTROLLER_TIMED_TB),controller_timed_tb.dut,$(3),$(call controller_timed_pick,$(1)),$(4)/sim.log,$(4)/violations.txt,+corner=$(1) +vcd=$(4)/controllers.vcd); \
 	  grep -E '\.$(subst .,\.,$(BLOCK_PREFIX))u_ctrl_' $(4)/violations.txt | grep -v 'u_trigger_sync\.stage\[0\]' > $(4)/controller_violations.txt; \
 	  grep -E 'FAIL|CONTROLLER TIMED|annotated' $(4)/sim.log | grep -v '^\[' | head -12; \
 	  sed 's/^/timing violation: /' $(4)/controller_violations.txt | head -6; \
@@ -75,15 +75,18 @@ controller-timed-corner:
 	[ -z "$$failed" ] || { echo "controller timed failed at $(CONTROLLER_TIMED_CORNER), grade$$failed"; exit 1; }
 
 # One grade at one corner: bench, pictures and the excerpt of the log.
-CONTROLLER_TIMED_GRADE ?= $(DSP_GRADE)
-CONTROLLER_TIMED_RUN    = $(CONTROLLER_TIMED_OUT)/$(CONTROLLER_TIMED_GRADE)
+CONTROLLER_TIMED_GRADE  ?= $(DSP_GRADE)
+CONTROLLER_TIMED_PERIOD  = $(call grade_period,$(CONTROLLER_TIMED_GRADE))
+CONTROLLER_TIMED_RUN     = $(CONTROLLER_TIMED_OUT)/$(CONTROLLER_TIMED_GRADE)
+
+controller-timed-grade controller-timed-bad: SIM_DEFINES += DSP_PERIOD_PS=$(CONTROLLER_TIMED_PERIOD)
 
 .PHONY: controller-timed-grade
 controller-timed-grade: SIM_THREADS = $(CONTROLLER_TIMED_THREADS)
 controller-timed-grade:
 	@echo "controller timed, $(CONTROLLER_TIMED_CORNER) corner, grade $(CONTROLLER_TIMED_GRADE)"
 	rm -rf $(CONTROLLER_TIMED_RUN)
-	$(call controller_timed_sim,$(CONTROLLER_TIMED_CORNER),$(CONTROLLER_TIMED_LAYOUT)/5_final.v,$(CONTROLLER_TIMED_OUT)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_RUN),$(call grade_period,$(CONTROLLER_TIMED_GRADE))); \
+	$(call controller_timed_sim,$(CONTROLLER_TIMED_CORNER),$(CONTROLLER_TIMED_LAYOUT)/5_final.v,$(CONTROLLER_TIMED_OUT)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_RUN)); \
 	  [ $$passed -eq 1 ]
 	$(PYTHON) scripts/waveform_picture.py --vcd $(CONTROLLER_TIMED_RUN)/controllers.vcd \
 	  --corner $(CONTROLLER_TIMED_CORNER) --prefix=$(BLOCK_PREFIX) --out-dir $(CONTROLLER_TIMED_RUN)
@@ -107,7 +110,6 @@ controller-timed-doc:
 # Two must be refused at the slow corner and the build grade: controllers that load one pulse in place of two,
 # and a combiner in controller A whose rising delay is 100 ps longer, which shortens every high phase after it.
 CONTROLLER_TIMED_BAD = $(CONTROLLER_TIMED_DIR)/bad
-CONTROLLER_TIMED_BAD_PERIOD = $(call grade_period,$(DSP_GRADE))
 
 controller-timed-bad: SIM_THREADS = $(CONTROLLER_TIMED_THREADS)
 controller-timed-bad:
@@ -116,11 +118,11 @@ controller-timed-bad:
 	$(call controller_timed_sdf,SS,$(CONTROLLER_TIMED_BAD)/5_final.v,$(CONTROLLER_TIMED_BAD)/5_final.spef,$(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf)
 	$(PYTHON) tests/controller_timed/bad_inputs.py one-pulse --netlist $(CONTROLLER_TIMED_BAD)/5_final.v --prefix=$(BLOCK_PREFIX) \
 	  --out $(CONTROLLER_TIMED_BAD)/one_pulse.v
-	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/one_pulse.v,$(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_BAD)/one_pulse,$(CONTROLLER_TIMED_BAD_PERIOD)); \
+	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/one_pulse.v,$(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf,$(CONTROLLER_TIMED_BAD)/one_pulse); \
 	  [ $$passed -eq 0 ] && grep -q 'CONTROLLER TIMED FAIL' $(CONTROLLER_TIMED_BAD)/one_pulse/sim.log \
 	  && echo "one pulse: refused as it must be"
 	$(PYTHON) tests/controller_timed/bad_inputs.py slow-rise --sdf $(CONTROLLER_TIMED_BAD)/$(BLOCK_TOP).sdf \
 	  --instance $(BLOCK_PREFIX)u_ctrl_dsp.u_combine.u_or --add 100 --out $(CONTROLLER_TIMED_BAD)/slow_rise.sdf
-	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/5_final.v,$(CONTROLLER_TIMED_BAD)/slow_rise.sdf,$(CONTROLLER_TIMED_BAD)/slow_rise,$(CONTROLLER_TIMED_BAD_PERIOD)); \
+	$(call controller_timed_sim,SS,$(CONTROLLER_TIMED_BAD)/5_final.v,$(CONTROLLER_TIMED_BAD)/slow_rise.sdf,$(CONTROLLER_TIMED_BAD)/slow_rise); \
 	  [ $$passed -eq 0 ] && grep -q 'CONTROLLER TIMED FAIL' $(CONTROLLER_TIMED_BAD)/slow_rise/sim.log \
 	  && echo "slow rise: refused as it must be"
