@@ -34,19 +34,19 @@ lateen_dfe-eco,wire_length_um,341923
 lateen_dfe4,bench_coef_load_held_ns,914
 lateen_dfe4,bench_coef_load_ns,862
 lateen_dfe4,bench_samples_per_conv_cycle,1
-lateen_dfe4,cell_area_um2,14139.3
+lateen_dfe4,cell_area_um2,14109.3
 lateen_dfe4,core_area_um2,30583.6
 lateen_dfe4,die_area_um2,32204.9
 lateen_dfe4,excepted_endpoints,1175
 lateen_dfe4,exceptions,32
-lateen_dfe4,hold_slack_ns,0.009376
+lateen_dfe4,hold_slack_ns,0.008715
 lateen_dfe4,max_delays_ns,6.93872
 lateen_dfe4,period_ns,0.90422
-lateen_dfe4,power_mw,91.3348
-lateen_dfe4,setup_slack_ns,0.016772
-lateen_dfe4,synth_cells,78617
-lateen_dfe4,timed_endpoints,106123
-lateen_dfe4,wire_length_um,434303
+lateen_dfe4,power_mw,91.0919
+lateen_dfe4,setup_slack_ns,0.02628
+lateen_dfe4,synth_cells,78927
+lateen_dfe4,timed_endpoints,106135
+lateen_dfe4,wire_length_um,434378
 lateen_dfe4-eco,bench_coef_load_held_ns,914
 lateen_dfe4-eco,bench_coef_load_ns,862
 lateen_dfe4-eco,bench_samples_per_conv_cycle,1
