@@ -724,7 +724,7 @@ equiv-spare-bad:
 # ALL OWN CHECKS
 # Every check runs even when one before it fails.
 OWN_CHECKS     := gating-test controller-sim controller-timed reset-x scan-sim scan-sim-placed clock-check targets-check sdc-exceptions \
-  spare-check rev-check-final
+  spare-check rev-check-final pin-map-check
 OWN_CHECKS_BAD := $(addsuffix -bad,$(OWN_CHECKS))
 
 own-checks own-checks-bad:
