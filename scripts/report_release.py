@@ -109,7 +109,7 @@ def timing_reports(args):
         "The router's timer read the final netlist with the flow's SPEF, which the router extracted, one",
         "corner in each session, with the mode's constraints and propagated clocks. Port delays count from",
         "the register that the SDC's clock-arrival procedure picks in that timer. The sign-off command extracts",
-        "the layout itself and times it in OpenSTA, so its figures (signoff.txt) can differ by a few ps, most",
+        "the layout itself and times it in OpenSTA, so its figures (signoff_NAME.txt) can differ by a few ps, most",
         "on long port nets. Times are in ps. TNS sums the negative slack of the failing endpoints, which are",
         "counted.",
         "",
