@@ -725,3 +725,126 @@ of function, and rows F1 to F5 hold the findings.
        default draw and seeds 11, 12, 14 and 19. Closed for ``lateen_dfe4``:
        its 11 windows were all checked, in the default draw and seeds 41,
        42, 44, 50 and 57. Every draw found no violation.
+
+Faster speed grade
+------------------
+
+Release 1.5 adds a speed grade of ``lateen_dfe`` with ``dsp_clk`` at
+1,228.80 MHz (813.80 ps), puts the function of release 1.4.1 into the
+RTL and rebuilds both blocks. Its plan was reviewed in the same way, by
+one reader who had the requirements, the whole plan and the released
+project. The rates (40 ``dsp_clk`` cycles an output and 10 an arrival at
+the faster grade), the limits, the setup shortfall estimated at 60 to
+68 ps, clock gating at 813.80 ps, the slower grade on the faster layout,
+capture and shift, the room under the die goal, the bench's twelve runs
+and the static drop were worked through and found sound. Row V1 is the
+change, rows G1 to G5 hold the findings, and row R2 is the release's one
+RTL change. No pipeline stage was added for the faster grade (row G1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - V1
+     - A faster part of the same function is wanted, with ``dsp_clk`` at
+       ten times 122.88 MHz, while every other clock, mode, port and port
+       budget stays, and the part must drop into the place of the
+       1,105.92 MHz one.
+     - change
+     - One layout of ``lateen_dfe``, closed at 813.80 ps and signed off
+       twice, by ``lateen_dfe_1229`` at 813.80 ps and by ``lateen_dfe`` at
+       904.22 ps. The period and its setup uncertainty come from one
+       constraint file per grade, and each grade has its own bench runs,
+       SDC views and record. The outline and pin map stay.
+     - ``make signoff`` signs off ``lateen_dfe_1229`` and ``lateen_dfe``
+       on one layout, and each grade's bench runs in CI. Closed: both
+       configurations gave SIGNOFF PASS on one layout (run 041 on main,
+       run 043 with the release bars from a clean checkout), and ``make pin-map-check`` found the
+       LEF equal to release 1.4's in size and every pin.
+   * - G1
+     - A pipeline stage judged at 36 cycles a frame passes review and
+       fails when arrivals come 8 ``dsp_clk`` cycles apart, and one that
+       moves the delay-line write past cycle 32 cuts the rate margin,
+       which the bench's 5%-slow run does not see.
+     - high
+     - A stage goes in only where the slower grade's tightest schedule has
+       room: arrivals 8 cycles apart, 33-cycle frames with the write in
+       cycle 32, the specified rate margin. The tracking path may take one
+       stage at most and the mixer none. Every RTL change runs the bench
+       at three and four carriers.
+     - Needed no stage: the rolled-in RTL held +18.4 ps placed and
+       +11.0 ps after the tree at 813.80 ps (run 040), and +17.6 ps and
+       +18.4 ps on the released layout (run 041). The bench passed at
+       three and four carriers at both grades (runs 041 to 044). Closed
+       for this release; the rule stands for any later stage.
+   * - G2
+     - A loop that ends at about -40 ps of placed slack with ideal clocks
+       ends near -80 ps after the tree, when an RTL change is dear. Paths
+       sent to SLVT first spend the leakage budget where LVT, which is
+       free, would do.
+     - high
+     - The RTL loop ends at zero or better after the tree stage, or at a
+       placed slack within an allowance measured on the 1.4 layout.
+       Failing paths go to LVT first; the repairs never take SLVT.
+     - The tree allowance, +35 ps of placed WNS, came from release 1.4's
+       layout (run record "Tree allowance on release 1.4's layout"). The
+       repairs take no SLVT (the flow's don't-use list), and the SLVT
+       cells are only those that synthesis chose. Closed: placed and
+       post-tree slack by class stand in runs 040 and 041, and the
+       released layout has 925 SLVT cells (1.2%) and 22,672 LVT (30.2%)
+       of 74,975 (own check).
+   * - G3
+     - Power caps of 12% and 5% over release 1.4.1 would be missed by the
+       stages the plan itself expects and by the faster ``dsp_clk`` tree.
+     - medium
+     - Caps of 15% at 1,228.80 MHz (24.5 mW) and 7% at 1,105.92 MHz
+       (22.8 mW), cell power on the workload at TT with leakage apart.
+       Each RTL stage's row gives its power cost.
+     - Closed: 22.59 mW at 1,228.80 MHz and 21.72 mW at
+       1,105.92 MHz, leakage 0.82 mW (run 041), 6.2% and 2.1% over release 1.4.1. No RTL stage
+       was added, so no stage has a power cost.
+   * - G4
+     - An outline computed again from the new netlist moves the converter
+       and management pins, and the slower grade, on the same layout,
+       changes footprint too.
+     - medium
+     - The 1.4 core and pin map stay as numbers. The starting utilization
+       is read on the new netlist and must stay within half a point of
+       54%.
+     - Closed: the starting utilization reads 54.0% on the 1.5 netlist
+       (64,388 cells), so the 1.4 core stays. The pin placer had moved
+       148 of 162 pins on the new netlist (run 040), so both blocks now
+       place their pins from a map of release 1.4's LEF, and ``make
+       pin-map-check`` finds each LEF equal to 1.4's in size and every
+       pin. ``lateen_dfe4`` reads 54.0% on its 1.4 core too.
+   * - G5
+     - The 1.5 base at metal revision 1 reads the same ``ID`` as a 1.4
+       part with the metal fix, and a later metal fix would be ambiguous
+       between the bases.
+     - medium
+     - ``ID[15:8]`` is the die revision over base and metal changes, and
+       the 1.5 base reads 2. ``REQUEST_ERROR`` exists from revision 1, and
+       software tests for at least 1 (interface notes).
+     - The bench's ``ID`` checks at revision 2 and the revision check of
+       the final netlists. Closed: both passed on both blocks (``make
+       rev-check-final``: revision 2, every pair present and reaching the
+       read register), and the interface notes carry the table.
+   * - R2
+     - The new base layers would lose ``REQUEST_ERROR``, which release
+       1.4.1 added in metal alone.
+     - change
+     - The diffs of release 1.4.1 are applied to the RTL, the model and the
+       bench, and the bench then equals the locked one byte for byte. The
+       two registers (``status_bits[3]``, ``request_error_pulse``) sit in
+       the ungated ``mgmt_clk`` blocks as in 1.4.1, and ``ID[15:8]``
+       reads 2 (row G5). No schedule change. The power of the two
+       registers was not measured apart; it is inside the cell power of
+       both grades.
+     - The locked bench at revision 2, the model unchanged since, and
+       sign-off's ``equiv`` and ``rtl``. Closed: bench 18 of 18 at both
+       grades and on ``lateen_dfe4`` (runs 041 to 044).

@@ -372,6 +372,52 @@ decided something stands beside this table.
      - 0
      - 14,139
 
+   * - 040
+     - ``cef8f21``
+     - release 1.5's first full pass: ``lateen_dfe`` at 813.80 ps, both grades' whole sign-off (``rebuilt`` and ``record`` not yet possible, ``crossings`` of the 1,228.80 MHz grade); ``lateen_dfe4`` stopped after 20 checks
+     - +19.0 (813.80 ps), +106.7 (904.22 ps)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 11,770
+   * - 041
+     - ``fd581eb``
+     - ``lateen_dfe`` 1.5 with the 1.4 pin map, both grades' whole sign-off on main, recorded
+     - +33.9 (813.80 ps), +121.6 (904.22 ps)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 11,862
+   * - 042
+     - ``fd581eb``
+     - ``lateen_dfe4`` 1.5, whole sign-off on main, recorded
+     - +26.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,109
+   * - 043
+     - ``51a4f47``
+     - ``lateen_dfe`` release 1.5, clean rebuild, both grades with the release bars
+     - +33.9 (813.80 ps), +121.6 (904.22 ps)
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 11,862
+   * - 044
+     - ``51a4f47``
+     - ``lateen_dfe4`` release 1.5, clean rebuild, with the release bars
+     - +26.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 14,109
+
 Records:
 
 - ``001-carrier-count.rst``: cell counts at three carrier counts, and the
@@ -458,6 +504,15 @@ Records:
   windows of the rerouted nets.
 - ``039-release-1.4.1-lateen_dfe4.rst``: the same for ``lateen_dfe4``,
   whose own configuration ran only its lock and view comparison.
+- ``040-1.5-first-pass.rst``: the first full pass of release 1.5 at
+  813.80 ps, the RTL loop that ended with no stage, both grades signed off
+  however dirty, and what it showed (the crossings listing, the pin map).
+- ``041-1.5-lateen_dfe-record.rst``: ``lateen_dfe`` with the 1.4 pin map,
+  both grades signed off and recorded on main, path classes and own checks.
+- ``042-1.5-lateen_dfe4-record.rst``: the same for ``lateen_dfe4``.
+- ``043-release-1.5.rst``: release 1.5 of both blocks rebuilt from a
+  clean checkout, every digest checked, and all three configurations
+  signed off with the release bars (runs 043 and 044).
 - ``tree-allowance-1.4.rst``: the setup slack that release 1.4's tree
   stage took from each placed endpoint at SS, by path class at both
   grades, and the allowance for a placed layout at 1,228.80 MHz.
