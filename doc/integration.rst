@@ -621,13 +621,16 @@ clocks, modes, resets, port budgets, drivers and loads above hold for it
 unchanged, and its views are written and used as those of ``lateen_dfe``,
 derates included. This section gives what differs.
 
-Every figure in this section comes from the released layout (final DEF
-``d2d6ef11db21``, run 029). Each one names its source: *views* for the
-files that ``make release-views BLOCK=lateen_dfe4`` wrote from that layout,
-*reports* for those of ``make release-reports BLOCK=lateen_dfe4`` (the
-sign-off excerpts from run 029), or a run. The figures of ``lateen_dfe``
-beside them are release 1.3's, from the sections above and its release
-reports.
+Every figure in this section comes from release 1.3's layout of the block
+(final DEF ``d2d6ef11db21``, run 029), and has not been read again on
+later layouts. Each one names its source: *views* for the files that
+``make release-views BLOCK=lateen_dfe4`` wrote from that layout, *reports*
+for those of ``make release-reports BLOCK=lateen_dfe4`` (the sign-off
+excerpts from run 029, which stand at release 1.3's commit ``0e909b5``),
+or a run. The figures of ``lateen_dfe`` beside them are release 1.3's too.
+The figures of release 1.5's layouts stand in the README and in the
+release notes of 1.5, and its reports in ``release/lateen_dfe4/reports``
+(``signoff_lateen_dfe4.txt``).
 
 Views of the four-carrier block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +653,8 @@ with ``BLOCK=lateen_dfe4``, from the layout in ``build/lateen_dfe4/flow``:
    * - ``lateen_dfe4.gds`` (and ``.gds.gz``), ``lateen_dfe4.v``,
        ``lateen_dfe4_typical.spef``
      - built in ``build/lateen_dfe4/views/``, never kept
-   * - ``timing.txt``, ``closing.txt``, ``clock.txt``, ``signoff.txt``
+   * - ``timing.txt``, ``closing.txt``, ``clock.txt``,
+       ``signoff_lateen_dfe4.txt``
      - ``release/lateen_dfe4/reports/``
 
 The Liberty libraries are ``lateen_dfe4_slow``, ``_fast`` and ``_typical``,

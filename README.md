@@ -6,8 +6,8 @@ at 491.52 MSPS, selects up to three carriers, filters each with its own
 64-tap channel filter and returns their sum to the converter at the same
 rate. A band scanner measures power across the band, and a management unit
 exchanges configuration and status packets over 32-bit AXI4-Stream. The
-block is one flat level, `lateen_dfe`, on ASAP7 at a `dsp_clk` of
-1,105.92 MHz, and from release 1.5 also at 1,228.80 MHz. At three carriers it holds six SRAMs: two delay lines, three
+block is one flat level, `lateen_dfe`, on ASAP7, in two speed grades on one
+layout: a `dsp_clk` of 1,228.80 MHz and of 1,105.92 MHz. At three carriers it holds six SRAMs: two delay lines, three
 coefficient SRAMs and the power map. The statement of work's seven SRAMs
 are the count at four carriers, which the derivative `lateen_dfe4` builds
 beside it (Four-carrier block, below).
@@ -28,118 +28,104 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.4.1, commit `04f5b6e`. It is a fix in
-metal alone on the base layers of release 1.4, in both blocks: `STATUS[3]`
-is now `REQUEST_ERROR`, set when a response header goes out with
-`BAD_REQUEST` or `BAD_ADDRESS`, and `ID[15:8]` reads 1 (interface notes,
-Registers). Every cell of release 1.4 keeps its master and place; only
-wires and vias differ. Release 1.4's RTL, model, bench and flow scripts
-are unchanged, so make rebuilds its layouts byte for byte, and the change
-stands in `eco/`: diffs of the RTL, model and bench that make applies to
-copies, and the metal patch of each block, built from 17 and 16 spare
-cells (specification, Functional fix in metal). Runs 038 and 039 rebuilt
-the release from a clean checkout: the 1.4 final DEFs `5ead9536149f` and
-`3e10daf89d0d` before the edits, and the ECO layouts `9d1bd2ad458b` and
-`837f92b9044f` after them, each with every committed digest. Both ECO configurations gave
-**SIGNOFF PASS** with the release bars (31 passed each), with `frozen`,
-`equiv` and `rtl` at revision 1, and so did `lateen_dfe`'s own
-configuration on release 1.4's layout. The project's own checks passed on
-all four layouts, the ECO netlists proved equal to the revision-1 netlists
-(`make eco-cec`).
+The current release is 1.5, commit `51a4f47`. It puts release 1.4.1's
+`STATUS[3]` `REQUEST_ERROR` into the RTL, the model and the bench, so
+that new base layers keep it, and makes `ID[15:8]` the die revision over
+base-layer and metal changes: 2 on the 1.5 base (interface notes,
+Registers). `lateen_dfe` gains a faster speed grade: one layout, closed
+at a `dsp_clk` of 1,228.80 MHz (813.80 ps), is signed off twice, by
+`signoff/lateen_dfe_1229.toml` at 813.80 ps and by
+`signoff/lateen_dfe.toml` at 904.22 ps (specification, Speed grades). The
+RTL needed no pipeline stage for it: the rolled-in RTL met 813.80 ps at
+its first placement, and Vt, sizing and placement closed the rest.
+`lateen_dfe4` is built again from the 1.5 RTL at its one grade,
+1,105.92 MHz. Both blocks keep their 1.4 outlines and, from a pin map of
+the 1.4 LEF, their pin maps.
 
-To build release 1.4.1, check out `04f5b6e` and run `make signoff`
-for `lateen_dfe`, or `make signoff BLOCK=lateen_dfe4`. It builds release
-1.4's layout, checks it against the 1.4 digest, applies the block's metal
-patch, and signs off both configurations, the ECO's
-(`signoff/lateen_dfe_eco.toml`) and the block's own on the 1.4 layout.
-The 1.4.1 hand-off then stands in `build/eco/request_error/views` (or
-`build/lateen_dfe4/eco/request_error/views`), and `sha256sum -c
-release/eco/views/lateen_dfe.sha256` (or
-`release/lateen_dfe4/eco/views/lateen_dfe4.sha256`) shows that it is the
-released one. Release 1.4 (`5a7b5d8`) stays buildable at its own commit.
-After `04f5b6e`, main added the records of runs 036 to 039, the
-DRC window lists of both ECO layouts and the release notes, up to
-`052543e`; the released layouts are unchanged by it. The previous releases are 1.4 (`5a7b5d8`, spares and the metal
-revision), 1.3 (`0e909b5`, the four-carrier block), 1.2 (`4e4f1e3`, scan
-order and hold margins), 1.1 (`af8f297`, clock gating) and 1.0.1
-(`77d019d`). What changed from 1.4 stands in `doc/release-1.4.1.rst`. At
-`052543e` the ECO layouts are drawn in
-`doc/eco/layout.png` and `doc/lateen_dfe4/eco/layout.png` (the fix's
-wires are too short to see at that scale), and their sign-off excerpts,
-edit summaries and DRC window lists stand in `release/eco/reports` and
-`release/lateen_dfe4/eco/reports`.
+The release was rebuilt from a clean checkout, and every committed digest
+came out the same (final DEFs `262c1566dbb1` and `785a1ca23198`). With the
+release bars, `lateen_dfe_1229`, `lateen_dfe` and `lateen_dfe4` each gave
+**SIGNOFF PASS** (runs 043 and 044), against the figures that runs 041 and
+042 recorded on main. The project's own checks passed on both layouts.
 
-Main now works towards release 1.5. `REQUEST_ERROR` is in the RTL, the
-model and the bench, and `ID[15:8]`, the die revision, reads 2 by default
-(interface notes, Registers). `lateen_dfe` gains a faster speed grade:
-one layout closed at a `dsp_clk` of 1,228.80 MHz (813.80 ps) and signed off
-twice, by `signoff/lateen_dfe_1229.toml` at 813.80 ps and by
-`signoff/lateen_dfe.toml` at 904.22 ps (constraints notes, Speed grades).
-`lateen_dfe4` keeps the one grade of 904.22 ps. There is no layout of the
-new RTL yet, so `release/` still holds release 1.4's views and reports. The
-functional ECO of 1.4.1 (the diffs in `eco/`, its targets, configurations,
-design descriptions, views, reports and pictures) is no longer on main.
+To build release 1.5, check out `51a4f47` and run `make signoff` for
+`lateen_dfe` (both grades), or `make signoff BLOCK=lateen_dfe4`. The
+hand-off then stands in `build/views` (or `build/lateen_dfe4/views`), and
+`sha256sum -c release/views/lateen_dfe.sha256` (or
+`release/lateen_dfe4/views/lateen_dfe4.sha256`) shows that it is the
+released one. Release 1.4.1 (`04f5b6e`) stays buildable at its own
+commit, with its functional ECO, which main no longer carries; its run
+records, DRC window lists and pictures stand at `052543e`. The previous
+releases are 1.4.1 (`04f5b6e`, `REQUEST_ERROR` in metal), 1.4
+(`5a7b5d8`, spares and the metal revision), 1.3 (`0e909b5`, the
+four-carrier block), 1.2 (`4e4f1e3`, scan order and hold margins), 1.1
+(`af8f297`, clock gating) and 1.0.1 (`77d019d`). What changed from 1.4.1
+stands in `doc/release-1.5.rst`. Since `51a4f47`, main has added the record of the release runs, the
+sign-off excerpts and timing reports of the released layouts, the own
+check of the pin map in `make own-checks`, and this README; the released
+layouts are unchanged by it.
 
-The figures below are `lateen_dfe`'s at release 1.4.1, from run 038, the
-release rebuild of `04f5b6e` from a clean checkout. Runs 036 and 037
-signed off the same ECO layouts on main and recorded their figures. The
-targets named here that main no longer has (`make eco-cec`) ran at
-`04f5b6e`.
+The figures below are `lateen_dfe`'s at release 1.5 at both grades, from
+runs 041 (recorded on main at `fd581eb`) and 043 (the release rebuild of
+`51a4f47`), which gave the same figures on the same layout. A row that
+names a check ran on that layout built on main.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 038 (`04f5b6e`), bench at revision 1 |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,081: placement 1, tree 1,067, route 13; 363 only for a margin (release 1.3: 784); the ECO adds none | 032 (`5a7b5d8`), own check, `make hold-trace` |
-| Cell power on the workload at TT, SRAMs excluded | at most 26.5 mW, no more than release 1.1's 21.49, and at most 2% over release 1.3's 21.27 | 21.27 mW (clock 4.41, sequential 9.09, combinational 7.77; release 1.4: 21.26) | 038 (`04f5b6e`) |
-| Placed cell area | no more than release 1.1's 11,920.1 um2 | 11,548.5 um2 (71,390 cells, 1,058 of them spares, 17 in use since 1.4.1) | 038 (`04f5b6e`) |
-| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.41%), every cell within 16.1 um of a group's centre (22.8 um along the axes); 1,041 free after the ECO | 032 (`5a7b5d8`) and 038 (`04f5b6e`), own check, `make spare-check` |
-| Metal revision | `ID[15:8]`, from 8 live tie pairs | 1, bit 0 moved to its tie-high cell by one metal edit, every pair present and reaching the read register | 038 (`04f5b6e`), own checks |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +28.4 ps (func, capture), +753.5 ps (shift) | 038 (`04f5b6e`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.1 ps (FF, every mode); scan inputs +14.8 ps; the ECO's own endpoints +31.4 ps | 038 (`04f5b6e`) |
-| Clock-gating slack at the gate enables | ≥ 0 | +121.0 ps setup at SS, +82.6 ps hold at FF | `make gating-slack` on the ECO layout of run 038, built on main |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 374.3 / 381.7 ps (release 1.3: 367.4 / 358.5) | 038 (`04f5b6e`), own check |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 60.9 / 11.6 ps | 038 (`04f5b6e`), own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 32.5 to 43.0 ps | `make clock-split` on run 032's layout, built on main at `5a7b5d8` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | 038 (`04f5b6e`) |
-| SLVT share | ≤ 28% of cells | 0.9% (629 of 71,390) | 032 (`5a7b5d8`), own check |
-| Starting utilization | 54% | 53.5% | 032 (`5a7b5d8`) |
-| Outline | 2:1, die ≤ 29,000 um2 | core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2), as in release 1.3 | 038 (`04f5b6e`) |
-| Static IR drop per rail | ≤ 3% | 0.93% (6.50 mV) VDD, 0.87% VSS, at the workload's 78.0 mW | 038 (`04f5b6e`) |
-| Signal routing layers | M1 to M7 | M2 to M7, M8 and M9 power only | 038 (`04f5b6e`) |
-| DRC, LVS, router violations | clean | 0 in every draw, which together checked all 9 windows of 10 um that hold a rerouted net (`release/eco/reports/drc_windows.txt`), pass, 0 | 038 (`04f5b6e`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent at revision 1 (sign-off's `equiv` and `rtl`; `make eco-cec` against the revision-1 netlist), and release 1.4's netlist against its RTL | 038 (`04f5b6e`), `make eco-cec`, `make equiv-final` |
-| Gated units against release 1.0.1's RTL, `test_se` low | equivalent | 11 of 11 units equivalent | `make equiv-release` at `6bb78c4` (RTL of `af8f297`) |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.2% | 038 (`04f5b6e`) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 038 (`04f5b6e`) |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | 032 (`5a7b5d8`), own check |
-| Scan shift | all 8 chains, on the final and the placed netlist | pass, on the ECO netlist too (chain 7: 1,102 flops) | 038 (`04f5b6e`), own check |
-| Four-state reset | no unknown control output | pass (RTL and netlist) | 032 (`5a7b5d8`), own check |
-| Size | about 72,000 cells, at most 71,849 in release 1.1 | 63,234 cells synthesized at 3 carriers and revision 1 | 038 (`04f5b6e`) |
+| Target | Limit | 1,228.80 MHz (`lateen_dfe_1229`) | 1,105.92 MHz (`lateen_dfe`) | Run |
+|---|---|---|---|---|
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 1 (also at ±500 ppm) | 043, bench at revision 2 |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.9 ps (func, capture), +665.9 ps (shift); TNS 0 | +121.6 ps, +753.6 ps; TNS 0 | 043 |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.5 ps (FF, an SRAM write input) | the same | 043 |
+| Cell power on the workload at TT, SRAMs excluded | 24.5 mW at 1,228.80 MHz, 22.8 mW at 1,105.92 MHz (15% and 7% over release 1.4.1's 21.27) | 22.59 mW (clock 4.68, sequential 9.52, combinational 8.38), +6.2% | 21.72 mW (4.37, 9.04, 8.31), +2.1% | 043 |
+| Leakage at TT | reported apart | 0.82 mW | 0.82 mW | 043 |
+| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 1.2% (925 of 74,975) / 30.2% (22,672); the repairs take no SLVT | the same layout | own check, `make targets-check` |
+| Clock-gating slack at the gate enables | ≥ 0 | +121.6 ps setup at SS, +75.3 ps hold at FF | +209.3 ps, +75.3 ps | `make gating-slack-grades` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 373.3 / 380.0 ps (1.4.1: 374.3 / 381.7) | the same tree | own check, `make clock-check` |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 66.1 / 15.8 ps | the same | own check |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 38.1 to 43.1 ps | the same | `make clock-split` |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,086: placement 12, tree 995, route 79 (1.4.1: 1,081) | the same | `make hold-trace` |
+| Placed cells, cell area | no more than release 1.1's 11,920.1 um2 | 74,975 cells (1,058 of them spares), 11,862.4 um2 | the same | 043 |
+| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.0%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | 043, `make pin-map-check` |
+| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.38%), every cell within 16.2 um of a group's centre (22.8 um along the axes) | the same | `make spare-check` |
+| Die revision | `ID[15:8]`, from 8 live tie pairs | 2, every pair present and reaching the read register | the same | `make rev-check-final` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | met | 043 |
+| Static IR drop per rail | ≤ 3% | 0.96% (6.75 mV) VDD, 0.91% VSS, at the workload's 81.3 mW | 0.93%, 0.87% at 78.4 mW | 043 |
+| Wire length, routing layers | M1 to M7 | 350,872 um, M2 to M7 (M8 and M9 power only) | the same | 043 |
+| DRC, LVS, router violations | clean | 0 in the draw of 58 of 288 windows, pass, 0 | 0, pass, 0 | 043 |
+| Final netlist against the RTL, scan held off | equivalent | equivalent (sign-off's `equiv` and `rtl`, `make equiv-final`) | the same netlist | 043 |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.3% | 97.6% / 95.2% | 043 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 043 |
+| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks |
+| Size | about 72,000 cells | 64,382 cells synthesized at 813.80 ps (1.4.1: 63,234 at 904.22 ps) | the same netlist | 043 |
+| Bench time, RTL simulation | under 40 s for all runs | 12.9 s | 10.7 s | 041 |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
 (`release/reports/timing.txt`), and run 017 says where the difference
-comes from.
+comes from. Hold does not depend on the grade, since no path of the block
+is a multicycle or half-cycle path, so both configurations read the same
+hold on the same layout.
 
 The sign-off command reports these checks as not applicable:
 
-- `frozen`, in the block's own configuration: that layout is rebuilt from
-  the netlist every time. The ECO configurations judge it against release
-  1.4's final DEF and pass it (base layers, ports, pins, pin order and
-  outline unchanged).
+- `frozen`: each layout is rebuilt from the netlist every time.
 - `antenna`: the ASAP7 kit has no antenna rules.
 - `levels`: the block has no hardened block inside it, only SRAMs.
-- `faults`: the configuration lists no planted fault of its own.
+- `faults`: the configurations list no planted fault of their own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (runs 036 and 037 for the ECO configurations). The release runs 038
-  and 039 compared them, within tolerance for each configuration.
+  them (runs 041 and 042). The release runs 043 and 044 compared them.
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in runs 030 to 039.
+as in CI. It passed in runs 040 to 044.
+
+`lateen_dfe_1229` lists the block's crossings in its own configuration as
+well as in its locked limits: with them in the limits alone, sign-off
+counted all 1,214 crossings as unlisted (run 040), and with them in the
+configuration `crossings` passed.
 
 The clock controllers' pulses with the routed delays are drawn from the
-gate-level simulation of the final netlist (`make controller-timed`), and
-the measured widths, periods, gaps and returns stand in its log excerpts:
+gate-level simulation of the final netlist at the 813.80 ps grade (`make
+controller-timed`, which also runs 904.22 ps), and the measured widths, periods, gaps and returns stand in its log excerpts:
 
 | Controller | SS | FF |
 |---|---|---|
@@ -150,14 +136,15 @@ the measured widths, periods, gaps and returns stand in its log excerpts:
 
 ## Four-carrier block
 
-`lateen_dfe4` is the same frozen RTL at four carriers, built and signed off
-as a block of its own beside `lateen_dfe` (specification, Four-carrier
-block). Its top module has the ports of `lateen_dfe` and holds one
-instance, `u_dfe`, of it with `NUM_CARRIERS` = 4. Seven SRAMs stand in
-the three-carrier floorplan on a larger outline: a core of
-247.32 x 123.66 um and a die of 251.64 x 127.98 um (32,204.9 um2, the
-locked die goal being at most 32,205 um2) at 54% starting utilization (run
-019). Its hand-off views, digests and reports stand in `release/lateen_dfe4`.
+`lateen_dfe4` is the same RTL at four carriers, built and signed off as a
+block of its own beside `lateen_dfe` (specification, Four-carrier block),
+at the one grade of 1,105.92 MHz. Its top module has the ports of
+`lateen_dfe` and holds one instance, `u_dfe`, of it with `NUM_CARRIERS` =
+4. Seven SRAMs stand in the three-carrier floorplan on a larger outline: a
+core of 247.32 x 123.66 um and a die of 251.64 x 127.98 um (32,204.9 um2,
+the locked die goal being at most 32,205 um2), at 54.0% starting
+utilization on the 1.5 netlist, with the pins of its 1.4 LEF. Its hand-off
+views, digests and reports stand in `release/lateen_dfe4`.
 
 ![lateen_dfe4 layout](doc/lateen_dfe4/layout.png)
 
@@ -166,168 +153,102 @@ clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
 
-At release 1.4.1 both blocks carry the same metal fix. Every figure of
-the table below it stays as in release 1.4, except these:
-
-| Figure | `lateen_dfe` 1.4.1 (run 038) | `lateen_dfe4` 1.4.1 (run 039) |
+| Figure | `lateen_dfe4` 1.5 (runs 042, 044) | `lateen_dfe4` 1.4.1 (run 039) |
 |---|---|---|
-| `ID` | `0x4C440103` | `0x4C440104` |
-| Synthesized cells / registers, revision 1 | 63,234 / 14,421 | 78,792 / 17,314 |
-| Spares taken (groups), pin moves | 17 (42, 43), 62 | 16 (47, 38), 61 |
-| Frozen: cells added, removed, resized, moved; nets rerouted | 0, 1, 0, 0; 39 | 0, 1, 0, 0; 38 |
-| Worst setup at SS / hold at FF of the ECO's own endpoints | +1,274.3 / +31.4 ps | +1,268.9 / +27.4 ps |
-| `mgmt_clk` sinks (release 1.4) | 1,104 (1,102) | 1,194 (1,192) |
-| Chain 7 length (release 1.4) | 1,102 (1,100) | 1,192 (1,190) |
-| Cell power on the workload at TT | 21.27 mW | 26.51 mW |
-| Wire length | 341,923 um | 434,556 um |
-| DRC windows holding a rerouted net, checked | 9 of 9, in 5 draws | 11 of 11, in 6 draws |
+| `ID` | `0x4C440204` | `0x4C440104` |
+| Synthesized cells / registers | 78,927 / 17,314 | 78,792 / 17,314 |
+| Placed cells / cell area, utilization | 88,373 / 14,109.3 um2, 62.5% | 88,529 / 14,139.3 um2, 62.5% |
+| Setup WNS / TNS at SS, every functional mode | +26.3 ps / 0 | +16.8 ps / 0 |
+| Worst hold, every mode, SS / FF | +24.8 / +8.7 ps (`shift`, a management request into the dsp registers) | +35.3 / +9.4 ps |
+| Cell power on the four-carrier workload at TT, leakage | 26.26 mW (clock 5.48, sequential 11.16, combinational 9.62), 0.96 mW | 26.51 mW |
+| Static drop VDD / VSS | 0.96% / 0.85% | 0.96% / 0.85% |
+| Insertion / skew at SS, `dsp_clk` and `conv_clk` (own check) | 387.7 / 63.1 ps and 379.1 / 24.7 ps | 396.1 / 66.5 ps and 381.5 / 21.0 ps |
+| SRAM clock pins ahead of the registers, SS (`make clock-split`) | 29.3 to 46.5 ps (coefficient SRAM 3 is 0.7 ps short of 30) | 40.3 to 47.1 ps |
+| Clock-gating slack, setup SS / hold FF (`make gating-slack`) | +157.8 / +86.5 ps | +154.5 / +73.9 ps |
+| SLVT / LVT share (own check) | 1.9% / 28.4% | 1.7% |
+| Hold buffers (`make hold-trace`) | 1,271: placement 6, tree 1,157, route 108 | 1,387 |
+| Spares | 51 groups, 199.3 um2 (1.43%), every cell within 17.1 um of a group (24.1 um along the axes) | 51 groups, 1.43%, 17.0 um |
+| Wire length | 434,378 um | 434,556 um |
+| Routing layers, DRC, LVS | M2 to M7, 0 in the draw of 68 of 338 windows, pass | M2 to M7, 0, pass |
+| Scan shift through all 8 chains, four-state reset | pass, pass | pass |
+| Throughput, samples per `conv_clk` cycle | 1 on four carriers | 1 |
+| Coverage, lines / branches, limit 90% | 97.6% / 95.0% | 97.6% / 95.0% |
+| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
 
-| Figure | `lateen_dfe` 1.4 (run 032, `5a7b5d8`) | `lateen_dfe4` 1.4 (run 033, `5a7b5d8`) | `lateen_dfe4` 1.3 (run 029, `0e909b5`) |
-|---|---|---|---|
-| Synthesized cells / registers | 63,191 / 14,419 | 78,617 / 17,312 | 78,494 / 17,312 |
-| Placed cells / cell area | 71,390 / 11,548.5 um2 | 88,529 / 14,139.3 um2 | 86,065 / 13,852.7 um2 |
-| Spare groups, cells, area | 46, 1,058, 161.0 um2 (1.41%) | 51, 1,275, 199.3 um2 (1.43%) | none |
-| Largest distance from a cell to a group's centre | 16.1 um (22.8 um along the axes) | 17.0 um (24.0 um along the axes) | |
-| Setup WNS / TNS at SS, every mode | +28.4 ps / 0 | +16.8 ps / 0 | +23.7 ps / 0 |
-| Worst hold, every mode, SS / FF | +34.3 / +11.1 ps | +35.3 / +9.4 ps (a coefficient SRAM write input) | +34.2 / +6.4 ps (`test_si[1]`) |
-| Worst hold from a scan input at FF | +14.8 ps (`test_si[0]`) | +23.6 ps (`test_si[2]`) | +6.4 ps (`test_si[1]`) |
-| Hold margins, tree / route / ECO | 16.5 / 13.0 / 5.5 ps | 16.5 / 16.0 / 5.0 ps | 13.0 / 14.4 / 3.8 ps |
-| Worst loss, placement / global route / extracted | 10.0 / 11.5 / 3.9 ps | 14.4 / 13.4 / 3.5 ps | 11.2 / 14.6 / 4.0 ps |
-| Clock-gating slack, setup SS / hold FF | +121.0 / +82.6 ps | +154.5 / +73.9 ps (`make gating-slack`) | +126.9 / +71.8 ps |
-| Port budgets, every mode and corner | met | met | met |
-| Insertion `dsp_clk` / `conv_clk` at SS, limit 420 ps | 374.3 / 381.7 ps | 396.1 / 381.5 ps (own check) | 388.0 / 381.8 ps |
-| Skew `dsp_clk` / `conv_clk` at SS, limit 80 ps | 60.9 / 11.6 ps | 66.5 / 21.0 ps (own check) | 57.6 / 18.3 ps |
-| SRAM clock pins ahead of the registers, SS | 32.5 to 43.0 ps | 40.3 to 47.1 ps (`make clock-split`) | 39.5 to 43.7 ps |
-| Hold buffers: placement, tree, route | 1,081: 1, 1,067, 13 | 1,387: 5, 1,262, 120 (`make hold-trace`) | 1,018: 11, 705, 302 |
-| Hold buffers that serve only a margin | 363 | 893 | 556 |
-| Cell power on the workload at TT | 21.26 mW | 26.51 mW on four carriers (+0.45%) | 26.39 mW |
-| Static drop VDD / VSS, limit 3% | 0.93% / 0.87% | 0.96% / 0.85% | 0.96% / 0.85% |
-| SLVT share, limit 28% | 0.9% | 1.7% (own check) | 2.0% |
-| Starting / placed utilization | 53.5% / 62.0% | 54.0% / 62.5% | 53.9% / 61.6% |
-| Wire length | 341,698 um | 434,303 um | 430,024 um |
-| Global route overflow | 0 (1 edge over its adjusted capacity, with free tracks) | 0 (16 edges over their adjusted capacity, with free tracks) | 0 (2 edges) |
-| Routing layers, DRC, LVS | M2 to M7, 0 in three draws of 58 of 288 windows, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass | M2 to M7, 0 in three draws of 68 of 338 windows, pass |
-| Scan shift through all 8 chains | pass | pass, 17,289 scan flops (own check) | pass |
-| Throughput, samples per `conv_clk` cycle | 1 | 1 on four carriers | 1 |
-| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% | 97.6% / 95.0% |
-| Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
-
-Each column's figures come from its run unless the row names a check
-(`make gating-slack`, `make clock-split`, `make hold-trace`), which ran on
-the same layout built on main at the same commit. The losses come from
-`make hold-loss` with each run's sign-off folder. With the `dsp` chains
-starting beside the test pins, the scan input ports of `lateen_dfe4` lose
-3.5 ps from the placement estimate (21.8 ps before), and `test_si[1]` rose
-from +6.4 to +24.0 ps at FF (runs 029 and 033).
+The figures come from runs 042 and 044, which gave the same on the same
+layout, or from the check named, which ran on that layout built on main.
 
 ## Open
 
-- There is no layout of the release 1.5 RTL. The `[[rebuilt]]` entries of
-  both `lateen_dfe` configurations name the SDC views by grade
-  (`lateen_dfe_1229_*.sdc`, `lateen_dfe_1106_*.sdc`), which `make
-  release-views` writes from the new layout, removing the views named by
-  mode alone. Until then `release/views` holds release 1.4's views, and
-  `rebuilt` cannot pass.
+- The `conv_clk` tree of `lateen_dfe` keeps a level of one load under its
+  root: the latest sink reads 380.0 ps at SS (release 1.4.1: 381.7 ps,
+  release 1.3: 358.5 ps). The level comes from how the tree builder
+  clusters the east strip's sinks (the same netlist with the pin placer's
+  pins gave 366.0 ps and no such level, run 040), and it stays in this
+  release because the tree is 40 ps under the 420 ps limit with 15.8 ps of
+  skew, and `conv_clk` has +146 ps of setup at SS. A clustering setting of
+  its own for `conv_clk` was not tried.
+- `lateen_dfe4`'s coefficient SRAM 3 takes its clock 29.3 ps ahead of the
+  mean register arrival at SS, 0.7 ps short of the 30 ps that the tree
+  stage aims for. Hold into it met at sign-off, and it was not moved.
+- `lateen_dfe4`'s chain 3 starts 102.1 um from `test_si[3]` (the other
+  `dsp` chains of both blocks within 42 um); the chain ends are picked on
+  the quick placement before the timing-driven one, and nothing checks the
+  distance. Hold from every scan input met at sign-off.
+- The sign-off command did not count the crossings of
+  `lateen_dfe_1229` that stood only in its included, locked limits (run
+  040), so its configuration lists them again.
+- The tree allowance (+35 ps of placed WNS) rests on release 1.4's one
+  layout, built at the slower grade, and was measured after the tree
+  stage's own repair. `make path-classes` takes a database whose largest
+  register clock net has more than 200 sinks for a placed one, classes
+  paths by register names, and counts the scan inputs and clock-gate
+  enables of the `dsp_clk` group under "others".
+- The floorplan check follows a scan link through at most 8 buffers. On a
+  trial placement of the 1.5 RTL without the pin map, one link of chain 5
+  ran through 11 repair buffers and the check took the chain for broken;
+  it passes on both released layouts.
 - The Liberty views of `lateen_dfe` are written at the 1,228.80 MHz grade
   and serve both. Their `dsp_clk` minimum period holds that grade's setup
   uncertainty, 2.72 ps less than the slower grade's (integration notes,
   Views).
-- `make ci THREADS=4` on the 1.5 RTL gave 14 of 15 steps in 23.5 minutes.
-  `check-floorplan` of `lateen_dfe` fails on its placed layout at
-  813.80 ps: placement's repair put 11 repeaters on the chain 5 link from
-  `u_rx_front.live` to `u_rx_fifo.g_gated.g_word[1].stored[15]`, and the
-  check follows at most 8, so it reads the chain as ending there. Whether
-  the link should stay off that tree or the check should follow further
-  is not decided.
-- `make release-reports` takes its sign-off excerpts from one run,
-  `build/signoff/BLOCK` (for `lateen_dfe` the 904.22 ps configuration),
-  and not yet from the 813.80 ps one.
-- The whole sign-off of `lateen_dfe4`'s own configuration did not finish
-  at 1.4.1: both starts were stopped to free memory for the ECO runs, after
-  the kernel had ended sign-offs that ran four at once. Only its lock and
-  view comparison ran (run 039, `rebuilt` 10 of 10). Its layout and digests
-  are release 1.4's, signed off with the release bars in run 033.
-- The metal ECO stage routes every touched net again in full, so a patch
-  that adds one load to a large net moves that whole net's wires: in
-  release 1.4.1 the two `mgmt_clk` leaf nets of each block, the
-  management reset buffers (38 to 41 loads) and two scan enable nets.
-  That widens the DRC windows to check (9 on `lateen_dfe`, 11 on
-  `lateen_dfe4`) and changes the clock arrival of the leaves' other sinks
-  slightly. Routing only the new branch was not tried.
-- The spare groups hold two NAND2 cells each, and the fix's event decode
-  needs four, so two OAI22 cells with each pair of inputs on one net stand
-  in for the others. The read word of `lateen_dfe4` takes three cells of
-  group 38, 18 to 24 um from the logic, because group 47 had no NOR2
-  left.
-- The stage takes a chain insertion only between two flops of the spare's
-  own leaf net, which is stricter than the plan (it also allows a next
-  flop whose leaf is no later at FF), because the stage has no timer.
-- In release 1.4.1, the project's own equivalence of the ECO netlists was
-  a combinational proof with the registers matched by name (`make eco-cec`); the
-  sequential checker (`make equiv-final` at revision 1) was not run on
-  them. Sign-off's `equiv` and `rtl` judged them too.
 - A clear of `STATUS[3]` and a new error cannot meet in one cycle at the
   ports, so the bench checks a clear followed by an error. The model has
-  no management reset, so its `REQUEST_ERROR` has none either.
+  no management reset.
 - The metal ECO stage holds its own Tcl copy of the free-or-used rules of
-  `scripts/spares.py`, which agree on both ECOs and the bad cases but are
-  not tested against each other. The ECO's databases are read from DEF,
-  so they no longer carry dont_touch on the spares, tie nets and revision
-  cells, which matters only if a timing repair ever runs on them.
-- The margins now stand above every loss seen, and no loss passes them on
-  the released layouts (runs 030 to 033). They cost hold buffers: 1,081
-  against 784 in `lateen_dfe` and 1,387 against 1,018 in `lateen_dfe4`,
-  for a cell power within 0.5% of release 1.3.
-- The chain ends are picked on the quick placement before the
-  timing-driven one, which can draw an end flop away: chain 1 of
-  `lateen_dfe` ends 77 um from `test_so[1]`, and the `dsp` chains of
-  `lateen_dfe` start 28 to 43 um from their inputs. Nothing checks the end
-  distance. The rule that keeps a synchronizer's first stage from closing a
-  chain matches names with `sync` in them, and so misses the first stages
-  of the FIFO pointer synchronizers (about 204 um from the test pins, so no
-  chain can end there today).
-- The `conv_clk` tree of `lateen_dfe` has one more level above its clock
-  gates than in release 1.3 (a buffer of one load under the root), so every
-  sink is about 25 ps later: 381.7 ps at SS against 358.5 ps, and `dsp_clk`
-  374.3 against 367.4 ps. Both stay under the 420 ps limit, but later than
-  release 1.1's 369.3 / 359.5 ps, which release 1.2 aimed to keep. In
-  `lateen_dfe4` `dsp_clk` reads 396.1 ps, over the 390 ps aim of release 1.3
-  (the limit is 420 ps), with one tree level more than release 1.2's.
-  Neither cause was traced further.
-- Every cell lies within 16.1 um (`lateen_dfe`) and 17.0 um
+  `scripts/spares.py`, which agree on the bad cases but are not tested
+  against each other, and it routes every touched net again in full.
+- Every cell lies within 16.2 um (`lateen_dfe`) and 17.1 um
   (`lateen_dfe4`) of a spare group's centre in a straight line, but up to
-  22.8 and 24.0 um along the axes. The spare area is 1.41% and 1.43% of the
+  22.8 and 24.1 um along the axes. The spare area is 1.38% and 1.43% of the
   cell area, a little under the planned 1.5%, with 46 and 51 groups
   against the planned 40 and 48.
 - The DRC deck of the sign-off command runs on a sample of the die's
-  windows. Three draws passed on each layout of release 1.4, 58 of 288
-  windows on `lateen_dfe` (run 032) and 68 of 338 on `lateen_dfe4` (run
-  033); how far those draws overlap was not worked out. For the 1.4.1 ECO
-  only the windows that hold a rerouted net were followed, draw by draw
-  (`make drc-windows`): all 9 such windows on `lateen_dfe` and all
-  11 on `lateen_dfe4` were checked, each draw with no violation.
+  windows, 58 of 288 on `lateen_dfe` and 68 of 338 on `lateen_dfe4` in each
+  run; how far the draws of runs 041 to 044 overlap was not worked out.
 - `make hold-loss` classes an end by the router's worst path to it at
   FF, so an end whose worst path starts at a port there only when that
   path is also the router's worst counts as a port. The worst hold from a
-  port is therefore read from sign-off's own paths.
-- Four mutants of `lateen_dfe4` survive: a saturation constant of the
-  decimator that cannot be reached, carrier 2's coefficient SRAM enable
-  held on (its extra reads are never used, and the bench may not look
-  inside the design), `out_tlast` while `out_tvalid` is low (left undefined
-  by the stream), and the preset command register loaded by other
-  requests, which the prover left undecided.
-- In shift, 96 hold buffers sit on crossings between two trees on
+  port is therefore read from sign-off's own paths. It was not run on the
+  1.5 layouts; the hold margins of release 1.4 stand.
+- Three mutants of `lateen_dfe4` survive in the control set and one in
+  the full set: a saturation constant of the decimator that cannot be
+  reached, carrier 2's coefficient SRAM enable held on (its extra reads
+  are never used, and the bench may not look inside the design),
+  `out_tlast` while `out_tvalid` is low (left undefined by the stream), and
+  the preset command register loaded by other requests.
+- In shift, hold buffers sit on crossings between two trees on
   `scan_clk` (management requests into the dsp registers, FIFO words and
-  pointers). Moving the trees' relative insertion at FF for them was not
-  tried.
-- The wire length grew 2.6% from release 1.1, and its cause was not traced.
+  pointers); `lateen_dfe4`'s worst hold, +8.7 ps at FF, is one of them.
+  Moving the trees' relative insertion at FF for them was not tried.
+- The wire length grew from release 1.1 (350,872 um at 1.5), and its
+  cause was not traced.
 - The HB3 lines of the tx back (432 flops) and the management packet
   buffer (512 flops) stay ungated, because their load conditions are deep.
-- The block is 44% over the planned 50,000 cells at three carriers in
-  release 1.0 (29% in release 1.1). Each carrier costs far more than the
-  plan's 8,500 cells, mostly registers of the 28-bit CIC states. The
-  specification's size is corrected to about 72,000 cells, and its
-  sign-off size limit (at most 1.5 times 100,000) holds.
+- The block is well over the planned 50,000 cells at three carriers.
+  Each carrier costs far more than the plan's 8,500 cells, mostly
+  registers of the 28-bit CIC states. The specification's size is
+  corrected to about 72,000 cells, and its sign-off size limit holds.
 - The SRAMs have a typical timing view only, so paths through them, their
   power and the IR drop are estimates.
 - Two mutants of `lateen_dfe` survive, as in release 1.0. One is in a saturation branch
@@ -335,16 +256,14 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
   changes only when the rx FIFO is exactly full. The overflow event cannot
   be caught within the specification's clock limits, because the dsp side
   stops reading only during the 64-cycle clear after a dsp reset (57.9 ns
-  with `dsp_clk` 500 ppm slow) and the conv side writes only once its
-  two-stage synchronizer has seen that reset end, so at most 7 words of
-  8.14 ns each reach the 8-word rx FIFO before the first read, and outside
-  the clear the 33-cycle frames read 4 words in 29.9 ns against 32.6 ns of
-  writes.
+  with `dsp_clk` 500 ppm slow at 1,105.92 MHz) and the conv side writes
+  only once its two-stage synchronizer has seen that reset end, so at most
+  7 words of 8.14 ns each reach the 8-word rx FIFO before the first read.
 - After a dsp reset the rx FIFO fills to at most 7 of its 8 words before
   the engine reads again, so the margin is one word. Bench run `r1_slow`
   releases the reset at 32 phases across one write period of the FIFO with
   `dsp_clk` 500 ppm slow, and every restart came back bit-exact and within
-  the latency bound (run 013).
+  the latency bound (run 013, and at both grades in runs 041 and 043).
 - A coefficient load takes up to 70 `dsp_clk` cycles when frames start 33
   to 35 cycles apart (40 cycles when they are 36 apart).
 - The half-band tap sum and its rounding stand in `lateen_halfband_sum`
@@ -356,8 +275,8 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan and clocking, and
-  the four-carrier block.
+- `doc/plan.rst`: the specification, with the floorplan and clocking, the
+  four-carrier block and the speed grades.
 - `doc/interface.rst`: ports, packets, registers and the outcome of
   colliding requests.
 - `doc/constraints.rst`: how the timing constraints are arranged, and each
@@ -380,6 +299,8 @@ from +6.4 to +24.0 ps at FF (runs 029 and 033).
   the trial ECO.
 - `doc/release-1.4.1.rst`: `STATUS[3]` `REQUEST_ERROR` built in metal
   alone on both blocks, with both ECO layouts beside release 1.4.
+- `doc/release-1.5.rst`: the 1,228.80 MHz grade of `lateen_dfe` and both
+  blocks rebuilt on the 1.5 RTL, beside release 1.4.1.
 - `release/`: the text hand-off views of the released `lateen_dfe`
   layout, the SHA-256 of its netlist, GDS, SPEF and final DEF, and short
   reports on its timing, clocks, power, IR drop, DRC and LVS;
@@ -404,17 +325,16 @@ placement, equivalence of the placed netlist with the RTL, the sign-off
 command's early checks on the placed design in each configuration, the
 floorplan check, and the metal revision's tie pairs in the synthesized and
 placed netlists at the RTL's own revision (`make rev-check`, `make
-rev-check-placed`). The two blocks run side by side. `.ci/run` passed in a fresh clone with
-an empty HOME at `289acc6`, after the release 1.4.1 commit: 17 of 17 steps in
-25 minutes, on cores shared with two sign-off runs (15 minutes alone in
-release 1.4).
+rev-check-placed`). The two blocks run side by side. `.ci/run` passed in a fresh clone with an empty HOME at `5e9aea8`: 15 of 15
+steps in 16.4 minutes, on cores shared with two runs of the project's own
+checks.
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
 block in `build/lateen_dfe4`. The layout flow's stage scripts and settings
 are shared, and each block's own decisions stand in `flow/BLOCK/`: its
 setup (top module and instance prefix), floorplan (outline, channels, SRAM
-sites, fence, pins), clock (trunk, tree, SRAM clock pins) and ECO (hold
+sites, fence, pin map), clock (trunk, tree, SRAM clock pins) and ECO (hold
 margins) files (specification, Flow files).
 
 `make signoff` rebuilds the block from RTL to GDS, writes the hand-off
@@ -471,6 +391,11 @@ functional clock at every corner into the controller, the trunk, each
 tree level, the block clock gate with the levels behind it, and the leaf,
 and gives each SRAM clock pin's lead and feeding net. `make
 clock-split-bad` must refuse a SPEF without the `dsp_clk` tree's nets.
+
+`make pin-map-check` holds the LEF view to the block's pin map,
+`flow/BLOCK/pins.tcl`, which `scripts/pin_map.py` wrote from release
+1.4's LEF, so that the die size and every signal pin stay those of 1.4
+(`make pin-map-check-bad` must refuse a pin moved by one track).
 
 `make path-classes` times the placed database (`PATH_CLASSES_ODB`, else
 `2_place.odb`) at SS under the placement estimate and the flow SDC at
