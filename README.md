@@ -37,7 +37,7 @@ at a `dsp_clk` of 1,228.80 MHz (813.80 ps), is signed off twice, by
 `signoff/lateen_dfe_1229.toml` at 813.80 ps and by
 `signoff/lateen_dfe.toml` at 904.22 ps (specification, Speed grades). The
 RTL needed no pipeline stage for it: the rolled-in RTL met 813.80 ps at
-its first placement, and Vt, sizing and placement closed the rest.
+its first placement, with the flow's LVT and sizing repairs.
 `lateen_dfe4` is built again from the 1.5 RTL at its one grade,
 1,105.92 MHz. Both blocks keep their 1.4 outlines and, from a pin map of
 the 1.4 LEF, their pin maps.
@@ -60,10 +60,11 @@ releases are 1.4.1 (`04f5b6e`, `REQUEST_ERROR` in metal), 1.4
 (`5a7b5d8`, spares and the metal revision), 1.3 (`0e909b5`, the
 four-carrier block), 1.2 (`4e4f1e3`, scan order and hold margins), 1.1
 (`af8f297`, clock gating) and 1.0.1 (`77d019d`). What changed from 1.4.1
-stands in `doc/release-1.5.rst`. Since `51a4f47`, main has added the record of the release runs, the
-sign-off excerpts and timing reports of the released layouts, the own
-check of the pin map in `make own-checks`, and this README; the released
-layouts are unchanged by it.
+stands in `doc/release-1.5.rst`. Since `51a4f47`, main has added the
+records of runs 042 to 044, the design review's section on the speed
+grade, the release notes, the controller waveforms, the sign-off excerpts
+and reports of the released layouts, the pin map check in `make
+own-checks`, and this README; the released layouts are unchanged by it.
 
 The figures below are `lateen_dfe`'s at release 1.5 at both grades, from
 runs 041 (recorded on main at `fd581eb`) and 043 (the release rebuild of
