@@ -53,7 +53,6 @@ release-clock:
 # SIGN-OFF
 release-signoff:
 	@mkdir -p $(RELEASE_REPORTS_DIR)
-	rm -f $(RELEASE_REPORTS_DIR)/signoff.txt
 	for name in $(SIGNOFF_NAMES); do \
 	  $(REPORT_RELEASE) signoff --report build/signoff/$$name/report.json --name $$name --layout $(FINAL_DEF) \
 	    --out $(RELEASE_REPORTS_DIR) $(if $(filter yes,$(SIGNOFF_ANY_LAYOUT)),--any-layout) || exit 1; \

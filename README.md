@@ -73,32 +73,32 @@ names a check ran on that layout built on main.
 
 | Target | Limit | 1,228.80 MHz (`lateen_dfe_1229`) | 1,105.92 MHz (`lateen_dfe`) | Run |
 |---|---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 1 (also at ±500 ppm) | 043, bench at revision 2 |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.9 ps (func, capture), +665.9 ps (shift); TNS 0 | +121.6 ps, +753.6 ps; TNS 0 | 043 |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.5 ps (FF, an SRAM write input) | the same | 043 |
-| Cell power on the workload at TT, SRAMs excluded | 24.5 mW at 1,228.80 MHz, 22.8 mW at 1,105.92 MHz (15% and 7% over release 1.4.1's 21.27) | 22.59 mW (clock 4.68, sequential 9.52, combinational 8.38), +6.2% | 21.72 mW (4.37, 9.04, 8.31), +2.1% | 043 |
-| Leakage at TT | reported apart | 0.82 mW | 0.82 mW | 043 |
-| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 1.2% (925 of 74,975) / 30.2% (22,672); the repairs take no SLVT | the same layout | own check, `make targets-check` |
-| Clock-gating slack at the gate enables | ≥ 0 | +121.6 ps setup at SS, +75.3 ps hold at FF | +209.3 ps, +75.3 ps | `make gating-slack-grades` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 373.3 / 380.0 ps (1.4.1: 374.3 / 381.7) | the same tree | own check, `make clock-check` |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 66.1 / 15.8 ps | the same | own check |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 38.1 to 43.1 ps | the same | `make clock-split` |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,086: placement 12, tree 995, route 79 (1.4.1: 1,081) | the same | `make hold-trace` |
-| Placed cells, cell area | no more than release 1.1's 11,920.1 um2 | 74,975 cells (1,058 of them spares), 11,862.4 um2 | the same | 043 |
-| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.0%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | 043, `make pin-map-check` |
-| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.38%), every cell within 16.2 um of a group's centre (22.8 um along the axes) | the same | `make spare-check` |
-| Die revision | `ID[15:8]`, from 8 live tie pairs | 2, every pair present and reaching the read register | the same | `make rev-check-final` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | met | 043 |
-| Static IR drop per rail | ≤ 3% | 0.96% (6.75 mV) VDD, 0.91% VSS, at the workload's 81.3 mW | 0.93%, 0.87% at 78.4 mW | 043 |
-| Wire length, routing layers | M1 to M7 | 350,872 um, M2 to M7 (M8 and M9 power only) | the same | 043 |
-| DRC, LVS, router violations | clean | 0 in the draw of 58 of 288 windows, pass, 0 | 0, pass, 0 | 043 |
-| Final netlist against the RTL, scan held off | equivalent | equivalent (sign-off's `equiv` and `rtl`, `make equiv-final`) | the same netlist | 043 |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.3% | 97.6% / 95.2% | 043 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 043 |
-| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks |
-| Size | about 72,000 cells | 64,382 cells synthesized at 813.80 ps (1.4.1: 63,234 at 904.22 ps) | the same netlist | 043 |
-| Bench time, RTL simulation | under 40 s for all runs | 12.9 s | 10.7 s | 041 |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 1 (also at ±500 ppm) | 043 (`51a4f47`), bench at revision 2 |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.9 ps (func, capture), +665.9 ps (shift); TNS 0 | +121.6 ps, +753.6 ps; TNS 0 | 043 (`51a4f47`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.5 ps (FF, an SRAM write input) | the same | 043 (`51a4f47`) |
+| Cell power on the workload at TT, SRAMs excluded | 24.5 mW at 1,228.80 MHz, 22.8 mW at 1,105.92 MHz (15% and 7% over release 1.4.1's 21.27) | 22.59 mW (clock 4.68, sequential 9.52, combinational 8.38), +6.2% | 21.72 mW (4.37, 9.04, 8.31), +2.1% | 043 (`51a4f47`) |
+| Leakage at TT | reported apart | 0.82 mW | 0.82 mW | 043 (`51a4f47`) |
+| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 1.2% (925 of 74,975) / 30.2% (22,672); the repairs take no SLVT | the same layout | own check, `make targets-check` on run 041's layout, built on main at `fd581eb` |
+| Clock-gating slack at the gate enables | ≥ 0 | +121.6 ps setup at SS, +75.3 ps hold at FF | +209.3 ps, +75.3 ps | `make gating-slack-grades` on run 041's layout, built on main at `fd581eb` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 373.3 / 380.0 ps (1.4.1: 374.3 / 381.7) | the same tree | own check, `make clock-check` on run 041's layout, built on main at `fd581eb` |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 66.1 / 15.8 ps | the same | own check on run 041's layout, built on main at `fd581eb` |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 38.1 to 43.1 ps | the same | `make clock-split` on run 041's layout, built on main at `fd581eb` |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` on run 041's layout, built on main at `fd581eb` |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,086: placement 12, tree 995, route 79 (1.4.1: 1,081) | the same | `make hold-trace` on run 041's layout, built on main at `fd581eb` |
+| Placed cells, cell area | no more than release 1.1's 11,920.1 um2 | 74,975 cells (1,058 of them spares), 11,862.4 um2 | the same | 043 (`51a4f47`) |
+| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.0%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | 043 (`51a4f47`), `make pin-map-check` |
+| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.38%), every cell within 16.2 um of a group's centre (22.8 um along the axes) | the same | `make spare-check` on run 041's layout, built on main at `fd581eb` |
+| Die revision | `ID[15:8]`, from 8 live tie pairs | 2, every pair present and reaching the read register | the same | `make rev-check-final` on run 041's layout, built on main at `fd581eb` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | met | 043 (`51a4f47`) |
+| Static IR drop per rail | ≤ 3% | 0.96% (6.75 mV) VDD, 0.91% VSS, at the workload's 81.3 mW | 0.93%, 0.87% at 78.4 mW | 043 (`51a4f47`) |
+| Wire length, routing layers | M1 to M7 | 350,872 um, M2 to M7 (M8 and M9 power only) | the same | 043 (`51a4f47`) |
+| DRC, LVS, router violations | clean | 0 in the draw of 58 of 288 windows, pass, 0 | 0, pass, 0 | 043 (`51a4f47`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent (sign-off's `equiv` and `rtl`, `make equiv-final`) | the same netlist | 043 (`51a4f47`) |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.3% | 97.6% / 95.2% | 043 (`51a4f47`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 043 (`51a4f47`) |
+| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks on run 041's layout, built on main at `fd581eb` |
+| Size | about 72,000 cells | 64,382 cells synthesized at 813.80 ps (1.4.1: 63,234 at 904.22 ps) | the same netlist | 043 (`51a4f47`) |
+| Bench time, RTL simulation | under 40 s for all runs | 12.9 s | 10.7 s | 041 (`fd581eb`) |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
@@ -154,7 +154,7 @@ clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
 
-| Figure | `lateen_dfe4` 1.5 (runs 042, 044) | `lateen_dfe4` 1.4.1 (run 039) |
+| Figure | `lateen_dfe4` 1.5 (runs 042 at `fd581eb`, 044 at `51a4f47`) | `lateen_dfe4` 1.4.1 (run 039, `04f5b6e`) |
 |---|---|---|
 | `ID` | `0x4C440204` | `0x4C440104` |
 | Synthesized cells / registers | 78,927 / 17,314 | 78,792 / 17,314 |
