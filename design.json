@@ -68,7 +68,7 @@
       "+test=capture"
     ],
     "defines": {
-      "METAL_REV": 2
+      "METAL_REV": 3
     }
   },
   "spec": "doc/plan.rst",

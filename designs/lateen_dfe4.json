@@ -70,7 +70,7 @@
     ],
     "defines": {
       "CARRIERS": 4,
-      "METAL_REV": 2
+      "METAL_REV": 3
     }
   },
   "spec": "doc/plan.rst",

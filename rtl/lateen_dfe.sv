@@ -1,6 +1,6 @@
 // Band-selective filter core: converter in and out, carrier paths, filter engine, scanner and management.
 `ifndef LATEEN_METAL_REV
-`define LATEEN_METAL_REV 2
+`define LATEEN_METAL_REV 3
 `endif
 
 module lateen_dfe #(
@@ -358,7 +358,8 @@ module lateen_dfe #(
   // A restarted FIFO refills to half before reads resume, as after a conv reset.
   lateen_tx_back u_tx_back (
     .clk              (conv_clock),
-    .rst              (conv_rst_tx | tx_fifo_restart),
+    .rst              (conv_rst_tx),
+    .restart          (tx_fifo_restart),
     .fifo_empty       (tx_fifo_empty),
     .fifo_data        (tx_fifo_data),
     .fifo_level       (tx_fifo_level),

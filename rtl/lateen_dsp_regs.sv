@@ -328,6 +328,14 @@ module lateen_dsp_regs #(
                     || (!rst && state == FINISH && !abandon && !mgmt_down && event_idle);
   assign control_load = carrier_write && offset == 4'd0 && !control_refused;
   assign fcw_load = carrier_write && offset == 4'd1;
+
+  // The write of a frequency word clears its carrier's correction at the edge that loads the word,
+  // so the first arrival stepped with the new word is stepped with a correction of zero.
+  always_comb begin
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      fcw_write[c] = fcw_load && carrier == 3'(c);
+    end
+  end
   assign limit_load = carrier_write && offset == 4'd2;
   assign threshold_load = execute && op == OP_WRITE && scan_block && offset == 4'd1;
   assign value_load = execute && (op == OP_LOAD || op == OP_LOAD_BOTH);
@@ -337,7 +345,6 @@ module lateen_dsp_regs #(
   always_ff @(posedge clk) begin
     cmd_valid <= 1'b0;
     pmap_read_request <= 1'b0;
-    fcw_write <= '0;
 
     if (rst) begin
       state <= IDLE;
@@ -374,11 +381,6 @@ module lateen_dsp_regs #(
           case (op)
             OP_WRITE: begin
               if (carrier_block) begin
-                for (int c = 0; c < NUM_CARRIERS; c++) begin
-                  if (carrier == 3'(c) && offset == 4'd1) begin
-                    fcw_write[c] <= 1'b1;
-                  end
-                end
                 if (offset == 4'd0 && control_refused) begin
                   result_status <= STATUS_REFUSED;
                 end
@@ -497,6 +499,20 @@ module lateen_dsp_regs #(
     end
   end
 
+  // The answer to a crossfade says, in its data bit 0, that the fade it started has already ended.
+  // The answer leaves only once every end event that came before it has been delivered, so that
+  // fade's end is then already in the master copy.
+  logic own_fade_over;
+
+  always_comb begin
+    own_fade_over = 1'b0;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      if (cmd_carrier == 3'(c)) begin
+        own_fade_over = (op == OP_CROSSFADE) && !fading_seen[c];
+      end
+    end
+  end
+
   // A request still open when the reset came is answered IN_RESET.
   lateen_clock_gate u_answer_gate (
     .clk         (clk),
@@ -511,7 +527,7 @@ module lateen_dsp_regs #(
       ack_data <= '0;
     end else begin
       ack_status <= result_status;
-      ack_data <= result_data;
+      ack_data <= {result_data[31:1], result_data[0] | own_fade_over};
     end
   end
 

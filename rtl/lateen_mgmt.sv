@@ -728,10 +728,11 @@ module lateen_mgmt #(
           end
         end
 
+        // A fade whose end has already reached the master copy leaves no fade pending.
         S_FADE: begin
           if (result_valid) begin
             status_code <= {6'd0, result_status};
-            if (result_status == ANSWER_OK) begin
+            if (result_status == ANSWER_OK && !result_data[0]) begin
               fade_commit_valid <= 1'b1;
             end
             state <= S_HEADER;
@@ -820,7 +821,9 @@ module lateen_mgmt #(
                        (overflow_level != overflow_seen) && !conv_level,
                        (underflow_level != underflow_seen) && !conv_level};
   assign status_clear = (commit_valid && commit_kind == REG_STATUS) ? commit_data[3:0] : 4'd0;
-  assign fade_end = !dsp_down && event_level != event_ack_toggle;
+  // An end event waits while an answer is between its arrival and its commit, so that an answer
+  // takes effect before any event that the dsp side sent after it.
+  assign fade_end = !dsp_down && event_level != event_ack_toggle && !answer_arrived && !result_valid;
 
   always_ff @(posedge clk) begin
     underflow_seen <= underflow_level;
@@ -960,13 +963,23 @@ module lateen_mgmt #(
     end
   end
 
+  // An end event in the cycle of a commit came after that commit's answer, so it ends the fade
+  // just committed and is applied last.
   always_ff @(posedge pending_clock) begin
     if (rst) begin
       fade_pending <= '0;
     end else begin
+      if (fade_commit_valid) begin
+        for (int c = 0; c < NUM_CARRIERS; c++) begin
+          if (operand[14:12] == 3'(c)) begin
+            fade_pending[c][operand[11:9]] <= 1'b1;
+          end
+        end
+      end
+
       if (dsp_down) begin
         fade_pending <= '0;
-      end else if (event_level != event_ack_toggle) begin
+      end else if (fade_end) begin
         for (int c = 0; c < NUM_CARRIERS; c++) begin
           if (event_carrier == 3'(c)) begin
             for (int p = 0; p < 8; p++) begin
@@ -974,14 +987,6 @@ module lateen_mgmt #(
                 fade_pending[c][p] <= 1'b0;
               end
             end
-          end
-        end
-      end
-
-      if (fade_commit_valid) begin
-        for (int c = 0; c < NUM_CARRIERS; c++) begin
-          if (operand[14:12] == 3'(c)) begin
-            fade_pending[c][operand[11:9]] <= 1'b1;
           end
         end
       end

@@ -1,7 +1,8 @@
 // HB3 and HB4 interpolators and the converter output registers of the transmit path.
 module lateen_tx_back (
   input  logic               clk,
-  input  logic               rst,
+  input  logic               rst,          // conv reset
+  input  logic               restart,      // FIFO restart after a reset of either side
   input  logic               fifo_empty,
   input  logic        [35:0] fifo_data,
   input  logic        [4:0]  fifo_level,
@@ -17,13 +18,17 @@ module lateen_tx_back (
   logic [1:0] slot;      // 0 is the read slot
   logic       read_slot;
   logic       underflow;
+  logic       cleared;
 
+  // A restart clears the interpolators and the read cadence, and reads then wait for 8 words again.
+  // The underflow toggle keeps its state through a restart, whose empty FIFO is no underflow.
+  assign cleared   = rst || restart;
   assign read_slot = started ? (slot == 2'd0) : (fifo_level >= 5'd8);
   assign fifo_pop  = read_slot && !fifo_empty;
-  assign underflow = read_slot && fifo_empty;
+  assign underflow = read_slot && fifo_empty && !restart;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       started <= 1'b0;
       slot    <= 2'd0;
     end else if (started || read_slot) begin
@@ -52,7 +57,7 @@ module lateen_tx_back (
   assign word_q = fifo_empty ? 18'sd0 : fifo_data[17:0];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       line_i <= '0;
       line_q <= '0;
     end else if (read_slot) begin
@@ -73,7 +78,7 @@ module lateen_tx_back (
   assign hb3_turn_q = slot[1];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       hb3_near <= '0;
       hb3_far  <= '0;
     end else begin
@@ -117,7 +122,7 @@ module lateen_tx_back (
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       hb3_outer <= '0;
       hb3_inner <= '0;
     end else begin
@@ -150,7 +155,7 @@ module lateen_tx_back (
   logic [17:0]      center_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       slot_delay     <= '0;
       center_i_delay <= '0;
       center_q_delay <= '0;
@@ -174,20 +179,20 @@ module lateen_tx_back (
 
   lateen_clock_gate u_z1_i_gate (
     .clk         (clk),
-    .enable      (rst || hb4_slot[0]),
+    .enable      (cleared || hb4_slot[0]),
     .test_enable (test_se),
     .gated_clk   (z1_i_clock)
   );
 
   lateen_clock_gate u_z1_q_gate (
     .clk         (clk),
-    .enable      (rst || !hb4_slot[0]),
+    .enable      (cleared || !hb4_slot[0]),
     .test_enable (test_se),
     .gated_clk   (z1_q_clock)
   );
 
   always_ff @(posedge z1_i_clock) begin
-    if (rst) begin
+    if (cleared) begin
       z1_i <= '0;
     end else if (hb4_slot == 2'd1) begin
       z1_i <= {z1_i[4:0], hb3_result};
@@ -197,7 +202,7 @@ module lateen_tx_back (
   end
 
   always_ff @(posedge z1_q_clock) begin
-    if (rst) begin
+    if (cleared) begin
       z1_q <= '0;
     end else if (hb4_slot == 2'd0) begin
       z1_q <= {z1_q[4:0], center_q};
@@ -216,7 +221,7 @@ module lateen_tx_back (
 
   // The selected taps are registered, and the output registers follow one cycle later.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       hb4_near <= '0;
       hb4_far  <= '0;
     end else begin
@@ -256,7 +261,7 @@ module lateen_tx_back (
   logic               out_slot;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       odd_i    <= '0;
       odd_q    <= '0;
       out_slot <= 1'b0;
@@ -273,13 +278,13 @@ module lateen_tx_back (
 
   lateen_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (rst || !out_slot),
+    .enable      (cleared || !out_slot),
     .test_enable (test_se),
     .gated_clk   (held_clock)
   );
 
   always_ff @(posedge held_clock) begin
-    if (rst) begin
+    if (cleared) begin
       held_i <= '0;
     end else begin
       held_i <= hb4_result;
@@ -287,7 +292,7 @@ module lateen_tx_back (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cleared) begin
       out_i <= '0;
       out_q <= '0;
     end else if (out_slot) begin
