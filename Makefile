@@ -633,6 +633,11 @@ targets-check-bad:
 	$(PYTHON) scripts/check_hold_count.py --def $(CHECK_DIR)/targets/hold_heavy.def --limit $(HOLD_BUFFER_LIMIT); test $$? -eq 1 && echo "refused as it must be"
 	$(SPARE_WIRED) flop --input $(FINAL_DEF) --out $(CHECK_DIR)/targets/spare_flop.def
 	$(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(CHECK_DIR)/targets/spare_flop.def; test $$? -eq 1 && echo "refused as it must be"
+	$(PYTHON) tests/cases/utilization_bad/make_bad.py --platform $(PLATFORM_DIR) --settings flow/settings.tcl $(BLOCK_FILES) \
+	  --floorplan $(FLOORPLAN_DEF) $(CHECK_DIR)/targets/utilization.def
+	@$(FLOORPLAN_CHECK) --floorplan $(CHECK_DIR)/targets/utilization.def --placed $(FINAL_DEF) > $(CHECK_DIR)/targets/utilization.log; \
+	  status=$$?; grep '^FAIL' $(CHECK_DIR)/targets/utilization.log; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL  start utilization' $(CHECK_DIR)/targets/utilization.log && echo "refused as it must be"
 
 # A block with an instance prefix is given its own twin of the floorplan's bad DEF, so that its chains are
 # refused for the domains they cross and not for a controller that the prefix hides.

@@ -9,7 +9,7 @@ import sys
 from spares import SpareError, free_spares, plain, read_def as read_spare_design, read_lef
 
 PIN_SIDE_LIMIT = 0.25           # share of an edge that counts as the south-west corner
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.005    # half a point either side of the starting utilization
 SYNC_FIRST_STAGE = re.compile(r"sync.*stage[^0-9]*0([^0-9]|$)")
 REPEATERS = ("BUF", "INV", "CKINV", "HB")          # cells that repair may put on a chain link
 
@@ -138,7 +138,7 @@ class Report:
 
 
 # UTILIZATION AND OUTLINE
-def check_outline(report, design, masters, settings):
+def start_utilization(design, masters):
     x0, y0, x1, y1 = core_box(design)
     area = 0.0
     for component in design["components"].values():
@@ -153,10 +153,15 @@ def check_outline(report, design, masters, settings):
             raise CheckError(f"master {master} not in the LEF")
         width, height = masters[master]["size"]
         area += width * height
-    utilization = area / ((x1 - x0) * (y1 - y0))
+    return area / ((x1 - x0) * (y1 - y0))
+
+
+def check_outline(report, design, masters, settings):
+    x0, y0, x1, y1 = core_box(design)
+    utilization = start_utilization(design, masters)
     target = float(settings["start_utilization"])
     report.check("start utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.3f} against {target:.2f}, core {x1 - x0:.2f} x {y1 - y0:.2f} um")
+                 f"{utilization:.4f} against {target:.3f}, core {x1 - x0:.2f} x {y1 - y0:.2f} um")
     width, height = (float(value) for value in settings["core_size"])
     report.check("outline", abs(x1 - x0 - width) < 0.001 and abs(y1 - y0 - height) < 0.001,
                  f"core {x1 - x0:.2f} x {y1 - y0:.2f} um against {width:.2f} x {height:.2f}")
