@@ -71,7 +71,8 @@ Ports
      - in
      - 1
      - async
-     - capture trigger, rising edge
+     - capture trigger, rising edge, held high for at least 24 and low for
+       at least 8 ``conv_clk`` cycles
    * - ``test_si``
      - in
      - 8
@@ -116,7 +117,8 @@ Ports
      - out
      - 1
      - ``mgmt_clk``
-     -
+     - ``mgmt_out_tvalid`` low from the second ``mgmt_clk`` edge after
+       ``mgmt_rst_n`` falls
    * - ``mgmt_out_tready``
      - in
      - 1
@@ -125,7 +127,9 @@ Ports
 
 Both streams follow AXI4-Stream: a word transfers at a rising edge of
 ``mgmt_clk`` where ``tvalid`` and ``tready`` are both high, and ``tvalid``
-never falls before its word has transferred.
+never falls before its word has transferred. A fabric that keeps
+``mgmt_out_tready`` high can take up to two more words of a response cut
+by ``mgmt_rst_n``.
 
 Converter ports carry two's complement samples with no valid signal. After
 ``conv_rst_n`` rises the first sample taken is the one present at the fourth
@@ -191,6 +195,9 @@ is its header:
      - one word, the count ``N`` (1 to 256)
      - ``N`` words, bins wrapping after 255
 
+Operand bits outside these fields, and bits 31:16 of a coefficient word,
+are ignored.
+
 The response header has the request's opcode in 31:24, its tag in 23:16,
 the status in 15:8 and zero in 7:0. Data words follow, and the last word of
 the packet has ``tlast``. A request whose status is not ``OK`` gets no data
@@ -207,7 +214,8 @@ words.
      - done
    * - 0x01
      - ``BAD_REQUEST``
-     - unknown opcode, carrier, count or packet length; nothing was done
+     - unknown opcode, carrier, count, length code or packet length;
+       nothing was done
    * - 0x02
      - ``REFUSED``
      - refused by the engine's fade rules; nothing was done
@@ -220,20 +228,26 @@ words.
 
 A packet whose length does not match its opcode is answered with
 ``BAD_REQUEST`` once its ``tlast`` has arrived, and nothing is done. A
-``WRITE`` is buffered and executed after its ``tlast``, word by word in
-address order. It stops at the first bad address or refused word, and the
-words before it stay written. Writes to read-only registers are ignored and
-answered ``OK``. A ``READ`` returns no data unless every address is good. A
-``COEF_LOAD`` is checked against the fade rules once, at its header, and
-then writes its 32 words. A dsp reset during the load stops it with
-``IN_RESET``, and the words before it stay written. A ``CROSSFADE`` is
-answered once the engine has accepted or refused it, not when it ends.
+``COEF_LOAD`` of the wrong length is ``BAD_REQUEST`` even where the fade
+rules would refuse it. A ``WRITE`` is buffered and executed after its
+``tlast``, word by word in address order. It stops at the first bad address
+or refused word, and the words before it stay written. Writes to read-only
+registers are ignored and answered ``OK``. A ``READ`` returns no data
+unless every address is good. A ``COEF_LOAD`` is checked against the fade
+rules once, at its header, and then writes its 32 words. A dsp reset during
+the load stops it with ``IN_RESET``, and the words before it stay written.
+A ``CROSSFADE`` is answered once the engine has accepted or refused it, not
+when it ends.
 
-A request accepted while the dsp domain is seen in reset ends with
+A request to the dsp domain accepted while it is seen in reset ends with
 ``IN_RESET`` even if the reset ends meanwhile, because the rewrite of the
-dsp-side registers comes first. A ``PMAP_READ`` whose ``OK`` header has gone
-out when a dsp reset cuts it keeps its length, and its remaining words are
-zero.
+dsp-side registers comes first. A ``READ`` of only ``ID``, ``STATUS``,
+``RESET_STATE`` or RW registers, and a ``WRITE`` of only ``STATUS`` or
+read-only registers, is served as usual. Where a request meets a bad
+address as well, a ``WRITE`` is answered ``BAD_ADDRESS``, with the words
+before it written, and a ``READ`` takes the status of its first failing
+address. A ``PMAP_READ`` whose ``OK`` header has gone out when a dsp reset
+cuts it keeps its length, and its remaining words are zero.
 
 Registers
 ---------
@@ -253,7 +267,7 @@ address outside the table gives ``BAD_ADDRESS``.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4C440200 + ``NUM_CARRIERS`` at revision 2
+     - 0x4C440300 + ``NUM_CARRIERS`` at revision 3
      - [7:0] ``NUM_CARRIERS``, [15:8] die revision, [31:16] 0x4C44
    * - 0x0001
      - ``STATUS``
@@ -295,7 +309,9 @@ address outside the table gives ``BAD_ADDRESS``.
      - ``FADE_STATE``
      - RO
      - 0
-     - [0] fading, [3:1] preset, [16:8] ``alpha``
+     - [0] fading, from the engine's acceptance of a crossfade to the end
+       of its last frame, [3:1] preset of the last accepted crossfade,
+       [16:8] ``alpha``
    * - 0x0200
      - ``SCAN_CTRL``
      - RW
@@ -315,7 +331,8 @@ address outside the table gives ``BAD_ADDRESS``.
      - ``ACTIVE_MAP``
      - RO
      - 0
-     - bit ``b mod 32`` of word ``b / 32`` is set when bin ``b`` is active
+     - bit ``b mod 32`` of word ``b / 32`` is set when the last power of
+       bin ``b`` exceeded ``THRESHOLD`` and cleared when it did not
 
 Reads of RW registers return the management unit's master copy. Reads of RO
 registers other than ``ID`` and ``RESET_STATE`` cross to the dsp domain.
@@ -323,6 +340,8 @@ registers other than ``ID`` and ``RESET_STATE`` cross to the dsp domain.
 ones. Writing zero to a bit leaves it. A bit set in the same cycle as its
 clear stays set, and the management reset clears every bit.
 
+``REFUSED_SEEN`` is set when a response header goes out with status
+``REFUSED``, and ``RX_OVERFLOW`` when a word reaches a full rx FIFO.
 ``REQUEST_ERROR`` is set when a response header goes out with status
 ``BAD_REQUEST`` or ``BAD_ADDRESS``. ``OK``, ``REFUSED`` and ``IN_RESET``
 leave it. It exists from revision 1. At revision 0 bit 3 reads 0 and
@@ -348,7 +367,10 @@ together, and the rest of ``ID`` never changes.
      - release 1.5 base layers
      - yes
    * - 3
-     - the next metal fix on the 1.5 base layers
+     - release 1.6 base layers
+     - yes
+   * - 4
+     - the next metal fix on the 1.6 base layers
      - yes
 
 Each bit of the revision is driven by one cell of a pair of tie cells, one
@@ -376,8 +398,9 @@ Requests that meet on one resource
    * - ``PMAP_READ`` of bin ``b`` against the scanner's write of bin ``b``
      - The scanner write has priority and the read takes the next idle
        cycle, so the read returns the new value.
-   * - Preset change or second crossfade against a running crossfade of
-       the same carrier
+   * - Preset change (a write of ``CARRIER_CTRL`` that keeps the preset is
+       no change) or second crossfade against a running crossfade of the
+       same carrier
      - Refused with ``REFUSED``. The running fade and the preset are
        unchanged.
    * - ``COEF_LOAD`` of a preset that is fading, or whose flipped bit has
@@ -385,7 +408,9 @@ Requests that meet on one resource
      - Refused with ``REFUSED``. No word is written.
    * - ``CROSSFADE`` of a preset whose load is unfinished
      - Cannot happen from one controller, because requests are served in
-       order and a load answers only when its last word is written.
+       order and a load answers only when its last word is written. A load
+       cut by a management reset is over, and the words written before the
+       cut stay.
    * - Any request to the dsp domain while it is in reset
      - ``IN_RESET``. A write still updates the master copy, which is
        written to the dsp side when its reset ends.
