@@ -194,11 +194,15 @@ filter outputs::
    corr = corr + step                                   wrap 32 bits
 
 ``limit`` is the ``TRACK_LIMIT`` step limit, or its fade limit while the
-carrier is fading at that strobe (``FADE_STATE.fading``). The new ``corr`` is in
-effect from arrival ``4n + 12`` on. A positive ``err`` means that the
-carrier lies above the NCO, so the NCO frequency rises. With tracking
-disabled the correction holds. A write of ``NCO_FCW`` clears it. An
-``e[-1]`` of zero is used at frame 0.
+carrier is fading at that strobe (``FADE_STATE.fading``), so the strobes
+of frames ``f0 + 1`` to ``f0 + L - 1`` take it, and those of ``f0`` and
+``f0 + L`` may (Coefficients and crossfade). The new ``corr`` is in effect
+from arrival ``4n + 12`` on. A positive ``err`` means that the carrier lies
+above the NCO, so the NCO frequency rises. With tracking disabled the
+correction holds. A write of ``NCO_FCW`` clears it in the cycle that loads
+the new word, so the first arrival stepped with the new word is stepped with
+a correction of zero, and an update still in the loop's pipeline is
+cancelled. An ``e[-1]`` of zero is used at frame 0.
 
 Carrier sum and tx back
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,9 +213,10 @@ keeps running, and its remix output is left out of the sum.
 
 The tx FIFO's conv side starts reading once 8 of its 16 words are full,
 and then reads one word every 4 ``conv_clk`` cycles. After a restart of
-the FIFO (a reset of either side) the interpolators are cleared and the
-reads wait for 8 words again, so ``conv_out`` is zero meanwhile. An empty FIFO at a
-read gives a zero word and sets the sticky ``TX_UNDERFLOW`` status. Words
+the FIFO (a reset of either side) HB3 and HB4 are cleared and the reads
+wait for 8 words again, so ``conv_out`` is zero meanwhile. Once reads have
+started, an empty FIFO at a read gives a zero word and sets the sticky
+``TX_UNDERFLOW`` status. A restart sets no ``TX_UNDERFLOW``. Words
 ``s[j]`` so read are interpolated for each of I and Q::
 
    q1[t] = s[t/2] for even t, else 0
@@ -277,8 +282,10 @@ A preset change (``CARRIER_CTRL.preset``) takes effect at the next frame
 start. The engine refuses, with status ``REFUSED``:
 
 - a preset change or a second crossfade on a carrier that is fading;
-- a coefficient load to a preset from the start of its fade until the
-  management unit's copy holds the flipped bit;
+- a coefficient load to a preset from the engine's acceptance of its fade
+  until the management unit's copy holds the flipped bit, whether the
+  fade's end reaches the management unit before, with or after the
+  crossfade's answer;
 - a crossfade of a preset whose coefficient load is unfinished.
 
 A coefficient load writes the standby half of a word by read-modify-write,
@@ -307,10 +314,13 @@ Block ``j`` measures bin ``b = j mod 256`` from its arrivals ``x[a]``,
    P  = min((Ti^2 + Tq^2) >> 3, 2^32 - 1)
 
 ``P`` is written to word ``b`` of the power map, and bit ``b`` of the
-active map is set when ``P`` exceeds ``THRESHOLD``. At the end of each
-sweep of 256 bins the number of active bins is latched in
-``SCAN_STATUS``. Block 0 starts at the first arrival after the scanner is
-enabled. A sweep at ``dwell = 0`` takes 4,096 arrivals (33 us).
+active map is set when ``P`` exceeds ``THRESHOLD`` and cleared when it
+does not. At the end of each sweep of 256 bins the number of active bins
+is latched in ``SCAN_STATUS``. Block 0 starts at the first arrival after
+the scanner is enabled. Disabling the scanner keeps ``SCAN_STATUS`` and
+both maps. A sweep at ``dwell = 0`` takes 4,096 arrivals (33 us).
+``dwell`` is changed only while the scanner is disabled, and codes 5 to 7
+are reserved.
 
 Management
 ----------
@@ -329,12 +339,12 @@ tie cells (one TIEHI and one TIELO) in the management unit's revision
 module, and the bit's net joins one of them, so a metal-only edit changes
 the bit by joining the other. The RTL takes the revision as the parameter
 ``METAL_REV`` of ``lateen_dfe``, whose default is the macro
-``LATEEN_METAL_REV``, or 2 when the macro is not defined. Release 1.4 is at
+``LATEEN_METAL_REV``, or 3 when the macro is not defined. Release 1.4 is at
 revision 0, so ``ID`` reads 0x4C440000 + ``NUM_CARRIERS``, release 1.4.1
-is at revision 1 (Functional fix in metal, below), and the base layers of
-release 1.5 read 2, so that no two different parts read the same ``ID``.
-The next metal fix on the 1.5 base makes it 3. ``REQUEST_ERROR`` exists
-from revision 1. Synthesis and
+is at revision 1 (Functional fix in metal, below), the base layers of
+release 1.5 read 2 and those of release 1.6 read 3, so that no two
+different parts read the same ``ID``. The next metal fix on the 1.6 base
+makes it 4. ``REQUEST_ERROR`` exists from revision 1. Synthesis and
 layout keep both cells of every pair, and each bit stays a net from its tie
 cell through logic to the register that captures the read word, never a
 folded constant.
@@ -380,6 +390,9 @@ pipelines, and the handshakes that must clear.
        active-half bits and the dsp-side registers. Coefficient and power
        map contents are kept. The FIFOs restart empty, and the tx side sends
        zeros. A pending management request ends with status ``IN_RESET``.
+       The management unit takes the reset as ended when its synchronizers
+       show the release, within four ``mgmt_clk`` cycles of the pin, and
+       answers a request that it takes before then as in the reset.
        When the reset ends, the management unit rewrites every dsp-side
        register, the active-half bits included, from its master copy before
        it serves another request.
@@ -395,7 +408,8 @@ pipelines, and the handshakes that must clear.
 
 If the dsp domain is in reset when the management reset ends, the read-back
 gets ``IN_RESET`` and the master copy keeps its reset values, which equal
-the dsp side's.
+the dsp side's. A management reset during the rewrite cuts it, and the
+read-back then takes what the dsp side holds.
 
 Clock controllers and test
 --------------------------
