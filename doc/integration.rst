@@ -448,9 +448,12 @@ controllers' own flops are not scanned.
 - In shift the converter and the controller fabric must ignore the block's
   outputs, because ``mgmt_out_tvalid`` and ``conv_out`` toggle with the
   chain contents. The block does not time them in that mode.
-- ``test_trigger`` is synchronized in each controller. The capture bench
-  holds it high for 24 to 40 ``conv_clk`` cycles and low for at least 8
-  between triggers (run 028). Shorter pulses are not verified.
+- ``test_trigger`` is synchronized in each controller, and its widths are
+  given in the interface notes (Ports). The capture bench holds it high for
+  24 to 40 ``conv_clk`` cycles and low for at least 8 between triggers (run
+  028). A pulse shorter than one ``mgmt_clk`` period can fall between two
+  edges of controller M's synchronizer, so that controller gives no pulses
+  while A and B give two.
 - When ``test_se`` rises again the scan gates open at the next low phase of
   ``scan_clk``, so the return to shift has no glitch.
 - The chain outputs carry arcs from the functional clocks in the views.
@@ -564,7 +567,11 @@ Registers):
      - release 1.5
      - yes
    * - 3
-     - release 1.5
+     - release 1.6
+     - release 1.6
+     - yes
+   * - 4
+     - release 1.6
      - the next metal fix
      - yes
 
