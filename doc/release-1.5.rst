@@ -254,9 +254,6 @@ What is open
   the registers at SS, 0.7 ps short of the tree stage's aim of 30 ps. Its
   hold met at sign-off.
 - ``lateen_dfe4``'s chain 3 starts 102.1 um from ``test_si[3]``.
-- The crossings of ``lateen_dfe_1229`` stand in its configuration as well
-  as in its locked limits, since sign-off did not count them from the
-  limits alone (run 040).
 - The tree allowance rests on one layout of release 1.4.
 - The Liberty views are written at the faster grade and serve both; their
   ``dsp_clk`` minimum period differs from the slower grade's by 2.72 ps.

@@ -121,10 +121,12 @@ again with the pin map below, and it was stopped there.
 What the run showed
 -------------------
 
-- ``lateen_dfe_1229`` failed ``crossings``: all 1,214 crossings were
-  counted as unlisted, although the included limits list them. The same
-  entries in the configuration itself passed (``--only crossings``), so
-  the configuration now lists them too.
+- ``lateen_dfe_1229`` failed ``crossings`` because no list of the block's
+  crossings existed, so all 1,214 were counted as unlisted. The grade's
+  locked limits have held no ``[[crossing]]`` entry since they were copied
+  in ``623b4bd``, and the configuration of ``cef8f21`` listed none. The
+  list that ``de78094`` puts into the configuration is the fix, and
+  ``crossings`` passed with it (``--only crossings``).
 - The pin placer moved 148 of the 162 pins of ``lateen_dfe`` and 145 of
   ``lateen_dfe4`` on the new netlists, so the footprint kept its size but
   not its pin map. Both blocks now place their pins from release 1.4's

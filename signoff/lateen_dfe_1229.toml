@@ -1,5 +1,5 @@
 # The 1,228.80 MHz grade of the block: the same layout as signoff/lateen_dfe.toml, at the period it is closed at.
-# The crossings stand in the included limits.
+# This configuration lists the crossings itself, because the included locked limits hold none.
 include = "signoff/lateen_dfe_1229.limits.toml"
 design = "designs/lateen_dfe_1229.json"
 

@@ -119,10 +119,9 @@ The sign-off command reports these checks as not applicable:
 `lock` is not applicable in a clone that has no locked limits beside it,
 as in CI. It passed in runs 040 to 044.
 
-`lateen_dfe_1229` lists the block's crossings in its own configuration as
-well as in its locked limits: with them in the limits alone, sign-off
-counted all 1,214 crossings as unlisted (run 040), and with them in the
-configuration `crossings` passed.
+`lateen_dfe_1229` lists the block's crossings in its own configuration,
+because its locked limits hold none. Run 040 had no such list, and
+sign-off counted all 1,214 crossings as unlisted.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist at the 813.80 ps grade (`make
@@ -196,9 +195,6 @@ layout, or from the check named, which ran on that layout built on main.
   `dsp` chains of both blocks within 42 um); the chain ends are picked on
   the quick placement before the timing-driven one, and nothing checks the
   distance. Hold from every scan input met at sign-off.
-- The sign-off command did not count the crossings of
-  `lateen_dfe_1229` that stood only in its included, locked limits (run
-  040), so its configuration lists them again.
 - The tree allowance (+35 ps of placed WNS) rests on release 1.4's one
   layout, built at the slower grade, and was measured after the tree
   stage's own repair. `make path-classes` takes a database whose largest
