@@ -493,15 +493,15 @@ module lateen_dsp_regs #(
 
   always_ff @(posedge result_clk) begin
     if (state == EXECUTE) begin
-      result_data <= (op == OP_READ) ? read_word : '0;
+      result_data <= '0;
     end else begin
       result_data <= pmap_read_data;
     end
   end
 
-  // The answer to a crossfade says, in its data bit 0, that the fade it started has already ended.
-  // The answer leaves only once every end event that came before it has been delivered, so that
-  // fade's end is then already in the master copy.
+  // A read word is taken as the answer leaves, after every fade end that the answer waited for. A
+  // crossfade's answer sets data bit 0 when the fade it started has already ended, since that end has
+  // then been delivered to the master copy ahead of the answer.
   logic own_fade_over;
 
   always_comb begin
@@ -527,7 +527,7 @@ module lateen_dsp_regs #(
       ack_data <= '0;
     end else begin
       ack_status <= result_status;
-      ack_data <= {result_data[31:1], result_data[0] | own_fade_over};
+      ack_data <= (op == OP_READ) ? read_word : {result_data[31:1], result_data[0] | own_fade_over};
     end
   end
 
