@@ -128,13 +128,15 @@ def channel_filter(v_i, v_q, n, coefficients):
     return round_shift(acc_i, 15, 18), round_shift(acc_q, 15, 18)
 
 
-def carrier_path(arrivals, config, coefficient_schedule=None):
+def carrier_path(arrivals, config, coefficient_schedule=None, fcw_writes=None):
     """Runs one carrier path over the arrivals and returns its remix output r[a].
 
     coefficient_schedule, if given, maps a frame number to that frame's 32
     blended coefficients, and config.coefficients serves the other frames.
+    fcw_writes, if given, maps an arrival to the NCO_FCW word written there.
     """
     count = len(arrivals)
+    fcw = config.fcw
     phase = 0
     corr = 0
     pending_corr = None
@@ -153,11 +155,18 @@ def carrier_path(arrivals, config, coefficient_schedule=None):
     stuffed = {}
     remix = []
     correction = []
+    phases = []
 
     for a in range(count):
         if pending_corr is not None and a == pending_corr[0]:
             corr = pending_corr[1]
             pending_corr = None
+
+        # A frequency word written at arrival a steps arrival a with a correction of zero. It comes
+        # after the tracking update due at a, which it therefore cancels.
+        if fcw_writes is not None and a in fcw_writes:
+            fcw = fcw_writes[a] & 0xFFFFFFFF
+            corr = 0
         theta = phase >> 22
         sine, cosine = sin_cos(theta)
         x_i, x_q = arrivals[a]
@@ -224,10 +233,11 @@ def carrier_path(arrivals, config, coefficient_schedule=None):
 
         # phase update with the correction in effect at this arrival
         correction.append(corr)
-        phase = (phase + config.fcw + corr) & 0xFFFFFFFF
+        phases.append(phase)
+        phase = (phase + fcw + corr) & 0xFFFFFFFF
 
     return {"remix": remix, "v": list(zip(v_i, v_q)), "e": list(zip(e_i, e_q)),
-            "corr": correction}
+            "corr": correction, "phase": phases}
 
 
 def carrier_sum(paths, configs):
@@ -244,12 +254,16 @@ def carrier_sum(paths, configs):
     return words
 
 
-def run_datapath(conv_i, conv_q, configs, schedules=None):
-    """Full chain from conv_in samples (from x0[0]) to conv_out samples."""
+def run_datapath(conv_i, conv_q, configs, schedules=None, fcw_writes=None):
+    """Full chain from conv_in samples (from x0[0]) to conv_out samples.
+
+    fcw_writes, if given, holds each carrier's NCO_FCW writes as carrier_path takes them.
+    """
     arrivals = rx_front(conv_i, conv_q)
     schedules = schedules or [None] * len(configs)
-    paths = [carrier_path(arrivals, config, schedule)
-             for config, schedule in zip(configs, schedules)]
+    fcw_writes = fcw_writes or [None] * len(configs)
+    paths = [carrier_path(arrivals, config, schedule, writes)
+             for config, schedule, writes in zip(configs, schedules, fcw_writes)]
     words = carrier_sum(paths, configs)
     return {"arrivals": arrivals, "paths": paths, "tx": words,
             "conv_out": tx_back(words)}

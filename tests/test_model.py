@@ -55,6 +55,54 @@ def decibels(ratio):
     return 20 * math.log10(ratio)
 
 
+# FREQUENCY WORD WRITES
+
+def strobe_step(path, strobe, config):
+    old = strobe // 4 - 2
+    e_i, e_q = path["e"][old]
+    prev_i, prev_q = path["e"][old - 1]
+    err = e_q * prev_i - e_i * prev_q
+    return lm.wrap(min(max(err >> config.track_shift, -config.limit), config.limit), 32)
+
+
+def fcw_write_failures():
+    arrivals = tone(8.0e6, 400)
+    old_word = int(5.0e6 / CARRIER_RATE * 2 ** 32)
+    new_word = int(5.1e6 / CARRIER_RATE * 2 ** 32)
+    config = lm.CarrierConfig(enable=True, fcw=old_word, track=True, track_shift=4, limit=0xFFFF,
+                              coefficients=[0] * 31 + [16384])
+    base = lm.carrier_path(arrivals, config)
+    failures = []
+
+    # The write lands on the arrival after a strobe, where that strobe's update was due.
+    for write in (200, 203):
+        path = lm.carrier_path(arrivals, config, fcw_writes={write: new_word})
+        corr = path["corr"]
+        phase = path["phase"]
+        due = base["corr"][write] != base["corr"][write - 1]
+        print(f"fcw write at arrival {write}: correction {base['corr'][write - 1]} before, "
+              f"{corr[write]} at the write, {corr[write + 1]} and {corr[write + 4]} after")
+        if path["remix"][:write + 1] != base["remix"][:write + 1] or phase[:write + 1] != \
+                base["phase"][:write + 1]:
+            failures.append(f"write at {write} changes the path before its arrival is stepped")
+        if (phase[write] - phase[write - 1]) & 0xFFFFFFFF != \
+                (old_word + base["corr"][write - 1]) & 0xFFFFFFFF:
+            failures.append(f"write at {write} changes the step of the arrival before it")
+        if corr[write] != 0 or (phase[write + 1] - phase[write]) & 0xFFFFFFFF != new_word:
+            failures.append(f"arrival {write} not stepped with the new word and a zero correction")
+        if write % 4 == 0:
+            if not due:
+                failures.append(f"no update was due at arrival {write}, nothing to cancel")
+            if corr[write:write + 4] != [0] * 4:
+                failures.append(f"the update due at arrival {write} was not cancelled")
+            if corr[write + 4] != strobe_step(path, write + 3, config):
+                failures.append(f"the strobe after the write at {write} does not update from zero")
+        else:
+            if corr[write + 1] != strobe_step(path, write, config):
+                failures.append(f"the strobe at the write at {write} does not update from zero")
+    return failures
+
+
 def main():
     # the neighbour's edge nearest the fold lands on the wanted band's edge
     fold = FILTER_RATE - HALF_WIDTH
@@ -92,6 +140,8 @@ def main():
         failures.append("image rejection of the model differs from the CIC formula")
     if alias_model < 40.0 or image_model < 35.0:
         failures.append("rejection below the fifth-order figure")
+
+    failures += fcw_write_failures()
 
     for failure in failures:
         print("FAIL", failure)
