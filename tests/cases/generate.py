@@ -153,6 +153,7 @@ SCAN_THRESHOLD = 3000000
 # cases of lateen_dfe4 are written into carriers4/ by the same functions:
 #   python3 tests/cases/generate.py --carriers 4
 #   python3 tests/cases/restart.py --carriers 4
+#   python3 tests/cases/fcw_write.py --carriers 4
 # Carriers 0 to 2 keep their roles wherever a case allows, and every per-carrier list has an
 # entry for carrier 3. Stimulus bands are (centre MHz, width MHz, relative dB), each carrier's
 # own band first.
