@@ -115,6 +115,8 @@ help:
 	@echo "make controller-timed-bad  the same on a one-pulse netlist and a slowed combiner, which must fail"
 	@echo "make controller-timed-doc  copies its pictures and log excerpts into doc/controller"
 	@echo "make model           reference model tests"
+	@echo "make cases-check     every bench case file written again from the model, each as committed"
+	@echo "make cases-check-bad the same compare on a written file with an extra sample, which must fail"
 	@echo "make gating-test     gated CIC decimator alone, with a reset between strobes, in the simulator"
 	@echo "make gating-test-bad the same with the reset left out of one gate's enable, which must fail"
 	@echo "Variables: THREADS=$(THREADS) NUM_CARRIERS=$(NUM_CARRIERS) METAL_REV=$(METAL_REV) BENCH_METAL_REV=$(BENCH_METAL_REV)"
@@ -751,4 +753,5 @@ include mk/path_classes.mk
 include mk/pin_map.mk
 include mk/eco.mk
 include mk/drc_windows.mk
+include mk/cases.mk
 include flow/reports.mk
