@@ -13,8 +13,11 @@ from generate import lm  # noqa: E402
 COMMAND = "python3 tests/cases/fcw_write.py"
 LENGTH = 2048
 TONE_OFFSET = 3.0
-OLD_FREQUENCY = 5.0
-NEW_FREQUENCIES = [5.1, 5.2, 5.3]
+
+# The new words lie below the old one. A step up of about twice the correction at the write would
+# let a write that keeps the old correction for one arrival pass for a landing one arrival early.
+OLD_FREQUENCY = 5.3
+NEW_FREQUENCIES = [5.0, 5.1, 5.2]
 TRACK_SHIFT = 4
 TRACK_LIMIT = 0xFFFF
 
@@ -64,12 +67,17 @@ def fcw_write(carriers):
     paths = [lm.carrier_path(arrivals, config) for config in configs]
     windows = []
     for word in words[1:]:
+        tails = []
         for landing in range(FIRST_LANDING, FIRST_LANDING + CANDIDATES):
             paths[carrier] = lm.carrier_path(arrivals, configs[carrier], fcw_writes={landing: word})
             output = lm.tx_back(lm.carrier_sum(paths, configs))
             if output[:TAIL_FIRST] != result["conv_out"][:TAIL_FIRST]:
                 raise ValueError(f"a write at arrival {landing} moves conv_out before {TAIL_FIRST}")
-            windows += output[TAIL_FIRST:TAIL_LAST]
+            if output[TAIL_FIRST:TAIL_LAST] in tails:
+                raise ValueError(f"two landings of word {word:08x} give the same conv_out")
+            tails.append(output[TAIL_FIRST:TAIL_LAST])
+        for tail in tails:
+            windows += tail
     cases.write_samples("fcw_write_windows.hex", windows)
 
     corr = result["paths"][carrier]["corr"]
