@@ -1966,6 +1966,219 @@ module lateen_dfe_tb;
     check_request_error(1'b0, "after the management reset");
   endtask
 
+  // NCO_FCW WRITES
+
+  localparam int FCW_WORDS = 3;                   // new words after the old one
+  localparam int FCW_SEND_ARRIVALS = 124;         // send time after the conv release
+  localparam int FCW_FIRST_LANDING = 126;
+  localparam int FCW_CANDIDATES = 10;
+  localparam int FCW_TAIL_FIRST = 4 * FCW_FIRST_LANDING;
+  localparam int FCW_TAIL_LAST = 4 * (FCW_FIRST_LANDING + FCW_CANDIDATES) + 150;
+  localparam int FCW_TAIL = FCW_TAIL_LAST - FCW_TAIL_FIRST;
+  localparam int FCW_MAX_CYCLES = 16;             // dsp_clk cycles per arrival, at most
+  localparam real FCW_READ_NS = 850.0;
+  localparam real FCW_SEND_TOLERANCE_NS = 0.07;
+  localparam real FCW_SEARCH_NS = 2000.0;
+
+  logic [31:0] fcw_words [FCW_WORDS + 1];
+  logic [31:0] fcw_windows [FCW_WORDS * FCW_CANDIDATES * FCW_TAIL];
+
+  // first rising edge of dsp_clk after t, which rises at odd multiples of dsp_half
+  function automatic real dsp_rise_after(input real t);
+    return (2.0 * $ceil((t + 0.0005 - dsp_half) / (2.0 * dsp_half)) + 1.0) * dsp_half;
+  endfunction
+
+  // Landing arrival whose model stream conv_out follows, with the number of such landings.
+  function automatic int match_fcw_write(input int word, input int shift, output int hits,
+                                         output int longest, output int first_miss);
+    int base;
+    int landing;
+    int i;
+    bit good;
+    hits = 0;
+    landing = -1;
+    longest = -1;
+    first_miss = 0;
+    for (i = 0; i < FCW_TAIL_FIRST; i++) begin
+      if (observed[i + shift] !== expect_a[i]) begin
+        first_miss = i;
+        return -1;
+      end
+    end
+    for (int c = 0; c < FCW_CANDIDATES; c++) begin
+      base = ((word - 1) * FCW_CANDIDATES + c) * FCW_TAIL - FCW_TAIL_FIRST;
+      good = 1'b1;
+      for (i = FCW_TAIL_FIRST; i < FCW_TAIL_LAST; i++) begin
+        if (observed[i + shift] !== fcw_windows[base + i]) begin
+          good = 1'b0;
+          break;
+        end
+      end
+      if (good) begin
+        hits++;
+        landing = FCW_FIRST_LANDING + c;
+      end else if (i > first_miss) begin
+        first_miss = i;
+        longest = c;
+      end
+    end
+    return landing;
+  endfunction
+
+  task automatic test_fcw_write();
+    real dsp_period;
+    real mgmt_origin;
+    real release_ns;
+    real first_rise;
+    real lag;
+    real last_lag;
+    real drift;
+    real target_ns;
+    real send_ns;
+    real search_start;
+    int cycles;
+    int word;
+    int phase;
+    int shift;
+    int landing;
+    int hits;
+    int longest;
+    int first_miss;
+    int missed;
+    int correction;
+    int lowest;
+    int highest;
+    logic [15:0] fcw_register;
+    int covered [FCW_MAX_CYCLES];
+    load_case("fcw_write", "expect", "", "");
+    $readmemh({CASES, "fcw_write_words.hex"}, fcw_words);
+    $readmemh({CASES, "fcw_write_windows.hex"}, fcw_windows);
+    fcw_register = carrier_register(FOCUS, NCO_FCW);
+    dsp_period = 2.0 * dsp_half;
+    cycles = int'($floor(4.0 * CONV_PERIOD_NS / dsp_period + 0.5));
+    if (cycles > FCW_MAX_CYCLES) begin
+      abort($sformatf("%0d dsp_clk cycles per arrival, more than the test covers", cycles));
+    end
+    for (int p = 0; p < FCW_MAX_CYCLES; p++) begin
+      covered[p] = 0;
+    end
+    power_on(100.0);
+    run_script("fcw_write_setup");
+    @(posedge mgmt_clk);
+    mgmt_origin = $realtime;
+    last_lag = -1.0;
+    missed = 0;
+    lowest = FCW_FIRST_LANDING + FCW_CANDIDATES;
+    highest = -1;
+
+    // One segment per dsp_clk cycle of an arrival, each from a clean restart with the old word.
+    for (int segment = 0; segment < cycles; segment++) begin
+      word = 1 + segment % FCW_WORDS;
+      hold_conv();
+      write_register(fcw_register, fcw_words[0]);
+      expect_status(ST_OK, "NCO_FCW write of the old word");
+      clean_restart();
+
+      // The conv domain is released at a falling edge of conv_clk that lies as far ahead of the
+      // next dsp_clk rise as the first segment's did, so that arrivals keep their dsp_clk cycle,
+      // and that has a mgmt_clk rise in the middle of the dsp_clk cycle wanted for the send.
+      search_start = $realtime;
+      forever begin
+        @(posedge conv_clk);
+        release_ns = $realtime + CONV_PERIOD_NS / 2.0;
+        first_rise = dsp_rise_after(release_ns);
+        lag = (first_rise - release_ns) / dsp_period;
+        drift = lag - last_lag;
+        drift = drift - $floor(drift + 0.5);
+        target_ns = first_rise + (cycles * FCW_SEND_ARRIVALS + segment + 0.5) * dsp_period;
+        send_ns = mgmt_origin +
+                  MGMT_PERIOD_NS * $floor((target_ns - mgmt_origin) / MGMT_PERIOD_NS + 0.5);
+        if ((send_ns - target_ns) * (send_ns - target_ns) <=
+                FCW_SEND_TOLERANCE_NS * FCW_SEND_TOLERANCE_NS &&
+            (last_lag < 0.0 || drift * drift < 0.0025)) begin
+          break;
+        end
+        if ($realtime - search_start > FCW_SEARCH_NS) begin
+          abort($sformatf("segment %0d: no conv_clk edge to release at", segment));
+        end
+      end
+      last_lag = lag;
+      release_conv();
+
+      // correction grown at the limit
+      #(release_ns + FCW_READ_NS - $realtime);
+      read_registers(carrier_register(FOCUS, TRACK_CORR), 1);
+      expect_status(ST_OK, "TRACK_CORR read");
+      correction = reply[1];
+      if (reply[1] === 32'h0) begin
+        fail($sformatf("segment %0d: TRACK_CORR still zero before the write", segment));
+      end
+      if ($realtime > send_ns - 7.0) begin
+        abort($sformatf("segment %0d: TRACK_CORR read ends after the send time", segment));
+      end
+
+      // The header goes at the mgmt_clk rise before send_ns, and the data word with tlast at it.
+      #(send_ns - 7.0 - $realtime);
+      tag++;
+      packet[0] = {OP_WRITE, tag, fcw_register};
+      packet[1] = fcw_words[word];
+      send_packet(2);
+      if (last_sent_ns < send_ns - 0.001 || last_sent_ns > send_ns + 0.001) begin
+        fail($sformatf("segment %0d: write sent at %0.3f ns, planned %0.3f ns", segment,
+                       last_sent_ns, send_ns));
+      end
+      phase = int'($floor((last_sent_ns - first_rise) / dsp_period)) % cycles;
+      covered[phase]++;
+      await_reply(20000.0);
+      expect_status(ST_OK, "NCO_FCW write of the new word");
+
+      // conv_out against the model for every landing
+      shift = align(0);
+      if (shift < 0) begin
+        abort($sformatf("segment %0d: conv_out never hits the model", segment));
+      end
+      wait_conv_step(FCW_TAIL_LAST + shift + 1);
+      landing = match_fcw_write(word, shift, hits, longest, first_miss);
+      $display("fcw_write segment %0d: sent in dsp_clk cycle %0d of an arrival, TRACK_CORR %0d, %s",
+               segment, phase, correction, (hits == 1) ? $sformatf("landing %0d", landing) :
+               $sformatf("%0d landings match", hits));
+      if (hits == 0) begin
+        missed++;
+        if (longest < 0) begin
+          fail($sformatf("segment %0d: sample %0d is %08h before the write, model %08h", segment,
+                         first_miss, observed[first_miss + shift], expect_a[first_miss]));
+        end else begin
+          fail($sformatf("segment %0d: conv_out follows the model for no landing from %0d to %0d; %s %0d is %08h, model %08h",
+                         segment, FCW_FIRST_LANDING, FCW_FIRST_LANDING + FCW_CANDIDATES - 1,
+                         $sformatf("for landing %0d sample", FCW_FIRST_LANDING + longest),
+                         first_miss, observed[first_miss + shift],
+                         fcw_windows[((word - 1) * FCW_CANDIDATES + longest) * FCW_TAIL +
+                                     first_miss - FCW_TAIL_FIRST]));
+        end
+      end else if (hits > 1) begin
+        missed++;
+        fail($sformatf("segment %0d: conv_out follows the model for %0d landings", segment,
+                       hits));
+      end else begin
+        lowest = (landing < lowest) ? landing : lowest;
+        highest = (landing > highest) ? landing : highest;
+      end
+    end
+
+    // every dsp_clk cycle of an arrival had its send
+    for (int p = 0; p < cycles; p++) begin
+      if (covered[p] == 0) begin
+        fail($sformatf("no write sent in dsp_clk cycle %0d of an arrival", p));
+      end
+    end
+    if (highest >= 0 && highest - lowest > 2) begin
+      fail($sformatf("writes landed from arrival %0d to %0d, sent within one arrival", lowest,
+                     highest));
+    end
+    $display("fcw_write: %0d writes, %0d mismatched, landings %0d to %0d, %0.1f ns", cycles, missed,
+             lowest, highest, $realtime);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1996,6 +2209,7 @@ module lateen_dfe_tb;
       "capture": test_capture();
       "restart": test_restart();
       "request_error": test_request_error();
+      "fcw_write": test_fcw_write();
       "review_request_error": begin
         test_review();
         test_request_error();
