@@ -153,6 +153,7 @@ module lateen_dfe_tb;
 
   real dsp_half;
   real dsp_edge = 0.0;
+  real dsp_stop_ns = 0.0;                         // added to the next low phase of dsp_clk, once
   real conv_edge = 0.3;
   real mgmt_edge = 0.7;
 
@@ -202,6 +203,10 @@ module lateen_dfe_tb;
     forever begin
       dsp_edge = dsp_edge + dsp_half;
       #(dsp_edge - $realtime) dsp_clk = ~dsp_clk;
+      if (dsp_clk == 1'b0 && dsp_stop_ns > 0.0) begin
+        dsp_edge = dsp_edge + dsp_stop_ns;
+        dsp_stop_ns = 0.0;
+      end
     end
   end
 
@@ -2179,6 +2184,77 @@ module lateen_dfe_tb;
              lowest, highest, $realtime);
   endtask
 
+  // TX UNDERFLOW
+
+  // A pause drains a full tx FIFO within 16 read slots (130 ns), so each round has at least 20 empty
+  // reads. When dsp_clk runs again, the dsp side works off the full rx FIFO faster than the tx reads
+  // take words, so the tx FIFO gains from its first new word and the last empty read comes within
+  // the words already in flight. The clear waits 32 read slots past that.
+  localparam int UNDERFLOW_ROUNDS = 16;
+  localparam real UNDERFLOW_PAUSE_NS = 300.0;
+  localparam int UNDERFLOW_SETTLE = 128;
+  // After the rewrite the delay-line clear (29 conv_clk cycles) and the refill to 8 words (32 cycles)
+  // are over, and at least 16 reads have come, within 128 conv_clk cycles.
+  localparam int UNDERFLOW_REFILL = 128;
+
+  // Each round stops dsp_clk until the tx FIFO has run dry, which must set TX_UNDERFLOW. A dsp reset
+  // then restarts the FIFO, whose reads wait for 8 words again, so it finds no empty FIFO and must
+  // set nothing. The pause grows by one read slot a round, so the empty reads before the reset come
+  // in both parities.
+  task automatic test_tx_underflow();
+    real pause_ns;
+    int  set_rounds;
+    load_case("fade", "before", "", "");
+    power_on(100.0);
+    run_script("fade_setup");
+    release_conv();
+    wait_conv_step(2 * UNDERFLOW_SETTLE);
+    check_status_clean("before the dsp_clk pauses");
+    set_rounds = 0;
+
+    for (int round = 0; round < UNDERFLOW_ROUNDS; round++) begin
+      pause_ns = UNDERFLOW_PAUSE_NS + round * 4.0 * CONV_PERIOD_NS;
+
+      // tx FIFO run dry
+      @(posedge dsp_clk);
+      dsp_stop_ns = pause_ns;
+      @(posedge dsp_clk);
+      wait_conv_step(conv_step + UNDERFLOW_SETTLE);
+      read_registers(REG_STATUS, 1);
+      expect_status(ST_OK, "STATUS read after the pause");
+      if (reply[1][0] !== 1'b1) begin
+        fail($sformatf("round %0d: STATUS %08h after dsp_clk stopped for %0.1f ns, %s", round,
+                       reply[1], pause_ns, "TX_UNDERFLOW not set"));
+      end
+      write_register(REG_STATUS, 32'h0000_000F);
+      read_registers(REG_STATUS, 1);
+      if (reply[1] !== 32'h0) begin
+        fail($sformatf("round %0d: STATUS %08h after the clear", round, reply[1]));
+      end
+
+      // dsp reset alone
+      random_phase();
+      dsp_rst_n = 1'b0;
+      #(RESET_NS);
+      dsp_rst_n = 1'b1;
+      poll(REG_RESET_STATE, 32'h1, 32'h0, 5000.0, "dsp reset release");
+      read_registers(carrier_register(0, TRACK_CORR), 1);
+      expect_status(ST_OK, "first dsp read after the rewrite");
+      wait_conv_step(conv_step + UNDERFLOW_REFILL);
+      read_registers(REG_STATUS, 1);
+      if (reply[1] !== 32'h0) begin
+        fail($sformatf("round %0d: STATUS %08h after a dsp reset alone, pause %0.1f ns", round,
+                       reply[1], pause_ns));
+        if (reply[1][0] === 1'b1) begin
+          set_rounds++;
+        end
+        write_register(REG_STATUS, 32'h0000_000F);
+      end
+    end
+    $display("tx underflow: %0d rounds, pauses %0.1f to %0.1f ns, %s %0d", UNDERFLOW_ROUNDS,
+             UNDERFLOW_PAUSE_NS, pause_ns, "TX_UNDERFLOW after the dsp reset in", set_rounds);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2210,6 +2286,7 @@ module lateen_dfe_tb;
       "restart": test_restart();
       "request_error": test_request_error();
       "fcw_write": test_fcw_write();
+      "tx_underflow": test_tx_underflow();
       "review_request_error": begin
         test_review();
         test_request_error();
