@@ -2255,6 +2255,95 @@ module lateen_dfe_tb;
              UNDERFLOW_PAUSE_NS, pause_ns, "TX_UNDERFLOW after the dsp reset in", set_rounds);
   endtask
 
+  // FADE COMMIT
+
+  localparam real FRAME_NS = 16 * CONV_PERIOD_NS;  // four arrivals, one frame
+  localparam int COMMIT_ROUNDS = 20;
+
+  real         commit_origin;
+  int          commit_loads;
+  int          commit_refused;
+  logic [31:0] commit_halves [NUM_CARRIERS];
+
+  // Waits for the mgmt_clk falling edge after which a request's header is taken at the given
+  // phase of the frame, to within 0.3 ns. The phase counts from the conv release, because
+  // frames follow the arrivals.
+  task automatic wait_frame_phase(input real phase);
+    real late;
+    forever begin
+      @(negedge mgmt_clk);
+      late = $realtime + 1.5 * MGMT_PERIOD_NS - commit_origin - phase;
+      late = late - FRAME_NS * $floor(late / FRAME_NS + 0.5);
+      if (late > -0.3 && late < 0.3) begin
+        break;
+      end
+    end
+  endtask
+
+  // Back-to-back crossfades of preset 0 on carriers 0 to count - 1, over two frames on carrier 0
+  // and one frame on the others, then a standby load of each faded preset.
+  task automatic fade_commit_round(input int count, input int round, input real phase);
+    string label;
+    wait_frame_phase(phase);
+    for (int c = 0; c < count; c++) begin
+      transact(OP_CROSSFADE, {4'(c), 3'd0, 5'd0, (c == 0) ? 4'd1 : 4'd0}, 0);
+      expect_status(ST_OK, $sformatf("%0d fades, round %0d, crossfade of carrier %0d", count,
+                                     round, c));
+      commit_halves[c] ^= 32'h1;
+    end
+
+    for (int c = 0; c < count; c++) begin
+      read_registers(carrier_register(c, ACTIVE_HALF), 3);
+      if (reply[3][0] !== 1'b0 || reply[1] !== commit_halves[c]) begin
+        fail($sformatf("%0d fades, round %0d, carrier %0d: FADE_STATE %08h, ACTIVE_HALF %08h",
+                       count, round, c, reply[3], reply[1]));
+        commit_halves[c] = reply[1];
+      end
+    end
+
+    for (int c = 0; c < count; c++) begin
+      label = $sformatf("%0d fades, round %0d, standby load of carrier %0d", count, round, c);
+      for (int k = 1; k <= 32; k++) begin
+        packet[k] = 32'(16 * round + k);
+      end
+      transact(OP_COEF_LOAD, {4'(c), 3'd0, 1'b0, 8'd0}, 32);
+      commit_loads++;
+      if (reply_status === ST_REFUSED) begin
+        commit_refused++;
+      end
+      expect_status(ST_OK, label);
+    end
+  endtask
+
+  // Each sweep places its rounds evenly over one frame, from a random offset.
+  task automatic fade_commit_sweep(input int count);
+    real offset;
+    offset = random_below(1000) * 0.001;
+    for (int round = 0; round < COMMIT_ROUNDS; round++) begin
+      fade_commit_round(count, round, FRAME_NS * (round + offset) / COMMIT_ROUNDS);
+    end
+  endtask
+
+  // The watchdog takes its length at 1 ns, after this first step of the test.
+  task automatic test_fade_commit();
+    watchdog_ns = WATCHDOG_NS + 2 * NUM_CARRIERS * COMMIT_ROUNDS * 1500.0;
+    load_case("fades", "before", "", "");
+    power_on(100.0);
+    run_script("fades_setup");
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      commit_halves[c] = {31'd0, FADES_HALVES[c]};
+    end
+    release_conv();
+    commit_origin = $realtime;
+    wait_conv_step(64);
+
+    fade_commit_sweep(3);
+    if (NUM_CARRIERS > 3) begin
+      fade_commit_sweep(NUM_CARRIERS);
+    end
+    $display("fade_commit: %0d of %0d standby loads refused", commit_refused, commit_loads);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2282,6 +2371,7 @@ module lateen_dfe_tb;
       "review": test_review();
       "resets": test_resets();
       "fades": test_fades();
+      "fade_commit": test_fade_commit();
       "capture": test_capture();
       "restart": test_restart();
       "request_error": test_request_error();
