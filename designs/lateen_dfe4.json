@@ -59,9 +59,9 @@
       "+test=r1_slow",
       "+test=r1_fast",
       "+test=workload +ppm=-50000",
-      "+test=presets",
-      "+test=conv_held",
-      "+test=adjacent",
+      "+test=presets_tx_underflow",
+      "+test=conv_held_fcw_write",
+      "+test=adjacent_fade_commit",
       "+test=review_request_error",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

@@ -848,3 +848,116 @@ RTL change. No pipeline stage was added for the faster grade (row G1).
      - The locked bench at revision 2, the model unchanged since, and
        sign-off's ``equiv`` and ``rtl``. Closed: bench 18 of 18 at both
        grades and on ``lateen_dfe4`` (runs 041 to 044).
+
+Functional repairs
+------------------
+
+Release 1.6 mends three faults that the 1.5 RTL showed at its ports, at
+both grades and at three, four and five carriers, each on a legal input.
+The change was reviewed by one reader who had no part in it, with the
+specification, the interface notes and both RTL versions. The reader
+traced each repair cycle by cycle through both sides of the management
+crossing (the synchronizer stages, the event channel, ``event_idle``,
+``fade_quiet`` and ``fading_seen``) and found the three repairs sound in
+every timing case, for refused and ``IN_RESET`` answers, across a dsp or
+management reset and at four and five carriers. Rows P1 to P3 are the
+faults, row P4 is a fault of the same kind that the review found, and rows
+D1 to D4 hold the review's other findings. No architecture changes: no
+port, register, stage or clock is added, and the schedule stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - P1
+     - A write of ``NCO_FCW`` loaded the word at one edge and cleared the
+       tracking correction at the next, so an arrival stepped in between
+       took the new word with the old correction, and ``conv_out`` left
+       the specified value by 1 LSB (about one write in nine at 1,105.92 MHz
+       and one in ten at 1,228.80 MHz).
+     - high
+     - The clear is decoded from the write itself and takes effect at the
+       edge that loads the word. The dsp side has no other write whose
+       side effect is registered apart from it (TRACK_LIMIT and
+       ``track_shift`` are taken at the strobe, the enables at once,
+       ``ACTIVE_HALF`` through the engine before the answer).
+     - Bench test ``fcw_write`` (run ``conv_held_fcw_write``): a write in
+       every ``dsp_clk`` cycle of an arrival, ``conv_out`` bit for bit
+       against the model for each landing arrival. Closed: passes at both
+       grades and at four carriers, fails on the 1.5 RTL in each.
+   * - P2
+     - A ``COEF_LOAD`` was refused for good after its preset's fade had
+       ended, when that fade's end event reached the management unit
+       before or with the two-cycle-late commit of its ``CROSSFADE``
+       answer: the late set found nothing left to clear.
+     - high
+     - The answer to a ``CROSSFADE`` carries whether its own fade has
+       already ended, in which case no fade is left pending, and an end
+       event that arrives while an answer is between arrival and commit
+       waits one or two ``mgmt_clk`` cycles, so it is applied after the
+       commit. End events of earlier fades still reach the master copy
+       before any answer.
+     - Bench test ``fade_commit`` (run ``adjacent_fade_commit``). Closed:
+       passes at both grades and at four carriers, fails on the 1.5 RTL
+       in each.
+   * - P3
+     - A dsp reset alone set ``TX_UNDERFLOW``: the FIFO restart reset the
+       underflow toggle, which the management unit saw as an event.
+     - medium
+     - The tx back takes the FIFO restart apart from the conv reset. The
+       restart clears HB3, HB4 and the read cadence, the toggle keeps its
+       state, and the restart's empty FIFO counts no underflow.
+     - Bench test ``tx_underflow`` (run ``presets_tx_underflow``).
+       Closed: passes at both grades and at four carriers, fails on the
+       1.5 RTL in each (6 to 8 of 16 rounds).
+   * - P4
+     - The dsp side took a ``READ``'s word when it executed the read,
+       while the answer can wait for end events. A read-back of
+       ``ACTIVE_HALF`` after a management reset could then carry the bit
+       from before a fade ended, after that fade's end had reached the
+       master copy, and overwrite the flipped bit.
+     - high
+     - The read word is taken as the answer leaves, after every end event
+       that the answer waited for. An end after it reaches the management
+       unit after the answer, whose commit comes first (row P2).
+     - Bench test ``readback_fade`` (run ``capture_readback_fade``).
+   * - D1
+     - The clear of the correction is now decoded from the request
+       registers and reaches the correction gate, stage clears and
+       correction multiplexers of every carrier, about 39 loads each,
+       where a register drove them before.
+     - hazard
+     - Kept decoded, since the word's own gate takes the same decode. The
+       layout is judged at 813.80 ps.
+     - Sign-off slack at SS and FF in every mode. Closed: no path through
+       the decode is among the worst (the worst setup path is the
+       tracking product, run 045).
+   * - D2
+     - A write of ``ACTIVE_HALF`` whose execution falls in the few cycles
+       between the fall of ``fading`` and the engine's report of the end
+       is answered ``OK``, where the interface notes say ``REFUSED``
+       until the end reaches the master copy.
+     - low
+     - None in this release. The outcome stays consistent, since the end
+       event carries the bits that the write left.
+     - Open (README).
+   * - D3
+     - Fades started before a management reset are not pending afterwards,
+       so a ``COEF_LOAD`` header during such a fade passes the management
+       unit, and the engine accepts it if the fade ends before the first
+       word crosses, before the master copy holds the flipped bit.
+     - low
+     - None in this release.
+     - Open (README).
+   * - D4
+     - The bench allows twelve runs, and every slot is taken, so the new
+       tests cannot have runs of their own.
+     - medium
+     - Each new test has its own name and runs after an existing test in
+       one run, which keeps the existing test as it was.
+     - Open (README): the tool's limit of twelve runs.

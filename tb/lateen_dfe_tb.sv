@@ -2324,9 +2324,7 @@ module lateen_dfe_tb;
     end
   endtask
 
-  // The watchdog takes its length at 1 ns, after this first step of the test.
   task automatic test_fade_commit();
-    watchdog_ns = WATCHDOG_NS + 2 * NUM_CARRIERS * COMMIT_ROUNDS * 1500.0;
     load_case("fades", "before", "", "");
     power_on(100.0);
     run_script("fades_setup");
@@ -2358,6 +2356,9 @@ module lateen_dfe_tb;
     if (test_name == "r1_slow" || test_name == "restart") begin
       watchdog_ns = WATCHDOG_NS + (RESTART_STEPS + 5) * RESTART_PERIOD * CONV_PERIOD_NS;
     end
+    if (test_name == "fade_commit" || test_name == "adjacent_fade_commit") begin
+      watchdog_ns = WATCHDOG_NS + 2 * NUM_CARRIERS * COMMIT_ROUNDS * 1500.0;
+    end
     case (test_name)
       "workload": test_workload();
       "r1_slow": begin
@@ -2377,6 +2378,18 @@ module lateen_dfe_tb;
       "request_error": test_request_error();
       "fcw_write": test_fcw_write();
       "tx_underflow": test_tx_underflow();
+      "adjacent_fade_commit": begin
+        test_adjacent();
+        test_fade_commit();
+      end
+      "conv_held_fcw_write": begin
+        test_conv_held();
+        test_fcw_write();
+      end
+      "presets_tx_underflow": begin
+        test_presets();
+        test_tx_underflow();
+      end
       "review_request_error": begin
         test_review();
         test_request_error();
