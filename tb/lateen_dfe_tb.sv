@@ -2342,6 +2342,91 @@ module lateen_dfe_tb;
     $display("fade_commit: %0d of %0d standby loads refused", commit_refused, commit_loads);
   endtask
 
+  // READ-BACK AGAINST FADE ENDS
+
+  // Carriers 1 and 2 end their fades at one frame end and carrier 0 at the next. The management
+  // reset is stepped so that the read-back's READ of carrier 0's ACTIVE_HALF meets those ends.
+  // The stale commit needs that READ in a window of about 1.5 ns, which lies near 415 ns at a
+  // dsp_clk period of 0.8138 ns and near 419.5 ns at 0.90422 ns, so the sweep covers both.
+  localparam int READBACK_ROUNDS = 16;
+  localparam real READBACK_FIRST_NS = 413.6;      // reset edge after the round's frame
+  localparam real READBACK_STEP_NS = 0.45;
+  localparam real READBACK_SLACK_NS = 0.28;       // half the 0.55 ns a frame moves against mgmt_clk
+
+  task automatic test_readback_fade();
+    int mark;
+    int errors_before;
+    real start;
+    real delay;
+    real miss;
+    logic [7:0] halves [3];
+    load_case("fades", "before", "after", "");
+    power_on(100.0);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      write_register(carrier_register(c, CARRIER_CTRL), 32'h0000_0001);
+      expect_status(ST_OK, "carrier enable");
+    end
+    halves = '{default: 8'h00};
+    errors_before = errors;
+    release_conv();
+
+    for (int round = 0; round < READBACK_ROUNDS; round++) begin
+      delay = READBACK_FIRST_NS + round * READBACK_STEP_NS;
+
+      // The read-back steps with mgmt_clk, so the round starts at the first frame that puts a
+      // mgmt_clk edge within the slack of the reset time.
+      mark = 16 * (conv_step / 16 + 1);
+      forever begin
+        wait_conv_step(mark);
+        start = $realtime;
+        @(posedge mgmt_clk);
+        miss = delay - ($realtime - start);
+        miss = miss - MGMT_PERIOD_NS * real'(int'(miss / MGMT_PERIOD_NS));
+        if (miss < READBACK_SLACK_NS && miss > -READBACK_SLACK_NS) begin
+          break;
+        end
+        mark += 16;
+      end
+
+      // 16 frames on carrier 1, then 8 frames each on carriers 2 and 0 eight frames later
+      transact(OP_CROSSFADE, {4'd1, 3'd0, 5'd0, 4'd4}, 0);
+      expect_status(ST_OK, "carrier 1 crossfade");
+      wait_conv_step(mark + 128);
+      transact(OP_CROSSFADE, {4'd2, 3'd0, 5'd0, 4'd3}, 0);
+      expect_status(ST_OK, "carrier 2 crossfade");
+      transact(OP_CROSSFADE, {4'd0, 3'd0, 5'd0, 4'd3}, 0);
+      expect_status(ST_OK, "carrier 0 crossfade");
+      if ($realtime > start + delay - MGMT_PERIOD_NS / 2.0) begin
+        fail($sformatf("round %0d: crossfades answered %0.1f ns after the frame, past the reset",
+                       round, $realtime - start));
+      end
+
+      // reset while the fades run
+      #(start + delay - MGMT_PERIOD_NS / 2.0 - $realtime);
+      pulse_mgmt_reset(RESET_NS, "reset before the fade ends");
+      flush_replies();
+      wait_ready(10000.0);
+      send_flush_nop();
+
+      // every fade over, each flipping bit 0
+      for (int c = 0; c < 3; c++) begin
+        poll(carrier_register(c, FADE_STATE), 32'h1, 32'h0, 5000.0, "fade end after the reset");
+        halves[c][0] = !halves[c][0];
+      end
+      for (int c = 0; c < 3; c++) begin
+        read_registers(carrier_register(c, ACTIVE_HALF), 1);
+        if (reply[1] !== {24'd0, halves[c]}) begin
+          fail($sformatf("round %0d, reset %0.2f ns: carrier %0d ACTIVE_HALF %08h, expected %02h",
+                         round, delay, c, reply[1], halves[c]));
+        end
+      end
+    end
+    $display("read-back against fade ends: %0d rounds, resets %0.2f to %0.2f ns, %0d error(s)",
+             READBACK_ROUNDS, READBACK_FIRST_NS,
+             READBACK_FIRST_NS + (READBACK_ROUNDS - 1) * READBACK_STEP_NS, errors - errors_before);
+    check_status_clean("after the read-back rounds");
+  endtask
+
   // MAIN
 
   initial begin
@@ -2389,6 +2474,11 @@ module lateen_dfe_tb;
       "presets_tx_underflow": begin
         test_presets();
         test_tx_underflow();
+      end
+      "readback_fade": test_readback_fade();
+      "capture_readback_fade": begin
+        test_capture();
+        test_readback_fade();
       end
       "review_request_error": begin
         test_review();
