@@ -65,7 +65,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
-      "+test=capture"
+      "+test=capture_readback_fade"
     ],
     "defines": {
       "METAL_REV": 3

@@ -66,7 +66,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=fades",
-      "+test=capture"
+      "+test=capture_readback_fade"
     ],
     "defines": {
       "CARRIERS": 4,
