@@ -277,8 +277,9 @@ CI_DIR          := build/ci
 ci: tools-check
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory -j $(words $(CI_BLOCKS)) --output-sync=line $(addprefix ci-block-,$(CI_BLOCKS)); \
-	failed=""; total=1; \
+	failed=""; total=2; \
 	$(MAKE) --no-print-directory gating-test || failed="gating-test"; \
+	$(MAKE) --no-print-directory cases-check || failed="$$failed cases-check"; \
 	for block in $(CI_BLOCKS); do \
 	  if [ -f $(CI_DIR)/$$block.tally ]; then \
 	    read steps block_failed < $(CI_DIR)/$$block.tally; \
