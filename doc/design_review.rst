@@ -925,7 +925,13 @@ port, register, stage or clock is added, and the schedule stands.
      - The read word is taken as the answer leaves, after every end event
        that the answer waited for. An end after it reaches the management
        unit after the answer, whose commit comes first (row P2).
-     - Bench test ``readback_fade`` (run ``capture_readback_fade``).
+     - Bench test ``readback_fade`` (run ``capture_readback_fade``),
+       added after the release commit. Closed on main: passes at both
+       grades and at four carriers, and fails on the RTL before the repair
+       in 3 to 5 of 16 rounds in each. The review's own sequence needs the
+       earlier ends to hold the answer past carrier 0's end, which they do
+       not at three carriers; the test reaches the fault through the read
+       before it, whose answer meets a held end event.
    * - D1
      - The clear of the correction is now decoded from the request
        registers and reaches the correction gate, stage clears and

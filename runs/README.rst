@@ -513,6 +513,12 @@ Records:
 - ``043-release-1.5.rst``: release 1.5 of both blocks rebuilt from a
   clean checkout, every digest checked, and all three configurations
   signed off with the release bars (runs 043 and 044).
+- ``045-1.6-layouts-and-record.rst``: both blocks laid out from the
+  repaired RTL of release 1.6, their figures recorded on main, the own
+  checks and layout reports, and the new bench tests on the 1.5 RTL.
+- ``046-release-1.6.rst``: release 1.6 of both blocks rebuilt from a clean
+  checkout, every digest checked, and all three configurations signed off
+  with the release bars.
 - ``tree-allowance-1.4.rst``: the setup slack that release 1.4's tree
   stage took from each placed endpoint at SS, by path class at both
   grades, and the allowance for a placed layout at 1,228.80 MHz.

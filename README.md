@@ -28,77 +28,90 @@ the final layout by `make pictures`.
 
 ## Status
 
-The current release is 1.5, commit `51a4f47`. It puts release 1.4.1's
-`STATUS[3]` `REQUEST_ERROR` into the RTL, the model and the bench, so
-that new base layers keep it, and makes `ID[15:8]` the die revision over
-base-layer and metal changes: 2 on the 1.5 base (interface notes,
-Registers). `lateen_dfe` gains a faster speed grade: one layout, closed
-at a `dsp_clk` of 1,228.80 MHz (813.80 ps), is signed off twice, by
-`signoff/lateen_dfe_1229.toml` at 813.80 ps and by
-`signoff/lateen_dfe.toml` at 904.22 ps (specification, Speed grades). The
-RTL needed no pipeline stage for it: the rolled-in RTL met 813.80 ps at
-its first placement, with the flow's LVT and sizing repairs.
-`lateen_dfe4` is built again from the 1.5 RTL at its one grade,
-1,105.92 MHz. Both blocks keep their 1.4 outlines and, from a pin map of
-the 1.4 LEF, their pin maps.
+The current release is 1.6, commit `d51e4a0`. It mends three functional
+faults of release 1.5, each seen at the ports on a legal input at both
+grades and at three, four and five carriers, and a fourth of the same
+kind that the design review found (design review, Functional repairs):
+
+- A write of `NCO_FCW` clears the tracking correction at the edge that
+  loads the new word, so the first arrival stepped with the new word is
+  stepped with a correction of zero. In release 1.5 about one write in
+  nine left `conv_out` 1 LSB off the specified value.
+- A `COEF_LOAD` is accepted once its preset's fade has ended and the
+  flipped bit is in the master copy, wherever the fade's end event meets
+  the `CROSSFADE`'s answer. In release 1.5 it could stay refused until a
+  management reset or a further fade.
+- A dsp reset alone sets no `TX_UNDERFLOW`.
+- The read-back of `ACTIVE_HALF` after a management reset takes the bit
+  of a fade that ends while the read waits for its answer.
+
+`ID[15:8]` reads 3 on the release 1.6 base layers (interface notes,
+Registers). Both blocks were laid out again from the repaired RTL on the
+1.5 outlines and pin maps, with the same flow, and each closed at its
+grade with no ECO. The bench has a test for each of the first three
+faults, which fails on the 1.5 RTL and passes on 1.6 at both grades and
+at four carriers. The floorplan check holds the starting utilization to
+half a point of 54%, as the specification (Outline) says, and refuses a
+bad copy at 54.6% (`make targets-check-bad`); the layouts read 54.1% and
+54.0%.
 
 The release was rebuilt from a clean checkout, and every committed digest
-came out the same (final DEFs `262c1566dbb1` and `785a1ca23198`). With the
-release bars, `lateen_dfe_1229`, `lateen_dfe` and `lateen_dfe4` each gave
-**SIGNOFF PASS** (runs 043 and 044), against the figures that runs 041 and
-042 recorded on main. The project's own checks passed on both layouts.
+came out the same (final DEFs `bc8f28add0bc` and `a4ad814745d5`). With the release
+bars, `lateen_dfe_1229`, `lateen_dfe` and `lateen_dfe4` each gave
+**SIGNOFF PASS** (run 046), against the figures that run 045 recorded on
+main. The project's own checks passed on both layouts (run 045).
 
-To build release 1.5, check out `51a4f47` and run `make signoff` for
+To build release 1.6, check out `d51e4a0` and run `make signoff` for
 `lateen_dfe` (both grades), or `make signoff BLOCK=lateen_dfe4`. The
 hand-off then stands in `build/views` (or `build/lateen_dfe4/views`), and
 `sha256sum -c release/views/lateen_dfe.sha256` (or
 `release/lateen_dfe4/views/lateen_dfe4.sha256`) shows that it is the
-released one. Release 1.4.1 (`04f5b6e`) stays buildable at its own
-commit, with its functional ECO, which main no longer carries; its run
-records, DRC window lists and pictures stand at `052543e`. The previous
-releases are 1.4.1 (`04f5b6e`, `REQUEST_ERROR` in metal), 1.4
-(`5a7b5d8`, spares and the metal revision), 1.3 (`0e909b5`, the
-four-carrier block), 1.2 (`4e4f1e3`, scan order and hold margins), 1.1
-(`af8f297`, clock gating) and 1.0.1 (`77d019d`). What changed from 1.4.1
-stands in `doc/release-1.5.rst`. Since `51a4f47`, main has added the
-records of runs 042 to 044, the design review's section on the speed
-grade, the release notes, the controller waveforms, the sign-off excerpts
-and reports of the released layouts, the pin map check in `make
-own-checks`, and this README; the released layouts are unchanged by it.
+released one. Release 1.5 (`51a4f47`) stays buildable at its own commit.
+The previous releases are 1.5 (`51a4f47`, the 1,228.80 MHz grade), 1.4.1
+(`04f5b6e`, `REQUEST_ERROR` in metal; its functional ECO stands at that
+commit), 1.4 (`5a7b5d8`, spares and the metal revision), 1.3 (`0e909b5`,
+the four-carrier block), 1.2 (`4e4f1e3`, scan order and hold margins), 1.1
+(`af8f297`, clock gating) and 1.0.1 (`77d019d`). What changed from 1.5
+stands in `doc/release-1.6.rst`. Since `d51e4a0`, main has added the
+records of runs 045 and 046, the release notes, the pictures, the
+sign-off excerpts and reports of the released layouts, the bench test of
+the read repair (`readback_fade`, run `capture_readback_fade`), the case
+file check in CI and this README; the released layouts are unchanged by
+it.
 
-The figures below are `lateen_dfe`'s at release 1.5 at both grades, from
-runs 041 (recorded on main at `fd581eb`) and 043 (the release rebuild of
-`51a4f47`), which gave the same figures on the same layout. A row that
-names a check ran on that layout built on main.
+The figures below are `lateen_dfe`'s at release 1.6 at both grades, from
+runs 045 (recorded on main at `5c378e0`, same layout) and 046 (the release
+rebuild of `d51e4a0`), which gave the same figures on the same layout.
+A row that names a check ran on that layout built on main.
 
 | Target | Limit | 1,228.80 MHz (`lateen_dfe_1229`) | 1,105.92 MHz (`lateen_dfe`) | Run |
 |---|---|---|---|---|
-| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 1 (also at ±500 ppm) | 043 (`51a4f47`), bench at revision 2 |
-| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +33.9 ps (func, capture), +665.9 ps (shift); TNS 0 | +121.6 ps, +753.6 ps; TNS 0 | 043 (`51a4f47`) |
-| Hold slack at SS, FF and TT, every mode | ≥ 0 | +11.5 ps (FF, an SRAM write input) | the same | 043 (`51a4f47`) |
-| Cell power on the workload at TT, SRAMs excluded | 24.5 mW at 1,228.80 MHz, 22.8 mW at 1,105.92 MHz (15% and 7% over release 1.4.1's 21.27) | 22.59 mW (clock 4.68, sequential 9.52, combinational 8.38), +6.2% | 21.72 mW (4.37, 9.04, 8.31), +2.1% | 043 (`51a4f47`) |
-| Leakage at TT | reported apart | 0.82 mW | 0.82 mW | 043 (`51a4f47`) |
-| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 1.2% (925 of 74,975) / 30.2% (22,672); the repairs take no SLVT | the same layout | own check, `make targets-check` on run 041's layout, built on main at `fd581eb` |
-| Clock-gating slack at the gate enables | ≥ 0 | +121.6 ps setup at SS, +75.3 ps hold at FF | +209.3 ps, +75.3 ps | `make gating-slack-grades` on run 041's layout, built on main at `fd581eb` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 373.3 / 380.0 ps (1.4.1: 374.3 / 381.7) | the same tree | own check, `make clock-check` on run 041's layout, built on main at `fd581eb` |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 66.1 / 15.8 ps | the same | own check on run 041's layout, built on main at `fd581eb` |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 38.1 to 43.1 ps | the same | `make clock-split` on run 041's layout, built on main at `fd581eb` |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` on run 041's layout, built on main at `fd581eb` |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 1,086: placement 12, tree 995, route 79 (1.4.1: 1,081) | the same | `make hold-trace` on run 041's layout, built on main at `fd581eb` |
-| Placed cells, cell area | no more than release 1.1's 11,920.1 um2 | 74,975 cells (1,058 of them spares), 11,862.4 um2 | the same | 043 (`51a4f47`) |
-| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.0%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | 043 (`51a4f47`), `make pin-map-check` |
-| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.38%), every cell within 16.2 um of a group's centre (22.8 um along the axes) | the same | `make spare-check` on run 041's layout, built on main at `fd581eb` |
-| Die revision | `ID[15:8]`, from 8 live tie pairs | 2, every pair present and reaching the read register | the same | `make rev-check-final` on run 041's layout, built on main at `fd581eb` |
-| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | met | 043 (`51a4f47`) |
-| Static IR drop per rail | ≤ 3% | 0.96% (6.75 mV) VDD, 0.91% VSS, at the workload's 81.3 mW | 0.93%, 0.87% at 78.4 mW | 043 (`51a4f47`) |
-| Wire length, routing layers | M1 to M7 | 350,872 um, M2 to M7 (M8 and M9 power only) | the same | 043 (`51a4f47`) |
-| DRC, LVS, router violations | clean | 0 in the draw of 58 of 288 windows, pass, 0 | 0, pass, 0 | 043 (`51a4f47`) |
-| Final netlist against the RTL, scan held off | equivalent | equivalent (sign-off's `equiv` and `rtl`, `make equiv-final`) | the same netlist | 043 (`51a4f47`) |
-| Coverage, lines / branches | ≥ 90% | 97.6% / 95.3% | 97.6% / 95.2% | 043 (`51a4f47`) |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 043 (`51a4f47`) |
-| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks on run 041's layout, built on main at `fd581eb` |
-| Size | about 72,000 cells | 64,382 cells synthesized at 813.80 ps (1.4.1: 63,234 at 904.22 ps) | the same netlist | 043 (`51a4f47`) |
-| Bench time, RTL simulation | under 40 s for all runs | 12.9 s | 10.7 s | 041 (`fd581eb`) |
+| Throughput, output samples per `conv_clk` cycle | 1 | 1 (also at ±500 ppm on `dsp_clk`) | 1 (also at ±500 ppm) | 046 (`d51e4a0`), bench at revision 3 |
+| Setup slack at SS 0.63 V 100 C, OCV 5%, every mode | ≥ 0 | +17.8 ps (func, capture, the tracking product), +669.4 ps (shift); TNS 0 | +105.5 ps, +757.1 ps; TNS 0 | 046 (`d51e4a0`) |
+| Hold slack at SS, FF and TT, every mode | ≥ 0 | +8.4 ps (FF, a coefficient SRAM write input) | the same | 046 (`d51e4a0`) |
+| Cell power on the workload at TT, SRAMs excluded | 24.5 mW at 1,228.80 MHz, 22.8 mW at 1,105.92 MHz (15% and 7% over release 1.4.1's 21.27) | 22.53 mW (clock 4.81, sequential 9.56, combinational 8.16), +5.9% | 21.65 mW (4.49, 9.08, 8.09), +1.8% | 046 (`d51e4a0`) |
+| Leakage at TT | reported apart | 0.82 mW | 0.82 mW | 046 (`d51e4a0`) |
+| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 2.0% (1,435 of 72,249) / 32.4% (23,382); the repairs take no SLVT | the same layout | own check, `make targets-check` on main's build at `5c378e0` |
+| Clock-gating slack at the gate enables | ≥ 0 | +110.5 ps setup at SS (the `NCO_FCW` write decode into a correction gate), +83.4 ps hold at FF | +198.2 ps, +83.4 ps | `make gating-slack-grades` on main's build at `5c378e0` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 386.1 / 368.8 ps (1.5: 373.3 / 380.0) | the same tree | own check, `make clock-check` on main's build at `5c378e0` |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 68.5 / 18.2 ps | the same | own check on main's build at `5c378e0` |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 37.3 to 44.4 ps | the same | `make clock-split` on main's build at `5c378e0` |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` on main's build at `5c378e0` |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 966: placement 8, tree 924, route 34 (1.5: 1,086) | the same | `make hold-trace` on main's build at `5c378e0` |
+| Placed cells, cell area | no more than release 1.1's 11,920.1 um2 | 72,249 cells (1,058 of them spares), 11,649.9 um2 | the same | 046 (`d51e4a0`) |
+| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.1%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | `make targets-check`, `make pin-map-check` on main's build at `5c378e0` |
+| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.40% of the other cells), every cell within 16.3 um of a group's centre (22.7 um along the axes) | the same | `make spare-check` on main's build at `5c378e0` |
+| Die revision | `ID[15:8]`, from 8 live tie pairs | 3, every pair present and reaching the read register | the same | `make rev-check-final` on main's build at `5c378e0` |
+| Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | met | 046 (`d51e4a0`) |
+| Static IR drop per rail | ≤ 3% | 0.96% (6.75 mV) VDD, 0.91% VSS, at the workload's 81.2 mW | 0.93%, 0.87% at 78.3 mW | 046 (`d51e4a0`) |
+| Wire length, routing layers | M1 to M7 | 348,463 um, M2 to M7 (M8 and M9 power only) | the same | 046 (`d51e4a0`) |
+| DRC, LVS, router violations | clean | 0 in the draw of 58 of 288 windows, pass, 0 | the same | 046 (`d51e4a0`) |
+| Final netlist against the RTL, scan held off | equivalent | equivalent (sign-off's `equiv` and `rtl`, `make equiv-final`) | the same netlist | 046 (`d51e4a0`) |
+| Coverage, lines / branches | ≥ 90% | 97.6% / 95.3% | 97.6% / 95.2% | 046 (`d51e4a0`) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 046 (`d51e4a0`) |
+| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks on main's build at `5c378e0` |
+| Size | about 72,000 cells | 64,660 cells synthesized at 813.80 ps (1.5: 64,382) | the same netlist | 046 (`d51e4a0`) |
+| Bench time, RTL simulation | under 40 s for all runs | 11.8 s (14.5 s on main with `readback_fade`) | 11.6 s (12.8 s on main) | 046 (`d51e4a0`) |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
@@ -114,14 +127,13 @@ The sign-off command reports these checks as not applicable:
 - `levels`: the block has no hardened block inside it, only SRAMs.
 - `faults`: the configurations list no planted fault of their own.
 - `record`: a run with `--record` writes the figures instead of comparing
-  them (runs 041 and 042). The release runs 043 and 044 compared them.
+  them (run 045). The release run 046 compared them.
 
 `lock` is not applicable in a clone that has no locked limits beside it,
-as in CI. It passed in runs 040 to 044.
+as in CI. It passed in run 046 and in the whole trial run of run 045.
 
 `lateen_dfe_1229` lists the block's crossings in its own configuration,
-because its locked limits hold none. Run 040 had no such list, and
-sign-off counted all 1,214 crossings as unlisted.
+because its locked limits hold none.
 
 The clock controllers' pulses with the routed delays are drawn from the
 gate-level simulation of the final netlist at the 813.80 ps grade (`make
@@ -143,7 +155,7 @@ at the one grade of 1,105.92 MHz. Its top module has the ports of
 4. Seven SRAMs stand in the three-carrier floorplan on a larger outline: a
 core of 247.32 x 123.66 um and a die of 251.64 x 127.98 um (32,204.9 um2,
 the locked die goal being at most 32,205 um2), at 54.0% starting
-utilization on the 1.5 netlist, with the pins of its 1.4 LEF. Its hand-off
+utilization on the 1.6 netlist, with the pins of its 1.4 LEF. Its hand-off
 views, digests and reports stand in `release/lateen_dfe4`.
 
 ![lateen_dfe4 layout](doc/lateen_dfe4/layout.png)
@@ -153,48 +165,68 @@ clock trees and the global-route congestion map. Each block is chosen by
 `BLOCK` on make's command line (`make signoff BLOCK=lateen_dfe4`), and
 builds in its own folder under `build/`.
 
-| Figure | `lateen_dfe4` 1.5 (runs 042 at `fd581eb`, 044 at `51a4f47`) | `lateen_dfe4` 1.4.1 (run 039, `04f5b6e`) |
+| Figure | `lateen_dfe4` 1.6 (runs 045 at `5c378e0`, 046 at `d51e4a0`) | `lateen_dfe4` 1.5 (run 044, `51a4f47`) |
 |---|---|---|
-| `ID` | `0x4C440204` | `0x4C440104` |
-| Synthesized cells / registers | 78,927 / 17,314 | 78,792 / 17,314 |
-| Placed cells / cell area, utilization | 88,373 / 14,109.3 um2, 62.5% | 88,529 / 14,139.3 um2, 62.5% |
-| Setup WNS / TNS at SS, every functional mode | +26.3 ps / 0 | +16.8 ps / 0 |
-| Worst hold, every mode, SS / FF | +24.8 / +8.7 ps (`shift`, a management request into the dsp registers) | +35.3 / +9.4 ps |
-| Cell power on the four-carrier workload at TT, leakage | 26.26 mW (clock 5.48, sequential 11.16, combinational 9.62), 0.96 mW | 26.51 mW |
+| `ID` | `0x4C440304` | `0x4C440204` |
+| Synthesized cells / registers | 78,702 / 17,310 | 78,927 / 17,314 |
+| Placed cells / cell area, utilization | 88,129 / 14,114.2 um2, 62.5% | 88,373 / 14,109.3 um2, 62.5% |
+| Setup WNS / TNS at SS, every functional mode | +23.8 ps / 0 | +26.3 ps / 0 |
+| Worst hold, every mode, SS / FF | +32.7 / +6.1 ps (`shift`, `test_si[5]` into the rx front) | +24.8 / +8.7 ps |
+| Cell power on the four-carrier workload at TT, leakage | 26.58 mW (clock 5.83, sequential 11.13, combinational 9.63), 0.95 mW | 26.26 mW, 0.96 mW |
 | Static drop VDD / VSS | 0.96% / 0.85% | 0.96% / 0.85% |
-| Insertion / skew at SS, `dsp_clk` and `conv_clk` (own check) | 387.7 / 63.1 ps and 379.1 / 24.7 ps | 396.1 / 66.5 ps and 381.5 / 21.0 ps |
-| SRAM clock pins ahead of the registers, SS (`make clock-split`) | 29.3 to 46.5 ps (coefficient SRAM 3 is 0.7 ps short of 30) | 40.3 to 47.1 ps |
-| Clock-gating slack, setup SS / hold FF (`make gating-slack`) | +157.8 / +86.5 ps | +154.5 / +73.9 ps |
-| SLVT / LVT share (own check) | 1.9% / 28.4% | 1.7% |
-| Hold buffers (`make hold-trace`) | 1,271: placement 6, tree 1,157, route 108 | 1,387 |
-| Spares | 51 groups, 199.3 um2 (1.43%), every cell within 17.1 um of a group (24.1 um along the axes) | 51 groups, 1.43%, 17.0 um |
-| Wire length | 434,378 um | 434,556 um |
-| Routing layers, DRC, LVS | M2 to M7, 0 in the draw of 68 of 338 windows, pass | M2 to M7, 0, pass |
-| Scan shift through all 8 chains, four-state reset | pass, pass | pass |
+| Insertion / skew at SS, `dsp_clk` and `conv_clk` (own check) | 391.7 / 59.7 ps and 390.2 / 15.7 ps | 387.7 / 63.1 ps and 379.1 / 24.7 ps |
+| SRAM clock pins ahead of the registers, SS (`make clock-split`) | 36.0 to 43.4 ps | 29.3 to 46.5 ps |
+| Clock-gating slack, setup SS / hold FF (`make gating-slack`) | +142.5 / +75.2 ps | +157.8 / +86.5 ps |
+| SLVT / LVT share (own check) | 1.5% / 27.5% | 1.9% / 28.4% |
+| Hold buffers (`make hold-trace`) | 1,389: placement 9, tree 1,280, route 100 | 1,271 |
+| Spares | 51 groups of 25 cells, every cell within 17.1 um of a group | 51 groups, 1.43%, 17.1 um |
+| Wire length | 439,877 um | 434,378 um |
+| Routing layers, DRC, LVS | M2 to M7, 0 in the draw of 68 of 338 windows, pass | M2 to M7, 0 in the draw of 68 of 338 windows, pass |
+| Scan shift through all 8 chains, four-state reset | pass, pass | pass, pass |
 | Throughput, samples per `conv_clk` cycle | 1 on four carriers | 1 |
-| Coverage, lines / branches, limit 90% | 97.6% / 95.0% | 97.6% / 95.0% |
+| Coverage, lines / branches, limit 90% | 97.6% / 95.2% | 97.6% / 95.0% |
 | Mutants, all / control, limits 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | 29 of 30 / 17 of 20 |
 
-The figures come from runs 042 and 044, which gave the same on the same
-layout, or from the check named, which ran on that layout built on main.
+The 1.6 figures come from runs 045 and 046, which judged the same layout,
+or from the check named, which ran on that layout built on main.
 
 ## Open
 
-- The `conv_clk` tree of `lateen_dfe` keeps a level of one load under its
-  root: the latest sink reads 380.0 ps at SS (release 1.4.1: 381.7 ps,
-  release 1.3: 358.5 ps). The level comes from how the tree builder
-  clusters the east strip's sinks (the same netlist with the pin placer's
-  pins gave 366.0 ps and no such level, run 040), and it stays in this
-  release because the tree is 40 ps under the 420 ps limit with 15.8 ps of
-  skew, and `conv_clk` has +146 ps of setup at SS. A clustering setting of
-  its own for `conv_clk` was not tried.
-- `lateen_dfe4`'s coefficient SRAM 3 takes its clock 29.3 ps ahead of the
-  mean register arrival at SS, 0.7 ps short of the 30 ps that the tree
-  stage aims for. Hold into it met at sign-off, and it was not moved.
-- `lateen_dfe4`'s chain 3 starts 102.1 um from `test_si[3]` (the other
-  `dsp` chains of both blocks within 42 um); the chain ends are picked on
-  the quick placement before the timing-driven one, and nothing checks the
-  distance. Hold from every scan input met at sign-off.
+- The bench allows twelve runs, and all twelve were taken, so the new tests
+  `fcw_write`, `fade_commit` and `tx_underflow` cannot have runs of their
+  own. Each runs after an existing test in one run
+  (`conv_held_fcw_write`, `adjacent_fade_commit`,
+  `presets_tx_underflow`, and on main `capture_readback_fade`), which
+  leaves the existing test as it was; a
+  thirteenth run fails the sign-off command's `design` check ("13 runs (at
+  most 12)").
+- The read repair of release 1.6 (design review, row P4) has its bench
+  test, `readback_fade` (run `capture_readback_fade`), on main only, after
+  the release commit. It fails on the RTL before the repair in 3 to 5 of
+  its 16 rounds at both grades and at four carriers, through a window of
+  about 1.5 to 2 ns of reset timing, and a shift of a few ns in the RTL's
+  latencies could move the window out of its sweep. The review's own
+  sequence, which needs carrier 0's end to come after the answer of two
+  earlier ends, does not fail at three carriers by itself.
+- A write of `ACTIVE_HALF` whose execution falls in the few cycles
+  between the fall of `fading` and the engine's report of the end is
+  answered `OK`, where the interface notes say `REFUSED` (design review,
+  row D2). The outcome stays consistent. Fades started before a management
+  reset are not held pending after it, so a `COEF_LOAD` whose first word
+  crosses after such a fade ends, and before its end reaches the master
+  copy, is accepted (row D3). Neither is mended in this release.
+- `fcw_write` steps its writes through every `dsp_clk` cycle of an arrival
+  from the bench's own clock edges; which cycle a write lands in cannot be
+  seen at the ports, and the test caught the 1.5 fault in one write of
+  each sweep. `fade_commit` caught it in 1 to 4 loads of 60 to 140, so a
+  shift of timing could narrow that margin. `tx_underflow` shortens the
+  waits of the fault report (a pause of 300 ns, settle times of 128
+  `conv_clk` cycles), set from simulation probes as well as from the
+  specification.
+- `make equiv-release` compares the clock-gated units with release 1.0.1's
+  RTL. `lateen_mgmt` (since 1.5), `lateen_dsp_regs` and `lateen_tx_back`
+  (since 1.6) differ in function from it, so it cannot pass for them, and
+  it was not run on 1.6.
 - The tree allowance (+35 ps of placed WNS) rests on release 1.4's one
   layout, built at the slower grade, and was measured after the tree
   stage's own repair. `make path-classes` takes a database whose largest
@@ -215,19 +247,19 @@ layout, or from the check named, which ran on that layout built on main.
 - The metal ECO stage holds its own Tcl copy of the free-or-used rules of
   `scripts/spares.py`, which agree on the bad cases but are not tested
   against each other, and it routes every touched net again in full.
-- Every cell lies within 16.2 um (`lateen_dfe`) and 17.1 um
+- Every cell lies within 16.3 um (`lateen_dfe`) and 17.1 um
   (`lateen_dfe4`) of a spare group's centre in a straight line, but up to
-  22.8 and 24.1 um along the axes. The spare area is 1.38% and 1.43% of the
-  cell area, a little under the planned 1.5%, with 46 and 51 groups
+  22.7 and 24.1 um along the axes. The spare area is 1.40% and 1.43% of the
+  other cells' area, a little under the planned 1.5%, with 46 and 51 groups
   against the planned 40 and 48.
 - The DRC deck of the sign-off command runs on a sample of the die's
   windows, 58 of 288 on `lateen_dfe` and 68 of 338 on `lateen_dfe4` in each
-  run; how far the draws of runs 041 to 044 overlap was not worked out.
+  run; how far the draws of the runs overlap was not worked out.
 - `make hold-loss` classes an end by the router's worst path to it at
   FF, so an end whose worst path starts at a port there only when that
   path is also the router's worst counts as a port. The worst hold from a
   port is therefore read from sign-off's own paths. It was not run on the
-  1.5 layouts; the hold margins of release 1.4 stand.
+  1.5 or 1.6 layouts; the hold margins of release 1.4 stand.
 - Three mutants of `lateen_dfe4` survive in the control set and one in
   the full set: a saturation constant of the decimator that cannot be
   reached, carrier 2's coefficient SRAM enable held on (its extra reads
@@ -236,9 +268,10 @@ layout, or from the check named, which ran on that layout built on main.
   the preset command register loaded by other requests.
 - In shift, hold buffers sit on crossings between two trees on
   `scan_clk` (management requests into the dsp registers, FIFO words and
-  pointers); `lateen_dfe4`'s worst hold, +8.7 ps at FF, is one of them.
-  Moving the trees' relative insertion at FF for them was not tried.
-- The wire length grew from release 1.1 (350,872 um at 1.5), and its
+  pointers). Moving the trees' relative insertion at FF for them was not
+  tried. `lateen_dfe4`'s worst hold, +6.1 ps at FF in shift, runs from
+  `test_si[5]` into the rx front.
+- The wire length grew from release 1.1 (348,463 um at 1.6), and its
   cause was not traced.
 - The HB3 lines of the tx back (432 flops) and the management packet
   buffer (512 flops) stay ungated, because their load conditions are deep.
@@ -298,6 +331,8 @@ layout, or from the check named, which ran on that layout built on main.
   alone on both blocks, with both ECO layouts beside release 1.4.
 - `doc/release-1.5.rst`: the 1,228.80 MHz grade of `lateen_dfe` and both
   blocks rebuilt on the 1.5 RTL, beside release 1.4.1.
+- `doc/release-1.6.rst`: the functional repairs, their bench tests and
+  both blocks rebuilt on the 1.6 RTL, beside release 1.5.
 - `release/`: the text hand-off views of the released `lateen_dfe`
   layout, the SHA-256 of its netlist, GDS, SPEF and final DEF, and short
   reports on its timing, clocks, power, IR drop, DRC and LVS;
@@ -314,7 +349,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the gated decimator unit test (`make gating-test`) and, for each
+It runs the gated decimator unit test (`make gating-test`), writes every
+bench case file again from the model and compares it with the committed
+one (`make cases-check`), and, for each
 block, the sign-off command's bench at every grade of the block (`make
 ci-bench`: lock, design, bench, coverage and mutants in the build grade's
 configuration, design and bench in any other), the layout flow through
@@ -357,7 +394,7 @@ gating-slack-grades` gives the clock-gate enable slack at every grade.
 `make rev-check` shows that each bit of the metal revision in `ID[15:8]`
 comes from its own tie pair and reaches the register that captures the read
 word in the synthesized netlist, and that it carries the RTL's own default
-revision, the `LATEEN_METAL_REV` line of `rtl/lateen_dfe.sv` (2).
+revision, the `LATEEN_METAL_REV` line of `rtl/lateen_dfe.sv` (3).
 `METAL_REV=N` builds and checks the block at revision N in `build/revN`
 (`build/lateen_dfe4/revN`), and the bench then expects N. The design
 description `designs/lateen_dfe_1229.json` gives `lateen_dfe` at the
