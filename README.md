@@ -359,9 +359,9 @@ placement, equivalence of the placed netlist with the RTL, the sign-off
 command's early checks on the placed design in each configuration, the
 floorplan check, and the metal revision's tie pairs in the synthesized and
 placed netlists at the RTL's own revision (`make rev-check`, `make
-rev-check-placed`). The two blocks run side by side. `.ci/run` passed in a fresh clone with an empty HOME at `5e9aea8`: 15 of 15
-steps in 16.4 minutes, on cores shared with two runs of the project's own
-checks.
+rev-check-placed`). The two blocks run side by side. `.ci/run` passed in a fresh clone with an empty HOME at `609f934`: 16 of 16
+steps in 18.0 minutes, on cores shared with a release run of the
+sign-off command.
 
 Every target takes the block from `BLOCK` (`lateen_dfe` unless given), so
 `make signoff BLOCK=lateen_dfe4` builds and signs off the four-carrier
