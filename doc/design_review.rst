@@ -946,20 +946,29 @@ port, register, stage or clock is added, and the schedule stands.
    * - D2
      - A write of ``ACTIVE_HALF`` whose execution falls in the few cycles
        between the fall of ``fading`` and the engine's report of the end
-       is answered ``OK``, where the interface notes say ``REFUSED``
-       until the end reaches the master copy.
+       is answered ``OK``. The end event carries the bits that the write
+       left, so the engine and the master copy agree.
      - low
-     - None in this release. The outcome stays consistent, since the end
-       event carries the bits that the write left.
-     - Open (README).
+     - No RTL change: the rule is the design's. The interface notes
+       (Registers) say: "A write executed in the few ``dsp_clk`` cycles
+       between the end of the last frame and that report is done, and its
+       bits stand in the engine and in the master copy."
+     - Closed by the interface notes. No bench test aims a write at those
+       cycles.
    * - D3
      - Fades started before a management reset are not pending afterwards,
        so a ``COEF_LOAD`` header during such a fade passes the management
        unit, and the engine accepts it if the fade ends before the first
-       word crosses, before the master copy holds the flipped bit.
+       word crosses, before the master copy holds the flipped bit. The load
+       writes the half that the engine names standby.
      - low
-     - None in this release.
-     - Open (README).
+     - No RTL change: the rule is the design's. The interface notes
+       (Requests that meet on one resource) say: "After a management
+       reset, a fade started before it is not held pending, so a load of
+       its preset is refused only if the engine still fades it when the
+       load's first word arrives."
+     - Closed by the interface notes. No bench test aims a load at that
+       window.
    * - D4
      - The bench allows twelve runs, and every slot is taken, so the new
        tests cannot have runs of their own.

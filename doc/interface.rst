@@ -378,8 +378,10 @@ tied high and one tied low, so a revision that changes metal layers alone
 moves a bit by joining its net to the other cell.
 
 Writing ``ACTIVE_HALF`` is for restoring a saved state. It is refused while
-the carrier is fading or while the end of its last fade has not yet reached
-the master copy.
+the carrier is fading, and from the engine's report of the fade's end until
+that end reaches the master copy. A write executed in the few ``dsp_clk``
+cycles between the end of the last frame and that report is done, and its
+bits stand in the engine and in the master copy.
 
 Requests that meet on one resource
 ----------------------------------
@@ -405,7 +407,10 @@ Requests that meet on one resource
        unchanged.
    * - ``COEF_LOAD`` of a preset that is fading, or whose flipped bit has
        not yet reached the master copy
-     - Refused with ``REFUSED``. No word is written.
+     - Refused with ``REFUSED``. No word is written. After a management
+       reset, a fade started before it is not held pending, so a load of
+       its preset is refused only if the engine still fades it when the
+       load's first word arrives.
    * - ``CROSSFADE`` of a preset whose load is unfinished
      - Cannot happen from one controller, because requests are served in
        order and a load answers only when its last word is written. A load

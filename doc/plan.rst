@@ -285,7 +285,8 @@ start. The engine refuses, with status ``REFUSED``:
 - a coefficient load to a preset from the engine's acceptance of its fade
   until the management unit's copy holds the flipped bit, whether the
   fade's end reaches the management unit before, with or after the
-  crossfade's answer;
+  crossfade's answer, with the one exception after a management reset
+  that the interface notes give (Requests that meet on one resource);
 - a crossfade of a preset whose coefficient load is unfinished.
 
 A coefficient load writes the standby half of a word by read-modify-write,

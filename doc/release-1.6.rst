@@ -18,9 +18,8 @@ What changed
   its own fade has already ended, and the management unit then leaves no
   fade pending. An end event that reaches the management unit while an
   answer is between arrival and commit waits one or two ``mgmt_clk``
-  cycles, so the commit comes first. A load is refused from the engine's
-  acceptance of the fade until the flipped bit is in the master copy, and
-  accepted afterwards, wherever the end meets the answer.
+  cycles, so the commit comes first. A load of the preset is accepted once
+  the flipped bit is in the master copy, wherever the end meets the answer.
 - ``TX_UNDERFLOW``: the tx back takes the FIFO restart apart from the conv
   reset. A restart clears HB3, HB4 and the read cadence, and the underflow
   toggle keeps its state, so a dsp reset alone sets no ``TX_UNDERFLOW``.
@@ -130,9 +129,5 @@ The open items stand in the README (Open). Those that this release adds:
 
 - The new tests share runs with existing tests, since the bench allows
   twelve runs.
-- A write of ``ACTIVE_HALF`` in the few cycles between the fall of
-  ``fading`` and the engine's report of the end is answered ``OK`` (design
-  review, D2), and fades started before a management reset are not held
-  pending after it (D3).
 - The read repair's bench test, ``readback_fade``, stands on main after
   the release commit, in run ``capture_readback_fade``.

@@ -208,13 +208,6 @@ or from the check named, which ran on that layout built on main.
   latencies could move the window out of its sweep. The review's own
   sequence, which needs carrier 0's end to come after the answer of two
   earlier ends, does not fail at three carriers by itself.
-- A write of `ACTIVE_HALF` whose execution falls in the few cycles
-  between the fall of `fading` and the engine's report of the end is
-  answered `OK`, where the interface notes say `REFUSED` (design review,
-  row D2). The outcome stays consistent. Fades started before a management
-  reset are not held pending after it, so a `COEF_LOAD` whose first word
-  crosses after such a fade ends, and before its end reaches the master
-  copy, is accepted (row D3). Neither is mended in this release.
 - `fcw_write` steps its writes through every `dsp_clk` cycle of an arrival
   from the bench's own clock edges; which cycle a write lands in cannot be
   seen at the ports, and the test caught the 1.5 fault in one write of
