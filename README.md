@@ -76,8 +76,9 @@ stands in `doc/release-1.6.rst`. Since `d51e4a0`, main has added the
 records of runs 045 and 046, the release notes, the pictures, the
 sign-off excerpts and reports of the released layouts, the bench test of
 the read repair (`readback_fade`, run `capture_readback_fade`), the case
-file check in CI and this README; the released layouts are unchanged by
-it.
+file check in CI, the interface notes' refusal rules for `ACTIVE_HALF`
+and `COEF_LOAD` as the design keeps them (design review, rows D2 and D3,
+closed) and this README; the released layouts are unchanged by it.
 
 The figures below are `lateen_dfe`'s at release 1.6 at both grades, from
 runs 045 (recorded on main at `5c378e0`, same layout) and 046 (the release
