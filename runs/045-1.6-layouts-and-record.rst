@@ -98,7 +98,11 @@ Bench
 
 With the new tests in their runs, ``signoff --only design,bench`` passed
 18 of 18 at both grades and on ``lateen_dfe4``, in 12.3, 13.2 and 15.9 s of
-RTL simulation. The new tests on the 1.5 RTL (``bda0903``), in builds of
+RTL simulation. With the read repair's test in run
+``capture_readback_fade`` (the design descriptions and bench of
+``dc15503``, unchanged since), the same check passed 18 of 18 again for all
+three, in 12.8 s (``lateen_dfe``), 14.5 s (``lateen_dfe_1229``) and 20.0 s
+(``lateen_dfe4``). The new tests on the 1.5 RTL (``bda0903``), in builds of
 the bench outside sign-off:
 
 .. list-table::

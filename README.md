@@ -59,7 +59,9 @@ The release was rebuilt from a clean checkout, and every committed digest
 came out the same (final DEFs `bc8f28add0bc` and `a4ad814745d5`). With the release
 bars, `lateen_dfe_1229`, `lateen_dfe` and `lateen_dfe4` each gave
 **SIGNOFF PASS** (run 046), against the figures that run 045 recorded on
-main. The project's own checks passed on both layouts (run 045).
+main. The project's own checks passed on both layouts (run 045). Nothing
+fails, so the pending list is empty: neither `tb/pending` nor
+`signoff/pending` exists.
 
 To build release 1.6, check out `d51e4a0` and run `make signoff` for
 `lateen_dfe` (both grades), or `make signoff BLOCK=lateen_dfe4`. The
@@ -92,17 +94,17 @@ A row that names a check ran on that layout built on main.
 | Hold slack at SS, FF and TT, every mode | ≥ 0 | +8.4 ps (FF, a coefficient SRAM write input) | the same | 046 (`d51e4a0`) |
 | Cell power on the workload at TT, SRAMs excluded | 24.5 mW at 1,228.80 MHz, 22.8 mW at 1,105.92 MHz (15% and 7% over release 1.4.1's 21.27) | 22.53 mW (clock 4.81, sequential 9.56, combinational 8.16), +5.9% | 21.65 mW (4.49, 9.08, 8.09), +1.8% | 046 (`d51e4a0`) |
 | Leakage at TT | reported apart | 0.82 mW | 0.82 mW | 046 (`d51e4a0`) |
-| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 2.0% (1,435 of 72,249) / 32.4% (23,382); the repairs take no SLVT | the same layout | own check, `make targets-check` on main's build at `5c378e0` |
-| Clock-gating slack at the gate enables | ≥ 0 | +110.5 ps setup at SS (the `NCO_FCW` write decode into a correction gate), +83.4 ps hold at FF | +198.2 ps, +83.4 ps | `make gating-slack-grades` on main's build at `5c378e0` |
-| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 386.1 / 368.8 ps (1.5: 373.3 / 380.0) | the same tree | own check, `make clock-check` on main's build at `5c378e0` |
-| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 68.5 / 18.2 ps | the same | own check on main's build at `5c378e0` |
-| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 37.3 to 44.4 ps | the same | `make clock-split` on main's build at `5c378e0` |
-| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` on main's build at `5c378e0` |
-| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 966: placement 8, tree 924, route 34 (1.5: 1,086) | the same | `make hold-trace` on main's build at `5c378e0` |
+| SLVT / LVT share | SLVT ≤ 28% of cells; LVT free | 2.0% (1,435 of 72,249) / 32.4% (23,382); the repairs take no SLVT | the same layout | own check, `make targets-check` in run 045, main's build at `5c378e0` |
+| Clock-gating slack at the gate enables | ≥ 0 | +110.5 ps setup at SS (the `NCO_FCW` write decode into a correction gate), +83.4 ps hold at FF | +198.2 ps, +83.4 ps | `make gating-slack-grades` in run 045, main's build at `5c378e0` |
+| Insertion `dsp_clk` / `conv_clk`, SS, gate pins included | ≤ 420 ps | 386.1 / 368.8 ps (1.5: 373.3 / 380.0) | the same tree | own check, `make clock-check` in run 045, main's build at `5c378e0` |
+| Skew `dsp_clk` / `conv_clk`, SS, registers and SRAM pins | ≤ 80 ps | 68.5 / 18.2 ps | the same | own check in run 045, main's build at `5c378e0` |
+| SRAM clock pins ahead of the registers, SS | 30 to 50 ps | 37.3 to 44.4 ps | the same | `make clock-split` in run 045, main's build at `5c378e0` |
+| Clock controllers at gate level | two full pulses, clean return | pass, zero-delay and with the routed delays at SS and FF | pass with the routed delays at SS and FF | own check, `make controller-timed` in run 045, main's build at `5c378e0` |
+| Hold buffers in the final netlist | at most 2,088 (release 1.0) | 966: placement 8, tree 924, route 34 (1.5: 1,086) | the same | `make hold-trace` in run 045, main's build at `5c378e0` |
 | Placed cells, cell area | no more than release 1.1's 11,920.1 um2 | 72,249 cells (1,058 of them spares), 11,649.9 um2 | the same | 046 (`d51e4a0`) |
-| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.1%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | `make targets-check`, `make pin-map-check` on main's build at `5c378e0` |
-| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.40% of the other cells), every cell within 16.3 um of a group's centre (22.7 um along the axes) | the same | `make spare-check` on main's build at `5c378e0` |
-| Die revision | `ID[15:8]`, from 8 live tie pairs | 3, every pair present and reaching the read register | the same | `make rev-check-final` on main's build at `5c378e0` |
+| Starting utilization, outline | 54% ±0.5, the 1.4 core and pins | 54.1%; core 228.42 x 114.21 um, die 232.74 x 118.53 um (27,586.7 um2); LEF equal to 1.4's | the same | `make targets-check`, `make pin-map-check` in run 045, main's build at `5c378e0` |
+| Spare cells | groups within about 20 um of every cell, about 1.5% of the cell area | 46 groups of 23 cells, 161.0 um2 (1.40% of the other cells), every cell within 16.3 um of a group's centre (22.7 um along the axes) | the same | `make spare-check` in run 045, main's build at `5c378e0` |
+| Die revision | `ID[15:8]`, from 8 live tie pairs | 3, every pair present and reaching the read register | the same | `make rev-check-final` in run 045, main's build at `5c378e0` |
 | Port budgets: converter 814 ps, management 2.0 ns, test 5 ns | met | met in every mode and corner, from the mean clock arrival | met | 046 (`d51e4a0`) |
 | Static IR drop per rail | ≤ 3% | 0.96% (6.75 mV) VDD, 0.91% VSS, at the workload's 81.2 mW | 0.93%, 0.87% at 78.3 mW | 046 (`d51e4a0`) |
 | Wire length, routing layers | M1 to M7 | 348,463 um, M2 to M7 (M8 and M9 power only) | the same | 046 (`d51e4a0`) |
@@ -110,9 +112,9 @@ A row that names a check ran on that layout built on main.
 | Final netlist against the RTL, scan held off | equivalent | equivalent (sign-off's `equiv` and `rtl`, `make equiv-final`) | the same netlist | 046 (`d51e4a0`) |
 | Coverage, lines / branches | ≥ 90% | 97.6% / 95.3% | 97.6% / 95.2% | 046 (`d51e4a0`) |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 046 (`d51e4a0`) |
-| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks on main's build at `5c378e0` |
+| Scan shift, four-state reset | all 8 chains; no unknown control output | pass on the final and the placed netlist; pass | the same | own checks in run 045, main's build at `5c378e0` |
 | Size | about 72,000 cells | 64,660 cells synthesized at 813.80 ps (1.5: 64,382) | the same netlist | 046 (`d51e4a0`) |
-| Bench time, RTL simulation | under 40 s for all runs | 11.8 s (14.5 s on main with `readback_fade`) | 11.6 s (12.8 s on main) | 046 (`d51e4a0`) |
+| Bench time, RTL simulation | under 40 s for all runs | 11.8 s (14.5 s on main with `readback_fade`) | 11.6 s (12.8 s on main) | 046 (`d51e4a0`); on main, run 045's bench check at `dc15503` |
 
 Each hold figure is the sign-off command's, on its own extraction. The
 router's timer on the flow's SPEF reads a few ps lower
